@@ -1,0 +1,146 @@
+================================
+Harstad-SKD Integration Notes
+================================
+
+1 Design
+========
+
+Harstad-SKD is the selective skip decoder of one decode tile, placed once in
+each of the 32 tiles. It sits between the tile's stream switch on its west
+edge and the hash-aggregation block on its east edge. Revision A serves the
+current stepping and revision B, narrower by a full-height strip on the east
+side, the next. Each revision is handed off with GDS, netlist, LEF abstract,
+Liberty, SPEF, SDC and pin order. This note lists what the tile must provide
+and what the block assumes of it.
+
+2 Clocks
+========
+
+The tile must provide the clocks and phase given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Signal
+     - Requirement
+   * - ``clk``
+     - The core clock, 850 MHz in ``func``, and the scan clock, 100 MHz in
+       ``shift``. It is the only clock pin.
+   * - ``axil_phase``
+     - Driven from a flop of the tile's AXI4-Lite clock divider on ``clk``,
+       timed as a core input (470 ps input delay). It is 1 in exactly the
+       core cycles that end in an edge of the tile's AXI4-Lite clock and
+       alternates 1, 0 in every cycle, through resets as well.
+   * - AXI4-Lite master clock
+     - The tile's 425 MHz clock divided from ``clk``, whose rising edges are
+       the core edges that end the cycles with ``axil_phase`` at 1. The
+       master launches its inputs and samples the block's outputs only at
+       those edges, with 1,060 ps of external delay each way.
+
+The block rebuilds the AXI4-Lite clock from ``clk`` and ``axil_phase``
+(Harstad-SKD Specification, section 5.2), so it runs in the master's phase
+whatever the order of resets. The block has no asynchronous clock crossing.
+
+3 Resets
+========
+
+Both resets are active low, sampled by ``clk`` as data, and timed as core
+inputs, so the tile must launch them from flops on ``clk``. The minimum
+lengths below are derived in the Harstad-SKD Specification, section 6.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Pin
+     - Minimum length
+     - Applied alone
+   * - ``rst_n``
+     - 4 core cycles
+     - Allowed. The AXI4-Lite domain runs on and STATUS.CORE_RESET reads 1.
+   * - ``axil_rst_n``
+     - 8 core cycles (4 AXI4-Lite cycles)
+     - Allowed. Decoding runs on, and events in the reset are not counted.
+
+Either reset may be applied alone or both together, in any order. After a
+core reset the tile's sources must restart every page in flight from its
+first beat, and the sink must drop the output page that the reset cut,
+because that page ends without TLAST. The AXI4-Lite master must share
+``axil_rst_n``. After a scan shift both resets must be applied before
+functional use.
+
+4 Streams
+=========
+
+The stream rules are given in the Harstad-SKD Interface, section 2. The
+tile's switch must follow the source rule there. Each input takes one whole
+page ahead of the page being decoded, and a source must never hold a page
+on one input until a later page on another input has been accepted. Output
+page k is formed from page k of each input, so the three sources must send
+their pages in the same order. The scan scheduler may size its credits on a
+selection latency of 20 cycles only under the conditions of the
+Harstad-SKD Specification, section 8.1, which the design does not yet meet
+in every case.
+
+``irq`` is a level output on the AXI4-Lite clock, from a flop.
+
+5 Power
+=======
+
+The power analysis rests on the assumptions given below. A tile whose
+supply differs from them must have the block's drop analysed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Assumption
+   * - Supply feed
+     - At the tile's bump sites, directly onto the block's M9 straps, which
+       are the tile's grid, and not along every strap
+   * - Bump array
+     - Staggered, with 50 um between the bumps of one rail
+   * - Macro power
+     - 2.0 mW for each 256x128 and 64x256 macro and 1.0 mW for each 256x64
+       macro, 18 mW in all
+   * - Cell power
+     - From the activity of the testbench's workload run
+   * - Static drop limit
+     - 3% of the supply per rail, shared between the levels that the current
+       crosses
+
+No grid of the tile lies between the bumps and the block's straps, so the
+block's share is the whole 3%. If the tile routes the supply to the block
+through a grid of its own, that grid's drop comes out of the same 3%, and
+the block's limit must be lowered by that amount.
+
+The block uses M8 and M9 for power only, and M1 to M7 for signals. The tile
+must not route signals over the block on M8 or M9.
+
+6 Pins
+======
+
+The west edge carries the four streams in the switch's order, north to
+south ``s_val_``, ``s_lvl_``, ``s_sel_`` and ``m_out_``, each LSB first from
+north to south and followed by its side-band and handshake signals, on M4
+and M6. The north edge carries the AXI4-Lite ports, ``irq``, ``clk``,
+``rst_n``, ``axil_rst_n`` and ``axil_phase``, and the south edge the scan
+ports, all on M5. The east edge has no pins.
+
+Every north and south pin lies within the western 65% of revision A's
+width (103.4 um of 159.1 um). Revision B must keep them within the western
+80% of its own edge (111.1 um of 138.9 um), so A's pins stand in B
+unchanged, and the tile can route to both revisions alike.
+
+7 Revision B
+============
+
+Revision B gives up a full-height strip of 20.3 um on the east side to the
+hash-aggregation block, so its core is 138.9 um wide and 254.6 um tall at
+55% starting utilization. It uses revision A's scan-inserted netlist,
+proved equivalent, and keeps the coordinates of every west, north and south
+port, which a port-by-port comparison checks. Its macros, clock tree and
+routing are redone. The tile sees the same ports, timing budgets, resets
+and power assumptions as in revision A, and only the east edge moves.

@@ -1,0 +1,1230 @@
+=====================================================
+Harstad-SKD Selective Skip Decoder: Specification
+=====================================================
+
+1 Design
+========
+
+Harstad-SKD is the selective skip decoder of one decode tile of a columnar
+scan accelerator. It takes a column page on three 256-bit AXI4-Stream inputs
+(levels, values and a row-selection bitmap) and returns, in order, only the
+entries of the selected rows as 32-bit values with a null mask. Rows that are
+not selected cost time by the run and not by the value, because the decoder
+never expands a level or value run that it does not deliver.
+
+The block is one flat level, ``harstad_skd``, built in ASAP7 at 850 MHz with
+about 50,000 placed cells and ten SRAM macros. It is delivered twice.
+Revision A has its own outline, and revision B takes the same scan-inserted
+netlist into an outline that is narrower by a full-height strip on the east
+side, with every west, north and south pin where A has it.
+
+Figures marked as estimates rest on the cell area before synthesis or on the
+typical-only SRAM views. They are replaced by measured figures as the flow
+produces them.
+
+2 Function
+==========
+
+2.1 Page model
+--------------
+
+A page arrives on all three inputs, and each input ends the page with TLAST.
+Page k of the output is formed from page k of each input. The terms below
+are used throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Term
+     - Meaning
+   * - entry
+     - One position of the level streams. A page has E entries (1 to 65,535).
+   * - row
+     - A row starts at each entry whose repetition level is 0 and holds the
+       entries up to the next row start. The page's first entry must start
+       a row.
+   * - defined
+     - An entry is defined when its definition level equals the page's
+       maximum definition level MD. With a definition level width of 0 every
+       entry is defined.
+   * - value index
+     - Defined entry number v (from 0) takes value v of the value section.
+   * - slot
+     - Every entry of a selected row gives one output slot in entry order.
+       The slot holds the entry's value, zero-extended to 32 bits, when the
+       entry is defined, and otherwise value 0 with its null bit set.
+
+Every page carries its own settings in band (level widths and MD in the
+level page header, the value width in the value page), so no column setting
+is a register, and each buffer half keeps the settings of the page that it
+holds. The reference for every check is the full decode of the page,
+filtered by the selection.
+
+2.2 Byte and bit order
+----------------------
+
+Byte k of a beat is ``tdata[8k+7:8k]``. A page's byte stream is bytes 0 to
+31 of beat 0, then bytes 0 to 31 of beat 1, and so on. Multi-byte integers
+are little-endian. Bytes after the last byte that a page uses are padding
+and are ignored, and the page's size limit counts them. The inputs have no
+TKEEP.
+
+2.3 Hybrid encoding
+-------------------
+
+Levels and values use the RLE/bit-packed hybrid encoding. A section is a
+sequence of runs of width w, and every run starts with a header, an unsigned
+LEB128 varint of at most 3 bytes (7 bits per byte, bit 7 set on every byte
+but the last). The two kinds of run are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Header bit 0
+     - Run
+     - Contents after the header
+   * - 0
+     - RLE
+     - count = header >> 1 (1 to 65,535), then the repeated value in
+       ceil(w/8) bytes, little-endian
+   * - 1
+     - bit-packed
+     - groups = header >> 1 (1 to 8,191), then groups x 8 values of w bits
+       in groups x w bytes
+
+Bit-packed values are packed LSB first. Value i of a run occupies bits
+[i*w + w-1 : i*w] of the run's data taken as one little-endian bit string,
+in which bit b is bit (b mod 8) of data byte (b div 8). A level of width 1 to
+4 is held in one byte in an RLE run.
+
+The following are header errors of the input concerned: a varint longer
+than 3 bytes, a count or group count of 0 or above its range, and an RLE
+value with bits set above w. A run whose bytes pass the end of its section
+is an overrun error.
+
+2.4 Level page
+--------------
+
+The level input (``s_lvl_``) carries an 8-byte header word, then the
+repetition section and the definition section, each preceded by its byte
+length. The layout is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bytes
+     - Field
+   * - 0 to 1
+     - entry count E (1 to 65,535)
+   * - 2
+     - repetition level width RW in bits 3:0 (0 to 4), bits 7:4 zero
+   * - 3
+     - definition level width DW in bits 3:0 (0 to 4), bits 7:4 zero
+   * - 4
+     - maximum definition level MD (0 to 15, below 2^DW, 0 when DW is 0)
+   * - 5 to 7
+     - zero
+   * - 8 to 11
+     - repetition section length LR in bytes (32 bits)
+   * - 12 to 11+LR
+     - repetition levels, hybrid encoding, width RW
+   * - next 4
+     - definition section length LD in bytes (32 bits)
+   * - next LD
+     - definition levels, hybrid encoding, width DW
+
+A width of 0 means that every level of that kind is 0, and the section's
+length must then be 0. A section of width above 0 must hold at least E
+levels and fewer than E+8 (the excess lies in the last bit-packed group).
+The header is in error when E is 0, a reserved field is not zero, RW or DW
+is above 4, MD is out of range or the first entry's repetition level is not
+0.
+
+2.5 Value page
+--------------
+
+The value input (``s_val_``) carries one width byte and the encoded values,
+as a dictionary-index page does. The layout is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bytes
+     - Field
+   * - 0
+     - value width VW (1 to 32)
+   * - 1 to 3
+     - zero
+   * - 4 to 7
+     - encoded length LV in bytes (32 bits)
+   * - 8 to 7+LV
+     - values, hybrid encoding, width VW
+
+The section holds V values (the RLE counts plus 8 per bit-packed group). A
+page with D defined entries must have D <= V < D+8. Value v of the page is
+the v-th value of the section.
+
+2.6 Selection page
+------------------
+
+The selection input (``s_sel_``) carries one bit per row. Row r is bit
+(r mod 256) of beat (r div 256), and a 1 selects the row. A page of R rows
+has exactly ceil(R/256) beats, and the bits past row R-1 are padding.
+
+2.7 Output
+----------
+
+The output (``m_out_``) carries eight slots per beat. Slot j is
+``tdata[32j+31:32j]``, its null bit is ``tuser[j]`` and its byte enables are
+``tkeep[4j+3:4j]``, all four equal. The filled slots of a beat are always
+its lowest. Every page ends with exactly one TLAST beat, which may carry
+slots and carries none (TKEEP all zero) when the page has no selected entry
+or its slots have all been sent. A beat with TKEEP all zero is always a
+TLAST beat.
+
+A beat can leave partly filled before the TLAST beat (section 3.8), so beat
+boundaries depend on timing while the slot sequence does not.
+
+2.8 Limits
+----------
+
+The buffers set the page limits given below. A page over a limit is a limit
+error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Item
+     - Limit
+     - Set by
+   * - Level page, header included
+     - 4,096 bytes (128 beats)
+     - one level buffer half
+   * - Value page, header included
+     - 8,192 bytes (256 beats)
+     - one value buffer half
+   * - Rows
+     - 16,384 (64 selection beats)
+     - one selection buffer half
+   * - Entries
+     - 65,535
+     - 16-bit entry count
+   * - Level width
+     - 0 to 4 bits (maximum level 15)
+     - level chunk queue
+   * - Value width
+     - 1 to 32 bits
+     - unpack lanes
+
+2.9 Errors
+----------
+
+The error causes are given below. Each sets its bit of the ERROR register
+(Harstad-SKD Interface, section 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Bit
+     - Name
+     - Cause
+   * - 0
+     - LVL_HEADER
+     - level page header malformed, bad run header in a level section, or
+       first entry not a row start
+   * - 1
+     - LVL_OVERRUN
+     - a level run passes its section's end, or a section holds a wrong
+       number of levels
+   * - 2
+     - VAL_HEADER
+     - value width out of range, reserved bytes not zero, or bad run header
+   * - 3
+     - VAL_OVERRUN
+     - a value run passes the end of the encoded length
+   * - 4
+     - VAL_COUNT
+     - value count V outside D to D+7
+   * - 5
+     - SEL_LENGTH
+     - selection page has too few or too many beats
+   * - 6
+     - LIMIT
+     - a page over a limit of section 2.8
+
+On an error the page is drained to TLAST on every input and closed on the
+output with one TLAST beat, the cause is held in the ERROR register, the
+interrupt is raised when enabled, and the next page is decoded normally.
+Slots already sent for that page stay sent. They are a prefix of the page's
+slot sequence when the page is well formed up to the error, and undefined
+otherwise. No input sequence stalls the block, provided that the sources
+follow the rule of section 2.10.
+
+2.10 Pages ahead
+----------------
+
+The three inputs are independent streams. Each input accepts page k+1 in
+full while page k is decoded, without waiting for the other inputs, and may
+hold page k+2 until page k has closed on the output. A page closes on the
+output only after its TLAST has been accepted on every input, so every error
+of a page is found before it closes. The rule that the sources must follow
+is given in the Harstad-SKD Interface, section 2.3.
+
+3 Units
+=======
+
+3.1 Overview
+------------
+
+The block has six units, listed below in data-flow order. The input skid
+registers belong to the unit that each input feeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Unit
+     - Modules
+     - Inputs, outputs and memories
+   * - Value run indexer
+     - ``skd_value_indexer``
+     - ``s_val_``, value buffers, run tables
+   * - Level decoder
+     - ``skd_level_decoder``
+     - ``s_lvl_``, level buffers, chunk queue
+   * - Row-to-value mapper
+     - ``skd_segment_finder``, ``skd_row_mapper``
+     - ``s_sel_``, selection buffers and summary bits
+   * - Skip engine
+     - ``skd_skip_engine``
+     - run descriptors, value buffer reads
+   * - Unpack array
+     - ``skd_funnel_shifter``, ``skd_unpack_array``
+     - 512-bit window, ``LANES`` lanes
+   * - Output packer
+     - ``skd_output_packer``, ``skd_axil_regs``
+     - ``m_out_``, ``s_axil_``, ``irq``
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper
+(``skd_sram_256x128``, ``skd_sram_64x256``, ``skd_sram_256x64``,
+``skd_clock_gate``, ``skd_clock_divider``, ``skd_reset_sync``).
+
+3.2 Value run indexer
+---------------------
+
+The indexer takes one value beat per cycle into its skid register and writes
+it as one 256-bit line to the free value half. It parses the run headers at
+one run per cycle, and holds ``s_val_tready`` low in the cycles in which a
+beat holds more headers than that. For each run it writes a 32-bit
+descriptor (kind, value count and the byte offset of the run's data) to the
+half's run table, two descriptors per 64-bit word. The header offset loop
+needs no multiplier, because a run that reaches past the beat ends the
+beat's parsing.
+
+A run table holds 512 descriptors. A page with more runs is still accepted
+in full, so the value input never waits for decoding. The indexer keeps
+writing the page into the buffer and records where the first run without a
+descriptor starts. Once that half is decoded and the skip engine frees table
+entries, the indexer parses the following headers again from the buffer and
+writes their descriptors in the freed words. The skip engine's reads win the
+value half's macros, and the rebuild reads them in the other cycles.
+
+A value half is decoded only when its page has been written in full, so its
+macros see writes while it loads and reads while it is decoded.
+
+3.3 Level decoder
+-----------------
+
+The level decoder takes one level beat per two cycles, because the level
+half is 128 bits wide, and writes each beat as two lines. Once the page is
+written in full, two parsers walk the repetition and definition sections at
+one RLE run or bit-packed group of eight per cycle without expanding them.
+The decoder merges the two into chunks. A uniform chunk covers entries that
+are all alike, where both sections are in RLE runs. Any other chunk is a
+group of one to eight entries with a row-start bit and a defined bit for
+each. Every chunk carries the number of rows started and of defined entries
+before it in the page.
+
+The chunks wait in a flop queue that holds at least 256 entries, so the
+decoder runs ahead of the selection. The level header, section lengths and
+level counts are checked here, as is the page's row count.
+
+3.4 Segment finder
+------------------
+
+The segment finder takes one selection beat per cycle into its skid register
+and writes it as one 256-row line to the loading selection half, setting the
+line's two summary bits (some row selected, every row selected). Unlike the
+level and value halves, a selection half is read from its first line while
+it loads, because the latency bound does not allow waiting for the page. The
+line being written is forwarded from the skid register, the reader stays
+below the writer, and a read wins the macro's cycle, so the input stalls in
+that cycle.
+
+A segment is a stretch of rows with one selection value. The finder holds a
+64-row window and finds the next selection change after the current row
+with a priority encoder and a one-hot position mask, one window per cycle.
+A line whose summary bits show every row equal to the current value is
+crossed in one cycle without being read. A segment ends at the following
+points only:
+
+- a selection change;
+- the page's last row;
+- the last row received so far, when no later line has been written and the
+  mapper is ready for a segment, in which case the next segment continues
+  with the same value.
+
+A window or line edge never ends a segment otherwise, so a stretch with no
+selection change is one segment however many rows it spans. The finder turns
+each segment's rows into entries and defined entries with the level
+decoder's chunks in two cycles and hands the segment to the mapper a cycle
+before it is needed. A selected segment is handed over in parts that are
+either alike in definedness or at most eight entries long with a defined bit
+for each, from which the mapper forms the null masks.
+
+3.5 Row-to-value mapper
+-----------------------
+
+The mapper holds two counts, the values left in the current value run and
+the defined entries left in the current segment. Each cycle it emits the
+smaller as a range and subtracts it from both, and the sign of the
+difference says whether the run, the segment or both end. A range of an
+unselected segment becomes one skip. A range of a selected segment becomes
+takes of up to ``LANES`` slots each, in which null entries give null slots
+and consume no value. Ranges never cross a value run boundary. The loop
+holds one subtraction and its sign, because the segment finder supplies
+every count.
+
+3.6 Skip engine
+---------------
+
+The skip engine reads the run descriptors, sends each run's value count to
+the mapper, and tracks the current run and the position in it. A skip drops
+the rest of an RLE run, or any number of values of a bit-packed run, in one
+cycle. The bit pointer loop holds one adder, because the product of count
+and width is formed a stage earlier. The skip cycle reads the value line of
+the new position.
+
+A take sends its bit address, slot count and null mask down the value
+pipeline. An RLE take reads the run's value from the page line at the
+descriptor's offset. A take with no defined slot needs no read. The engine
+holds 8 credits after reset and issues a take or a page end only against a
+credit returned by the packer, so the pipeline behind it has a fixed latency
+and never stalls.
+
+3.7 Funnel shifter and unpack array
+-----------------------------------
+
+The funnel shifter keeps the previous 256-bit line in a register, so one
+line read per cycle feeds a 512-bit window, and it moves a take's first bit
+to position 0 in two stages. The unpack array has ``LANES`` lanes (8, set
+in ``skd_pkg``, 4 to 8 allowed after the first synthesis). Lane i takes bits
+[i*w + w-1 : i*w] of the aligned window, so its field positions are fixed
+for the page. The array zero-extends each field to 32 bits, broadcasts the
+run value on an RLE take and inserts null slots, in one or two stages.
+
+3.8 Output packer
+-----------------
+
+The output packer compacts the slots of each take into eight-slot beats in
+order. ``m_out_tready`` drives the output register's load enable directly,
+backed by a two-beat skid buffer, and only a registered copy of it stalls
+the compaction. A beat leaves as soon as it holds eight slots. A partly
+filled beat leaves in either of these cases:
+
+- the packer's input queue is empty and no operation of the page is in
+  flight in the mapper, skip engine, funnel shifter or unpack array;
+- the oldest slot held has waited 4 cycles.
+
+The second rule bounds the wait of a slot that further takes follow
+(section 8.1). The end of the page leaves as the TLAST beat with any slots
+still held. The packer returns a credit to the skip engine for every entry
+that leaves its input queue. The AXI4-Lite registers, counters and
+interrupt (``skd_axil_regs``) belong to this unit.
+
+3.9 Rates
+---------
+
+The sustained rate of each stage is given below. A skipped run costs one
+cycle whatever its length, and so does each level run or group of eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Stage
+     - Rate
+   * - Value input
+     - 1 beat per cycle, or one cycle per run header when a beat holds
+       more than one
+   * - Level input
+     - 1 beat per 2 cycles
+   * - Selection input
+     - 1 beat per cycle, less the cycles in which a read of the loading half
+       wins the macro
+   * - Level decoder
+     - 1 RLE run or bit-packed group of eight per cycle
+   * - Segment finder
+     - 1 segment per cycle, crossing 64 rows per cycle in a mixed line and a
+       uniform line per cycle
+   * - Mapper, skip engine
+     - 1 range per cycle (a skip, or a take of up to ``LANES`` slots)
+   * - Unpack array
+     - 1 take per cycle, so 1 selected value per lane per cycle
+   * - Output
+     - 1 beat of 8 slots per cycle
+
+3.10 Streams between units
+--------------------------
+
+The units exchange the streams given below, all on the core clock with
+valid and ready unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Stream
+     - From, to
+     - Contents
+   * - ``chunk_*``
+     - level decoder, segment finder
+     - a uniform chunk or a group of 1 to 8 entries, with its row-start and
+       defined bits and the rows and defined entries before it
+   * - ``seg_*``
+     - segment finder, mapper
+     - a segment's selection, entry count and defined count
+   * - ``run_*``
+     - skip engine, mapper
+     - each value run's count in page order
+   * - ``op_*``
+     - mapper, skip engine
+     - a skip or a take, with values, slots and null mask
+   * - ``slot_*``
+     - unpack array, output packer
+     - up to ``LANES`` slots with their null bits, no ready
+   * - ``slot_credit``
+     - output packer, skip engine
+     - one pulse for each entry leaving the packer's queue
+   * - ``decode_idle``
+     - decode units, output packer
+     - no operation of the page in flight
+   * - ``error_event``
+     - every unit, registers
+     - one-cycle pulse for each error cause
+
+Every page ends on each stream with a last marker, which carries an error
+flag when the page closes with an error.
+
+4 Memories
+==========
+
+The ten SRAMs are the ASAP7 platform's abstract macros, listed below. Every
+buffer is ping-pong, so a page loads into one half while the other half is
+decoded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 14 40
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Role
+   * - ``u_value_buf0`` to ``u_value_buf3``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - value halves, buffers 0 and 1 forming half A and buffers 2 and 3
+       half B, each 256 lines of 256 bits (8 KB)
+   * - ``u_level_buf0``, ``u_level_buf1``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - level halves A and B, 256 lines of 128 bits (4 KB)
+   * - ``u_select_buf0``, ``u_select_buf1``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - selection halves A and B, 64 lines of 256 rows (16,384 rows)
+   * - ``u_value_runs0``, ``u_value_runs1``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - run tables of value halves A and B, 512 descriptors each
+
+The macros are single-port (``addr_in``, ``we_in``, ``ce_in``, ``wd_in``,
+``rd_out``) with one cycle of read latency, and their read data are
+registered next to the pins. A run table word holds two descriptors, so a
+table that is written and read at once (section 3.2) needs the port only
+every other cycle on each side. The unit that owns a macro arbitrates its
+port and asserts that a read and a write are never granted together.
+
+The platform's behavioral models of ``fakeram_256x128`` and
+``fakeram_256x64`` OR a write into the old word, and ``fakeram7_64x256``
+ships as an empty stub. The project therefore simulates with its own model
+of each macro, which overwrites and holds the read data until the next read.
+The Liberty views are typical-only (218 ps clock to output, 50 ps setup and
+hold), so every path through a macro is an estimate and carries a 10%
+derate.
+
+5 Clocks and Modes
+==================
+
+5.1 Clocks
+----------
+
+The clocks are given below. None is asynchronous to another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 12 18 10
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty setup, hold
+     - Mode
+   * - ``core_clk``
+     - port ``clk``, 850 MHz
+     - 1,176 ps
+     - 35 ps, 8 ps
+     - ``func``
+   * - ``axil_clk``
+     - output of the divider's clock gate, edges 1, 2 and 5 of ``core_clk``
+     - 2,352 ps
+     - 70 ps, 8 ps
+     - ``func``
+   * - ``scan_clk``
+     - port ``clk``, 100 MHz
+     - 10 ns
+     - 35 ps, 8 ps
+     - ``shift``
+
+Paths between ``core_clk`` and ``axil_clk`` are ordinary synchronous paths
+and are timed over one core period.
+
+5.2 AXI4-Lite clock divider
+---------------------------
+
+``skd_clock_divider`` holds a toggle flop ``t``, clocked by ``clk``, that
+loads the inverse of ``axil_phase`` every cycle, and a clock gate whose
+enable is ``t`` or the AXI4-Lite reset (section 6.1). The tile's own divider
+drives ``axil_phase`` high in exactly the core cycles that end in an
+AXI4-Lite edge, alternating 1 and 0. Because ``t`` in each cycle is the
+inverse of ``axil_phase`` in the cycle before, it equals ``axil_phase``, and
+the gate passes the edge that ends every cycle in which ``axil_phase`` is 1.
+The phase is reloaded every cycle, so it survives every reset and scan
+shift. The waveform is shown below (cycle n ends at core edge n+1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - Core cycle
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - ``axil_phase``
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+   * - ``t``, gate enable
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+   * - AXI4-Lite edge at the cycle's end
+     - yes
+     - no
+     - yes
+     - no
+     - yes
+     - no
+   * - ``axil_clk`` high
+     - no
+     - first half
+     - no
+     - first half
+     - no
+     - first half
+
+``axil_clk`` is thus a 425 MHz train of 588 ps pulses aligned to the core
+clock, in the tile's phase. The AXI4-Lite master in the tile launches and
+samples only at these edges.
+
+5.3 Clock gates
+---------------
+
+Unit clock gates (``skd_clock_gate`` around ``ICGx2_ASAP7_75t_R``) stop the
+level decoder, segment finder, mapper, skip engine, unpack pipeline and
+packer datapath when they have no work. Each gate's enable is its unit's
+activity or the core logic reset, so the synchronous reset behind the gate
+always takes effect. The test enable of every gate, the divider's included,
+is ``scan_en``.
+
+5.4 Modes
+---------
+
+The block has two modes. In ``func``, ``scan_en`` is 0. In ``shift``,
+``scan_en`` is 1 and ``clk`` runs at 100 MHz, and the full scan design
+shifts through eight chains of nearly equal length (``scan_in[i]`` to
+``scan_out[i]``). Every gate is then open, so the AXI4-Lite registers shift
+on every scan edge. The flops of the two synchronizers are left out of the
+chains. Both resets must be applied after a shift before functional use.
+
+With ``scan_en`` held at 1, OpenSTA passes no edge through an ASAP7
+integrated clock gate. The flow's own shift-mode timing therefore leaves the
+gated registers out, its SDC leaves ``scan_en`` free, and only sign-off,
+which holds ``scan_en`` by case analysis, times them.
+
+6 Resets
+========
+
+6.1 Synchronous assertion
+-------------------------
+
+Each clock domain has its own active-low reset (``rst_n`` for the core,
+``axil_rst_n`` for AXI4-Lite). Each pin passes through its own
+``skd_reset_sync``, clocked by ``clk``, which samples the pin as data
+through two flops without asynchronous reset and drives two levels, the
+port reset and one edge later the logic reset. The port handshake flops
+(every ``tready`` output, ``m_out_tvalid``, the AXI4-Lite ready and valid
+outputs and ``irq``) are cleared synchronously by the port reset or the
+logic reset, and every other flop by the logic reset. The ready and valid
+outputs come straight from these flops.
+
+Assertion is synchronous for a reason. A reset that reaches the flops of one
+bus asynchronously can clear some of them before an edge and others after
+it, so a beat leaves with ``tvalid`` high and part of its data cleared, and
+a ready output that falls in mid-cycle breaks the switch's input budget. With
+the pin sampled as data every flop sees its reset at the same edge, and the
+ports close one edge before the logic behind them is cleared, so every
+transfer is either whole or absent.
+
+The sequence is given below. E1 is the first ``clk`` edge at which the
+synchronizer samples the pin low, and R1 the first at which it samples it
+high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Assertion (E)
+     - Release (R)
+   * - 1
+     - first synchronizer flop takes the pin
+     - first synchronizer flop takes the pin
+   * - 2
+     - port reset asserted
+     - port reset released
+   * - 3
+     - port flops cleared, logic reset asserted; a transfer at this edge
+       is the last one
+     - logic reset released; port flops still held
+   * - 4
+     - every other flop cleared
+     - first edge of normal operation; port flops free
+   * - 5
+     -
+     - first possible transfer on a core port
+
+The clock gates of the units open at E4 because the logic reset is in their
+enables. The AXI4-Lite synchronizer forces the divider's gate open while its
+port reset or logic reset is asserted, so the AXI4-Lite domain takes every
+core edge from E3 to R3. After R3 only phase edges pass, and the domain's
+first normal edge is the first phase edge at or after R4.
+
+Note that the forced edge E3 may follow the last phase edge by one core
+period, which is too early for paths timed over the AXI4-Lite period, so
+AXI4-Lite registers other than the port flops may take wrong values there.
+Every one of them is cleared at E4, and the outputs that the tile sees are
+port flops cleared at E3, so no such value leaves the block. Every AXI4-Lite
+register has a synchronous reset, so none changes state at a forced edge
+after E4, and the core-rate edges up to R3 launch no transition.
+
+6.2 Core reset alone
+--------------------
+
+A core reset aborts every page in flight on all three inputs and on the
+output and clears the state of every buffer half. A page cut on the output
+is not closed with TLAST, and the sources restart their pages from the first
+beat. A beat accepted at E3 on an input belongs to an aborted page. The
+AXI4-Lite domain runs on, its registers keep their values, and
+STATUS.CORE_RESET reads 1 while the core logic reset is asserted. Events of
+pages aborted by the reset are not counted.
+
+6.3 AXI4-Lite reset alone
+-------------------------
+
+An AXI4-Lite reset clears every register, counter and handshake state of
+the AXI4-Lite domain and holds ``irq`` low. Decoding goes on, and the events
+that occur while the reset is asserted are lost. A transaction accepted at
+E3, or a response still pending at E3, gets no response. The master shares
+this reset and drops its own transactions.
+
+6.4 Both resets
+---------------
+
+When both resets are asserted, each domain follows its own sequence and the
+order of the two pins is free. If the AXI4-Lite reset is released first,
+STATUS.CORE_RESET reads 1 until the core reset ends. If the core reset is
+released first, events of the first pages are lost until the AXI4-Lite
+domain leaves reset.
+
+6.5 Minimum lengths
+-------------------
+
+A reset must stay asserted until every stage that it drives has acted. The
+minimum lengths are derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Stage
+     - ``rst_n``
+     - ``axil_rst_n``
+   * - Synchronizer flops (E1, E2)
+     - 2 core edges
+     - 2 core edges
+   * - Port stage (E3)
+     - 1 core edge
+     - 1 core edge, forced through the gate
+   * - Logic stage (E4)
+     - 1 core edge
+     - 1 core edge, forced through the gate
+   * - Needed by the block
+     - 4 core cycles
+     - 4 core cycles
+   * - Minimum length
+     - 4 core cycles
+     - 8 core cycles (4 AXI4-Lite cycles)
+
+For ``rst_n`` the pin must be sampled low at E1 to E4, which is 4 core
+cycles, so the logic is cleared before the release enters the synchronizer.
+The AXI4-Lite domain needs the same four edges, and the divider passing
+every edge from E3 gives them at core rate. Its pin, however, comes from the
+tile's AXI4-Lite logic, which moves only at AXI4-Lite edges and counts in
+its own cycles. The length is therefore set at 4 AXI4-Lite cycles (8 core
+cycles). This covers the block's 4 core edges from either phase and gives
+the master the same four stages on its own side of the handshake. Shorter
+pulses are outside this specification.
+
+7 Timing Budgets
+================
+
+7.1 Ports
+---------
+
+Every input but ``m_out_tready`` enters a flop with no logic ahead of it,
+and every output comes straight from a flop. ``m_out_tready`` drives the
+output register's load enable (about 300 loads) and the two-beat skid
+buffer, because the output register must load the next beat at the edge at
+which tready is sampled. The budgets below count from the mean clock arrival
+at the port registers. Time left inside is the period less the external
+delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 13 12 12 23
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Time left inside
+   * - ``s_val_*``, ``s_lvl_*``, ``m_out_tready``, ``axil_phase``,
+       ``rst_n``, ``axil_rst_n``
+     - ``core_clk``
+     - 470 ps
+     -
+     - 1,176 - 470 - 35 = 671 ps
+   * - ``s_sel_*``
+     - ``core_clk``
+     - 590 ps
+     -
+     - 1,176 - 590 - 35 = 551 ps
+   * - ``m_out_*``, ``s_*_tready``
+     - ``core_clk``
+     -
+     - 530 ps
+     - 1,176 - 530 - 35 = 611 ps
+   * - ``s_axil_*``, ``irq``
+     - ``axil_clk``
+     - 1,060 ps
+     - 1,060 ps
+     - 2,352 - 1,060 - 70 = 1,222 ps
+   * - every port in ``shift``
+     - ``scan_clk``
+     - 4 ns
+     - 4 ns
+     - 10 - 4 - 0.035 = 5.97 ns
+
+The tightest use of these is ``m_out_tready``. A buffer tree of four levels
+to 300 loads takes about 200 ps at the slow corner, and with 100 ps of wire,
+30 ps of load-enable multiplexer and 38 ps of setup it uses about 370 ps of
+its 671 ps (estimate). An output uses about 105 ps of clock to output and
+its wire to the pin out of 611 ps. Every port is driven by a
+``BUFx4_ASAP7_75t_R`` and every output sees 10 fF. The port registers of
+each interface are clocked from one balanced branch, within 5% of the period
+of their mean arrival (59 ps on ``core_clk``, 118 ps on ``axil_clk``).
+
+7.2 Internal paths
+------------------
+
+A register-to-register path at the slow corner (SS, 0.63 V, 100 C) has the
+time for logic and wire derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Core period
+     - 1,176
+   * - Setup uncertainty
+     - -35
+   * - Clock to output, ``DFFHQNx1`` (SS, 20 ps slew, 4 fF, estimate)
+     - -105
+   * - Setup of a scan flop, ``SDFHx1``, of which 18 ps is the scan input
+     - -38
+   * - 5% OCV on cells and nets of the remaining path
+     - -50
+   * - Left for logic and wire
+     - about 950
+
+A path out of a macro has 218 ps of clock to output with the 10% derate
+(240 ps) in place of the flop's 105 ps, and the read data are registered
+next to the pins. The loops that feed themselves are cut as follows.
+
+- The mapper's loop is one subtraction and its sign (section 3.5).
+- The segment finder's loop is a priority encoder over 64 rows and a
+  one-hot mask.
+- The skip engine's bit pointer loop is one adder.
+- The indexer's header offset loop has no multiplier.
+- The funnel shifter takes two stages and the unpack lanes one or two.
+
+Synthesis maps to RVT and LVT cells, with RVT for flops and clock buffers.
+SLVT cells are used only by timing repair, and a project script holds them
+to at most 25% of cells.
+
+8 Latency and Throughput
+========================
+
+8.1 Selection latency
+---------------------
+
+The selection latency is counted from the edge at which a selection beat is
+accepted to the edge at which the output beat that carries the first slot
+of a selected row of that beat is accepted. It is measured with the page's
+levels and values accepted in full, ``m_out_tready`` held at 1 and no
+earlier page in flight, and it is bounded at 20 cycles. The planned stages
+are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Stage
+     - Cycles
+   * - Selection skid register
+     - 1
+   * - Line forwarded into the window (buffer written beside)
+     - 1
+   * - Segment finder, counts from the level decoder's chunks
+     - 2
+   * - Mapper step and range register
+     - 2
+   * - Skip engine address
+     - 1
+   * - Value buffer read
+     - 2
+   * - Funnel shifter
+     - 2
+   * - Unpack and null insertion
+     - 2
+   * - Compaction and output register
+     - 2
+   * - Pipeline
+     - 15
+   * - Partial-beat wait, when further takes follow (section 3.8)
+     - 0 to 4
+   * - Rows ahead of the first selected row
+     - W + S
+
+Here W is the number of 64-row windows of a mixed line crossed before the
+first selected row, and S the number of value runs that the unselected
+entries ahead of it span. The pipeline and the longest wait give 19 cycles,
+so the bound holds with one cycle of W + S. A single selected row has no
+wait, so row 255 alone over one value run (W = 3, S = 1) takes 19 cycles.
+A segment that reaches the last received row ends there (section 3.4), so a
+selected stretch at the end of a beat does not wait for the next beat.
+
+Two cases are not met by the design as built, and the latency run measures
+both. A first selected row that lies more than 256 entries ahead of the
+level decoder, as in a column with four entries per row, waits for the
+decoder to walk to it at eight entries per cycle. Rows ahead that span many
+value runs or windows cost one cycle each without limit. Keeping running
+counts for the next 256 rows, however many entries they hold, and indexing
+value runs by cumulative value count would remove both. Until then the
+``select_latency`` figure stands in the sign-off pending list.
+
+8.2 Throughput
+--------------
+
+At 850 MHz with 8 lanes the block returns up to 6.8 G slots per second
+(27.2 GB/s), one full output beat per cycle. The value input carries
+256/VW values per cycle, so it keeps up with 8 lanes at every width. A
+skipped run or group costs one cycle, as does indexing it, so the value side
+drops runs at 850 M per second. The bounds below allow 5% for page switches
+and pipeline fill within a phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Figure
+     - Definition
+     - Bound
+   * - ``take_rate``
+     - Selected slots per lane per cycle over the take phase (every row
+       selected, long bit-packed runs), from its first output beat to its
+       last
+     - at least 0.95
+   * - ``skip_cost``
+     - Cycles per dropped value run or bit-packed group over the skip phase
+       (no row selected, value runs of 8 to 64 values, RLE levels)
+     - at most 1.05
+   * - ``select_latency``
+     - Worst selection latency of section 8.1 over the latency run's cases
+     - at most 20
+
+On a value page of more than 512 runs the rebuild of section 3.2 shares the
+buffer's port with the skip engine, so ``skip_cost`` is held on pages of at
+most 512 runs.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The area estimate is given below. It is replaced by the figures of the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area (um2)
+   * - Macros, 6 x 1,404.5 + 2 x 1,556.1 + 2 x 702.2
+     - 12,944
+   * - Standard cells, 50,000 at 0.13 um2 (estimate)
+     - 6,500
+   * - Core of A at 48% starting utilization, 19,444 / 0.48
+     - 40,508
+   * - Core of B at 55% starting utilization, 19,444 / 0.55
+     - 35,353
+
+A's west edge is 1.6 times its north edge, so its width is
+sqrt(40,508 / 1.6) = 159.1 um and its height 254.6 um. B keeps the height
+and every west, north and south pin, so its width is 35,353 / 254.6 =
+138.9 um, 0.873 of A's, and the strip taken off is 20.3 um. The cells then
+fill 24% of the area that the macros leave in A and 29% in B (estimate).
+
+9.2 Macro placement
+-------------------
+
+The macros stand in columns on the east side in orientation R0, with their
+pins facing west into a 12 um channel that holds their interface registers.
+Signals reach a column's channel over the columns to its west on M6, the
+only horizontal signal layer above the macros' M1 to M4 blockage, which
+gives about 84 / 0.064 = 1,300 tracks per 84 um macro, less the grid's via
+landings. Three 84 um macros with their 4 um gaps need 268 um, more than
+the 254.6 um core, so no column holds more than two. The columns are placed
+from the east edge westward, as given below (x from the west core edge and
+y from the south, in um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 17 27 22
+
+   * - Macros
+     - x
+     - y
+     - Reason
+   * - ``u_level_buf0``, ``u_level_buf1``
+     - 142.4 to 159.1
+     - 40 to 124, 128 to 212
+     - level data are narrow and tolerate distance
+   * - ``u_value_buf2``, ``u_value_buf3``, ``u_value_runs1``
+     - 113.7 to 130.4
+     - 4 to 88, 92 to 176, 180 to 222
+     - read path short to the output pins
+   * - ``u_value_buf0``, ``u_value_buf1``, ``u_value_runs0``
+     - 85.0 to 101.7
+     - 4 to 88, 92 to 176, 180 to 222
+     - as above
+   * - ``u_select_buf0``, ``u_select_buf1``
+     - 39.7 to 73.0
+     - 70 to 116.8, 121 to 167.8
+     - beside the selection pins
+
+Each x follows from the one to its east, 159.1 - 16.72 = 142.4, then less a
+12 um channel and the next column's width, down to the selection column's
+west edge at 73.0 - 33.25 = 39.7 um. The logic occupies the west band below
+x = 39.7 over the full height, the channels and the pockets above and below
+the macros. The value indexer sits at the band's north end, the level
+decoder, segment finder and mapper in the middle, and the skip engine,
+funnel shifter, unpack array and output packer in the south-west, so the
+512-bit window and the compaction network stay within about 90 um of the
+output pins. The value write bus carries the long north-to-south distance
+through pipeline registers. The channels carry soft blockages, so the placer
+puts no more than the interface registers there.
+
+9.3 Pins
+--------
+
+The west edge holds the four streams in the switch's order, north to south
+``s_val_``, ``s_lvl_``, ``s_sel_``, ``m_out_``, 1,076 pins in all
+(3 x 259 + 299). Within a group the data run LSB first from north to south,
+followed by the side-band and handshake signals. The pins alternate between
+M4 and M6, which leaves 2 x 254.6 / 1,076 = 0.47 um between pins on each
+layer. The north edge holds 103 pins (98 of AXI4-Lite, ``irq``, ``clk``,
+``rst_n``, ``axil_rst_n`` and ``axil_phase``) and the south edge the 17
+scan pins, all on M5 and all within the western 65% of A's width
+(103.4 um). The east edge has no pins.
+
+9.4 Revision B
+--------------
+
+B places the same scan-inserted netlist, proved equivalent, in the
+138.9 x 254.6 um core, whose west edge is 1.83 times its north edge because
+the strip is full height. Its north and south pins must lie within the
+western 80% of B's edge, 111.1 um, and A's pins all lie within 103.4 um, so
+every pin keeps its coordinates with 7.7 um to spare. With A's columns
+moved 20.3 um west, B's west band would narrow to 19.5 um, so B has its own
+macro placement, clock tree and routing, placed as a trial before its
+closure runs. All other targets hold.
+
+10 Power
+========
+
+10.1 Power grid
+---------------
+
+M1 and M2 carry the followpin rails. Vertical M5 straps tie the rails at a
+coarse pitch, and a mesh of horizontal M8 and vertical M9 straps carries the
+current. M6 and M7 hold only via landings, so M1 to M7 remain for signals.
+Over every macro, M5 straps tie its M4 supply pins up to M8. The platform's
+M8 and M9 have no resistance, so the flow sets their layer resistance before
+any drop analysis.
+
+10.2 Static IR drop
+-------------------
+
+Static IR drop is held to 3% of the supply per rail (18.9 mV at 0.63 V).
+The macros are counted at 2.0 mW for each 256x128 and 64x256 macro and
+1.0 mW for each 256x64 macro, 18 mW in all (28.6 mA at 0.63 V). The cells
+are counted with the activity of the workload run.
+
+ASAP7's top metal is M9, so the block's M9 straps are the tile's grid, and
+the drop is analysed with the supply fed at the tile's bump sites and not
+along every strap. The bumps are assumed to form a staggered array with
+50 um between the bumps of one rail, which puts about 40,508 / 2,500 = 16
+bumps of each rail over A and 14 over B, and no cell farther than 35 um from
+its nearest bump. No grid of the tile lies between those bumps and the
+block's straps, so the block's analysis covers the whole on-die drop and
+takes the full 3%.
+
+11 Verification
+===============
+
+11.1 Reference model and testbench
+----------------------------------
+
+A Python reference model decodes each page in full and then filters it by
+the selection. It generates the cases in ``tests/cases/``. The
+self-checking SystemVerilog testbench is written from this specification by
+another engineer than the RTL's author. It compares each page's slot
+sequence, null bits and TLAST with the model, checks that every beat's
+filled slots are its lowest and that TKEEP all zero occurs only on a TLAST
+beat, and leaves beat boundaries free. The output packer's own assertion
+covers its partial-beat rule, and the memory owners' assertions cover the
+single port. For a page with an error the testbench checks only the TLAST
+count and the error bits.
+
+11.2 Runs
+---------
+
+The testbench has the runs given below, selected by plusargs. Each ends with
+``BENCH PASS`` or ``BENCH FAIL``, has a watchdog, and takes ``+period_ns``
+from sign-off. All runs together last under 40 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Covers
+   * - ``+test=smoke``
+     - a few pages of each kind with all inputs in parallel
+   * - ``+test=stalls +seed=1``
+     - random gaps on every input and random ``m_out_tready`` with
+       single-cycle drops, slot sequence and beat form
+   * - ``+test=stalls +seed=2``
+     - the same with another seed
+   * - ``+test=errors``
+     - each error cause, drain to TLAST, one TLAST beat, sticky bits,
+       interrupt, next page decoded
+   * - ``+test=axil``
+     - every register, byte strobes, SLVERR, same-cycle read and write, W1C
+       against an event, ``axil_rst_n`` released in both phases
+   * - ``+test=resets``
+     - each reset alone and both together at minimum length, mid-page, from
+       a random start, in each cycle of a transfer between clocks, and an
+       access in the first cycle after each reset ends
+   * - ``+test=latency``
+     - ``select_latency`` over 5-beat and 64-beat pages with rows 0, 255 and
+       16,383, row 255 over bit-packed levels, a 1010 pattern, a selected
+       stretch to the end of a beat with the next beat 100 cycles later, and
+       the two cases of section 8.1 that are not met
+   * - ``+test=workload``
+     - take phase and skip phase, ``take_rate`` and ``skip_cost``, activity
+       for power
+   * - ``+test=ahead``
+     - value pages sent whole ahead of their levels and selection, with 200,
+       600 and 1,024 runs, and a width that changes every page (32, 10, 1,
+       32)
+   * - ``+test=review``
+     - directed cases of the design review (Harstad-SKD Design Review)
+
+The figures are printed as ``FIGURE select_latency N`` by the latency run
+and ``FIGURE take_rate X`` and ``FIGURE skip_cost X`` by the workload run,
+and sign-off holds them to the bounds of section 8.2.
+
+11.3 Scripts and sign-off
+-------------------------
+
+Sign-off runs the testbench on RTL and netlists, coverage and mutants,
+equivalence, timing in both modes at the slow and fast corners, and the
+physical checks. The project's own scripts cover the rest: outline ratio and
+starting utilization, pin edges, order and positions, layers, macro
+orientation and keep-outs, the Vt mix, clock skew and insertion delay, a
+scan shift simulation through all eight chains, a short four-state Icarus
+simulation in which no control output is unknown after reset, and the
+port-by-port comparison of B's pins with A's.
