@@ -1,0 +1,35 @@
+# ============================================================================
+# harstad_skd.toml  --  sign-off configuration of revision A
+# ============================================================================
+
+include = "signoff/harstad_skd.limits.toml"
+design  = "design.json"
+patience = 3
+
+# ---------------------------------------------------------------- files
+[files]
+synth = "build/harstad_skd/1_synth.v"
+odb   = "build/harstad_skd/6_final.odb"
+gds   = "build/harstad_skd/6_final.gds"
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc", "constraints/harstad_skd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]

@@ -1,0 +1,1519 @@
+// ============================================================================
+// harstad_skd_tb.sv  --  self-checking testbench of the skip decoder
+// ============================================================================
+
+// Review findings and the runs that cover them
+//   1  selection read while it loads    latency: f1_64beat_*, f1_5beat_*
+//   2  deep row over packed levels       latency: f2_packed_levels, f2_short_runs
+//   3  skip cost grows with run length   workload: skip phase, FIGURE skip_cost
+//   4  run table write and read per run  workload: six back-to-back skip pages
+//   5  pages with many runs              ahead: 200 + 100, 600 + 100, 455 and 1,024 runs
+//   6  settings from the wrong stream    ahead: widths 32, 10, 1, 32, values sent first
+//   7  AXI4-Lite phase at the boundary   axil: master on axil_phase, release on both
+//                                        parities, outputs held between AXI4-Lite edges
+//   8  output ready not registered       stalls: random m_out_tready with one-cycle drops;
+//                                        workload: FIGURE take_rate with ready high
+//   9  clock gates closed during reset   resets: rst_n at 4 cycles while the units idle
+//   11 ready outputs during reset        resets: each reset falls mid-cycle with valid
+//                                        and ready high, ports closed during reset
+//   12 partial beats                     every run compares slots, not beats
+// Second review cases
+//   1  600 runs sent before the levels   review: r2_600_ahead
+//   2  segment to the end of a beat      review and latency: r2_beat_gap (beat 1 100 cycles late)
+//   3  reset assertion                   resets: ports closed, transfers around assertion
+//   4  alternate rows                    latency: r2_alternate
+//   5  four entries per row              latency: r2_rep4_row250
+//   6  rows ahead of the first selected  latency: r2_rle50_row200, r2_rle8_row200
+
+module harstad_skd_tb;
+
+  import skd_pkg::LANES;
+
+  // ------------------------------------------------------------------------
+  // Sizes and codes
+  // ------------------------------------------------------------------------
+
+  localparam int MAX_BEATS    = 4096;
+  localparam int MAX_EXPECTED = 32768;
+  localparam int MAX_PAGES    = 128;
+  localparam int STREAMS      = 3;
+  localparam int LVL          = 0;
+  localparam int VAL          = 1;
+  localparam int SEL          = 2;
+
+  // page flags, as the case generator writes them
+  localparam int SERIAL       = 1;
+  localparam int SEL_AFTER    = 2;
+  localparam int VAL_FIRST    = 4;
+  localparam int MEASURE      = 16;
+  localparam int NO_GAPS      = 32;
+
+  // page control fields
+  localparam int F_FLAGS      = 0;
+  localparam int F_SETTLE     = 1;
+  localparam int F_DELAY      = 2;
+  localparam int F_BEAT       = 5;
+  localparam int F_SLOT       = 6;
+  localparam int F_PRE_GAP    = 7;
+  localparam int F_POST_GAP   = 8;
+  localparam int F_TAG        = 9;
+  localparam int F_RUNS       = 10;
+  localparam int F_BEATS      = 11;
+
+  localparam int TAG_TAKE     = 1;
+  localparam int TAG_SKIP     = 2;
+
+  // registers
+  localparam logic [7:0]  REG_ID          = 8'h00;
+  localparam logic [7:0]  REG_ERROR       = 8'h04;
+  localparam logic [7:0]  REG_IRQ_ENABLE  = 8'h08;
+  localparam logic [7:0]  REG_STATUS      = 8'h0C;
+  localparam logic [7:0]  REG_PAGE_COUNT  = 8'h10;
+  localparam logic [7:0]  REG_SLOT_COUNT  = 8'h14;
+  localparam logic [7:0]  REG_ERROR_PAGES = 8'h18;
+  localparam logic [7:0]  REG_SCRATCH     = 8'h1C;
+  localparam logic [31:0] ID_VALUE        = 32'h534B_4401;
+  localparam logic [1:0]  OKAY            = 2'b00;
+  localparam logic [1:0]  SLVERR          = 2'b10;
+
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int AXIL_RESET_CYCLES = 8;
+
+  // ------------------------------------------------------------------------
+  // Design under test
+  // ------------------------------------------------------------------------
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         axil_rst_n = 1'b0;
+  logic         axil_phase = 1'b0;
+  logic         irq;
+
+  logic [255:0] s_val_tdata;
+  logic         s_val_tvalid;
+  logic         s_val_tready;
+  logic         s_val_tlast;
+  logic [255:0] s_lvl_tdata;
+  logic         s_lvl_tvalid;
+  logic         s_lvl_tready;
+  logic         s_lvl_tlast;
+  logic [255:0] s_sel_tdata;
+  logic         s_sel_tvalid;
+  logic         s_sel_tready;
+  logic         s_sel_tlast;
+
+  logic [255:0] m_out_tdata;
+  logic [7:0]   m_out_tuser;
+  logic [31:0]  m_out_tkeep;
+  logic         m_out_tvalid;
+  logic         m_out_tready = 1'b0;
+  logic         m_out_tlast;
+
+  logic [7:0]   s_axil_awaddr = '0;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata = '0;
+  logic [3:0]   s_axil_wstrb = '0;
+  logic         s_axil_wvalid = 1'b0;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready = 1'b0;
+  logic [7:0]   s_axil_araddr = '0;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready = 1'b0;
+
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  harstad_skd dut (.*);
+
+  // ------------------------------------------------------------------------
+  // Run options and clock
+  // ------------------------------------------------------------------------
+
+  string        test_name;
+  string        case_dir;
+  int           seed = 1;
+  real          period_ns = 1.176;
+  realtime      half_period;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "smoke";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_period = period_ns * 0.5ns;
+    forever #(half_period) clk = ~clk;
+  end
+
+  // axil_phase is 1 in every other core cycle, from the tile's divider
+  always @(posedge clk)
+    axil_phase <= ~axil_phase;
+
+  // ------------------------------------------------------------------------
+  // Case memories
+  // ------------------------------------------------------------------------
+
+  logic [256:0] lvl_mem  [MAX_BEATS];
+  logic [256:0] val_mem  [MAX_BEATS];
+  logic [256:0] sel_mem  [MAX_BEATS];
+  logic [63:0]  exp_mem  [MAX_EXPECTED];
+  logic [383:0] page_mem [MAX_PAGES];
+  logic [159:0] meta_mem [1];
+
+  int page_count;
+  int stream_words [STREAMS];
+  int expected_words;
+  int page_first [STREAMS][MAX_PAGES + 1];
+  int exp_first [MAX_PAGES + 1];
+
+  function automatic logic [256:0] stream_word(int stream, int index);
+    case (stream)
+      LVL:     return lvl_mem[index];
+      VAL:     return val_mem[index];
+      default: return sel_mem[index];
+    endcase
+  endfunction
+
+  function automatic int field(int page, int index);
+    return int'(page_mem[page][16 * index +: 16]);
+  endfunction
+
+  function automatic string page_name(int page);
+    string name;
+    int length;
+    name = $sformatf("%s", page_mem[page][383:256]);
+    length = name.len();
+    while (length > 0 && name[length - 1] == " ")
+      length--;
+    return name.substr(0, length - 1);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Bench state, written only by the clocked process below
+  // ------------------------------------------------------------------------
+
+  int           cycle = 0;
+  logic         src_valid [STREAMS] = '{default: 1'b0};
+  logic [256:0] src_word [STREAMS] = '{default: '0};
+  int           ptr [STREAMS] = '{0, 0, 0};
+  int           pages_in [STREAMS] = '{0, 0, 0};
+  int           start_wait [STREAMS] = '{0, 0, 0};
+  int           beat_wait [STREAMS] = '{0, 0, 0};
+  int unsigned  rng_state = 32'h1234_5678;
+  int unsigned  thread_rng = 32'h9E37_79B9;
+
+  int           out_pages = 0;
+  int           exp_ptr = 0;
+  int           page_slots = 0;
+  longint       slots_total = 0;
+  int           pages_total = 0;
+  int           error_pages_total = 0;
+  logic [6:0]   page_must [MAX_PAGES];
+  logic [6:0]   page_may [MAX_PAGES];
+  logic [6:0]   error_must = '0;
+  logic [6:0]   error_may = '0;
+  int           last_transfer = 0;
+  logic         out_held = 1'b0;
+  logic [256+8+32:0] out_held_word;
+
+  // latency
+  logic         measure_armed = 1'b0;
+  int           measure_page;
+  int           measure_slot;
+  int           measure_cycle;
+  int           latency_worst = -1;
+  int           latency_count = 0;
+  int           measured_page = -1;
+
+  // workload windows
+  int           take_first_cycle = -1;
+  int           take_last_cycle = -1;
+  longint       take_slots = 0;
+  int           take_first_slots = 0;
+  int           skip_first_cycle = -1;
+  int           skip_last_cycle = -1;
+  longint       skip_runs = 0;
+
+  // AXI4-Lite master
+  logic         axil_busy = 1'b0;
+  logic         aw_left = 1'b0;
+  logic         w_left = 1'b0;
+  logic         ar_left = 1'b0;
+  logic         b_left = 1'b0;
+  logic         r_left = 1'b0;
+  int           axil_served = 0;
+  logic [1:0]   got_bresp;
+  logic [1:0]   got_rresp;
+  logic [31:0]  got_rdata;
+  logic         got_aborted;
+  logic [41:0]  axil_sample;
+  logic         axil_sample_valid = 1'b0;
+  logic         b_stall = 1'b0;
+  logic         r_stall = 1'b0;
+  logic [1:0]   b_stall_word;
+  logic [34:0]  r_stall_word;
+
+  // reset windows
+  int           core_low_edges = 0;
+  int           core_high_edges = 0;
+  int           core_last_low = 0;
+  int           axil_low_edges = 0;
+  int           axil_high_edges = 0;
+  int           axil_last_low = 0;
+  int           rewind_served = 0;
+
+  // ------------------------------------------------------------------------
+  // Controls, written only by the test process at falling edges
+  // ------------------------------------------------------------------------
+
+  int           page_gate = 0;
+  int           stream_gate [STREAMS] = '{MAX_PAGES, MAX_PAGES, MAX_PAGES};
+  int           gap_percent = 0;
+  int           stall_percent = 0;
+  int           response_stall_percent = 0;
+  int           ready_mode = 0;          // 0 random, 1 held low, 2 held high
+  logic         source_hold = 1'b0;
+  logic         axil_hold = 1'b0;
+  logic         random_inputs = 1'b0;
+  logic         monitor_on = 1'b0;
+  logic         windows_on = 1'b0;
+  int           rewind_request = 0;
+  int           axil_request = 0;
+  logic         req_write;
+  logic         req_read;
+  logic [7:0]   req_waddr;
+  logic [7:0]   req_raddr;
+  logic [31:0]  req_wdata;
+  logic [3:0]   req_wstrb;
+
+  // ------------------------------------------------------------------------
+  // Failures
+  // ------------------------------------------------------------------------
+
+  int failures = 0;
+
+  task automatic fail(string text);
+    failures++;
+    $display("BENCH FAIL %s (cycle %0d, %s)", text, cycle, test_name);
+    if (failures >= 5)
+      $finish;
+  endtask
+
+  function automatic int unsigned bench_random();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int unsigned thread_random();
+    thread_rng ^= thread_rng << 13;
+    thread_rng ^= thread_rng >> 17;
+    thread_rng ^= thread_rng << 5;
+    return thread_rng;
+  endfunction
+
+  function automatic logic chance(int percent);
+    return (bench_random() % 100) < percent;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Page start rules of each source
+  // ------------------------------------------------------------------------
+
+  function automatic logic page_may_start(int stream, int page);
+    int flags;
+    flags = field(page, F_FLAGS);
+    if (page >= page_gate || page >= stream_gate[stream])
+      return 1'b0;
+    if ((flags & SERIAL) != 0 && out_pages < page)
+      return 1'b0;
+    if ((flags & VAL_FIRST) != 0 && stream != VAL && pages_in[VAL] <= page)
+      return 1'b0;
+    if ((flags & SEL_AFTER) != 0 && stream == SEL && (pages_in[LVL] <= page || pages_in[VAL] <= page))
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int start_delay(int stream, int page);
+    int delay;
+    delay = field(page, F_DELAY + stream);
+    if (stream == SEL && (field(page, F_FLAGS) & SEL_AFTER) != 0)
+      delay += field(page, F_SETTLE);
+    return delay;
+  endfunction
+
+  function automatic int beat_gap(int stream, int page, int beat);
+    int measured;
+    if (stream != SEL || (field(page, F_FLAGS) & MEASURE) == 0)
+      return 0;
+    measured = field(page, F_BEAT);
+    if (beat == measured && beat > 0)
+      return field(page, F_PRE_GAP);
+    if (beat == measured + 1)
+      return field(page, F_POST_GAP);
+    return 0;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Clocked bench: sources, output monitor, AXI4-Lite master, checks
+  // ------------------------------------------------------------------------
+
+  logic src_ready [STREAMS];
+  assign src_ready[LVL] = s_lvl_tready;
+  assign src_ready[VAL] = s_val_tready;
+  assign src_ready[SEL] = s_sel_tready;
+
+  assign s_lvl_tvalid = src_valid[LVL];
+  assign s_val_tvalid = src_valid[VAL];
+  assign s_sel_tvalid = src_valid[SEL];
+  assign {s_lvl_tlast, s_lvl_tdata} = src_word[LVL];
+  assign {s_val_tlast, s_val_tdata} = src_word[VAL];
+  assign {s_sel_tlast, s_sel_tdata} = src_word[SEL];
+
+  task automatic source_step(int stream);
+    int page;
+    int beat;
+    logic accepted;
+    logic offer;
+
+    accepted = src_valid[stream] && src_ready[stream];
+    if (accepted) begin
+      page = pages_in[stream];
+      beat = ptr[stream] - page_first[stream][page];
+      if (stream == SEL && (field(page, F_FLAGS) & MEASURE) != 0 && beat == field(page, F_BEAT)) begin
+        measure_armed = 1'b1;
+        measure_page = page;
+        measure_slot = field(page, F_SLOT);
+        measure_cycle = cycle;
+      end
+      ptr[stream]++;
+      beat_wait[stream] = 0;
+      if (src_word[stream][256]) begin
+        pages_in[stream]++;
+        start_wait[stream] = 0;
+      end
+      last_transfer = cycle;
+    end else begin
+      beat_wait[stream]++;
+    end
+
+    // a core reset drops every source, which restarts its page afterwards
+    if (source_hold) begin
+      src_valid[stream] <= 1'b0;
+      return;
+    end
+
+    // hold an offered beat until it is taken
+    if (src_valid[stream] && !accepted)
+      return;
+
+    offer = 1'b0;
+    page = pages_in[stream];
+    if (ptr[stream] < stream_words[stream] && page < page_count) begin
+      beat = ptr[stream] - page_first[stream][page];
+      if (beat == 0) begin
+        if (page_may_start(stream, page)) begin
+          if (start_wait[stream] >= start_delay(stream, page))
+            offer = 1'b1;
+          start_wait[stream]++;
+        end
+      end else if (beat_wait[stream] >= beat_gap(stream, page, beat)) begin
+        offer = 1'b1;
+      end
+      if (offer && (field(page, F_FLAGS) & NO_GAPS) == 0 && chance(gap_percent))
+        offer = 1'b0;
+    end
+    src_valid[stream] <= offer;
+    if (offer)
+      src_word[stream] <= stream_word(stream, ptr[stream]);
+  endtask
+
+  task automatic monitor_beat();
+    int filled;
+    logic gap;
+    logic [63:0] expected;
+    logic [31:0] value;
+    logic null_bit;
+    logic checked;
+    int flags;
+
+    filled = 0;
+    gap = 1'b0;
+    for (int slot = 0; slot < 8; slot++) begin
+      case (m_out_tkeep[4 * slot +: 4])
+        4'hF: begin
+          if (gap)
+            fail($sformatf("page %0d: filled slot %0d above an empty one, tkeep %h", out_pages, slot, m_out_tkeep));
+          filled++;
+        end
+        4'h0: gap = 1'b1;
+        default: fail($sformatf("page %0d: tkeep %h splits slot %0d", out_pages, m_out_tkeep, slot));
+      endcase
+    end
+    for (int slot = filled; slot < 8; slot++)
+      if (m_out_tuser[slot])
+        fail($sformatf("page %0d: null bit of unfilled slot %0d set", out_pages, slot));
+    if (filled == 0 && !m_out_tlast)
+      fail($sformatf("page %0d: empty beat without TLAST", out_pages));
+    if (out_pages >= page_count) begin
+      fail($sformatf("output beat after the last page (%0d pages)", page_count));
+      return;
+    end
+
+    flags = field(out_pages, F_FLAGS);
+    checked = exp_mem[exp_first[out_pages + 1] - 1][62];
+    for (int slot = 0; slot < filled; slot++) begin
+      value = m_out_tdata[32 * slot +: 32];
+      null_bit = m_out_tuser[slot];
+      if (null_bit && value != 0)
+        fail($sformatf("page %0d slot %0d: null slot carries %h", out_pages, page_slots, value));
+      if (checked) begin
+        expected = exp_mem[exp_ptr];
+        if (expected[63]) begin
+          fail($sformatf("page %0d (%s): extra slot %0d, value %h null %0d", out_pages,
+                         page_name(out_pages), page_slots, value, null_bit));
+        end else begin
+          if (expected[32] != null_bit || expected[31:0] != value)
+            fail($sformatf("page %0d (%s) slot %0d: got %h null %0d, expected %h null %0d", out_pages,
+                           page_name(out_pages), page_slots, value, null_bit, expected[31:0], expected[32]));
+          exp_ptr++;
+        end
+      end
+      page_slots++;
+    end
+    slots_total += longint'(filled);
+
+    // latency from the measured selection beat
+    if (measure_armed && measure_page == out_pages && filled > 0
+        && measure_slot >= page_slots - filled && measure_slot < page_slots) begin
+      $display("latency %s %0d", page_name(out_pages), cycle - measure_cycle);
+      if (cycle - measure_cycle > latency_worst)
+        latency_worst = cycle - measure_cycle;
+      latency_count++;
+      measured_page = out_pages;
+      measure_armed = 1'b0;
+    end
+
+    // Workload windows, taken at the output port. The take window opens at the
+    // first take-phase beat that carries slots and closes at the last one, and
+    // take_rate divides the slots after the opening beat by LANES times the
+    // cycles between the two beats. The skip window opens at the TLAST beat of
+    // the first skip page and closes at the TLAST beat of the last, and
+    // skip_cost divides its cycles by the value runs of the skip pages after
+    // the first, so that the fill of the first page is left out.
+    if (field(out_pages, F_TAG) == TAG_TAKE && filled > 0) begin
+      if (take_first_cycle < 0) begin
+        take_first_cycle = cycle;
+        take_first_slots = filled;
+      end
+      take_last_cycle = cycle;
+      take_slots += longint'(filled);
+    end
+
+    if (m_out_tlast) begin
+      if (checked && !exp_mem[exp_ptr][63])
+        fail($sformatf("page %0d (%s): TLAST after %0d slots, expected %0d", out_pages,
+                       page_name(out_pages), page_slots, exp_first[out_pages + 1] - 1 - exp_first[out_pages]));
+      if ((flags & MEASURE) != 0 && measured_page != out_pages)
+        fail($sformatf("page %0d (%s): no latency measured", out_pages, page_name(out_pages)));
+      if (field(out_pages, F_TAG) == TAG_SKIP) begin
+        if (skip_first_cycle < 0)
+          skip_first_cycle = cycle;
+        else
+          skip_runs += longint'(field(out_pages, F_RUNS));
+        skip_last_cycle = cycle;
+      end
+      page_must[out_pages] = exp_mem[exp_first[out_pages + 1] - 1][6:0];
+      page_may[out_pages] = exp_mem[exp_first[out_pages + 1] - 1][14:8];
+      error_must |= page_must[out_pages];
+      error_may |= page_may[out_pages];
+      if (page_must[out_pages] != 0)
+        error_pages_total++;
+      pages_total++;
+      out_pages++;
+      exp_ptr = exp_first[out_pages];
+      page_slots = 0;
+    end
+  endtask
+
+  task automatic axil_step();
+    logic [41:0] sample;
+
+    // outputs of the AXI4-Lite domain change only after an AXI4-Lite edge
+    sample = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
+              s_axil_rvalid, s_axil_rdata, s_axil_rresp, irq};
+    if (axil_phase && axil_sample_valid && axil_rst_n && axil_high_edges > 4 && sample !== axil_sample)
+      fail($sformatf("AXI4-Lite outputs moved at a core edge without an AXI4-Lite edge: %h -> %h",
+                     axil_sample, sample));
+    axil_sample = sample;
+    axil_sample_valid = !axil_phase;
+
+    if (!axil_phase)
+      return;
+
+    if (random_inputs) begin
+      s_axil_awvalid <= chance(50);
+      s_axil_awaddr <= 8'(bench_random());
+      s_axil_wvalid <= chance(50);
+      s_axil_wdata <= bench_random();
+      s_axil_wstrb <= 4'(bench_random());
+      s_axil_arvalid <= chance(50);
+      s_axil_araddr <= 8'(bench_random());
+      s_axil_bready <= chance(50);
+      s_axil_rready <= chance(50);
+      return;
+    end
+    if (!monitor_on) begin
+      s_axil_awvalid <= 1'b0;
+      s_axil_wvalid <= 1'b0;
+      s_axil_arvalid <= 1'b0;
+      s_axil_bready <= 1'b0;
+      s_axil_rready <= 1'b0;
+      return;
+    end
+
+    // responses held until taken
+    if (b_stall && (!s_axil_bvalid || s_axil_bresp !== b_stall_word) && axil_rst_n && axil_high_edges > 4)
+      fail("AXI4-Lite write response changed before it was taken");
+    if (r_stall && (!s_axil_rvalid || {s_axil_rdata, s_axil_rresp} !== r_stall_word[33:0]) && axil_rst_n
+        && axil_high_edges > 4)
+      fail("AXI4-Lite read response changed before it was taken");
+    b_stall = s_axil_bvalid && !s_axil_bready;
+    b_stall_word = s_axil_bresp;
+    r_stall = s_axil_rvalid && !s_axil_rready;
+    r_stall_word = {1'b0, s_axil_rdata, s_axil_rresp};
+
+    if (s_axil_awvalid && s_axil_awready)
+      aw_left = 1'b0;
+    if (s_axil_wvalid && s_axil_wready)
+      w_left = 1'b0;
+    if (s_axil_arvalid && s_axil_arready)
+      ar_left = 1'b0;
+    if (s_axil_bvalid && s_axil_bready) begin
+      if (!b_left || aw_left || w_left)
+        fail("AXI4-Lite write response without a write");
+      got_bresp = s_axil_bresp;
+      b_left = 1'b0;
+      last_transfer = cycle;
+    end
+    if (s_axil_rvalid && s_axil_rready) begin
+      if (!r_left || ar_left)
+        fail("AXI4-Lite read response without a read");
+      got_rdata = s_axil_rdata;
+      got_rresp = s_axil_rresp;
+      r_left = 1'b0;
+      last_transfer = cycle;
+    end
+
+    if (axil_hold && axil_busy) begin
+      {aw_left, w_left, ar_left, b_left, r_left} = '0;
+      axil_busy = 1'b0;
+      got_aborted = 1'b1;
+      axil_served = axil_request;
+    end
+    if (axil_busy && !(aw_left || w_left || ar_left || b_left || r_left)) begin
+      axil_busy = 1'b0;
+      axil_served = axil_request;
+    end
+    if (!axil_busy && !axil_hold && axil_served != axil_request) begin
+      aw_left = req_write;
+      w_left = req_write;
+      b_left = req_write;
+      ar_left = req_read;
+      r_left = req_read;
+      got_aborted = 1'b0;
+      axil_busy = 1'b1;
+    end
+
+    s_axil_awvalid <= aw_left;
+    s_axil_awaddr <= req_waddr;
+    s_axil_wvalid <= w_left;
+    s_axil_wdata <= req_wdata;
+    s_axil_wstrb <= req_wstrb;
+    s_axil_arvalid <= ar_left;
+    s_axil_araddr <= req_raddr;
+    s_axil_bready <= !axil_hold && !chance(response_stall_percent);
+    s_axil_rready <= !axil_hold && !chance(response_stall_percent);
+  endtask
+
+  always @(posedge clk) begin
+    logic output_accepted;
+
+    // reset windows: ports closed from E3 of a reset to R4 of its release
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      if (core_low_edges != 0)
+        core_last_low = core_low_edges;
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+    if (!axil_rst_n) begin
+      axil_low_edges++;
+      axil_high_edges = 0;
+    end else begin
+      if (axil_low_edges != 0)
+        axil_last_low = axil_low_edges;
+      axil_low_edges = 0;
+      axil_high_edges++;
+    end
+    if (windows_on && (core_low_edges >= 4 || rst_n && core_high_edges <= 4 && core_last_low >= 4)) begin
+      if (s_lvl_tready || s_val_tready || s_sel_tready || m_out_tvalid)
+        fail($sformatf("core port open during reset: ready %b%b%b out valid %b",
+                       s_lvl_tready, s_val_tready, s_sel_tready, m_out_tvalid));
+    end
+    if (windows_on && (axil_low_edges >= 4 || axil_rst_n && axil_high_edges <= 4 && axil_last_low >= 4)) begin
+      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid || irq)
+        fail("AXI4-Lite port or irq open during reset");
+    end
+
+    // output beats
+    output_accepted = m_out_tvalid && m_out_tready;
+    if (monitor_on && out_held && rst_n && core_high_edges > 2) begin
+      if (!m_out_tvalid || {m_out_tlast, m_out_tuser, m_out_tkeep, m_out_tdata} !== out_held_word)
+        fail("output beat changed before it was taken");
+    end
+    out_held = m_out_tvalid && !m_out_tready;
+    out_held_word = {m_out_tlast, m_out_tuser, m_out_tkeep, m_out_tdata};
+    if (monitor_on && output_accepted) begin
+      monitor_beat();
+      last_transfer = cycle;
+    end
+
+    // restart of every page after a core reset
+    if (rewind_served != rewind_request) begin
+      rewind_served = rewind_request;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        ptr[stream] = page_first[stream][out_pages];
+        pages_in[stream] = out_pages;
+        start_wait[stream] = 0;
+        beat_wait[stream] = 0;
+      end
+      exp_ptr = exp_first[out_pages];
+      page_slots = 0;
+      measure_armed = 1'b0;
+    end
+
+    // sources
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (random_inputs) begin
+        src_valid[stream] <= chance(50);
+        src_word[stream] <= {1'(bench_random()), {8{bench_random()}}};
+      end else begin
+        source_step(stream);
+      end
+    end
+
+    // output ready
+    case (ready_mode)
+      1:       m_out_tready <= 1'b0;
+      2:       m_out_tready <= 1'b1;
+      default: m_out_tready <= !chance(stall_percent);
+    endcase
+    if (random_inputs)
+      m_out_tready <= chance(50);
+
+    axil_step();
+    cycle++;
+  end
+
+  // ------------------------------------------------------------------------
+  // Test process tasks, all at falling edges
+  // ------------------------------------------------------------------------
+
+  logic        traffic_on = 1'b0;
+  logic        traffic_running = 1'b0;
+  logic [31:0] scratch_model = '0;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_pages(int count, int limit = 200000);
+    int start;
+    start = cycle;
+    while (out_pages < count) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("watchdog: %0d of %0d pages closed after %0d cycles", out_pages, count, limit));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic axil_access(input logic do_write, input logic [7:0] waddr, input logic [31:0] wdata,
+                             input logic [3:0] wstrb, input logic do_read, input logic [7:0] raddr,
+                             output logic [1:0] bresp, output logic [31:0] rdata, output logic [1:0] rresp,
+                             output logic aborted);
+    int start;
+    @(negedge clk);
+    req_write = do_write;
+    req_waddr = waddr;
+    req_wdata = wdata;
+    req_wstrb = wstrb;
+    req_read = do_read;
+    req_raddr = raddr;
+    axil_request++;
+    start = cycle;
+    while (axil_served != axil_request) begin
+      @(negedge clk);
+      if (cycle - start > 400) begin
+        fail($sformatf("watchdog: AXI4-Lite access to %h not answered", do_write ? waddr : raddr));
+        $finish;
+      end
+    end
+    bresp = got_bresp;
+    rdata = got_rdata;
+    rresp = got_rresp;
+    aborted = got_aborted;
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] data);
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic aborted;
+    axil_access(1'b0, 8'h0, 32'h0, 4'h0, 1'b1, addr, bresp, data, rresp, aborted);
+    if (rresp != OKAY)
+      fail($sformatf("read of %h answered %b", addr, rresp));
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strobes = 4'hF);
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    logic aborted;
+    axil_access(1'b1, addr, data, strobes, 1'b0, 8'h0, bresp, rdata, rresp, aborted);
+    if (bresp != OKAY)
+      fail($sformatf("write of %h answered %b", addr, bresp));
+  endtask
+
+  task automatic expect_reg(input logic [7:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+  endtask
+
+  task automatic check_reset_values(string what);
+    expect_reg(REG_ID, ID_VALUE, what);
+    expect_reg(REG_ERROR, 32'h0, what);
+    expect_reg(REG_IRQ_ENABLE, 32'h0, what);
+    expect_reg(REG_STATUS, 32'h0, what);
+    expect_reg(REG_PAGE_COUNT, 32'h0, what);
+    expect_reg(REG_SLOT_COUNT, 32'h0, what);
+    expect_reg(REG_ERROR_PAGES, 32'h0, what);
+    expect_reg(REG_SCRATCH, 32'h0, what);
+  endtask
+
+  // error register against the pages closed since it was last cleared
+  task automatic check_error_register(string what);
+    logic [31:0] data;
+    reg_read(REG_ERROR, data);
+    if ((data[6:0] & error_must) != error_must || (data & ~{25'b0, error_must | error_may}) != 0)
+      fail($sformatf("%s: ERROR reads %h, must hold %h, may hold %h", what, data, error_must, error_may));
+    if (data != 0)
+      reg_write(REG_ERROR, data);
+    error_must = '0;
+    error_may = '0;
+  endtask
+
+  // counters since a snapshot
+  logic [31:0] snap_pages;
+  logic [31:0] snap_slots;
+  logic [31:0] snap_errors;
+  int          snap_bench_pages;
+  longint      snap_bench_slots;
+  int          snap_bench_errors;
+
+  task automatic take_snapshot();
+    wait_cycles(24);
+    reg_read(REG_PAGE_COUNT, snap_pages);
+    reg_read(REG_SLOT_COUNT, snap_slots);
+    reg_read(REG_ERROR_PAGES, snap_errors);
+    snap_bench_pages = pages_total;
+    snap_bench_slots = slots_total;
+    snap_bench_errors = error_pages_total;
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] data;
+    wait_cycles(24);
+    reg_read(REG_PAGE_COUNT, data);
+    if (data - snap_pages != 32'(pages_total - snap_bench_pages))
+      fail($sformatf("%s: PAGE_COUNT moved by %0d, %0d pages closed", what, data - snap_pages,
+                     pages_total - snap_bench_pages));
+    reg_read(REG_SLOT_COUNT, data);
+    if (data - snap_slots != 32'(slots_total - snap_bench_slots))
+      fail($sformatf("%s: SLOT_COUNT moved by %0d, %0d slots sent", what, data - snap_slots,
+                     slots_total - snap_bench_slots));
+    reg_read(REG_ERROR_PAGES, data);
+    if (data - snap_errors != 32'(error_pages_total - snap_bench_errors))
+      fail($sformatf("%s: ERROR_PAGE_COUNT moved by %0d, %0d error pages closed", what, data - snap_errors,
+                     error_pages_total - snap_bench_errors));
+  endtask
+
+  // the pin falls in the middle of a cycle; it is low at exactly `length` rising edges
+  task automatic core_reset_pulse(int length);
+    rst_n = 1'b0;
+    source_hold = 1'b1;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    source_hold = 1'b0;
+    rewind_request++;
+  endtask
+
+  task automatic axil_reset_pulse(int length);
+    axil_rst_n = 1'b0;
+    axil_hold = 1'b1;
+    repeat (length) @(negedge clk);
+    axil_rst_n = 1'b1;
+    axil_hold = 1'b0;
+    scratch_model = '0;
+  endtask
+
+  task automatic both_reset_pulse();
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    source_hold = 1'b1;
+    axil_hold = 1'b1;
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    source_hold = 1'b0;
+    rewind_request++;
+    repeat (AXIL_RESET_CYCLES - CORE_RESET_CYCLES) @(negedge clk);
+    axil_rst_n = 1'b1;
+    axil_hold = 1'b0;
+    scratch_model = '0;
+  endtask
+
+  task automatic start_run();
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    monitor_on = 1'b1;
+    windows_on = 1'b1;
+    wait_cycles(12);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    wait_cycles(8);
+  endtask
+
+  task automatic finish_run();
+    wait_pages(page_count);
+    for (int stream = 0; stream < STREAMS; stream++)
+      if (ptr[stream] != stream_words[stream])
+        fail($sformatf("input %0d: %0d of %0d beats taken", stream, ptr[stream], stream_words[stream]));
+    wait_cycles(16);
+    check_error_register("end of run");
+    check_counters("end of run");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Background AXI4-Lite traffic
+  // ------------------------------------------------------------------------
+
+  // Keep the traffic state in module variables, because the locals of a forked
+  // automatic task were seen to go wrong in Verilator 5.046. One copy runs at a time.
+  int          traffic_choice;
+  logic [31:0] traffic_wdata;
+  logic [31:0] traffic_rdata;
+  logic [1:0]  traffic_bresp;
+  logic [1:0]  traffic_rresp;
+  logic        traffic_aborted;
+
+  task traffic();
+    traffic_running = 1'b1;
+    while (traffic_on) begin
+      traffic_choice = int'(thread_random() >> 16) % 4;
+      traffic_wdata = thread_random();
+      if (traffic_choice == 0) begin
+        axil_access(1'b0, 8'h0, 32'h0, 4'h0, 1'b1, REG_ID, traffic_bresp, traffic_rdata, traffic_rresp,
+                    traffic_aborted);
+        if (!traffic_aborted && (traffic_rdata != ID_VALUE || traffic_rresp != OKAY))
+          fail($sformatf("ID reads %h (%b)", traffic_rdata, traffic_rresp));
+      end else if (traffic_choice == 1) begin
+        axil_access(1'b1, REG_SCRATCH, traffic_wdata, 4'hF, 1'b0, 8'h0, traffic_bresp, traffic_rdata,
+                    traffic_rresp, traffic_aborted);
+        if (!traffic_aborted)
+          scratch_model = traffic_wdata;
+      end else if (traffic_choice == 2) begin
+        axil_access(1'b0, 8'h0, 32'h0, 4'h0, 1'b1, REG_SCRATCH, traffic_bresp, traffic_rdata, traffic_rresp,
+                    traffic_aborted);
+        if (!traffic_aborted && traffic_rdata != scratch_model)
+          fail($sformatf("SCRATCH reads %h, expected %h", traffic_rdata, scratch_model));
+      end else begin
+        axil_access(1'b0, 8'h0, 32'h0, 4'h0, 1'b1, REG_STATUS, traffic_bresp, traffic_rdata, traffic_rresp,
+                    traffic_aborted);
+        if (!traffic_aborted && (traffic_rdata[31:2] != 0 || traffic_rresp != OKAY))
+          fail($sformatf("STATUS reads %h", traffic_rdata));
+      end
+      wait_cycles(int'(thread_random() >> 16) % 5);
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic traffic_start();
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+    wait_cycles(1);
+  endtask
+
+  task automatic traffic_stop();
+    traffic_on = 1'b0;
+    while (traffic_running)
+      @(negedge clk);
+  endtask
+
+  // wait, at a falling edge, for a cycle in which valid and ready of a port are both high
+  task automatic wait_handshake(int port, string what);
+    int start;
+    start = cycle;
+    forever begin
+      @(negedge clk);
+      case (port)
+        0: if (s_lvl_tvalid && s_lvl_tready) return;
+        1: if (s_val_tvalid && s_val_tready) return;
+        2: if (s_sel_tvalid && s_sel_tready) return;
+        3: if (m_out_tvalid && m_out_tready) return;
+        4: if (axil_phase && s_axil_arvalid && s_axil_arready) return;
+        5: if (axil_phase && s_axil_awvalid && s_axil_awready) return;
+        6: if (axil_phase && s_axil_rvalid && s_axil_rready) return;
+        default: if (axil_phase && s_axil_bvalid && s_axil_bready) return;
+      endcase
+      if (cycle - start > 20000) begin
+        fail($sformatf("no handshake on %s (port %0d) to reset against", what, port));
+        $finish;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------------
+
+  task automatic run_free(int gaps, int stalls);
+    gap_percent = gaps;
+    stall_percent = stalls;
+    start_run();
+    take_snapshot();
+    page_gate = page_count;
+    finish_run();
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] data;
+    gap_percent = 10;
+    stall_percent = 10;
+    start_run();
+    take_snapshot();
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+    for (int page = 0; page < page_count; page++) begin
+      page_gate = page + 1;
+      wait_pages(page + 1);
+      wait_cycles(24);
+      reg_read(REG_ERROR, data);
+      if (page_must[page] != 0) begin
+        if ((data[6:0] & page_must[page]) != page_must[page] || (data & ~{25'b0, page_must[page] | page_may[page]}) != 0)
+          fail($sformatf("page %0d (%s): ERROR reads %h, must hold %h, may hold %h", page, page_name(page),
+                         data, page_must[page], page_may[page]));
+        if (!irq)
+          fail($sformatf("page %0d (%s): irq low after an error", page, page_name(page)));
+        reg_write(REG_ERROR, data);
+        expect_reg(REG_ERROR, 32'h0, "after clearing");
+        wait_cycles(6);
+        if (irq)
+          fail($sformatf("page %0d (%s): irq high after clearing", page, page_name(page)));
+      end else begin
+        if (data != 0)
+          fail($sformatf("page %0d (%s): ERROR reads %h after a good page", page, page_name(page), data));
+        if (irq)
+          fail($sformatf("page %0d (%s): irq high after a good page", page, page_name(page)));
+      end
+      expect_reg(REG_ERROR_PAGES, 32'(error_pages_total - snap_bench_errors) + snap_errors, "error pages");
+    end
+    error_must = '0;
+    error_may = '0;
+    finish_run();
+  endtask
+
+  task automatic run_axil();
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    logic [31:0] data;
+    logic [31:0] merged;
+    logic aborted;
+    int busy_seen;
+    int page;
+    int irq_cycle;
+    int base;
+
+    gap_percent = 0;
+    stall_percent = 0;
+    response_stall_percent = 30;
+    start_run();
+    check_reset_values("after reset");
+
+    // byte strobes
+    reg_write(REG_SCRATCH, 32'hFFFF_FFFF);
+    merged = 32'hFFFF_FFFF;
+    for (int strobes = 0; strobes < 16; strobes++) begin
+      data = {4{8'(strobes * 17 + 3)}};
+      reg_write(REG_SCRATCH, data, 4'(strobes));
+      for (int lane = 0; lane < 4; lane++)
+        if (strobes[lane])
+          merged[8 * lane +: 8] = data[8 * lane +: 8];
+      expect_reg(REG_SCRATCH, merged, $sformatf("strobes %b", 4'(strobes)));
+    end
+
+    // read-only registers keep their values and answer OKAY
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_PAGE_COUNT, 32'h1234);
+    reg_write(REG_SLOT_COUNT, 32'h1234);
+    reg_write(REG_ERROR_PAGES, 32'h1234);
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    expect_reg(REG_STATUS, 32'h0, "STATUS after a write");
+    expect_reg(REG_PAGE_COUNT, 32'h0, "PAGE_COUNT after a write");
+    expect_reg(REG_SLOT_COUNT, 32'h0, "SLOT_COUNT after a write");
+    expect_reg(REG_ERROR_PAGES, 32'h0, "ERROR_PAGE_COUNT after a write");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_reg(REG_IRQ_ENABLE, 32'h7F, "IRQ_ENABLE holds bits 6:0");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // unmapped offsets
+    for (int offset = 32; offset < 256; offset += 4) begin
+      axil_access(1'b1, 8'(offset), 32'hFFFF_FFFF, 4'hF, 1'b0, 8'h0, bresp, rdata, rresp, aborted);
+      if (bresp != SLVERR)
+        fail($sformatf("write of unmapped %h answered %b", offset, bresp));
+      axil_access(1'b0, 8'h0, 32'h0, 4'h0, 1'b1, 8'(offset), bresp, rdata, rresp, aborted);
+      if (rresp != SLVERR || rdata != 0)
+        fail($sformatf("read of unmapped %h gave %h (%b)", offset, rdata, rresp));
+    end
+    expect_reg(REG_SCRATCH, merged, "SCRATCH after unmapped writes");
+
+    // read and write of one register in one cycle
+    axil_access(1'b1, REG_SCRATCH, 32'hA5A5_0001, 4'hF, 1'b1, REG_SCRATCH, bresp, rdata, rresp, aborted);
+    if (rdata != merged || bresp != OKAY || rresp != OKAY)
+      fail($sformatf("read beside a write gave %h, expected the old %h", rdata, merged));
+    expect_reg(REG_SCRATCH, 32'hA5A5_0001, "SCRATCH after the paired write");
+
+    // accesses meeting page starts, busy seen during a long page
+    take_snapshot();
+    scratch_model = 32'hA5A5_0001;
+    traffic_start();
+    page_gate = 2;
+    busy_seen = 0;
+    wait_cycles(80);
+    traffic_stop();
+    while (out_pages < 1) begin
+      reg_read(REG_STATUS, data);
+      if (data[0])
+        busy_seen++;
+    end
+    if (busy_seen == 0)
+      fail("STATUS.BUSY never read 1 during a 3,000-row page");
+    traffic_start();
+    wait_pages(2);
+    traffic_stop();
+    wait_cycles(30);
+    expect_reg(REG_STATUS, 32'h0, "STATUS when idle");
+    check_counters("after two pages");
+
+    // irq follows ERROR and IRQ_ENABLE
+    page = 2;
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    page_gate = page + 1;
+    wait_pages(page + 1);
+    wait_cycles(24);
+    if (irq)
+      fail("irq high with IRQ_ENABLE clear");
+    expect_reg(REG_ERROR, 32'h20, "SEL_LENGTH page");
+    reg_write(REG_IRQ_ENABLE, 32'h20);
+    wait_cycles(6);
+    if (!irq)
+      fail("irq low with the error enabled");
+    axil_access(1'b1, REG_ERROR, 32'h20, 4'hF, 1'b1, REG_ERROR, bresp, rdata, rresp, aborted);
+    if (rdata != 32'h20)
+      fail($sformatf("ERROR read beside its clear gave %h, expected 20", rdata));
+    expect_reg(REG_ERROR, 32'h0, "ERROR after the paired clear");
+    wait_cycles(6);
+    if (irq)
+      fail("irq high after clearing");
+    error_must = '0;
+    error_may = '0;
+
+    // clear meeting a new error: calibrate the irq time, then sweep the clear around it
+    page = 3;
+    wait_cycles(int'(axil_phase));
+    base = cycle;
+    page_gate = page + 1;
+    irq_cycle = -1;
+    while (irq_cycle < 0) begin
+      @(negedge clk);
+      if (irq)
+        irq_cycle = cycle - base;
+      if (cycle - base > 2000) begin
+        fail("irq never rose on the calibration page");
+        $finish;
+      end
+    end
+    wait_pages(page + 1);
+    reg_write(REG_ERROR, 32'h7F);
+    $display("clear sweep: irq %0d cycles after the page start", irq_cycle);
+    for (int offset = -7; offset <= 7; offset++) begin
+      logic irq_seen;
+      page++;
+      wait_cycles(30);
+      wait_cycles(int'(axil_phase));
+      base = cycle;
+      page_gate = page + 1;
+      irq_seen = 1'b0;
+      while (cycle - base < irq_cycle - 6 + offset) begin
+        @(negedge clk);
+        irq_seen |= irq;
+      end
+      fork
+        reg_write(REG_ERROR, 32'h20);
+        while (cycle - base < irq_cycle + 60) begin
+          @(negedge clk);
+          irq_seen |= irq;
+        end
+      join
+      wait_pages(page + 1);
+      wait_cycles(8);
+      reg_read(REG_ERROR, data);
+      if (data == 0 && !irq_seen)
+        fail($sformatf("clear %0d cycles from the error lost it", offset));
+      if (data != 0)
+        reg_write(REG_ERROR, data);
+    end
+    error_must = '0;
+    error_may = '0;
+    page++;
+
+    // AXI4-Lite reset released on each parity, then every register read back
+    for (int parity = 0; parity < 2; parity++) begin
+      while (axil_phase != 1'(parity))
+        @(negedge clk);
+      axil_reset_pulse(AXIL_RESET_CYCLES);
+      if (axil_phase != 1'(parity))
+        fail("AXI4-Lite reset released on the wrong phase");
+      check_reset_values($sformatf("after the AXI4-Lite reset released on phase %0d", parity));
+      reg_write(REG_SCRATCH, 32'h5A5A_0000 | parity);
+      expect_reg(REG_SCRATCH, 32'h5A5A_0000 | parity, "SCRATCH after a reset");
+    end
+    take_snapshot();
+    page_gate = page_count;
+    finish_run();
+  endtask
+
+  task automatic run_resets();
+    int page;
+    logic [31:0] data;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic aborted;
+    logic [31:0] before_pages;
+    logic [31:0] before_errors;
+    int closed_before;
+    int ready_at;
+    int fall_at;
+
+    gap_percent = 20;
+    stall_percent = 20;
+    response_stall_percent = 20;
+
+    // random stimulus before the first reset, both resets at their minimum lengths
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    random_inputs = 1'b1;
+    wait_cycles(40);
+    random_inputs = 1'b0;
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    source_hold = 1'b1;
+    axil_hold = 1'b1;
+    windows_on = 1'b1;
+    wait_cycles(CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    source_hold = 1'b0;
+    rewind_request++;
+    monitor_on = 1'b1;
+    wait_cycles(AXIL_RESET_CYCLES - CORE_RESET_CYCLES);
+    axil_rst_n = 1'b1;
+    axil_hold = 1'b0;
+    check_reset_values("after the first reset");
+    page_gate = 40;
+    traffic_start();
+
+    // core reset against each stream handshake
+    for (int port = 0; port < 4; port++) begin
+      wait_cycles(150);
+      wait_handshake(port, "a core port");
+      core_reset_pulse(CORE_RESET_CYCLES);
+    end
+
+    // a long core reset seen in STATUS, pages held back after it
+    traffic_stop();
+    page_gate = out_pages;
+    wait_cycles(50);
+    rst_n = 1'b0;
+    source_hold = 1'b1;
+    wait_cycles(10);
+    expect_reg(REG_STATUS, 32'h2, "STATUS during a core reset");
+    wait_cycles(4);
+    rst_n = 1'b1;
+    source_hold = 1'b0;
+    rewind_request++;
+    axil_access(1'b0, 8'h0, 32'h0, 4'h0, 1'b1, REG_STATUS, bresp, data, rresp, aborted);
+    wait_cycles(12);
+    expect_reg(REG_STATUS, 32'h0, "STATUS after a core reset");
+    page_gate = 40;
+
+    // core reset while the decoder is idle and a level page is partly loaded
+    page = out_pages;
+    stream_gate[VAL] = page + 1;
+    stream_gate[SEL] = page + 1;
+    stream_gate[LVL] = page + 2;
+    wait_pages(page + 1);
+    while (ptr[LVL] == page_first[LVL][page + 1])
+      @(negedge clk);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    stream_gate = '{MAX_PAGES, MAX_PAGES, MAX_PAGES};
+    traffic_start();
+
+    // AXI4-Lite reset against each channel handshake, released on both parities
+    for (int port = 4; port < 8; port++) begin
+      wait_cycles(60);
+      wait_handshake(port, "an AXI4-Lite channel");
+      axil_reset_pulse(AXIL_RESET_CYCLES + port % 2);
+    end
+
+    // both resets together
+    wait_cycles(100);
+    wait_handshake(1, "the value input");
+    both_reset_pulse();
+    wait_cycles(100);
+    traffic_stop();
+
+    // the rest of the normal pages
+    wait_pages(40);
+    check_error_register("after the normal pages");
+    take_snapshot();
+
+    // resets around the transfer of a page close into the AXI4-Lite domain
+    page = 40;
+    for (int sweep = 0; sweep < 24; sweep++) begin
+      int kind;
+      int offset;
+      logic transferred;
+      kind = sweep < 8 ? 0 : sweep < 17 ? 1 : 2;
+      offset = kind == 0 ? sweep - 3 : kind == 1 ? sweep - 12 : sweep - 20;
+      reg_read(REG_PAGE_COUNT, before_pages);
+      reg_read(REG_ERROR_PAGES, before_errors);
+      ready_mode = 1;
+      page_gate = page + 1;
+      for (int wait_count = 0; !(m_out_tvalid && m_out_tlast); wait_count++) begin
+        @(negedge clk);
+        if (wait_count > 5000) begin
+          fail("sweep page never offered its TLAST beat");
+          $finish;
+        end
+      end
+      closed_before = out_pages;
+      ready_at = offset < -1 ? -offset - 1 : 0;
+      fall_at = ready_at + 1 + offset;
+      for (int step = 0; step <= ready_at + 1 + (offset > 0 ? offset : 0); step++) begin
+        if (step == ready_at)
+          ready_mode = 2;
+        if (step == fall_at) begin
+          if (kind != 1)
+            rst_n = 1'b0;
+          if (kind != 0)
+            axil_rst_n = 1'b0;
+          source_hold = kind != 1;
+          axil_hold = kind != 0;
+        end
+        @(negedge clk);
+      end
+      transferred = out_pages > closed_before;
+      repeat (kind == 1 ? AXIL_RESET_CYCLES - 1 : CORE_RESET_CYCLES - 1) @(negedge clk);
+      if (kind != 1) begin
+        rst_n = 1'b1;
+        source_hold = 1'b0;
+        rewind_request++;
+      end
+      if (kind == 2)
+        repeat (AXIL_RESET_CYCLES - CORE_RESET_CYCLES) @(negedge clk);
+      if (kind != 0) begin
+        axil_rst_n = 1'b1;
+        axil_hold = 1'b0;
+        scratch_model = '0;
+      end
+      ready_mode = 0;
+      wait_pages(page + 1);
+      wait_cycles(30);
+      $display("reset sweep %s offset %0d: page closed before the reset %0d",
+               kind == 0 ? "core" : kind == 1 ? "axil" : "both", offset, transferred);
+      if (kind == 0) begin
+        expect_reg(REG_PAGE_COUNT, before_pages + 1, $sformatf("core reset %0d cycles from a close", offset));
+        expect_reg(REG_ERROR_PAGES, before_errors + 1, $sformatf("core reset %0d cycles from a close", offset));
+        expect_reg(REG_ERROR, 32'h20, $sformatf("core reset %0d cycles from a close", offset));
+        reg_write(REG_ERROR, 32'h7F);
+      end else begin
+        reg_read(REG_PAGE_COUNT, data);
+        if (offset <= 0 && data != 32'(!transferred) || data > 1)
+          fail($sformatf("AXI4-Lite reset %0d cycles from a close: PAGE_COUNT %0d", offset, data));
+        reg_read(REG_ERROR_PAGES, data);
+        if (offset <= 0 && data != 32'(!transferred) || data > 1)
+          fail($sformatf("AXI4-Lite reset %0d cycles from a close: ERROR_PAGE_COUNT %0d", offset, data));
+        reg_write(REG_ERROR, 32'h7F);
+      end
+      page++;
+    end
+    error_must = '0;
+    error_may = '0;
+    take_snapshot();
+    page_gate = page_count;
+    finish_run();
+  endtask
+
+  task automatic print_latency();
+    if (latency_count == 0)
+      fail("no latency measured");
+    else
+      $display("FIGURE select_latency %0d", latency_worst);
+  endtask
+
+  task automatic print_workload();
+    real rate;
+    real cost;
+    if (take_first_cycle < 0 || take_last_cycle <= take_first_cycle || skip_runs == 0) begin
+      fail("workload windows not seen");
+      return;
+    end
+    rate = real'(take_slots - longint'(take_first_slots)) / (real'(LANES) * real'(take_last_cycle - take_first_cycle));
+    cost = real'(skip_last_cycle - skip_first_cycle) / real'(skip_runs);
+    $display("take phase: %0d slots from cycle %0d to %0d", take_slots, take_first_cycle, take_last_cycle);
+    $display("skip phase: %0d runs from cycle %0d to %0d", skip_runs, skip_first_cycle, skip_last_cycle);
+    $display("FIGURE take_rate %0.3f", rate);
+    $display("FIGURE skip_cost %0.3f", cost);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------------
+
+  task automatic load_cases();
+    int page;
+    $readmemh({case_dir, "/lvl.hex"}, lvl_mem);
+    $readmemh({case_dir, "/val.hex"}, val_mem);
+    $readmemh({case_dir, "/sel.hex"}, sel_mem);
+    $readmemh({case_dir, "/exp.hex"}, exp_mem);
+    $readmemh({case_dir, "/pages.hex"}, page_mem);
+    $readmemh({case_dir, "/meta.hex"}, meta_mem);
+    page_count = int'(meta_mem[0][31:0]);
+    stream_words[LVL] = int'(meta_mem[0][63:32]);
+    stream_words[VAL] = int'(meta_mem[0][95:64]);
+    stream_words[SEL] = int'(meta_mem[0][127:96]);
+    expected_words = int'(meta_mem[0][159:128]);
+    if (page_count <= 0 || page_count > MAX_PAGES || expected_words > MAX_EXPECTED
+        || stream_words[LVL] > MAX_BEATS || stream_words[VAL] > MAX_BEATS || stream_words[SEL] > MAX_BEATS) begin
+      fail($sformatf("case folder %s unreadable or too large", case_dir));
+      $finish;
+    end
+
+    // page boundaries from TLAST and the page-end words
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      page = 0;
+      page_first[stream][0] = 0;
+      for (int index = 0; index < stream_words[stream]; index++)
+        if (stream_word(stream, index)[256]) begin
+          page++;
+          page_first[stream][page] = index + 1;
+        end
+      if (page != page_count) begin
+        fail($sformatf("case folder %s: input %0d holds %0d pages, not %0d", case_dir, stream, page, page_count));
+        $finish;
+      end
+      for (int index = 0; index < page_count; index++)
+        if (page_first[stream][index + 1] - page_first[stream][index] != field(index, F_BEATS + stream)) begin
+          fail($sformatf("case folder %s: page %0d of input %0d has the wrong length", case_dir, index, stream));
+          $finish;
+        end
+    end
+    page = 0;
+    exp_first[0] = 0;
+    for (int index = 0; index < expected_words; index++)
+      if (exp_mem[index][63]) begin
+        page++;
+        exp_first[page] = index + 1;
+      end
+    if (page != page_count) begin
+      fail($sformatf("case folder %s: %0d page ends expected, not %0d", case_dir, page, page_count));
+      $finish;
+    end
+  endtask
+
+  initial begin
+    @(negedge clk);
+    case (test_name)
+      "stalls": case_dir = $sformatf("tests/cases/stalls_seed%0d", seed);
+      default:  case_dir = {"tests/cases/", test_name};
+    endcase
+    rng_state = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
+    load_cases();
+    $display("test %s, seed %0d, %0d pages from %s, LANES %0d, period %0.3f ns", test_name, seed, page_count,
+             case_dir, LANES, period_ns);
+
+    case (test_name)
+      "smoke":    run_free(10, 10);
+      "stalls":   run_free(35, 40);
+      "errors":   run_errors();
+      "axil":     run_axil();
+      "resets":   run_resets();
+      "latency": begin
+        run_free(0, 0);
+        print_latency();
+      end
+      "workload": begin
+        run_free(0, 0);
+        print_workload();
+      end
+      "ahead":    run_free(5, 5);
+      "review":   run_free(5, 5);
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (failures == 0)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+  // no port moves for 20,000 cycles while pages are open
+  always @(posedge clk)
+    if (monitor_on && out_pages < page_count && cycle - last_transfer > 20000) begin
+      fail($sformatf("watchdog: no transfer for 20000 cycles, %0d of %0d pages closed, inputs at %0d %0d %0d",
+                     out_pages, page_count, pages_in[LVL], pages_in[VAL], pages_in[SEL]));
+      $finish;
+    end
+
+  // whole-run limit
+  always @(posedge clk)
+    if (cycle > 400000) begin
+      fail("watchdog: run longer than 400,000 cycles");
+      $finish;
+    end
+
+endmodule
