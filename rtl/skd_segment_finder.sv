@@ -1,0 +1,1012 @@
+// ============================================================================
+// skd_segment_finder.sv  --  selection buffer and row segment search
+// ============================================================================
+
+module skd_segment_finder
+  import skd_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   port_reset,
+  input  logic                   logic_reset,
+
+  input  logic [255:0]           s_sel_tdata,
+  input  logic                   s_sel_tvalid,
+  output logic                   s_sel_tready,
+  input  logic                   s_sel_tlast,
+
+  output logic                   sel_buf0_ce,
+  output logic                   sel_buf0_we,
+  output logic [5:0]             sel_buf0_addr,
+  output logic [255:0]           sel_buf0_wd,
+  input  logic [255:0]           sel_buf0_rd,
+  output logic                   sel_buf1_ce,
+  output logic                   sel_buf1_we,
+  output logic [5:0]             sel_buf1_addr,
+  output logic [255:0]           sel_buf1_wd,
+  input  logic [255:0]           sel_buf1_rd,
+
+  input  logic                   chunk_valid,
+  output logic                   chunk_ready,
+  input  logic                   chunk_uniform,
+  input  logic [15:0]            chunk_count,
+  input  logic [7:0]             chunk_row_start,
+  input  logic [7:0]             chunk_defined,
+  input  logic [14:0]            chunk_row_base,
+  input  logic [15:0]            chunk_def_base,
+  input  logic                   chunk_last,
+  input  logic                   chunk_error,
+
+  output logic                   seg_valid,
+  input  logic                   seg_ready,
+  output logic                   seg_selected,
+  output logic [15:0]            seg_count,
+  output logic                   seg_uniform,
+  output logic [7:0]             seg_defined,
+  output logic [15:0]            seg_def_count,
+  output logic                   seg_last,
+  output logic                   seg_error,
+
+  output logic [ERROR_BITS-1:0]  error_event,
+  output logic                   busy,
+  output logic                   idle,
+  output logic                   clock_enable
+);
+
+  localparam int LINES = 64;
+
+  // ==========================================================================
+  // Input skid buffer
+  // ==========================================================================
+
+  logic [255:0]      skid_data [0:1];
+  logic              skid_last [0:1];
+  logic              skid_write_slot;
+  logic              skid_read_slot;
+  logic [1:0]        skid_count;
+  logic              skid_push;
+  logic              skid_pop;
+  logic [255:0]      head_data;
+  logic              head_last;
+  logic              head_valid;
+  logic [1:0]        skid_count_next;
+  logic              tready_q;
+
+  assign head_data       = skid_data[skid_read_slot];
+  assign head_last       = skid_last[skid_read_slot];
+  assign head_valid      = skid_count != 2'd0;
+  assign skid_push       = s_sel_tvalid && tready_q;
+  assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+  assign s_sel_tready    = tready_q;
+
+  always_ff @(posedge clk) begin
+    if (port_reset || logic_reset) begin
+      tready_q <= 1'b0;
+    end else begin
+      tready_q <= skid_count_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      skid_count      <= 2'd0;
+      skid_write_slot <= 1'b0;
+      skid_read_slot  <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      if (skid_push) begin
+        skid_write_slot <= !skid_write_slot;
+      end
+      if (skid_pop) begin
+        skid_read_slot <= !skid_read_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (skid_push && skid_write_slot == 1'(slot)) begin
+        skid_data[slot] <= s_sel_tdata;
+        skid_last[slot] <= s_sel_tlast;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Page bookkeeping
+  // ==========================================================================
+
+  // Pages are counted modulo 4 on both sides. The writer stays at most one
+  // page ahead of the reader, and the reader at most one page ahead of the
+  // writer (a level error can close a page before its selection arrives).
+  logic [1:0]        write_page;
+  logic [1:0]        read_page;
+  logic [1:0]        page_distance;
+  logic              write_started;
+  logic              write_half;
+  logic              read_half;
+  logic              write_allowed;
+  logic              write_discard;
+  logic [6:0]        lines_written [0:1];
+  logic [6:0]        beats_seen [0:1];
+  logic [LINES-1:0]  line_any [0:1];
+  logic [LINES-1:0]  line_all [0:1];
+
+  assign page_distance = write_page - read_page;
+  assign write_half    = write_page[0];
+  assign read_half     = read_page[0];
+  assign write_allowed = page_distance != 2'd2;
+  assign write_discard = page_distance == 2'd3;
+
+  // reader view of its page
+  logic [6:0]        avail_lines;
+  logic              page_closed;
+  logic [6:0]        page_beats;
+
+  assign avail_lines = (page_distance == 2'd3 || (page_distance == 2'd0 && !write_started)) ? 7'd0 : lines_written[read_half];
+  assign page_closed = page_distance == 2'd1 || page_distance == 2'd2;
+  assign page_beats  = page_closed ? beats_seen[read_half] : 7'd0;
+
+  // ==========================================================================
+  // Buffer port
+  // ==========================================================================
+
+  logic              read_request;
+  logic [5:0]        read_line;
+  logic              read_pending [0:1];
+  logic              write_line_now;
+  logic              write_here;
+  logic [6:0]        write_line;
+  logic              forward_now;
+  logic [255:0]      line_data [0:1];
+
+  // a read of the half being loaded takes the port, so the write waits
+  assign write_here     = !write_discard && head_valid;
+  assign write_line     = write_started ? lines_written[write_half] : 7'd0;
+  assign write_line_now = write_here && write_allowed && !(read_request && read_half == write_half) && write_line < 7'(LINES);
+  assign skid_pop       = head_valid && write_allowed && !(write_here && read_request && read_half == write_half);
+
+  always_comb begin
+    sel_buf0_ce   = 1'b0;
+    sel_buf0_we   = 1'b0;
+    sel_buf0_addr = read_line;
+    sel_buf0_wd   = head_data;
+    sel_buf1_ce   = 1'b0;
+    sel_buf1_we   = 1'b0;
+    sel_buf1_addr = read_line;
+    sel_buf1_wd   = head_data;
+    if (read_request) begin
+      if (read_half) begin
+        sel_buf1_ce = 1'b1;
+      end else begin
+        sel_buf0_ce = 1'b1;
+      end
+    end
+    if (write_line_now) begin
+      if (write_half) begin
+        sel_buf1_ce   = 1'b1;
+        sel_buf1_we   = 1'b1;
+        sel_buf1_addr = write_line[5:0];
+      end else begin
+        sel_buf0_ce   = 1'b1;
+        sel_buf0_we   = 1'b1;
+        sel_buf0_addr = write_line[5:0];
+      end
+    end
+  end
+
+  // read data registered beside the macro pins, or the forwarded beat
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      read_pending[0] <= 1'b0;
+      read_pending[1] <= 1'b0;
+    end else begin
+      read_pending[0] <= read_request && !read_half;
+      read_pending[1] <= read_request && read_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending[0]) begin
+      line_data[0] <= sel_buf0_rd;
+    end else if (forward_now && !read_half) begin
+      line_data[0] <= head_data;
+    end
+    if (read_pending[1]) begin
+      line_data[1] <= sel_buf1_rd;
+    end else if (forward_now && read_half) begin
+      line_data[1] <= head_data;
+    end
+  end
+
+  // ==========================================================================
+  // Writer
+  // ==========================================================================
+
+  logic              head_any;
+  logic              head_all;
+
+  assign head_any = |head_data;
+  assign head_all = &head_data;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      write_page       <= 2'd0;
+      write_started    <= 1'b0;
+      lines_written[0] <= 7'd0;
+      lines_written[1] <= 7'd0;
+      beats_seen[0]    <= 7'd0;
+      beats_seen[1]    <= 7'd0;
+    end else if (skid_pop) begin
+      if (head_last) begin
+        write_page    <= write_page + 2'd1;
+        write_started <= 1'b0;
+      end else begin
+        write_started <= 1'b1;
+      end
+      if (!write_discard) begin
+        lines_written[write_half] <= write_line + {6'd0, write_line_now};
+        if (!write_started) begin
+          beats_seen[write_half] <= 7'd1;
+        end else if (beats_seen[write_half] != 7'd127) begin
+          beats_seen[write_half] <= beats_seen[write_half] + 7'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_line_now && skid_pop) begin
+      line_any[write_half][write_line[5:0]] <= head_any;
+      line_all[write_half][write_line[5:0]] <= head_all;
+    end
+  end
+
+  // ==========================================================================
+  // Change search
+  // ==========================================================================
+
+  // The search walks the page's selection bits and queues every row whose
+  // bit differs from the row before it. All rows below search_frontier have
+  // been examined, which makes it the frontier for the segment builder.
+  // search_row is the examined row itself after a change (search_strict),
+  // so the increment stays out of the search loop.
+  localparam int CHANGE_DEPTH = 4;
+
+  function automatic logic [1:0] first_of_4(input logic [3:0] bits);
+    if (bits[0]) begin
+      return 2'd0;
+    end else if (bits[1]) begin
+      return 2'd1;
+    end else if (bits[2]) begin
+      return 2'd2;
+    end
+    return 2'd3;
+  endfunction
+
+  function automatic logic [3:0] first_of_16(input logic [15:0] bits);
+    logic [3:0] quad_any;
+    logic [1:0] quad;
+    for (int q = 0; q < 4; q++) begin
+      quad_any[q] = |bits[4 * q +: 4];
+    end
+    quad = first_of_4(quad_any);
+    return {quad, first_of_4(bits[4 * quad +: 4])};
+  endfunction
+
+  logic [14:0]       search_row;
+  logic              search_strict;
+  logic [14:0]       search_frontier;
+  logic              search_value;
+  logic              search_started;
+  logic              first_value;
+  logic              window_valid;
+  logic [5:0]        window_line;
+  logic [255:0]      window;
+  logic [14:0]       change_row [0:CHANGE_DEPTH-1];
+  logic [2:0]        change_count;
+  logic              change_push;
+  logic              change_pop;
+  logic [14:0]       change_found;
+  logic              page_reset;
+
+  assign window = line_data[read_half];
+
+  logic [6:0]        search_line;
+  logic [7:0]        search_offset;
+  logic              search_done;
+  logic              window_hit;
+  logic              value_now;
+  logic [255:0]      offset_mask;
+  logic [255:0]      differ;
+  logic [15:0]       differ_groups;
+  logic [3:0]        differ_low [0:15];
+  logic [3:0]        differ_group;
+  logic              differ_any;
+  logic [7:0]        differ_first;
+
+  assign search_line   = search_row[14:8];
+  assign search_offset = search_row[7:0];
+  assign search_done   = search_line[6];
+  assign window_hit    = window_valid && {1'b0, window_line} == search_line;
+  assign value_now     = search_started ? search_value : window[0];
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      offset_mask[i] = 8'(i) > search_offset || (!search_strict && 8'(i) == search_offset);
+    end
+    differ = (window ^ {256{value_now}}) & offset_mask;
+    for (int g = 0; g < 16; g++) begin
+      differ_groups[g] = |differ[16 * g +: 16];
+      differ_low[g]    = first_of_16(differ[16 * g +: 16]);
+    end
+    differ_any   = |differ_groups;
+    differ_group = first_of_16(differ_groups);
+    differ_first = {differ_group, differ_low[differ_group]};
+  end
+
+  // next line that is not wholly the current value
+  logic [LINES-1:0]  line_skip;
+  logic [LINES-1:0]  line_stop;
+  logic [15:0]       stop_groups;
+  logic [3:0]        stop_group;
+  logic [6:0]        jump_line;
+
+  always_comb begin
+    for (int i = 0; i < LINES; i++) begin
+      line_skip[i] = search_started && (7'(i) < avail_lines) &&
+                     (search_value ? line_all[read_half][i] : !line_any[read_half][i]);
+      line_stop[i] = 7'(i) >= search_line && !line_skip[i];
+    end
+    for (int g = 0; g < 16; g++) begin
+      stop_groups[g] = |line_stop[4 * g +: 4];
+    end
+    stop_group = first_of_16(stop_groups);
+    jump_line  = (|stop_groups) ? {1'b0, stop_group, first_of_4(line_stop[4 * stop_group +: 4])} : 7'(LINES);
+  end
+
+  // Reads and forwards are decided from registered state only, so the write
+  // path and the macro pins never wait for the search logic.
+  logic              search_wait;
+  logic              line_wanted;
+  logic              skip_here;
+
+  assign search_wait  = read_pending[0] || read_pending[1];
+  assign skip_here    = search_offset == 8'd0 && line_skip[search_line[5:0]];
+  assign line_wanted  = !window_hit && !search_done && !search_wait && !page_reset && !skip_here;
+  assign read_request = line_wanted && search_line < avail_lines;
+  assign read_line    = search_line[5:0];
+  assign forward_now  = line_wanted && search_line == avail_lines &&
+                        write_line_now && skid_pop && write_half == read_half;
+  assign change_found = {search_line, differ_first};
+  assign change_push  = window_hit && differ_any && change_count != 3'(CHANGE_DEPTH) && !page_reset && !search_wait;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset || page_reset) begin
+      search_row      <= 15'd0;
+      search_strict   <= 1'b0;
+      search_frontier <= 15'd0;
+      search_value    <= 1'b0;
+      search_started  <= 1'b0;
+      first_value     <= 1'b0;
+      window_valid    <= 1'b0;
+    end else begin
+      if (read_pending[read_half] || forward_now) begin
+        window_valid <= 1'b1;
+        window_line  <= search_line[5:0];
+      end
+      if (window_hit && !search_wait) begin
+        if (!search_started) begin
+          search_started <= 1'b1;
+          first_value    <= window[0];
+          search_value   <= window[0];
+        end
+        if (differ_any) begin
+          if (change_push) begin
+            search_value    <= !value_now;
+            search_row      <= change_found;
+            search_strict   <= 1'b1;
+            search_frontier <= change_found + 15'd1;
+          end
+        end else begin
+          search_row      <= {search_line + 7'd1, 8'd0};
+          search_strict   <= 1'b0;
+          search_frontier <= {search_line + 7'd1, 8'd0};
+        end
+      end else if (search_started && !search_wait && search_offset == 8'd0 && jump_line != search_line) begin
+        search_row      <= {jump_line, 8'd0};
+        search_strict   <= 1'b0;
+        search_frontier <= {jump_line, 8'd0};
+      end
+    end
+  end
+
+  // change queue, head at entry 0
+  always_ff @(posedge clk) begin
+    if (logic_reset || page_reset) begin
+      change_count <= 3'd0;
+    end else begin
+      change_count <= change_count + {2'd0, change_push} - {2'd0, change_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CHANGE_DEPTH; i++) begin
+      if (change_pop) begin
+        if (change_push && 3'(i) == change_count - 3'd1) begin
+          change_row[i] <= change_found;
+        end else if (i < CHANGE_DEPTH - 1) begin
+          change_row[i] <= change_row[i + 1];
+        end
+      end else if (change_push && 3'(i) == change_count) begin
+        change_row[i] <= change_found;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Chunk head
+  // ==========================================================================
+
+  logic              head_chunk_valid;
+  logic              chunk_is_uniform;
+  logic              chunk_rows_uniform;
+  logic              chunk_defined_uniform;
+  logic [15:0]       chunk_left;
+  logic [14:0]       chunk_row_end;
+  logic [7:0]        chunk_starts;
+  logic [7:0]        chunk_defs;
+  logic [3:0]        chunk_entries;
+  logic              chunk_is_last;
+  logic              chunk_is_error;
+  logic              chunk_consumed;
+  logic              chunk_load;
+
+  logic [7:0]        load_mask;
+  logic [3:0]        load_starts;
+  logic [14:0]       load_row_end;
+
+  always_comb begin
+    load_mask   = 8'hff >> (4'd8 - (chunk_count[15:3] != 13'd0 ? 4'd8 : chunk_count[3:0]));
+    load_starts = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      load_starts = load_starts + {3'd0, chunk_row_start[i] & load_mask[i]};
+    end
+    if (chunk_uniform) begin
+      load_row_end = chunk_row_base + (chunk_row_start[0] ? chunk_count[14:0] : 15'd0);
+    end else begin
+      load_row_end = chunk_row_base + {11'd0, load_starts};
+    end
+  end
+
+  assign chunk_ready = !head_chunk_valid || chunk_consumed;
+  assign chunk_load  = chunk_valid && chunk_ready;
+
+  // ==========================================================================
+  // Segment builder, stage 1: pieces of equal selection
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    BUILD_RUN,
+    BUILD_CHECK,
+    BUILD_CLOSE,
+    BUILD_DISCARD,
+    BUILD_NEXT
+  } build_state_t;
+
+  build_state_t      build_state;
+  logic              close_error;
+  logic              discard_done;
+  logic [14:0]       next_row;
+  logic              value_current;
+  logic              value_next;
+  logic              values_started;
+
+  logic              piece_ready;
+  logic              piece_make;
+  logic              piece_selected;
+  logic [15:0]       piece_count;
+  logic [15:0]       piece_defs;
+  logic              piece_uniform;
+  logic [7:0]        piece_bits;
+  logic              piece_closes;
+  logic              piece_mark;
+
+  logic [14:0]       bound;
+  logic              bound_is_change;
+  logic              bound_ahead;
+  logic              bound_hit;
+  logic              row_end_is_change;
+  logic [14:0]       rows_to_bound;
+  logic [14:0]       rows_to_end;
+  logic              next_value;
+  logic              search_final;
+  logic              stall_at_frontier;
+
+  // A change can land exactly on next_row when the builder stopped at the
+  // frontier before the search reached the next line. One cycle then flips
+  // the expected value and drops the change.
+  logic              realign;
+
+  assign bound_is_change   = change_count != 3'd0;
+  assign realign           = bound_is_change && change_row[0] == next_row;
+  assign bound             = bound_is_change ? change_row[0] : search_frontier;
+  assign bound_ahead       = bound > next_row;
+  assign bound_hit         = chunk_row_end > bound;
+  assign row_end_is_change = bound_is_change && chunk_row_end == change_row[0];
+  assign rows_to_bound     = bound - next_row;
+  assign rows_to_end       = chunk_row_end - next_row;
+  assign next_value        = values_started ? value_next : first_value;
+  assign search_final      = page_closed && search_frontier >= {avail_lines[6:0], 8'd0};
+
+  // group entries: starts before each entry, inclusive
+  logic [3:0]        group_prefix [0:7];
+  logic [7:0]        group_valid;
+  logic              group_has_start;
+  logic              group_fast;
+  logic              group_lead;
+  logic [7:0]        group_allowed;
+  logic [3:0]        group_take;
+  logic [3:0]        first_start;
+  logic [7:0]        take_mask;
+  logic [3:0]        take_defs;
+
+  always_comb begin
+    group_valid     = 8'hff >> (4'd8 - chunk_entries);
+    group_prefix[0] = {3'd0, chunk_starts[0]};
+    for (int i = 1; i < 8; i++) begin
+      group_prefix[i] = group_prefix[i - 1] + {3'd0, chunk_starts[i]};
+    end
+    group_has_start = |(chunk_starts & group_valid);
+    group_lead      = chunk_starts[0] || value_current == next_value;
+    group_fast      = !bound_hit && (!group_has_start || group_lead);
+    first_start     = 4'd8;
+    for (int i = 7; i >= 0; i--) begin
+      if (chunk_starts[i]) begin
+        first_start = 4'(i);
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      group_allowed[i] = group_valid[i] && group_prefix[i] <= rows_to_bound[3:0];
+    end
+    group_take = 4'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (!group_allowed[i]) begin
+        group_take = 4'(i);
+      end
+    end
+    if (&group_allowed) begin
+      group_take = 4'd8;
+    end
+  end
+
+  // stage 1 decision
+  logic [14:0]       next_row_new;
+  logic              value_current_new;
+  logic              value_flip;
+  logic [3:0]        group_used;
+  logic              chunk_done_now;
+  logic              page_end_now;
+  logic              length_error;
+
+  always_comb begin
+    piece_make        = 1'b0;
+    piece_selected    = 1'b0;
+    piece_count       = 16'd0;
+    piece_defs        = 16'd0;
+    piece_uniform     = 1'b1;
+    piece_bits        = 8'd0;
+    piece_closes      = 1'b0;
+    piece_mark        = 1'b0;
+    next_row_new      = next_row;
+    value_current_new = value_current;
+    value_flip        = 1'b0;
+    group_used        = 4'd0;
+    chunk_done_now    = 1'b0;
+    stall_at_frontier = 1'b0;
+    take_mask         = 8'd0;
+    take_defs         = 4'd0;
+
+    if (build_state == BUILD_RUN && realign) begin
+      value_flip = 1'b1;
+    end else if (build_state == BUILD_RUN && head_chunk_valid && piece_ready) begin
+      if (chunk_is_last && chunk_is_error) begin
+        chunk_done_now = 1'b1;
+      end else if (chunk_is_uniform && !chunk_rows_uniform) begin
+        piece_make     = 1'b1;
+        piece_selected = value_current;
+        piece_count    = chunk_left;
+        piece_defs     = chunk_defined_uniform ? chunk_left : 16'd0;
+        piece_bits     = {7'd0, chunk_defined_uniform};
+        chunk_done_now = 1'b1;
+      end else if (chunk_is_uniform) begin
+        if (bound_ahead) begin
+          piece_make        = 1'b1;
+          piece_selected    = next_value;
+          piece_count       = {1'b0, bound_hit ? rows_to_bound : rows_to_end};
+          piece_defs        = chunk_defined_uniform ? piece_count : 16'd0;
+          piece_bits        = {7'd0, chunk_defined_uniform};
+          piece_closes      = bound_hit || row_end_is_change;
+          next_row_new      = bound_hit ? bound : chunk_row_end;
+          value_current_new = next_value;
+          value_flip        = bound_is_change && (bound_hit || row_end_is_change);
+          chunk_done_now    = !bound_hit;
+        end else begin
+          stall_at_frontier = 1'b1;
+        end
+      end else if (group_fast) begin
+        piece_make        = 1'b1;
+        piece_selected    = chunk_starts[0] ? next_value : value_current;
+        group_used        = chunk_entries;
+        piece_closes      = row_end_is_change;
+        next_row_new      = chunk_row_end;
+        value_current_new = group_has_start ? next_value : value_current;
+        value_flip        = row_end_is_change;
+        chunk_done_now    = 1'b1;
+      end else if (!chunk_starts[0] && (!bound_ahead || value_current != next_value)) begin
+        piece_make     = 1'b1;
+        piece_selected = value_current;
+        group_used     = first_start;
+        piece_closes   = 1'b1;
+      end else if (bound_ahead) begin
+        piece_make        = 1'b1;
+        piece_selected    = next_value;
+        group_used        = group_take;
+        piece_closes      = 1'b1;
+        next_row_new      = bound;
+        value_current_new = next_value;
+        value_flip        = bound_is_change;
+      end else begin
+        stall_at_frontier = 1'b1;
+      end
+
+      if (!chunk_is_uniform && piece_make) begin
+        take_mask      = 8'hff >> (4'd8 - group_used);
+        take_defs      = 4'd0;
+        for (int i = 0; i < 8; i++) begin
+          take_defs = take_defs + {3'd0, chunk_defs[i] & take_mask[i]};
+        end
+        piece_count    = {12'd0, group_used};
+        piece_defs     = {12'd0, take_defs};
+        piece_bits     = chunk_defs & take_mask;
+        piece_uniform  = take_defs == 4'd0 || take_defs == group_used;
+        if (piece_uniform) begin
+          piece_bits = {7'd0, take_defs != 4'd0};
+        end
+        piece_closes   = piece_closes || (piece_selected && !piece_uniform);
+        chunk_done_now = group_used == chunk_entries;
+      end
+    end
+
+    if (build_state == BUILD_DISCARD && head_chunk_valid) begin
+      chunk_done_now = 1'b1;
+    end
+    if (build_state == BUILD_CLOSE && piece_ready) begin
+      piece_make = 1'b1;
+      piece_mark = 1'b1;
+    end
+  end
+
+  assign chunk_consumed = head_chunk_valid && chunk_done_now;
+  assign page_end_now   = chunk_consumed && chunk_is_last;
+  assign length_error   = stall_at_frontier && search_final;
+
+  // selection length at page end
+  logic [6:0]        beats_needed;
+  logic              check_fail;
+  logic              check_pass;
+
+  assign beats_needed = next_row[14:8] + {6'd0, next_row[7:0] != 8'd0};
+  assign check_fail   = (page_closed && page_beats != beats_needed) ||
+                        (page_distance == 2'd0 && write_started && beats_seen[read_half] > beats_needed);
+  assign check_pass   = page_closed && page_beats == beats_needed;
+
+  assign page_reset = build_state == BUILD_NEXT && page_distance != 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      build_state    <= BUILD_RUN;
+      close_error    <= 1'b0;
+      discard_done   <= 1'b0;
+      next_row       <= 15'd0;
+      value_current  <= 1'b0;
+      value_next     <= 1'b0;
+      values_started <= 1'b0;
+      read_page      <= 2'd0;
+    end else begin
+      case (build_state)
+        BUILD_RUN: begin
+          next_row      <= next_row_new;
+          value_current <= value_current_new;
+          if (realign || (piece_make && next_row_new != next_row)) begin
+            values_started <= 1'b1;
+            value_next     <= value_flip ? !next_value : next_value;
+          end
+          if (page_end_now) begin
+            if (chunk_is_error) begin
+              build_state  <= BUILD_CLOSE;
+              close_error  <= 1'b1;
+              discard_done <= 1'b1;
+            end else begin
+              build_state <= BUILD_CHECK;
+            end
+          end else if (length_error) begin
+            build_state  <= BUILD_CLOSE;
+            close_error  <= 1'b1;
+            discard_done <= 1'b0;
+          end
+        end
+        BUILD_CHECK: begin
+          discard_done <= 1'b1;
+          if (check_fail) begin
+            build_state <= BUILD_CLOSE;
+            close_error <= 1'b1;
+          end else if (check_pass) begin
+            build_state <= BUILD_CLOSE;
+            close_error <= 1'b0;
+          end
+        end
+        BUILD_CLOSE: begin
+          if (piece_make) begin
+            build_state <= discard_done ? BUILD_NEXT : BUILD_DISCARD;
+          end
+        end
+        BUILD_DISCARD: begin
+          if (page_end_now) begin
+            build_state <= BUILD_NEXT;
+          end
+        end
+        default: begin
+          if (page_distance != 2'd3) begin
+            build_state    <= BUILD_RUN;
+            close_error    <= 1'b0;
+            next_row       <= 15'd0;
+            value_current  <= 1'b0;
+            value_next     <= 1'b0;
+            values_started <= 1'b0;
+            read_page      <= read_page + 2'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign change_pop = build_state == BUILD_RUN && value_flip && (piece_make || realign);
+
+  // chunk head register
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      head_chunk_valid <= 1'b0;
+    end else if (chunk_load) begin
+      head_chunk_valid <= 1'b1;
+    end else if (chunk_consumed) begin
+      head_chunk_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chunk_load) begin
+      chunk_is_uniform      <= chunk_uniform;
+      chunk_rows_uniform    <= chunk_row_start[0];
+      chunk_defined_uniform <= chunk_defined[0];
+      chunk_left            <= chunk_count;
+      chunk_row_end         <= load_row_end;
+      chunk_starts          <= chunk_row_start & load_mask;
+      chunk_defs            <= chunk_defined & load_mask;
+      chunk_entries         <= chunk_count[15:3] != 13'd0 ? 4'd8 : chunk_count[3:0];
+      chunk_is_last         <= chunk_last;
+      chunk_is_error        <= chunk_error;
+    end else if (piece_make && !piece_mark && !chunk_is_uniform) begin
+      chunk_starts  <= chunk_starts >> group_used;
+      chunk_defs    <= chunk_defs >> group_used;
+      chunk_entries <= chunk_entries - group_used;
+    end
+  end
+
+  // ==========================================================================
+  // Segment builder, stage 2: merge pieces into segments
+  // ==========================================================================
+
+  logic              piece_valid;
+  logic              piece_q_selected;
+  logic [15:0]       piece_q_count;
+  logic [15:0]       piece_q_defs;
+  logic              piece_q_uniform;
+  logic [7:0]        piece_q_bits;
+  logic              piece_q_closes;
+  logic              piece_q_mark;
+  logic              piece_q_error;
+
+  logic              acc_valid;
+  logic              acc_closed;
+  logic              acc_selected;
+  logic [15:0]       acc_count;
+  logic [15:0]       acc_defs;
+  logic              acc_uniform;
+  logic [7:0]        acc_bits;
+
+  logic              out_free;
+  logic              merge;
+  logic              emit_acc;
+  logic              emit_sum;
+  logic              emit_piece;
+  logic              piece_take;
+  logic              acc_from_piece;
+  logic              acc_from_sum;
+  logic              acc_clear;
+  logic              emit_any;
+  logic              emit_selected;
+  logic [15:0]       emit_count;
+  logic [15:0]       emit_defs;
+  logic              emit_uniform;
+  logic [7:0]        emit_bits;
+  logic              emit_last;
+  logic              emit_error;
+  logic              emit_keep;
+
+  assign out_free    = !seg_valid || seg_ready;
+  assign piece_ready = !piece_valid || piece_take;
+  assign merge       = acc_valid && !acc_closed && piece_valid && !piece_q_mark &&
+                       acc_selected == piece_q_selected &&
+                       (!piece_q_selected || (acc_uniform && piece_q_uniform && acc_bits[0] == piece_q_bits[0]));
+
+  always_comb begin
+    emit_acc       = 1'b0;
+    emit_sum       = 1'b0;
+    emit_piece     = 1'b0;
+    piece_take     = 1'b0;
+    acc_from_piece = 1'b0;
+    acc_from_sum   = 1'b0;
+    acc_clear      = 1'b0;
+    if (out_free) begin
+      if (!piece_valid) begin
+        emit_acc  = acc_valid;
+        acc_clear = acc_valid;
+      end else if (merge) begin
+        piece_take = 1'b1;
+        if (piece_q_closes) begin
+          emit_sum  = 1'b1;
+          acc_clear = 1'b1;
+        end else begin
+          acc_from_sum = 1'b1;
+        end
+      end else if (acc_valid) begin
+        emit_acc = 1'b1;
+        if (piece_q_mark) begin
+          acc_clear = 1'b1;
+        end else begin
+          piece_take     = 1'b1;
+          acc_from_piece = 1'b1;
+        end
+      end else begin
+        piece_take = 1'b1;
+        if (piece_q_closes || piece_q_mark) begin
+          emit_piece = 1'b1;
+        end else begin
+          acc_from_piece = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    emit_selected = acc_selected;
+    emit_count    = acc_count;
+    emit_defs     = acc_defs;
+    emit_uniform  = acc_uniform;
+    emit_bits     = acc_bits;
+    emit_last     = 1'b0;
+    emit_error    = 1'b0;
+    if (emit_sum) begin
+      emit_count = acc_count + piece_q_count;
+      emit_defs  = acc_defs + piece_q_defs;
+    end else if (emit_piece) begin
+      emit_selected = piece_q_selected;
+      emit_count    = piece_q_count;
+      emit_defs     = piece_q_defs;
+      emit_uniform  = piece_q_uniform;
+      emit_bits     = piece_q_bits;
+      emit_last     = piece_q_mark;
+      emit_error    = piece_q_mark && piece_q_error;
+    end
+    emit_any  = emit_acc || emit_sum || emit_piece;
+    // unselected stretches without defined entries need no operation
+    emit_keep = emit_last || emit_selected || emit_defs != 16'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      piece_valid <= 1'b0;
+      acc_valid   <= 1'b0;
+      seg_valid   <= 1'b0;
+    end else begin
+      if (piece_ready) begin
+        piece_valid <= piece_make;
+      end
+      if (acc_from_piece || acc_from_sum) begin
+        acc_valid <= 1'b1;
+      end else if (acc_clear) begin
+        acc_valid <= 1'b0;
+      end
+      if (out_free) begin
+        seg_valid <= emit_any && emit_keep;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (piece_ready && piece_make) begin
+      piece_q_selected <= piece_selected;
+      piece_q_count    <= piece_count;
+      piece_q_defs     <= piece_defs;
+      piece_q_uniform  <= piece_uniform;
+      piece_q_bits     <= piece_bits;
+      piece_q_closes   <= piece_closes;
+      piece_q_mark     <= piece_mark;
+      piece_q_error    <= close_error;
+    end
+    if (acc_from_piece) begin
+      acc_closed   <= piece_q_closes;
+      acc_selected <= piece_q_selected;
+      acc_count    <= piece_q_count;
+      acc_defs     <= piece_q_defs;
+      acc_uniform  <= piece_q_uniform;
+      acc_bits     <= piece_q_bits;
+    end else if (acc_from_sum) begin
+      acc_count    <= acc_count + piece_q_count;
+      acc_defs     <= acc_defs + piece_q_defs;
+    end
+    if (out_free && emit_any) begin
+      seg_selected  <= emit_selected;
+      seg_count     <= emit_count;
+      seg_def_count <= emit_defs;
+      seg_uniform   <= emit_uniform;
+      seg_defined   <= emit_bits;
+      seg_last      <= emit_last;
+      seg_error     <= emit_error;
+    end
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  logic              length_event;
+
+  assign length_event = (build_state == BUILD_RUN && length_error && !page_end_now) ||
+                        (build_state == BUILD_CHECK && check_fail);
+
+  always_comb begin
+    error_event                 = '0;
+    error_event[ERR_SEL_LENGTH] = length_event;
+  end
+
+  logic              reader_busy;
+  logic              writer_busy;
+
+  assign reader_busy  = head_chunk_valid || piece_valid || acc_valid || seg_valid || build_state != BUILD_RUN ||
+                        search_started || search_wait || next_row != 15'd0;
+  assign writer_busy  = head_valid || write_started || page_distance != 2'd0;
+  assign busy         = reader_busy || writer_busy;
+  assign idle         = !piece_valid && !acc_valid && !seg_valid;
+  assign clock_enable = busy || s_sel_tvalid || chunk_valid || port_reset || !tready_q;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!logic_reset) begin
+      assert (!(sel_buf0_ce && sel_buf0_we && read_request && !read_half))
+        else $error("read and write of selection buffer 0 in one cycle");
+      assert (!(sel_buf1_ce && sel_buf1_we && read_request && read_half))
+        else $error("read and write of selection buffer 1 in one cycle");
+      assert (!read_request || 7'(read_line) < avail_lines)
+        else $error("selection read at or above the written lines");
+      assert (!(build_state == BUILD_RUN && bound_is_change && change_row[0] < next_row))
+        else $error("selection change behind the current row");
+      assert (!(piece_make && !piece_mark && piece_count == 16'd0))
+        else $error("empty piece");
+    end
+  end
+
+endmodule
