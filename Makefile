@@ -1,0 +1,117 @@
+# =============================================================================
+# Makefile  --  harstad_skd implementation flow
+# =============================================================================
+
+DESIGN    ?= harstad_skd
+THREADS   ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+BUILD_DIR ?= build/$(DESIGN)
+BLOCK_DIR := flow/$(DESIGN)
+
+# ---------------------------------------------------------------- sources
+# design.json lists the RTL and the flow's SDC. Without it the package
+# comes first, then every other file in rtl/.
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["flow"]["sdc"]))')
+else
+RTL_FILES ?= rtl/skd_pkg.sv $(filter-out rtl/skd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES ?= constraints/$(DESIGN).sdc
+endif
+
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
+# Timing-driven global placement; 0 places for legality alone.
+GPL_TIMING_DRIVEN ?= 1
+
+export DESIGN THREADS FLOW_HOME BUILD_DIR BLOCK_DIR RTL_FILES SDC_FILES GPL_TIMING_DRIVEN
+
+# ---------------------------------------------------------------- tools
+LOGS     := $(BUILD_DIR)/logs
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+YOSYS    := TMPDIR=/tmp yosys -q
+KLAYOUT  := klayout -zz
+
+# Runs one stage, logs it and appends its wall time to runtimes.txt.
+define stage
+	@mkdir -p $(LOGS)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
+endef
+
+LIB_SCRIPTS := flow/lib/platform.tcl $(BLOCK_DIR)/setup.tcl
+SCAN_SCRIPTS := $(wildcard flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl)
+
+.PHONY: all synth synth-units floorplan place ci-flow ci-checks image clean \
+        cts route finish signoff views
+
+all: place
+
+# ---------------------------------------------------------------- synthesis
+synth: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/reports/synth_units.txt
+
+$(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/lib/synth.tcl $(LIB_SCRIPTS)
+	$(call stage,1_synth,$(YOSYS) -l $(LOGS)/1_synth.yosys.log -c flow/lib/synth.tcl)
+
+# Hierarchical run for the cell count of each unit; the netlist is flat.
+synth-units: $(BUILD_DIR)/reports/synth_units.txt
+
+$(BUILD_DIR)/reports/synth_units.txt: $(RTL_FILES) flow/lib/synth.tcl $(LIB_SCRIPTS)
+	$(call stage,1_synth_units,SYNTH_HIERARCHICAL=1 $(YOSYS) -c flow/lib/synth.tcl)
+
+# ---------------------------------------------------------------- floorplan and grid
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl \
+                                $(BLOCK_DIR)/floorplan.tcl $(LIB_SCRIPTS)
+	$(call stage,2_1_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_1_floorplan.odb flow/lib/pdn.tcl $(LIB_SCRIPTS)
+	$(call stage,2_2_pdn,$(OPENROAD) flow/lib/pdn.tcl)
+
+# ---------------------------------------------------------------- placement
+place: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/2_floorplan.odb flow/lib/global_place.tcl \
+                                   $(SCAN_SCRIPTS) $(SDC_FILES) $(LIB_SCRIPTS)
+	$(call stage,3_1_global_place,$(OPENROAD) flow/lib/global_place.tcl)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global_place.odb flow/lib/detail_place.tcl \
+                          $(SDC_FILES) $(LIB_SCRIPTS)
+	$(call stage,3_2_detail_place,$(OPENROAD) flow/lib/detail_place.tcl)
+
+# ---------------------------------------------------------------- continuous integration
+# The stages themselves stop on an SDC name that matches nothing, a finding
+# of check_setup, a macro off the core or on another, an unconnected supply
+# pin and an illegal placement. The project's checks and signoff's early
+# run then judge the placed database.
+ci-flow: $(BUILD_DIR)/3_place.odb ci-checks
+	@test -f $(SIGNOFF_CONFIG) || { echo "ci-flow: $(SIGNOFF_CONFIG) is missing"; exit 1; }
+	$(call stage,ci_signoff_early,signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb)
+
+ci-checks: $(BUILD_DIR)/3_place.odb
+	@for check in scripts/check_floorplan.tcl scripts/check_constraints.tcl; do \
+	  test -f $$check || { echo "ci-flow: $$check is missing"; exit 1; }; \
+	done
+	$(call stage,ci_check_floorplan,CHECK_DB=$(BUILD_DIR)/3_place.odb \
+	  CHECK_FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	$(call stage,ci_check_constraints,CHECK_DB=$(BUILD_DIR)/3_place.odb \
+	  $(OPENROAD) scripts/check_constraints.tcl)
+
+# ---------------------------------------------------------------- layout picture
+image: $(BUILD_DIR)/3_place.png
+
+$(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb scripts/layout_image.py
+	$(call stage,image,$(KLAYOUT) -r scripts/layout_image.py \
+	  -rd def=$(BUILD_DIR)/3_place.def -rd out=$@ -rd platform=$(FLOW_HOME)/platforms/asap7)
+
+# ---------------------------------------------------------------- later stages
+cts route finish signoff views:
+	@echo "make $@: this stage is not implemented in the flow yet"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,45 @@
+# =============================================================================
+# detail_place.tcl  --  electrical repair, legalization, placed timing
+# =============================================================================
+
+source flow/lib/platform.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+set_thread_count $::env(THREADS)
+
+read_db [build_path 3_1_global_place.odb]
+read_libs SS
+read_constraints
+set_parasitics
+set_dont_use_cells [concat $layout_dont_use $slvt_cells]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]
+
+global_connect
+
+# ---------------------------------------------------------------- legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ---------------------------------------------------------------- placed timing
+estimate_parasitics -placement
+set report [report_path 3_place_timing.rpt]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+tee -quiet -file [report_path 3_place_cells.rpt] {report_cell_usage}
+report_tns -digits 1
+report_wns -digits 1
+report_design_area
+
+write_db [build_path 3_place.odb]
+write_def [build_path 3_place.def]
