@@ -163,6 +163,7 @@ item macro_channels [expr {$channels > 0 && ![llength $channel_faults]}] \
 set pins {}
 set unplaced {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [string map {\\ {}} [$bterm getName]]
   set bpins [$bterm getBPins]
   if {![llength $bpins] || ![llength [[lindex $bpins 0] getBoxes]]} {
@@ -299,7 +300,7 @@ foreach inst [$block getInsts] {
 set chain_lengths {}
 set chain_faults {}
 set chain 0
-while {[set port [$block findBTerm [format {scan_in\[%d\]} $chain]]] ne "NULL"} {
+while {[set port [$block findBTerm [format {scan_in[%d]} $chain]]] ne "NULL"} {
   set length 0
   set net [$port getNet]
   set ended 0

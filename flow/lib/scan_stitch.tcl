@@ -24,14 +24,14 @@ set band_rows         10
 # ---------------------------------------------------------------- chain ports
 # The database keeps bus bits with escaped brackets.
 set chain_count 0
-while {[$block findBTerm [format {scan_in\[%d\]} $chain_count]] ne "NULL"} {
+while {[$block findBTerm [format {scan_in[%d]} $chain_count]] ne "NULL"} {
   incr chain_count
 }
 if {$chain_count == 0} {
   error "scan_stitch: the block has no scan_in ports"
 }
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  if {[$block findBTerm [format {scan_out\[%d\]} $chain]] eq "NULL"} {
+  if {[$block findBTerm [format {scan_out[%d]} $chain]] eq "NULL"} {
     error "scan_stitch: scan_out\[$chain\] is missing"
   }
 }
@@ -158,7 +158,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
 
   # scan_in
-  set in_port [$block findBTerm [format {scan_in\[%d\]} $chain]]
+  set in_port [$block findBTerm [format {scan_in[%d]} $chain]]
   set in_net [$in_port getNet]
   if {$in_net eq "NULL"} {
     set in_net [odb::dbNet_create $block [$in_port getName]]
@@ -180,7 +180,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # scan_out
-  set out_port [$block findBTerm [format {scan_out\[%d\]} $chain]]
+  set out_port [$block findBTerm [format {scan_out[%d]} $chain]]
   set out_net [$out_port getNet]
   set driver [expr {$out_net eq "NULL" ? "" : [single_driver $out_net]}]
   if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]] &&
