@@ -45,7 +45,7 @@ endef
 LIB_SCRIPTS := flow/lib/platform.tcl $(BLOCK_DIR)/setup.tcl
 SCAN_SCRIPTS := $(wildcard flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl)
 
-.PHONY: all synth synth-units floorplan place ci-flow ci-checks image clean \
+.PHONY: ci model-check bench-check all synth synth-units floorplan place ci-flow ci-checks image clean \
         cts route finish signoff views
 
 all: place
@@ -100,6 +100,27 @@ ci-checks: $(BUILD_DIR)/3_place.odb
 	  CHECK_FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call stage,ci_check_constraints,CHECK_DB=$(BUILD_DIR)/3_place.odb \
 	  $(OPENROAD) scripts/check_constraints.tcl)
+
+# ---------------------------------------------------------------- function checks
+model-check:
+	$(call stage,model_selftest,$(PYTHON) model/skd_model.py --selftest)
+
+bench-check:
+	$(call stage,signoff_function,signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) \
+	  -j $(THREADS) --out build/signoff/function)
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+# The whole continuous-integration run: model, bench, and the flow through
+# placement with its checks. The last line counts the steps.
+ci:
+	@passed=0; failed=0; \
+	for step in model-check bench-check ci-flow; do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ---------------------------------------------------------------- layout picture
 image: $(BUILD_DIR)/3_place.png

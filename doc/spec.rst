@@ -320,8 +320,10 @@ Every SRAM, clock gate and synchronizer sits behind a wrapper
 
 The indexer takes one value beat per cycle into its skid register and writes
 it as one 256-bit line to the free value half. It parses the run headers at
-one run per cycle, and holds ``s_val_tready`` low in the cycles in which a
-beat holds more headers than that. For each run it writes a 32-bit
+one run per cycle behind the writer. When the parser falls behind, the
+input is not held back: the parser reads the lines it has not yet parsed
+back from the buffer, and ``s_val_tready`` is low only in the cycles in
+which such a read takes the macro. For each run it writes a 32-bit
 descriptor (kind, value count and the byte offset of the run's data) to the
 half's run table, two descriptors per 64-bit word. The header offset loop
 needs no multiplier, because a run that reaches past the beat ends the
@@ -423,8 +425,8 @@ and never stalls.
 
 The funnel shifter keeps the previous 256-bit line in a register, so one
 line read per cycle feeds a 512-bit window, and it moves a take's first bit
-to position 0 in two stages. The unpack array has ``LANES`` lanes (8, set
-in ``skd_pkg``, 4 to 8 allowed after the first synthesis). Lane i takes bits
+to position 0 in two stages. The unpack array has ``LANES`` lanes (4, set
+in ``skd_pkg``, where 4 to 8 are allowed; section 9.1 gives the choice). Lane i takes bits
 [i*w + w-1 : i*w] of the aligned window, so its field positions are fixed
 for the page. The array zero-extends each field to 32 bits, broadcasts the
 run value on an RLE take and inserts null slots, in one or two stages.
@@ -461,8 +463,8 @@ cycle whatever its length, and so does each level run or group of eight.
    * - Stage
      - Rate
    * - Value input
-     - 1 beat per cycle, or one cycle per run header when a beat holds
-       more than one
+     - 1 beat per cycle, less one cycle for each line that the parser
+       reads back from the buffer
    * - Level input
      - 1 beat per 2 cycles
    * - Selection input
@@ -1045,6 +1047,15 @@ sqrt(40,508 / 1.6) = 159.1 um and its height 254.6 um. B keeps the height
 and every west, north and south pin, so its width is 35,353 / 254.6 =
 138.9 um, 0.873 of A's, and the strip taken off is 20.3 um. The cells then
 fill 24% of the area that the macros leave in A and 29% in B (estimate).
+
+The first synthesis replaced the estimate. At ``LANES`` = 8 the flat netlist
+held 81,097 cells and at ``LANES`` = 4 it held 67,219, because the unpack
+array, the output packer and the funnel shifter's output follow ``LANES``
+while the level decoder, the indexer and the segment finder do not. No value
+in the allowed range reaches 50,000, so ``LANES`` is 4, the value that comes
+nearest. The flow sizes the core from the synthesized cell area at the same
+48% starting utilization, so the outline grows with the cells and keeps its
+1.6 ratio. The run records give the measured figures.
 
 9.2 Macro placement
 -------------------

@@ -315,25 +315,28 @@ module skd_level_decoder
     logic [7:0]        fetch_line;
     logic              header_error;
     logic              overrun_error;
-    // two-entry piece queue, so a parse step never waits on the zipper
+    // Two pieces are queued, so a parse step never waits on the zipper.
     logic [1:0]        pieces;
     logic              piece_uniform [0:1];
     logic [15:0]       piece_count [0:1];
     logic [7:0]        piece_bits [0:1];
 
-    // byte window at the parse pointer
-    logic [3:0]        offset;
+    // Byte window at the parse pointer. A line is dropped one cycle after
+    // the pointer leaves it (crossed), so the 128 line enables depend on a
+    // register and not on this cycle's run header.
+    logic              crossed;
+    logic [4:0]        offset;
     logic [255:0]      pair;
     logic [31:0]       bytes;
     logic [5:0]        avail;
     logic [2:0]        need;
     logic              window_ok;
 
-    assign offset    = ptr[3:0];
+    assign offset    = {crossed, ptr[3:0]};
     assign pair      = {line1, line0};
-    assign bytes     = 32'(pair >> {offset, 3'b000});
-    assign avail     = line_count == 2'd2 ? 6'd32 - {2'd0, offset} :
-                       line_count == 2'd1 ? 6'd16 - {2'd0, offset} : 6'd0;
+    assign bytes     = crossed ? 32'(line1 >> {ptr[3:0], 3'b000}) : 32'(pair >> {ptr[3:0], 3'b000});
+    assign avail     = line_count == 2'd2 ? 6'd32 - {1'b0, offset} :
+                       line_count == 2'd1 ? 6'd16 - {1'b0, offset} : 6'd0;
     assign need      = state == PARSE_GROUPS ? width[side] : 3'd4;
     assign window_ok = avail >= {3'd0, need};
 
@@ -479,7 +482,7 @@ module skd_level_decoder
       end
     end
 
-    assign pop_line    = {1'b0, offset} + {2'd0, consumed} > 5'd15;
+    assign pop_line    = crossed;
     assign push_line   = returned_valid && returned_side == 1'(side) && !stop_sides;
 
     // fetches run two lines ahead of the parse pointer
@@ -498,6 +501,7 @@ module skd_level_decoder
         ptr           <= 13'd0;
         fetch_line    <= 8'd0;
         line_count    <= 2'd0;
+        crossed       <= 1'b0;
         inflight      <= 2'd0;
         header_error  <= 1'b0;
         overrun_error <= 1'b0;
@@ -513,6 +517,7 @@ module skd_level_decoder
             state      <= PARSE_LENGTH;
             ptr        <= rep_end[12:0];
             line_count <= 2'd0;
+            crossed    <= 1'b0;
             inflight   <= 2'd0;
             fetch_line <= rep_end[11:4];
           end
@@ -524,7 +529,10 @@ module skd_level_decoder
           if (overrun_fail) begin
             overrun_error <= 1'b1;
           end
-          if (step && !header_fail && !overrun_fail) begin
+          // A failed step still moves the pointer. The error flag stops the
+          // parser at the next edge, and the fail checks stay off the
+          // pointer and line enables.
+          if (step) begin
             ptr <= ptr + {10'd0, consumed};
             if (state == PARSE_LENGTH) begin
               end_ptr <= length_end[12:0];
@@ -544,7 +552,8 @@ module skd_level_decoder
             fetch_line <= fetch_line + 8'd1;
           end
           inflight   <= inflight + {1'b0, read_grant[side]} - {1'b0, push_line};
-          line_count <= line_count + {1'b0, push_line} - {1'b0, step && pop_line && !header_fail && !overrun_fail};
+          line_count <= line_count + {1'b0, push_line} - {1'b0, pop_line};
+          crossed    <= !crossed && step && ({1'b0, ptr[3:0]} + {2'd0, consumed} > 5'd15);
         end
 
         // piece queue
@@ -558,10 +567,9 @@ module skd_level_decoder
       end
     end
 
-    // Line pop and push share the two registers: line0 is the line of the
-    // parse pointer, line1 the one after it.
+    // line0 holds the line of the parse pointer, line1 the one after it
     always_ff @(posedge clk) begin
-      if (step && pop_line && !header_fail && !overrun_fail) begin
+      if (pop_line) begin
         line0 <= (line_count == 2'd2) ? line1 : returned_line;
         if (push_line) begin
           line1 <= returned_line;
@@ -595,7 +603,7 @@ module skd_level_decoder
     assign side_piece_uniform[side] = piece_uniform[0];
     assign side_piece_count[side]   = piece_count[0];
     assign side_piece_bits[side]    = piece_bits[0];
-    // both flags are registered, and settle together after the last piece
+    // registered end flags
     logic              settled;
     logic              count_bad;
 
@@ -650,13 +658,12 @@ module skd_level_decoder
   logic [15:0]       rep_count;
   logic [15:0]       def_count;
   logic [15:0]       rep_minus_def;
-  logic [15:0]       rep_minus_left;
-  logic [15:0]       def_minus_left;
   logic [16:0]       def_minus_rep;
   logic [16:0]       left_minus_rep;
   logic [16:0]       left_minus_def;
-  logic              rep_smallest;
-  logic              def_smallest;
+  logic              rep_first;
+  logic              page_final;
+  logic [15:0]       run_size;
   logic [15:0]       zip_size;
   logic [15:0]       rep_count_next;
   logic [15:0]       def_count_next;
@@ -669,35 +676,21 @@ module skd_level_decoder
   assign rep_count      = head_fixed[0] ? 16'hffff : head_count[0];
   assign def_count      = head_fixed[1] ? 16'hffff : head_count[1];
   assign rep_minus_def  = rep_count - def_count;
-  assign rep_minus_left = rep_count - entries_left;
-  assign def_minus_left = def_count - entries_left;
   assign def_minus_rep  = {1'b0, def_count} - {1'b0, rep_count};
   assign left_minus_rep = {1'b0, entries_left} - {1'b0, rep_count};
   assign left_minus_def = {1'b0, entries_left} - {1'b0, def_count};
 
-  // a signed difference that is not negative means the first operand is
-  // at least the second
-  assign rep_smallest   = !def_minus_rep[16] && !left_minus_rep[16];
-  assign def_smallest   = !rep_smallest && !left_minus_def[16];
-
-  always_comb begin
-    if (rep_smallest) begin
-      zip_size       = rep_count;
-      rep_count_next = 16'd0;
-      def_count_next = def_minus_rep[15:0];
-      left_next      = left_minus_rep[15:0];
-    end else if (def_smallest) begin
-      zip_size       = def_count;
-      rep_count_next = rep_minus_def;
-      def_count_next = 16'd0;
-      left_next      = left_minus_def[15:0];
-    end else begin
-      zip_size       = entries_left;
-      rep_count_next = rep_minus_left;
-      def_count_next = def_minus_left;
-      left_next      = 16'd0;
-    end
-  end
+  // The head loop compares the two level runs only. The page end is a
+  // separate test on the chunk size, because the heads are dropped once
+  // the last entry has been zipped.
+  assign rep_first      = !def_minus_rep[16];
+  assign run_size       = rep_first ? rep_count : def_count;
+  assign rep_count_next = rep_first ? 16'd0 : rep_minus_def;
+  assign def_count_next = rep_first ? def_minus_rep[15:0] : 16'd0;
+  assign page_final     = rep_first ? (left_minus_rep[16] || left_minus_rep[15:0] == 16'd0)
+                                    : (left_minus_def[16] || left_minus_def[15:0] == 16'd0);
+  assign zip_size       = page_final ? entries_left : run_size;
+  assign left_next      = page_final ? 16'd0 : (rep_first ? left_minus_rep[15:0] : left_minus_def[15:0]);
 
   assign zip_uniform_now = (head_fixed[0] || head_uniform[0]) && (head_fixed[1] || head_uniform[1]);
   assign size_mask       = 8'hff >> (4'd8 - (zip_size[15:3] != 13'd0 ? 4'd8 : zip_size[3:0]));
@@ -707,8 +700,8 @@ module skd_level_decoder
   assign zip_step = page_state == PAGE_RUN && zip_free && entries_left != 16'd0 &&
                     (head_fixed[0] || head_valid[0]) && (head_fixed[1] || head_valid[1]);
 
-  // heads take the next piece as soon as they empty; after the last entry
-  // the rest of each section is parsed and dropped
+  // Heads take the next piece as soon as they empty. After the last entry
+  // the rest of each section is still parsed, and its pieces are dropped.
   logic              head_empty_next [0:1];
 
   for (genvar side = 0; side < 2; side++) begin : g_head
@@ -737,7 +730,7 @@ module skd_level_decoder
       end else if (zip_step) begin
         head_count[side]   <= count_next;
         if (!head_uniform[side]) begin
-          head_bits[side] <= head_bits[side] >> zip_size[3:0];
+          head_bits[side] <= head_bits[side] >> run_size[3:0];
         end
       end
     end
@@ -791,7 +784,7 @@ module skd_level_decoder
   // Count stage and chunk queue
   // ==========================================================================
 
-  // The running bases are not queued: the output stage adds them up again,
+  // The running bases are not queued. The output stage adds them up again,
   // which keeps 31 bits per entry out of the queue.
   localparam int ENTRY_BITS = 1 + 16 + 8 + 8 + 1 + 1;
 
@@ -824,7 +817,7 @@ module skd_level_decoder
     end
   end
 
-  // the last chunk waits until both sections are parsed to their ends
+  // The last chunk waits until both sections are parsed to their ends.
   assign release_last = page_state == PAGE_FINAL && side_done[0] && side_done[1] &&
                         !side_count_bad[0] && !side_count_bad[1] &&
                         !side_header_error[0] && !side_header_error[1] &&
@@ -836,26 +829,18 @@ module skd_level_decoder
                         (zip_error || !zip_last || release_last);
   assign queue_push   = zip_take;
 
-  always_comb begin
-    if (count_error || zip_error) begin
-      queue_entry = {1'b1, 16'd0, 8'd0, 8'd0, 1'b1, 1'b1};
-    end else begin
-      queue_entry = {zip_uniform, zip_count, zip_row_start, zip_defined, zip_last, 1'b0};
-    end
-  end
+  // A count error only sets the last and error bits of the entry, and the
+  // output stage clears the fields of every error chunk.
+  assign queue_entry = {zip_uniform, zip_count, zip_row_start, zip_defined,
+                        zip_last || count_error, zip_error || count_error};
 
   always_ff @(posedge clk) begin
-    if (logic_reset) begin
+    if (logic_reset || start_sides) begin
       row_total   <= 17'd0;
       first_chunk <= 1'b1;
     end else if (queue_push) begin
-      if (queue_entry[1]) begin
-        row_total   <= 17'd0;
-        first_chunk <= 1'b1;
-      end else begin
-        row_total   <= row_sum;
-        first_chunk <= 1'b0;
-      end
+      row_total   <= row_sum;
+      first_chunk <= 1'b0;
     end
   end
 
@@ -934,10 +919,10 @@ module skd_level_decoder
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      chunk_uniform   <= head_uniform_bit;
-      chunk_count     <= head_count_field;
-      chunk_row_start <= head_starts;
-      chunk_defined   <= head_defined;
+      chunk_uniform   <= head_uniform_bit || head_error;
+      chunk_count     <= head_error ? 16'd0 : head_count_field;
+      chunk_row_start <= head_error ? 8'd0 : head_starts;
+      chunk_defined   <= head_error ? 8'd0 : head_defined;
       chunk_row_base  <= rows_before;
       chunk_def_base  <= defs_before;
       chunk_last      <= head_last;
@@ -956,9 +941,11 @@ module skd_level_decoder
   assign header_check = page_state == PAGE_HEADER && header_ready;
   assign side_error   = side_header_error[0] || side_header_error[1] ||
                         side_overrun_error[0] || side_overrun_error[1];
+  // A section that ends short is an error as soon as it is parsed, because
+  // the zipper would wait for its next piece forever.
   assign parse_error  = (page_state == PAGE_RUN || page_state == PAGE_FINAL) &&
-                        (side_error || (page_state == PAGE_FINAL && side_done[0] && side_done[1] &&
-                                        (side_count_bad[0] || side_count_bad[1])));
+                        (side_error || (side_done[0] && side_count_bad[0]) ||
+                                       (side_done[1] && side_count_bad[1]));
   assign start_sides  = header_check && !header_bad;
   assign page_abort   = parse_error || (header_check && header_bad) || (zip_take && count_error);
   assign inject_error = page_state == PAGE_ERROR && zip_free;

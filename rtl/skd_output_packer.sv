@@ -11,7 +11,7 @@ module skd_output_packer
   input  logic                          scan_en,
 
   input  logic                          slot_valid,
-  input  logic [3:0]                    slot_count,
+  input  logic [LANE_BITS-1:0]          slot_count,
   input  logic [VALUE_BITS*LANES-1:0]   slot_data,
   input  logic [LANES-1:0]              slot_null,
   input  logic                          slot_last,
@@ -79,7 +79,7 @@ module skd_output_packer
   always_comb begin
     if (queue_empty) begin
       head_valid = slot_valid;
-      head_count = slot_count;
+      head_count = 4'(slot_count);
       head_data  = slot_data;
       head_null  = slot_null;
       head_last  = slot_last;
@@ -121,7 +121,7 @@ module skd_output_packer
     always_ff @(posedge entry_clk) begin
       entry_data  <= slot_data;
       entry_null  <= slot_null;
-      entry_count <= slot_count;
+      entry_count <= 4'(slot_count);
       entry_last  <= slot_last;
       entry_error <= slot_error;
     end
@@ -450,7 +450,7 @@ module skd_output_packer
     if (!logic_reset) begin
       assert (!(queue_write && queue_fill == FILL_BITS'(QUEUE_DEPTH) && !queue_read))
         else $error("skd_output_packer: slot queue overflow");
-      assert (!(slot_valid && slot_count > 4'(LANES)))
+      assert (!(slot_valid && 4'(slot_count) > 4'(LANES)))
         else $error("skd_output_packer: slot_count above LANES");
       assert (!(emit && !beat_last && !full && !flush_due && !drain_idle))
         else $error("skd_output_packer: partial beat without a flush condition");

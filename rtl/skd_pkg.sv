@@ -5,7 +5,7 @@
 package skd_pkg;
 
   // ------------------------------------------------------------ sizing
-  localparam int LANES              = 8;
+  localparam int LANES              = 4;
   localparam int LANE_BITS          = $clog2(LANES + 1);
 
   // ------------------------------------------------------------ streams

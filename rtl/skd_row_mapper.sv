@@ -55,7 +55,7 @@ module skd_row_mapper
   page_state_t       page_state;
   logic              page_error;
 
-  // current segment: rem holds entries when selected, defined entries when not
+  // current segment, counted in entries when selected, else in values
   logic              segment_valid;
   logic              segment_selected;
   logic              segment_uniform;
@@ -267,7 +267,7 @@ module skd_row_mapper
               segment_rem_next = segment_rem - 16'(mixed_slots);
               run_rem_next     = mixed_fits_run ? run_rem - 16'(mixed_total) : 16'd0;
               segment_done     = segment_rem == 16'(mixed_slots);
-              step_run_end     = run_held && !run_rem_wide && run_rem[3:0] == mixed_values;
+              step_run_end     = run_held && run_rem == 16'(mixed_values);
               run_done_now     = step_run_end;
             end else if (runs_done) begin
               shortfall = 1'b1;
@@ -279,17 +279,29 @@ module skd_row_mapper
         end
       end
 
-      // leftover values of the page's runs
+      // Leftover runs are skipped one operation each, because the skip
+      // engine frees a run's descriptor only on an operation that ends it.
       PAGE_DRAIN: begin
-        run_done_now = run_held;
-        if (runs_done) begin
+        if (run_held) begin
+          if (op_free) begin
+            step_op      = 1'b1;
+            step_values  = run_rem;
+            step_run_end = 1'b1;
+            run_done_now = 1'b1;
+          end
+        end else if (runs_done) begin
           close_page = 1'b1;
         end
       end
 
       // skip the rest of the page's segments and runs
       PAGE_ABORT: begin
-        run_done_now = run_held;
+        if (run_held && op_free) begin
+          step_op      = 1'b1;
+          step_values  = run_rem;
+          step_run_end = 1'b1;
+          run_done_now = 1'b1;
+        end
         segment_done = segment_valid;
         if (segment_valid && segment_last) begin
           enter_drain = 1'b1;
@@ -388,7 +400,7 @@ module skd_row_mapper
       if (step_last) begin
         excess      <= 4'd0;
         excess_over <= 1'b0;
-      end else if (page_state == PAGE_DRAIN && run_held) begin
+      end else if (page_state == PAGE_DRAIN && run_done_now) begin
         excess      <= excess + run_rem[3:0];
         excess_over <= excess_over || ({1'b0, excess} + {1'b0, run_rem[3:0]} >= 5'd8) || run_rem[15:4] != 12'd0;
       end

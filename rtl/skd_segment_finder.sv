@@ -143,6 +143,10 @@ module skd_segment_finder
   logic [6:0]        page_beats;
 
   assign avail_lines = (page_distance == 2'd3 || (page_distance == 2'd0 && !write_started)) ? 7'd0 : lines_written[read_half];
+
+  // A copy one cycle old steers the search. It can only be behind the
+  // writer, which is the safe side, and it is cleared between pages.
+  logic [6:0]        avail_seen;
   assign page_closed = page_distance == 2'd1 || page_distance == 2'd2;
   assign page_beats  = page_closed ? beats_seen[read_half] : 7'd0;
 
@@ -157,9 +161,9 @@ module skd_segment_finder
   logic              write_here;
   logic [6:0]        write_line;
   logic              forward_now;
-  logic [255:0]      line_data [0:1];
+  logic [255:0]      window;
 
-  // a read of the half being loaded takes the port, so the write waits
+  // A read of the half being loaded takes the port, and the write waits.
   assign write_here     = !write_discard && head_valid;
   assign write_line     = write_started ? lines_written[write_half] : 7'd0;
   assign write_line_now = write_here && write_allowed && !(read_request && read_half == write_half) && write_line < 7'(LINES);
@@ -194,7 +198,9 @@ module skd_segment_finder
     end
   end
 
-  // read data registered beside the macro pins, or the forwarded beat
+  // One window register takes the read data of either macro or the
+  // forwarded beat. It sits between the two macros, which stand one above
+  // the other, and keeps a half select out of the search loop.
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       read_pending[0] <= 1'b0;
@@ -207,14 +213,11 @@ module skd_segment_finder
 
   always_ff @(posedge clk) begin
     if (read_pending[0]) begin
-      line_data[0] <= sel_buf0_rd;
-    end else if (forward_now && !read_half) begin
-      line_data[0] <= head_data;
-    end
-    if (read_pending[1]) begin
-      line_data[1] <= sel_buf1_rd;
-    end else if (forward_now && read_half) begin
-      line_data[1] <= head_data;
+      window <= sel_buf0_rd;
+    end else if (read_pending[1]) begin
+      window <= sel_buf1_rd;
+    end else if (forward_now) begin
+      window <= head_data;
     end
   end
 
@@ -268,8 +271,9 @@ module skd_segment_finder
   // The search walks the page's selection bits and queues every row whose
   // bit differs from the row before it. All rows below search_frontier have
   // been examined, which makes it the frontier for the segment builder.
-  // search_row is the examined row itself after a change (search_strict),
-  // so the increment stays out of the search loop.
+  // search_row is the examined row itself after a change (search_strict).
+  // The frontier follows it one cycle later, which keeps the increment out
+  // of the search loop and can only hold the builder back.
   localparam int CHANGE_DEPTH = 4;
 
   function automatic logic [1:0] first_of_4(input logic [3:0] bits);
@@ -301,15 +305,12 @@ module skd_segment_finder
   logic              first_value;
   logic              window_valid;
   logic [5:0]        window_line;
-  logic [255:0]      window;
   logic [14:0]       change_row [0:CHANGE_DEPTH-1];
   logic [2:0]        change_count;
   logic              change_push;
   logic              change_pop;
   logic [14:0]       change_found;
   logic              page_reset;
-
-  assign window = line_data[read_half];
 
   logic [6:0]        search_line;
   logic [7:0]        search_offset;
@@ -328,7 +329,7 @@ module skd_segment_finder
   assign search_offset = search_row[7:0];
   assign search_done   = search_line[6];
   assign window_hit    = window_valid && {1'b0, window_line} == search_line;
-  assign value_now     = search_started ? search_value : window[0];
+  assign value_now     = search_value;
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
@@ -353,7 +354,7 @@ module skd_segment_finder
 
   always_comb begin
     for (int i = 0; i < LINES; i++) begin
-      line_skip[i] = search_started && (7'(i) < avail_lines) &&
+      line_skip[i] = search_started && (7'(i) < avail_seen) &&
                      (search_value ? line_all[read_half][i] : !line_any[read_half][i]);
       line_stop[i] = 7'(i) >= search_line && !line_skip[i];
     end
@@ -367,21 +368,24 @@ module skd_segment_finder
   // Reads and forwards are decided from registered state only, so the write
   // path and the macro pins never wait for the search logic.
   logic              search_wait;
+  logic              first_bit;
   logic              line_wanted;
   logic              skip_here;
 
   assign search_wait  = read_pending[0] || read_pending[1];
+  assign first_bit    = read_pending[0] ? sel_buf0_rd[0] : (read_pending[1] ? sel_buf1_rd[0] : head_data[0]);
   assign skip_here    = search_offset == 8'd0 && line_skip[search_line[5:0]];
   assign line_wanted  = !window_hit && !search_done && !search_wait && !page_reset && !skip_here;
-  assign read_request = line_wanted && search_line < avail_lines;
+  assign read_request = line_wanted && search_line < avail_seen;
   assign read_line    = search_line[5:0];
-  assign forward_now  = line_wanted && search_line == avail_lines &&
-                        write_line_now && skid_pop && write_half == read_half;
+  assign forward_now  = line_wanted && search_line == write_line && page_distance == 2'd0 &&
+                        write_line_now && skid_pop;
   assign change_found = {search_line, differ_first};
   assign change_push  = window_hit && differ_any && change_count != 3'(CHANGE_DEPTH) && !page_reset && !search_wait;
 
   always_ff @(posedge clk) begin
     if (logic_reset || page_reset) begin
+      avail_seen      <= 7'd0;
       search_row      <= 15'd0;
       search_strict   <= 1'b0;
       search_frontier <= 15'd0;
@@ -390,32 +394,32 @@ module skd_segment_finder
       first_value     <= 1'b0;
       window_valid    <= 1'b0;
     end else begin
-      if (read_pending[read_half] || forward_now) begin
+      avail_seen      <= avail_lines;
+      search_frontier <= search_row + {14'd0, search_strict};
+      // the page's first row sets the value as its line arrives
+      if (read_pending[0] || read_pending[1] || forward_now) begin
         window_valid <= 1'b1;
         window_line  <= search_line[5:0];
-      end
-      if (window_hit && !search_wait) begin
         if (!search_started) begin
           search_started <= 1'b1;
-          first_value    <= window[0];
-          search_value   <= window[0];
+          first_value    <= first_bit;
+          search_value   <= first_bit;
         end
+      end
+      if (window_hit && !search_wait) begin
         if (differ_any) begin
           if (change_push) begin
             search_value    <= !value_now;
             search_row      <= change_found;
             search_strict   <= 1'b1;
-            search_frontier <= change_found + 15'd1;
           end
         end else begin
           search_row      <= {search_line + 7'd1, 8'd0};
           search_strict   <= 1'b0;
-          search_frontier <= {search_line + 7'd1, 8'd0};
         end
       end else if (search_started && !search_wait && search_offset == 8'd0 && jump_line != search_line) begin
         search_row      <= {jump_line, 8'd0};
         search_strict   <= 1'b0;
-        search_frontier <= {jump_line, 8'd0};
       end
     end
   end
@@ -536,7 +540,7 @@ module skd_segment_finder
   assign rows_to_bound     = bound - next_row;
   assign rows_to_end       = chunk_row_end - next_row;
   assign next_value        = values_started ? value_next : first_value;
-  assign search_final      = page_closed && search_frontier >= {avail_lines[6:0], 8'd0};
+  assign search_final      = page_closed && search_frontier >= {avail_lines, 8'd0};
 
   // group entries: starts before each entry, inclusive
   logic [3:0]        group_prefix [0:7];
@@ -548,7 +552,6 @@ module skd_segment_finder
   logic [3:0]        group_take;
   logic [3:0]        first_start;
   logic [7:0]        take_mask;
-  logic [3:0]        take_defs;
 
   always_comb begin
     group_valid     = 8'hff >> (4'd8 - chunk_entries);
@@ -604,7 +607,6 @@ module skd_segment_finder
     chunk_done_now    = 1'b0;
     stall_at_frontier = 1'b0;
     take_mask         = 8'd0;
-    take_defs         = 4'd0;
 
     if (build_state == BUILD_RUN && realign) begin
       value_flip = 1'b1;
@@ -659,20 +661,12 @@ module skd_segment_finder
         stall_at_frontier = 1'b1;
       end
 
+      // group pieces carry raw defined bits, counted in stage 2
       if (!chunk_is_uniform && piece_make) begin
         take_mask      = 8'hff >> (4'd8 - group_used);
-        take_defs      = 4'd0;
-        for (int i = 0; i < 8; i++) begin
-          take_defs = take_defs + {3'd0, chunk_defs[i] & take_mask[i]};
-        end
         piece_count    = {12'd0, group_used};
-        piece_defs     = {12'd0, take_defs};
         piece_bits     = chunk_defs & take_mask;
-        piece_uniform  = take_defs == 4'd0 || take_defs == group_used;
-        if (piece_uniform) begin
-          piece_bits = {7'd0, take_defs != 4'd0};
-        end
-        piece_closes   = piece_closes || (piece_selected && !piece_uniform);
+        piece_uniform  = 1'b0;
         chunk_done_now = group_used == chunk_entries;
       end
     end
@@ -824,6 +818,26 @@ module skd_segment_finder
   logic              acc_uniform;
   logic [7:0]        acc_bits;
 
+  // group piece counts
+  logic [3:0]        group_defs;
+  logic              group_alike;
+  logic [15:0]       piece_d_defs;
+  logic              piece_d_uniform;
+  logic [7:0]        piece_d_bits;
+  logic              piece_d_closes;
+
+  always_comb begin
+    group_defs = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      group_defs = group_defs + {3'd0, piece_q_bits[i]};
+    end
+    group_alike     = group_defs == 4'd0 || group_defs == piece_q_count[3:0];
+    piece_d_defs    = piece_q_uniform ? piece_q_defs : {12'd0, group_defs};
+    piece_d_uniform = piece_q_uniform || group_alike;
+    piece_d_bits    = piece_q_uniform ? piece_q_bits : (group_alike ? {7'd0, group_defs != 4'd0} : piece_q_bits);
+    piece_d_closes  = piece_q_closes || (piece_q_selected && !piece_d_uniform);
+  end
+
   logic              out_free;
   logic              merge;
   logic              emit_acc;
@@ -847,7 +861,7 @@ module skd_segment_finder
   assign piece_ready = !piece_valid || piece_take;
   assign merge       = acc_valid && !acc_closed && piece_valid && !piece_q_mark &&
                        acc_selected == piece_q_selected &&
-                       (!piece_q_selected || (acc_uniform && piece_q_uniform && acc_bits[0] == piece_q_bits[0]));
+                       (!piece_q_selected || (acc_uniform && piece_d_uniform && acc_bits[0] == piece_d_bits[0]));
 
   always_comb begin
     emit_acc       = 1'b0;
@@ -863,7 +877,7 @@ module skd_segment_finder
         acc_clear = acc_valid;
       end else if (merge) begin
         piece_take = 1'b1;
-        if (piece_q_closes) begin
+        if (piece_d_closes) begin
           emit_sum  = 1'b1;
           acc_clear = 1'b1;
         end else begin
@@ -879,7 +893,7 @@ module skd_segment_finder
         end
       end else begin
         piece_take = 1'b1;
-        if (piece_q_closes || piece_q_mark) begin
+        if (piece_d_closes || piece_q_mark) begin
           emit_piece = 1'b1;
         end else begin
           acc_from_piece = 1'b1;
@@ -898,19 +912,20 @@ module skd_segment_finder
     emit_error    = 1'b0;
     if (emit_sum) begin
       emit_count = acc_count + piece_q_count;
-      emit_defs  = acc_defs + piece_q_defs;
+      emit_defs  = acc_defs + piece_d_defs;
     end else if (emit_piece) begin
       emit_selected = piece_q_selected;
       emit_count    = piece_q_count;
-      emit_defs     = piece_q_defs;
-      emit_uniform  = piece_q_uniform;
-      emit_bits     = piece_q_bits;
+      emit_defs     = piece_d_defs;
+      emit_uniform  = piece_d_uniform;
+      emit_bits     = piece_d_bits;
       emit_last     = piece_q_mark;
       emit_error    = piece_q_mark && piece_q_error;
     end
     emit_any  = emit_acc || emit_sum || emit_piece;
-    // unselected stretches without defined entries need no operation
-    emit_keep = emit_last || emit_selected || emit_defs != 16'd0;
+    // Unselected stretches without defined entries need no operation.
+    emit_keep = emit_last || emit_selected || ((emit_acc || emit_sum) && acc_defs != 16'd0) ||
+                ((emit_sum || emit_piece) && piece_d_defs != 16'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -945,15 +960,15 @@ module skd_segment_finder
       piece_q_error    <= close_error;
     end
     if (acc_from_piece) begin
-      acc_closed   <= piece_q_closes;
+      acc_closed   <= piece_d_closes;
       acc_selected <= piece_q_selected;
       acc_count    <= piece_q_count;
-      acc_defs     <= piece_q_defs;
-      acc_uniform  <= piece_q_uniform;
-      acc_bits     <= piece_q_bits;
+      acc_defs     <= piece_d_defs;
+      acc_uniform  <= piece_d_uniform;
+      acc_bits     <= piece_d_bits;
     end else if (acc_from_sum) begin
       acc_count    <= acc_count + piece_q_count;
-      acc_defs     <= acc_defs + piece_q_defs;
+      acc_defs     <= acc_defs + piece_d_defs;
     end
     if (out_free && emit_any) begin
       seg_selected  <= emit_selected;

@@ -66,9 +66,11 @@ module skd_skip_engine
 );
 
   // ------------------------------------------------------------ sizes
-  localparam int FIFO_DEPTH  = 8;
+  localparam int FIFO_DEPTH  = 16;
   localparam int FIFO_BITS   = $clog2(FIFO_DEPTH);
   localparam int DESC_BITS   = RUN_WORD_BITS / 2;
+  localparam int ENTRY_BITS  = 30;
+  localparam int HEAD_BITS   = 14;
   localparam int BIT_BITS    = 17;
   localparam int LINE_BITS   = BIT_BITS - 8;
   localparam int CREDIT_BITS = $clog2(PACKER_QUEUE_DEPTH + 1);
@@ -79,8 +81,29 @@ module skd_skip_engine
   localparam int COUNT_LSB   = 1;
   localparam int OFFSET_LSB  = 17;
 
+  // ------------------------------------------------------------ page end
+  // The freed half is reported a cycle after the page ends, which keeps the
+  // stage's hold logic off the indexer's half registers. The decoded half's
+  // state is ignored in that cycle, because it still describes the old page.
+  logic                   page_end;
+  logic                   dec_live;
+
+  assign dec_live = dec_ready && !page_free;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset)
+      page_free <= 1'b0;
+    else
+      page_free <= page_end;
+  end
+
   // ------------------------------------------------------------ descriptor queue
-  logic [DESC_BITS-1:0]   fifo_entry [FIFO_DEPTH];
+  // The queue covers the three-cycle table read and the runs that the
+  // mapper holds ahead of the operation stage, so that a run per cycle
+  // is sustained.
+  logic [ENTRY_BITS-1:0]  fifo_entry [FIFO_DEPTH];
+  logic [ENTRY_BITS-1:0]  desc_low;
+  logic [ENTRY_BITS-1:0]  desc_high;
   logic [FIFO_BITS-1:0]   head_ptr;
   logic [FIFO_BITS-1:0]   send_ptr;
   logic [FIFO_BITS-1:0]   tail_ptr;
@@ -98,20 +121,22 @@ module skd_skip_engine
   logic                   fetch_push;
   logic                   fetch_push_pair;
   logic                   run_take;
+  logic                   run_send;
+  logic [FIFO_BITS:0]     unsent_filled;
   logic                   head_pop;
   logic                   end_ready;
   logic                   closing;
 
   assign fetch_inflight  = 2'(fetch_valid[0]) + 2'(fetch_valid[1]) + 2'(fetch_valid[2]);
-  assign fetch_avail     = dec_ready
+  assign fetch_avail     = dec_live
                            && (({fetch_word, 1'b1} < dec_committed)
                                || (dec_done && ({fetch_word, 1'b0} < dec_committed)));
-  assign fetch_space     = (fifo_count + {fetch_inflight, 1'b0}) <= (FIFO_BITS+1)'(FIFO_DEPTH - 2);
+  assign fetch_space     = (fifo_count + (FIFO_BITS+1)'({fetch_inflight, 1'b0})) <= (FIFO_BITS+1)'(FIFO_DEPTH - 2);
   assign fetch_issue     = fetch_avail && fetch_space && !closing;
   assign fetch_push      = fetch_valid[2];
   assign fetch_push_pair = fetch_valid[2] && fetch_pair[2];
 
-  assign end_ready = dec_ready && dec_done && !end_sent && (sent_total == dec_committed)
+  assign end_ready = dec_live && dec_done && !end_sent && (sent_total == dec_committed)
                      && (fetch_valid == 3'b000) && (unsent == '0);
   assign run_valid = (unsent != '0) || end_ready;
   assign run_count = (unsent != '0) ? fifo_entry[send_ptr][COUNT_LSB +: COUNT_BITS] : '0;
@@ -119,11 +144,86 @@ module skd_skip_engine
   assign run_error = dec_error && (unsent == '0);
   assign run_take  = run_valid && run_ready;
 
+  // The mapper's run_ready comes late, so it only selects between counts
+  // formed beforehand.
+  assign run_send      = run_ready && (unsent != '0);
+  assign unsent_filled = unsent + (FIFO_BITS+1)'(fetch_push) + (FIFO_BITS+1)'(fetch_push_pair);
+
+  assign desc_low  = desc_rd_data[ENTRY_BITS-1:0];
+  assign desc_high = desc_rd_data[DESC_BITS +: ENTRY_BITS];
+
   always_ff @(posedge clk) begin
     if (fetch_push)
-      fifo_entry[tail_ptr] <= desc_rd_data[DESC_BITS-1:0];
+      fifo_entry[tail_ptr] <= desc_low;
     if (fetch_push_pair)
-      fifo_entry[tail_ptr + FIFO_BITS'(1)] <= desc_rd_data[RUN_WORD_BITS-1:DESC_BITS];
+      fifo_entry[tail_ptr + FIFO_BITS'(1)] <= desc_high;
+  end
+
+  // ------------------------------------------------------------ head register
+  // The head's kind and offset are kept in a register, loaded from the
+  // entry behind the head or from the arriving word, so that the queue's
+  // read multiplexer stays out of the bit pointer path.
+  logic [HEAD_BITS-1:0]   head_q;
+  logic [HEAD_BITS-1:0]   head_same;
+  logic [HEAD_BITS-1:0]   head_next;
+  logic [ENTRY_BITS-1:0]  same_entry;
+  logic [ENTRY_BITS-1:0]  next_entry;
+
+  assign same_entry = (fifo_count == '0) ? desc_low : fifo_entry[head_ptr];
+  assign next_entry = (fifo_count == (FIFO_BITS+1)'(1)) ? desc_low : fifo_entry[head_ptr + FIFO_BITS'(1)];
+  assign head_same  = {same_entry[OFFSET_LSB +: 13], same_entry[KIND_BIT]};
+  assign head_next  = {next_entry[OFFSET_LSB +: 13], next_entry[KIND_BIT]};
+
+  always_ff @(posedge clk) begin
+    head_q <= head_pop ? head_next : head_same;
+  end
+
+  // ------------------------------------------------------------ operation skid
+  // A one-entry skid in front of the operation stage lets op_ready come
+  // straight from a flop, which keeps the stage's hold logic out of the
+  // mapper's step loop.
+  logic                   skid_valid;
+  logic                   skid_take;
+  logic [COUNT_BITS-1:0]  skid_values;
+  logic [LANE_BITS-1:0]   skid_slots;
+  logic [LANES-1:0]       skid_null;
+  logic                   skid_run_end;
+  logic                   skid_last;
+  logic                   skid_error;
+
+  logic                   src_take;
+  logic [COUNT_BITS-1:0]  src_values;
+  logic [LANE_BITS-1:0]   src_slots;
+  logic [LANES-1:0]       src_null;
+  logic                   src_run_end;
+  logic                   src_last;
+  logic                   src_error;
+  logic                   s0_free;
+  logic                   s0_load;
+  logic                   skid_load;
+
+  assign src_take    = skid_valid ? skid_take    : op_take;
+  assign src_values  = skid_valid ? skid_values  : op_values;
+  assign src_slots   = skid_valid ? skid_slots   : op_slots;
+  assign src_null    = skid_valid ? skid_null    : op_null;
+  assign src_run_end = skid_valid ? skid_run_end : op_run_end;
+  assign src_last    = skid_valid ? skid_last    : op_last;
+  assign src_error   = skid_valid ? skid_error   : op_error;
+
+  assign op_ready  = !skid_valid;
+  assign s0_load   = s0_free && (skid_valid || op_valid);
+  assign skid_load = op_valid && !skid_valid && !s0_free;
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_take    <= op_take;
+      skid_values  <= op_values;
+      skid_slots   <= op_slots;
+      skid_null    <= op_null;
+      skid_run_end <= op_run_end;
+      skid_last    <= op_last;
+      skid_error   <= op_error;
+    end
   end
 
   // ------------------------------------------------------------ operation stage
@@ -136,7 +236,7 @@ module skd_skip_engine
   logic                   s0_last;
   logic                   s0_error;
   logic [BIT_BITS-1:0]    s0_product;
-  logic [8:0]             s0_span;
+  logic [7:0]             s0_span;
   logic [5:0]             s0_width;
 
   logic                   run_fresh;
@@ -147,38 +247,52 @@ module skd_skip_engine
   logic [FLIGHT-1:0]      flight;
 
   // ------------------------------------------------------------ address stage
-  logic [DESC_BITS-1:0]   head_desc;
   logic                   head_ok;
   logic                   head_bp;
   logic [BIT_BITS-1:0]    head_bit;
   logic [BIT_BITS-1:0]    base;
-  logic [BIT_BITS-1:0]    span_end;
+  logic [7:0]             span_low;
+  logic [8:0]             head_sum;
+  logic [8:0]             ptr_sum;
+  logic                   head_first;
+  logic                   ptr_first;
+  logic                   line_cross;
   logic [BIT_BITS-1:0]    skip_next;
   logic [LINE_BITS-1:0]   first_line;
   logic [LINE_BITS-1:0]   last_line;
   logic [LINE_BITS-1:0]   skip_line;
+  logic                   cur_first;
   logic                   has_values;
   logic                   need_head;
   logic                   need_credit;
   logic                   take_lines;
-  logic                   hit;
   logic                   read_upper;
   logic                   read_single;
   logic                   fill_first;
+  logic                   skip_move;
   logic                   skip_fill;
   logic                   hold;
   logic                   advance;
 
-  assign head_desc  = fifo_entry[head_ptr];
   assign head_ok    = fifo_count != '0;
-  assign head_bp    = head_desc[KIND_BIT];
-  assign head_bit   = {1'b0, head_desc[OFFSET_LSB +: 13], 3'd0};
+  assign head_bp    = head_q[0];
+  assign head_bit   = {1'b0, head_q[HEAD_BITS-1:1], 3'd0};
   assign base       = run_fresh ? head_bit : bit_ptr;
-  assign span_end   = base + (head_bp ? BIT_BITS'(s0_span) : BIT_BITS'(s0_width - 6'd1));
   assign skip_next  = head_bp ? (base + BIT_BITS'(s0_product)) : base;
   assign first_line = base[BIT_BITS-1:8];
-  assign last_line  = span_end[BIT_BITS-1:8];
+  assign last_line  = first_line + LINE_BITS'(1);
   assign skip_line  = skip_next[BIT_BITS-1:8];
+
+  // A take spans at most 256 bits, so it ends in the line of its first
+  // bit or the next one, as the carry out of the low byte shows. Both
+  // candidate bases are checked, and the fresh-run flag picks the result.
+  assign span_low   = head_bp ? s0_span : 8'(s0_width - 6'd1);
+  assign head_sum   = {1'b0, head_bit[7:0]} + {1'b0, span_low};
+  assign ptr_sum    = {1'b0, bit_ptr[7:0]} + {1'b0, span_low};
+  assign head_first = cur_valid && (cur_line == head_bit[BIT_BITS-1:8]);
+  assign ptr_first  = cur_valid && (cur_line == bit_ptr[BIT_BITS-1:8]);
+  assign line_cross = run_fresh ? head_sum[8] : ptr_sum[8];
+  assign cur_first  = run_fresh ? head_first : ptr_first;
 
   assign has_values  = s0_values != '0;
   assign need_head   = has_values || s0_run_end;
@@ -186,55 +300,47 @@ module skd_skip_engine
   assign take_lines  = s0_take && has_values;
 
   // line choice for the window {read line, held line}
-  assign hit         = cur_valid && (cur_line == first_line) && (last_line == first_line);
-  assign read_upper  = cur_valid && (cur_line == first_line) && (last_line != first_line);
-  assign read_single = !hit && (last_line == first_line);
-  assign fill_first  = take_lines && !hit && !read_upper && !read_single;
+  assign read_upper  = cur_first && line_cross;
+  assign read_single = !cur_first && !line_cross;
+  assign fill_first  = take_lines && !cur_first && line_cross;
 
-  // the skip cycle reads the line of the new position
-  assign skip_fill   = !s0_take && has_values && !s0_run_end && !s0_last
-                       && !(cur_valid && (cur_line == skip_line));
+  // the skip cycle reads the line of the new position unless it is held
+  assign skip_move   = !s0_take && has_values && !s0_run_end && !s0_last;
+  assign skip_fill   = skip_move && !(cur_valid && (cur_line == skip_line));
 
   assign hold        = (need_head && !head_ok)
                        || (need_credit && !fill_first && (credit == '0))
-                       || (s0_last && ((fetch_valid != 3'b000) || fetch_issue));
+                       || (s0_last && (fetch_valid != 3'b000));
   assign advance     = s0_valid && !hold && !fill_first;
 
-  assign op_ready    = dec_ready && (!s0_valid || (advance && !s0_last));
+  assign s0_free     = dec_live && (!s0_valid || (advance && !s0_last));
   assign closing     = s0_valid && s0_last;
   assign head_pop    = advance && s0_run_end;
-  assign page_free   = advance && s0_last;
+  assign page_end    = advance && s0_last;
 
   // ------------------------------------------------------------ read request
+  // A skip sets the held line number even when it issues no read, which
+  // changes nothing, so that the line compare reaches only the request.
+  logic                   take_issue;
+  logic                   line_set;
   logic                   issue_read;
   logic [LINE_BITS-1:0]   issue_line;
   logic                   issue_entry;
   logic [8:0]             issue_offset;
 
-  always_comb begin
-    issue_read   = 1'b0;
-    issue_line   = first_line;
-    issue_offset = {1'b0, base[7:0]};
-    if (s0_valid && fill_first && !hold) begin
-      issue_read = 1'b1;
-    end else if (advance && take_lines && read_upper) begin
-      issue_read = 1'b1;
-      issue_line = last_line;
-    end else if (advance && take_lines && read_single) begin
-      issue_read   = 1'b1;
-      issue_offset = {1'b1, base[7:0]};
-    end else if (advance && skip_fill) begin
-      issue_read = 1'b1;
-      issue_line = skip_line;
-    end
-  end
-
-  assign issue_entry = issue_read || (advance && need_credit);
+  assign take_issue   = (s0_valid && fill_first && !hold)
+                        || (advance && take_lines && (read_upper || read_single));
+  assign line_set     = take_issue || (advance && skip_move);
+  assign issue_read   = take_issue || (advance && skip_fill);
+  assign issue_line   = skip_move ? skip_line : (read_upper ? last_line : first_line);
+  assign issue_offset = {take_lines && read_single, base[7:0]};
+  assign issue_entry  = issue_read || (advance && need_credit);
 
   // ------------------------------------------------------------ control registers
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       s0_valid    <= 1'b0;
+      skid_valid  <= 1'b0;
       run_fresh   <= 1'b1;
       bit_ptr     <= '0;
       cur_valid   <= 1'b0;
@@ -254,10 +360,15 @@ module skd_skip_engine
       line_rd_req <= 1'b0;
     end else begin
       // operations
-      if (op_valid && op_ready)
+      if (s0_load)
         s0_valid <= 1'b1;
       else if (advance)
         s0_valid <= 1'b0;
+
+      if (skid_load)
+        skid_valid <= 1'b1;
+      else if (s0_free)
+        skid_valid <= 1'b0;
 
       if (advance && has_values && !s0_run_end) begin
         run_fresh <= 1'b0;
@@ -266,7 +377,7 @@ module skd_skip_engine
       if (head_pop)
         run_fresh <= 1'b1;
 
-      if (issue_read) begin
+      if (line_set) begin
         cur_valid <= 1'b1;
         cur_line  <= issue_line;
       end
@@ -282,13 +393,12 @@ module skd_skip_engine
         fetch_word <= fetch_word + 12'd1;
 
       head_ptr   <= head_ptr + FIFO_BITS'(head_pop);
-      send_ptr   <= send_ptr + FIFO_BITS'(run_take && (unsent != '0));
+      send_ptr   <= send_ptr + FIFO_BITS'(run_send);
       tail_ptr   <= tail_ptr + FIFO_BITS'(fetch_push) + FIFO_BITS'(fetch_push_pair);
       fifo_count <= fifo_count + (FIFO_BITS+1)'(fetch_push) + (FIFO_BITS+1)'(fetch_push_pair)
                     - (FIFO_BITS+1)'(head_pop);
-      unsent     <= unsent + (FIFO_BITS+1)'(fetch_push) + (FIFO_BITS+1)'(fetch_push_pair)
-                    - (FIFO_BITS+1)'(run_take && (unsent != '0));
-      if (run_take && (unsent != '0))
+      unsent     <= run_send ? unsent_filled - (FIFO_BITS+1)'(1) : unsent_filled;
+      if (run_send)
         sent_total <= sent_total + 13'd1;
       if (run_take && (unsent == '0))
         end_sent <= 1'b1;
@@ -298,7 +408,7 @@ module skd_skip_engine
       line_rd_addr <= issue_line[7:0];
 
       // page end
-      if (page_free) begin
+      if (page_end) begin
         run_fresh  <= 1'b1;
         cur_valid  <= 1'b0;
         head_ptr   <= '0;
@@ -315,17 +425,17 @@ module skd_skip_engine
 
   always_ff @(posedge clk) begin
     fetch_pair <= {fetch_pair[1:0], ({fetch_word, 1'b1} < dec_committed)};
-    if (op_valid && op_ready) begin
-      s0_take    <= op_take;
-      s0_values  <= op_values;
-      s0_slots   <= op_slots;
-      s0_null    <= op_null;
-      s0_run_end <= op_run_end;
-      s0_last    <= op_last;
-      s0_error   <= op_error;
+    if (s0_load) begin
+      s0_take    <= src_take;
+      s0_values  <= src_values;
+      s0_slots   <= src_slots;
+      s0_null    <= src_null;
+      s0_run_end <= src_run_end;
+      s0_last    <= src_last;
+      s0_error   <= src_error;
       s0_width   <= dec_width;
-      s0_product <= BIT_BITS'(op_values) * BIT_BITS'(dec_width);
-      s0_span    <= 9'(op_values[3:0]) * 9'(dec_width) - 9'd1;
+      s0_product <= BIT_BITS'(src_values) * BIT_BITS'(dec_width);
+      s0_span    <= 8'(src_values[3:0]) * 8'(dec_width) - 8'd1;
     end
   end
 
@@ -384,9 +494,9 @@ module skd_skip_engine
   assign take_error  = pipe_error[2];
 
   // ------------------------------------------------------------ status
-  assign idle         = !s0_valid && (flight == '0);
+  assign idle         = !skid_valid && !s0_valid && (flight == '0);
   assign busy         = dec_ready || !idle;
-  assign clock_enable = op_valid || s0_valid || slot_credit || (flight != '0)
+  assign clock_enable = op_valid || skid_valid || s0_valid || page_free || slot_credit || (flight != '0)
                         || (fetch_valid != 3'b000) || fetch_issue || desc_rd_req || line_rd_req
                         || run_valid;
 

@@ -32,23 +32,26 @@ module skd_unpack_array
 
   localparam int ALIGN_BITS = VALUE_BITS * LANES;
   localparam int INDEX_BITS = $clog2(LANES);
+  localparam int SHIFT_BITS = $clog2((LANES - 1) * VALUE_BITS + 1);
+  localparam int FINE_BITS  = 3;
+  localparam int COARSE_OUT = VALUE_BITS + (1 << FINE_BITS) - 1;
 
-  // ------------------------------------------------------------ lane fields
-  logic [VALUE_BITS-1:0] width_mask;
-  logic [VALUE_BITS-1:0] field [LANES];
-
-  assign width_mask = (aligned_width >= 6'(VALUE_BITS)) ? '1 : ((VALUE_BITS'(1) << aligned_width) - VALUE_BITS'(1));
-
+  // ------------------------------------------------------------ coarse lane shift
   // Each lane shifts by i*w with a log shifter, largest step first, that
   // keeps at every step only the bits that the later steps can still reach.
+  // The three smallest steps are done in the second stage, which has time
+  // to spare ahead of the null multiplexer.
+  logic [COARSE_OUT-1:0] coarse [LANES];
+  logic [FINE_BITS-1:0]  fine   [LANES];
+
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    logic [7:0]            shift;
-    logic [ALIGN_BITS-1:0] stage [9];
+    logic [SHIFT_BITS-1:0] shift;
+    logic [ALIGN_BITS-1:0] stage [FINE_BITS:SHIFT_BITS];
 
-    assign shift    = 8'(i) * 8'(aligned_width);
-    assign stage[8] = aligned_data;
+    assign shift             = SHIFT_BITS'(i) * SHIFT_BITS'(aligned_width);
+    assign stage[SHIFT_BITS] = aligned_data;
 
-    for (genvar k = 7; k >= 0; k--) begin : g_step
+    for (genvar k = SHIFT_BITS - 1; k >= FINE_BITS; k--) begin : g_step
       localparam int KEEP = (VALUE_BITS + (1 << k) - 1 < ALIGN_BITS) ? VALUE_BITS + (1 << k) - 1 : ALIGN_BITS;
       localparam int REACH = (KEEP + (1 << k) <= ALIGN_BITS) ? KEEP : ALIGN_BITS - (1 << k);
       logic [KEEP-1:0] moved;
@@ -59,11 +62,14 @@ module skd_unpack_array
       assign stage[k] = ALIGN_BITS'(shift[k] ? moved : stage[k+1][KEEP-1:0]);
     end
 
-    assign field[i] = stage[0][VALUE_BITS-1:0] & width_mask;
+    assign coarse[i] = stage[FINE_BITS][COARSE_OUT-1:0];
+    assign fine[i]   = shift[FINE_BITS-1:0];
   end
 
   logic                  lane_valid;
-  logic [VALUE_BITS-1:0] lane [LANES];
+  logic [COARSE_OUT-1:0] lane_coarse [LANES];
+  logic [FINE_BITS-1:0]  lane_fine   [LANES];
+  logic [5:0]            lane_width;
   logic [LANE_BITS-1:0]  lane_count;
   logic [LANES-1:0]      lane_null;
   logic                  lane_rle;
@@ -78,13 +84,27 @@ module skd_unpack_array
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++)
-      lane[i] <= field[i];
+    for (int i = 0; i < LANES; i++) begin
+      lane_coarse[i] <= coarse[i];
+      lane_fine[i]   <= fine[i];
+    end
+    lane_width <= aligned_width;
     lane_count <= aligned_count;
     lane_null  <= aligned_null;
     lane_rle   <= aligned_rle;
     lane_last  <= aligned_last;
     lane_error <= aligned_error;
+  end
+
+  // ------------------------------------------------------------ fine lane shift
+  logic [VALUE_BITS-1:0] width_mask;
+  logic [VALUE_BITS-1:0] lane [LANES];
+
+  always_comb begin
+    for (int b = 0; b < VALUE_BITS; b++)
+      width_mask[b] = 6'(b) < lane_width;
+    for (int i = 0; i < LANES; i++)
+      lane[i] = VALUE_BITS'(lane_coarse[i] >> lane_fine[i]) & width_mask;
   end
 
   // ------------------------------------------------------------ null insertion

@@ -146,6 +146,8 @@ module skd_value_indexer
   logic                       parse_valid;
   logic                       parse_half_q;
   logic [POS_BITS-1:0]        parse_pos;
+  logic [VALUE_LINE_BITS-1:0] line_data [2];
+  logic                       cur_side;
   logic [VALUE_LINE_BITS-1:0] cur_data;
   logic [LINE_BITS-1:0]       cur_line;
   logic                       cur_ok;
@@ -208,15 +210,21 @@ module skd_value_indexer
   logic [POS_BITS-1:0]  head_end;
   logic [POS_BITS:0]    load_bytes;
   logic                 tlast_overrun;
-  logic                 pop_wait;
 
   assign load_line   = half_written[load_half];
   assign load_free   = !half_loaded[load_half];
   assign load_over   = load_line == LINES_MAX;
   assign load_first  = !half_started[load_half];
   assign pop_write   = !load_over;
-  assign pop         = (skid_count != 2'd0) && load_free && !pop_wait
-                       && !(pop_write && (skip_line_read[load_half] || parse_line_read[load_half]));
+  // The input never waits for the parser, so that a page is written in
+  // full, and can be decoded, while its headers are still being parsed. A
+  // parser that falls behind reads its lines back. Such a read is refused
+  // while a beat is written and takes the macro in the next cycle, in which
+  // the input holds, so that the write decision depends on flops only.
+  logic parse_hold;
+
+  assign pop         = (skid_count != 2'd0) && load_free
+                       && !(pop_write && (skip_line_read[load_half] || parse_hold));
 
   assign head_width  = head_beat[7:0];
   assign head_length = head_beat[63:32];
@@ -237,6 +245,7 @@ module skd_value_indexer
   logic                 work      [2];
   logic [RUN_BITS:0]    slots_used[2];
   logic                 space     [2];
+  logic                 roomy     [2];
   logic                 dec_prefer;
   logic                 load_work;
   logic                 target_valid;
@@ -251,7 +260,22 @@ module skd_value_indexer
       slots_used[h] = {1'b0, half_produced[h]}
                     + (RUN_BITS+1)'(result_valid && (result_half == 1'(h)))
                     - ((dec_half == 1'(h)) ? {1'b0, words_read, 1'b0} : '0);
-      space[h]      = slots_used[h] < (RUN_BITS+1)'(RUN_TABLE_ENTRIES);
+    end
+  end
+
+  // The table space of each half is registered, so that the count
+  // arithmetic stays off the parser's read and step decisions. The use
+  // rises by at most one entry per cycle, so a half is marked as having
+  // space only while two entries are free.
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (logic_reset) begin
+        space[h] <= 1'b1;
+        roomy[h] <= 1'b1;
+      end else begin
+        space[h] <= slots_used[h] < (RUN_BITS+1)'(RUN_TABLE_ENTRIES - 1);
+        roomy[h] <= slots_used[h] < (RUN_BITS+1)'(RUN_TABLE_ENTRIES - 64);
+      end
     end
   end
 
@@ -261,7 +285,7 @@ module skd_value_indexer
   assign load_work    = work[!dec_half] && space[!dec_half];
   assign dec_prefer   = work[dec_half] && space[dec_half]
                         && ((parse_valid && parse_half_q == dec_half)
-                            || (slots_used[dec_half] <= (RUN_BITS+1)'(RUN_TABLE_ENTRIES - 64))
+                            || roomy[dec_half]
                             || !load_work);
   assign target_valid = dec_prefer || load_work;
   assign target_half  = dec_prefer ? dec_half : !dec_half;
@@ -300,12 +324,6 @@ module skd_value_indexer
   assign window_ok   = cur_match && (!need_nxt || nxt_ok || cur_is_last);
   assign beyond      = ph_work && !seek_valid && !at_end && ph_loaded && (pos_line >= ph_written);
 
-  // The input waits while the parser of the loading half is two lines or
-  // more behind the writer, so that it parses from the arriving beats. It
-  // never waits for table space or for the parse of the other half.
-  assign pop_wait    = ph_work && (parse_half_q == load_half) && space[parse_half_q] && !ph_loaded
-                       && (ph_written >= pos_line + LINE_BITS'(2));
-
   // ------------------------------------------------------------ header decode
   logic [VALUE_LINE_BITS+63:0] window;
   logic [55:0]          head_bytes;
@@ -318,10 +336,13 @@ module skd_value_indexer
   logic [19:0]          run_field;
   logic                 groups_small;
   logic [9:0]           small_bytes;
+  logic [10:0]          header_end;
   logic [10:0]          rel_next;
   logic                 fast;
   logic [31:0]          rle_value;
 
+  assign cur_data   = line_data[cur_side];
+  assign nxt_data   = line_data[!cur_side];
   assign window     = {(nxt_ok ? nxt_data[63:0] : 64'd0), cur_data};
   assign head_bytes = 56'(window >> {pos_byte, 3'd0});
   assign byte0      = head_bytes[7:0];
@@ -357,9 +378,28 @@ module skd_value_indexer
   assign run_field    = header_value[20:1];
   assign groups_small = (run_field[19:4] == 16'd0);
 
-  // small bit-packed runs: up to 15 groups, product of 4 by 6 bits
-  assign small_bytes  = 10'(run_field[3:0]) * 10'(ph_width);
-  assign rel_next     = 11'(pos_byte) + 11'(header_len) + (run_kind ? 11'(small_bytes) : 11'(ph_vbytes));
+  // Small bit-packed runs have up to 15 groups. The byte counts of every
+  // group count are formed from the page width, which is steady while the
+  // half is parsed, so the loop holds a multiplexer and not a multiplier.
+  logic [9:0] group_bytes [16];
+
+  always_comb begin
+    for (int g = 0; g < 16; g++)
+      group_bytes[g] = 10'(g) * 10'(ph_width);
+  end
+
+  assign small_bytes  = group_bytes[run_field[3:0]];
+  // The header's end is picked from three sums formed from the position
+  // alone, so that the loop holds one adder.
+  always_comb begin
+    case (header_len)
+      2'd1:    header_end = 11'(pos_byte) + 11'd1;
+      2'd2:    header_end = 11'(pos_byte) + 11'd2;
+      default: header_end = 11'(pos_byte) + 11'd3;
+    endcase
+  end
+
+  assign rel_next     = header_end + (run_kind ? 11'(small_bytes) : 11'(ph_vbytes));
   assign fast         = (!run_kind || groups_small) && (rel_next[10:6] == 5'd0);
 
   // ------------------------------------------------------------ parse step
@@ -409,8 +449,12 @@ module skd_value_indexer
 
   assign result_index  = half_produced[result_half];
   assign result_odd    = result_index[0];
-  assign width_mask    = (result_width >= 6'd32) ? 32'hFFFF_FFFF : ((32'd1 << result_width) - 32'd1);
-  assign vbytes_mask   = (result_vbytes >= 3'd4) ? 32'hFFFF_FFFF : ((32'd1 << {result_vbytes, 3'd0}) - 32'd1);
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      width_mask[b]  = 6'(b) < result_width;
+      vbytes_mask[b] = 6'(b) < {result_vbytes, 3'd0};
+    end
+  end
   assign result_values = result_kind ? {result_count[12:0], 3'd0} : result_count[15:0];
 
   assign result_error_header = (result_count == 20'd0)
@@ -444,7 +488,8 @@ module skd_value_indexer
   logic [LINE_BITS-1:0] nxt_line;
 
   assign nxt_line     = cur_line + LINE_BITS'(1);
-  assign cur_shift    = parse_valid && !switch_wanted && cur_ok && !cur_match && nxt_ok && (nxt_line == pos_line) && !step;
+  assign cur_shift    = parse_valid && !switch_wanted && !seek_valid && cur_ok && !cur_match && nxt_ok
+                        && (nxt_line == pos_line) && !step;
   assign cur_drop     = parse_valid && !switch_wanted && cur_ok && !cur_match && !(nxt_ok && (nxt_line == pos_line)) && !seek_valid;
   assign want_cur     = ph_work && !seek_valid && !at_end && !cur_ok && !cur_pend && (pos_line < LINES_MAX);
   assign want_nxt     = ph_work && !seek_valid && !at_end && (cur_line == pos_line) && (cur_ok || cur_pend)
@@ -459,7 +504,14 @@ module skd_value_indexer
 
   assign parse_rd_req  = (want_cur && (pos_line < ph_written)) || (want_nxt && (nxt_line < ph_written));
   assign parse_rd_line = (want_cur && (pos_line < ph_written)) ? pos_line : nxt_line;
-  assign parse_rd_grant = !skip_line_read[parse_half_q];
+  assign parse_rd_grant = !skip_line_read[parse_half_q] && !pop_line_write[parse_half_q];
+
+  always_ff @(posedge clk) begin
+    if (logic_reset)
+      parse_hold <= 1'b0;
+    else
+      parse_hold <= parse_rd_req && !parse_rd_grant && (parse_half_q == load_half);
+  end
 
   always_comb begin
     for (int h = 0; h < 2; h++)
@@ -496,10 +548,10 @@ module skd_value_indexer
       line_write[h] = pop_line_write[h];
       if (skip_line_read[h])
         line_addr[h] = line_rd_addr;
-      else if (parse_line_read[h])
-        line_addr[h] = parse_rd_line[7:0];
-      else
+      else if (line_write[h])
         line_addr[h] = load_line[7:0];
+      else
+        line_addr[h] = parse_rd_line[7:0];
       desc_addr[h] = skip_desc_read[h] ? desc_rd_addr : write_addr;
     end
   end
@@ -615,6 +667,12 @@ module skd_value_indexer
       half_error <= half_error | set_error;
       half_done  <= half_done | set_done;
 
+      // The parse position is saved a cycle late, which is soon enough,
+      // because it is read only when the parser moves to the other half and
+      // no step is taken in that cycle.
+      if (parse_valid)
+        half_pos[parse_half_q] <= parse_pos;
+
       // load
       if (pop) begin
         half_started[load_half] <= 1'b1;
@@ -630,14 +688,6 @@ module skd_value_indexer
           half_loaded[load_half] <= 1'b1;
           load_half              <= !load_half;
         end
-      end
-
-      // parse position
-      if (parse_valid && !do_switch) begin
-        if (seek_valid)
-          half_pos[parse_half_q] <= seek_next[POS_BITS-1:0];
-        else if (step && fast)
-          half_pos[parse_half_q] <= fast_next;
       end
 
       // descriptors
@@ -758,18 +808,19 @@ module skd_value_indexer
           seek_valid <= 1'b0;
           parse_pos  <= seek_next[POS_BITS-1:0];
         end else if (step) begin
-          if (fast) begin
-            parse_pos <= fast_next;
-            if (rel_next[5]) begin
-              cur_line <= nxt_line;
-              cur_ok   <= nxt_ok || line_cross_fill;
-              nxt_ok   <= 1'b0;
-              nxt_pend <= 1'b0;
-              if (!nxt_ok && !line_cross_fill)
-                fetch_valid <= 2'b00;
-            end
-          end else
-            seek_valid <= 1'b1;
+          // A run that needs the seek leaves a meaningless position for
+          // its seek cycle, which nothing reads, so that the position
+          // multiplexer does not wait for the run kind.
+          parse_pos  <= fast_next;
+          seek_valid <= !fast;
+          if (line_cross) begin
+            cur_line <= nxt_line;
+            cur_ok   <= nxt_ok || line_cross_fill;
+            nxt_ok   <= 1'b0;
+            nxt_pend <= 1'b0;
+            if (!nxt_ok && !line_cross_fill)
+              fetch_valid <= 2'b00;
+          end
         end
       end
 
@@ -785,21 +836,39 @@ module skd_value_indexer
   end
 
   // ------------------------------------------------------------ line registers
+  // The two line registers swap roles when the parser moves to the next
+  // line, so that the header loop ends at one select flop and not at the
+  // enables of a whole line.
   always_ff @(posedge clk) begin
-    if (fetch_valid[1] && !fetch_dest[1])
-      cur_data <= line_q[parse_half_q];
-    if (fetch_valid[1] && fetch_dest[1])
-      nxt_data <= line_q[parse_half_q];
-    if (live_cur)
-      cur_data <= head_beat[STREAM_BITS-1:0];
-    if (live_nxt)
-      nxt_data <= head_beat[STREAM_BITS-1:0];
-    if (cur_shift || (line_cross && nxt_ok))
-      cur_data <= nxt_data;
-    if (line_cross && !nxt_ok && live_nxt)
-      cur_data <= head_beat[STREAM_BITS-1:0];
-    if (line_cross && !nxt_ok && fetch_valid[1] && fetch_dest[1])
-      cur_data <= line_q[parse_half_q];
+    if (logic_reset)
+      cur_side <= 1'b0;
+    else if (cur_shift || line_cross)
+      cur_side <= !cur_side;
+  end
+
+  // The arriving beat is copied whenever it is the parser's current or next
+  // line, whether it is written this cycle or not. The line being written
+  // is never held with its valid flag set, so the copy harms nothing, and
+  // it keeps the input arbitration off the enables. The valid flags follow
+  // live_cur and live_nxt exactly.
+  logic capture_ok;
+  logic capture_cur;
+  logic capture_nxt;
+
+  assign capture_ok  = (skid_count != 2'd0) && load_free && pop_write && (parse_half_q == load_half);
+  assign capture_cur = capture_ok && (pos_line == load_line);
+  assign capture_nxt = capture_ok && (nxt_line == load_line);
+
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      if ((capture_cur && (cur_side == 1'(side))) || (capture_nxt && (cur_side != 1'(side))))
+        line_data[side] <= head_beat[STREAM_BITS-1:0];
+      if (fetch_valid[1] && ((cur_side ^ fetch_dest[1]) == 1'(side)))
+        line_data[side] <= line_q[parse_half_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (step) begin
       seek_start <= data_start;
       seek_groups <= run_field[12:0];

@@ -2,7 +2,7 @@
 # floorplan.tcl  --  harstad_skd macro columns and pin plan
 # =============================================================================
 
-# ---------------------------------------------------------------- helpers
+# ---------------------------------------------------------------- procedures
 # Macro origins on the 0.048-um M4 pitch put every macro pin on a track.
 # Stacked macros stand 4 um apart, within their 2-um halos, so no row
 # sliver is left between them without a strap.

@@ -55,7 +55,7 @@ proc macro_libs {macros} {
   return $files
 }
 
-# ---------------------------------------------------------------- stage helpers
+# ---------------------------------------------------------------- stage procedures
 proc read_lefs {} {
   global tech_lef
   read_lef $tech_lef
