@@ -262,7 +262,7 @@ of two pages. The rules below hold for every beat.
 
 - The filled slots of a beat are its lowest, each with its four TKEEP bits
   set, and a null slot is filled, with value 0 and its TUSER bit set.
-- The TDATA and TUSER bits of unfilled slots carry no data.
+- The TUSER bits of unfilled slots are 0, and their TDATA bits carry no data.
 - A beat can be partly filled before the TLAST beat of its page.
 - Every page ends with exactly one TLAST beat, which may carry slots. It is
   empty (TKEEP all zero) when the page has no selected entry or all its
@@ -419,6 +419,27 @@ ignore writes.
      - 31:0
      - data
      - read back as written
+
+A page in error always sets the bit of its first cause. Because decoding of
+a malformed page stops at an undefined point, it can also set the bits that
+follow from that cause, as given below, and no others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - First cause
+     - Bits that may also be set
+   * - LVL_HEADER, LVL_OVERRUN
+     - the other of the two, VAL_COUNT, SEL_LENGTH, LIMIT
+   * - VAL_HEADER
+     - VAL_OVERRUN, VAL_COUNT, LIMIT
+   * - VAL_OVERRUN
+     - VAL_HEADER, VAL_COUNT
+   * - VAL_COUNT, SEL_LENGTH
+     - none
+   * - LIMIT
+     - every other cause
 
 ``irq`` is 1 when some bit is 1 in both ERROR and IRQ_ENABLE. It comes from
 a flop, so it follows a change of either register one AXI4-Lite cycle later.

@@ -435,9 +435,10 @@ run value on an RLE take and inserts null slots, in one or two stages.
 -----------------
 
 The output packer compacts the slots of each take into eight-slot beats in
-order. ``m_out_tready`` drives the output register's load enable directly,
-backed by a two-beat skid buffer, and only a registered copy of it stalls
-the compaction. A beat leaves as soon as it holds eight slots. A partly
+order. ``m_out_tready`` drives the enable of the output register's clock
+gate directly, backed by a two-beat skid buffer, and only a registered copy
+of it stalls the compaction. The TUSER bits of unfilled slots are cleared,
+and their TDATA bits are left as they were. A beat leaves as soon as it holds eight slots. A partly
 filled beat leaves in either of these cases:
 
 - the packer's input queue is empty and no operation of the page is in
@@ -832,8 +833,8 @@ pulses are outside this specification.
 
 Every input but ``m_out_tready`` enters a flop with no logic ahead of it,
 and every output comes straight from a flop. ``m_out_tready`` drives the
-output register's load enable (about 300 loads) and the two-beat skid
-buffer, because the output register must load the next beat at the edge at
+enable of the output register's clock gate and about 15 control flops of
+the two-beat skid buffer, because the output register must load the next beat at the edge at
 which tready is sampled. The budgets below count from the mean clock arrival
 at the port registers. Time left inside is the period less the external
 delay and the setup uncertainty.
@@ -874,10 +875,10 @@ delay and the setup uncertainty.
      - 4 ns
      - 10 - 4 - 0.035 = 5.97 ns
 
-The tightest use of these is ``m_out_tready``. A buffer tree of four levels
-to 300 loads takes about 200 ps at the slow corner, and with 100 ps of wire,
-30 ps of load-enable multiplexer and 38 ps of setup it uses about 370 ps of
-its 671 ps (estimate). An output uses about 105 ps of clock to output and
+The tightest use of these is ``m_out_tready``. It reaches one clock-gate
+enable and about 15 flops, a buffer tree of two levels that takes about
+100 ps at the slow corner, and with 100 ps of wire and the gate's setup it
+uses about 250 ps of its 671 ps (estimate). An output uses about 105 ps of clock to output and
 its wire to the pin out of 611 ps. Every port is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF. The port registers of
 each interface are clocked from one balanced branch, within 5% of the period

@@ -43,7 +43,10 @@ module skd_level_decoder
 );
 
   localparam int PAGE_BEATS  = LEVEL_PAGE_BYTES / 32;
-  localparam int QUEUE_DEPTH = 32;
+  // The segment finder holds the deep chunk queue, so this one only covers
+  // the zipper's hand-over.
+  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
   // ==========================================================================
   // Input register and buffer writes
@@ -340,6 +343,14 @@ module skd_level_decoder
     assign need      = state == PARSE_GROUPS ? width[side] : 3'd4;
     assign window_ok = avail >= {3'd0, need};
 
+    // Bytes left in the section, formed beside the byte window so that the
+    // overrun checks compare only three bits after the run header.
+    logic [13:0]       end_left;
+    logic [2:0]        end_room;
+
+    assign end_left  = {1'b0, end_ptr} - {1'b0, ptr};
+    assign end_room  = end_left[13] ? 3'd0 : (end_left[12:3] != 10'd0 ? 3'd7 : end_left[2:0]);
+
     // run header
     logic [1:0]        header_length;
     logic [20:0]       run_header;
@@ -349,7 +360,6 @@ module skd_level_decoder
     logic [7:0]        run_value;
     logic              run_bad;
     logic [2:0]        run_bytes;
-    logic [13:0]       run_end;
     logic              value_match;
 
     always_comb begin
@@ -371,7 +381,6 @@ module skd_level_decoder
       run_rle    = !run_header[0];
       run_number = run_header[20:1];
       run_bytes  = {1'b0, header_length} + {2'd0, run_rle};
-      run_end    = {1'b0, ptr} + {11'd0, run_bytes};
       run_bad    = header_long || run_number == 20'd0 ||
                    (run_rle && run_number[19:16] != 4'd0) ||
                    (!run_rle && run_number[19:13] != 7'd0) ||
@@ -381,7 +390,6 @@ module skd_level_decoder
 
     // group of eight levels
     logic [7:0]        group_match;
-    logic [13:0]       group_end;
 
     always_comb begin
       for (int i = 0; i < 8; i++) begin
@@ -394,7 +402,6 @@ module skd_level_decoder
         endcase
         group_match[i] = side == 0 ? level == 4'd0 : level == max_def;
       end
-      group_end = {1'b0, ptr} + {11'd0, width[side]};
     end
 
     // section length word of the definition side
@@ -433,11 +440,10 @@ module skd_level_decoder
         case (state)
           PARSE_LENGTH: begin
             if (window_ok) begin
-              step     = 1'b1;
-              consumed = 3'd4;
-              if (length_bad) begin
-                header_fail = 1'b1;
-              end else if (width[side] == 3'd0 || length_word == 32'd0) begin
+              step        = 1'b1;
+              consumed    = 3'd4;
+              header_fail = length_bad;
+              if (width[side] == 3'd0 || length_word == 32'd0) begin
                 state_next = PARSE_DONE;
               end else begin
                 state_next = PARSE_HEADER;
@@ -448,12 +454,10 @@ module skd_level_decoder
             if (ptr == end_ptr) begin
               state_next = PARSE_DONE;
             end else if (window_ok && piece_free) begin
-              step = 1'b1;
-              if (run_bad) begin
-                header_fail = 1'b1;
-              end else if (run_end > {1'b0, end_ptr}) begin
-                overrun_fail = 1'b1;
-              end else if (run_rle) begin
+              step         = 1'b1;
+              header_fail  = run_bad;
+              overrun_fail = run_bytes > end_room;
+              if (run_rle) begin
                 consumed   = run_bytes;
                 make_piece = 1'b1;
               end else begin
@@ -464,15 +468,12 @@ module skd_level_decoder
           end
           PARSE_GROUPS: begin
             if (window_ok && piece_free) begin
-              step = 1'b1;
-              if (group_end > {1'b0, end_ptr}) begin
-                overrun_fail = 1'b1;
-              end else begin
-                consumed   = width[side];
-                make_piece = 1'b1;
-                if (groups_left == 13'd1) begin
-                  state_next = PARSE_HEADER;
-                end
+              step         = 1'b1;
+              overrun_fail = width[side] > end_room;
+              consumed     = width[side];
+              make_piece   = 1'b1;
+              if (groups_left == 13'd1) begin
+                state_next = PARSE_HEADER;
               end
             end
           end
@@ -529,9 +530,9 @@ module skd_level_decoder
           if (overrun_fail) begin
             overrun_error <= 1'b1;
           end
-          // A failed step still moves the pointer. The error flag stops the
-          // parser at the next edge, and the fail checks stay off the
-          // pointer and line enables.
+          // A failed step still moves the pointer and pushes its piece. The
+          // error flag stops the parser and the zipper at the next edge, so
+          // the fail checks stay off the pointer, state and piece registers.
           if (step) begin
             ptr <= ptr + {10'd0, consumed};
             if (state == PARSE_LENGTH) begin
@@ -583,7 +584,7 @@ module skd_level_decoder
       end
     end
 
-    assign piece_push = make_piece && !header_fail && !overrun_fail;
+    assign piece_push = make_piece;
     assign push_slot  = pieces == 2'd2 || (pieces == 2'd1 && !side_piece_take[side]);
 
     always_ff @(posedge clk) begin
@@ -650,11 +651,10 @@ module skd_level_decoder
   logic              zip_take;
   logic              zip_free;
 
-  assign head_fixed[0] = width[0] == 3'd0;
-  assign head_fixed[1] = width[1] == 3'd0;
   assign zip_free      = !zip_valid || zip_take;
 
   logic              zip_step;
+  logic              zip_stop;
   logic [15:0]       rep_count;
   logic [15:0]       def_count;
   logic [15:0]       rep_minus_def;
@@ -697,18 +697,30 @@ module skd_level_decoder
   assign rep_bits_now    = head_fixed[0] ? 8'hff : (head_uniform[0] ? {8{head_bits[0][0]}} : head_bits[0]);
   assign def_bits_now    = head_fixed[1] ? 8'hff : (head_uniform[1] ? {8{head_bits[1][0]}} : head_bits[1]);
 
-  assign zip_step = page_state == PAGE_RUN && zip_free && entries_left != 16'd0 &&
+  // A piece pushed by a failed parse step is never zipped.
+  assign zip_stop = side_header_error[0] || side_header_error[1] ||
+                    side_overrun_error[0] || side_overrun_error[1];
+  assign zip_step = page_state == PAGE_RUN && zip_free && entries_left != 16'd0 && !zip_stop &&
                     (head_fixed[0] || head_valid[0]) && (head_fixed[1] || head_valid[1]);
 
   // Heads take the next piece as soon as they empty. After the last entry
   // the rest of each section is still parsed, and its pieces are dropped.
   logic              head_empty_next [0:1];
 
+  // A head empties when the other run is as long or longer, which the
+  // compare and an equality give sooner than the difference.
+  logic              counts_equal;
+  logic              head_ends [0:1];
+
+  assign counts_equal = rep_count == def_count;
+  assign head_ends[0] = rep_first;
+  assign head_ends[1] = !rep_first || counts_equal;
+
   for (genvar side = 0; side < 2; side++) begin : g_head
     logic [15:0] count_next;
 
     assign count_next              = side == 0 ? rep_count_next : def_count_next;
-    assign head_empty_next[side]   = !head_valid[side] || (zip_step && count_next == 16'd0) ||
+    assign head_empty_next[side]   = !head_valid[side] || (zip_step && head_ends[side]) ||
                                      page_state == PAGE_FINAL;
     assign side_piece_take[side]   = side_piece_valid[side] && head_empty_next[side] && page_state != PAGE_IDLE;
 
@@ -789,9 +801,9 @@ module skd_level_decoder
   localparam int ENTRY_BITS = 1 + 16 + 8 + 8 + 1 + 1;
 
   logic [ENTRY_BITS-1:0] queue [0:QUEUE_DEPTH-1];
-  logic [4:0]        queue_write;
-  logic [4:0]        queue_read;
-  logic [5:0]        queue_count;
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [QUEUE_BITS:0]   queue_count;
   logic              queue_push;
   logic              queue_pop;
   logic [ENTRY_BITS-1:0] queue_entry;
@@ -825,7 +837,7 @@ module skd_level_decoder
   assign rows_over    = row_sum > 17'(MAX_ROWS);
   assign starts_bad   = first_chunk && !zip_row_start[0];
   assign count_error  = zip_valid && !zip_error && (rows_over || starts_bad);
-  assign zip_take     = zip_valid && queue_count != 6'(QUEUE_DEPTH) &&
+  assign zip_take     = zip_valid && queue_count != (QUEUE_BITS + 1)'(QUEUE_DEPTH) &&
                         (zip_error || !zip_last || release_last);
   assign queue_push   = zip_take;
 
@@ -852,17 +864,17 @@ module skd_level_decoder
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      queue_write <= 5'd0;
-      queue_read  <= 5'd0;
-      queue_count <= 6'd0;
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_write <= queue_write + 5'd1;
+        queue_write <= queue_write + QUEUE_BITS'(1);
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 5'd1;
+        queue_read <= queue_read + QUEUE_BITS'(1);
       end
-      queue_count <= queue_count + {5'd0, queue_push} - {5'd0, queue_pop};
+      queue_count <= queue_count + (QUEUE_BITS + 1)'(queue_push) - (QUEUE_BITS + 1)'(queue_pop);
     end
   end
 
@@ -881,7 +893,7 @@ module skd_level_decoder
   logic [14:0]       rows_after;
   logic [15:0]       defs_after;
 
-  assign queue_pop  = queue_count != 6'd0 && (!chunk_valid || chunk_ready);
+  assign queue_pop  = queue_count != '0 && (!chunk_valid || chunk_ready);
   assign queue_head = queue[queue_read];
   assign {head_uniform_bit, head_count_field, head_starts, head_defined, head_last, head_error} = queue_head;
 
@@ -908,7 +920,7 @@ module skd_level_decoder
       defs_before <= 16'd0;
     end else begin
       if (!chunk_valid || chunk_ready) begin
-        chunk_valid <= queue_count != 6'd0;
+        chunk_valid <= queue_count != '0;
       end
       if (queue_pop) begin
         rows_before <= head_last ? 15'd0 : rows_after;
@@ -1020,6 +1032,8 @@ module skd_level_decoder
       entries_limit <= {1'b0, header_entries} + 17'd8;
       width[0]      <= header_rep_byte[2:0];
       width[1]      <= header_def_byte[2:0];
+      head_fixed[0] <= header_rep_byte[2:0] == 3'd0;
+      head_fixed[1] <= header_def_byte[2:0] == 3'd0;
       max_def       <= header_max_byte[3:0];
     end
   end
@@ -1031,7 +1045,7 @@ module skd_level_decoder
   // ==========================================================================
 
   assign busy         = beat_valid || half_full[0] || half_full[1] || page_state != PAGE_IDLE ||
-                        queue_count != 6'd0 || chunk_valid || zip_valid;
+                        queue_count != '0 || chunk_valid || zip_valid;
   assign idle         = !busy;
   assign clock_enable = busy || s_lvl_tvalid || port_reset || !tready_q;
 
@@ -1045,7 +1059,7 @@ module skd_level_decoder
         else $error("read and write of level buffer 0 in one cycle");
       assert (!(lvl_buf1_we && (read_grant[0] || read_grant[1]) && read_half))
         else $error("read and write of level buffer 1 in one cycle");
-      assert (!(queue_push && queue_count == 6'(QUEUE_DEPTH)))
+      assert (!(queue_push && queue_count == (QUEUE_BITS + 1)'(QUEUE_DEPTH)))
         else $error("chunk queue overflow");
       assert (!(zip_step && zip_size == 16'd0))
         else $error("empty chunk");

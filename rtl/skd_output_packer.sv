@@ -36,11 +36,11 @@ module skd_output_packer
 );
 
   localparam int QUEUE_DEPTH = PACKER_QUEUE_DEPTH;
-  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
   localparam int FILL_BITS   = $clog2(QUEUE_DEPTH + 1);
   localparam int HELD_SLOTS  = SLOTS_PER_BEAT - 1;
   localparam int SPAN        = HELD_SLOTS + LANES;
   localparam int BEAT_SLOTS  = SLOTS_PER_BEAT;
+  localparam int TOTAL_BITS  = $clog2(SPAN + 1);
   localparam int KEEP_BYTES  = VALUE_BITS / 8;
 
   // A held slot leaves in a partial beat in its fourth cycle in the
@@ -55,65 +55,34 @@ module skd_output_packer
 
   logic [QUEUE_DEPTH-1:0][VALUE_BITS*LANES-1:0] queue_data;
   logic [QUEUE_DEPTH-1:0][LANES-1:0]            queue_null;
-  logic [QUEUE_DEPTH-1:0][3:0]                  queue_count;
+  logic [QUEUE_DEPTH-1:0][LANE_BITS-1:0]        queue_count;
   logic [QUEUE_DEPTH-1:0]                       queue_last;
   logic [QUEUE_DEPTH-1:0]                       queue_error;
-  logic [QUEUE_BITS-1:0]                        write_pointer;
-  logic [QUEUE_BITS-1:0]                        read_pointer;
+  logic [QUEUE_DEPTH-1:0]                       write_select;
+  logic [QUEUE_DEPTH-1:0]                       read_select;
+  logic [QUEUE_DEPTH-1:0]                       next_read_select;
   logic [FILL_BITS-1:0]                         queue_fill;
-  logic                                         queue_empty;
+  logic [FILL_BITS-1:0]                         next_fill;
+  logic                                         queue_filled;
   logic                                         queue_write;
   logic                                         queue_read;
-
-  logic                                         head_valid;
-  logic [3:0]                                   head_count;
-  logic [VALUE_BITS*LANES-1:0]                  head_data;
-  logic [LANES-1:0]                             head_null;
-  logic                                         head_last;
-  logic                                         head_error;
   logic                                         take;
 
-  assign queue_empty = (queue_fill == '0);
-
-  // head, bypassing an empty queue
-  always_comb begin
-    if (queue_empty) begin
-      head_valid = slot_valid;
-      head_count = 4'(slot_count);
-      head_data  = slot_data;
-      head_null  = slot_null;
-      head_last  = slot_last;
-      head_error = slot_error;
-    end
-    else begin
-      head_valid = 1'b1;
-      head_count = queue_count[read_pointer];
-      head_data  = queue_data[read_pointer];
-      head_null  = queue_null[read_pointer];
-      head_last  = queue_last[read_pointer];
-      head_error = queue_error[read_pointer];
-    end
-  end
-
-  assign queue_write = slot_valid & ~(queue_empty & take);
-  assign queue_read  = take & ~queue_empty;
-  assign slot_credit = take;
-
-  // Each entry has its own clock gate, which replaces a hold multiplexer on
-  // every storage flop. Every incoming entry is written at the write
-  // pointer, which advances only when the entry is not taken straight from
-  // the input, so the compaction decision stays off the gate enables.
+  // Each entry has its own clock gate instead of a hold multiplexer on each
+  // storage flop. Every incoming entry is written at the write pointer, which
+  // advances only when the entry is not taken straight from the input, so the
+  // gate enables stay two gates from flops.
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     logic                        entry_clk;
     logic [VALUE_BITS*LANES-1:0] entry_data;
     logic [LANES-1:0]            entry_null;
-    logic [3:0]                  entry_count;
+    logic [LANE_BITS-1:0]        entry_count;
     logic                        entry_last;
     logic                        entry_error;
 
     skd_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (slot_valid & (write_pointer == QUEUE_BITS'(entry))),
+      .enable      (slot_valid & write_select[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -121,7 +90,7 @@ module skd_output_packer
     always_ff @(posedge entry_clk) begin
       entry_data  <= slot_data;
       entry_null  <= slot_null;
-      entry_count <= 4'(slot_count);
+      entry_count <= slot_count;
       entry_last  <= slot_last;
       entry_error <= slot_error;
     end
@@ -133,23 +102,95 @@ module skd_output_packer
     assign queue_error[entry] = entry_error;
   end
 
-  // pointers
+  assign queue_write = slot_valid & (queue_filled | ~take);
+  assign queue_read  = take & queue_filled;
+  assign slot_credit = take;
+
+  assign next_read_select = queue_read ? {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]} : read_select;
+  assign next_fill        = queue_fill + FILL_BITS'(queue_write) - FILL_BITS'(queue_read);
+
+  // one-hot pointers and fill
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      queue_fill    <= '0;
+      write_select <= QUEUE_DEPTH'(1);
+      read_select  <= QUEUE_DEPTH'(1);
+      queue_fill   <= '0;
+      queue_filled <= 1'b0;
     end
     else begin
       if (queue_write) begin
-        write_pointer <= (write_pointer == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        write_select <= {write_select[QUEUE_DEPTH-2:0], write_select[QUEUE_DEPTH-1]};
       end
-      if (queue_read) begin
-        read_pointer <= (read_pointer == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      queue_fill <= queue_fill + FILL_BITS'(queue_write) - FILL_BITS'(queue_read);
+      read_select  <= next_read_select;
+      queue_fill   <= next_fill;
+      queue_filled <= (next_fill != '0);
     end
   end
+
+  // ==========================================================================
+  // Head entry
+  // ==========================================================================
+
+  logic [LANE_BITS-1:0]        queue_head_count;
+  logic                        queue_head_last;
+  logic                        queue_head_error;
+  logic [LANE_BITS-1:0]        next_head_count;
+  logic                        next_head_last;
+  logic                        next_head_error;
+  logic [VALUE_BITS*LANES-1:0] queue_head_data;
+  logic [LANES-1:0]            queue_head_null;
+
+  logic                        head_valid;
+  logic [LANE_BITS-1:0]        head_count;
+  logic [VALUE_BITS*LANES-1:0] head_data;
+  logic [LANES-1:0]            head_null;
+  logic                        head_last;
+  logic                        head_error;
+
+  // The head entry's count and flags are kept in flops, so the beat decision
+  // does not wait for the queue's read multiplexer. An entry written in the
+  // same cycle is forwarded.
+  always_comb begin
+    next_head_count = '0;
+    next_head_last  = 1'b0;
+    next_head_error = 1'b0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (next_read_select[entry] && slot_valid && write_select[entry]) begin
+        next_head_count = next_head_count | slot_count;
+        next_head_last  = next_head_last | slot_last;
+        next_head_error = next_head_error | slot_error;
+      end
+      else if (next_read_select[entry]) begin
+        next_head_count = next_head_count | queue_count[entry];
+        next_head_last  = next_head_last | queue_last[entry];
+        next_head_error = next_head_error | queue_error[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_head_count <= next_head_count;
+    queue_head_last  <= next_head_last;
+    queue_head_error <= next_head_error;
+  end
+
+  // head data, one-hot read
+  always_comb begin
+    queue_head_data = '0;
+    queue_head_null = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queue_head_data = queue_head_data | (queue_data[entry] & {(VALUE_BITS*LANES){read_select[entry]}});
+      queue_head_null = queue_head_null | (queue_null[entry] & {LANES{read_select[entry]}});
+    end
+  end
+
+  // head, bypassing an empty queue
+  assign head_valid = queue_filled | slot_valid;
+  assign head_count = queue_filled ? queue_head_count : slot_count;
+  assign head_data  = queue_filled ? queue_head_data : slot_data;
+  assign head_null  = queue_filled ? queue_head_null : slot_null;
+  assign head_last  = queue_filled ? queue_head_last : slot_last;
+  assign head_error = queue_filled ? queue_head_error : slot_error;
 
   // ==========================================================================
   // Compaction
@@ -164,83 +205,78 @@ module skd_output_packer
   logic                                  page_open;
 
   logic                                  head_usable;
-  logic [3:0]                            new_count;
-  logic [4:0]                            total;
+  logic [TOTAL_BITS-1:0]                 total;
+  logic                                  full_from_queue;
+  logic                                  full_from_input;
+  logic                                  full;
   logic [SPAN-1:0][VALUE_BITS-1:0]       joined_data;
   logic [SPAN-1:0]                       joined_null;
-  logic                                  full;
   logic                                  flush_due;
   logic                                  drain_idle;
   logic                                  emit_wanted;
   logic                                  output_open;
+  logic                                  compaction_active;
   logic                                  emit;
 
-  logic [BEAT_SLOTS-1:0][VALUE_BITS-1:0] beat_data;
-  logic [BEAT_SLOTS-1:0]                 beat_null;
   logic [BEAT_SLOTS-1:0]                 beat_keep;
+  logic [BEAT_SLOTS-1:0]                 beat_null;
   logic                                  beat_last;
   logic                                  beat_error;
 
   // The residual's closing beat goes out alone, so the head waits a cycle.
   assign head_usable = head_valid & ~held_close;
-  assign new_count   = head_usable ? head_count : 4'd0;
-  assign total       = {2'b00, held_fill} + {1'b0, new_count};
+  assign total       = TOTAL_BITS'(held_fill) + (head_usable ? TOTAL_BITS'(head_count) : '0);
 
-  // residual followed by the head's slots
+  // Both fill sums are formed from flops, ahead of the bypass select.
+  assign full_from_queue = (TOTAL_BITS'(held_fill) + TOTAL_BITS'(queue_head_count) >= TOTAL_BITS'(BEAT_SLOTS));
+  assign full_from_input = (TOTAL_BITS'(held_fill) + TOTAL_BITS'(slot_count) >= TOTAL_BITS'(BEAT_SLOTS));
+  assign full            = ~held_close & (queue_filled ? full_from_queue : slot_valid & full_from_input);
+
+  // Residual followed by the head's lanes. Positions past the total carry
+  // no data, so only held_fill selects here.
   always_comb begin
     joined_data = '0;
     joined_null = '0;
     for (int position = 0; position < SPAN; position++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (position - lane >= 0 && position - lane < BEAT_SLOTS) begin
+          if (held_fill == 3'(position - lane)) begin
+            joined_data[position] = head_data[VALUE_BITS*lane +: VALUE_BITS];
+            joined_null[position] = head_null[lane];
+          end
+        end
+      end
       if (position < HELD_SLOTS) begin
         if (held_fill > 3'(position)) begin
           joined_data[position] = held_data[position];
           joined_null[position] = held_null[position];
         end
       end
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (position - lane >= 0 && position - lane < BEAT_SLOTS) begin
-          if (held_fill == 3'(position - lane) && new_count > 4'(lane)) begin
-            joined_data[position] = head_data[VALUE_BITS*lane +: VALUE_BITS];
-            joined_null[position] = head_null[lane];
-          end
-        end
-      end
     end
   end
 
   // beat decision
-  assign full        = (total >= 5'(BEAT_SLOTS));
   assign flush_due   = (held_fill != 3'd0) & (held_age == 2'(FLUSH_AGE));
   assign drain_idle  = (held_fill != 3'd0) & ~head_valid & decode_idle;
-
-  always_comb begin
-    if (held_close) begin
-      emit_wanted = 1'b1;
-    end
-    else if (head_valid) begin
-      emit_wanted = full | head_last | flush_due;
-    end
-    else begin
-      emit_wanted = flush_due | drain_idle;
-    end
-  end
+  assign emit_wanted = held_close | flush_due | full | (head_valid & head_last) | drain_idle;
 
   // The head is taken only while the skid register is free, even when it
-  // would fit in the residual. This keeps slot_credit a few gates from flops,
-  // because the skip engine adds it to its credit count in the same cycle.
-  assign emit = emit_wanted & output_open;
-  assign take = head_usable & output_open;
+  // would fit in the residual, so slot_credit stays a few gates from flops.
+  assign output_open = ~skid_valid;
+  assign emit        = emit_wanted & output_open;
+  assign take        = head_usable & output_open;
 
-  // beat contents
+  assign compaction_active = head_valid | (held_fill != 3'd0) | held_close;
+
+  // beat flags
   always_comb begin
     for (int slot = 0; slot < BEAT_SLOTS; slot++) begin
-      beat_data[slot] = joined_data[slot];
-      beat_null[slot] = joined_null[slot];
-      beat_keep[slot] = (total > 5'(slot));
+      beat_keep[slot] = (total > TOTAL_BITS'(slot));
+      beat_null[slot] = joined_null[slot] & beat_keep[slot];
     end
   end
 
-  assign beat_last  = held_close | (head_usable & head_last & (total <= 5'(BEAT_SLOTS)));
+  assign beat_last  = held_close | (head_usable & head_last & (total <= TOTAL_BITS'(BEAT_SLOTS)));
   assign beat_error = held_close ? held_error : head_error;
 
   // residual
@@ -248,26 +284,20 @@ module skd_output_packer
 
   skd_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (emit | take),
+    .enable      (compaction_active),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
 
+  // Slots past held_fill carry no data, so the residual loads on every open
+  // cycle and the slots that an emitted beat leaves empty take any value.
   always_ff @(posedge held_clk) begin
-    if (emit) begin
-      for (int slot = 0; slot < HELD_SLOTS; slot++) begin
-        if (BEAT_SLOTS + slot < SPAN) begin
-          held_data[slot] <= joined_data[BEAT_SLOTS + slot];
-          held_null[slot] <= joined_null[BEAT_SLOTS + slot];
-        end
-        else begin
-          held_data[slot] <= '0;
-          held_null[slot] <= 1'b0;
-        end
+    for (int slot = 0; slot < HELD_SLOTS; slot++) begin
+      if (emit && BEAT_SLOTS + slot < SPAN) begin
+        held_data[slot] <= joined_data[BEAT_SLOTS + slot];
+        held_null[slot] <= joined_null[BEAT_SLOTS + slot];
       end
-    end
-    else begin
-      for (int slot = 0; slot < HELD_SLOTS; slot++) begin
+      else begin
         held_data[slot] <= joined_data[slot];
         held_null[slot] <= joined_null[slot];
       end
@@ -282,8 +312,8 @@ module skd_output_packer
       held_age   <= 2'd0;
     end
     else if (emit) begin
-      held_fill  <= full ? 3'(total - 5'(BEAT_SLOTS)) : 3'd0;
-      held_close <= head_usable & head_last & (total > 5'(BEAT_SLOTS));
+      held_fill  <= full ? 3'(total - TOTAL_BITS'(BEAT_SLOTS)) : 3'd0;
+      held_close <= head_usable & head_last & (total > TOTAL_BITS'(BEAT_SLOTS));
       held_error <= head_error;
       held_age   <= 2'd0;
     end
@@ -321,6 +351,7 @@ module skd_output_packer
   logic                                  out_error;
   logic                                  out_valid;
   logic                                  out_load;
+  logic                                  out_fire;
 
   logic [BEAT_SLOTS-1:0][VALUE_BITS-1:0] skid_data;
   logic [BEAT_SLOTS-1:0]                 skid_null;
@@ -328,24 +359,32 @@ module skd_output_packer
   logic                                  skid_last;
   logic                                  skid_error;
   logic                                  skid_valid;
-  logic                                  out_fire;
 
   // m_out_tready loads the output register in the same cycle. Only the
   // registered skid_valid stops the compaction, and the skid register takes
   // the one beat that is already on its way when the output stalls.
-  assign out_load    = ~out_valid | m_out_tready;
-  assign output_open = ~skid_valid;
-  assign out_fire    = out_valid & m_out_tready;
+  assign out_load = ~out_valid | m_out_tready;
+  assign out_fire = out_valid & m_out_tready;
 
-  // The output register loads whenever it may, so that only m_out_tready
-  // and skid_valid reach its enables. Contents seen with m_out_tvalid low
-  // have no meaning.
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data  <= skid_valid ? skid_data : beat_data;
-      out_null  <= skid_valid ? skid_null : beat_null;
-      out_error <= skid_valid ? skid_error : beat_error;
+  // The output register's data sits behind a clock gate whose enable is the
+  // load enable, so m_out_tready drives the gate rather than a hold
+  // multiplexer on every data flop. Contents seen with m_out_tvalid low have
+  // no meaning.
+  logic out_clk;
+
+  skd_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    for (int slot = 0; slot < BEAT_SLOTS; slot++) begin
+      out_data[slot] <= skid_valid ? skid_data[slot] : joined_data[slot];
     end
+    out_null  <= skid_valid ? skid_null : beat_null;
+    out_error <= skid_valid ? skid_error : beat_error;
   end
 
   always_ff @(posedge clk) begin
@@ -368,18 +407,21 @@ module skd_output_packer
     end
   end
 
-  // skid
+  // The skid register follows the beat on every active cycle while it is
+  // empty, which keeps the beat decision off its gate enable.
   logic skid_clk;
 
   skd_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (emit & ~out_load),
+    .enable      (compaction_active & ~skid_valid),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data  <= beat_data;
+    for (int slot = 0; slot < BEAT_SLOTS; slot++) begin
+      skid_data[slot] <= joined_data[slot];
+    end
     skid_null  <= beat_null;
     skid_keep  <= beat_keep;
     skid_last  <= beat_last;
@@ -436,7 +478,7 @@ module skd_output_packer
     end
   end
 
-  assign idle = queue_empty & ~slot_valid & (held_fill == 3'd0) & ~held_close & ~out_valid & ~skid_valid;
+  assign idle = ~queue_filled & ~slot_valid & (held_fill == 3'd0) & ~held_close & ~out_valid & ~skid_valid;
   assign busy = page_open | ~idle;
 
   // The event flops are included so that each pulse is cleared after it.
@@ -450,7 +492,7 @@ module skd_output_packer
     if (!logic_reset) begin
       assert (!(queue_write && queue_fill == FILL_BITS'(QUEUE_DEPTH) && !queue_read))
         else $error("skd_output_packer: slot queue overflow");
-      assert (!(slot_valid && 4'(slot_count) > 4'(LANES)))
+      assert (!(slot_valid && slot_count > LANE_BITS'(LANES)))
         else $error("skd_output_packer: slot_count above LANES");
       assert (!(emit && !beat_last && !full && !flush_due && !drain_idle))
         else $error("skd_output_packer: partial beat without a flush condition");

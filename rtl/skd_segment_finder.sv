@@ -161,7 +161,7 @@ module skd_segment_finder
   logic              write_here;
   logic [6:0]        write_line;
   logic              forward_now;
-  logic [255:0]      window;
+  logic [255:0]      pending;
 
   // A read of the half being loaded takes the port, and the write waits.
   assign write_here     = !write_discard && head_valid;
@@ -198,9 +198,16 @@ module skd_segment_finder
     end
   end
 
-  // One window register takes the read data of either macro or the
-  // forwarded beat. It sits between the two macros, which stand one above
-  // the other, and keeps a half select out of the search loop.
+  // One register takes the read data of either macro or the forwarded
+  // beat. It sits between the two macros, which stand one above the other,
+  // and keeps a half select out of the search loop. It holds the line's
+  // selection changes rather than its bits: bit i is set when row i differs
+  // from the row before it, and row 0 is compared with the value in force
+  // at the end of the previous line.
+  logic [255:0]      load_line;
+  logic              load_carry;
+  logic              load_now;
+
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       read_pending[0] <= 1'b0;
@@ -208,16 +215,6 @@ module skd_segment_finder
     end else begin
       read_pending[0] <= read_request && !read_half;
       read_pending[1] <= read_request && read_half;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_pending[0]) begin
-      window <= sel_buf0_rd;
-    end else if (read_pending[1]) begin
-      window <= sel_buf1_rd;
-    end else if (forward_now) begin
-      window <= head_data;
     end
   end
 
@@ -257,8 +254,16 @@ module skd_segment_finder
     end
   end
 
+  // The summary bits are written while the beat waits, even in a cycle in
+  // which a read takes the macro. The line is not counted as written until
+  // the macro write, so the early copy is never read, and the enable stays
+  // off the search path.
+  logic              summary_write;
+
+  assign summary_write = write_here && write_allowed && write_line < 7'(LINES);
+
   always_ff @(posedge clk) begin
-    if (write_line_now && skid_pop) begin
+    if (summary_write) begin
       line_any[write_half][write_line[5:0]] <= head_any;
       line_all[write_half][write_line[5:0]] <= head_all;
     end
@@ -316,12 +321,10 @@ module skd_segment_finder
   logic [7:0]        search_offset;
   logic              search_done;
   logic              window_hit;
-  logic              value_now;
-  logic [255:0]      offset_mask;
-  logic [255:0]      differ;
-  logic [15:0]       differ_groups;
-  logic [3:0]        differ_low [0:15];
-  logic [3:0]        differ_group;
+  logic [255:0]      pending_seen;
+  logic [255:0]      pending_above;
+  logic [255:0]      pending_first;
+  logic              change_last;
   logic              differ_any;
   logic [7:0]        differ_first;
 
@@ -329,20 +332,35 @@ module skd_segment_finder
   assign search_offset = search_row[7:0];
   assign search_done   = search_line[6];
   assign window_hit    = window_valid && {1'b0, window_line} == search_line;
-  assign value_now     = search_value;
 
+  // First pending change and the changes above it, both from one prefix OR.
+  // The position is encoded from the one-hot first change.
   always_comb begin
+    pending_seen = pending;
+    for (int step = 1; step < 256; step = step * 2) begin
+      pending_seen = pending_seen | (pending_seen << step);
+    end
+    pending_above = pending & (pending_seen << 1);
+    pending_first = pending & ~(pending_seen << 1);
+    change_last   = pending_above == '0;
+    differ_any    = pending_seen[255];
+    differ_first  = 8'd0;
     for (int i = 0; i < 256; i++) begin
-      offset_mask[i] = 8'(i) > search_offset || (!search_strict && 8'(i) == search_offset);
+      differ_first = differ_first | (pending_first[i] ? 8'(i) : 8'd0);
     end
-    differ = (window ^ {256{value_now}}) & offset_mask;
-    for (int g = 0; g < 16; g++) begin
-      differ_groups[g] = |differ[16 * g +: 16];
-      differ_low[g]    = first_of_16(differ[16 * g +: 16]);
+  end
+
+  // line load
+  assign load_now   = read_pending[0] || read_pending[1] || forward_now;
+  assign load_line  = read_pending[0] ? sel_buf0_rd : (read_pending[1] ? sel_buf1_rd : head_data);
+  assign load_carry = search_started ? search_value : load_line[0];
+
+  always_ff @(posedge clk) begin
+    if (load_now) begin
+      pending <= load_line ^ {load_line[254:0], load_carry};
+    end else if (change_push) begin
+      pending <= pending_above;
     end
-    differ_any   = |differ_groups;
-    differ_group = first_of_16(differ_groups);
-    differ_first = {differ_group, differ_low[differ_group]};
   end
 
   // next line that is not wholly the current value
@@ -373,10 +391,10 @@ module skd_segment_finder
   logic              skip_here;
 
   assign search_wait  = read_pending[0] || read_pending[1];
-  assign first_bit    = read_pending[0] ? sel_buf0_rd[0] : (read_pending[1] ? sel_buf1_rd[0] : head_data[0]);
+  assign first_bit    = load_line[0];
   assign skip_here    = search_offset == 8'd0 && line_skip[search_line[5:0]];
   assign line_wanted  = !window_hit && !search_done && !search_wait && !page_reset && !skip_here;
-  assign read_request = line_wanted && search_line < avail_seen;
+  assign read_request = line_wanted && search_line < avail_lines;
   assign read_line    = search_line[5:0];
   assign forward_now  = line_wanted && search_line == write_line && page_distance == 2'd0 &&
                         write_line_now && skid_pop;
@@ -408,8 +426,14 @@ module skd_segment_finder
       end
       if (window_hit && !search_wait) begin
         if (differ_any) begin
-          if (change_push) begin
-            search_value    <= !value_now;
+          // The line's last change moves the search straight to the next
+          // line, which saves a cycle before a change at its first row.
+          if (change_push && change_last) begin
+            search_value    <= !search_value;
+            search_row      <= {search_line + 7'd1, 8'd0};
+            search_strict   <= 1'b0;
+          end else if (change_push) begin
+            search_value    <= !search_value;
             search_row      <= change_found;
             search_strict   <= 1'b1;
           end
@@ -482,8 +506,60 @@ module skd_segment_finder
     end
   end
 
-  assign chunk_ready = !head_chunk_valid || chunk_consumed;
-  assign chunk_load  = chunk_valid && chunk_ready;
+  // ==========================================================================
+  // Chunk queue
+  // ==========================================================================
+
+  // Chunks wait here with their row ends and defined bases, so that a run of
+  // unselected chunks ending before the next selection change is crossed in
+  // one step. Nothing past a page's last chunk is taken, which keeps the row
+  // ends of the live entries rising.
+  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
+
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [QUEUE_DEPTH-1:0] queue_last;
+  logic              queue_uniform [0:QUEUE_DEPTH-1];
+  logic [15:0]       queue_count [0:QUEUE_DEPTH-1];
+  logic [7:0]        queue_starts [0:QUEUE_DEPTH-1];
+  logic [7:0]        queue_defs [0:QUEUE_DEPTH-1];
+  logic [14:0]       queue_row_end [0:QUEUE_DEPTH-1];
+  logic [15:0]       queue_def_base [0:QUEUE_DEPTH-1];
+  logic              queue_error [0:QUEUE_DEPTH-1];
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [QUEUE_BITS:0]   queue_used;
+  logic              queue_has_last;
+  logic              queue_push;
+  logic              queue_any;
+  logic              crossing;
+  logic              cross_now;
+  logic              cross_load;
+  logic              head_value;
+  logic              after_value;
+  logic [15:0]       cross_def_start;
+  logic [14:0]       cross_row_end;
+  logic              cross_end_is_change;
+
+  // While a crossing waits for its next chunk, the slot of the last crossed
+  // chunk still supplies the row end, so it is not written.
+  assign chunk_ready = queue_used != (QUEUE_BITS + 1)'(QUEUE_DEPTH) && !queue_has_last &&
+                       !(crossing && queue_used == (QUEUE_BITS + 1)'(QUEUE_DEPTH - 1));
+  assign queue_push  = chunk_valid && chunk_ready;
+  assign queue_any   = queue_used != '0;
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_uniform[queue_write]  <= chunk_uniform;
+      queue_count[queue_write]    <= chunk_count;
+      queue_starts[queue_write]   <= chunk_row_start & load_mask;
+      queue_defs[queue_write]     <= chunk_defined & load_mask;
+      queue_row_end[queue_write]  <= load_row_end;
+      queue_def_base[queue_write] <= chunk_def_base;
+      queue_last[queue_write]     <= chunk_last;
+      queue_error[queue_write]    <= chunk_error;
+    end
+  end
 
   // ==========================================================================
   // Segment builder, stage 1: pieces of equal selection
@@ -541,6 +617,18 @@ module skd_segment_finder
   assign rows_to_end       = chunk_row_end - next_row;
   assign next_value        = values_started ? value_next : first_value;
   assign search_final      = page_closed && search_frontier >= {avail_lines, 8'd0};
+
+  // queued chunks that end at or before the bound
+  logic [QUEUE_DEPTH-1:0] cross_mask;
+  logic [QUEUE_BITS:0]   cross_count;
+
+  always_comb begin
+    cross_count = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      cross_mask[i] = queue_valid[i] && !queue_last[i] && queue_row_end[i] <= bound;
+      cross_count   = cross_count + (QUEUE_BITS + 1)'(cross_mask[i]);
+    end
+  end
 
   // group entries: starts before each entry, inclusive
   logic [3:0]        group_prefix [0:7];
@@ -608,9 +696,17 @@ module skd_segment_finder
     stall_at_frontier = 1'b0;
     take_mask         = 8'd0;
 
-    if (build_state == BUILD_RUN && realign) begin
+    // A crossed stretch carries no entry count, because the mapper reads
+    // only the defined count of an unselected segment.
+    if (build_state == BUILD_RUN && cross_load) begin
+      piece_make   = 1'b1;
+      piece_defs   = queue_def_base[queue_read] - cross_def_start;
+      piece_closes = cross_end_is_change;
+      next_row_new = cross_row_end;
+      value_flip   = cross_end_is_change;
+    end else if (build_state == BUILD_RUN && realign) begin
       value_flip = 1'b1;
-    end else if (build_state == BUILD_RUN && head_chunk_valid && piece_ready) begin
+    end else if (build_state == BUILD_RUN && head_chunk_valid && piece_ready && !crossing) begin
       if (chunk_is_last && chunk_is_error) begin
         chunk_done_now = 1'b1;
       end else if (chunk_is_uniform && !chunk_rows_uniform) begin
@@ -681,6 +777,74 @@ module skd_segment_finder
   end
 
   assign chunk_consumed = head_chunk_valid && chunk_done_now;
+
+  // A head that leaves as a whole unselected piece, followed by unselected
+  // rows, takes the queued chunks up to the bound with it. They form one
+  // piece as the next chunk loads, from the defined bases on both sides.
+  assign head_value          = chunk_starts[0] ? next_value : value_current;
+  assign after_value         = group_has_start ? next_value : value_current;
+  assign cross_now           = build_state == BUILD_RUN && !realign && !crossing && head_chunk_valid &&
+                               piece_ready && !chunk_is_uniform && !chunk_is_last && group_fast &&
+                               !row_end_is_change && !head_value && !after_value && !next_value &&
+                               cross_count != '0;
+  assign cross_load          = build_state == BUILD_RUN && crossing && queue_any && piece_ready;
+  assign cross_row_end       = queue_row_end[queue_read - QUEUE_BITS'(1)];
+  assign cross_end_is_change = bound_is_change && cross_row_end == change_row[0];
+
+  always_ff @(posedge clk) begin
+    if (logic_reset || page_reset) begin
+      crossing <= 1'b0;
+    end else if (cross_now) begin
+      crossing <= 1'b1;
+    end else if (cross_load) begin
+      crossing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cross_now) begin
+      cross_def_start <= queue_def_base[queue_read];
+    end
+  end
+
+  // Queue pointers. The head loads the first crossed chunk as it leaves,
+  // which keeps the crossing decision off the head enables. The builder
+  // ignores that copy, and the crossing load replaces it.
+  assign chunk_load = queue_any && (crossing ? cross_load : (!head_chunk_valid || chunk_consumed));
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      queue_valid    <= '0;
+      queue_write    <= '0;
+      queue_read     <= '0;
+      queue_used     <= '0;
+      queue_has_last <= 1'b0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_push && queue_write == QUEUE_BITS'(i)) begin
+          queue_valid[i] <= 1'b1;
+        end else if ((chunk_load && queue_read == QUEUE_BITS'(i)) || (cross_now && cross_mask[i])) begin
+          queue_valid[i] <= 1'b0;
+        end
+      end
+      if (queue_push) begin
+        queue_write <= queue_write + QUEUE_BITS'(1);
+      end
+      if (cross_now) begin
+        queue_read <= queue_read + cross_count[QUEUE_BITS-1:0];
+      end else if (chunk_load) begin
+        queue_read <= queue_read + QUEUE_BITS'(1);
+      end
+      queue_used <= queue_used + (QUEUE_BITS + 1)'(queue_push) -
+                    (cross_now ? cross_count : (QUEUE_BITS + 1)'(chunk_load));
+      if (queue_push && chunk_last) begin
+        queue_has_last <= 1'b1;
+      end else if (chunk_load && queue_last[queue_read]) begin
+        queue_has_last <= 1'b0;
+      end
+    end
+  end
+
   assign page_end_now   = chunk_consumed && chunk_is_last;
   assign length_error   = stall_at_frontier && search_final;
 
@@ -779,16 +943,16 @@ module skd_segment_finder
 
   always_ff @(posedge clk) begin
     if (chunk_load) begin
-      chunk_is_uniform      <= chunk_uniform;
-      chunk_rows_uniform    <= chunk_row_start[0];
-      chunk_defined_uniform <= chunk_defined[0];
-      chunk_left            <= chunk_count;
-      chunk_row_end         <= load_row_end;
-      chunk_starts          <= chunk_row_start & load_mask;
-      chunk_defs            <= chunk_defined & load_mask;
-      chunk_entries         <= chunk_count[15:3] != 13'd0 ? 4'd8 : chunk_count[3:0];
-      chunk_is_last         <= chunk_last;
-      chunk_is_error        <= chunk_error;
+      chunk_is_uniform      <= queue_uniform[queue_read];
+      chunk_rows_uniform    <= queue_starts[queue_read][0];
+      chunk_defined_uniform <= queue_defs[queue_read][0];
+      chunk_left            <= queue_count[queue_read];
+      chunk_row_end         <= queue_row_end[queue_read];
+      chunk_starts          <= queue_starts[queue_read];
+      chunk_defs            <= queue_defs[queue_read];
+      chunk_entries         <= queue_count[queue_read][15:3] != 13'd0 ? 4'd8 : queue_count[queue_read][3:0];
+      chunk_is_last         <= queue_last[queue_read];
+      chunk_is_error        <= queue_error[queue_read];
     end else if (piece_make && !piece_mark && !chunk_is_uniform) begin
       chunk_starts  <= chunk_starts >> group_used;
       chunk_defs    <= chunk_defs >> group_used;
@@ -998,7 +1162,7 @@ module skd_segment_finder
   logic              reader_busy;
   logic              writer_busy;
 
-  assign reader_busy  = head_chunk_valid || piece_valid || acc_valid || seg_valid || build_state != BUILD_RUN ||
+  assign reader_busy  = head_chunk_valid || queue_any || crossing || piece_valid || acc_valid || seg_valid || build_state != BUILD_RUN ||
                         search_started || search_wait || next_row != 15'd0;
   assign writer_busy  = head_valid || write_started || page_distance != 2'd0;
   assign busy         = reader_busy || writer_busy;
@@ -1019,7 +1183,7 @@ module skd_segment_finder
         else $error("selection read at or above the written lines");
       assert (!(build_state == BUILD_RUN && bound_is_change && change_row[0] < next_row))
         else $error("selection change behind the current row");
-      assert (!(piece_make && !piece_mark && piece_count == 16'd0))
+      assert (!(piece_make && !piece_mark && !cross_load && piece_count == 16'd0))
         else $error("empty piece");
     end
   end

@@ -38,6 +38,8 @@ proc detach_sram_clocks {} {
 }
 
 # Leaf nets below a clock net, through the tree's buffers and inverters.
+# Clock gates count as sequential in the database but are no leaves, and
+# the search stops at them, so that an SRAM stays on the free-running tree.
 proc clock_leaf_nets {root_net} {
   set leaves {}
   set pending [list $root_net]
@@ -49,6 +51,9 @@ proc clock_leaf_nets {root_net} {
         continue
       }
       set master [[$iterm getInst] getMaster]
+      if {[string match ICG* [$master getName]]} {
+        continue
+      }
       if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -79,7 +84,8 @@ proc attach_sram_clocks {detached} {
     set best_distance ""
     foreach net [clock_leaf_nets [$block findNet $net_name]] {
       foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
           continue
         }
         lassign [[$iterm getInst] getLocation] x y
@@ -97,4 +103,103 @@ proc attach_sram_clocks {detached} {
     puts [format "clock: %-24s on %s, nearest register %.1f um away" \
       $inst_name [$best_net getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   }
+}
+
+# ---------------------------------------------------------------- port registers
+# Registers on the port paths of each interface, with the clock that
+# launches or captures them.
+set port_interfaces {
+  s_val   core_clk {s_val_*}
+  s_lvl   core_clk {s_lvl_*}
+  s_sel   core_clk {s_sel_*}
+  m_out   core_clk {m_out_*}
+  s_axil  axil_clk {s_axil_* irq}
+  scan    scan_clk {scan_in* scan_out*}
+}
+
+# The scan ports are timed in shift mode only, on the 10-ns scan clock,
+# which the flow's SDC does not define.
+set scan_period 10000.0
+
+proc port_register_clock_pins {patterns} {
+  set cells {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        set cells [concat $cells [get_fanout -from $port -endpoints_only -only_cells -flat]]
+      } else {
+        set cells [concat $cells [get_fanin -to $port -startpoints_only -only_cells -flat]]
+      }
+    }
+  }
+  set pins {}
+  foreach cell [lsort -unique $cells] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $pin] > 0 && ![string match ICG* [get_property [get_cells [get_full_name $cell]] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Spread of the port registers' clock arrival about their mean, late
+# arrival for the slow corner and early for the fast. The limit is 5% of
+# the interface clock's period.
+proc report_port_register_spread {channel} {
+  puts $channel [format "%-8s %-9s %6s %8s %8s %8s %8s %8s %8s %7s"     interface clock regs ss_mean ss_min ss_max ff_mean ff_min ff_max limit]
+  foreach {name clock patterns} $::port_interfaces {
+    set pins [port_register_clock_pins $patterns]
+    if {[llength $pins] == 0} {
+      puts $channel [format "%-8s %-9s %6d" $name $clock 0]
+      continue
+    }
+    set row [list $name $clock [llength $pins]]
+    foreach property {arrival_max_rise arrival_min_rise} {
+      set times {}
+      foreach pin $pins {
+        lappend times [get_property $pin $property]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend row $mean [expr {[tcl::mathfunc::min {*}$times] - $mean}] \
+        [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+    }
+    if {$clock eq "scan_clk"} {
+      lappend row [expr {0.05 * $::scan_period}]
+    } else {
+      lappend row [expr {0.05 * [get_property [get_clocks $clock] period]}]
+    }
+    puts $channel [format "%-8s %-9s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %7.1f" {*}$row]
+  }
+}
+
+# ---------------------------------------------------------------- divider delay
+# The tree builder sees no register behind the divider's gate when it
+# balances, and it put a chain of about 17 delay buffers (some 500 ps at
+# SS) ahead of the gate, so that the AXI4-Lite registers were clocked far
+# after the core registers that they exchange data with. The chain is
+# removed and timing repair fixes what hold that leaves.
+proc remove_divider_delay {} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst u_divider.u_clock_gate.u_icg] findITerm CLK]
+  set removed 0
+  while 1 {
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![string match delaybuf_* [$buffer getName]] || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set input [$buffer findITerm A]
+    set upstream [$input getNet]
+    $pin disconnect
+    $input disconnect
+    $pin connect $upstream
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "clock: $removed delay buffers removed ahead of the divider's gate"
 }

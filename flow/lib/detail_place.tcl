@@ -26,6 +26,17 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# ---------------------------------------------------------------- setup repair
+# SLVT is released here, for the paths that repair picks; the Vt mix script
+# holds it to 25% of the cells.
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells -quiet */*_ASAP7_75t_SL]
+set_dont_use_cells $layout_dont_use
+repair_timing -setup -setup_margin 10 -repair_tns 100
+global_connect
+detailed_placement
+check_placement -verbose
+
 # ---------------------------------------------------------------- placed timing
 estimate_parasitics -placement
 set report [report_path 3_place_timing.rpt]

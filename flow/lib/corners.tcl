@@ -1,0 +1,55 @@
+# =============================================================================
+# corners.tcl  --  slow and fast corners after placement
+# =============================================================================
+
+# The fakeram views exist at the typical corner only, so the same view is
+# read for both corners and the SDC derates it.
+set timing_corners {SS FF}
+
+proc read_corner_libs {} {
+  global platform_dir timing_corners
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach lib [concat [cell_libs $corner $::vt_all] [macro_libs $::macro_cells]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Worst and total slack of each corner, in ps, one line a corner.
+proc report_corner_slack {stage {channel stdout}} {
+  global timing_corners
+  puts $channel [format "%-12s %-6s %10s %12s %10s %12s" \
+    stage corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner $timing_corners {
+    set scene [sta::find_scene $corner]
+    set values {}
+    foreach side {max min} {
+      set worst [sta::worst_slack_scene $scene $side]
+      set total [sta::total_negative_slack_scene_cmd $scene $side]
+      lappend values [sta::time_sta_ui $worst] [sta::time_sta_ui $total]
+    }
+    puts $channel [format "%-12s %-6s %10.1f %12.1f %10.1f %12.1f" $stage $corner {*}$values]
+  }
+}
+
+proc write_corner_slack {stage} {
+  set channel [open [report_path ${stage}_slack.rpt] w]
+  report_corner_slack $stage $channel
+  close $channel
+  report_corner_slack $stage
+}
+
+# Worst paths of each corner into one report.
+proc write_corner_paths {stage} {
+  global timing_corners
+  set report [report_path ${stage}_timing.rpt]
+  file delete $report
+  foreach corner $timing_corners {
+    report_checks -scenes $corner -path_delay max -group_path_count 5 \
+      -fields {slew cap fanout} -digits 1 >> $report
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 1 >> $report
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}

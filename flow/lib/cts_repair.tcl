@@ -1,0 +1,62 @@
+# =============================================================================
+# cts_repair.tcl  --  post-tree constraints and two-corner repair
+# =============================================================================
+
+source flow/lib/platform.tcl
+source flow/lib/corners.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+set_thread_count $::env(THREADS)
+
+read_db [build_path 4_1_cts_tree.odb]
+read_corner_libs
+read_constraints
+set_parasitics
+set_dont_use_cells [concat $layout_dont_use $slvt_cells]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(BLOCK_DIR)/clock.tcl
+
+# ---------------------------------------------------------------- tree fix-up
+remove_divider_delay
+detailed_placement
+
+# ---------------------------------------------------------------- post-tree constraints
+# Port delays count from the mean register arrival, which exists only now,
+# so the SDC is read again with the tree marked as built.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+file delete [report_path 4_cts_clock.rpt]
+foreach corner $timing_corners {
+  report_clock_skew -setup -scenes $corner -digits 1 >> [report_path 4_cts_clock.rpt]
+  report_clock_latency -scenes $corner -digits 1 >> [report_path 4_cts_clock.rpt]
+}
+set channel [open [report_path 4_cts_clock.rpt] a]
+report_port_register_spread $channel
+close $channel
+report_port_register_spread stdout
+write_corner_slack 4_cts_tree
+
+# ---------------------------------------------------------------- repair
+# SLVT is released for repair only. The hold margin covers the change from
+# placement estimates to extracted wires.
+unset_dont_use [get_lib_cells -quiet */*_ASAP7_75t_SL]
+set_dont_use_cells $layout_dont_use
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+write_corner_slack 4_cts
+write_corner_paths 4_cts
+report_design_area >> [report_path 4_cts_timing.rpt]
+tee -quiet -file [report_path 4_cts_cells.rpt] {report_cell_usage}
+report_design_area
+
+write_db [build_path 4_cts.odb]
