@@ -109,7 +109,7 @@ bench-check:
 	$(call stage,signoff_function,signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) \
 	  -j $(THREADS) --out build/signoff/function)
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants,goals
 
 # The whole continuous-integration run: model, bench, and the flow through
 # placement with its checks. The last line counts the steps.
@@ -122,6 +122,36 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# ---------------------------------------------------------------- project checks
+# What signoff does not measure: unknown control outputs after reset in RTL,
+# a shift through every scan chain of the placed netlist, and the Vt mix.
+.PHONY: xprop scan-sim vt-mix project-checks
+
+SCAN_DB        ?= $(BUILD_DIR)/3_place.odb
+SCAN_REPORT    ?= $(BUILD_DIR)/reports/scan_chains.rpt
+VT_DB          ?= $(BUILD_DIR)/3_place.odb
+
+xprop:
+	$(call stage,check_xprop,scripts/xprop_sim.sh)
+	@grep -E '^(XPROP|control bits|[0-9]+ output checks)' $(LOGS)/check_xprop.log
+
+scan-sim: $(SCAN_DB)
+	$(call stage,check_scan_sim,scripts/scan_sim.sh $(SCAN_DB) $(SCAN_REPORT))
+	@grep -E '^(PASS|SCAN)' $(LOGS)/check_scan_sim.log
+
+vt-mix: $(VT_DB)
+	$(call stage,check_vt_mix,VT_DB=$(VT_DB) openroad -exit -no_init -no_splash scripts/check_vt_mix.tcl)
+	@tail -1 $(LOGS)/check_vt_mix.log
+
+project-checks:
+	@passed=0; failed=0; \
+	for check in xprop scan-sim vt-mix; do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "project-checks: $$check failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # ---------------------------------------------------------------- layout picture
 image: $(BUILD_DIR)/3_place.png
 
@@ -129,8 +159,54 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb scripts/layout_image.py
 	$(call stage,image,$(KLAYOUT) -r scripts/layout_image.py \
 	  -rd def=$(BUILD_DIR)/3_place.def -rd out=$@ -rd platform=$(FLOW_HOME)/platforms/asap7)
 
+# ---------------------------------------------------------------- clock tree
+CORNER_SCRIPTS := flow/lib/platform.tcl flow/lib/corners.tcl $(BLOCK_DIR)/setup.tcl
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_1_cts_tree.odb: $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl \
+                               $(SDC_FILES) $(CORNER_SCRIPTS)
+	$(call stage,4_1_cts_tree,$(OPENROAD) flow/lib/cts.tcl)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_cts_tree.odb flow/lib/cts_repair.tcl $(BLOCK_DIR)/clock.tcl \
+                        $(SDC_FILES) $(CORNER_SCRIPTS)
+	$(call stage,4_2_cts_repair,$(OPENROAD) flow/lib/cts_repair.tcl)
+
+# ---------------------------------------------------------------- routing
+route: $(BUILD_DIR)/5_2_route.odb
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl $(SDC_FILES) $(CORNER_SCRIPTS)
+	$(call stage,5_1_global_route,$(OPENROAD) flow/lib/global_route.tcl)
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(LIB_SCRIPTS)
+	$(call stage,5_2_detail_route,$(OPENROAD) flow/lib/detail_route.tcl)
+
+# ---------------------------------------------------------------- fill, final timing and GDS
+finish: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb flow/lib/finish.tcl $(SDC_FILES) $(CORNER_SCRIPTS)
+	$(call stage,6_1_finish,$(OPENROAD) flow/lib/finish.tcl)
+
+# The technology file's LEF paths are relative to the DEF's folder, and a
+# DEF read against the wrong folder streams without its vias. A run-time
+# copy of the kit's .lyt is therefore written next to the DEF.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(call stage,6_2_gds_tech,$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD_DIR))
+	$(call stage,6_3_gds,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
 # ---------------------------------------------------------------- later stages
-cts route finish signoff views:
+signoff views:
 	@echo "make $@: this stage is not implemented in the flow yet"
 	@exit 1
 

@@ -33,3 +33,10 @@ sdc  = ["constraints/func.sdc", "constraints/harstad_skd.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into eight chains by the flow after the floorplan and after global placement"
