@@ -511,7 +511,11 @@ module skd_level_decoder
       end else begin
         if (start_sides) begin
           if (side == 0) begin
-            state      <= header_rep_byte == 8'd0 ? PARSE_DONE : PARSE_HEADER;
+            if (header_rep_byte == 8'd0) begin
+              state <= PARSE_DONE;
+            end else begin
+              state <= PARSE_HEADER;
+            end
             ptr        <= 13'd12;
             end_ptr    <= rep_end[12:0];
           end else begin

@@ -426,10 +426,12 @@ module skd_row_mapper
   end
 
   always_ff @(posedge clk) begin
-    if (segment_loading) begin
-      segment_prefix <= load_prefix;
-    end else if (prefix_stale) begin
-      segment_prefix <= shift_prefix;
+    for (int i = 1; i <= 8; i++) begin
+      if (segment_loading) begin
+        segment_prefix[i] <= load_prefix[i];
+      end else if (prefix_stale) begin
+        segment_prefix[i] <= shift_prefix[i];
+      end
     end
   end
 

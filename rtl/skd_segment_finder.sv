@@ -337,8 +337,8 @@ module skd_segment_finder
   // The position is encoded from the one-hot first change.
   always_comb begin
     pending_seen = pending;
-    for (int step = 1; step < 256; step = step * 2) begin
-      pending_seen = pending_seen | (pending_seen << step);
+    for (int level = 0; level < 8; level++) begin
+      pending_seen = pending_seen | (pending_seen << (1 << level));
     end
     pending_above = pending & (pending_seen << 1);
     pending_first = pending & ~(pending_seen << 1);
@@ -905,7 +905,11 @@ module skd_segment_finder
         end
         BUILD_CLOSE: begin
           if (piece_make) begin
-            build_state <= discard_done ? BUILD_NEXT : BUILD_DISCARD;
+            if (discard_done) begin
+              build_state <= BUILD_NEXT;
+            end else begin
+              build_state <= BUILD_DISCARD;
+            end
           end
         end
         BUILD_DISCARD: begin
