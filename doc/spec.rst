@@ -353,9 +353,12 @@ group of one to eight entries with a row-start bit and a defined bit for
 each. Every chunk carries the number of rows started and of defined entries
 before it in the page.
 
-The chunks wait in a flop queue that holds at least 256 entries, so the
+The chunks wait in a four-entry flop queue and then in the segment
+finder's 32-chunk queue, which together hold at least 256 entries, so the
 decoder runs ahead of the selection. The level header, section lengths and
-level counts are checked here, as is the page's row count.
+level counts are checked here, as is the page's row count. A section that
+holds fewer levels than the page's entries raises LVL_OVERRUN as soon as it
+has been parsed, without waiting for the merge to reach its end.
 
 3.4 Segment finder
 ------------------
@@ -369,9 +372,10 @@ line being written is forwarded from the skid register, the reader stays
 below the writer, and a read wins the macro's cycle, so the input stalls in
 that cycle.
 
-A segment is a stretch of rows with one selection value. The finder holds a
-64-row window and finds the next selection change after the current row
-with a priority encoder and a one-hot position mask, one window per cycle.
+A segment is a stretch of rows with one selection value. The finder keeps
+the selection changes of the current 256-row line in a register, and finds
+the first change after the current row with a prefix OR and a direct
+position encoder, one line per cycle.
 A line whose summary bits show every row equal to the current value is
 crossed in one cycle without being read. A segment ends at the following
 points only:
@@ -382,11 +386,14 @@ points only:
   mapper is ready for a segment, in which case the next segment continues
   with the same value.
 
-A window or line edge never ends a segment otherwise, so a stretch with no
-selection change is one segment however many rows it spans. The finder turns
-each segment's rows into entries and defined entries with the level
-decoder's chunks in two cycles and hands the segment to the mapper a cycle
-before it is needed. A selected segment is handed over in parts that are
+A line edge never ends a segment otherwise, so a stretch with no
+selection change is one segment however many rows it spans. The finder keeps
+up to 32 chunks, each with its end row and the defined entries before it.
+Every queued chunk that ends before the next selection change is compared
+with that row in parallel, so an unselected stretch of chunks is crossed in
+two cycles whatever their number. The finder turns each segment's rows into
+entries and defined entries in three cycles and hands the segment to the
+mapper. A selected segment is handed over in parts that are
 either alike in definedness or at most eight entries long with a defined bit
 for each, from which the mapper forms the null masks.
 
@@ -401,7 +408,9 @@ unselected segment becomes one skip. A range of a selected segment becomes
 takes of up to ``LANES`` slots each, in which null entries give null slots
 and consume no value. Ranges never cross a value run boundary. The loop
 holds one subtraction and its sign, because the segment finder supplies
-every count.
+every count. Every value run of a page ends with an operation that ends the
+run, the runs left over at the page's end or after an error included, so
+that the skip engine frees each descriptor.
 
 3.6 Skip engine
 ---------------
@@ -947,8 +956,8 @@ are given below.
      - 1
    * - Line forwarded into the window (buffer written beside)
      - 1
-   * - Segment finder, counts from the level decoder's chunks
-     - 2
+   * - Segment finder, counts from the queued chunks
+     - 3
    * - Mapper step and range register
      - 2
    * - Skip engine address
@@ -962,17 +971,18 @@ are given below.
    * - Compaction and output register
      - 2
    * - Pipeline
-     - 15
+     - 16
    * - Partial-beat wait, when further takes follow (section 3.8)
      - 0 to 4
    * - Rows ahead of the first selected row
      - W + S
 
-Here W is the number of 64-row windows of a mixed line crossed before the
-first selected row, and S the number of value runs that the unselected
-entries ahead of it span. The pipeline and the longest wait give 19 cycles,
-so the bound holds with one cycle of W + S. A single selected row has no
-wait, so row 255 alone over one value run (W = 3, S = 1) takes 19 cycles.
+Here W is the number of lines of a mixed stretch crossed before the first
+selected row, and S the number of value runs that the unselected entries
+ahead of it span. The pipeline and the longest wait give 20 cycles, so the
+bound leaves no cycle for W + S when further takes follow. A single selected
+row has no wait, and the latency run measures 18 cycles for row 0 and for
+row 255 over one value run.
 A segment that reaches the last received row ends there (section 3.4), so a
 selected stretch at the end of a beat does not wait for the next beat.
 
@@ -988,9 +998,10 @@ value runs by cumulative value count would remove both. Until then the
 8.2 Throughput
 --------------
 
-At 850 MHz with 8 lanes the block returns up to 6.8 G slots per second
-(27.2 GB/s), one full output beat per cycle. The value input carries
-256/VW values per cycle, so it keeps up with 8 lanes at every width. A
+At 850 MHz with 4 lanes the block returns up to 3.4 G slots per second
+(13.6 GB/s), one full output beat every second cycle. The value input
+carries 256/VW values per cycle, so it keeps up with 4 lanes at every
+width. A
 skipped run or group costs one cycle, as does indexing it, so the value side
 drops runs at 850 M per second. The bounds below allow 5% for page switches
 and pipeline fill within a phase.

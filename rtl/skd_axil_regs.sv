@@ -197,7 +197,7 @@ module skd_axil_regs
 
   // interrupt
   always_ff @(posedge axil_clk) begin
-    if (axil_logic_reset) begin
+    if (axil_port_reset | axil_logic_reset) begin
       irq <= 1'b0;
     end
     else begin

@@ -24,6 +24,13 @@
 //   4  alternate rows                    latency: r2_alternate
 //   5  four entries per row              latency: r2_rep4_row250
 //   6  rows ahead of the first selected  latency: r2_rle50_row200, r2_rle8_row200
+// Further directed cases
+//   value parser level with the writer  stalls: paced values (value beats spaced out)
+//   takes waiting on packer credits     stalls: credit pages, m_out_tready low in stretches
+//   selection changes at fixed spacing  stalls: changes pages
+//   STATUS.BUSY while a page waits      axil: late values, levels and selection, all-null pages;
+//                                        every STATUS read of every run is checked against the ports
+//   AXI4-Lite reset with E3 off phase   axil: read response held, then irq high
 
 module harstad_skd_tb;
 
@@ -34,7 +41,7 @@ module harstad_skd_tb;
   // ------------------------------------------------------------------------
 
   localparam int MAX_BEATS    = 4096;
-  localparam int MAX_EXPECTED = 32768;
+  localparam int MAX_EXPECTED = 65536;
   localparam int MAX_PAGES    = 128;
   localparam int STREAMS      = 3;
   localparam int LVL          = 0;
@@ -47,6 +54,7 @@ module harstad_skd_tb;
   localparam int VAL_FIRST    = 4;
   localparam int MEASURE      = 16;
   localparam int NO_GAPS      = 32;
+  localparam int STATUS_POLL  = 128;
 
   // page control fields
   localparam int F_FLAGS      = 0;
@@ -59,6 +67,9 @@ module harstad_skd_tb;
   localparam int F_TAG        = 9;
   localparam int F_RUNS       = 10;
   localparam int F_BEATS      = 11;
+  localparam int F_SPACING    = 16;
+  localparam int F_READY_LOW  = 19;
+  localparam int F_READY_HIGH = 20;
 
   localparam int TAG_TAKE     = 1;
   localparam int TAG_SKIP     = 2;
@@ -164,7 +175,7 @@ module harstad_skd_tb;
   logic [256:0] val_mem  [MAX_BEATS];
   logic [256:0] sel_mem  [MAX_BEATS];
   logic [63:0]  exp_mem  [MAX_EXPECTED];
-  logic [383:0] page_mem [MAX_PAGES];
+  logic [511:0] page_mem [MAX_PAGES];
   logic [159:0] meta_mem [1];
 
   int page_count;
@@ -181,8 +192,11 @@ module harstad_skd_tb;
     endcase
   endfunction
 
+  // fields 16 and up lie above the page name
   function automatic int field(int page, int index);
-    return int'(page_mem[page][16 * index +: 16]);
+    if (index < 16)
+      return int'(page_mem[page][16 * index +: 16]);
+    return int'(page_mem[page][384 + 16 * (index - 16) +: 16]);
   endfunction
 
   function automatic string page_name(int page);
@@ -269,6 +283,20 @@ module harstad_skd_tb;
   int           axil_last_low = 0;
   int           rewind_served = 0;
 
+  // STATUS.BUSY against the pages open on the ports
+  int           first_beat_cycle [MAX_PAGES + 1];
+  int           last_close_cycle = -1000;
+  logic         status_pending = 1'b0;
+  logic         status_busy_must = 1'b0;
+  logic         status_busy_never = 1'b0;
+  int           status_read_cycle;
+  int           status_must_reads = 0;
+  int           status_never_reads = 0;
+
+  // output ready stretches
+  logic         stretch_low = 1'b0;
+  int           stretch_left = 0;
+
   // ------------------------------------------------------------------------
   // Controls, written only by the test process at falling edges
   // ------------------------------------------------------------------------
@@ -353,7 +381,7 @@ module harstad_skd_tb;
   function automatic int beat_gap(int stream, int page, int beat);
     int measured;
     if (stream != SEL || (field(page, F_FLAGS) & MEASURE) == 0)
-      return 0;
+      return field(page, F_SPACING + stream);
     measured = field(page, F_BEAT);
     if (beat == measured && beat > 0)
       return field(page, F_PRE_GAP);
@@ -388,6 +416,8 @@ module harstad_skd_tb;
     if (accepted) begin
       page = pages_in[stream];
       beat = ptr[stream] - page_first[stream][page];
+      if (first_beat_cycle[page] < 0)
+        first_beat_cycle[page] = cycle;
       if (stream == SEL && (field(page, F_FLAGS) & MEASURE) != 0 && beat == field(page, F_BEAT)) begin
         measure_armed = 1'b1;
         measure_page = page;
@@ -538,9 +568,42 @@ module harstad_skd_tb;
       if (page_must[out_pages] != 0)
         error_pages_total++;
       pages_total++;
+      last_close_cycle = cycle;
       out_pages++;
       exp_ptr = exp_first[out_pages];
       page_slots = 0;
+    end
+  endtask
+
+  // A STATUS read taken at this edge must show BUSY when the oldest open page
+  // had a beat accepted 6 or more cycles before, and must not when no page
+  // has a beat accepted and the last one closed 6 or more cycles before.
+  task automatic status_arm();
+    int open_since;
+    status_pending = 1'b0;
+    if (s_axil_araddr[7:2] != REG_STATUS[7:2] || random_inputs || !rst_n || !axil_rst_n
+        || core_high_edges <= 12 || axil_high_edges <= 12)
+      return;
+    open_since = out_pages < page_count ? first_beat_cycle[out_pages] : -1;
+    status_busy_must = open_since >= 0 && cycle - open_since >= 6;
+    status_busy_never = open_since < 0 && cycle - last_close_cycle >= 6;
+    status_read_cycle = cycle;
+    status_pending = status_busy_must || status_busy_never;
+  endtask
+
+  task automatic status_check(logic busy);
+    status_pending = 1'b0;
+    if (status_busy_must) begin
+      status_must_reads++;
+      if (!busy)
+        fail($sformatf("STATUS.BUSY reads 0 at cycle %0d with page %0d open since cycle %0d", status_read_cycle,
+                       out_pages, first_beat_cycle[out_pages]));
+    end
+    if (status_busy_never) begin
+      status_never_reads++;
+      if (busy)
+        fail($sformatf("STATUS.BUSY reads 1 at cycle %0d, no page open since cycle %0d", status_read_cycle,
+                       last_close_cycle));
     end
   endtask
 
@@ -595,8 +658,10 @@ module harstad_skd_tb;
       aw_left = 1'b0;
     if (s_axil_wvalid && s_axil_wready)
       w_left = 1'b0;
-    if (s_axil_arvalid && s_axil_arready)
+    if (s_axil_arvalid && s_axil_arready) begin
       ar_left = 1'b0;
+      status_arm();
+    end
     if (s_axil_bvalid && s_axil_bready) begin
       if (!b_left || aw_left || w_left)
         fail("AXI4-Lite write response without a write");
@@ -610,11 +675,14 @@ module harstad_skd_tb;
       got_rdata = s_axil_rdata;
       got_rresp = s_axil_rresp;
       r_left = 1'b0;
+      if (status_pending)
+        status_check(s_axil_rdata[0]);
       last_transfer = cycle;
     end
 
     if (axil_hold && axil_busy) begin
       {aw_left, w_left, ar_left, b_left, r_left} = '0;
+      status_pending = 1'b0;
       axil_busy = 1'b0;
       got_aborted = 1'b1;
       axil_served = axil_request;
@@ -673,7 +741,9 @@ module harstad_skd_tb;
     end
     if (windows_on && (axil_low_edges >= 4 || axil_rst_n && axil_high_edges <= 4 && axil_last_low >= 4)) begin
       if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid || irq)
-        fail("AXI4-Lite port or irq open during reset");
+        fail($sformatf("AXI4-Lite port or irq open during reset: aw %b w %b ar %b b %b r %b irq %b, %0d edges low, %0d high",
+                       s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq,
+                       axil_low_edges, axil_high_edges));
     end
 
     // output beats
@@ -701,6 +771,8 @@ module harstad_skd_tb;
       exp_ptr = exp_first[out_pages];
       page_slots = 0;
       measure_armed = 1'b0;
+      for (int page = out_pages; page <= MAX_PAGES; page++)
+        first_beat_cycle[page] = -1;
     end
 
     // sources
@@ -713,11 +785,22 @@ module harstad_skd_tb;
       end
     end
 
-    // output ready
+    // output ready, in long stretches for the pages that ask for them
     case (ready_mode)
       1:       m_out_tready <= 1'b0;
       2:       m_out_tready <= 1'b1;
-      default: m_out_tready <= !chance(stall_percent);
+      default: begin
+        if (out_pages < page_count && field(out_pages, F_READY_LOW) != 0) begin
+          if (stretch_left == 0) begin
+            stretch_low = !stretch_low;
+            stretch_left = 1 + int'(bench_random() % 32'(field(out_pages, stretch_low ? F_READY_LOW : F_READY_HIGH)));
+          end
+          stretch_left--;
+          m_out_tready <= !stretch_low;
+        end else begin
+          m_out_tready <= !chance(stall_percent);
+        end
+      end
     endcase
     if (random_inputs)
       m_out_tready <= chance(50);
@@ -957,6 +1040,16 @@ module harstad_skd_tb;
       end
       wait_cycles(int'(thread_random() >> 16) % 5);
     end
+    traffic_running = 1'b0;
+  endtask
+
+  // one read whose response the master does not take
+  task held_read();
+    traffic_running = 1'b1;
+    axil_access(1'b0, 8'h0, 32'h0, 4'h0, 1'b1, REG_SCRATCH, traffic_bresp, traffic_rdata, traffic_rresp,
+                traffic_aborted);
+    if (!traffic_aborted)
+      fail("read held by rready low was answered before the AXI4-Lite reset");
     traffic_running = 1'b0;
   endtask
 
@@ -1213,6 +1306,51 @@ module harstad_skd_tb;
       reg_write(REG_SCRATCH, 32'h5A5A_0000 | parity);
       expect_reg(REG_SCRATCH, 32'h5A5A_0000 | parity, "SCRATCH after a reset");
     end
+
+    // AXI4-Lite resets of minimum length with E3 off the phase edges, first
+    // against a read response held by rready low, then with irq high
+    response_stall_percent = 100;
+    traffic_on = 1'b1;
+    fork
+      held_read();
+    join_none
+    while (!s_axil_rvalid)
+      @(negedge clk);
+    wait_cycles(4);
+    while (axil_phase)
+      @(negedge clk);
+    axil_reset_pulse(AXIL_RESET_CYCLES);
+    traffic_stop();
+    response_stall_percent = 30;
+    check_reset_values("after the AXI4-Lite reset with a read response held");
+    reg_write(REG_SCRATCH, merged);
+    scratch_model = merged;
+    reg_write(REG_IRQ_ENABLE, 32'h20);
+    page_gate = page + 1;
+    wait_pages(page + 1);
+    wait_cycles(24);
+    if (!irq)
+      fail("irq low after a SEL_LENGTH page with its cause enabled");
+    while (axil_phase)
+      @(negedge clk);
+    axil_reset_pulse(AXIL_RESET_CYCLES);
+    error_must = '0;
+    error_may = '0;
+    check_reset_values("after the AXI4-Lite reset with irq high");
+    page++;
+
+    // STATUS.BUSY polled through pages that wait on one input, and after them
+    while (page < page_count && (field(page, F_FLAGS) & STATUS_POLL) != 0) begin
+      page_gate = page + 1;
+      while (out_pages <= page)
+        reg_read(REG_STATUS, data);
+      repeat (12)
+        reg_read(REG_STATUS, data);
+      page++;
+    end
+    if (status_must_reads == 0 || status_never_reads == 0)
+      fail($sformatf("STATUS.BUSY polled %0d times during pages and %0d times after", status_must_reads,
+                     status_never_reads));
     take_snapshot();
     page_gate = page_count;
     finish_run();
@@ -1453,6 +1591,8 @@ module harstad_skd_tb;
           $finish;
         end
     end
+    for (int index = 0; index <= MAX_PAGES; index++)
+      first_beat_cycle[index] = -1;
     page = 0;
     exp_first[0] = 0;
     for (int index = 0; index < expected_words; index++)
