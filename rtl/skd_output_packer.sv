@@ -256,6 +256,8 @@ module skd_output_packer
   end
 
   // beat decision
+  logic skid_valid;
+
   assign flush_due   = (held_fill != 3'd0) & (held_age == 2'(FLUSH_AGE));
   assign drain_idle  = (held_fill != 3'd0) & ~head_valid & decode_idle;
   assign emit_wanted = held_close | flush_due | full | (head_valid & head_last) | drain_idle;
@@ -358,7 +360,6 @@ module skd_output_packer
   logic [BEAT_SLOTS-1:0]                 skid_keep;
   logic                                  skid_last;
   logic                                  skid_error;
-  logic                                  skid_valid;
 
   // m_out_tready loads the output register in the same cycle. Only the
   // registered skid_valid stops the compaction, and the skid register takes

@@ -29,7 +29,7 @@ module skd_row_mapper
   input  logic                   op_ready,
   output logic                   op_take,
   output logic [15:0]            op_values,
-  output logic [3:0]             op_slots,
+  output logic [LANE_BITS-1:0]   op_slots,
   output logic [LANES-1:0]       op_null,
   output logic                   op_run_end,
   output logic                   op_last,
@@ -462,7 +462,7 @@ module skd_row_mapper
     if (op_free && step_op) begin
       op_take    <= step_take;
       op_values  <= step_values;
-      op_slots   <= step_slots;
+      op_slots   <= LANE_BITS'(step_slots);
       op_null    <= step_null;
       op_run_end <= step_run_end;
       op_last    <= step_last;
