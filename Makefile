@@ -25,7 +25,10 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 # Timing-driven global placement; 0 places for legality alone.
 GPL_TIMING_DRIVEN ?= 1
 
-export DESIGN THREADS FLOW_HOME BUILD_DIR BLOCK_DIR RTL_FILES SDC_FILES GPL_TIMING_DRIVEN
+# Setup repair on global-route parasitics; 0 routes without it.
+GRT_REPAIR ?= 1
+
+export DESIGN THREADS FLOW_HOME BUILD_DIR BLOCK_DIR RTL_FILES SDC_FILES GPL_TIMING_DRIVEN GRT_REPAIR
 
 # ---------------------------------------------------------------- tools
 LOGS     := $(BUILD_DIR)/logs
@@ -88,17 +91,21 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global_place.odb flow/lib/detail_plac
 # of check_setup, a macro off the core or on another, an unconnected supply
 # pin and an illegal placement. The project's checks and signoff's early
 # run then judge the placed database.
-ci-flow: $(BUILD_DIR)/3_place.odb ci-checks
-	@test -f $(SIGNOFF_CONFIG) || { echo "ci-flow: $(SIGNOFF_CONFIG) is missing"; exit 1; }
-	$(call stage,ci_signoff_early,signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb)
+# CI stops after global placement with the chains stitched, which is where
+# the floorplan, scan and constraint targets can first all be judged.
+CI_DB ?= $(BUILD_DIR)/3_1_global_place.odb
 
-ci-checks: $(BUILD_DIR)/3_place.odb
+ci-flow: $(CI_DB) ci-checks
+	@test -f $(SIGNOFF_CONFIG) || { echo "ci-flow: $(SIGNOFF_CONFIG) is missing"; exit 1; }
+	$(call stage,ci_signoff_early,signoff run $(SIGNOFF_CONFIG) --early $(CI_DB))
+
+ci-checks: $(CI_DB)
 	@for check in scripts/check_floorplan.tcl scripts/check_constraints.tcl; do \
 	  test -f $$check || { echo "ci-flow: $$check is missing"; exit 1; }; \
 	done
-	$(call stage,ci_check_floorplan,CHECK_DB=$(BUILD_DIR)/3_place.odb \
+	$(call stage,ci_check_floorplan,CHECK_DB=$(CI_DB) \
 	  CHECK_FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl)
-	$(call stage,ci_check_constraints,CHECK_DB=$(BUILD_DIR)/3_place.odb \
+	$(call stage,ci_check_constraints,CHECK_DB=$(CI_DB) \
 	  $(OPENROAD) scripts/check_constraints.tcl)
 
 # ---------------------------------------------------------------- function checks
