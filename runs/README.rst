@@ -1,0 +1,71 @@
+======
+Runs
+======
+
+The table lists every run of the flow that decided something, newest last.
+Timing is setup at the slow corner; hold, overflow and DRC are given once
+the stages that produce them run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - 64b4356
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,989
+     - r01_first_synthesis
+   * - r03a
+     - 64b4356
+     - placement, no repair
+     - -2,695
+     -
+     - not run
+     -
+     -
+     - 11,624
+     - r03_trial_placement
+   * - r03b
+     - c5e9f00
+     - placement, no repair
+     - -548
+     - -410,135
+     - not run
+     -
+     -
+     -
+     - r03_trial_placement
+   * - r02
+     - c53d45b
+     - synthesis at LANES 4 and 8
+     -
+     -
+     -
+     -
+     -
+     -
+     - r02_lanes_choice
+   * - r04
+     - f26499f
+     - detailed placement with setup repair
+     - -49.6
+     - -3,647
+     - not run
+     -
+     -
+     - 10,884
+     - r04_placed_a
