@@ -48,7 +48,7 @@ endef
 LIB_SCRIPTS := flow/lib/platform.tcl $(BLOCK_DIR)/setup.tcl
 SCAN_SCRIPTS := $(wildcard flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl)
 
-.PHONY: ci model-check bench-check all synth synth-units floorplan place ci-flow ci-checks image clean \
+.PHONY: ci model-check bench-check check-faults all synth synth-units floorplan place ci-flow ci-checks image clean \
         cts route finish signoff views
 
 all: place
@@ -158,6 +158,11 @@ project-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Each check of the floorplan and constraints caught on a planted fault.
+check-faults: $(CI_DB)
+	$(call stage,check_faults,scripts/check_faults.sh $(CI_DB) $(BUILD_DIR)/2_floorplan.odb)
+	@grep -E '^(PASS|FAIL)' $(LOGS)/check_faults.log
 
 # ---------------------------------------------------------------- layout picture
 image: $(BUILD_DIR)/3_place.png

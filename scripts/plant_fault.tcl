@@ -64,14 +64,14 @@ switch $::env(FAULT) {
     $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 5 * $dbu}] [$die yMax]]
   }
   pin_east {
-    lassign [pin_centre {s_val_tdata\[5\]}] x y
-    move_pin {s_val_tdata\[5\]} [$die xMax] $y
+    lassign [pin_centre {s_val_tdata[5]}] x y
+    move_pin {s_val_tdata[5]} [$die xMax] $y
   }
   pins_swapped {
-    set low  [pin_centre {s_lvl_tdata\[3\]}]
-    set high [pin_centre {s_lvl_tdata\[4\]}]
-    move_pin {s_lvl_tdata\[3\]} {*}$high
-    move_pin {s_lvl_tdata\[4\]} {*}$low
+    set low  [pin_centre {s_lvl_tdata[3]}]
+    set high [pin_centre {s_lvl_tdata[4]}]
+    move_pin {s_lvl_tdata[3]} {*}$high
+    move_pin {s_lvl_tdata[4]} {*}$low
   }
   pin_far_east {
     lassign [pin_centre irq] x y
