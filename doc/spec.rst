@@ -1208,7 +1208,9 @@ from sign-off. All runs together last under 40 seconds.
      - a few pages of each kind with all inputs in parallel
    * - ``+test=stalls +seed=1``
      - random gaps on every input and random ``m_out_tready`` with
-       single-cycle drops, slot sequence and beat form
+       single-cycle drops, slot sequence and beat form, value beats paced
+       so that the run parser catches up with the writer, credit
+       exhaustion at page ends, dense selection changes in one line
    * - ``+test=stalls +seed=2``
      - the same with another seed
    * - ``+test=errors``
@@ -1216,7 +1218,9 @@ from sign-off. All runs together last under 40 seconds.
        interrupt, next page decoded
    * - ``+test=axil``
      - every register, byte strobes, SLVERR, same-cycle read and write, W1C
-       against an event, ``axil_rst_n`` released in both phases
+       against an event, ``axil_rst_n`` released in both phases and
+       asserted with a read response held and with ``irq`` high,
+       STATUS.BUSY polled while pages wait for a late input
    * - ``+test=resets``
      - each reset alone and both together at minimum length, mid-page, from
        a random start, in each cycle of a transfer between clocks, and an
