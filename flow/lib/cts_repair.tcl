@@ -21,9 +21,11 @@ detailed_placement
 
 # ---------------------------------------------------------------- post-tree constraints
 # Port delays count from the mean register arrival, which exists only now,
-# so the SDC is read again with the tree marked as built.
-estimate_parasitics -placement
+# so the SDC is read again with the tree marked as built. The clocks are
+# propagated before the estimate, because estimate_parasitics leaves ideal
+# clock nets without wires and repair then works on a tree without delay.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -12,10 +12,8 @@ if {![grt::have_routes]} {
 }
 
 # ---------------------------------------------------------------- detailed route
-set bottom_layer [lindex [split $signal_layers -] 0]
-set top_layer    [lindex [split $signal_layers -] 1]
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc [report_path 5_2_route_drc.rpt] -verbose 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc [report_path 5_2_route_drc.rpt] -verbose 1
 
 # ---------------------------------------------------------------- checks
 set violations 0

@@ -18,8 +18,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ---------------------------------------------------------------- constraints
 # The port references are chosen from the tree's arrivals, so the SDC is
 # read a second time once the clock is propagated with placed wires.
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -34,20 +34,23 @@ set_global_routing_layer_adjustment M4-M7 0.20
 # The router writes its congestion file only while overflow remains, so
 # its final usage table is kept from the log as well.
 pin_access
-tee -file [report_path 5_1_global_route.log] {
-  global_route -congestion_report_file [report_path 5_1_congestion.rpt] -verbose
-}
+tee -file [report_path 5_1_global_route.log] \
+  [list global_route -congestion_report_file [report_path 5_1_congestion.rpt] -verbose]
 estimate_parasitics -global_routing
 write_corner_slack 5_1_grt_routed
 
 # ---------------------------------------------------------------- repair
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file [report_path 5_1_congestion_repair.rpt]
+# Setup only. Hold is repaired after the tree; a hold pass here on routed
+# parasitics had not finished its first iteration after 15 minutes.
+# GRT_REPAIR=0 leaves this step out.
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file [report_path 5_1_congestion_repair.rpt]
+}
 
 # ---------------------------------------------------------------- antennas
 # The kit's technology LEF has no antenna rules, so check_antennas has
