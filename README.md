@@ -18,14 +18,16 @@ streams enter on the west edge.
 ## Status
 
 The design is **not signed off**. Revision A has been taken through
-placement; clock tree, routing, GDS and the full sign-off run are open, and
-revision B has not been started. The table below gives each target of the
+placement, and an earlier placement of it through the clock tree and global
+route (r06); detailed routing, GDS and the full sign-off run are open, the
+RTL is not frozen, and revision B has not been started. Timing is flat,
+since the design is one level. The table below gives each target of the
 requirements against the measured figure, with the run and commit that gave
 it.
 
 | Target (requirements) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | setup WNS -49.6 ps, TNS -3.6 ns after placement, ideal clocks, 5% derates | r04, f26499f | open: clock tree and routing not run |
+| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | setup WNS -49.6 ps, TNS -3.6 ns after placement, ideal clocks, 5% derates; -107 ps setup at global route, FF hold -114 ps | r04, f26499f; r06, c53d45b | open: not routed, hold open |
 | AXI4-Lite clock 425 MHz divided from the core clock | generated clock at the divider's gate, timed in the same run | r04, f26499f | open, as above |
 | Scan shift 100 MHz | shift-mode SDC written; a shift through all 8 chains passes in simulation | r04, f26499f | open: shift timing runs only at sign-off |
 | Uncertainty 35/70 ps setup, 8 ps hold; port delays 470, 590, 530, 1,060 ps | the SDC's clocks, budgets, derates, drivers and loads pass `sdc`, `constrained` and `exceptions` | early run in r04, f26499f | met in the SDC |
