@@ -69,3 +69,13 @@ the stages that produce them run.
      -
      - 10,884
      - r04_placed_a
+   * - r06
+     - c53d45b
+     - clock tree, repair at SS and FF, global route
+     - -107
+     - -40,442
+     - SS +26, FF -114
+     - 0
+     - not run
+     - 10,256
+     - r06_clock_tree_global_route
