@@ -7,10 +7,13 @@ design  = "design.json"
 patience = 3
 
 # ---------------------------------------------------------------- files
+[vars]
+build = "build/harstad_skd"
+
 [files]
-synth = "build/harstad_skd/1_synth.v"
-odb   = "build/harstad_skd/6_final.odb"
-gds   = "build/harstad_skd/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ---------------------------------------------------------------- macros
 [[macro]]

@@ -10,9 +10,13 @@ set_thread_count $::env(THREADS)
 read_db [build_path 5_2_route.odb]
 
 # ---------------------------------------------------------------- fill
-# Plain fillers only. The kit's decap cells carry M1 that can break
-# spacing to wires routed before them.
-filler_placement [list FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
+# Plain fillers of every Vt, because each Vt has its own implant. The
+# kit's decap cells carry M1 that can break spacing to routed wires.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
