@@ -79,3 +79,13 @@ the stages that produce them run.
      - not run
      - 10,256
      - r06_clock_tree_global_route
+   * - r07
+     - c53d45b
+     - detailed route, fill, GDS, sign-off timing, layout and decks
+     - -68
+     - -4,300
+     - SS -12, FF -31
+     - 0
+     - 111
+     - 10,038
+     - r07_routed_first_signoff

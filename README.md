@@ -18,16 +18,17 @@ streams enter on the west edge.
 ## Status
 
 The design is **not signed off**. Revision A has been taken through
-placement, and an earlier placement of it through the clock tree and global
-route (r06); detailed routing, GDS and the full sign-off run are open, the
-RTL is not frozen, and revision B has not been started. Timing is flat,
-since the design is one level. The table below gives each target of the
+placement at the current RTL (r04), and an earlier RTL (c53d45b) through
+clock tree, routing, fill and GDS, with sign-off's timing, layout and deck
+checks run on it (r07). The full `make signoff` flow, the function checks
+on a routed netlist, the RTL freeze and revision B are open. Timing is
+flat, since the design is one level. The table below gives each target of the
 requirements against the measured figure, with the run and commit that gave
 it.
 
 | Target (requirements) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | setup WNS -49.6 ps, TNS -3.6 ns after placement, ideal clocks, 5% derates; -107 ps setup at global route, FF hold -114 ps | r04, f26499f; r06, c53d45b | open: not routed, hold open |
+| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | placed at the current RTL: setup -49.6 ps, ideal clocks (r04, f26499f); routed, sign-off timing: setup -68 ps at SS, hold -12 ps at SS and -31 ps at FF | r04, f26499f; r07, c53d45b | open |
 | AXI4-Lite clock 425 MHz divided from the core clock | generated clock at the divider's gate, timed in the same run | r04, f26499f | open, as above |
 | Scan shift 100 MHz | shift-mode SDC written; a shift through all 8 chains passes in simulation | r04, f26499f | open: shift timing runs only at sign-off |
 | Uncertainty 35/70 ps setup, 8 ps hold; port delays 470, 590, 530, 1,060 ps | the SDC's clocks, budgets, derates, drivers and loads pass `sdc`, `constrained` and `exceptions` | early run in r04, f26499f | met in the SDC |
@@ -35,15 +36,16 @@ it.
 | SLVT at most 25% of cells | 4.08% | r04, f26499f | met at placement |
 | Outline ratio 1.6, starting utilization 48% | 1.5995, 48.0% (core 168.5 x 272.2 um) | r04, f26499f | met |
 | West edge order and LSB first; north and south pins in the western 80% | order checked; north and south within the western 65% | r04, f26499f | met |
-| M1 to M7 for signals, M8 and M9 for power | routing layers M2 to M7 set, grid on M8 and M9 | r04, f26499f | open: not yet routed |
-| Static IR drop 3% per rail | not run | | open |
+| M1 to M7 for signals, M8 and M9 for power | routed on M2 to M7, no signal wire on M8 or M9; sign-off routing and LVS pass; DRC 111 markers of M6.W.2 at the grid's M6 via landings | r07, c53d45b | open: DRC |
+| Static IR drop 3% per rail | 1.55% at 58.0 mW, fed over the M9 pins, not yet at the bump sites | r07, c53d45b | open: bump-site feed not set |
 | About 50,000 placed cells and ten SRAMs (estimate) | 83,319 placed cells at `LANES` = 4, ten macros | r04, f26499f | over the estimate, see r02 |
 | take_rate at least 0.95 | 0.992 | bench, 4242458 | met |
 | skip_cost at most 1.05 | 1.023 | bench, 4242458 | met |
 | select_latency at most 20 cycles | 115 (second review cases 5 and 6) | bench, 4242458 | open, in `signoff/pending` |
 | Coverage, mutants | lines 98.4%, branches 98.2%; mutants 86.7% and 90% of the control draw | bench, 4242458 | met |
 | Revision B in a narrower outline | not started | | open |
-| Sign-off (`signoff run` in full) | not run | | open |
+| Clock-pin slew, port-register skew, electrical | slew 111 ps against 60 at TT; output-register skew 67 ps against 59; `scan_en` slew 443 ps at the packer's gates | r07, c53d45b | open |
+| Sign-off (`signoff run` in full) | timing, layout and decks run on r07; function and logic checks not run on a routed netlist | r07, c53d45b | open |
 
 The project's own checks gave these results on the same commits: the
 floorplan check passed all 24 items and the constraint check all 8 (r04);
