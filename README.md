@@ -84,6 +84,9 @@ with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage`, and the flow through placement with the floorplan, scan and constraint checks and `signoff run --early` |
 | `make synth` | synthesis and the cell count by unit |
 | `make floorplan`, `make place` | floorplan with the power grid, then placement with scan |
+| `make cts`, `make route`, `make finish` | clock tree with repair at SS and FF, global and detailed routing, fill, final views and GDS |
+| `make xprop`, `make scan-sim`, `make vt-mix` | four-state reset simulation, a shift through all eight chains, SLVT share (`make project-checks` runs the three) |
+| `make check-faults` | plants fourteen faults and shows the floorplan and constraint checks catching each |
 | `make image` | the layout picture of the placed design |
 
 `.ci/run` calls `make ci`. Results go to `build/`.
