@@ -2,12 +2,19 @@
 # eco.tcl  --  timing ECO on the routed database
 # =============================================================================
 
+# The ECO runs in two rounds. The first reads the detailed route and its
+# extraction; the second reads the first round's database and its own
+# extraction, so that what the first round's route changed is checked and
+# repaired once more. ECO_IN and ECO_OUT name the stages.
 source flow/lib/platform.tcl
 source flow/lib/corners.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 set_thread_count $::env(THREADS)
 
-read_db [build_path 5_2_route.odb]
+set eco_in  [expr {[info exists ::env(ECO_IN)]  ? $::env(ECO_IN)  : "5_2_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
+
+read_db [build_path $eco_in.odb]
 read_corner_libs
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,12 +22,12 @@ source $::env(BLOCK_DIR)/clock.tcl
 
 # ---------------------------------------------------------------- extracted timing
 foreach corner $timing_corners {
-  read_spef -corner $corner [build_path 5_2_route.spef]
+  read_spef -corner $corner [build_path $eco_in.spef]
 }
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-write_corner_slack 5_3_eco_before
+write_corner_slack ${eco_out}_before
 
 # ---------------------------------------------------------------- cell snapshot
 set block [ord::get_db_block]
@@ -44,21 +51,33 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment M2    0.45
 set_global_routing_layer_adjustment M3    0.30
 set_global_routing_layer_adjustment M4-M7 0.20
-global_route -congestion_report_file [report_path 5_3_eco_congestion_start.rpt]
+global_route -congestion_report_file [report_path ${eco_out}_congestion_start.rpt]
 global_route -start_incremental
 
-# Setup by Vt and size only, with extracted wires on every untouched net.
-# A failure is reported and leaves hold repair to run.
+# Setup first by Vt, size and pin swap, which need no wire tree, then by
+# the repair's buffering and cloning, with extracted wires on every
+# untouched net. In r17 Vt and size alone stopped at -19.6 ps (A) and
+# -13.1 ps (B) on the change queue's count into queue_used, a path of
+# about 45 SLVT gates. Buffering builds its trees from the global routes
+# and can stop on a net whose route does not reach all its pins (RSZ-0074,
+# in a trial on r17's route of B), so it runs second. A failure is
+# reported and leaves the next step to run.
 set_dont_use_cells $layout_dont_use
 set_max_fanout $max_fanout [current_design]
 release_divided_clock_hold
 build_sram_hold_margin
 build_axil_shift_hold_margin
 protect_clock_tree
-if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap,sizeup" -skip_last_gasp} message]} {
-  puts "eco: setup repair stopped: $message"
+foreach {pass options} {
+  sizing    {-skip_buffering -skip_gate_cloning}
+  buffering {}
+} {
+  if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_size_down \
+                -skip_last_gasp {*}$options} message]} {
+    puts "eco: setup repair ($pass) stopped: $message"
+  }
 }
-write_corner_slack 5_3_eco_setup
+write_corner_slack ${eco_out}_setup
 
 # Drivers of nets over the slew limit move up one drive strength, which
 # changes no net, where repair_design would add buffers and nets.
@@ -87,6 +106,11 @@ foreach pattern $layout_dont_use {
     lappend layout_dont_use_names [get_name $cell]
   }
 }
+# The drivers are chosen against a limit 20 ps under the library's
+# 320 ps, since the ECO's own route moves the slews it leaves: r17 ended
+# with pins at 321.9 and 322.5 ps after its route.
+set eco_slew_limit 300
+set_max_transition $eco_slew_limit [current_design]
 tee -variable slew_report {report_check_types -max_slew -violators}
 set resized [dict create]
 foreach line [split $slew_report "\n"] {
@@ -189,14 +213,14 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file [report_path 5_3_eco_congestion.rpt]
+global_route -end_incremental -congestion_report_file [report_path ${eco_out}_congestion.rpt]
 
 # ---------------------------------------------------------------- detailed route
 # A pin that the router still finds without an access point (DRT-1231) has
 # its net taken up as well, and the route is run again, four times at most.
 # The pins are read from the route's log, since the error itself names
 # only the message number.
-set route_command [list detailed_route -output_drc [report_path 5_3_eco_drc.rpt] -verbose 1]
+set route_command [list detailed_route -output_drc [report_path ${eco_out}_drc.rpt] -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {tee -variable route_log $route_command} message]} {
     break
@@ -205,7 +229,11 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt == 4 || [llength $pins] == 0} {
     error "eco: detailed route failed: $message"
   }
+  set pin_names {}
   foreach {line pin_name} $pins {
+    lappend pin_names $pin_name
+  }
+  foreach pin_name [lsort -unique $pin_names] {
     set split [string last / $pin_name]
     set inst_name [string range $pin_name 0 [expr {$split - 1}]]
     set inst [$block findInst $inst_name]
@@ -227,4 +255,4 @@ if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
 }
 report_design_area
-write_db [build_path 5_3_eco.odb]
+write_db [build_path $eco_out.odb]

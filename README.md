@@ -153,7 +153,7 @@ KLayout and Python 3 with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow of revision A through global placement with the floorplan, scan and constraint checks and `signoff run --early`, and revision B's floorplan with its checks and early run |
 | `make synth` | synthesis and the cell count by unit |
 | `make floorplan`, `make place` | floorplan with the power grid, then placement with scan |
-| `make cts`, `make route`, `make eco`, `make finish` | clock tree with the scan stitch by clock leaf and repair at SS and FF, global and detailed routing, the timing ECO on the routed database, fill and GDS |
+| `make cts`, `make route`, `make eco`, `make finish` | clock tree with the scan stitch by clock leaf and repair at SS and FF, global and detailed routing, the timing ECO on the routed database in two rounds, each on its own extraction, fill and GDS |
 | `make -j2 signoff THREADS=7` | revisions A and B side by side to GDS, then for each `signoff run` in full, the views with their read-back, and the project's checks; B starts from A's netlist once A's tree stage has stitched the chains |
 | `make signoff-level`, `make DESIGN=harstad_skd_b BUILD_DIR=build/harstad_skd_b signoff-level` | the same for one revision |
 | `make views`, `make views-check` | GDS, LEF abstract, Liberty at SS, TT and FF (one corner per session), netlist, SPEF, SDC and pin order of the final database, then each read back in OpenROAD, OpenSTA and KLayout |
