@@ -150,6 +150,94 @@ module skd_mapper_pair{suffix}
 endmodule
 """
 
+# The packer's own clock gates are replaced by clock enables in both copies,
+# because an integrated clock gate loads its registers at an edge only when
+# the enable was high in the cycle before that edge.
+CLOCK_GATE_STUB = """\
+module skd_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  assign gated_clk = clk;
+
+endmodule
+"""
+
+PACKER_ENABLES = [
+    ("always_ff @(posedge entry_clk) begin",
+     "always_ff @(posedge clk) if (slot_valid & write_select[entry]) begin"),
+    ("always_ff @(posedge held_clk) begin",
+     "always_ff @(posedge clk) if (compaction_active) begin"),
+]
+
+# held_close moves to a block of its own, where the mutation inverts its
+# reset condition alone.
+PACKER_HELD = """\
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      held_fill  <= 3'd0;
+      held_close <= 1'b0;
+      held_error <= 1'b0;
+      held_age   <= 2'd0;
+    end
+    else if (emit) begin
+      held_fill  <= full ? 3'(total - TOTAL_BITS'(BEAT_SLOTS)) : 3'd0;
+      held_close <= head_usable & head_last & (total > TOTAL_BITS'(BEAT_SLOTS));
+      held_error <= head_error;
+      held_age   <= 2'd0;
+    end
+    else begin
+      if (take) begin
+        held_fill <= 3'(total);
+      end
+      if (held_fill == 3'd0) begin
+        held_age <= 2'd0;
+      end
+      else if (held_age != 2'(FLUSH_AGE)) begin
+        held_age <= held_age + 2'd1;
+      end
+    end
+  end
+
+"""
+
+PACKER_HELD_SPLIT = """\
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      held_fill  <= 3'd0;
+      held_error <= 1'b0;
+      held_age   <= 2'd0;
+    end
+    else if (emit) begin
+      held_fill  <= full ? 3'(total - TOTAL_BITS'(BEAT_SLOTS)) : 3'd0;
+      held_error <= head_error;
+      held_age   <= 2'd0;
+    end
+    else begin
+      if (take) begin
+        held_fill <= 3'(total);
+      end
+      if (held_fill == 3'd0) begin
+        held_age <= 2'd0;
+      end
+      else if (held_age != 2'(FLUSH_AGE)) begin
+        held_age <= held_age + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ({reset})
+      held_close <= 1'b0;
+    else if (emit)
+      held_close <= head_usable & head_last & ({close});
+  end
+
+"""
+
 PROOFS = [
     {
         "name": "change_queue_tail",
@@ -329,6 +417,31 @@ PROOFS = [
       assert (u_gold.page_cause == '0);
 """,
     },
+    {
+        "name": "packer_close_reset",
+        "mutant": "rtl/skd_output_packer.sv:310, 'logic_reset' inverted for held_close",
+        "module": "skd_output_packer",
+        "wrapper": CLOCK_GATE_STUB,
+        "enables": PACKER_ENABLES,
+        "old": PACKER_HELD,
+        "new": PACKER_HELD_SPLIT.format(reset="!logic_reset", close="total > TOTAL_BITS'(BEAT_SLOTS)"),
+        "broken": PACKER_HELD_SPLIT.format(reset="logic_reset", close="total <= TOTAL_BITS'(BEAT_SLOTS)"),
+        # The page end reaches the packer as an entry with no slots, because
+        # the mapper issues it apart from every take. Without that rule an
+        # entry could close a page with more slots than the beat has room
+        # for, which is the one case in which held_close is set.
+        "drive": {"slot_count": "slot_last ? '0 : slot_count"},
+        "loose": [],
+        "invariant": """\
+    assert (!u_gold.held_close);
+    assert ((u_gold.read_select & (u_gold.read_select - 8'd1)) == 8'd0);
+    if (u_gold.queue_head_last)
+      assert (u_gold.queue_head_count == '0);
+""" + "".join("""\
+    if (u_gold.g_entry[%d].entry_last)
+      assert (u_gold.g_entry[%d].entry_count == '0);
+""" % (entry, entry) for entry in range(8)),
+    },
 ]
 
 # ---------------------------------------------------------------- helpers
@@ -339,7 +452,10 @@ def parts_of(proof):
 
 
 def sources_of(proof, folder):
-    paths = [os.path.join(RTL, part + ".sv") for part in parts_of(proof)]
+    if "enables" in proof:
+        paths = [os.path.join(folder, "gold.sv")]
+    else:
+        paths = [os.path.join(RTL, part + ".sv") for part in parts_of(proof)]
     if "wrapper" in proof:
         paths.append(os.path.join(folder, "wrapper.sv"))
     return paths
@@ -452,12 +568,27 @@ def write_gated(proof, folder):
         handle.write("\n".join(texts))
 
 
+def enabled_text(proof, path):
+    text = open(path).read()
+    for clocked, enabled in proof.get("enables", []):
+        if text.count(clocked) != 1:
+            raise SystemExit("%s: '%s' does not occur exactly once in %s" % (proof["name"], clocked, path))
+        text = text.replace(clocked, enabled)
+    return text
+
+
+def write_gold(proof, folder):
+    path = os.path.join(RTL, proof["module"] + ".sv")
+    with open(os.path.join(folder, "gold.sv"), "w") as handle:
+        handle.write(enabled_text(proof, path))
+
+
 def write_mutant(proof, folder, broken):
     if proof.get("kind") == "gate":
         write_gated(proof, folder)
         return
     path = os.path.join(RTL, proof["module"] + ".sv")
-    text = open(path).read()
+    text = enabled_text(proof, path)
     if text.count(proof["old"]) != 1:
         raise SystemExit("%s: the mutated text does not occur exactly once in %s" % (proof["name"], path))
     text = text.replace(proof["old"], proof["broken"] if broken else proof["new"])
@@ -519,6 +650,8 @@ def main():
         if "wrapper" in proof:
             with open(os.path.join(folder, "wrapper.sv"), "w") as handle:
                 handle.write(proof["wrapper"].format(suffix="", gate_port="", gate_connection=""))
+        if "enables" in proof:
+            write_gold(proof, folder)
         module = yosys_json(proof["module"], sources_of(proof, folder), os.path.join(folder, "module.json"))
         write_mutant(proof, folder, arguments.broken)
         write_miter(proof, module, folder, arguments.broken)
