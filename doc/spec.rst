@@ -1573,27 +1573,31 @@ against a bar of 26. With the table run of section 11.2 added (commit
 cbf0f77) it catches 26 of 30 and meets the bar. The control draw catches 17
 of 20 against a bar of 14 on both commits.
 
-Six mutants that survived on commit 856e03f are proved equivalent by
-``make proof-mutants``. Each proof builds a miter of the module as written
-and the mutated module with free inputs, both starting from zeros, and
-proves every output and register equal by k-induction (SBY, smtbmc with
-Yices, depth 2). A register that the mutation may change while it is unused
-is compared only where it is read, and a few facts of the reachable states
-are proved with it. A clock gate held open is proved on a copy of its unit
-whose registers load only in the cycles in which the gate's enable, formed
-as at the top level, is high, against the unit clocked in every cycle. The
-widest sum in these modules has 17 bits, so Yices is used.
+Six mutants that survived on commit 856e03f, and the packer mutant drawn
+later, are proved equivalent by ``make proof-mutants``. Each proof builds a
+miter of the module as written and the mutated module with free inputs,
+both starting from zeros, and proves every output and register equal by
+k-induction (SBY, smtbmc with Yices, depth 2). A register that the mutation
+may change while it is unused is compared only where it is read, and a few
+facts of the reachable states are proved with it. A clock gate held open is
+proved on a copy of its unit whose registers load only in the cycles in
+which the gate's enable, formed as at the top level, is high, against the
+unit clocked in every cycle. The packer's own clock gates are replaced by
+clock enables in both copies of its proof, which is what an integrated
+clock gate gives its registers. The widest sum in these modules has 17
+bits, so Yices is used.
 
 ``make proof-mutants-broken`` replaces each mutation by one that changes
 the function, or drops one term of the gate enable, and each of those
-proofs must not pass. The mapper gate's broken proof ends in a
-counterexample, and the other five stop at the induction step.
+proofs must not pass. The broken proofs of the mapper gate and of the
+packer end in a counterexample, and the other five stop at the induction
+step.
 
 Sign-off reads no proof of the project. Its own proofs of five of the six
 ran out of time on the whole design, so it counts them as survivors. On
 commits 912ec7b and cbf0f77 it proved ``skd_level_decoder.sv:129`` itself
-and drew ``skd_output_packer.sv:310`` in its place, which survives and has
-been neither tested nor proved.
+and drew ``skd_output_packer.sv:310`` in its place, which survives there and
+is proved equivalent by the project's own proof.
 
 The survivor ``skd_value_indexer.sv:262`` counts a run table's use one entry
 high while no descriptor of that half is in the result stage. The stage is
@@ -1624,9 +1628,27 @@ cycle and printed the same figures on the RTL and on a copy with the
 mutation, so no bound on throughput or on the last output beat separates
 the two.
 
+The survivor ``skd_output_packer.sv:310`` inverts the reset condition of
+``held_close``, so the register is cleared in every cycle outside a reset
+and loads as written only during one. In the design the register is set
+only when a beat of eight slots leaves while the head entry ends the page
+and brings more slots than that beat takes. The page end is an operation of
+its own (section 3.6), and its entry reaches the packer with no slots. The
+mapper issues it without a take, the skip engine gives an operation without
+a take a count of zero, and every later stage loads the count and the last
+flag together. The total is then the number of held slots, at most 7, so
+the design never sets ``held_close``, and the mutant, whose only set term
+is the same, never sets it either. No output differs, and no test at the
+ports can separate the two. The proof takes the page end's empty count as a
+rule on the packer's input, which rests on the reading above and is not
+proved itself. Without the rule the induction step does not close. Note
+that the closing beat that ``held_close`` sends on its own is therefore
+never used in this design.
+
 The survivors of the check on commits 856e03f and 912ec7b and their outcome
 are given below, with the process time of each proof on commit abf5d39,
-where the six proofs were run side by side.
+where the six proofs were run side by side, and of the packer proof on
+commit 872baec.
 
 .. list-table::
    :header-rows: 1
@@ -1684,5 +1706,6 @@ where the six proofs were run side by side.
    * - ``skd_output_packer.sv:310`` (control)
      - the condition of the reset of ``held_close`` is inverted, so it is
        cleared in every cycle outside a reset
-     - open, drawn on commit 912ec7b in place of
-       ``skd_level_decoder.sv:129``, not yet examined
+     - proved equivalent (``packer_close_reset``, 40 s): the page end
+       reaches the packer with no slots, so the set term of ``held_close``
+       is never true and the register stays clear in both
