@@ -27,6 +27,10 @@ PACKAGE = os.path.join(RTL, "skd_pkg.sv")
 # register only in cycles in which the gate's enable, formed as at the top
 # level, is high, and its mutant copy is the unit as written, clocked in
 # every cycle. Its broken variant drops one term of the enable.
+#
+# A rule proof holds one unit to a rule on its outputs, given the same rule
+# on its inputs, and needs no mutant. Its broken variant changes the unit so
+# that the rule no longer holds.
 
 # Facts of the level decoder in idle with its read half empty, which both
 # level decoder proofs need.
@@ -426,10 +430,10 @@ PROOFS = [
         "old": PACKER_HELD,
         "new": PACKER_HELD_SPLIT.format(reset="!logic_reset", close="total > TOTAL_BITS'(BEAT_SLOTS)"),
         "broken": PACKER_HELD_SPLIT.format(reset="logic_reset", close="total <= TOTAL_BITS'(BEAT_SLOTS)"),
-        # The page end reaches the packer as an entry with no slots, because
-        # the mapper issues it apart from every take. Without that rule an
-        # entry could close a page with more slots than the beat has room
-        # for, which is the one case in which held_close is set.
+        # The page end reaches the packer as an entry with no slots, as the
+        # page_end proofs below show. Without that rule an entry could close
+        # a page with more slots than the beat has room for, which is the
+        # one case in which held_close is set.
         "drive": {"slot_count": "slot_last ? '0 : slot_count"},
         "loose": [],
         "invariant": """\
@@ -441,6 +445,70 @@ PROOFS = [
     if (u_gold.g_entry[%d].entry_last)
       assert (u_gold.g_entry[%d].entry_count == '0);
 """ % (entry, entry) for entry in range(8)),
+    },
+    # The packer proof needs the page end to reach the packer with no slots.
+    # These four carry that rule from the mapper, which never issues the
+    # page end with a take, down to the packer's input. Each unit loads the
+    # count and the last flag together, so its own clock gate does not
+    # matter.
+    {
+        "name": "page_end_mapper",
+        "mutant": "rule for packer_close_reset, the mapper's page end has no take",
+        "module": "skd_row_mapper",
+        "kind": "rule",
+        "old": "      op_take    <= step_take;\n",
+        "broken": "      op_take    <= step_take | step_last;\n",
+        "invariant": """\
+    assert (!(u_gold.op_last && u_gold.op_take));
+""",
+    },
+    {
+        "name": "page_end_skip",
+        "mutant": "rule for packer_close_reset, the skip engine's page end has no slots",
+        "module": "skd_skip_engine",
+        "kind": "rule",
+        "drive": {"op_take": "op_take & ~op_last"},
+        "old": "    pipe_count[0]  <= s0_take ? s0_slots : '0;\n",
+        "broken": "    pipe_count[0]  <= s0_take ? s0_slots : LANE_BITS'(s0_last);\n",
+        "invariant": """\
+    assert (!(u_gold.skid_last && u_gold.skid_take));
+    assert (!(u_gold.s0_last && u_gold.s0_take));
+    for (int i = 0; i < 3; i++)
+      if (u_gold.pipe_last[i])
+        assert (u_gold.pipe_count[i] == '0);
+    if (gold_take_last)
+      assert (gold_take_count == '0);
+""",
+    },
+    {
+        "name": "page_end_funnel",
+        "mutant": "rule for packer_close_reset, the funnel shifter passes an empty page end",
+        "module": "skd_funnel_shifter",
+        "kind": "rule",
+        "drive": {"take_count": "take_last ? '0 : take_count"},
+        "old": "    stage1_count <= take_count;\n",
+        "broken": "    stage1_count <= take_count | LANE_BITS'(take_last);\n",
+        "invariant": """\
+    if (u_gold.stage1_last)
+      assert (u_gold.stage1_count == '0);
+    if (gold_aligned_last)
+      assert (gold_aligned_count == '0);
+""",
+    },
+    {
+        "name": "page_end_unpack",
+        "mutant": "rule for packer_close_reset, the unpack array passes an empty page end",
+        "module": "skd_unpack_array",
+        "kind": "rule",
+        "drive": {"aligned_count": "aligned_last ? '0 : aligned_count"},
+        "old": "    slot_count <= lane_count;\n",
+        "broken": "    slot_count <= lane_count | LANE_BITS'(lane_last);\n",
+        "invariant": """\
+    if (u_gold.lane_last)
+      assert (u_gold.lane_count == '0);
+    if (gold_slot_last)
+      assert (gold_slot_count == '0);
+""",
     },
 ]
 
@@ -515,6 +583,8 @@ def write_miter(proof, module, folder, broken):
         lines.append("")
         lines.append("  assign gate_open = %s;" % (proof["broken"] if broken else proof["gate"]))
         copies = (("u_gold", name + "_gated", "gold_"), ("u_mutant", name, "mutant_"))
+    elif proof.get("kind") == "rule":
+        copies = (("u_gold", name + "_mutant" if broken else name, "gold_"),)
     else:
         copies = (("u_gold", name, "gold_"), ("u_mutant", name + "_mutant", "mutant_"))
     for instance, module_name, prefix in copies:
@@ -527,11 +597,11 @@ def write_miter(proof, module, folder, broken):
     lines.append("")
     lines.append("  always_comb begin")
     for direction, width, port in ports:
-        if direction == "output":
+        if direction == "output" and proof.get("kind") != "rule":
             lines.append("    assert (gold_%s == mutant_%s);" % (port, port))
     lines.append("")
     for register, memory in registers_of(module):
-        if register in proof["loose"]:
+        if proof.get("kind") == "rule" or register in proof["loose"]:
             continue
         if memory is None:
             lines.append("    assert (u_gold.%s == u_mutant.%s);" % (register, register))
@@ -586,6 +656,10 @@ def write_gold(proof, folder):
 def write_mutant(proof, folder, broken):
     if proof.get("kind") == "gate":
         write_gated(proof, folder)
+        return
+    if proof.get("kind") == "rule" and not broken:
+        with open(os.path.join(folder, "mutant.sv"), "w") as handle:
+            handle.write("// no mutant\n")
         return
     path = os.path.join(RTL, proof["module"] + ".sv")
     text = enabled_text(proof, path)
