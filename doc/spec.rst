@@ -1591,7 +1591,9 @@ bits, so Yices is used.
 the function, or drops one term of the gate enable, and each of those
 proofs must not pass. The broken proofs of the mapper gate and of the
 packer end in a counterexample, and the other five stop at the induction
-step.
+step. The broken variant of each rule proof gives the page end a slot in
+its unit. The funnel shifter's ends in a counterexample and the other three
+stop at the induction step.
 
 Sign-off reads no proof of the project. Its own proofs of five of the six
 ran out of time on the whole design, so it counts them as survivors. On
@@ -1640,15 +1642,18 @@ flag together. The total is then the number of held slots, at most 7, so
 the design never sets ``held_close``, and the mutant, whose only set term
 is the same, never sets it either. No output differs, and no test at the
 ports can separate the two. The proof takes the page end's empty count as a
-rule on the packer's input, which rests on the reading above and is not
-proved itself. Without the rule the induction step does not close. Note
-that the closing beat that ``held_close`` sends on its own is therefore
-never used in this design.
+rule on the packer's input, and without it the induction step does not
+close. Four rule proofs of the same script carry the rule from the mapper's
+output through the skip engine, funnel shifter and unpack array, each unit
+given the rule on its input and proved to keep it on its output. A unit's
+own clock gate does not change this, because the unit loads the count and
+the last flag together. Note that the closing beat that ``held_close``
+sends on its own is never used in this design.
 
 The survivors of the check on commits 856e03f and 912ec7b and their outcome
 are given below, with the process time of each proof on commit abf5d39,
-where the six proofs were run side by side, and of the packer proof on
-commit 872baec.
+where the six proofs were run side by side, and of the packer's proofs on
+commit 48922cf.
 
 .. list-table::
    :header-rows: 1
@@ -1706,6 +1711,7 @@ commit 872baec.
    * - ``skd_output_packer.sv:310`` (control)
      - the condition of the reset of ``held_close`` is inverted, so it is
        cleared in every cycle outside a reset
-     - proved equivalent (``packer_close_reset``, 40 s): the page end
-       reaches the packer with no slots, so the set term of ``held_close``
-       is never true and the register stays clear in both
+     - proved equivalent (``packer_close_reset``, 40 s, with the four
+       ``page_end`` rule proofs, under 1 s each): the page end reaches the
+       packer with no slots, so the set term of ``held_close`` is never
+       true and the register stays clear in both
