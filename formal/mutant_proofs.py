@@ -21,7 +21,9 @@ PACKAGE = os.path.join(RTL, "skd_pkg.sv")
 # that k-induction closes. The "invariant" lines state what the loose
 # registers must still agree on, and facts of the reachable states that the
 # induction needs. A broken variant replaces the mutation with one that
-# changes the function, and the same proof must then fail.
+# changes the function, and the same proof must then fail. A unit with clock
+# gates of its own has them replaced by clock enables ("enables") in both
+# copies.
 #
 # A gate proof covers a clock gate held open. Its gold copy loads every
 # register only in cycles in which the gate's enable, formed as at the top
