@@ -21,12 +21,18 @@ PACKAGE = os.path.join(RTL, "skd_pkg.sv")
 # that k-induction closes. The "invariant" lines state what the loose
 # registers must still agree on, and facts of the reachable states that the
 # induction needs. A broken variant replaces the mutation with one that
-# changes the function, and the same proof must then fail.
+# changes the function, and the same proof must then fail. A unit with clock
+# gates of its own has them replaced by clock enables ("enables") in both
+# copies.
 #
 # A gate proof covers a clock gate held open. Its gold copy loads every
 # register only in cycles in which the gate's enable, formed as at the top
 # level, is high, and its mutant copy is the unit as written, clocked in
 # every cycle. Its broken variant drops one term of the enable.
+#
+# A rule proof holds one unit to a rule on its outputs, given the same rule
+# on its inputs, and needs no mutant. Its broken variant changes the unit so
+# that the rule no longer holds.
 
 # Facts of the level decoder in idle with its read half empty, which both
 # level decoder proofs need.
@@ -148,6 +154,94 @@ module skd_mapper_pair{suffix}
   );
 
 endmodule
+"""
+
+# The packer's own clock gates are replaced by clock enables in both copies,
+# because an integrated clock gate loads its registers at an edge only when
+# the enable was high in the cycle before that edge.
+CLOCK_GATE_STUB = """\
+module skd_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  assign gated_clk = clk;
+
+endmodule
+"""
+
+PACKER_ENABLES = [
+    ("always_ff @(posedge entry_clk) begin",
+     "always_ff @(posedge clk) if (slot_valid & write_select[entry]) begin"),
+    ("always_ff @(posedge held_clk) begin",
+     "always_ff @(posedge clk) if (compaction_active) begin"),
+]
+
+# held_close moves to a block of its own, where the mutation inverts its
+# reset condition alone.
+PACKER_HELD = """\
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      held_fill  <= 3'd0;
+      held_close <= 1'b0;
+      held_error <= 1'b0;
+      held_age   <= 2'd0;
+    end
+    else if (emit) begin
+      held_fill  <= full ? 3'(total - TOTAL_BITS'(BEAT_SLOTS)) : 3'd0;
+      held_close <= head_usable & head_last & (total > TOTAL_BITS'(BEAT_SLOTS));
+      held_error <= head_error;
+      held_age   <= 2'd0;
+    end
+    else begin
+      if (take) begin
+        held_fill <= 3'(total);
+      end
+      if (held_fill == 3'd0) begin
+        held_age <= 2'd0;
+      end
+      else if (held_age != 2'(FLUSH_AGE)) begin
+        held_age <= held_age + 2'd1;
+      end
+    end
+  end
+
+"""
+
+PACKER_HELD_SPLIT = """\
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      held_fill  <= 3'd0;
+      held_error <= 1'b0;
+      held_age   <= 2'd0;
+    end
+    else if (emit) begin
+      held_fill  <= full ? 3'(total - TOTAL_BITS'(BEAT_SLOTS)) : 3'd0;
+      held_error <= head_error;
+      held_age   <= 2'd0;
+    end
+    else begin
+      if (take) begin
+        held_fill <= 3'(total);
+      end
+      if (held_fill == 3'd0) begin
+        held_age <= 2'd0;
+      end
+      else if (held_age != 2'(FLUSH_AGE)) begin
+        held_age <= held_age + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ({reset})
+      held_close <= 1'b0;
+    else if (emit)
+      held_close <= head_usable & head_last & ({close});
+  end
+
 """
 
 PROOFS = [
@@ -329,6 +423,95 @@ PROOFS = [
       assert (u_gold.page_cause == '0);
 """,
     },
+    {
+        "name": "packer_close_reset",
+        "mutant": "rtl/skd_output_packer.sv:310, 'logic_reset' inverted for held_close",
+        "module": "skd_output_packer",
+        "wrapper": CLOCK_GATE_STUB,
+        "enables": PACKER_ENABLES,
+        "old": PACKER_HELD,
+        "new": PACKER_HELD_SPLIT.format(reset="!logic_reset", close="total > TOTAL_BITS'(BEAT_SLOTS)"),
+        "broken": PACKER_HELD_SPLIT.format(reset="logic_reset", close="total <= TOTAL_BITS'(BEAT_SLOTS)"),
+        # The page end reaches the packer as an entry with no slots, as the
+        # page_end proofs below show. Without that rule an entry could close
+        # a page with more slots than the beat has room for, which is the
+        # one case in which held_close is set.
+        "drive": {"slot_count": "slot_last ? '0 : slot_count"},
+        "loose": [],
+        "invariant": """\
+    assert (!u_gold.held_close);
+    assert ((u_gold.read_select & (u_gold.read_select - 8'd1)) == 8'd0);
+    if (u_gold.queue_head_last)
+      assert (u_gold.queue_head_count == '0);
+""" + "".join("""\
+    if (u_gold.g_entry[%d].entry_last)
+      assert (u_gold.g_entry[%d].entry_count == '0);
+""" % (entry, entry) for entry in range(8)),
+    },
+    # The packer proof needs the page end to reach the packer with no slots.
+    # These four carry that rule from the mapper, which never issues the
+    # page end with a take, down to the packer's input. Each unit loads the
+    # count and the last flag together, so its own clock gate does not
+    # matter.
+    {
+        "name": "page_end_mapper",
+        "mutant": "rule for packer_close_reset, the mapper's page end has no take",
+        "module": "skd_row_mapper",
+        "kind": "rule",
+        "old": "      op_take    <= step_take;\n",
+        "broken": "      op_take    <= step_take | step_last;\n",
+        "invariant": """\
+    assert (!(u_gold.op_last && u_gold.op_take));
+""",
+    },
+    {
+        "name": "page_end_skip",
+        "mutant": "rule for packer_close_reset, the skip engine's page end has no slots",
+        "module": "skd_skip_engine",
+        "kind": "rule",
+        "drive": {"op_take": "op_take & ~op_last"},
+        "old": "    pipe_count[0]  <= s0_take ? s0_slots : '0;\n",
+        "broken": "    pipe_count[0]  <= s0_take ? s0_slots : LANE_BITS'(s0_last);\n",
+        "invariant": """\
+    assert (!(u_gold.skid_last && u_gold.skid_take));
+    assert (!(u_gold.s0_last && u_gold.s0_take));
+    for (int i = 0; i < 3; i++)
+      if (u_gold.pipe_last[i])
+        assert (u_gold.pipe_count[i] == '0);
+    if (gold_take_last)
+      assert (gold_take_count == '0);
+""",
+    },
+    {
+        "name": "page_end_funnel",
+        "mutant": "rule for packer_close_reset, the funnel shifter passes an empty page end",
+        "module": "skd_funnel_shifter",
+        "kind": "rule",
+        "drive": {"take_count": "take_last ? '0 : take_count"},
+        "old": "    stage1_count <= take_count;\n",
+        "broken": "    stage1_count <= take_count | LANE_BITS'(take_last);\n",
+        "invariant": """\
+    if (u_gold.stage1_last)
+      assert (u_gold.stage1_count == '0);
+    if (gold_aligned_last)
+      assert (gold_aligned_count == '0);
+""",
+    },
+    {
+        "name": "page_end_unpack",
+        "mutant": "rule for packer_close_reset, the unpack array passes an empty page end",
+        "module": "skd_unpack_array",
+        "kind": "rule",
+        "drive": {"aligned_count": "aligned_last ? '0 : aligned_count"},
+        "old": "    slot_count <= lane_count;\n",
+        "broken": "    slot_count <= lane_count | LANE_BITS'(lane_last);\n",
+        "invariant": """\
+    if (u_gold.lane_last)
+      assert (u_gold.lane_count == '0);
+    if (gold_slot_last)
+      assert (gold_slot_count == '0);
+""",
+    },
 ]
 
 # ---------------------------------------------------------------- helpers
@@ -339,7 +522,10 @@ def parts_of(proof):
 
 
 def sources_of(proof, folder):
-    paths = [os.path.join(RTL, part + ".sv") for part in parts_of(proof)]
+    if "enables" in proof:
+        paths = [os.path.join(folder, "gold.sv")]
+    else:
+        paths = [os.path.join(RTL, part + ".sv") for part in parts_of(proof)]
     if "wrapper" in proof:
         paths.append(os.path.join(folder, "wrapper.sv"))
     return paths
@@ -399,6 +585,8 @@ def write_miter(proof, module, folder, broken):
         lines.append("")
         lines.append("  assign gate_open = %s;" % (proof["broken"] if broken else proof["gate"]))
         copies = (("u_gold", name + "_gated", "gold_"), ("u_mutant", name, "mutant_"))
+    elif proof.get("kind") == "rule":
+        copies = (("u_gold", name + "_mutant" if broken else name, "gold_"),)
     else:
         copies = (("u_gold", name, "gold_"), ("u_mutant", name + "_mutant", "mutant_"))
     for instance, module_name, prefix in copies:
@@ -411,11 +599,11 @@ def write_miter(proof, module, folder, broken):
     lines.append("")
     lines.append("  always_comb begin")
     for direction, width, port in ports:
-        if direction == "output":
+        if direction == "output" and proof.get("kind") != "rule":
             lines.append("    assert (gold_%s == mutant_%s);" % (port, port))
     lines.append("")
     for register, memory in registers_of(module):
-        if register in proof["loose"]:
+        if proof.get("kind") == "rule" or register in proof["loose"]:
             continue
         if memory is None:
             lines.append("    assert (u_gold.%s == u_mutant.%s);" % (register, register))
@@ -452,12 +640,31 @@ def write_gated(proof, folder):
         handle.write("\n".join(texts))
 
 
+def enabled_text(proof, path):
+    text = open(path).read()
+    for clocked, enabled in proof.get("enables", []):
+        if text.count(clocked) != 1:
+            raise SystemExit("%s: '%s' does not occur exactly once in %s" % (proof["name"], clocked, path))
+        text = text.replace(clocked, enabled)
+    return text
+
+
+def write_gold(proof, folder):
+    path = os.path.join(RTL, proof["module"] + ".sv")
+    with open(os.path.join(folder, "gold.sv"), "w") as handle:
+        handle.write(enabled_text(proof, path))
+
+
 def write_mutant(proof, folder, broken):
     if proof.get("kind") == "gate":
         write_gated(proof, folder)
         return
+    if proof.get("kind") == "rule" and not broken:
+        with open(os.path.join(folder, "mutant.sv"), "w") as handle:
+            handle.write("// no mutant\n")
+        return
     path = os.path.join(RTL, proof["module"] + ".sv")
-    text = open(path).read()
+    text = enabled_text(proof, path)
     if text.count(proof["old"]) != 1:
         raise SystemExit("%s: the mutated text does not occur exactly once in %s" % (proof["name"], path))
     text = text.replace(proof["old"], proof["broken"] if broken else proof["new"])
@@ -519,6 +726,8 @@ def main():
         if "wrapper" in proof:
             with open(os.path.join(folder, "wrapper.sv"), "w") as handle:
                 handle.write(proof["wrapper"].format(suffix="", gate_port="", gate_connection=""))
+        if "enables" in proof:
+            write_gold(proof, folder)
         module = yosys_json(proof["module"], sources_of(proof, folder), os.path.join(folder, "module.json"))
         write_mutant(proof, folder, arguments.broken)
         write_miter(proof, module, folder, arguments.broken)
