@@ -54,28 +54,21 @@ set_global_routing_layer_adjustment M4-M7 0.20
 global_route -congestion_report_file [report_path ${eco_out}_congestion_start.rpt]
 global_route -start_incremental
 
-# Setup first by Vt, size and pin swap, which need no wire tree, then by
-# the repair's buffering and cloning, with extracted wires on every
-# untouched net. In r17 Vt and size alone stopped at -19.6 ps (A) and
-# -13.1 ps (B) on the change queue's count into queue_used, a path of
-# about 45 SLVT gates. Buffering builds its trees from the global routes
-# and can stop on a net whose route does not reach all its pins (RSZ-0074,
-# in a trial on r17's route of B), so it runs second. A failure is
-# reported and leaves the next step to run.
+# Setup by Vt and size only, which leave every net and its extracted wire
+# as they are. On r17's routes, pin swaps and buffering took both
+# revisions to +5 ps as the repair saw them, while the swapped and new
+# nets were timed on estimates. After the route and a new extraction A
+# stood at -24.1 ps and B at -22.1 ps, where Vt and size alone had ended
+# at -21.1 and -23.6 ps in r17. Buffering also stopped with RSZ-0074 on B. A failure is
+# reported and leaves hold repair to run.
 set_dont_use_cells $layout_dont_use
 set_max_fanout $max_fanout [current_design]
 release_divided_clock_hold
 build_sram_hold_margin
 build_axil_shift_hold_margin
 protect_clock_tree
-foreach {pass options} {
-  sizing    {-skip_buffering -skip_gate_cloning}
-  buffering {}
-} {
-  if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_size_down \
-                -skip_last_gasp {*}$options} message]} {
-    puts "eco: setup repair ($pass) stopped: $message"
-  }
+if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap,sizeup" -skip_last_gasp} message]} {
+  puts "eco: setup repair stopped: $message"
 }
 write_corner_slack ${eco_out}_setup
 
@@ -137,7 +130,11 @@ foreach line [split $slew_report "\n"] {
 }
 puts "eco: [dict size $resized] slew drivers sized up: [dict keys $resized]"
 
-repair_timing -hold -hold_margin 10
+# Hold buffers go only where setup keeps 20 ps as the repair sees it,
+# because their nets are timed on estimates until the next extraction.
+# In the trial on r17's route of B, the second round's buffers on an SRAM
+# address path left its setup at -20.6 ps after the route.
+repair_timing -hold -hold_margin 10 -setup_margin 20
 
 # Every cell that was there before is locked while the new and resized
 # ones are legalized.
