@@ -229,3 +229,23 @@ the stages that produce them run.
      - 0 router, drc pass
      - 11,365
      - r17_clean_run
+   * - r18 A
+     - fcf9d8a to d54aea1
+     - ECO trials on r17's route
+     - -24.2
+     - -493
+     - +14.1 (flow, SS)
+     - 0
+     -
+     -
+     - r18_eco_trials
+   * - r18 B
+     - fcf9d8a to d54aea1
+     - ECO trials on r17's route
+     - -20.6
+     - -251
+     - +9.1 (flow, SS)
+     - 0
+     -
+     -
+     - r18_eco_trials

@@ -104,10 +104,17 @@ Known weaknesses, written down so that they are not lost:
   stopped both revisions with an edge usage of 65535 (GRT-0228, GRT-0229)
   once the tree was dont_touch (run r14). The routed ECO repairs setup
   instead, by Vt and size only, after a global route of the whole block in
-  its own session (runs r16 and r17). That repair met setup on r16's
-  placement of A and stopped 20 ps short on r17's. The ECO's own route is
-  not checked and repaired again, which left three slew pins and one hold
-  endpoint over their limits in r17.
+  its own session (runs r16 and r17), and runs twice, the second time on
+  the first round's extraction. That repair met setup on r16's placement
+  of A and stopped 20 ps short on r17's. Pin swaps and buffering read
+  +5 ps on r17's routes but lost their gain at the next extraction, since
+  the nets that they change are timed on estimates (run r18).
+- Input-port buffers are placed near their loads rather than their pins.
+  B's buffer on `s_val_tdata[71]` stood 167 um from its pin in r17, and
+  its input slew of 322.5 ps has no driver cell that the ECO could size.
+- The packer's `held_close` register and the closing beat that it sends
+  are never used, because a page end reaches the packer with no slots
+  (Harstad-SKD Specification, section 11.5).
 - Synthesis of the same RTL gave 9,171.8 and 9,165.7 um2 of cells in two
   runs (r16, r17), so the outline and placement differ from run to run.
 - The AXI4-Lite inputs are repaired for shift-mode hold with a fixed 50 ps
