@@ -337,7 +337,10 @@ value is read only by the check that an RLE value has no bit set above the
 page width. The parse step's path thus ends at the window shifter, and no
 cycle is added.
 
-A run table holds 512 descriptors. A page with more runs is still accepted
+A run table holds 512 descriptors. The indexer registers each table's
+space and marks a table as having space only while two entries are free,
+so a page's 512th descriptor is written before decoding only when the
+parser reaches its header without a pause. A page with more runs is still accepted
 in full, so the value input never waits for decoding. The indexer keeps
 writing the page into the buffer and records where the first run without a
 descriptor starts. Once that half is decoded and the skip engine frees table
