@@ -307,9 +307,9 @@ $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb flow/lib/extract.tcl $(L
 	$(call stage,5_2_extract,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/lib/extract.tcl)
 
 # ---------------------------------------------------------------- timing ECO
-# Two rounds of the same ECO: the second repairs, on its own extraction,
-# what the first round's route moved.
-eco: $(BUILD_DIR)/5_4_eco.odb
+# Three rounds of the same ECO, each on the extraction of the one before:
+# two repair setup, slew and hold, and the last sizes slew drivers alone.
+eco: $(BUILD_DIR)/5_5_eco.odb
 
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef flow/lib/eco.tcl \
                           $(SDC_FILES) $(CORNER_SCRIPTS)
@@ -321,6 +321,13 @@ $(BUILD_DIR)/5_3_eco.spef: $(BUILD_DIR)/5_3_eco.odb flow/lib/extract.tcl $(LIB_S
 $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/5_3_eco.spef flow/lib/eco.tcl \
                           $(SDC_FILES) $(CORNER_SCRIPTS)
 	$(call stage,5_4_eco,ECO_IN=5_3_eco ECO_OUT=5_4_eco $(OPENROAD) flow/lib/eco.tcl)
+
+$(BUILD_DIR)/5_4_eco.spef: $(BUILD_DIR)/5_4_eco.odb flow/lib/extract.tcl $(LIB_SCRIPTS)
+	$(call stage,5_4_extract,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/lib/extract.tcl)
+
+$(BUILD_DIR)/5_5_eco.odb: $(BUILD_DIR)/5_4_eco.odb $(BUILD_DIR)/5_4_eco.spef flow/lib/eco.tcl \
+                          $(SDC_FILES) $(CORNER_SCRIPTS)
+	$(call stage,5_5_eco,ECO_IN=5_4_eco ECO_OUT=5_5_eco ECO_SCOPE=slew $(OPENROAD) flow/lib/eco.tcl)
 
 # ---------------------------------------------------------------- bump sites
 # The supply feed points for sign-off's drop analysis follow the M9 straps of
@@ -334,7 +341,7 @@ bump-sites: $(BUILD_DIR)/2_floorplan.odb scripts/bump_sites.tcl
 # ---------------------------------------------------------------- fill, final timing and GDS
 finish: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_4_eco.odb flow/lib/finish.tcl $(SDC_FILES) $(CORNER_SCRIPTS)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_5_eco.odb flow/lib/finish.tcl $(SDC_FILES) $(CORNER_SCRIPTS)
 	$(call stage,6_1_finish,$(OPENROAD) flow/lib/finish.tcl)
 
 # The technology file's LEF paths are relative to the DEF's folder, and a

@@ -2,10 +2,11 @@
 # eco.tcl  --  timing ECO on the routed database
 # =============================================================================
 
-# The ECO runs in two rounds. The first reads the detailed route and its
-# extraction; the second reads the first round's database and its own
-# extraction, so that what the first round's route changed is checked and
-# repaired once more. ECO_IN and ECO_OUT name the stages.
+# The ECO runs in three rounds, each on the database and extraction of the
+# one before. The first two repair setup, slew and hold. The third sizes
+# slew drivers alone, so that the last route touches only their nets.
+# ECO_IN and ECO_OUT name the stages, and ECO_SCOPE=slew sets the third
+# round's scope.
 source flow/lib/platform.tcl
 source flow/lib/corners.tcl
 source $::env(BLOCK_DIR)/setup.tcl
@@ -13,6 +14,7 @@ set_thread_count $::env(THREADS)
 
 set eco_in  [expr {[info exists ::env(ECO_IN)]  ? $::env(ECO_IN)  : "5_2_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
+set eco_full [expr {![info exists ::env(ECO_SCOPE)] || $::env(ECO_SCOPE) ne "slew"}]
 
 read_db [build_path $eco_in.odb]
 read_corner_libs
@@ -67,7 +69,7 @@ release_divided_clock_hold
 build_sram_hold_margin
 build_axil_shift_hold_margin
 protect_clock_tree
-if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap,sizeup" -skip_last_gasp} message]} {
+if {$eco_full && [catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap,sizeup" -skip_last_gasp} message]} {
   puts "eco: setup repair stopped: $message"
 }
 write_corner_slack ${eco_out}_setup
@@ -101,7 +103,8 @@ foreach pattern $layout_dont_use {
 }
 # The drivers are chosen against a limit 20 ps under the library's
 # 320 ps, since the ECO's own route moves the slews it leaves: r17 ended
-# with pins at 321.9 and 322.5 ps after its route.
+# with pins at 321.9 and 322.5 ps after its route, and r19's second round
+# left one at 321.1 ps.
 set eco_slew_limit 300
 set_max_transition $eco_slew_limit [current_design]
 tee -variable slew_report {report_check_types -max_slew -violators}
@@ -134,7 +137,9 @@ puts "eco: [dict size $resized] slew drivers sized up: [dict keys $resized]"
 # because their nets are timed on estimates until the next extraction.
 # In the trial on r17's route of B, the second round's buffers on an SRAM
 # address path left its setup at -20.6 ps after the route.
-repair_timing -hold -hold_margin 10 -setup_margin 20
+if {$eco_full} {
+  repair_timing -hold -hold_margin 10 -setup_margin 20
+}
 
 # Every cell that was there before is locked while the new and resized
 # ones are legalized.

@@ -7,7 +7,7 @@ source flow/lib/corners.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 set_thread_count $::env(THREADS)
 
-read_db [build_path 5_4_eco.odb]
+read_db [build_path 5_5_eco.odb]
 
 # ---------------------------------------------------------------- fill
 # Plain fillers of every Vt, because each Vt has its own implant. The
