@@ -95,6 +95,33 @@ proc stronger_cell {master} {
   return $best
 }
 
+# A driver with no larger cell keeps its size, and its net's one load, a
+# buffer, moves halfway towards it and up one drive strength for the
+# longer wire it then drives. In r19 place10227/A read 321.1 ps at the end
+# of 120 um of wire from an AO21x2, the strongest AO21 cell.
+set moved {}
+
+proc move_load_buffer {net driver} {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    return
+  }
+  set cell [get_cells -of_objects $loads]
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]
+      || [$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} {
+    return
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+  set stronger [stronger_cell [get_property $cell ref_name]]
+  if {$stronger ne ""} {
+    replace_cell $cell $stronger
+  }
+  lappend ::moved [$inst getName]
+}
+
 set layout_dont_use_names {}
 foreach pattern $layout_dont_use {
   foreach cell [get_lib_cells -quiet */$pattern] {
@@ -126,12 +153,14 @@ foreach line [split $slew_report "\n"] {
   }
   set stronger [stronger_cell [get_property $inst ref_name]]
   if {$stronger eq ""} {
+    move_load_buffer $net [[ord::get_db_block] findInst $inst_name]
     continue
   }
   dict set resized $inst_name [get_name $stronger]
   replace_cell $inst $stronger
 }
 puts "eco: [dict size $resized] slew drivers sized up: [dict keys $resized]"
+puts "eco: [llength $moved] load buffers moved toward their drivers: $moved"
 
 # Hold buffers go only where setup keeps 20 ps as the repair sees it,
 # because their nets are timed on estimates until the next extraction.
@@ -141,12 +170,12 @@ if {$eco_full} {
   repair_timing -hold -hold_margin 10 -setup_margin 20
 }
 
-# Every cell that was there before is locked while the new and resized
-# ones are legalized.
+# Every cell that was there before is locked while the new, resized and
+# moved ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
