@@ -119,7 +119,7 @@ supply differs from them must have the block's drop analysed again.
 On the revision A outline this gives 15 bumps for each rail. The feed
 points are generated from the floorplan's straps by ``make bump-sites``.
 
-The drop that sign-off measured with these feed points in run r17 is given
+The drop that sign-off measured with these feed points in run r19 is given
 below, for each revision and rail.
 
 .. list-table::
@@ -130,8 +130,8 @@ below, for each revision and rail.
      - Revision A
      - Revision B
    * - Worst of VDD and VSS
-     - 2.93% (20.5 mV), within 3%
-     - 2.74% (19.2 mV), within 3%, with the core's M5 straps at half of
+     - 2.71% (19.0 mV), within 3%
+     - 2.63% (18.4 mV), within 3%, with the core's M5 straps at half of
        A's pitch
 
 No grid of the tile lies between the bumps and the block's straps, so the
@@ -254,9 +254,11 @@ run-table read bits and 118 buffers left without a load).
 
 Revision A is taken by the current stepping and revision B by the next.
 Revision B gives up a full-height strip on the east side to the
-hash-aggregation block. For the RTL frozen at 0d91a84 (run r17) its die is
-151.686 x 277.020 um with its origin at revision A's (173.178 x 277.020
-um), at 55% starting utilization. It uses revision A's scan-inserted
+hash-aggregation block. For the RTL frozen at 0d91a84 (run r19) its die is
+151.632 x 277.290 um with its origin at revision A's (173.232 x 277.290
+um), at 55% starting utilization. Both outlines follow the synthesized
+cell area, which has differed by up to 11 um2 between runs of the same
+RTL, so the released views, not this text, give the outline. It uses revision A's scan-inserted
 netlist, taken after A's scan stitch by clock leaf, which
 sign-off's equivalence check proves against B's final netlist, and keeps
 the coordinates of every west, north and south port, which sign-off

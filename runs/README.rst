@@ -249,3 +249,23 @@ the stages that produce them run.
      -
      -
      - r18_eco_trials
+   * - r19 A
+     - de12f19 to dd7d526
+     - release run, GDS and full sign-off
+     - -30.0
+     - -133
+     - +4.0 (func and shift, FF)
+     - 0
+     - 0 router, drc pass
+     - 11,481
+     - r19_release_run
+   * - r19 B
+     - de12f19 to dd7d526
+     - release run, GDS and full sign-off
+     - -4.6
+     - -17
+     - +10.0 (func and shift, FF)
+     - 0
+     - 0 router, drc pass
+     - 11,358
+     - r19_release_run

@@ -11,41 +11,41 @@ macros.
 
 ![Routed layout of revision A](doc/images/harstad_skd_routed.png)
 
-The picture shows revision A after routing and fill (run r16, flow of
-commit ac817cb, the run that met setup). Registers are coloured by the unit that their instance name
+The picture shows revision A after routing and fill (run r19, flow of
+commit dd7d526). Registers are coloured by the unit that their instance name
 names. Every other cell takes the unit most common among the cells on its
 signal nets, leaving out the clock, reset and scan-enable nets. The clock
 tree has a colour of its own, and cells that no register reaches in this
 way, mostly the reset and scan-enable buffers, are grey. The SRAM columns
 stand on the east side with their pins facing west, the four streams enter
 on the west edge, and the scan ports sit on the south edge. Revision B's
-picture is in the run record r17.
+picture is in the run record r19.
 
 ## Status
 
-Neither revision is signed off. Run r17, a clean clone that built both
-revisions to GDS at seven threads on the flow of commit ac817cb and ran
-`signoff run` in full on each, in the `func` and `shift` modes at SS, TT
-and FF, gives the figures below (runs, r17). Its verdicts, with the
-pending list of commit 988ae0e:
+Neither revision is signed off. Run r19, a clean clone that built both
+revisions to GDS at seven threads and ran `signoff run` in full on each,
+in the `func` and `shift` modes at SS, TT and FF, gives the figures below
+(runs, r19). The clone was brought forward during the run through
+commits that change only the routed ECO and the pending list, and its
+last sign-off ran on the flow of commit dd7d526 with the pending list of
+commit 5e62980, as the run record says. Its verdicts:
 
-- Revision A: **SIGNOFF OPEN**, 26 checks passing. Open and listed in
-  `signoff/pending`: setup (-21.1 ps at SS on 18 endpoints), slew on two
-  pins (321.9 ps against 320) and two goals (`select_latency`,
-  `die_area_um2`).
-- Revision B: **SIGNOFF OPEN**, 27 checks passing. Open and listed in
-  `signoff/pending`: setup (-23.6 ps at SS), hold on one input
-  (-8.1 ps at SS), slew on one pin (322.5 ps against 320) and the two
-  goals. `frozen` passes: B's logic, every west, north and south pin and
-  the pin order equal A's final database of the same run, and the drop
-  of 3.48% in r14 is down to 2.74% with B's halved M5 pitch.
+- Revision A: **SIGNOFF OPEN**, 27 checks passing. Open and listed in
+  `signoff/pending`: setup (-30.0 ps at SS on 13 endpoints) and two goals
+  (`select_latency`, `die_area_um2`). Hold, slew and every other check
+  pass.
+- Revision B: **SIGNOFF OPEN**, 28 checks passing. Open and listed in
+  `signoff/pending`: setup (-4.6 ps at SS on 8 endpoints) and the two
+  goals. Hold, slew and `frozen` pass: B's logic, every west, north and
+  south pin and the pin order equal A's final database of the same run.
 
-Run r16 met setup on A with +1.5 ps through the same flow, from a
-placement made at eight threads. Its sign-off passed every check but the
-two goals and `record`, which still held r14's slack, and was not run
-again after the figures were renewed (runs, r16). The routed ECO's Vt and size repair therefore closes
-some placements of A and not others, and the remaining paths are the
-change queue's count into `queue_used` in the segment finder.
+Setup depends on the placement. Run r16 met it on A with +1.5 ps, r17
+missed by 21.1 ps on the change queue's count into `queue_used`, and r19
+misses by 30.0 ps on the value indexer's paths to the address pins of
+`u_value_buf2`, whose cells stand in two groups in that placement. The
+routed ECO's Vt and size repair gained about 40 ps on A in its first
+round, and each of its routes gave back 14 to 16 ps.
 
 **RTL freeze**: the RTL is frozen at commit 0d91a84, which registers the
 clock-gate enables and the value indexer's result stage (run r10). Any later
@@ -54,37 +54,41 @@ and names it in its commit message. A redesign of the selection path, which
 the selection latency needs, is specified and reviewed twice but not built
 (Harstad-SKD Selection Path Redesign; design review, sections 3 and 4).
 
-**Release 1.0** is not named. Sign-off's `--release` needs a PASS, and
-the misses of run r17 on slew and on one hold endpoint of B have had no
-attempt at a fix yet.
+**Release 1.0** is not named. Every miss of r19 is in `signoff/pending`
+with its figure and cause, and each missed target has three or more
+recorded attempts. Run r19 was brought forward during its run, however,
+rather than run from a clean checkout of one commit, and the release asks
+for one `make signoff` from a clean checkout of the release commit. That
+run (about three and a half hours at seven threads) has not been made.
+Sign-off's `--release` needs a PASS, which neither revision has.
 
 The table gives each target of the requirements against the measured
-figures of both revisions, all from run r17 (sign-off figures in
+figures of both revisions, all from run r19 (sign-off figures in
 `runs/signoff.csv` and the run record) unless the row names another run.
 
 | Target (requirements) | Revision A | Revision B | State |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | setup -21.1 ps on 18 endpoints (r16: +1.5 ps); func hold +10.0 ps at FF | setup -23.6 ps on 69 endpoints; func hold -8.1 ps at SS on one input | open in both, in `signoff/pending` |
+| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | setup -30.0 ps on 13 endpoints (r16: +1.5 ps); func hold +4.0 ps at FF | setup -4.6 ps on 8 endpoints; func hold +10.0 ps at FF | open in both, in `signoff/pending` |
 | AXI4-Lite clock 425 MHz divided from the core clock | timed as a generated clock in func, met | as A | met |
-| Scan shift 100 MHz | setup +521 ps; hold +9.5 ps at FF | hold -4.4 ps at SS on the same input | met for A, open for B |
+| Scan shift 100 MHz | setup +536 ps; hold +4.0 ps at FF | setup +546 ps; hold +10.0 ps at FF | met |
 | Uncertainty, port budgets, derates, drivers and loads | `sdc`, `constrained`, `exceptions` pass | as A | met |
 | Full scan in 8 chains, clock gating | 8 chains of 1,420 or 1,421 flops, stitched by clock leaf, each shifted through by `scan-sim`; 17 clock gates | A's chains | met |
-| Clock-pin slew at most 60 ps at TT | 56.0 ps | 37.4 ps | met |
-| Port registers within 5% of the period of their mean | 50.1 ps against 58.8 | 49.2 ps | met |
-| Slew, capacitance and fanout | 2 pins at 321.9 ps against 320 ps | 1 pin at 322.5 ps | open in both, in `signoff/pending` |
-| SLVT at most 25% of cells | 4.97% of 92,801 cells | 4.05% of 90,760 cells | met |
-| Outline ratio 1.6 (A), 55% narrower outline (B); starting utilization | 1.5996, 48.0%, die 173.178 x 277.020 um | west edge 1.826 times the north edge, 55.0%, die 151.686 x 277.020 um | met |
-| Die area goal | 47,974 um2 against 47,900 (48% of the re-frozen RTL) | 42,020 um2 against 41,900 | open in both, in `signoff/pending` |
+| Clock-pin slew at most 60 ps at TT | 41.0 ps | 41.8 ps | met |
+| Port registers within 5% of the period of their mean | 34.2 ps against 58.8 | 44.1 ps | met |
+| Slew, capacitance and fanout | met once the ECO's third round moved two load buffers (321.1 ps before it) | met | met |
+| SLVT at most 25% of cells | 4.64% of 91,929 cells | 4.15% of 90,824 cells | met |
+| Outline ratio 1.6 (A), 55% narrower outline (B); starting utilization | 1.6007, 48.0%, die 173.232 x 277.290 um | west edge 1.829 times the north edge, 55.0%, die 151.632 x 277.290 um | met |
+| Die area goal | 48,036 um2 against 47,900 (48% of the re-frozen RTL) | 42,046 um2 against 41,900 | open in both, in `signoff/pending` |
 | West edge order and LSB first; north and south pins in the western 80% | checked by `floorplan-final` | `frozen` pins and pin order equal to A's | met |
 | M1 to M7 for signals, M8 and M9 for power | `routing`, `lvs` and `drc` pass (the deck ran on 101 of 504 windows) | as A | met |
-| Static IR drop 3% per rail, fed at the bump sites | 2.93% (20.5 mV), 61.8 mW | 2.74% (19.2 mV), 61.6 mW (r14: 3.48%) | met |
-| About 50,000 placed cells and ten SRAMs (estimate) | 76,574 synthesized, 92,801 placed, ten macros | 90,760 placed | over the estimate, see r02 |
+| Static IR drop 3% per rail, fed at the bump sites | 2.71% (19.0 mV), 61.6 mW | 2.63% (18.4 mV), 61.6 mW | met |
+| About 50,000 placed cells and ten SRAMs (estimate) | 76,738 synthesized, 91,929 placed, ten macros | 90,824 placed | over the estimate, see r02 |
 | take_rate at least 0.95 | 0.992 | 0.992 | met |
 | skip_cost at most 1.05 | 1.023 | 1.023 | met |
 | select_latency at most 20 cycles | 1,988 (redesign not built; r15 trial: 18 at 117,771 cells) | 1,988 | open in both, in `signoff/pending` |
 | Coverage, mutants | lines 98.4%, branches 98.2%; mutants 26 of 30, control 17 of 20 | same bench | met |
 | Gate-level simulation, equivalence, rtl, structure, crossings | `gatesim`, `equiv`, `rtl`, `structure`, `crossings` pass | as A, and `equiv` against A's netlist | met |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, each read back | as A | met |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, each read back (after the second ECO round) | as A | met |
 
 Known weaknesses, written down so that they are not lost:
 
@@ -104,25 +108,33 @@ Known weaknesses, written down so that they are not lost:
   stopped both revisions with an edge usage of 65535 (GRT-0228, GRT-0229)
   once the tree was dont_touch (run r14). The routed ECO repairs setup
   instead, by Vt and size only, after a global route of the whole block in
-  its own session (runs r16 and r17), and runs twice, the second time on
-  the first round's extraction. That repair met setup on r16's placement
-  of A and stopped 20 ps short on r17's. Pin swaps and buffering read
-  +5 ps on r17's routes but lost their gain at the next extraction, since
-  the nets that they change are timed on estimates (run r18).
+  its own session (runs r16 and r17). It runs in three rounds, each on the
+  extraction of the one before, and the third only sizes slew drivers or
+  moves a load buffer towards a driver that has no larger cell (run r19).
+  Each round's route gives back part of what its repair gained, 14 to
+  16 ps on A in r19. Pin swaps and buffering read +5 ps on r17's routes
+  but lost their gain at the next extraction, since the nets that they
+  change are timed on estimates (run r18).
+- The ECO adds no buffers for slew, and its third round moves a load
+  buffer without a hold check after it. The two buffers that it moved in
+  r19 passed sign-off's hold.
 - Input-port buffers are placed near their loads rather than their pins.
   B's buffer on `s_val_tdata[71]` stood 167 um from its pin in r17, and
-  its input slew of 322.5 ps has no driver cell that the ECO could size.
+  its input slew of 322.5 ps had no driver cell that the ECO could size.
+  The placement of r19 had no such pin.
 - The packer's `held_close` register and the closing beat that it sends
   are never used, because a page end reaches the packer with no slots
   (Harstad-SKD Specification, section 11.5).
-- Synthesis of the same RTL gave 9,171.8 and 9,165.7 um2 of cells in two
-  runs (r16, r17), so the outline and placement differ from run to run.
+- Synthesis of the same RTL gave 9,171.8, 9,165.7 and 9,176.5 um2 of
+  cells in three runs (r16, r17, r19), so the outline and placement differ
+  from run to run. The cause is not traced.
 - The AXI4-Lite inputs are repaired for shift-mode hold with a fixed 50 ps
   of extra hold in the flow, because the flow cannot time shift mode
   through the divider's gate. Sign-off's shift timing is what judges them.
-- Clock skew at SS is 112 to 125 ps on A in r16 and r17 against 87 ps in
-  r14, within sign-off's `clocks` check, and the clock-pin slew of r17
-  (56.0 ps at TT) is close to its 60 ps limit.
+- Clock skew at SS is 111 to 113 ps in r19 (112 to 125 ps on A in r16
+  and r17) against 87 ps in r14, within sign-off's `clocks` check. The
+  clock-pin slew at TT varies with the run, 56.0 ps on A in r17 and
+  41.0 ps in r19, against its 60 ps limit.
 - `rtl` rests 20 registers on random cycles rather than a proof, five of
   them because synthesis still names them after an alias (`prefix_now`).
 - The deck runs on the windows that sign-off draws, not the whole die.
@@ -161,7 +173,7 @@ KLayout and Python 3 with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow of revision A through global placement with the floorplan, scan and constraint checks and `signoff run --early`, and revision B's floorplan with its checks and early run |
 | `make synth` | synthesis and the cell count by unit |
 | `make floorplan`, `make place` | floorplan with the power grid, then placement with scan |
-| `make cts`, `make route`, `make eco`, `make finish` | clock tree with the scan stitch by clock leaf and repair at SS and FF, global and detailed routing, the timing ECO on the routed database in two rounds, each on its own extraction, fill and GDS |
+| `make cts`, `make route`, `make eco`, `make finish` | clock tree with the scan stitch by clock leaf and repair at SS and FF, global and detailed routing, the timing ECO on the routed database in three rounds, each on the extraction of the one before, fill and GDS |
 | `make -j2 signoff THREADS=7` | revisions A and B side by side to GDS, then for each `signoff run` in full, the views with their read-back, and the project's checks; B starts from A's netlist once A's tree stage has stitched the chains |
 | `make signoff-level`, `make DESIGN=harstad_skd_b BUILD_DIR=build/harstad_skd_b signoff-level` | the same for one revision |
 | `make views`, `make views-check` | GDS, LEF abstract, Liberty at SS, TT and FF (one corner per session), netlist, SPEF, SDC and pin order of the final database, then each read back in OpenROAD, OpenSTA and KLayout |
