@@ -82,10 +82,13 @@ driven by an input port and has no driver cell to size. B's
 hold at SS rose from -4.4 ps after the first round to +9.1 ps after the
 second.
 
-3 Not Run
-=========
+3 The Committed ECO on B
+========================
 
-The trials ran at seven threads beside each other and did not reach GDS
-or sign-off. The committed ECO (Vt and size, hold with 20 ps of setup
-kept, two rounds) was tried on B's route of r17 alongside the release run
-and its figures are in the run record of that run.
+The committed ECO (Vt and size, hold repair that keeps 20 ps of setup, two
+rounds) then ran on B's route of r17 at five threads beside the release
+run. Its first round repaired to -13.1 ps as in r17 and read -20.6 ps on
+its extraction. The second repaired to -13.8 ps, and the end read
+-20.6 ps on the same address path of ``u_level_buf1``, whose hold buffers
+come from the first round. ``input798/A`` read 322.8 ps and hold at SS
++8.0 ps. None of these trials reached GDS or sign-off.
