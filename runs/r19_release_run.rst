@@ -154,7 +154,16 @@ The sign-offs of this last run gave::
 
 A's hold at SS in func went from +18.2 to +14.5 ps, and its setup, hold
 at FF, drop, power and die are those of the table above. ``record`` passed against the figures
-of commit d2df81b. B's figures are unchanged.
+of commit d2df81b. B's figures are unchanged. The views with their
+read-back and the project's steps ran again on both final databases and
+passed, and the make target ended with::
+
+    8 passed, 0 failed
+    8 passed, 0 failed
+    signoff: revisions A and B passed
+
+The target passes on SIGNOFF OPEN, since every failure is on the pending
+list.
 
 4 Open
 ======

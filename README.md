@@ -88,7 +88,7 @@ figures of both revisions, all from run r19 (sign-off figures in
 | select_latency at most 20 cycles | 1,988 (redesign not built; r15 trial: 18 at 117,771 cells) | 1,988 | open in both, in `signoff/pending` |
 | Coverage, mutants | lines 98.4%, branches 98.2%; mutants 26 of 30, control 17 of 20 | same bench | met |
 | Gate-level simulation, equivalence, rtl, structure, crossings | `gatesim`, `equiv`, `rtl`, `structure`, `crossings` pass | as A, and `equiv` against A's netlist | met |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, each read back (after the second ECO round) | as A | met |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, each read back | as A | met |
 
 Known weaknesses, written down so that they are not lost:
 
