@@ -20,8 +20,12 @@ ran from the automatic run.
 A's second ECO round left one slew pin. The clone was then brought to
 commit bb1dd5c, which adds a third ECO round that sizes slew drivers alone,
 and ``make -j2 signoff THREADS=7`` ran from the second round's database.
-The first two rounds' databases were kept by their dates, since the ECO
-script's full scope is unchanged in bb1dd5c. Section 3 gives the outcome.
+Its first start began the first ECO round again, because the script's
+date had changed, and was stopped within a minute before it wrote
+anything but that round's log. The first two rounds' databases were then
+kept by their dates, since the ECO script's full scope is unchanged in
+bb1dd5c, and the log of the first round is lost; its figures in section 1
+were read from it during the run. Section 3 gives the outcome.
 
 Synthesis of the same RTL gave 9,176.5 um2 of standard cells, against
 9,165.7 in r17 and 9,171.8 in r16, so A's die is 173.232 x 277.290 um and
