@@ -57,9 +57,16 @@ proc build_axil_shift_hold_margin {} {
 
 # The SRAM write-data pins missed hold by 12 ps at FF in r09 after the
 # routed ECO, whose 10 ps margin was spent on the change to extracted
-# wires. The flow gives their clock pins a further 20 ps of hold
-# uncertainty, so that repair builds the margin at both corners.
-set sram_hold_extra 20
+# wires. The flow gives their clock pins further hold uncertainty, so that
+# repair builds the margin at both corners. It was 20 ps until r19, where
+# the SRAM pins kept 30 to 42 ps of hold at FF at sign-off, and hold
+# buffers on the address pins cost their setup (three on B's path into
+# u_select_buf0, 140 ps at SS). The routed ECO now repairs hold on
+# extracted wires with this margin as well. With 10 ps, repair after r19's
+# trees inserted 962 and 2,885 hold buffers (A, B) against 1,307 and
+# 3,740, and setup at global route went from -51.0 to -47.3 ps on A and
+# from -94.6 to -78.5 ps on B (run r20).
+set sram_hold_extra 10
 
 proc build_sram_hold_margin {} {
   set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~fakeram*"] -filter "name==clk"]
