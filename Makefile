@@ -182,11 +182,16 @@ proof-mutants-broken:
 
 # The whole continuous-integration run: model, bench, and the flow through
 # placement with its checks, then revision B's floorplan from A's placed
-# netlist. The last line counts the steps.
+# netlist. The last line counts the steps. CI places for legality alone:
+# signoff's early run and the project's checks judge constraints, taps,
+# pins and chains there, and no slack, and the timing-driven pass took
+# 744 s of a CI run of about 27 minutes.
+CI_PLACE := GPL_TIMING_DRIVEN=0
+
 ci:
 	@passed=0; failed=0; \
 	for step in model-check bench-check ci-flow ci-flow-b; do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step $(CI_PLACE); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
