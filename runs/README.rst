@@ -269,3 +269,23 @@ the stages that produce them run.
      - 0 router, drc pass
      - 11,358
      - r19_release_run
+   * - r20 A
+     - 07e125f
+     - global route on r19's tree, two trials
+     - -47.3 (trial 2), -73.6 (trial 1)
+     - -4,773, -6,221
+     - +15.8, +2.2 (flow, FF)
+     - 0
+     -
+     -
+     - r20_sram_clock_and_hold_trials
+   * - r20 B
+     - 07e125f
+     - global route on r19's tree, two trials
+     - -78.5 (trial 2), -76.5 (trial 1)
+     - -10,379, -9,973
+     - +6.6 (flow, FF)
+     - 0
+     -
+     -
+     - r20_sram_clock_and_hold_trials
