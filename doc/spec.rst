@@ -1553,7 +1553,92 @@ and stands in the sign-off pending list. Fifteen of the 24 pages miss the
 bound of 20 cycles. Ten of them hold the first selected row more than 256
 entries or several value runs ahead, the two cases of section 8.1. The
 other five (``alternate_nulls``, both ``deep_run`` pages and both ``b2b``
-pages) miss by 1 to 5 cycles, and their cause has not been traced.
+pages) miss by 1 to 5 cycles. They were traced cycle by cycle in the
+latency run on the RTL of commit 32f42b7, which gave the figures above for
+all 24 pages, against ``r2_alternate``, ``f1_5beat_row255`` and
+``b2b_beat0``.
+
+A beat whose first row is selected reaches the packer's input 15 cycles
+after it is accepted. That is one cycle more than section 8.1 gives for the
+same stages, because the value buffer read takes 3 cycles (request
+register, macro and read register). The packer sends a partly filled beat
+2 cycles later when the drain rule of section 3.8 applies at once, or
+5 cycles later by the wait rule, so the wait adds 3 cycles rather than 4.
+The totals agree with section 8.1, and a first selected row with no rows
+ahead of it meets the bound exactly when the wait applies
+(``r2_alternate``, 20 cycles).
+
+The five pages spend their cycles as given below. The path is counted from
+the accepted selection beat to the packer's input, and the packer from
+there to the accepted output beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 8 58
+
+   * - Page
+     - Cycles
+     - Path
+     - Packer
+     - Cause
+   * - ``alternate_nulls``
+     - 21
+     - 16
+     - 5
+     - Row 0 is unselected and defined, so the segment finder builds its
+       piece a cycle ahead of row 1 and the mapper issues one skip before
+       the take (S = 1). The takes of rows 3, 5 and on keep
+       ``decode_idle`` low, so the slot leaves by the wait rule. The null
+       entries add no cycle.
+   * - ``deep_run_r250``
+     - 21
+     - 16
+     - 5
+     - One skip for rows 0 to 249 (S = 1). No take follows, but the rows
+       after 250 reach the mapper as one skip per 256-row line while the
+       later beats arrive back to back (section 3.4), so ``decode_idle``
+       stays low and the slot leaves by the wait rule. The definition
+       level run adds no cycle.
+   * - ``deep_run_r16000``
+     - 21
+     - 16
+     - 5
+     - The same, with one skip for rows 15,872 to 15,999, and the skips of
+       rows 16,001 to 16,383 and the page end behind the take.
+   * - ``b2b_beat0``
+     - 21
+     - 16
+     - 5
+     - One skip for rows 0 to 249 (S = 1), and the takes of rows 256, 259
+       and on hold the beat until the wait rule.
+   * - ``b2b_beat3``
+     - 25
+     - 20
+     - 5
+     - As ``b2b_beat0`` for rows 768 to 999, with 4 more cycles in the
+       segment finder before the beat's line enters the search window
+       (6 cycles after acceptance instead of 2).
+
+Four of the five pages therefore exceed the bound by the one skip ahead of
+the first selected row, the rows-ahead term of section 8.1 for which the
+bound leaves no cycle when the wait applies. Section 8.1 ties the wait to
+further takes, but the drain rule waits for any operation of the page in
+flight, so skips and the page end bring it on as well.
+
+In ``b2b_beat3`` the search of ``skd_segment_finder`` trails the writer,
+because beats 0 to 3 arrive in consecutive cycles. Line 1, which holds no
+selected row, was written in the cycle before the search reached it. The
+summary test compares the line with ``avail_seen``, the written line count
+of the cycle before, so the line was read back from the buffer instead of
+being crossed, and the read held the write of beat 2 for one cycle. When
+the search reached line 3, beat 3 had already been written, so its line was
+also read back rather than forwarded from the skid register. A trial
+outside the repository in which the summary test takes the current count
+(``avail_lines``) measured 23 cycles for ``b2b_beat3`` and left the other
+23 pages unchanged. Its timing was not examined. The 2 cycles that remain
+in the trial arise because the search crosses one line per cycle, so it
+reaches each line of back-to-back beats a cycle after the line is written,
+when the line can only be read back.
 
 11.4 Scripts and sign-off
 -------------------------
