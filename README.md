@@ -156,8 +156,9 @@ Known weaknesses, written down so that they are not lost:
   sign-off's `clocks` check judges it at TT.
 - Revision B's floorplan takes its outline and netlist from A's build, so
   its die-area goal, derived for the RTL of dc0584b, follows A's cell area.
-- CI takes about 30 minutes on a loaded machine, over the 20 it aims at,
-  since it also places revision B's floorplan.
+- CI places revision A for legality alone, without the timing-driven
+  pass, and took 993 s from a clean clone of commit 32f42b7 with an empty
+  HOME, beside a flow run. Its placement is no guide to timing.
 
 ## Tools
 
