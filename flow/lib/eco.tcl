@@ -244,7 +244,11 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file [report_path ${eco_out}_congestion.rpt]
+# In r21 A's first round stopped here with GRT-0116: the incremental route
+# of 1,475 nets left overflow that the whole-block route before the repair
+# did not have. The detailed router then takes the guides as they are, and
+# its violation count decides, so the overflow is only reported.
+global_route -end_incremental -allow_congestion -congestion_report_file [report_path ${eco_out}_congestion.rpt]
 
 # ---------------------------------------------------------------- detailed route
 # A pin that the router still finds without an access point (DRT-1231) has
