@@ -289,3 +289,23 @@ the stages that produce them run.
      -
      -
      - r20_sram_clock_and_hold_trials
+   * - r21 A
+     - 32f42b7, ECO of 65e6e1e
+     - release attempt, GDS and full sign-off
+     - -10.4
+     - -32
+     - +5.5 (func and shift, FF)
+     - 0
+     - 0 router, drc pass
+     - 11,460
+     - r21_release_attempt
+   * - r21 B
+     - 32f42b7
+     - release attempt, GDS and full sign-off
+     - -28.0
+     - -226
+     - +9.9 (shift, FF)
+     - 0
+     - 0 router, drc pass
+     - 11,339
+     - r21_release_attempt

@@ -2,32 +2,32 @@ name,figure,value
 harstad_skd,bench_select_latency,1988
 harstad_skd,bench_skip_cost,1.023
 harstad_skd,bench_take_rate,0.992
-harstad_skd,cell_area_um2,11480.8
+harstad_skd,cell_area_um2,11459.6
 harstad_skd,core_area_um2,46107.9
 harstad_skd,die_area_um2,48035.5
 harstad_skd,excepted_endpoints,8
 harstad_skd,exceptions,6
-harstad_skd,hold_slack_ns,0.003992
+harstad_skd,hold_slack_ns,0.005463
 harstad_skd,max_delays_ns,0.588
 harstad_skd,period_ns,1.176
-harstad_skd,power_mw,61.6398
-harstad_skd,setup_slack_ns,-0.029966
-harstad_skd,synth_cells,76738
+harstad_skd,power_mw,61.632
+harstad_skd,setup_slack_ns,-0.010438
+harstad_skd,synth_cells,76798
 harstad_skd,timed_endpoints,49176
-harstad_skd,wire_length_um,692813
+harstad_skd,wire_length_um,688248
 harstad_skd_b,bench_select_latency,1988
 harstad_skd_b,bench_skip_cost,1.023
 harstad_skd_b,bench_take_rate,0.992
-harstad_skd_b,cell_area_um2,11357.9
-harstad_skd_b,core_area_um2,40211.8
-harstad_skd_b,die_area_um2,42046
+harstad_skd_b,cell_area_um2,11338.7
+harstad_skd_b,core_area_um2,40226.5
+harstad_skd_b,die_area_um2,42061
 harstad_skd_b,excepted_endpoints,8
 harstad_skd_b,exceptions,6
-harstad_skd_b,hold_slack_ns,0.010049
+harstad_skd_b,hold_slack_ns,0.009867
 harstad_skd_b,max_delays_ns,0.588
 harstad_skd_b,period_ns,1.176
-harstad_skd_b,power_mw,61.5962
-harstad_skd_b,setup_slack_ns,-0.004583
-harstad_skd_b,synth_cells,70459
+harstad_skd_b,power_mw,61.6333
+harstad_skd_b,setup_slack_ns,-0.027974
+harstad_skd_b,synth_cells,70394
 harstad_skd_b,timed_endpoints,49176
-harstad_skd_b,wire_length_um,698640
+harstad_skd_b,wire_length_um,699490

@@ -11,41 +11,40 @@ macros.
 
 ![Routed layout of revision A](doc/images/harstad_skd_routed.png)
 
-The picture shows revision A after routing and fill (run r19, flow of
-commit dd7d526). Registers are coloured by the unit that their instance name
-names. Every other cell takes the unit most common among the cells on its
-signal nets, leaving out the clock, reset and scan-enable nets. The clock
+The picture shows revision A after routing and fill (run r21). Registers
+are coloured by the unit that their instance name names. Every other cell
+takes the unit most common among the cells on its signal nets, leaving out the clock, reset and scan-enable nets. The clock
 tree has a colour of its own, and cells that no register reaches in this
 way, mostly the reset and scan-enable buffers, are grey. The SRAM columns
 stand on the east side with their pins facing west, the four streams enter
 on the west edge, and the scan ports sit on the south edge. Revision B's
-picture is in the run record r19.
+picture is in the run record r21.
 
 ## Status
 
-Neither revision is signed off. Run r19, a clean clone that built both
-revisions to GDS at seven threads and ran `signoff run` in full on each,
-in the `func` and `shift` modes at SS, TT and FF, gives the figures below
-(runs, r19). The clone was brought forward during the run through
-commits that change only the routed ECO and the pending list, and its
-last sign-off ran on the flow of commit dd7d526 with the pending list of
-commit 5e62980, as the run record says. Its verdicts:
+Neither revision is signed off. Run r21 started as a clean clone of
+commit 32f42b7 that built both revisions to GDS at seven threads and ran
+`signoff run` in full on each, in the `func` and `shift` modes at SS, TT
+and FF. A's first ECO round stopped with GRT-0116 in its incremental
+global route, and A's three ECO rounds were run again on the script of
+commit 65e6e1e, as the run record says (runs, r21). Its verdicts:
 
-- Revision A: **SIGNOFF OPEN**, 27 checks passing. Open and listed in
-  `signoff/pending`: setup (-30.0 ps at SS on 13 endpoints) and two goals
+- Revision A: **SIGNOFF OPEN**, 26 checks passing. Open and listed in
+  `signoff/pending`: setup (-10.4 ps at SS on 4 endpoints) and two goals
   (`select_latency`, `die_area_um2`). Hold, slew and every other check
-  pass.
-- Revision B: **SIGNOFF OPEN**, 28 checks passing. Open and listed in
-  `signoff/pending`: setup (-4.6 ps at SS on 8 endpoints) and the two
+  pass. `record` had nothing to judge, since the run wrote the record.
+- Revision B: **SIGNOFF OPEN**, 27 checks passing. Open and listed in
+  `signoff/pending`: setup (-28.0 ps at SS on 18 endpoints) and the two
   goals. Hold, slew and `frozen` pass: B's logic, every west, north and
   south pin and the pin order equal A's final database of the same run.
 
 Setup depends on the placement. Run r16 met it on A with +1.5 ps, r17
-missed by 21.1 ps on the change queue's count into `queue_used`, and r19
-misses by 30.0 ps on the value indexer's paths to the address pins of
-`u_value_buf2`, whose cells stand in two groups in that placement. The
-routed ECO's Vt and size repair gained about 40 ps on A in its first
-round, and each of its routes gave back 14 to 16 ps.
+missed by 21.1 ps, r19 by 30.0 ps and r21 by 10.4 ps. The worst paths run
+from the value indexer to the address pins of the value buffers, on long
+wires to the east macro column, and from the segment finder's change
+queue count to `queue_used`, through the crossing count. The routed ECO's
+Vt and size repair brings A to about -10 ps, and each of its routes gives
+back part of the gain, all of it on B in r21.
 
 **RTL freeze**: the RTL is frozen at commit 0d91a84, which registers the
 clock-gate enables and the value indexer's result stage (run r10). Any later
@@ -54,35 +53,35 @@ and names it in its commit message. A redesign of the selection path, which
 the selection latency needs, is specified and reviewed twice but not built
 (Harstad-SKD Selection Path Redesign; design review, sections 3 and 4).
 
-**Release 1.0** is not named. Every miss of r19 is in `signoff/pending`
+**Release 1.0** is not named. Every miss of r21 is in `signoff/pending`
 with its figure and cause, and each missed target has three or more
-recorded attempts. Run r19 was brought forward during its run, however,
-rather than run from a clean checkout of one commit, and the release asks
-for one `make signoff` from a clean checkout of the release commit. That
-run (about three and a half hours at seven threads) has not been made.
-Sign-off's `--release` needs a PASS, which neither revision has.
+recorded attempts. Run r21 is no clean checkout of one commit, however,
+because A's ECO ran again on a changed script, and the release asks for
+one `make signoff` from a clean checkout of the release commit (about
+three and a half hours at seven threads). Sign-off's `--release` needs a
+PASS, which neither revision has.
 
 The table gives each target of the requirements against the measured
-figures of both revisions, all from run r19 (sign-off figures in
+figures of both revisions, all from run r21 (sign-off figures in
 `runs/signoff.csv` and the run record) unless the row names another run.
 
 | Target (requirements) | Revision A | Revision B | State |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | setup -30.0 ps on 13 endpoints (r16: +1.5 ps); func hold +4.0 ps at FF | setup -4.6 ps on 8 endpoints; func hold +10.0 ps at FF | open in both, in `signoff/pending` |
+| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | setup -10.4 ps on 4 endpoints (r16: +1.5 ps); func hold +5.5 ps at FF | setup -28.0 ps on 18 endpoints (r19: -4.6 ps); func hold +10.0 ps at FF | open in both, in `signoff/pending` |
 | AXI4-Lite clock 425 MHz divided from the core clock | timed as a generated clock in func, met | as A | met |
-| Scan shift 100 MHz | setup +536 ps; hold +4.0 ps at FF | setup +546 ps; hold +10.0 ps at FF | met |
+| Scan shift 100 MHz | setup +538 ps; hold +5.5 ps at FF | setup +540 ps; hold +9.9 ps at FF | met |
 | Uncertainty, port budgets, derates, drivers and loads | `sdc`, `constrained`, `exceptions` pass | as A | met |
 | Full scan in 8 chains, clock gating | 8 chains of 1,420 or 1,421 flops, stitched by clock leaf, each shifted through by `scan-sim`; 17 clock gates | A's chains | met |
-| Clock-pin slew at most 60 ps at TT | 41.0 ps | 41.8 ps | met |
-| Port registers within 5% of the period of their mean | 34.2 ps against 58.8 | 44.1 ps | met |
-| Slew, capacitance and fanout | met once the ECO's third round moved two load buffers (321.1 ps before it) | met | met |
-| SLVT at most 25% of cells | 4.64% of 91,929 cells | 4.15% of 90,824 cells | met |
-| Outline ratio 1.6 (A), 55% narrower outline (B); starting utilization | 1.6007, 48.0%, die 173.232 x 277.290 um | west edge 1.829 times the north edge, 55.0%, die 151.632 x 277.290 um | met |
-| Die area goal | 48,036 um2 against 47,900 (48% of the re-frozen RTL) | 42,046 um2 against 41,900 | open in both, in `signoff/pending` |
+| Clock-pin slew at most 60 ps at TT | 47.7 ps | 42.4 ps | met |
+| Port registers within 5% of the period of their mean | 28.8 ps against 58.8 | 43.7 ps | met |
+| Slew, capacitance and fanout | met | met | met |
+| SLVT at most 25% of cells | 4.79% of 91,573 cells | 4.89% of 90,500 cells | met |
+| Outline ratio 1.6 (A), 55% narrower outline (B); starting utilization | 1.6007, 48.0%, die 173.232 x 277.290 um | west edge 1.828 times the north edge, 55.0%, die 151.686 x 277.290 um | met |
+| Die area goal | 48,036 um2 against 47,900 (48% of the re-frozen RTL) | 42,061 um2 against 41,900 | open in both, in `signoff/pending` |
 | West edge order and LSB first; north and south pins in the western 80% | checked by `floorplan-final` | `frozen` pins and pin order equal to A's | met |
 | M1 to M7 for signals, M8 and M9 for power | `routing`, `lvs` and `drc` pass (the deck ran on 101 of 504 windows) | as A | met |
 | Static IR drop 3% per rail, fed at the bump sites | 2.71% (19.0 mV), 61.6 mW | 2.63% (18.4 mV), 61.6 mW | met |
-| About 50,000 placed cells and ten SRAMs (estimate) | 76,738 synthesized, 91,929 placed, ten macros | 90,824 placed | over the estimate, see r02 |
+| About 50,000 placed cells and ten SRAMs (estimate) | 76,798 synthesized, 91,573 placed, ten macros | 90,500 placed | over the estimate, see r02 |
 | take_rate at least 0.95 | 0.992 | 0.992 | met |
 | skip_cost at most 1.05 | 1.023 | 1.023 | met |
 | select_latency at most 20 cycles | 1,988 (redesign not built; r15 trial: 18 at 117,771 cells) | 1,988 | open in both, in `signoff/pending` |
@@ -112,9 +111,21 @@ Known weaknesses, written down so that they are not lost:
   extraction of the one before, and the third only sizes slew drivers or
   moves a load buffer towards a driver that has no larger cell (run r19).
   Each round's route gives back part of what its repair gained, 14 to
-  16 ps on A in r19. Pin swaps and buffering read +5 ps on r17's routes
-  but lost their gain at the next extraction, since the nets that they
-  change are timed on estimates (run r18).
+  16 ps on A in r19 and all of it on B in r21. Pin swaps and buffering
+  read +5 ps on r17's routes but lost their gain at the next extraction,
+  since the nets that they change are timed on estimates (run r18). The
+  ECO's incremental global route may end with overflow since r21, where
+  it stopped A's first round (GRT-0116), and the detailed route then
+  decides; A's rounds routed with no violation.
+- The SRAM address pins need the macro's hold time at FF on paths that
+  share their last gates with their setup-critical paths, so hold buffers
+  there cost setup at SS. A delayed SRAM clock drew more of them and made
+  A worse (run r20). A register beside each SRAM, or hold delay on the
+  short branch alone, was not tried.
+- Revision B keeps A's scan-chain order, which its frozen logic check
+  compares, on a tree whose leaves differ from A's, so about 1,900 of
+  B's hold buffers after the tree sit on scan-in pins, against about 250
+  on A (r19's and r20's trees).
 - The ECO adds no buffers for slew, and its third round moves a load
   buffer without a hold check after it. The two buffers that it moved in
   r19 passed sign-off's hold.
@@ -125,16 +136,17 @@ Known weaknesses, written down so that they are not lost:
 - The packer's `held_close` register and the closing beat that it sends
   are never used, because a page end reaches the packer with no slots
   (Harstad-SKD Specification, section 11.5).
-- Synthesis of the same RTL gave 9,171.8, 9,165.7 and 9,176.5 um2 of
-  cells in three runs (r16, r17, r19), so the outline and placement differ
-  from run to run. The cause is not traced.
+- Synthesis of the same RTL gave 9,171.8, 9,165.7, 9,176.5 and
+  9,184.6 um2 of cells in four runs (r16, r17, r19, r21), so the outline
+  and placement differ from run to run. The cause is not traced. A's
+  tree in r21 needed 4,336 hold buffers, against 1,307 in r19.
 - The AXI4-Lite inputs are repaired for shift-mode hold with a fixed 50 ps
   of extra hold in the flow, because the flow cannot time shift mode
   through the divider's gate. Sign-off's shift timing is what judges them.
-- Clock skew at SS is 111 to 113 ps in r19 (112 to 125 ps on A in r16
-  and r17) against 87 ps in r14, within sign-off's `clocks` check. The
-  clock-pin slew at TT varies with the run, 56.0 ps on A in r17 and
-  41.0 ps in r19, against its 60 ps limit.
+- Clock skew at SS is 94 to 112 ps in r21 (111 to 125 ps in r16 to
+  r19) against 87 ps in r14, within sign-off's `clocks` check. The
+  clock-pin slew at TT varies with the run, 56.0 ps on A in r17, 41.0 ps
+  in r19 and 47.7 ps in r21, against its 60 ps limit.
 - `rtl` rests 20 registers on random cycles rather than a proof, five of
   them because synthesis still names them after an alias (`prefix_now`).
 - The deck runs on the windows that sign-off draws, not the whole die.
