@@ -132,7 +132,7 @@ Known weaknesses, written down so that they are not lost:
 - Input-port buffers are placed near their loads rather than their pins.
   B's buffer on `s_val_tdata[71]` stood 167 um from its pin in r17, and
   its input slew of 322.5 ps had no driver cell that the ECO could size.
-  The placement of r19 had no such pin.
+  The placements of r19 and r21 had no such pin.
 - The packer's `held_close` register and the closing beat that it sends
   are never used, because a page end reaches the packer with no slots
   (Harstad-SKD Specification, section 11.5).
