@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import os
 import random
 import sys
@@ -581,6 +582,41 @@ RUNS = {
 # Files
 # ============================================================================
 
+def runs_between(page):
+    """Value runs lying wholly between each slot and the slot before it."""
+    result = page.result
+    _, runs, _ = model.decode_value_page(page.value)
+    starts = []
+    ends = []
+    position = 0
+    for run in runs:
+        starts.append(position)
+        position += model.run_length(run)
+        ends.append(position)
+
+    counts = []
+    selection = int.from_bytes(page.select, "little")
+    after_previous = None
+    value_index = 0
+    row = -1
+    for rep, dfn in zip(result.rep, result.dfn):
+        if rep == 0:
+            row += 1
+        defined = dfn == result.max_def
+        if selection >> row & 1:
+            if after_previous is None:
+                counts.append(0)
+            else:
+                first = bisect.bisect_left(starts, after_previous)
+                last = bisect.bisect_right(ends, value_index)
+                counts.append(max(0, last - first))
+            after_previous = value_index + 1 if defined else value_index
+        if defined:
+            value_index += 1
+    assert len(counts) == len(result.slots), page.name
+    return counts
+
+
 def write_hex(path, words, digits):
     with open(path, "w") as handle:
         handle.write(HEADER)
@@ -598,8 +634,8 @@ def write_run(directory, pages):
         streams["sel"] += model.stream_words(page.select)
         result = page.result
         if result.ok:
-            for value, null in result.slots:
-                expected.append(null << 32 | value)
+            for (value, null), runs in zip(result.slots, runs_between(page)):
+                expected.append(min(runs, 0xFFFF) << 33 | null << 32 | value)
             expected.append(1 << 63 | 1 << 62)
         else:
             expected.append(1 << 63 | result.may << 8 | result.must)
@@ -633,10 +669,11 @@ File       Bits    Content
 lvl.hex    257     level input beats, {tlast, tdata}
 val.hex    257     value input beats, {tlast, tdata}
 sel.hex    257     selection input beats, {tlast, tdata}
-exp.hex    64      expected slots {null at bit 32, value}, and one word per page
-                   end with bit 63 set, bit 62 set when the slots are checked,
-                   the error bits that may also be set at 14:8 and the error
-                   bits that must be set at 6:0
+exp.hex    64      expected slots {runs between at 48:33, null at bit 32,
+                   value}, and one word per page end with bit 63 set, bit 62
+                   set when the slots are checked, the error bits that may
+                   also be set at 14:8 and the error bits that must be set
+                   at 6:0
 pages.hex  512     page controls, sixteen 16-bit fields, a 16-character name
                    at bits 383:256 and five more 16-bit fields above it
 meta.hex   160     counts of pages, level, value, selection and expected words
@@ -651,6 +688,11 @@ on the level, value and selection inputs, and the longest low and high
 stretches of m_out_tready while the page is the oldest open one on the
 output (0 for the run's own pattern). The flags are the constants at the
 top of model/gen_cases.py.
+
+The runs between a slot and the slot before it in its page count the value
+runs whose values all lie between the two slots' entries, so every one of
+them is skipped (0 for the first slot of a page, at most FFFF). A
+bit-packed run counts once, whatever its number of groups.
 
 The latency folder holds one measured page for each case of the
 Harstad-SKD Specification, section 11.3. Each is sent alone (flags SERIAL,
