@@ -461,7 +461,52 @@ def latency_pages():
         tails = [row for row in range(rows) if row % 256 >= 235 or row == rows - 1]
         pages.append(column_page(name, column, rng, "mixed", "bp", "rows", rows_list=tails,
                                  flags=SERIAL | SEL_AFTER | NO_GAPS, settle=100, spacing=(0, 0, 60)))
+
+    # selected values with whole value runs skipped between them
+    gaps = [6, 7, 0, 9, 6, 12, 2, 6, 20, 8, 6, 4, 10, 6, 3, 16]
+    shapes = (("wait_rle", model.flat_column(1024, 7, rng), [1, 2, 1, 3, 1, 1, 2, 5], 0),
+              ("wait_packed", model.flat_column(2048, 13, rng), [8, 1, 16, 2, 8, 1, 24, 3], 2),
+              ("wait_nulls", model.nullable_column(2048, 10, rng, 0.3), [8, 1, 2, 16, 1, 3], 3),
+              ("wait_rep", model.repeated_column([rng.randint(1, 3) for _ in range(600)], 9, rng, 0.2),
+               [1, 3, 2, 1, 1, 4], 0))
+    for name, column, lengths, packed_every in shapes:
+        column.values = model.values_for_runs(lengths, column.defined, column.value_width, rng)
+        runs = model.runs_of_lengths(column.values, lengths, packed_every)
+        rows = skipped_run_rows(column, runs, gaps, rng)
+        pages.append(column_page(name, column, rng, "mixed", "bp", "rows", rows_list=rows, runs=runs,
+                                 flags=LATENCY, settle=100))
     return pages
+
+
+def skipped_run_rows(column, runs, gaps, rng):
+    value_rows = []
+    row = -1
+    for rep, dfn in zip(column.rep, column.dfn):
+        if rep == 0:
+            row += 1
+        if dfn == column.max_def:
+            value_rows.append(row)
+    starts = [0]
+    for each in runs:
+        starts.append(starts[-1] + model.run_length(each))
+
+    selected = set()
+    run = 0
+    turn = 0
+    while run < len(runs):
+        length = min(starts[run + 1], len(value_rows)) - starts[run]
+        count = min(length, rng.choice([1, 1, 2, 3]))
+        first = starts[run] + rng.randrange(length - count + 1)
+        for index in range(first, first + count):
+            selected.add(value_rows[index])
+
+        # the null entry after the last one, where every row holds one entry
+        after = value_rows[first + count - 1] + 1
+        if column.entries == column.rows and after < column.rows and column.dfn[after] != column.max_def:
+            selected.add(after)
+        run += gaps[turn % len(gaps)] + 1
+        turn += 1
+    return sorted(selected)
 
 
 def workload_pages():
@@ -700,7 +745,13 @@ SEL_AFTER and NO_GAPS), and its selection waits 300 cycles after its level
 and value pages. Three further pages (drain_flat, drain_nulls and
 drain_rep) are not measured. Their selection beats each end in a selected
 stretch and come 60 cycles apart, so that partly filled beats leave by the
-drain rule and the testbench times the next slot after each of them.
+drain rule and the testbench times the next slot after each of them. Four
+more pages (wait_rle, wait_packed, wait_nulls and wait_rep) are not measured
+either. In a flat column of short RLE runs, a flat column with bit-packed
+runs, a nullable and a repeated column, their selected values lie 0 to 20
+whole value runs apart, so that the testbench can require every slot with 6
+or more skipped runs behind it to leave in a later beat than the slot
+before it.
 
 The table folder checks that a value page is indexed while it loads, as
 far as its run table reaches, without waiting for the page before it to be

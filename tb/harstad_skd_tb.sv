@@ -33,6 +33,8 @@
 //   AXI4-Lite reset with E3 off phase   axil: read response held, then irq high
 //   partial beat left by the drain rule every run while m_out_tready is high;
 //                                        latency: drain_* pages
+//   partial beat left by the wait rule  latency: wait_* pages, slots with skipped
+//                                        value runs between them
 //   value page indexed while it loads   table: header fault in run 511 raises irq while
 //                                        the page before waits on its selection
 
@@ -99,6 +101,7 @@ module harstad_skd_tb;
   localparam int FLUSH_WAIT        = 4;
   localparam int DRAIN_GAP         = 9;
   localparam int READY_SETTLE      = 4;
+  localparam int WAIT_RUNS         = 6;
 
   // ------------------------------------------------------------------------
   // Design under test
@@ -264,6 +267,7 @@ module harstad_skd_tb;
   int           drain_previous;
   int           drain_checks = 0;
   int           drain_gap_least = 1 << 30;
+  int           wait_pairs = 0;
 
   // workload windows
   int           take_first_cycle = -1;
@@ -495,6 +499,7 @@ module harstad_skd_tb;
     logic [31:0] value;
     logic null_bit;
     logic checked;
+    logic wait_judged;
     int flags;
 
     filled = 0;
@@ -522,6 +527,12 @@ module harstad_skd_tb;
 
     flags = field(out_pages, F_FLAGS);
     checked = exp_mem[exp_first[out_pages + 1] - 1][62];
+
+    // Each value run skipped between two slots costs the skip path a cycle,
+    // so with WAIT_RUNS or more between them the earlier slot has waited out
+    // the wait rule before the later one reaches the packer.
+    wait_judged = (flags & SERIAL) != 0 && (flags & SEL_AFTER) != 0
+                  && ready_low_cycle < first_beat_cycle[out_pages];
     for (int slot = 0; slot < filled; slot++) begin
       value = m_out_tdata[32 * slot +: 32];
       null_bit = m_out_tuser[slot];
@@ -536,6 +547,12 @@ module harstad_skd_tb;
           if (expected[32] != null_bit || expected[31:0] != value)
             fail($sformatf("page %0d (%s) slot %0d: got %h null %0d, expected %h null %0d", out_pages,
                            page_name(out_pages), page_slots, value, null_bit, expected[31:0], expected[32]));
+          if (wait_judged && int'(expected[48:33]) >= WAIT_RUNS) begin
+            wait_pairs++;
+            if (slot > 0)
+              fail($sformatf("page %0d (%s): slot %0d shares a beat with the slot before it across %0d skipped value runs",
+                             out_pages, page_name(out_pages), page_slots, expected[48:33]));
+          end
           exp_ptr++;
         end
       end
@@ -1743,6 +1760,8 @@ module harstad_skd_tb;
         print_latency();
         if (drain_checks == 0)
           fail("no partial beat left by the drain rule, so its check never ran");
+        if (wait_pairs == 0)
+          fail("no slot pair with skipped value runs between them, so the wait rule check never ran");
       end
       "workload": begin
         run_free(0, 0);
@@ -1756,6 +1775,7 @@ module harstad_skd_tb;
 
     $display("partial beats: %0d drains followed by a slot, least gap %0d cycles", drain_checks,
              drain_checks > 0 ? drain_gap_least : 0);
+    $display("wait rule: %0d slot pairs with %0d or more skipped value runs between them", wait_pairs, WAIT_RUNS);
     if (failures == 0)
       $display("BENCH PASS");
     $finish;
