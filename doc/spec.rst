@@ -1409,6 +1409,59 @@ smoke, stalls, latency and review runs on two altered copies of the packer
 outside the repository, one that flushes after 2 cycles and one whose drain
 ignores the operations in flight.
 
+The wait rule is checked on slots that skipped value runs keep apart. The
+case files give for each slot the number N of value runs that lie wholly
+between it and the slot before it in its page. Each of these runs is a
+range of its own, because ranges never cross a value run boundary
+(section 3.5), and the mapper and skip engine issue one range per cycle
+(section 3.9). The pipeline behind the skip engine has a fixed latency
+(section 3.6), so the later slot's take reaches the packer at least N + 1
+cycles after the earlier slot's. The earlier slot's beat is accepted at
+most 6 cycles after its take reaches the packer, 2 for compaction and the
+output register and 4 for the longest wait (section 8.1), and the later
+slot's beat no sooner than 2 cycles after its own take. The two slots can
+therefore share a beat only when N is at most 3. The testbench allows
+2 cycles of margin, one for whether the 4 cycles count from the packer's
+input queue or from its residual and one for whether the beat leaves in
+the fourth cycle or the fifth, and fails a slot with N of 6 or more that
+leaves in the same beat as the slot before it. The check is made on pages
+that are sent alone with their selection after their levels and values,
+as for the latency of section 8.1, while ``m_out_tready`` has been 1 since
+the page's first input beat. The latency run judges 119 pairs on four
+pages (``wait_rle``, ``wait_packed``, ``wait_nulls`` and ``wait_rep``) and
+fails when none is judged. On the RTL of commit 0d91a84, pairs with N up
+to 3 were seen to share a beat and none with N of 4 or more, in agreement
+with the bound.
+
+The check was run on the altered copies of the packer given below, each
+outside the repository. The pairs that failed were counted with the
+testbench's stop after five failures lifted. On the copies with a wait of
+32 cycles and without the wait rule, every other run passed, so no other
+check of the testbench sees either fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Copy of ``skd_output_packer``
+     - Latency run
+     - Pairs failed
+   * - Wait of 4 cycles, as built
+     - pass
+     - 0 of 119
+   * - Wait of 6 cycles, the margin
+     - pass
+     - 0 of 119
+   * - Wait of 7 cycles
+     - fail
+     - 10, all on ``wait_rle``
+   * - Wait of 32 cycles
+     - fail
+     - 93, on all four pages
+   * - Wait rule removed
+     - fail
+     - 106, on all four pages
+
 The latency figure is taken as section 8.1 defines it. The testbench fails
 a measurement whose selection beat is accepted before the page's levels and
 values are accepted in full or while an earlier page is open, and, in the
@@ -1449,9 +1502,10 @@ from sign-off. All runs together last under 40 seconds.
        a random start, in each cycle of a transfer between clocks, and an
        access in the first cycle after each reset ends
    * - ``+test=latency``
-     - ``select_latency`` over the pages of section 11.3, and the
+     - ``select_latency`` over the pages of section 11.3, the
        partial-beat check on pages whose selection beats end in a partly
-       filled beat, each beat 60 cycles after the last
+       filled beat, each beat 60 cycles after the last, and the wait-rule
+       check on pages whose selected values lie 0 to 20 value runs apart
    * - ``+test=workload``
      - take phase and skip phase, ``take_rate`` and ``skip_cost``, activity
        for power
