@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import os
 import random
 import sys
@@ -460,7 +461,52 @@ def latency_pages():
         tails = [row for row in range(rows) if row % 256 >= 235 or row == rows - 1]
         pages.append(column_page(name, column, rng, "mixed", "bp", "rows", rows_list=tails,
                                  flags=SERIAL | SEL_AFTER | NO_GAPS, settle=100, spacing=(0, 0, 60)))
+
+    # selected values with whole value runs skipped between them
+    gaps = [6, 7, 0, 9, 6, 12, 2, 6, 20, 8, 6, 4, 10, 6, 3, 16]
+    shapes = (("wait_rle", model.flat_column(1024, 7, rng), [1, 2, 1, 3, 1, 1, 2, 5], 0),
+              ("wait_packed", model.flat_column(2048, 13, rng), [8, 1, 16, 2, 8, 1, 24, 3], 2),
+              ("wait_nulls", model.nullable_column(2048, 10, rng, 0.3), [8, 1, 2, 16, 1, 3], 3),
+              ("wait_rep", model.repeated_column([rng.randint(1, 3) for _ in range(600)], 9, rng, 0.2),
+               [1, 3, 2, 1, 1, 4], 0))
+    for name, column, lengths, packed_every in shapes:
+        column.values = model.values_for_runs(lengths, column.defined, column.value_width, rng)
+        runs = model.runs_of_lengths(column.values, lengths, packed_every)
+        rows = skipped_run_rows(column, runs, gaps, rng)
+        pages.append(column_page(name, column, rng, "mixed", "bp", "rows", rows_list=rows, runs=runs,
+                                 flags=LATENCY, settle=100))
     return pages
+
+
+def skipped_run_rows(column, runs, gaps, rng):
+    value_rows = []
+    row = -1
+    for rep, dfn in zip(column.rep, column.dfn):
+        if rep == 0:
+            row += 1
+        if dfn == column.max_def:
+            value_rows.append(row)
+    starts = [0]
+    for each in runs:
+        starts.append(starts[-1] + model.run_length(each))
+
+    selected = set()
+    run = 0
+    turn = 0
+    while run < len(runs):
+        length = min(starts[run + 1], len(value_rows)) - starts[run]
+        count = min(length, rng.choice([1, 1, 2, 3]))
+        first = starts[run] + rng.randrange(length - count + 1)
+        for index in range(first, first + count):
+            selected.add(value_rows[index])
+
+        # the null entry after the last one, where every row holds one entry
+        after = value_rows[first + count - 1] + 1
+        if column.entries == column.rows and after < column.rows and column.dfn[after] != column.max_def:
+            selected.add(after)
+        run += gaps[turn % len(gaps)] + 1
+        turn += 1
+    return sorted(selected)
 
 
 def workload_pages():
@@ -581,6 +627,41 @@ RUNS = {
 # Files
 # ============================================================================
 
+def runs_between(page):
+    """Value runs lying wholly between each slot and the slot before it."""
+    result = page.result
+    _, runs, _ = model.decode_value_page(page.value)
+    starts = []
+    ends = []
+    position = 0
+    for run in runs:
+        starts.append(position)
+        position += model.run_length(run)
+        ends.append(position)
+
+    counts = []
+    selection = int.from_bytes(page.select, "little")
+    after_previous = None
+    value_index = 0
+    row = -1
+    for rep, dfn in zip(result.rep, result.dfn):
+        if rep == 0:
+            row += 1
+        defined = dfn == result.max_def
+        if selection >> row & 1:
+            if after_previous is None:
+                counts.append(0)
+            else:
+                first = bisect.bisect_left(starts, after_previous)
+                last = bisect.bisect_right(ends, value_index)
+                counts.append(max(0, last - first))
+            after_previous = value_index + 1 if defined else value_index
+        if defined:
+            value_index += 1
+    assert len(counts) == len(result.slots), page.name
+    return counts
+
+
 def write_hex(path, words, digits):
     with open(path, "w") as handle:
         handle.write(HEADER)
@@ -598,8 +679,8 @@ def write_run(directory, pages):
         streams["sel"] += model.stream_words(page.select)
         result = page.result
         if result.ok:
-            for value, null in result.slots:
-                expected.append(null << 32 | value)
+            for (value, null), runs in zip(result.slots, runs_between(page)):
+                expected.append(min(runs, 0xFFFF) << 33 | null << 32 | value)
             expected.append(1 << 63 | 1 << 62)
         else:
             expected.append(1 << 63 | result.may << 8 | result.must)
@@ -633,10 +714,11 @@ File       Bits    Content
 lvl.hex    257     level input beats, {tlast, tdata}
 val.hex    257     value input beats, {tlast, tdata}
 sel.hex    257     selection input beats, {tlast, tdata}
-exp.hex    64      expected slots {null at bit 32, value}, and one word per page
-                   end with bit 63 set, bit 62 set when the slots are checked,
-                   the error bits that may also be set at 14:8 and the error
-                   bits that must be set at 6:0
+exp.hex    64      expected slots {runs between at 48:33, null at bit 32,
+                   value}, and one word per page end with bit 63 set, bit 62
+                   set when the slots are checked, the error bits that may
+                   also be set at 14:8 and the error bits that must be set
+                   at 6:0
 pages.hex  512     page controls, sixteen 16-bit fields, a 16-character name
                    at bits 383:256 and five more 16-bit fields above it
 meta.hex   160     counts of pages, level, value, selection and expected words
@@ -652,13 +734,24 @@ stretches of m_out_tready while the page is the oldest open one on the
 output (0 for the run's own pattern). The flags are the constants at the
 top of model/gen_cases.py.
 
+The runs between a slot and the slot before it in its page count the value
+runs whose values all lie between the two slots' entries, so every one of
+them is skipped (0 for the first slot of a page, at most FFFF). A
+bit-packed run counts once, whatever its number of groups.
+
 The latency folder holds one measured page for each case of the
 Harstad-SKD Specification, section 11.3. Each is sent alone (flags SERIAL,
 SEL_AFTER and NO_GAPS), and its selection waits 300 cycles after its level
 and value pages. Three further pages (drain_flat, drain_nulls and
 drain_rep) are not measured. Their selection beats each end in a selected
 stretch and come 60 cycles apart, so that partly filled beats leave by the
-drain rule and the testbench times the next slot after each of them.
+drain rule and the testbench times the next slot after each of them. Four
+more pages (wait_rle, wait_packed, wait_nulls and wait_rep) are not measured
+either. In a flat column of short RLE runs, a flat column with bit-packed
+runs, a nullable and a repeated column, their selected values lie 0 to 20
+whole value runs apart, so that the testbench can require every slot with 6
+or more skipped runs behind it to leave in a later beat than the slot
+before it.
 
 The table folder checks that a value page is indexed while it loads, as
 far as its run table reaches, without waiting for the page before it to be
