@@ -1527,8 +1527,9 @@ and sign-off holds them to the bounds of section 8.2.
 11.3 Latency cases
 ------------------
 
-Every page of the latency run lies within the limits of section 2.8, and
-one selection beat of it is measured. The pages and the cycles that the
+Every page of the latency run lies within the limits of section 2.8. The
+pages given below each have one measured selection beat. The drain and wait
+pages of section 11.1 are decoded in the same run and measure none. The pages and the cycles that the
 latency run measured on the RTL of commits ca76d5c and 856e03f, which gave
 the same figures, are given below.
 

@@ -157,8 +157,11 @@ Known weaknesses, written down so that they are not lost:
   Specification, section 11.5). Two of the three survivors of the control
   draw are proved the same way, and `skd_output_packer.sv:341` is open. The
   proofs copy the top level's gate enables by hand.
-- The packer's partial-beat rule is checked at the ports only where a
-  partial beat leaves early; a slot that waits too long is not flagged.
+- The packer's wait rule is checked at the ports only between slots with
+  six or more whole value runs between them, since the bound allows two
+  cycles of margin. A packer that waits 6 cycles rather than 4 passes
+  the bench, and one that waits 7 fails it (Harstad-SKD Specification,
+  section 11.1).
 - The design is about 50% over the 50,000-cell estimate even at the
   smallest `LANES`; the segment finder's 32-chunk crossing queue alone
   costs about 16,000 cells.
