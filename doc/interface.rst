@@ -600,7 +600,7 @@ The outcome where pages meet on the output is given below.
 
    * - Case
      - Outcome
-   * - Slots of a page wait while further takes are in flight
+   * - Slots of a page wait while further operations of the page are in flight
      - a partly filled beat leaves after the oldest slot has waited 4 cycles
    * - No further operation of the page in flight
      - a partly filled beat leaves at once
