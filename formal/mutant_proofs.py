@@ -33,6 +33,12 @@ PACKAGE = os.path.join(RTL, "skd_pkg.sv")
 # A rule proof holds one unit to a rule on its outputs, given the same rule
 # on its inputs, and needs no mutant. Its broken variant changes the unit so
 # that the rule no longer holds.
+#
+# Where a mutant is hidden only by the clocking or by another unit, both
+# copies sit behind the unit's clock gate as at the top level ("unit_gate"),
+# and an output that the top level ORs with another unit's signal is
+# compared through the same OR ("masked"). A rule proof can cover several
+# units, each behind its own gate ("gated_parts").
 
 # Facts of the level decoder in idle with its read half empty, which both
 # level decoder proofs need.
@@ -242,6 +248,243 @@ PACKER_HELD_SPLIT = """\
       held_close <= head_usable & head_last & ({close});
   end
 
+"""
+
+# The packer's page_open follows the head's last flag, and with no entry at
+# the head that is the unpack array's slot_last, which the decode pipeline
+# keeps loading between slots. Both sides of that interface keep the same
+# record of the slots: the last flag of the latest slot, whether a later
+# cycle without a slot showed another flag ("strayed"), and the slots that
+# the packer has not yet credited. Both proofs start from a reset, because
+# the credit count and the queue pointers have no meaning before one, and
+# the logic reset follows the port reset a cycle later, as the reset
+# synchronizer gives it.
+SLOT_RECORD = """\
+  logic       started;
+  logic       port_reset_held;
+  logic       reset_applied;
+  logic       seen;
+  logic       last_seen;
+  logic       strayed;
+  logic [3:0] outstanding;
+
+  assign reset_applied = logic_reset | port_reset_held | ~started;
+
+  always_ff @(posedge clk) begin
+    started         <= 1'b1;
+    port_reset_held <= port_reset;
+    if (reset_applied) begin
+      seen        <= 1'b0;
+      last_seen   <= 1'b0;
+      strayed     <= 1'b0;
+      outstanding <= 4'd0;
+    end
+    else begin
+      if ({valid}) begin
+        seen      <= 1'b1;
+        last_seen <= {last};
+        strayed   <= 1'b0;
+      end
+      else if (seen && {last} != last_seen) begin
+        strayed <= 1'b1;
+      end
+      outstanding <= outstanding + 4'({valid}) - 4'({credit});
+    end
+  end
+"""
+
+# The output and skid registers load only on their gates' enables here, so
+# that a stalled beat is held as in the design.
+PACKER_GATED_ENABLES = PACKER_ENABLES + [
+    ("always_ff @(posedge out_clk) begin",
+     "always_ff @(posedge clk) if (out_load) begin"),
+    ("always_ff @(posedge skid_clk) begin",
+     "always_ff @(posedge clk) if (compaction_active & ~skid_valid) begin"),
+]
+
+# The packer's gate opens on its registered clock_enable or an arriving
+# slot. Without the gate the mutant would load the unreset slot_last in the
+# cycles after a reset. STATUS.BUSY ORs the packer's busy with the skip
+# engine's, which stands here as decode_busy.
+PACKER_OPEN = """\
+  logic gate_held;
+  logic slot_arrives;
+  logic quiet_busy;
+
+""" + SLOT_RECORD.format(valid="slot_arrives", last="slot_last", credit="gold_slot_credit") + """
+  assign slot_arrives = slot_valid & (outstanding < 4'd8);
+  assign quiet_busy   = decode_busy | seen & (strayed | ~slot_arrives & (slot_last != last_seen));
+
+  always_ff @(posedge clk) begin
+    if (port_reset || reset_applied)
+      gate_held <= 1'b0;
+    else
+      gate_held <= gold_clock_enable;
+  end
+"""
+
+PACKER_OPEN_TEXT = """\
+    else if (take) begin
+      page_open <= ~head_last;
+    end
+"""
+
+# The skip engine, funnel shifter and unpack array, connected and gated as
+# at the top level.
+DECODE_CHAIN = """\
+module skd_decode_chain{suffix}
+  import skd_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        port_reset,
+  input  logic                        logic_reset,
+  input  logic                        dec_ready,
+  input  logic                        dec_done,
+  input  logic                        dec_error,
+  input  logic [5:0]                  dec_width,
+  input  logic [12:0]                 dec_committed,
+  output logic                        page_free,
+  output logic                        desc_rd_req,
+  output logic [7:0]                  desc_rd_addr,
+  input  logic [RUN_WORD_BITS-1:0]    desc_rd_data,
+  output logic                        line_rd_req,
+  output logic [7:0]                  line_rd_addr,
+  input  logic [VALUE_LINE_BITS-1:0]  line_rd_data,
+  output logic                        run_valid,
+  input  logic                        run_ready,
+  output logic [COUNT_BITS-1:0]       run_count,
+  output logic                        run_end,
+  output logic                        run_error,
+  input  logic                        op_valid,
+  output logic                        op_ready,
+  input  logic                        op_take,
+  input  logic [COUNT_BITS-1:0]       op_values,
+  input  logic [LANE_BITS-1:0]        op_slots,
+  input  logic [LANES-1:0]            op_null,
+  input  logic                        op_run_end,
+  input  logic                        op_last,
+  input  logic                        op_error,
+  input  logic                        slot_credit,
+  output logic                        slot_valid,
+  output logic [LANE_BITS-1:0]        slot_count,
+  output logic [VALUE_BITS*LANES-1:0] slot_data,
+  output logic [LANES-1:0]            slot_null,
+  output logic                        slot_last,
+  output logic                        slot_error,
+  output logic                        skip_busy
+);
+
+  logic                        skip_clock_enable;
+  logic                        funnel_clock_enable;
+  logic                        unpack_clock_enable;
+  logic                        take_valid;
+  logic                        take_read;
+  logic                        take_emit;
+  logic [8:0]                  take_offset;
+  logic [5:0]                  take_width;
+  logic [LANE_BITS-1:0]        take_count;
+  logic [LANES-1:0]            take_null;
+  logic                        take_rle;
+  logic                        take_last;
+  logic                        take_error;
+  logic                        aligned_valid;
+  logic [VALUE_BITS*LANES-1:0] aligned_data;
+  logic [5:0]                  aligned_width;
+  logic [LANE_BITS-1:0]        aligned_count;
+  logic [LANES-1:0]            aligned_null;
+  logic                        aligned_rle;
+  logic                        aligned_last;
+  logic                        aligned_error;
+
+  skd_skip_engine_gated{suffix} u_skip_engine (
+    .clk(clk), .gate_open(skip_clock_enable | logic_reset),
+    .port_reset(port_reset), .logic_reset(logic_reset),
+    .dec_ready(dec_ready), .dec_done(dec_done), .dec_error(dec_error), .dec_width(dec_width),
+    .dec_committed(dec_committed), .page_free(page_free),
+    .desc_rd_req(desc_rd_req), .desc_rd_addr(desc_rd_addr), .desc_rd_data(desc_rd_data),
+    .line_rd_req(line_rd_req), .line_rd_addr(line_rd_addr),
+    .run_valid(run_valid), .run_ready(run_ready), .run_count(run_count), .run_end(run_end),
+    .run_error(run_error),
+    .op_valid(op_valid), .op_ready(op_ready), .op_take(op_take), .op_values(op_values),
+    .op_slots(op_slots), .op_null(op_null), .op_run_end(op_run_end), .op_last(op_last),
+    .op_error(op_error), .slot_credit(slot_credit),
+    .take_valid(take_valid), .take_read(take_read), .take_emit(take_emit), .take_offset(take_offset),
+    .take_width(take_width), .take_count(take_count), .take_null(take_null), .take_rle(take_rle),
+    .take_last(take_last), .take_error(take_error),
+    .idle(), .busy(skip_busy), .clock_enable(skip_clock_enable)
+  );
+
+  skd_funnel_shifter_gated u_funnel_shifter (
+    .clk(clk), .gate_open(funnel_clock_enable | unpack_clock_enable | logic_reset),
+    .port_reset(port_reset), .logic_reset(logic_reset),
+    .take_valid(take_valid), .take_read(take_read), .take_emit(take_emit), .take_offset(take_offset),
+    .take_width(take_width), .take_count(take_count), .take_null(take_null), .take_rle(take_rle),
+    .take_last(take_last), .take_error(take_error), .line_data(line_rd_data),
+    .aligned_valid(aligned_valid), .aligned_data(aligned_data), .aligned_width(aligned_width),
+    .aligned_count(aligned_count), .aligned_null(aligned_null), .aligned_rle(aligned_rle),
+    .aligned_last(aligned_last), .aligned_error(aligned_error),
+    .clock_enable(funnel_clock_enable)
+  );
+
+  skd_unpack_array_gated u_unpack_array (
+    .clk(clk), .gate_open(funnel_clock_enable | unpack_clock_enable | logic_reset),
+    .port_reset(port_reset), .logic_reset(logic_reset),
+    .aligned_valid(aligned_valid), .aligned_data(aligned_data), .aligned_width(aligned_width),
+    .aligned_count(aligned_count), .aligned_null(aligned_null), .aligned_rle(aligned_rle),
+    .aligned_last(aligned_last), .aligned_error(aligned_error),
+    .slot_valid(slot_valid), .slot_count(slot_count), .slot_data(slot_data), .slot_null(slot_null),
+    .slot_last(slot_last), .slot_error(slot_error),
+    .clock_enable(unpack_clock_enable)
+  );
+
+endmodule
+"""
+
+# The last flag at each stage from the operation stage (bit 0) to the slot
+# (bit 7), and the stages that hold an emitted take.
+DECODE_CHAIN_RECORD = """\
+  logic       dec_hold;
+  logic       dec_ready_held;
+  logic       credit_given;
+  logic [7:0] stage_last;
+  logic [7:0] stage_valid;
+  logic [7:0] upstream;
+  logic       carried;
+  logic       carried_last;
+  logic       settled;
+
+""" + SLOT_RECORD.format(valid="gold_slot_valid", last="gold_slot_last", credit="credit_given") + """
+  assign dec_ready_held = dec_ready | dec_hold;
+  assign credit_given   = slot_credit & (outstanding != 4'd0 | gold_slot_valid);
+
+  always_ff @(posedge clk) begin
+    dec_hold <= dec_ready_held & ~gold_page_free & ~reset_applied;
+  end
+
+  assign stage_last  = {gold_slot_last, u_gold.u_unpack_array.lane_last, u_gold.u_funnel_shifter.aligned_last,
+                        u_gold.u_funnel_shifter.stage1_last, u_gold.u_skip_engine.pipe_last,
+                        u_gold.u_skip_engine.s0_last};
+  assign stage_valid = {gold_slot_valid, u_gold.u_unpack_array.lane_valid, u_gold.u_funnel_shifter.aligned_valid,
+                        u_gold.u_funnel_shifter.stage1_valid,
+                        u_gold.u_skip_engine.pipe_valid & u_gold.u_skip_engine.pipe_emit, 1'b0};
+
+  // Every stage behind the newest take carries that take's flag, or the
+  // latest slot's flag when no take is on its way.
+  always_comb begin
+    carried      = 1'b0;
+    carried_last = last_seen;
+    for (int i = 7; i >= 1; i--) begin
+      if (stage_valid[i]) begin
+        carried      = 1'b1;
+        carried_last = stage_last[i];
+      end
+    end
+    upstream[0] = 1'b1;
+    for (int i = 1; i < 8; i++)
+      upstream[i] = upstream[i-1] & ~stage_valid[i];
+  end
+
+  assign settled = !seen && !carried || (stage_last & upstream) == (upstream & {8{carried_last}});
 """
 
 PROOFS = [
@@ -512,6 +755,141 @@ PROOFS = [
       assert (gold_slot_count == '0);
 """,
     },
+    # The mutant loads page_open in every open cycle of the packer's gate,
+    # so with no entry at the head it follows slot_last between slots. A
+    # slot_last other than the latest slot's comes only from an operation
+    # that the skip engine loaded after that slot's, and the skip engine
+    # stays busy until the page end behind it reaches the packer, so
+    # STATUS.BUSY, which ORs both units' busy, does not change. The rule
+    # proofs below carry this from its sources. The packer proof also holds
+    # the packer to crediting only a slot that it holds, which the decode
+    # chain's proof takes as given, while the packer takes from that proof
+    # that no slot arrives while eight are uncredited. Each of the two uses
+    # the other's rule only from earlier cycles.
+    {
+        "name": "packer_page_open",
+        "mutant": "rtl/skd_output_packer.sv:341, page_open loaded in every clocked cycle",
+        "module": "skd_output_packer",
+        "wrapper": CLOCK_GATE_STUB,
+        "enables": PACKER_GATED_ENABLES,
+        "old": PACKER_OPEN_TEXT,
+        "new": PACKER_OPEN_TEXT.replace("else if (take) begin", "else begin"),
+        "broken": PACKER_OPEN_TEXT.replace("else if (take) begin", "else begin").replace(
+            "<= ~head_last;", "<= ~head_last | page_open;"),
+        "extra": PACKER_OPEN,
+        "unit_gate": "gate_held | slot_arrives | reset_applied",
+        "inputs": ["decode_busy"],
+        "drive": {"slot_valid": "slot_arrives", "logic_reset": "reset_applied"},
+        "masked": {"busy": "quiet_busy"},
+        "loose": ["page_open"],
+        "invariant": """\
+    if (started) begin
+      assert (u_gold.queue_fill <= 4'd8 && outstanding == u_gold.queue_fill);
+      assert (u_gold.queue_filled == (u_gold.queue_fill != 4'd0));
+      assert (u_gold.read_select != 8'd0 && (u_gold.read_select & (u_gold.read_select - 8'd1)) == 8'd0);
+      assert (u_gold.write_select == 8'(({u_gold.read_select, u_gold.read_select} << u_gold.queue_fill[2:0]) >> 8));
+      if (u_gold.queue_filled)
+        assert (u_gold.queue_head_last == |(u_gold.read_select & u_gold.queue_last));
+      for (int e = 0; e < 8; e++)
+        if (u_gold.queue_filled && u_gold.write_select[(e + 1) % 8])
+          assert (u_gold.queue_last[e] == last_seen);
+      if (!seen) begin
+        assert (!gate_held && !u_gold.queue_filled && u_gold.held_fill == 3'd0 && !u_gold.held_close);
+        assert (!u_gold.out_valid && !u_gold.skid_valid && !u_gold.page_done && u_gold.slots_sent == 4'd0);
+        assert (!u_gold.page_open && !u_mutant.page_open);
+      end
+      else if (!u_gold.queue_filled) begin
+        assert (u_gold.page_open == !last_seen);
+        if (!strayed)
+          assert (u_mutant.page_open == !last_seen);
+      end
+      if (gold_slot_credit)
+        assert (outstanding != 4'd0 || slot_arrives);
+    end
+""",
+    },
+    {
+        "name": "page_open_reset",
+        "mutant": "rule for packer_page_open, the logic reset follows the port reset",
+        "module": "skd_reset_sync",
+        "kind": "rule",
+        "old": "    logic_reset_reg <= ~sync_stage2_reg;\n",
+        "broken": "    logic_reset_reg <= ~sync_stage1_reg;\n",
+        "extra": """\
+  logic port_reset_held;
+
+  always_ff @(posedge clk) begin
+    port_reset_held <= gold_port_reset;
+  end
+""",
+        "invariant": """\
+    if (port_reset_held)
+      assert (gold_logic_reset);
+""",
+    },
+    {
+        "name": "page_open_indexer",
+        "mutant": "rule for packer_page_open, dec_ready falls only after page_free",
+        "module": "skd_value_indexer",
+        "kind": "rule",
+        "old": "      if (page_free) begin\n",
+        "broken": "      if (page_free || desc_rd_req) begin\n",
+        "extra": """\
+  logic dec_hold;
+
+  always_ff @(posedge clk) begin
+    dec_hold <= gold_dec_ready & ~page_free & ~logic_reset;
+  end
+""",
+        "invariant": """\
+    if (dec_hold)
+      assert (gold_dec_ready);
+""",
+    },
+    # A decoded page holds dec_ready until its page end frees the half, and
+    # the flight register covers the page end from there to the slot.
+    {
+        "name": "page_open_decode",
+        "mutant": "rule for packer_page_open, another last flag between slots only while the skip engine is busy",
+        "module": "skd_decode_chain",
+        "kind": "rule",
+        "parts": ["skd_skip_engine", "skd_funnel_shifter", "skd_unpack_array"],
+        "gated_parts": True,
+        "wrapper": DECODE_CHAIN,
+        "mutate": "skd_skip_engine",
+        "old": "    pipe_last[0]   <= s0_last;\n",
+        "broken": "    pipe_last[0]   <= s0_last & issue_entry;\n",
+        "extra": DECODE_CHAIN_RECORD,
+        "drive": {"dec_ready": "dec_ready_held", "slot_credit": "credit_given", "logic_reset": "reset_applied"},
+        "invariant": """\
+    if (started) begin
+      assert (u_gold.u_skip_engine.pipe_valid == u_gold.u_skip_engine.flight[2:0]);
+      assert ((u_gold.u_skip_engine.pipe_emit & ~u_gold.u_skip_engine.pipe_valid) == 3'd0);
+      if (u_gold.u_funnel_shifter.stage1_valid)
+        assert (u_gold.u_skip_engine.flight[3]);
+      if (u_gold.u_funnel_shifter.aligned_valid)
+        assert (u_gold.u_skip_engine.flight[4]);
+      if (u_gold.u_unpack_array.lane_valid)
+        assert (u_gold.u_skip_engine.flight[5]);
+      if (gold_slot_valid)
+        assert (u_gold.u_skip_engine.flight[6]);
+      if (gold_page_free)
+        assert (u_gold.u_skip_engine.s0_last && u_gold.u_skip_engine.pipe_emit[0] && u_gold.u_skip_engine.pipe_last[0]);
+      assert (dec_hold || settled);
+      if (strayed)
+        assert (seen && (dec_hold || carried));
+      assert (outstanding <= 4'd8);
+      assert (6'(u_gold.u_skip_engine.credit) + 6'(u_gold.u_skip_engine.pipe_emit[0]) + 6'(u_gold.u_skip_engine.pipe_emit[1])
+              + 6'(u_gold.u_skip_engine.pipe_emit[2]) + 6'(u_gold.u_funnel_shifter.stage1_valid)
+              + 6'(u_gold.u_funnel_shifter.aligned_valid) + 6'(u_gold.u_unpack_array.lane_valid)
+              + 6'(gold_slot_valid) + 6'(outstanding) == 6'd8);
+      if (gold_slot_valid)
+        assert (outstanding < 4'd8);
+      if (seen && (strayed || !gold_slot_valid && gold_slot_last != last_seen))
+        assert (gold_skip_busy);
+    end
+""",
+    },
 ]
 
 # ---------------------------------------------------------------- helpers
@@ -524,6 +902,8 @@ def parts_of(proof):
 def sources_of(proof, folder):
     if "enables" in proof:
         paths = [os.path.join(folder, "gold.sv")]
+    elif proof.get("gated_parts"):
+        paths = [os.path.join(folder, part + "_gated.sv") for part in parts_of(proof)]
     else:
         paths = [os.path.join(RTL, part + ".sv") for part in parts_of(proof)]
     if "wrapper" in proof:
@@ -565,9 +945,12 @@ def registers_of(module):
 def write_miter(proof, module, folder, broken):
     name = proof["module"]
     ports = ports_of(module)
+    if "unit_gate" in proof:
+        ports = [port for port in ports if port[2] != "gate_open"]
     lines = ["module %s_miter" % name, "  import skd_pkg::*;", "("]
     inputs = ["  input  logic [%d:0] %s" % (width - 1, port) for direction, width, port in ports
               if direction == "input"]
+    inputs += ["  input  logic %s" % port for port in proof.get("inputs", [])]
     lines.append(",\n".join(inputs))
     lines.append(");")
     lines.append("")
@@ -578,29 +961,38 @@ def write_miter(proof, module, folder, broken):
 
     # copies and gate enable
     drive = proof.get("drive", {})
-    if proof.get("kind") == "gate":
+    if proof.get("kind") == "gate" or "unit_gate" in proof:
         lines.append("  logic gate_open;")
+    if "extra" in proof:
         lines.append("")
         lines.append(proof["extra"].rstrip("\n"))
+    if proof.get("kind") == "gate":
         lines.append("")
         lines.append("  assign gate_open = %s;" % (proof["broken"] if broken else proof["gate"]))
         copies = (("u_gold", name + "_gated", "gold_"), ("u_mutant", name, "mutant_"))
     elif proof.get("kind") == "rule":
         copies = (("u_gold", name + "_mutant" if broken else name, "gold_"),)
     else:
+        if "unit_gate" in proof:
+            lines.append("")
+            lines.append("  assign gate_open = %s;" % proof["unit_gate"])
         copies = (("u_gold", name, "gold_"), ("u_mutant", name + "_mutant", "mutant_"))
     for instance, module_name, prefix in copies:
         connections = ["    .%s(%s)" % (port, drive.get(port, port) if direction == "input" else prefix + port)
                        for direction, width, port in ports]
-        if module_name.endswith("_gated"):
+        if module_name.endswith("_gated") or "unit_gate" in proof:
             connections.insert(0, "    .gate_open(gate_open)")
         lines.append("")
         lines.append("  %s %s (\n%s\n  );" % (module_name, instance, ",\n".join(connections)))
     lines.append("")
     lines.append("  always_comb begin")
+    masked = proof.get("masked", {})
     for direction, width, port in ports:
         if direction == "output" and proof.get("kind") != "rule":
-            lines.append("    assert (gold_%s == mutant_%s);" % (port, port))
+            if port in masked:
+                lines.append("    assert ((gold_%s | %s) == (mutant_%s | %s));" % (port, masked[port], port, masked[port]))
+            else:
+                lines.append("    assert (gold_%s == mutant_%s);" % (port, port))
     lines.append("")
     for register, memory in registers_of(module):
         if proof.get("kind") == "rule" or register in proof["loose"]:
@@ -621,13 +1013,21 @@ def write_miter(proof, module, folder, broken):
 
 def gated_text(name, text):
     header = "module " + name + "\n"
-    clock = re.search(r"\n(\s*)input\s+logic\s+clk,\n", text)
-    blocks = text.count("always_ff @(posedge clk) begin")
-    if text.count(header) != 1 or clock is None or blocks != len(re.findall(r"\balways", text)) - text.count("always_comb"):
+    if text.count(header) != 1:
         raise SystemExit("%s does not have the form that the gated copy needs" % name)
-    text = text.replace(header, "module " + name + "_gated\n")
+    return with_gate(name, text).replace(header, "module " + name + "_gated\n")
+
+
+def with_gate(name, text):
+    clock = re.search(r"\n(\s*)input\s+logic\s+clk,\n", text)
+    clocks = set(re.findall(r"\balways(?:_ff)?\s*@\(posedge (\w+)\)", text))
+    if clock is None or clocks != {"clk"} or "always_latch" in text or re.search(r"\balways\s+begin", text):
+        raise SystemExit("%s does not have the form that the gated copy needs" % name)
     text = text.replace(clock.group(0), "\n%sinput  logic gate_open,%s" % (clock.group(1), clock.group(0)), 1)
-    return text.replace("always_ff @(posedge clk) begin", "always_ff @(posedge clk) if (gate_open) begin")
+    text, count = re.subn(r"\b(always(?:_ff)?) @\(posedge clk\) ", r"\1 @(posedge clk) if (gate_open) ", text)
+    if count != len(re.findall(r"\balways(?:_ff)?\s*@", text)):
+        raise SystemExit("%s has a clocked block that the gate does not reach" % name)
+    return text
 
 
 def write_gated(proof, folder):
@@ -651,8 +1051,18 @@ def enabled_text(proof, path):
 
 def write_gold(proof, folder):
     path = os.path.join(RTL, proof["module"] + ".sv")
+    text = enabled_text(proof, path)
+    if "unit_gate" in proof:
+        text = with_gate(proof["module"], text)
     with open(os.path.join(folder, "gold.sv"), "w") as handle:
-        handle.write(enabled_text(proof, path))
+        handle.write(text)
+
+
+def write_gated_parts(proof, folder):
+    for part in parts_of(proof):
+        text = gated_text(part, open(os.path.join(RTL, part + ".sv")).read())
+        with open(os.path.join(folder, part + "_gated.sv"), "w") as handle:
+            handle.write(text)
 
 
 def write_mutant(proof, folder, broken):
@@ -663,17 +1073,36 @@ def write_mutant(proof, folder, broken):
         with open(os.path.join(folder, "mutant.sv"), "w") as handle:
             handle.write("// no mutant\n")
         return
+    if "mutate" in proof:
+        write_mutated_part(proof, folder, broken)
+        return
     path = os.path.join(RTL, proof["module"] + ".sv")
     text = enabled_text(proof, path)
     if text.count(proof["old"]) != 1:
         raise SystemExit("%s: the mutated text does not occur exactly once in %s" % (proof["name"], path))
     text = text.replace(proof["old"], proof["broken"] if broken else proof["new"])
-    header = "module " + proof["module"]
-    if text.count(header + "\n") != 1:
+    if "unit_gate" in proof:
+        text = with_gate(proof["module"], text)
+    text, count = re.subn(r"^module %s\b" % proof["module"], "module %s_mutant" % proof["module"], text, flags=re.M)
+    if count != 1:
         raise SystemExit("%s: module header not found in %s" % (proof["name"], path))
-    text = text.replace(header + "\n", header + "_mutant\n")
     with open(os.path.join(folder, "mutant.sv"), "w") as handle:
         handle.write(text)
+
+
+# A rule proof on gated parts changes one part, given by "mutate", and its
+# wrapper instantiates that part with the wrapper's own suffix.
+def write_mutated_part(proof, folder, broken):
+    part = proof["mutate"]
+    path = os.path.join(RTL, part + ".sv")
+    text = open(path).read()
+    if text.count(proof["old"]) != 1:
+        raise SystemExit("%s: the mutated text does not occur exactly once in %s" % (proof["name"], path))
+    text = gated_text(part, text.replace(proof["old"], proof["broken"] if broken else proof["new"]))
+    text = text.replace("module %s_gated\n" % part, "module %s_gated_mutant\n" % part)
+    wrapper = proof["wrapper"].format(suffix="_mutant", gate_port="", gate_connection="")
+    with open(os.path.join(folder, "mutant.sv"), "w") as handle:
+        handle.write(text + "\n" + wrapper)
 
 
 def write_sby(proof, folder):
@@ -728,6 +1157,8 @@ def main():
                 handle.write(proof["wrapper"].format(suffix="", gate_port="", gate_connection=""))
         if "enables" in proof:
             write_gold(proof, folder)
+        if proof.get("gated_parts"):
+            write_gated_parts(proof, folder)
         module = yosys_json(proof["module"], sources_of(proof, folder), os.path.join(folder, "module.json"))
         write_mutant(proof, folder, arguments.broken)
         write_miter(proof, module, folder, arguments.broken)
