@@ -1661,27 +1661,36 @@ against a bar of 26. With the table run of section 11.2 added (commit
 cbf0f77) it catches 26 of 30 and meets the bar. The control draw catches 17
 of 20 against a bar of 14 on both commits.
 
-Six mutants that survived on commit 856e03f, and the packer mutant drawn
-later, are proved equivalent by ``make proof-mutants``. Each proof builds a
-miter of the module as written and the mutated module with free inputs,
-both starting from zeros, and proves every output and register equal by
-k-induction (SBY, smtbmc with Yices, depth 2). A register that the mutation
-may change while it is unused is compared only where it is read, and a few
-facts of the reachable states are proved with it. A clock gate held open is
-proved on a copy of its unit whose registers load only in the cycles in
-which the gate's enable, formed as at the top level, is high, against the
-unit clocked in every cycle. The packer's own clock gates are replaced by
-clock enables in both copies of its proof, which is what an integrated
-clock gate gives its registers. The widest sum in these modules has 17
-bits, so Yices is used.
+Six mutants that survived on commit 856e03f, and the two packer mutants
+drawn later, are proved equivalent by ``make proof-mutants``. Each proof
+builds a miter of the module as written and the mutated module with free
+inputs, both starting from zeros, and proves every output and register
+equal by k-induction (SBY, smtbmc with Yices, depth 2). A register that the
+mutation may change while it is unused is compared only where it is read,
+and a few facts of the reachable states are proved with it. A clock gate
+held open is proved on a copy of its unit whose registers load only in the
+cycles in which the gate's enable, formed as at the top level, is high,
+against the unit clocked in every cycle. The packer's own clock gates are
+replaced by clock enables in both copies of its proofs, which is what an
+integrated clock gate gives its registers. The proof of ``page_open`` also
+places both copies behind the packer's own gate as in the top level, and a
+rule proof that covers several units gates each as the top level does. The
+proofs of ``page_open`` start from a reset instead of zeros, because the
+credit count and the queue pointers have no meaning before one. The widest
+sum in these proofs has 19 bits, so Yices is used.
 
 ``make proof-mutants-broken`` replaces each mutation by one that changes
 the function, or drops one term of the gate enable, and each of those
-proofs must not pass. The broken proofs of the mapper gate and of the
-packer end in a counterexample, and the other five stop at the induction
-step. The broken variant of each rule proof gives the page end a slot in
-its unit. The funnel shifter's ends in a counterexample and the other three
-stop at the induction step.
+proofs must not pass. The broken proofs of the mapper gate and of
+``held_close`` end in a counterexample, and the other six stop at the
+induction step. The broken variant of ``page_open`` never clears the
+register. The broken variant of each ``page_end`` rule proof gives the page
+end a slot in its unit. The funnel shifter's ends in a counterexample and
+the other three stop at the induction step. The broken ``page_open`` rule
+proofs take the logic reset from the synchronizer's first stage, free the
+decoded half on a descriptor read, and load a clear last flag into the take
+pipeline in a cycle without an entry, and all three stop at the induction
+step.
 
 Sign-off reads no proof of the project. Its own proofs of five of the six
 ran out of time on the whole design, so it counts them as survivors. On
@@ -1738,10 +1747,43 @@ own clock gate does not change this, because the unit loads the count and
 the last flag together. Note that the closing beat that ``held_close``
 sends on its own is never used in this design.
 
+The survivor ``skd_output_packer.sv:341`` loads ``page_open`` in every
+cycle in which the packer's clock gate is open, and not only when the head
+entry is taken. With no entry at the head, the head's last flag is the
+unpack array's ``slot_last``. The skip engine, funnel shifter and unpack
+array load their last flags in every clocked cycle, between takes as well,
+and a cycle without a take carries the flag of the operation in the skip
+engine's operation stage. When a page end waits there behind a take, for
+example while a descriptor fetch is in flight, the cycle after that take's
+slot shows a set flag without a slot, and the mutant clears ``page_open``
+while the page is still open. A flag other than that of the latest slot
+therefore comes from an operation that the skip engine loaded after that
+slot. From then on the skip engine is busy until the next slot arrives,
+because ``dec_ready`` stays high until the page end frees the decoded half
+and the flight register covers the page end on its way to the packer. That
+slot keeps the packer busy until its take, which loads ``page_open`` alike
+in both. ``page_open`` reaches the ports only through STATUS.BUSY, which
+ORs the packer's busy with the skip engine's, so no port differs. After a
+reset the packer's gate stays closed until the first slot, which keeps the
+unreset flag out of the register.
+
+The proof ``packer_page_open`` compares the packer's busy ORed with the
+skip engine's busy. It takes three rules on the packer's inputs. A flag
+other than the latest slot's appears only while the skip engine is busy,
+which stays so until the next slot. No slot arrives while eight slots are
+not yet credited. The logic reset follows the port reset by one cycle.
+Three rule proofs carry them from their sources, ``page_open_decode`` on the
+skip engine, funnel shifter and unpack array, ``page_open_indexer`` on the
+value run indexer's ``dec_ready``, and ``page_open_reset`` on the reset
+synchronizer. ``page_open_decode`` in turn takes as given that the packer
+credits only a slot that it holds, which ``packer_page_open`` proves. Each
+of the two uses the other's rule only from earlier cycles.
+
 The survivors of the check on commits 856e03f and 912ec7b and their outcome
 are given below, with the process time of each proof on commit abf5d39,
-where the six proofs were run side by side, and of the packer's proofs on
-commit 48922cf.
+where the six proofs were run side by side, of the proofs of
+``held_close`` on commit 48922cf, and of those of ``page_open`` on commit
+18dca28.
 
 .. list-table::
    :header-rows: 1
@@ -1792,10 +1834,10 @@ commit 48922cf.
        finished on commits 912ec7b and cbf0f77
    * - ``skd_output_packer.sv:341`` (control)
      - ``page_open`` follows the head's last flag in every clocked cycle
-     - open, no proof: ``page_open`` reaches the ports only through
-       STATUS.BUSY, ORed with the packer's own activity. As far as reading
-       the RTL shows, the head's last flag changes without a take only
-       while an entry waits, when the packer is busy
+     - proved equivalent (``packer_page_open``, 67 s, with the three
+       ``page_open`` rule proofs, under 1 s each). Between slots the head's
+       last flag differs from the latest slot's only while the skip engine
+       is busy, and STATUS.BUSY ORs both units
    * - ``skd_output_packer.sv:310`` (control)
      - the condition of the reset of ``held_close`` is inverted, so it is
        cleared in every cycle outside a reset

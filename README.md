@@ -154,9 +154,9 @@ Known weaknesses, written down so that they are not lost:
   since the table run was added (commit cbf0f77), and r14 counted 25. The
   four survivors are proved equivalent by the project's own proofs
   (`make proof-mutants`), which sign-off does not read (Harstad-SKD
-  Specification, section 11.5). Two of the three survivors of the control
-  draw are proved the same way, and `skd_output_packer.sv:341` is open. The
-  proofs copy the top level's gate enables by hand.
+  Specification, section 11.5). The three survivors of the control draw
+  are proved the same way. The proofs copy the top level's gate enables by
+  hand.
 - The packer's partial-beat rule is checked at the ports only where a
   partial beat leaves early; a slot that waits too long is not flagged.
 - The design is about 50% over the 50,000-cell estimate even at the
