@@ -154,9 +154,10 @@ Known weaknesses, written down so that they are not lost:
   since the table run was added (commit cbf0f77), and r14 counted 25. The
   four survivors are proved equivalent by the project's own proofs
   (`make proof-mutants`), which sign-off does not read (Harstad-SKD
-  Specification, section 11.5). Two of the three survivors of the control
-  draw are proved the same way, and `skd_output_packer.sv:341` is open. The
-  proofs copy the top level's gate enables by hand.
+  Specification, section 11.5). The three survivors of the control draw
+  are proved the same way. The proofs copy the top level's gate enables by
+  hand, and the broken variants of the four newest proofs fail at the
+  induction step rather than with a trace.
 - The packer's wait rule is checked at the ports only between slots with
   six or more whole value runs between them, since the bound allows two
   cycles of margin. A packer that waits 6 cycles rather than 4 passes
