@@ -95,21 +95,30 @@ proc stronger_cell {master} {
   return $best
 }
 
-# A driver with no larger cell keeps its size, and its net's one load, a
-# buffer, moves halfway towards it and up one drive strength for the
-# longer wire it then drives. In r19 place10227/A read 321.1 ps at the end
-# of 120 um of wire from an AO21x2, the strongest AO21 cell.
+# A driver with no larger cell keeps its size, and the buffer whose input
+# is over the limit moves halfway towards it and up one drive strength for
+# the longer wire it then drives. Where the driver's own pin is over, the
+# net's one load is taken if it is a buffer. In r19 place10227/A read
+# 321.1 ps at the end of 120 um of wire from an AO21x2, the strongest AO21
+# cell, and in r22 place15654/A on B read 323.8 ps at sign-off, 95 um from
+# a BUFx24 that drives 20 loads of the reset tree.
 set moved {}
 
-proc move_load_buffer {net driver} {
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $loads] != 1} {
+proc move_load_buffer {net driver pin_name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+    set load $pin
+  } else {
+    set load [get_pins -quiet -of_objects $net -filter "direction == input"]
+  }
+  if {[llength $load] != 1} {
     return
   }
-  set cell [get_cells -of_objects $loads]
+  set cell [get_cells -of_objects $load]
   set inst [[ord::get_db_block] findInst [get_full_name $cell]]
   if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]
-      || [$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} {
+      || [$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]
+      || [$inst getName] in $::moved} {
     return
   }
   lassign [$driver getLocation] driver_x driver_y
@@ -153,7 +162,7 @@ foreach line [split $slew_report "\n"] {
   }
   set stronger [stronger_cell [get_property $inst ref_name]]
   if {$stronger eq ""} {
-    move_load_buffer $net [[ord::get_db_block] findInst $inst_name]
+    move_load_buffer $net [[ord::get_db_block] findInst $inst_name] $pin_name
     continue
   }
   dict set resized $inst_name [get_name $stronger]
