@@ -309,3 +309,23 @@ the stages that produce them run.
      - 0 router, drc pass
      - 11,339
      - r21_release_attempt
+   * - r22 A
+     - 570d6f0
+     - release run, GDS and full sign-off, SIGNOFF OPEN
+     - -21.2
+     - -77
+     - +10.0 (func, FF)
+     - 0
+     - 0 router, drc pass
+     - 11,504
+     - r22_release_run
+   * - r22 B
+     - 570d6f0
+     - release run, GDS and full sign-off, SIGNOFF FAIL (one slew pin)
+     - -29.6
+     - -176
+     - +7.7 (func and shift, FF)
+     - 0
+     - 0 router, drc pass
+     - 11,322
+     - r22_release_run
