@@ -209,7 +209,7 @@ KLayout and Python 3 with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make check-faults`, `make check-faults-final` | plant faults and show the floorplan, constraint, clock and view scripts catching each |
 | `make bump-sites` | the supply feed points at the bump sites, written beside the sign-off configuration |
 | `make xprop`, `make scan-sim`, `make vt-mix` | four-state reset simulation, a shift through all eight chains, SLVT share (`make project-checks` runs the three) |
-| `make proof-mutants` | equivalence proofs of the surviving mutants (about 35 minutes), and `make proof-mutants-broken` showing each proof fail on a changed variant |
+| `make proof-mutants` | equivalence proofs of the surviving mutants (about 20 minutes), and `make proof-mutants-broken` showing each proof fail on a changed variant |
 | `make image`, `make image-final` | the layout picture of the placed and of the routed design, cells coloured by unit |
 
 `.ci/run` calls `make ci`. Results go to `build/`.
