@@ -119,7 +119,7 @@ supply differs from them must have the block's drop analysed again.
 On the revision A outline this gives 15 bumps for each rail. The feed
 points are generated from the floorplan's straps by ``make bump-sites``.
 
-The drop that sign-off measured with these feed points in run r22 is given
+The drop that sign-off measured with these feed points in run r23 is given
 below, for each revision and rail.
 
 .. list-table::
@@ -130,7 +130,7 @@ below, for each revision and rail.
      - Revision A
      - Revision B
    * - Worst of VDD and VSS
-     - 2.78% (19.5 mV), within 3%
+     - 2.71% (19.0 mV), within 3%
      - 2.64% (18.5 mV), within 3%, with the core's M5 straps at half of
        A's pitch
 
@@ -254,8 +254,8 @@ run-table read bits and 118 buffers left without a load).
 
 Revision A is taken by the current stepping and revision B by the next.
 Revision B gives up a full-height strip on the east side to the
-hash-aggregation block. For the RTL frozen at 0d91a84 (run r22) its die is
-151.740 x 277.290 um with its origin at revision A's (173.286 x 277.290
+hash-aggregation block. For the RTL frozen at 0d91a84 (run r23, release 1.0) its die is
+151.686 x 277.290 um with its origin at revision A's (173.232 x 277.290
 um), at 55% starting utilization. Both outlines follow the synthesized
 cell area, which has differed by up to 28 um2 between runs of the same
 RTL, so the released views, not this text, give the outline. It uses revision A's scan-inserted

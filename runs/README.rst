@@ -329,3 +329,23 @@ the stages that produce them run.
      - 0 router, drc pass
      - 11,322
      - r22_release_run
+   * - r23 A
+     - 1444e2d, pending of 4522709
+     - release run, GDS and full sign-off, SIGNOFF OPEN (goals)
+     - +5.2
+     - 0
+     - +9.0 (func and shift, FF)
+     - 0
+     - 0 router, drc pass
+     - 11,497
+     - r23_release_run
+   * - r23 B
+     - 1444e2d
+     - release run, GDS and full sign-off, SIGNOFF OPEN
+     - -7.7
+     - -9
+     - +5.1 (func and shift, FF)
+     - 0
+     - 0 router, drc pass
+     - 11,351
+     - r23_release_run

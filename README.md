@@ -11,49 +11,54 @@ macros.
 
 ![Routed layout of revision A](doc/images/harstad_skd_routed.png)
 
-The picture shows revision A after routing and fill (run r21). Registers
+The picture shows revision A after routing and fill (run r23). Registers
 are coloured by the unit that their instance name names. Every other cell
 takes the unit most common among the cells on its signal nets, leaving out the clock, reset and scan-enable nets. The clock
 tree has a colour of its own, and cells that no register reaches in this
 way, mostly the reset and scan-enable buffers, are grey. The SRAM columns
 stand on the east side with their pins facing west, the four streams enter
 on the west edge, and the scan ports sit on the south edge. Revision B's
-picture is in the run record r21.
+picture is in the run record r23.
 
 ## Status
 
-Neither revision is signed off. Run r22 is a clean clone of commit
-570d6f0 that built both revisions to GDS at seven threads in one pass and
-ran `signoff run` in full on each, in the `func` and `shift` modes at SS,
-TT and FF (runs, r22). Its verdicts:
+Release 1.0 is the layout of run r23, a clean clone of commit 1444e2d
+that built both revisions to GDS at seven threads in one pass and ran
+`signoff run` in full on each, in the `func` and `shift` modes at SS, TT
+and FF (runs, r23). Neither revision is signed off. Each is open only on
+rows of `signoff/pending`, with its figure and cause:
 
-- Revision A: **SIGNOFF OPEN**, 26 checks passing. Open and listed in
-  `signoff/pending`: setup (-21.2 ps at SS on 6 endpoints) and two goals
-  (`select_latency`, `die_area_um2`). Hold, slew and every other check
-  pass. `record` had nothing to judge, since the run wrote the record.
-- Revision B: **SIGNOFF FAIL**, 26 checks passing. One pin of the reset
-  tree, `place15654/A`, is over the slew limit (323.8 ps at SS against
-  320), and no pending row lists it. Setup (-29.6 ps at SS on 15
-  endpoints) and the two goals are open and listed. Hold and `frozen`
-  pass: B's logic, every west, north and south pin and the pin order
-  equal A's final database of the same run.
+- Revision A: **SIGNOFF OPEN**, 27 checks passing. Setup is met
+  (+5.2 ps at SS), and so are hold, slew and every other check. Open and
+  listed: the goals `select_latency` and `die_area_um2`.
+- Revision B: **SIGNOFF OPEN**, 27 checks passing. Open and listed:
+  setup (-7.7 ps at SS on 3 endpoints, the segment finder's change queue
+  count into `queue_used`) and the same two goals. Hold, slew and
+  `frozen` pass: B's logic, every west, north and south pin and the pin
+  order equal A's final database of the same run.
 
-The slew miss stood at the end of 95 um of wire from a BUFx24, the
-largest buffer, which the routed ECO could neither size up nor relieve,
-since it moved load buffers only on nets with one load. Commit 1444e2d
-moves the buffer over the limit towards its driver on any net. Its third
-round on r22's database left no pin of B over the limit in the flow's
-own check (118 ps on that pin). Sign-off has not yet run on a build of
-that commit.
+A's first sign-off in r23 gave SIGNOFF FAIL only because its pending row
+for setup, written for r22, had nothing under it. Commit 4522709 removes
+that row and changes nothing that the flow or sign-off's checks read,
+and A's sign-off ran again on r23's build from a clean clone of it. B's
+verdict is from the run itself. `record` had nothing to judge in either,
+since the runs wrote the record. Sign-off's `--release` was not run,
+because it needs a PASS.
 
-Setup depends on the placement. Run r16 met it on A with +1.5 ps, r17
-missed by 21.1 ps, r19 by 30.0 ps, r21 by 10.4 ps and r22 by 21.2 ps.
-The worst paths run from the value indexer to the address pins of the
-value buffers, through the address sum and compare and then on long
-wires to the east macro column, and from the segment finder's change
-queue count to `queue_used`, through the crossing count. The routed
-ECO's Vt and size repair brings both revisions to about -15 to +5 ps as
-it reads them, and each of its routes gives back 13 to 26 ps.
+Run r22, the clean-checkout run of 570d6f0 before it, failed B on one
+slew pin of the reset tree (323.8 ps at SS against 320), at the end of
+95 um of wire from a BUFx24 that the routed ECO could neither size up
+nor relieve. Commit 1444e2d lets the ECO move the buffer over the limit
+towards its driver on a net of any load count, and r23 has no slew miss.
+
+Setup depends on the placement. A met it in r16 (+1.5 ps) and r23
+(+5.2 ps) and missed it by 10.4 to 30.0 ps in r17 to r22. The worst
+paths run from the value indexer to the address pins of the value
+buffers, through the address sum and compare and then on long wires to
+the east macro column, and from the segment finder's change queue count
+to `queue_used`, through the crossing count. The routed ECO's Vt and
+size repair brings both revisions to about -15 to +5 ps as it reads
+them, and each of its routes gives back up to 26 ps.
 
 **RTL freeze**: the RTL is frozen at commit 0d91a84, which registers the
 clock-gate enables and the value indexer's result stage (run r10). Any later
@@ -62,34 +67,34 @@ and names it in its commit message. A redesign of the selection path, which
 the selection latency needs, is specified and reviewed twice but not built
 (Harstad-SKD Selection Path Redesign; design review, sections 3 and 4).
 
-**Release 1.0** is not named. Run r22 is the clean-checkout `make
-signoff` that the release asks for, but B's sign-off failed a check that
-no pending row lists. The release needs the same run again on a commit
-with the slew fix (about three hours at seven threads). Sign-off's
-`--release` needs a PASS, which neither revision has.
+**Release 1.0** is named on commit 1444e2d and run r23, with the
+pending list of 4522709. What is closed and what is open is in the table
+below and in `signoff/pending`: setup on B (-7.7 ps), `select_latency`
+(1,988 cycles against 20, the redesign not built) and `die_area_um2` on
+both (48,036 and 42,061 um2 against 47,900 and 41,900).
 
 The table gives each target of the requirements against the measured
-figures of both revisions, all from run r22 on commit 570d6f0 (sign-off
+figures of both revisions, all from run r23 on commit 1444e2d (sign-off
 figures in `runs/signoff.csv` and the run record) unless the row names
 another run.
 
 | Target (requirements) | Revision A | Revision B | State |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | setup -21.2 ps on 6 endpoints (r16: +1.5 ps); func hold +10.0 ps at FF | setup -29.6 ps on 15 endpoints (r19: -4.6 ps); func hold +7.7 ps at FF | open in both, in `signoff/pending` |
+| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | setup +5.2 ps; func hold +9.0 ps at FF | setup -7.7 ps on 3 endpoints; func hold +5.1 ps at FF | met in A; open in B, in `signoff/pending` |
 | AXI4-Lite clock 425 MHz divided from the core clock | timed as a generated clock in func, met | as A | met |
-| Scan shift 100 MHz | setup +516 ps; hold +10.1 ps at FF | setup +544 ps; hold +7.7 ps at FF | met |
+| Scan shift 100 MHz | setup +541 ps; hold +9.0 ps at FF | setup +546 ps; hold +5.1 ps at FF | met |
 | Uncertainty, port budgets, derates, drivers and loads | `sdc`, `constrained`, `exceptions` pass | as A | met |
 | Full scan in 8 chains, clock gating | 8 chains of 1,420 or 1,421 flops, stitched by clock leaf, each shifted through by `scan-sim`; 17 clock gates | A's chains | met |
-| Clock-pin slew at most 60 ps at TT | 42.0 ps | 40.3 ps | met |
-| Port registers within 5% of the period of their mean | 42.6 ps against 58.8 | 33.8 ps | met |
-| Slew, capacitance and fanout | met | slew 323.8 ps at SS on `place15654/A` against 320 (330.4 at FF); capacitance and fanout met | B fails, fixed in the flow at 1444e2d, not yet signed off |
-| SLVT at most 25% of cells | 4.88% of 92,192 cells | 5.02% of 90,192 cells | met |
-| Outline ratio 1.6 (A), 55% narrower outline (B); starting utilization | 1.6002, 48.0%, die 173.286 x 277.290 um | west edge 1.827 times the north edge, 55.0%, die 151.740 x 277.290 um | met |
-| Die area goal | 48,050 um2 against 47,900 (48% of the re-frozen RTL) | 42,076 um2 against 41,900 | open in both, in `signoff/pending` |
+| Clock-pin slew at most 60 ps at TT | 42.1 ps | 40.6 ps | met |
+| Port registers within 5% of the period of their mean | 33.1 ps against 58.8 | 39.0 ps | met |
+| Slew, capacitance and fanout | met | met (r22: one slew pin at 323.8 ps, fixed in the flow at 1444e2d) | met |
+| SLVT at most 25% of cells | 4.07% of 92,010 cells | 4.65% of 90,621 cells | met |
+| Outline ratio 1.6 (A), 55% narrower outline (B); starting utilization | 1.6007, 48.0%, die 173.232 x 277.290 um | west edge 1.828 times the north edge, 55.0%, die 151.686 x 277.290 um | met |
+| Die area goal | 48,036 um2 against 47,900 (48% of the re-frozen RTL) | 42,061 um2 against 41,900 | open in both, in `signoff/pending` |
 | West edge order and LSB first; north and south pins in the western 80% | checked by `floorplan-final` | `frozen` pins and pin order equal to A's | met |
 | M1 to M7 for signals, M8 and M9 for power | `routing`, `lvs` and `drc` pass (the deck ran on the windows that sign-off draws) | as A | met |
-| Static IR drop 3% per rail, fed at the bump sites | 2.78% (19.5 mV), 61.6 mW | 2.64% (18.5 mV), 61.7 mW | met |
-| About 50,000 placed cells and ten SRAMs (estimate) | 76,829 synthesized, 92,192 placed, ten macros | 90,192 placed | over the estimate, see r02 |
+| Static IR drop 3% per rail, fed at the bump sites | 2.71% (19.0 mV), 61.7 mW | 2.64% (18.5 mV), 61.6 mW | met |
+| About 50,000 placed cells and ten SRAMs (estimate) | 76,825 synthesized, 92,010 placed, ten macros | 90,621 placed | over the estimate, see r02 |
 | take_rate at least 0.95 | 0.992 | 0.992 | met |
 | skip_cost at most 1.05 | 1.023 | 1.023 | met |
 | select_latency at most 20 cycles | 1,988 (redesign not built; r15 trial: 18 at 117,771 cells) | 1,988 | open in both, in `signoff/pending` |
@@ -138,26 +143,26 @@ Known weaknesses, written down so that they are not lost:
   cell, it moves the load buffer over the limit halfway towards it, with
   no hold check after the move. The two buffers that it moved in r19
   passed sign-off's hold. Since commit 1444e2d it does so on nets of any
-  load count, which no sign-off has judged yet.
+  load count. It moved one buffer on B in r23, which passed sign-off's
+  hold and slew.
 - Input-port buffers are placed near their loads rather than their pins.
   B's buffer on `s_val_tdata[71]` stood 167 um from its pin in r17, and
   its input slew of 322.5 ps had no driver cell that the ECO could size.
-  The placements of r19, r21 and r22 had no such pin.
+  The placements of r19 to r23 had no such pin.
 - The packer's `held_close` register and the closing beat that it sends
   are never used, because a page end reaches the packer with no slots
   (Harstad-SKD Specification, section 11.5).
-- Synthesis of the same RTL gave 9,171.8, 9,165.7, 9,176.5,
-  9,184.6 and 9,193.7 um2 of cells in five runs (r16, r17, r19, r21,
-  r22), so the outline and placement differ from run to run. The cause
-  is not traced. A's tree needed 4,336 hold buffers in r21, against
-  1,307 in r19 and 1,495 in r22.
+- Synthesis of the same RTL gave 9,165.7 to 9,193.7 um2 of cells in six
+  runs (r16 to r23), so the outline and placement differ from run to
+  run. The cause is not traced. A's tree needed 1,307 hold buffers in
+  r19, 4,336 in r21, 1,495 in r22 and 4,653 in r23.
 - The AXI4-Lite inputs are repaired for shift-mode hold with a fixed 50 ps
   of extra hold in the flow, because the flow cannot time shift mode
   through the divider's gate. Sign-off's shift timing is what judges them.
-- Clock skew at SS is 103 to 104 ps in r22 (94 to 125 ps in r16 to
-  r21) against 87 ps in r14, within sign-off's `clocks` check. The
+- Clock skew at SS is 104.7 to 118.6 ps in r23 (94 to 125 ps in r16 to
+  r22) against 87 ps in r14, within sign-off's `clocks` check. The
   clock-pin slew at TT varies with the run, 56.0 ps on A in r17, 41.0 ps
-  in r19, 47.7 ps in r21 and 42.0 ps in r22, against its 60 ps limit.
+  in r19, 47.7 ps in r21 and 42.1 ps in r23, against its 60 ps limit.
 - `rtl` rests 20 registers on random cycles rather than a proof, five of
   them because synthesis still names them after an alias (`prefix_now`).
 - The deck runs on the windows that sign-off draws, not the whole die.
