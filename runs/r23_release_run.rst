@@ -5,9 +5,8 @@ r23 Release Run of Both Revisions
 A clean clone of commit 1444e2d, with an empty build folder, ran
 ``make -j2 signoff THREADS=7 SIGNOFF_ARGS=--record`` from synthesis to
 the views and the project's checks in one pass, in 2 h 48 min. The
-commit holds r22's
-flow and the routed ECO's move of a load buffer over the slew limit on
-nets of any load count (runs, r22).
+commit holds r22's flow and the routed ECO's move of a load buffer over
+the slew limit on nets of any load count (runs, r22).
 
 Synthesis gave 76,825 cells and 9,185.2 um2, so A's die is
 173.232 x 277.290 um and B's 151.686 x 277.290 um, as in r21.
