@@ -67,8 +67,8 @@ and names it in its commit message. A redesign of the selection path, which
 the selection latency needs, is specified and reviewed twice but not built
 (Harstad-SKD Selection Path Redesign; design review, sections 3 and 4).
 
-**Release 1.0** is named on commit 1444e2d and run r23, with the
-pending list of 4522709. What is closed and what is open is in the table
+**Release 1.0** is named on commit 1444e2d (tag `release-1.0`) and run
+r23, with the pending list of 4522709. What is closed and what is open is in the table
 below and in `signoff/pending`: setup on B (-7.7 ps), `select_latency`
 (1,988 cycles against 20, the redesign not built) and `die_area_um2` on
 both (48,036 and 42,061 um2 against 47,900 and 41,900).
