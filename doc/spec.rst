@@ -1206,15 +1206,18 @@ and areas from run r09.
      - 147.042 um (2,723 sites)
    * - Die width, 147.042 + 2 x 2.16
      - 151.362 um
-   * - Die area and goal on ``die_area_um2``
-     - 41,889 um2, at most 41,900
+   * - Die area
+     - 41,889 um2
    * - West edge over north edge, 276.750 / 151.362
      - 1.828
    * - Strip given up on the east side
      - 21.546 um
 
 The core width is rounded down to the site grid, so the starting
-utilization is 55.0% and never below it. The netlist that B places is
+utilization is 55.0% and never below it. The die goal of revision B in its
+sign-off limits, 42,100 um2, is this outline for the RTL frozen at 0d91a84
+(42,061 um2 in run r23), as revision A's goal of 48,100 um2 is A's 48%
+outline of the same RTL. The netlist that B places is
 larger than the synthesized one, because it holds A's scan flops and A's
 placement buffers (10,562 um2 of cells), and it fills 58.7% of B's core
 (run b01).

@@ -349,3 +349,23 @@ the stages that produce them run.
      - 0 router, drc pass
      - 11,351
      - r23_release_run
+   * - r24 A
+     - f1e6142
+     - second clean run of release 1.0, GDS and full sign-off, SIGNOFF FAIL
+     - -0.03
+     -
+     - -5.4 (func and shift, FF, 3 endpoints)
+     -
+     -
+     -
+     - r24_release_repeat
+   * - r24 B
+     - f1e6142
+     - as A, SIGNOFF FAIL (record)
+     - -45.3
+     -
+     -
+     -
+     -
+     -
+     - r24_release_repeat

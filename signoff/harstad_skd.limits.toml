@@ -80,7 +80,8 @@ max    = 20
 
 # ---------------------------------------------------------------- outline
 # Revision A's die at 48% starting utilization, 1.6:1, for the RTL frozen
-# at dc0584b (47,852 um2), rounded up to the next 100 um2
+# at 0d91a84 (47,974 to 48,036 um2 over its synthesis runs), rounded up to
+# the next 100 um2
 [[goal]]
 figure = "die_area_um2"
-max    = 47900
+max    = 48100

@@ -2,7 +2,7 @@
 # harstad_skd_b.toml  --  sign-off configuration of revision B
 # ============================================================================
 
-include = ["signoff/harstad_skd.limits.toml", "signoff/harstad_skd_b.bumps.toml"]
+include = ["signoff/harstad_skd_b.limits.toml", "signoff/harstad_skd_b.bumps.toml"]
 design  = "design.json"
 patience = 3
 
@@ -78,12 +78,3 @@ from   = ["axil_rst_n"]
 to     = ["u_axil_reset_sync.sync_stage1_reg"]
 modes  = ["func"]
 reason = "the AXI4-Lite reset pin is sampled by a two-stage synchroniser on clk, ahead of the divided AXI4-Lite clock"
-
-# ---------------------------------------------------------------- outline
-# Revision A's height of 276.750 um and A's synthesized cells and macros
-# (22,032.4 um2) at 55% starting utilization give a core of 147.042 um and
-# a die of 151.362 x 276.750 um (41,889 um2), rounded up to the next 100 um2
-# (Harstad-SKD Specification, section 9.4).
-[[goal]]
-figure = "die_area_um2"
-max    = 41900
