@@ -255,11 +255,43 @@ and limits are given in the Harstad-SKD Specification, section 2. An input
 accepts a page that is in error, or over a limit, up to its TLAST and
 discards it.
 
-``s_lvl_tready`` and ``s_sel_tready`` are 1 only in a cycle after one in
-which their ``tvalid`` was 1 or their unit was busy. The first beat offered
-to an idle level or selection input is therefore accepted one cycle after
-its ``tvalid`` rises, at the earliest. ``s_val_tready`` does not wait for
-``tvalid``.
+``s_lvl_tready`` is 1 only in a cycle after one in which its ``tvalid`` was
+1 or its unit was busy, so the first beat offered to an idle level input is
+accepted one cycle after its ``tvalid`` rises, at the earliest.
+``s_val_tready`` does not wait for ``tvalid``.
+
+The selection input accepts a beat only after it has searched it. The block
+copies the offered beat with ``s_sel_tready`` at 0, so the source must hold
+``s_sel_tdata`` and ``s_sel_tlast`` unchanged while ``s_sel_tvalid`` is 1
+until the transfer, as AXI4-Stream requires. ``s_sel_tready`` is 1 for
+exactly one cycle per beat, in which the beat is transferred. The beat is
+accepted at the times given below, counted from the edge E at which the
+event is registered (Harstad-SKD Specification, section 3.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Beat
+     - Transfer
+   * - No bit set
+     - 3 cycles after ``s_sel_tvalid`` rises
+   * - First selected row inside the page
+     - at E+2, where E is the edge at which the skip engine takes the first
+       operation of that row, 11 or 12 cycles after ``s_sel_tvalid`` rises
+       when nothing lies ahead of the row
+   * - Selected bits only past the page's last row, or the page in error
+     - at E+2, where E is the edge at which the block's walk of the page
+       ends or the page closes
+   * - Beat of a later page
+     - as above, once the pages before it have been walked
+
+The output beat that carries the first slot of the beat's first selected
+row is accepted at most 13 cycles after the beat is accepted, with
+``m_out_tready`` held at 1, and the bound is 20 cycles. The wait before the
+transfer has no fixed bound: it grows by one cycle for each level run or
+group of eight entries, each value run and each take that the block walks
+ahead of the row, and it includes the decode of earlier pages.
 
 2.2 Output
 ----------
@@ -280,13 +312,23 @@ of two pages. The rules below hold for every beat.
 2.3 Source rule
 ---------------
 
-Each input accepts one whole page ahead of the page being decoded without
-waiting for the other inputs, and may hold the page after it until the
-decoded page has closed on the output. A source may therefore send one
-whole page ahead on each input. It must not hold a page on one input until a
-later page on another input has been accepted, because the block may be
-waiting for the first page to go on. The three inputs need no other
-alignment.
+The level and value inputs each accept one whole page ahead of the page
+being decoded without waiting for the other inputs, and may hold the page
+after it until the decoded page has closed on the output. A level or value
+source may therefore send one whole page ahead. The selection input accepts
+a beat only once the block has walked its page up to the beat's first
+selected row (section 2.1), so it holds every beat of a later page while the
+earlier page is decoded.
+
+The sources must follow two rules, because the block may be waiting for the
+held page to go on:
+
+- a source must not hold a page on one input until a later page on another
+  input has been accepted;
+- a level or value source must not hold its page k, or wait to offer it,
+  until a selection beat of page k or a later page has been accepted.
+
+The three inputs need no other alignment.
 
 3 Page Formats
 ==============
@@ -615,6 +657,20 @@ The outcome where pages meet on the output is given below.
    * - A selection page with too many beats
      - the page closes on the output after the selection's TLAST is
        accepted
+   * - A selection beat with no bit set
+     - accepted without a search, 3 cycles after its ``tvalid`` rises
+   * - Selection bits set in the padding past the page's last row
+     - ignored, no slot and no error, and the beat is accepted once the
+       block has walked the page to its end
+   * - A selection beat past the page's last beat, with or without a bit
+       set
+     - accepted once the block has walked the page to its end, SEL_LENGTH
+       set, and the rest of the selection page drained to its TLAST
+   * - A selection beat of a page in error
+     - accepted once the error is found, and discarded
+   * - A selection beat offered while an earlier page is decoded
+     - held with ``s_sel_tready`` at 0 until the earlier page has been
+       walked and its own page has been walked up to its first selected row
 
 6 Modes
 =======

@@ -269,12 +269,15 @@ follow the rule of section 2.10.
 2.10 Pages ahead
 ----------------
 
-The three inputs are independent streams. Each input accepts page k+1 in
-full while page k is decoded, without waiting for the other inputs, and may
-hold page k+2 until page k has closed on the output. A page closes on the
-output only after its TLAST has been accepted on every input, so every error
-of a page is found before it closes. The rule that the sources must follow
-is given in the Harstad-SKD Interface, section 2.3.
+The three inputs are independent streams. The level and value inputs each
+accept page k+1 in full while page k is decoded, without waiting for the
+other inputs, and may hold page k+2 until page k has closed on the output.
+The selection input accepts a beat only once the decode has reached it
+(section 3.4), so a selection beat of page k+1 waits until page k has been
+walked and page k+1 has been walked up to the beat's first selected row. A
+page closes on the output only after its TLAST has been accepted on every
+input, so every error of a page is found before it closes. The rule that the
+sources must follow is given in the Harstad-SKD Interface, section 2.3.
 
 3 Units
 =======
@@ -365,8 +368,9 @@ each. Every chunk carries the number of rows started and of defined entries
 before it in the page.
 
 The chunks wait in a four-entry flop queue and then in the segment
-finder's 32-chunk queue, which together hold at least 256 entries, so the
-decoder runs ahead of the selection. The level header, section lengths and
+finder's four-chunk queue. The decoder needs no further lead, because a
+selection beat is accepted only once the walk has reached it
+(section 3.4). The level header, section lengths and
 level counts are checked here, as is the page's row count. A section that
 holds fewer levels than the page's entries raises LVL_OVERRUN as soon as it
 has been parsed, without waiting for the merge to reach its end.
@@ -374,39 +378,89 @@ has been parsed, without waiting for the merge to reach its end.
 3.4 Segment finder
 ------------------
 
-The segment finder takes one selection beat per cycle into its skid register
-and writes it as one 256-row line to the loading selection half, setting the
-line's two summary bits (some row selected, every row selected). Unlike the
-level and value halves, a selection half is read from its first line while
-it loads, because the latency bound does not allow waiting for the page. The
-line being written is forwarded from the skid register, the reader stays
-below the writer, and a read wins the macro's cycle, so the input stalls in
-that cycle.
+The segment finder searches a selection beat before it accepts it. A source
+holds TDATA and TLAST stable while TVALID is 1 until the handshake, as
+AXI4-Stream requires, so the finder copies the offered beat into its skid
+register with ``s_sel_tready`` low, writes it as one 256-row line to the
+loading selection half, sets the line's two summary bits (some row
+selected, every row selected) and searches it. The level decoder, mapper and
+skip engine walk towards the beat's first selected row as they do for any
+other row. Only one beat that has not been accepted is held at a time, and
+a new beat is copied only after the one before it has been accepted and
+written. ``s_sel_tready`` comes from a register and is 1 for one cycle per
+beat.
+
+A beat is accepted as given below. An event registered at edge E raises
+``s_sel_tready`` at edge E+1, and the beat is transferred at edge E+2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Held beat
+     - Event
+   * - No bit set
+     - the copy into the skid register, so the beat is transferred 3 cycles
+       after its TVALID rises
+   * - First selected row inside the page, page decoded normally
+     - the skip engine takes the first operation of the segment that starts
+       at that row, or the mapper drops that segment in an abort
+       (section 3.5)
+   * - Page in error, or walked to its end with no row of the beat taken
+       (selected bits only in the padding past the page's last row, or a
+       beat past the page's last row)
+     - the finder leaves its page walk (checking the page's beat count,
+       closing or draining it), or the page has already closed
+   * - Page after the one decoded
+     - as above, once the earlier page has closed in the finder
+
+The finder marks the piece that starts at the held beat's first selected
+row, and the mark stays with the segment that the piece begins through the
+merge in stage 2 and the mapper. One mark is in flight at a time. A held beat
+whose mark is in flight waits for the mapper's pulse even when its page ends
+first, so its latency never counts operations that are still ahead of the
+take. The first selected row of the held beat must start a segment. When
+the last row before the held line and the line's first row are both
+selected, the search therefore queues a segment end at the line's first row
+that does not change the value, and the builder drops it in one cycle. Only
+the held line gets this end, so a selected stretch over lines already
+accepted stays one segment.
 
 A segment is a stretch of rows with one selection value. The finder keeps
 the selection changes of the current 256-row line in a register, and finds
 the first change after the current row with a prefix OR and a direct
-position encoder, one line per cycle.
-A line whose summary bits show every row equal to the current value is
-crossed in one cycle without being read. A segment ends at the following
-points only:
+position encoder, one line per cycle. A selection half is read from its
+first line while it loads. The line being written is forwarded from the
+skid register, the reader stays below the writer, and a read wins the
+macro's cycle, so the write waits in that cycle. A line whose summary bits
+show every row equal to the current value is crossed in one cycle without
+being read, unless it is the held line and its segment end has not been
+queued. A segment ends at the following points only:
 
 - a selection change;
+- the first row of the held line, as given above;
 - the page's last row;
 - the last row received so far, when no later line has been written and the
   mapper is ready for a segment, in which case the next segment continues
   with the same value.
 
-A line edge never ends a segment otherwise, so a stretch with no
-selection change is one segment however many rows it spans. The finder keeps
-up to 32 chunks, each with its end row and the defined entries before it.
-Every queued chunk that ends before the next selection change is compared
-with that row in parallel, so an unselected stretch of chunks is crossed in
-two cycles whatever their number. The finder turns each segment's rows into
-entries and defined entries in three cycles and hands the segment to the
-mapper. A selected segment is handed over in parts that are
-either alike in definedness or at most eight entries long with a defined bit
-for each, from which the mapper forms the null masks.
+A line edge never ends a segment otherwise, so a stretch with no selection
+change is one segment however many rows it spans. The finder keeps up to 4
+chunks, each with its end row and the defined entries before it. Every
+queued chunk that ends before the next selection change is compared with
+that row in parallel, so an unselected stretch of queued chunks is crossed
+in two cycles. The finder turns each segment's rows into entries and
+defined entries in three cycles and hands the segment to the mapper. A
+selected segment is handed over in parts that are either alike in
+definedness or at most eight entries long with a defined bit for each, from
+which the mapper forms the null masks.
+
+The chunk queue held 32 chunks while the input accepted beats on arrival,
+so that the walk could run ahead of the selection. With deferred acceptance
+the walk reaches each beat before the beat is accepted, and 4 chunks keep
+the rates of section 8.2 (measured figures in section 8.2). The 32-chunk
+queue took about 16,000 cells, and its count was the worst setup path of
+revision B.
 
 3.5 Row-to-value mapper
 -----------------------
@@ -422,6 +476,11 @@ holds one subtraction and its sign, because the segment finder supplies
 every count. Every value run of a page ends with an operation that ends the
 run, the runs left over at the page's end or after an error included, so
 that the skip engine frees each descriptor.
+
+A segment that carries the segment finder's mark (section 3.4) marks its
+first operation. The mapper registers a one-cycle pulse for the segment
+finder when the skip engine takes that operation, or when it drops the
+segment without one in an abort.
 
 3.6 Skip engine
 ---------------
@@ -471,6 +530,10 @@ still held. The packer returns a credit to the skip engine for every entry
 that leaves its input queue. The AXI4-Lite registers, counters and
 interrupt (``skd_axil_regs``) belong to this unit.
 
+The acceptance of a selection beat holds back no operation, so the first
+slot of a line passes the packer like any other slot, and no partly filled
+beat arises from it.
+
 3.9 Rates
 ---------
 
@@ -489,8 +552,9 @@ cycle whatever its length, and so does each level run or group of eight.
    * - Level input
      - 1 beat per 2 cycles
    * - Selection input
-     - 1 beat per cycle, less the cycles in which a read of the loading half
-       wins the macro
+     - 1 beat per 3 cycles with no bit set, and 1 beat with a selected row
+       per 11 or 12 cycles where nothing lies ahead of the row
+       (section 8.1)
    * - Level decoder
      - 1 RLE run or bit-packed group of eight per cycle
    * - Segment finder
@@ -986,10 +1050,18 @@ to at most 25% of cells.
 
 The selection latency is counted from the edge at which a selection beat is
 accepted to the edge at which the output beat that carries the first slot
-of a selected row of that beat is accepted. It is measured with the page's
-levels and values accepted in full, ``m_out_tready`` held at 1 and no
-earlier page in flight, and it is bounded at 20 cycles. The planned stages
-are given below.
+of a selected row of that beat is accepted. It is bounded at 20 cycles with
+no condition other than ``m_out_tready`` held at 1, so earlier pages in
+flight, back-to-back beats and a page's first line are included. The design
+keeps 2 cycles of margin, and the latency run fails a page over 18 cycles.
+
+A beat is accepted only after the skip engine has taken the first operation
+of its first selected row (section 3.4). Whatever lies ahead of that row,
+the level runs and groups walked, the value runs skipped, the takes of
+earlier rows and the decode of earlier pages, is therefore spent before the
+acceptance and counts towards the wait of this section's second table, not
+the latency. The stages from the edge X at which the skip engine takes the
+operation are given below.
 
 .. list-table::
    :header-rows: 1
@@ -997,48 +1069,95 @@ are given below.
 
    * - Stage
      - Cycles
-   * - Selection skid register
-     - 1
-   * - Line forwarded into the window (buffer written beside)
-     - 1
-   * - Segment finder, counts from the queued chunks
+   * - Value buffer read (request register, macro and read register)
      - 3
-   * - Mapper step and range register
-     - 2
-   * - Skip engine address
-     - 1
-   * - Value buffer read
-     - 2
    * - Funnel shifter
      - 2
    * - Unpack and null insertion
      - 2
    * - Compaction and output register
      - 2
-   * - Pipeline
-     - 16
-   * - Partial-beat wait, when further takes follow (section 3.8)
+   * - Output beat accepted, from X
+     - 9
+   * - Less the marker pulse and ``s_sel_tready`` registers, beside the
+       read (acceptance at X+2)
+     - -2
+   * - Latency with the drain rule of section 3.8
+     - 7
+   * - Partial-beat wait, while further operations of the page are in
+       flight
      - 0 to 4
-   * - Rows ahead of the first selected row
-     - W + S
+   * - Line fill, when the take spans two lines of which neither is held
+       (a page's first take included)
+     - 0 or 1
+   * - Operation ahead in the skip engine held by its own line fill
+     - 0 or 1
+   * - Worst latency
+     - 13
 
-Here W is the number of lines of a mixed stretch crossed before the first
-selected row, and S the number of value runs that the unselected entries
-ahead of it span. The pipeline and the longest wait give 20 cycles, so the
-bound leaves no cycle for W + S when further takes follow. A single selected
-row has no wait, and the latency run measures 18 cycles for row 0 and for
-row 255 over one value run.
-A segment that reaches the last received row ends there (section 3.4), so a
-selected stretch at the end of a beat does not wait for the next beat.
+The other conditions add nothing. Operations of earlier pages, and of
+earlier rows of the same page, left the mapper before the marked one, and
+the packer sends their beats ahead of it at one beat per cycle. A
+back-to-back beat is not copied until this one is accepted, so none of its
+rows can reach the mapper ahead of the take. With ``m_out_tready`` at 1 the
+packer returns credits faster than the skip engine spends them, so the take
+never waits for a credit. The worst latency of 13 cycles leaves 5 cycles
+under the 18 that the latency run allows.
 
-Two cases are not met by the design as built, and the latency run measures
-both. A first selected row that lies more than 256 entries ahead of the
-level decoder, as in a column with four entries per row, waits for the
-decoder to walk to it at eight entries per cycle. Rows ahead that span many
-value runs or windows cost one cycle each without limit. Keeping running
-counts for the next 256 rows, however many entries they hold, and indexing
-value runs by cumulative value count would remove both. Until then the
-``select_latency`` figure stands in the sign-off pending list.
+The wait from the cycle in which TVALID rises to the acceptance is bounded
+by the decode ahead of the beat, not by a fixed number. The stages for a
+beat offered while no other beat is held, with its page's levels and values
+accepted in full, are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Stage
+     - Cycles
+   * - Copy into the skid register
+     - 1
+   * - Line forwarded into the search window (buffer written beside)
+     - 1
+   * - Change or held line's segment end queued
+     - 1
+   * - Builder piece, plus 1 when the row is the line's first
+     - 1 or 2
+   * - Stage 2 and segment register
+     - 2
+   * - Mapper segment and operation registers
+     - 2
+   * - Skip engine takes the operation, marker pulse registered
+     - 1
+   * - ``s_sel_tready`` register, then the transfer
+     - 2
+   * - Wait with nothing ahead of the first selected row
+     - 11 or 12
+   * - Rows ahead in the beat's line or in earlier lines not yet walked
+     - 1 per level run or group of eight, per chunk piece, per value run
+       skipped and per take of earlier rows
+   * - Earlier page in flight
+     - until the mapper has started the beat's page
+
+A beat with no bit set waits 3 cycles. A beat whose rows are all past the
+page's last row, and every beat of a page in error, waits until the finder
+has walked the page to its end. A level or value source must not hold its
+page waiting for a selection beat to be accepted, because that beat waits
+for the walk of the same page (Harstad-SKD Interface, section 2.3).
+
+On sparse lines the selection input therefore carries one beat with a
+selected row per 11 or 12 cycles where nothing lies ahead of the row, and a
+beat with none per 3 cycles. A page of 64 lines with one selected row per
+line takes about 64 x 12 = 768 cycles at the selection input, against about
+130 when beats were accepted on arrival. The workload's sparse phase
+measures this figure as ``sparse_cycles`` (section 8.2).
+
+The Selection Path Redesign (Harstad-SKD Selection Path Redesign) is not
+built. It reaches the bound with a row index, a two-entry record queue, a
+definition walker and a far walk of the run table, and it has the same
+one-beat look-ahead on sparse lines. Deferred acceptance reaches the bound
+with the existing walk, adds no array or far path, and removes most of the
+finder's chunk queue.
 
 8.2 Throughput
 --------------
@@ -1070,6 +1189,13 @@ and pipeline fill within a phase.
    * - ``select_latency``
      - Worst selection latency of section 8.1 over the latency run's cases
      - at most 20
+
+The sparse phase of the workload run sends lines with one selected row
+each, beats back to back. Its figure ``sparse_cycles`` is the cycles per
+selection beat from the first beat's offer to the last beat's acceptance,
+derived in section 8.1 as 12, and bounded at 14. The segment finder's chunk
+queue is cut to 4 chunks on the condition that ``take_rate`` and
+``skip_cost`` keep their bounds with it.
 
 On a value page of more than 512 runs the rebuild of section 3.2 shares the
 buffer's port with the skip engine, so ``skip_cost`` is held on pages of at
