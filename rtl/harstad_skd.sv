@@ -388,6 +388,8 @@ module harstad_skd
   logic [15:0]           seg_def_count;
   logic                  seg_last;
   logic                  seg_error;
+  logic                  seg_first;
+  logic                  first_issued;
   logic [ERROR_BITS-1:0] level_error_event;
   logic                  level_busy;
   logic [ERROR_BITS-1:0] segment_error_event;
@@ -476,6 +478,8 @@ module harstad_skd
     .seg_def_count   (seg_def_count),
     .seg_last        (seg_last),
     .seg_error       (seg_error),
+    .seg_first       (seg_first),
+    .first_issued    (first_issued),
     .error_event     (segment_error_event),
     .busy            (segment_busy),
     .idle            (),
@@ -530,6 +534,7 @@ module harstad_skd
     .seg_def_count (seg_def_count),
     .seg_last      (seg_last),
     .seg_error     (seg_error),
+    .seg_first     (seg_first),
     .run_valid     (run_valid),
     .run_ready     (run_ready),
     .run_count     (run_count),
@@ -544,6 +549,7 @@ module harstad_skd
     .op_run_end    (op_run_end),
     .op_last       (op_last),
     .op_error      (op_error),
+    .first_issued  (first_issued),
     .error_event   (mapper_error_event),
     .busy          (mapper_busy),
     .idle          (mapper_idle),

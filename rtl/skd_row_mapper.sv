@@ -18,6 +18,7 @@ module skd_row_mapper
   input  logic [15:0]            seg_def_count,
   input  logic                   seg_last,
   input  logic                   seg_error,
+  input  logic                   seg_first,
 
   input  logic                   run_valid,
   output logic                   run_ready,
@@ -34,6 +35,8 @@ module skd_row_mapper
   output logic                   op_run_end,
   output logic                   op_last,
   output logic                   op_error,
+
+  output logic                   first_issued,
 
   output logic [ERROR_BITS-1:0]  error_event,
   output logic                   busy,
@@ -64,6 +67,8 @@ module skd_row_mapper
   logic [15:0]       segment_rem;
   logic              segment_last;
   logic              segment_error;
+  logic              segment_first;
+  logic              op_first;
 
   // current value run
   logic              run_held;
@@ -332,6 +337,37 @@ module skd_row_mapper
 
   assign run_ready       = !runs_done && (!run_held || run_done_now) && !(run_held && run_final && run_done_now);
   assign run_loading     = run_valid && run_ready;
+
+  // ------------------------------------------------------------------------
+  // First operation of a marked segment
+  // ------------------------------------------------------------------------
+
+  // The pulse follows the skip engine's handshake, so that only the fixed
+  // pipeline behind the skip engine lies between it and the slot. An abort
+  // drops the segment without an operation and pulses at once.
+  logic              first_step;
+  logic              first_drop;
+
+  assign first_step = segment_first && segment_valid && page_state == PAGE_RUN && op_free && step_op;
+  assign first_drop = segment_first && segment_valid && segment_done && !first_step;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      segment_first <= 1'b0;
+      op_first      <= 1'b0;
+      first_issued  <= 1'b0;
+    end else begin
+      if (segment_loading) begin
+        segment_first <= seg_first;
+      end else if (first_step || first_drop) begin
+        segment_first <= 1'b0;
+      end
+      if (op_free) begin
+        op_first <= first_step;
+      end
+      first_issued <= (op_valid && op_ready && op_first) || first_drop;
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Registers

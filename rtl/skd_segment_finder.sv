@@ -45,6 +45,9 @@ module skd_segment_finder
   output logic [15:0]            seg_def_count,
   output logic                   seg_last,
   output logic                   seg_error,
+  output logic                   seg_first,
+
+  input  logic                   first_issued,
 
   output logic [ERROR_BITS-1:0]  error_event,
   output logic                   busy,
@@ -70,19 +73,42 @@ module skd_segment_finder
   logic              head_valid;
   logic [1:0]        skid_count_next;
   logic              tready_q;
+  logic              beat_held;
+  logic              beat_fresh;
+  logic              transfer;
+  logic              accept_now;
 
+  // The offered beat is copied with ready low and accepted later, which
+  // relies on the source holding TDATA and TLAST until the handshake. A new
+  // beat is copied only into an empty skid, so the head is always the held
+  // beat or older.
   assign head_data       = skid_data[skid_read_slot];
   assign head_last       = skid_last[skid_read_slot];
   assign head_valid      = skid_count != 2'd0;
-  assign skid_push       = s_sel_tvalid && tready_q;
+  assign skid_push       = s_sel_tvalid && !beat_held && skid_count == 2'd0;
   assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+  assign transfer        = s_sel_tvalid && tready_q;
   assign s_sel_tready    = tready_q;
 
   always_ff @(posedge clk) begin
     if (port_reset || logic_reset) begin
       tready_q <= 1'b0;
     end else begin
-      tready_q <= skid_count_next != 2'd2;
+      tready_q <= accept_now && !tready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      beat_held  <= 1'b0;
+      beat_fresh <= 1'b0;
+    end else begin
+      beat_fresh <= skid_push;
+      if (skid_push) begin
+        beat_held <= 1'b1;
+      end else if (transfer) begin
+        beat_held <= 1'b0;
+      end
     end
   end
 
@@ -270,6 +296,52 @@ module skd_segment_finder
   end
 
   // ==========================================================================
+  // Held beat
+  // ==========================================================================
+
+  logic [1:0]        held_page;
+  logic [6:0]        held_line;
+  logic              held_any;
+  logic [7:0]        held_first;
+  logic [14:0]       held_row;
+  logic              held_edge;
+  logic              held_current;
+  logic              held_passed;
+  logic [255:0]      head_seen;
+  logic [255:0]      head_lowest;
+  logic [7:0]        head_first;
+
+  // first selected row of the head line
+  always_comb begin
+    head_seen = head_data;
+    for (int level = 0; level < 8; level++) begin
+      head_seen = head_seen | (head_seen << (1 << level));
+    end
+    head_lowest = head_data & ~(head_seen << 1);
+    head_first  = 8'd0;
+    for (int i = 0; i < 256; i++) begin
+      head_first = head_first | (head_lowest[i] ? 8'(i) : 8'd0);
+    end
+  end
+
+  // The skid is empty when a beat is copied, so the writer's position is
+  // the beat's own, and the head in the next cycle is the beat.
+  always_ff @(posedge clk) begin
+    if (skid_push) begin
+      held_page <= write_page;
+      held_line <= write_line;
+    end
+    if (beat_fresh) begin
+      held_any   <= head_any;
+      held_first <= head_first;
+    end
+  end
+
+  assign held_row     = {held_line, held_first};
+  assign held_current = held_page == read_page;
+  assign held_passed  = held_page - read_page == 2'd3;
+
+  // ==========================================================================
   // Change search
   // ==========================================================================
 
@@ -328,6 +400,15 @@ module skd_segment_finder
   logic              differ_any;
   logic [7:0]        differ_first;
 
+  // held line's segment end
+  logic              edge_guard;
+  logic              edge_hold;
+  logic              edge_push;
+  logic              edge_done;
+  logic              change_in;
+  logic [14:0]       change_in_row;
+  logic              change_keep [0:CHANGE_DEPTH-1];
+
   assign search_line   = search_row[14:8];
   assign search_offset = search_row[7:0];
   assign search_done   = search_line[6];
@@ -374,7 +455,7 @@ module skd_segment_finder
     for (int i = 0; i < LINES; i++) begin
       line_skip[i] = search_started && (7'(i) < avail_seen) &&
                      (search_value ? line_all[read_half][i] : !line_any[read_half][i]);
-      line_stop[i] = 7'(i) >= search_line && !line_skip[i];
+      line_stop[i] = 7'(i) >= search_line && (!line_skip[i] || (edge_guard && held_line == 7'(i)));
     end
     for (int g = 0; g < 16; g++) begin
       stop_groups[g] = |line_stop[4 * g +: 4];
@@ -399,7 +480,30 @@ module skd_segment_finder
   assign forward_now  = line_wanted && search_line == write_line && page_distance == 2'd0 &&
                         write_line_now && skid_pop;
   assign change_found = {search_line, differ_first};
-  assign change_push  = window_hit && differ_any && change_count != 3'(CHANGE_DEPTH) && !page_reset && !search_wait;
+  assign change_push  = window_hit && differ_any && change_count != 3'(CHANGE_DEPTH) && !page_reset && !search_wait &&
+                        !edge_hold;
+
+  // When the rows on both sides of the held line's edge are selected, an
+  // entry that keeps the value ends the segment there, so that the held
+  // beat's first selected row starts a segment of its own.
+  assign edge_guard    = held_edge && held_current;
+  assign edge_hold     = edge_guard && search_row == {held_line, 8'd0};
+  assign edge_push     = edge_hold && search_started && search_value && change_count != 3'(CHANGE_DEPTH) &&
+                         !page_reset && !search_wait;
+  assign edge_done     = edge_hold && search_started && !page_reset && !search_wait &&
+                         (edge_push || !search_value);
+  assign change_in     = change_push || edge_push;
+  assign change_in_row = edge_push ? {held_line, 8'd0} : change_found;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      held_edge <= 1'b0;
+    end else if (beat_fresh) begin
+      held_edge <= head_data[0] && head_any && held_line != 7'd0 && !held_line[6];
+    end else if (edge_done || transfer) begin
+      held_edge <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (logic_reset || page_reset) begin
@@ -424,7 +528,9 @@ module skd_segment_finder
           search_value   <= first_bit;
         end
       end
-      if (window_hit && !search_wait) begin
+      if (edge_hold) begin
+        // the search waits at the held line's first row
+      end else if (window_hit && !search_wait) begin
         if (differ_any) begin
           // The line's last change moves the search straight to the next
           // line, which saves a cycle before a change at its first row.
@@ -453,20 +559,23 @@ module skd_segment_finder
     if (logic_reset || page_reset) begin
       change_count <= 3'd0;
     end else begin
-      change_count <= change_count + {2'd0, change_push} - {2'd0, change_pop};
+      change_count <= change_count + {2'd0, change_in} - {2'd0, change_pop};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < CHANGE_DEPTH; i++) begin
       if (change_pop) begin
-        if (change_push && 3'(i) == change_count - 3'd1) begin
-          change_row[i] <= change_found;
+        if (change_in && 3'(i) == change_count - 3'd1) begin
+          change_row[i]  <= change_in_row;
+          change_keep[i] <= edge_push;
         end else if (i < CHANGE_DEPTH - 1) begin
-          change_row[i] <= change_row[i + 1];
+          change_row[i]  <= change_row[i + 1];
+          change_keep[i] <= change_keep[i + 1];
         end
-      end else if (change_push && 3'(i) == change_count) begin
-        change_row[i] <= change_found;
+      end else if (change_in && 3'(i) == change_count) begin
+        change_row[i]  <= change_in_row;
+        change_keep[i] <= edge_push;
       end
     end
   end
@@ -593,6 +702,7 @@ module skd_segment_finder
 
   logic [14:0]       bound;
   logic              bound_is_change;
+  logic              bound_keep;
   logic              bound_ahead;
   logic              bound_hit;
   logic              row_end_is_change;
@@ -608,6 +718,7 @@ module skd_segment_finder
   logic              realign;
 
   assign bound_is_change   = change_count != 3'd0;
+  assign bound_keep        = bound_is_change && change_keep[0];
   assign realign           = bound_is_change && change_row[0] == next_row;
   assign bound             = bound_is_change ? change_row[0] : search_frontier;
   assign bound_ahead       = bound > next_row;
@@ -778,6 +889,43 @@ module skd_segment_finder
 
   assign chunk_consumed = head_chunk_valid && chunk_done_now;
 
+  // Mark of the held beat's first selected row. One mark is in flight at a
+  // time, and it returns as the mapper's pulse.
+  logic              mark_out;
+  logic              mark_held;
+  logic              mark_done;
+  logic              mark_armed;
+  logic              piece_first;
+
+  assign mark_armed  = beat_held && !beat_fresh && held_any && held_current && !mark_held && !mark_out;
+  assign piece_first = mark_armed && build_state == BUILD_RUN && piece_make && piece_selected && !piece_mark &&
+                       !cross_load && chunk_starts[0] && next_row == held_row;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      mark_out  <= 1'b0;
+      mark_held <= 1'b0;
+      mark_done <= 1'b0;
+    end else begin
+      if (piece_first) begin
+        mark_out <= 1'b1;
+      end else if (first_issued) begin
+        mark_out <= 1'b0;
+      end
+      if (transfer) begin
+        mark_held <= 1'b0;
+        mark_done <= 1'b0;
+      end else begin
+        if (piece_first) begin
+          mark_held <= 1'b1;
+        end
+        if (mark_held && first_issued) begin
+          mark_done <= 1'b1;
+        end
+      end
+    end
+  end
+
   // A head that leaves as a whole unselected piece, followed by unselected
   // rows, takes the queued chunks up to the bound with it. They form one
   // piece as the next chunk loads, from the defined bases on both sides.
@@ -877,7 +1025,7 @@ module skd_segment_finder
           value_current <= value_current_new;
           if (realign || (piece_make && next_row_new != next_row)) begin
             values_started <= 1'b1;
-            value_next     <= value_flip ? !next_value : next_value;
+            value_next     <= (value_flip && !bound_keep) ? !next_value : next_value;
           end
           if (page_end_now) begin
             if (chunk_is_error) begin
@@ -977,6 +1125,9 @@ module skd_segment_finder
   logic              piece_q_closes;
   logic              piece_q_mark;
   logic              piece_q_error;
+  logic              piece_q_first;
+  logic              acc_first;
+  logic              emit_first;
 
   logic              acc_valid;
   logic              acc_closed;
@@ -1078,7 +1229,9 @@ module skd_segment_finder
     emit_bits     = acc_bits;
     emit_last     = 1'b0;
     emit_error    = 1'b0;
+    emit_first    = acc_first;
     if (emit_sum) begin
+      emit_first = acc_first || piece_q_first;
       emit_count = acc_count + piece_q_count;
       emit_defs  = acc_defs + piece_d_defs;
     end else if (emit_piece) begin
@@ -1089,6 +1242,7 @@ module skd_segment_finder
       emit_bits     = piece_d_bits;
       emit_last     = piece_q_mark;
       emit_error    = piece_q_mark && piece_q_error;
+      emit_first    = piece_q_first;
     end
     emit_any  = emit_acc || emit_sum || emit_piece;
     // Unselected stretches without defined entries need no operation.
@@ -1126,8 +1280,10 @@ module skd_segment_finder
       piece_q_closes   <= piece_closes;
       piece_q_mark     <= piece_mark;
       piece_q_error    <= close_error;
+      piece_q_first    <= piece_first;
     end
     if (acc_from_piece) begin
+      acc_first    <= piece_q_first;
       acc_closed   <= piece_d_closes;
       acc_selected <= piece_q_selected;
       acc_count    <= piece_q_count;
@@ -1135,6 +1291,7 @@ module skd_segment_finder
       acc_uniform  <= piece_d_uniform;
       acc_bits     <= piece_d_bits;
     end else if (acc_from_sum) begin
+      acc_first    <= acc_first || piece_q_first;
       acc_count    <= acc_count + piece_q_count;
       acc_defs     <= acc_defs + piece_d_defs;
     end
@@ -1146,8 +1303,25 @@ module skd_segment_finder
       seg_defined   <= emit_bits;
       seg_last      <= emit_last;
       seg_error     <= emit_error;
+      seg_first     <= emit_first;
     end
   end
+
+  // ==========================================================================
+  // Acceptance
+  // ==========================================================================
+
+  // A held beat is accepted once the skip engine has taken the first
+  // operation of its first selected row, at once when it has no selected
+  // row, and when the walk of its page has ended without its mark. The
+  // ready flop adds one cycle, and the transfer follows at the next edge.
+  logic              held_empty;
+  logic              page_walked;
+
+  assign held_empty  = beat_fresh ? !head_any : !held_any;
+  assign page_walked = !beat_fresh && !mark_held &&
+                       (held_passed || (held_current && build_state != BUILD_RUN));
+  assign accept_now  = beat_held && (held_empty || page_walked || (mark_held && (first_issued || mark_done)));
 
   // ==========================================================================
   // Status
@@ -1172,7 +1346,7 @@ module skd_segment_finder
   assign busy         = reader_busy || writer_busy;
   assign idle         = !piece_valid && !acc_valid && !seg_valid;
   // The selection valid opens this gate through a flop at the top level.
-  assign clock_enable = busy || chunk_valid || port_reset || !tready_q;
+  assign clock_enable = busy || chunk_valid || port_reset || beat_held || mark_out;
 
   // ==========================================================================
   // Assertions
