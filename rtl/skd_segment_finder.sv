@@ -623,7 +623,7 @@ module skd_segment_finder
   // unselected chunks ending before the next selection change is crossed in
   // one step. Nothing past a page's last chunk is taken, which keeps the row
   // ends of the live entries rising.
-  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_DEPTH = 4;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
   logic [QUEUE_DEPTH-1:0] queue_valid;
