@@ -533,6 +533,10 @@ module skd_row_mapper
         else $error("take wider than the lanes");
       assert (!(step_op && !step_last && step_take && step_values != 16'd0 && !run_held))
         else $error("take of values without a run");
+      assert (!(first_step && !step_take))
+        else $error("first operation of a marked segment is not a take");
+      assert (!(seg_valid && seg_first && !seg_selected))
+        else $error("marked segment not selected");
     end
   end
 

@@ -58,20 +58,14 @@ module skd_segment_finder
   localparam int LINES = 64;
 
   // ==========================================================================
-  // Input skid buffer
+  // Input skid register
   // ==========================================================================
 
-  logic [255:0]      skid_data [0:1];
-  logic              skid_last [0:1];
-  logic              skid_write_slot;
-  logic              skid_read_slot;
-  logic [1:0]        skid_count;
-  logic              skid_push;
-  logic              skid_pop;
   logic [255:0]      head_data;
   logic              head_last;
   logic              head_valid;
-  logic [1:0]        skid_count_next;
+  logic              skid_push;
+  logic              skid_pop;
   logic              tready_q;
   logic              beat_held;
   logic              beat_fresh;
@@ -80,15 +74,11 @@ module skd_segment_finder
 
   // The offered beat is copied with ready low and accepted later, which
   // relies on the source holding TDATA and TLAST until the handshake. A new
-  // beat is copied only into an empty skid, so the head is always the held
-  // beat or older.
-  assign head_data       = skid_data[skid_read_slot];
-  assign head_last       = skid_last[skid_read_slot];
-  assign head_valid      = skid_count != 2'd0;
-  assign skid_push       = s_sel_tvalid && !beat_held && skid_count == 2'd0;
-  assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
-  assign transfer        = s_sel_tvalid && tready_q;
-  assign s_sel_tready    = tready_q;
+  // beat is copied only after the one before it has been accepted and
+  // written, so one register holds the beat.
+  assign skid_push    = s_sel_tvalid && !beat_held && !head_valid;
+  assign transfer     = s_sel_tvalid && tready_q;
+  assign s_sel_tready = tready_q;
 
   always_ff @(posedge clk) begin
     if (port_reset || logic_reset) begin
@@ -102,6 +92,7 @@ module skd_segment_finder
     if (logic_reset) begin
       beat_held  <= 1'b0;
       beat_fresh <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
       beat_fresh <= skid_push;
       if (skid_push) begin
@@ -109,31 +100,18 @@ module skd_segment_finder
       end else if (transfer) begin
         beat_held <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (logic_reset) begin
-      skid_count      <= 2'd0;
-      skid_write_slot <= 1'b0;
-      skid_read_slot  <= 1'b0;
-    end else begin
-      skid_count <= skid_count_next;
       if (skid_push) begin
-        skid_write_slot <= !skid_write_slot;
-      end
-      if (skid_pop) begin
-        skid_read_slot <= !skid_read_slot;
+        head_valid <= 1'b1;
+      end else if (skid_pop) begin
+        head_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (skid_push && skid_write_slot == 1'(slot)) begin
-        skid_data[slot] <= s_sel_tdata;
-        skid_last[slot] <= s_sel_tlast;
-      end
+    if (skid_push) begin
+      head_data <= s_sel_tdata;
+      head_last <= s_sel_tlast;
     end
   end
 
@@ -324,8 +302,8 @@ module skd_segment_finder
     end
   end
 
-  // The skid is empty when a beat is copied, so the writer's position is
-  // the beat's own, and the head in the next cycle is the beat.
+  // The skid register is empty when a beat is copied, so the writer's
+  // position is the beat's own, and the head in the next cycle is the beat.
   always_ff @(posedge clk) begin
     if (skid_push) begin
       held_page <= write_page;
@@ -1364,6 +1342,14 @@ module skd_segment_finder
         else $error("selection change behind the current row");
       assert (!(piece_make && !piece_mark && !cross_load && piece_count == 16'd0))
         else $error("empty piece");
+      assert (!(tready_q && !beat_held))
+        else $error("selection ready without a held beat");
+      assert (!(skid_push && skid_pop))
+        else $error("selection beat copied while the register is written");
+      assert (!(first_issued && !mark_out))
+        else $error("first-take pulse without a mark in flight");
+      assert (!(mark_held && !beat_held))
+        else $error("mark held without a held beat");
     end
   end
 
