@@ -278,7 +278,7 @@ event is registered (Harstad-SKD Specification, section 3.4).
      - 3 cycles after ``s_sel_tvalid`` rises
    * - First selected row inside the page
      - at E+2, where E is the edge at which the skip engine takes the first
-       operation of that row, 11 or 12 cycles after ``s_sel_tvalid`` rises
+       operation of that row, 10 to 12 cycles after ``s_sel_tvalid`` rises
        when nothing lies ahead of the row
    * - Selected bits only past the page's last row, or the page in error
      - at E+2, where E is the edge at which the block's walk of the page
@@ -287,7 +287,7 @@ event is registered (Harstad-SKD Specification, section 3.4).
      - as above, once the pages before it have been walked
 
 The output beat that carries the first slot of the beat's first selected
-row is accepted at most 13 cycles after the beat is accepted, with
+row is accepted at most 14 cycles after the beat is accepted, with
 ``m_out_tready`` held at 1, and the bound is 20 cycles. The wait before the
 transfer has no fixed bound: it grows by one cycle for each level run or
 group of eight entries, each value run and each take that the block walks

@@ -424,7 +424,11 @@ the last row before the held line and the line's first row are both
 selected, the search therefore queues a segment end at the line's first row
 that does not change the value, and the builder drops it in one cycle. Only
 the held line gets this end, so a selected stretch over lines already
-accepted stays one segment.
+accepted stays one segment. Each such edge costs the builder at most one
+cycle and the mapper at most one take of fewer than ``LANES`` slots. In the
+take phase the held line is searched while the mapper still takes the line
+before it, so the edges cost the output nothing, and ``take_rate`` stays at
+0.992 (section 8.2).
 
 A segment is a stretch of rows with one selection value. The finder keeps
 the selection changes of the current 256-row line in a register, and finds
@@ -457,10 +461,11 @@ which the mapper forms the null masks.
 
 The chunk queue held 32 chunks while the input accepted beats on arrival,
 so that the walk could run ahead of the selection. With deferred acceptance
-the walk reaches each beat before the beat is accepted, and 4 chunks keep
-the rates of section 8.2 (measured figures in section 8.2). The 32-chunk
-queue took about 16,000 cells, and its count was the worst setup path of
-revision B.
+the walk reaches each beat before the beat is accepted, and the queue is
+cut to 4 chunks. The workload run measured ``take_rate`` 0.992 and
+``skip_cost`` 1.023 both with 32 chunks (commit 99bb3ba) and with 4
+(commit 89b67a9), and the latency run's figures did not change. The
+32-chunk queue's count was the worst setup path of revision B in run r23.
 
 3.5 Row-to-value mapper
 -----------------------
@@ -553,7 +558,7 @@ cycle whatever its length, and so does each level run or group of eight.
      - 1 beat per 2 cycles
    * - Selection input
      - 1 beat per 3 cycles with no bit set, and 1 beat with a selected row
-       per 11 or 12 cycles where nothing lies ahead of the row
+       per 12 cycles at most where nothing lies ahead of the row
        (section 8.1)
    * - Level decoder
      - 1 RLE run or bit-packed group of eight per cycle
@@ -1077,13 +1082,15 @@ operation are given below.
      - 2
    * - Compaction and output register
      - 2
+   * - Output handshake
+     - 1
    * - Output beat accepted, from X
-     - 9
+     - 10
    * - Less the marker pulse and ``s_sel_tready`` registers, beside the
        read (acceptance at X+2)
      - -2
    * - Latency with the drain rule of section 3.8
-     - 7
+     - 8
    * - Partial-beat wait, while further operations of the page are in
        flight
      - 0 to 4
@@ -1093,7 +1100,7 @@ operation are given below.
    * - Operation ahead in the skip engine held by its own line fill
      - 0 or 1
    * - Worst latency
-     - 13
+     - 14
 
 The other conditions add nothing. Operations of earlier pages, and of
 earlier rows of the same page, left the mapper before the marked one, and
@@ -1101,7 +1108,7 @@ the packer sends their beats ahead of it at one beat per cycle. A
 back-to-back beat is not copied until this one is accepted, so none of its
 rows can reach the mapper ahead of the take. With ``m_out_tready`` at 1 the
 packer returns credits faster than the skip engine spends them, so the take
-never waits for a credit. The worst latency of 13 cycles leaves 5 cycles
+never waits for a credit. The worst latency of 14 cycles leaves 4 cycles
 under the 18 that the latency run allows.
 
 The wait from the cycle in which TVALID rises to the acceptance is bounded
@@ -1121,10 +1128,12 @@ accepted in full, are given below.
      - 1
    * - Change or held line's segment end queued
      - 1
-   * - Builder piece, plus 1 when the row is the line's first
+   * - Builder pieces: the marked piece, plus 1 for an unselected piece
+       ahead of it in the line or for the dropped entry at a line's first
+       row
      - 1 or 2
    * - Stage 2 and segment register
-     - 2
+     - 1
    * - Mapper segment and operation registers
      - 2
    * - Skip engine takes the operation, marker pulse registered
@@ -1132,7 +1141,7 @@ accepted in full, are given below.
    * - ``s_sel_tready`` register, then the transfer
      - 2
    * - Wait with nothing ahead of the first selected row
-     - 11 or 12
+     - 10 to 12
    * - Rows ahead in the beat's line or in earlier lines not yet walked
      - 1 per level run or group of eight, per chunk piece, per value run
        skipped and per take of earlier rows
@@ -1145,12 +1154,79 @@ has walked the page to its end. A level or value source must not hold its
 page waiting for a selection beat to be accepted, because that beat waits
 for the walk of the same page (Harstad-SKD Interface, section 2.3).
 
-On sparse lines the selection input therefore carries one beat with a
-selected row per 11 or 12 cycles where nothing lies ahead of the row, and a
-beat with none per 3 cycles. A page of 64 lines with one selected row per
-line takes about 64 x 12 = 768 cycles at the selection input, against about
-130 when beats were accepted on arrival. The workload's sparse phase
-measures this figure as ``sparse_cycles`` (section 8.2).
+The wait is 10 cycles for the page's first row and 12 for the first row of
+a later line. On sparse lines the selection input therefore carries one
+beat with a selected row per 12 cycles at most where nothing lies ahead of
+the row, and a beat with none per 3 cycles. A page of 64 lines with one
+selected row per line takes about 64 x 12 = 768 cycles at the selection
+input, against about 130 when beats were accepted on arrival. The
+workload's sparse phase measures this figure as ``sparse_cycles``
+(section 8.2).
+
+The latency run on commit d00dcde measured the pages of section 11.3 as
+given below, with the wait from the cycle in which ``s_sel_tvalid`` rose to
+the transfer of the measured beat, taken by a copy of the testbench outside
+the repository that prints each selection transfer. The worst latency is
+11 cycles, on the pages whose first slot leaves by the partial-beat wait,
+and the single-row pages take 8 cycles, or 9 where the take is the page's
+first line fill. The waits grow with the level groups, value runs and
+entries walked ahead of the row, as the table above gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Page
+     - Wait
+     - Latency
+   * - ``f1_64beat_row0``, ``f1_5beat_row0``
+     - 10, 10
+     - 9, 9
+   * - ``f1_64beat_row255``, ``f1_5beat_row255``
+     - 11, 11
+     - 8, 8
+   * - ``f1_64beat_r16383``
+     - 12
+     - 9
+   * - ``f2_packed_levels``, ``f2_short_runs``
+     - 41, 42
+     - 8, 8
+   * - ``r2_alternate``
+     - 10
+     - 11
+   * - ``r2_rep4_row250``, ``rep4_rle_row250``
+     - 133, 511
+     - 11, 11
+   * - ``r2_rle50_row200``, ``r2_rle8_row200``
+     - 14, 35
+     - 8, 8
+   * - ``r2_beat_gap``
+     - 11
+     - 8
+   * - ``rep64_bp_row250``, ``rep64_rle_row250``
+     - 2,009, 511
+     - 8, 9
+   * - ``rep64_runs_r250``
+     - 759
+     - 9
+   * - ``runs1_bp_row255``, ``runs1_rle_row255``
+     - 286, 265
+     - 9, 9
+   * - ``alternate_nulls``, ``alternate_rep2``
+     - 11, 10
+     - 11, 11
+   * - ``deep_run_r250``, ``deep_run_r16000``
+     - 11, 11
+     - 8, 9
+   * - ``b2b_beat0``, ``b2b_beat3``
+     - 11, 11
+     - 8, 9
+
+The same copy of the testbench sent four pages of 16,384 flat rows with one
+selected row in each of the 64 lines, beats back to back, on commit
+d00dcde. It measured 11.0 cycles per beat with row 100 of every line
+selected, 12.0 with row 0, 12.0 with row 255 and 11.0 with a random row,
+and 3 cycles per beat with no bit set.
 
 The Selection Path Redesign (Harstad-SKD Selection Path Redesign) is not
 built. It reaches the bound with a row index, a two-entry record queue, a
@@ -1193,9 +1269,10 @@ and pipeline fill within a phase.
 The sparse phase of the workload run sends lines with one selected row
 each, beats back to back. Its figure ``sparse_cycles`` is the cycles per
 selection beat from the first beat's offer to the last beat's acceptance,
-derived in section 8.1 as 12, and bounded at 14. The segment finder's chunk
-queue is cut to 4 chunks on the condition that ``take_rate`` and
-``skip_cost`` keep their bounds with it.
+derived in section 8.1 as 12 at most, and bounded at 14. The segment
+finder's chunk queue is cut to 4 chunks, with which the workload run on
+commit d00dcde measured ``take_rate`` 0.992 and ``skip_cost`` 1.023, the
+figures of the 32-chunk queue.
 
 On a value page of more than 512 runs the rebuild of section 3.2 shares the
 buffer's port with the skip engine, so ``skip_cost`` is held on pages of at
