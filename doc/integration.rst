@@ -74,14 +74,22 @@ functional use.
 =========
 
 The stream rules are given in the Harstad-SKD Interface, section 2. The
-tile's switch must follow the source rule there. Each input takes one whole
-page ahead of the page being decoded, and a source must never hold a page
-on one input until a later page on another input has been accepted. Output
-page k is formed from page k of each input, so the three sources must send
-their pages in the same order. The scan scheduler may size its credits on a
-selection latency of 20 cycles only under the conditions of the
-Harstad-SKD Specification, section 8.1, which the design does not yet meet
-in every case.
+tile's switch must follow the source rules there. The level and value
+inputs each take one whole page ahead of the page being decoded. The
+selection input accepts a beat only once the block has walked its page up
+to the beat's first selected row, so the level and value sources must never
+hold page k waiting for a selection beat of page k or later to be accepted,
+and no source may hold a page on one input until a later page on another
+input has been accepted. Output page k is formed from page k of each input,
+so the three sources must send their pages in the same order.
+
+The scan scheduler may size its credits on a selection latency of 20 cycles
+from the accepted selection beat, with ``m_out_tready`` held at 1
+(Harstad-SKD Specification, section 8.1). The wait from the offer of a
+selection beat to its acceptance is not bounded by a fixed number: it is 3
+cycles for a beat with no selected row, 10 to 12 cycles where nothing lies
+ahead of the first selected row, and one cycle more for each level run or
+group, value run and take that the block walks ahead of the row.
 
 ``irq`` is a level output on the AXI4-Lite clock, from a flop.
 
