@@ -446,7 +446,8 @@ ignore writes.
    * - STATUS
      - 0
      - BUSY
-     - a page has a beat accepted on some input and has not closed on the
+     - a page has a beat accepted on some input, or a selection beat held
+       before its acceptance (section 2.1), and has not closed on the
        output
    * - STATUS
      - 1
