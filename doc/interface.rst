@@ -263,8 +263,10 @@ accepted one cycle after its ``tvalid`` rises, at the earliest.
 The selection input accepts a beat only after it has searched it. The block
 copies the offered beat with ``s_sel_tready`` at 0, so the source must hold
 ``s_sel_tdata`` and ``s_sel_tlast`` unchanged while ``s_sel_tvalid`` is 1
-until the transfer, as AXI4-Stream requires. ``s_sel_tready`` is 1 for
-exactly one cycle per beat, in which the beat is transferred. The beat is
+until the transfer, as AXI4-Stream requires. The beat is copied in a cycle
+after one in which ``s_sel_tvalid`` was 1 or the unit was busy.
+``s_sel_tready`` is 1 for exactly one cycle per beat, in which the beat is
+transferred. The beat is
 accepted at the times given below, counted from the edge E at which the
 event is registered (Harstad-SKD Specification, section 3.4).
 
@@ -275,7 +277,7 @@ event is registered (Harstad-SKD Specification, section 3.4).
    * - Beat
      - Transfer
    * - No bit set
-     - 3 cycles after ``s_sel_tvalid`` rises
+     - 3 cycles after ``s_sel_tvalid`` rises, 4 when the input was idle
    * - First selected row inside the page
      - at E+2, where E is the edge at which the skip engine takes the first
        operation of that row, 10 to 12 cycles after ``s_sel_tvalid`` rises

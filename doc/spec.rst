@@ -401,7 +401,8 @@ A beat is accepted as given below. An event registered at edge E raises
      - Event
    * - No bit set
      - the copy into the skid register, so the beat is transferred 3 cycles
-       after its TVALID rises
+       after its TVALID rises, or 4 when the finder was idle and its port
+       closed
    * - First selected row inside the page, page decoded normally
      - the skip engine takes the first operation of the segment that starts
        at that row, or the mapper drops that segment in an abort
