@@ -661,7 +661,7 @@ The outcome where pages meet on the output is given below.
      - the page closes on the output after the selection's TLAST is
        accepted
    * - A selection beat with no bit set
-     - accepted without a search, 3 cycles after its ``tvalid`` rises
+     - accepted without a search, at the time given in section 2.1
    * - Selection bits set in the padding past the page's last row
      - ignored, no slot and no error, and the beat is accepted once the
        block has walked the page to its end

@@ -1149,7 +1149,7 @@ accepted in full, are given below.
    * - Earlier page in flight
      - until the mapper has started the beat's page
 
-A beat with no bit set waits 3 cycles. A beat whose rows are all past the
+A beat with no bit set waits 3 cycles, or 4 on an idle input. A beat whose rows are all past the
 page's last row, and every beat of a page in error, waits until the finder
 has walked the page to its end. A level or value source must not hold its
 page waiting for a selection beat to be accepted, because that beat waits
