@@ -1112,6 +1112,14 @@ packer returns credits faster than the skip engine spends them, so the take
 never waits for a credit. The worst latency of 14 cycles leaves 4 cycles
 under the 18 that the latency run allows.
 
+The skip engine's handshake is the earliest point after which the count no
+longer depends on the page. At the finder's judgment of the marked piece,
+or at the mapper's load of its segment, the merge of stage 2, the fetch of
+the next run descriptor and the operations still ahead in the mapper and
+skip engine would lie between the acceptance and the take, and with the
+partial-beat wait they could exceed 18 cycles. Where nothing lies ahead of
+the row, the handshake follows the judgment by 5 cycles.
+
 The wait from the cycle in which TVALID rises to the acceptance is bounded
 by the decode ahead of the beat, not by a fixed number. The stages for a
 beat offered while no other beat is held, with its page's levels and values
