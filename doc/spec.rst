@@ -1118,7 +1118,7 @@ or at the mapper's load of its segment, the merge of stage 2, the fetch of
 the next run descriptor and the operations still ahead in the mapper and
 skip engine would lie between the acceptance and the take, and with the
 partial-beat wait they could exceed 18 cycles. Where nothing lies ahead of
-the row, the handshake follows the judgment by 5 cycles.
+the row, the handshake follows the judgment by 4 cycles.
 
 The wait from the cycle in which TVALID rises to the acceptance is bounded
 by the decode ahead of the beat, not by a fixed number. The stages for a
