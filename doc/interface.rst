@@ -266,9 +266,9 @@ copies the offered beat with ``s_sel_tready`` at 0, so the source must hold
 until the transfer, as AXI4-Stream requires. The beat is copied in a cycle
 after one in which ``s_sel_tvalid`` was 1 or the unit was busy.
 ``s_sel_tready`` is 1 for exactly one cycle per beat, in which the beat is
-transferred. The beat is
-accepted at the times given below, counted from the edge E at which the
-event is registered (Harstad-SKD Specification, section 3.4).
+transferred. The beat is accepted at the times given below, counted from
+the edge E at which the event is registered (Harstad-SKD Specification,
+section 3.4).
 
 .. list-table::
    :header-rows: 1
@@ -318,9 +318,9 @@ The level and value inputs each accept one whole page ahead of the page
 being decoded without waiting for the other inputs, and may hold the page
 after it until the decoded page has closed on the output. A level or value
 source may therefore send one whole page ahead. The selection input accepts
-a beat only once the block has walked its page up to the beat's first
-selected row (section 2.1), so it holds every beat of a later page while the
-earlier page is decoded.
+a beat with a selected row only once the block has walked its page up to
+that row (section 2.1), so such a beat of a later page waits until the
+earlier page has been decoded.
 
 The sources must follow two rules, because the block may be waiting for the
 held page to go on:
