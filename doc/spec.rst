@@ -273,8 +273,8 @@ The three inputs are independent streams. The level and value inputs each
 accept page k+1 in full while page k is decoded, without waiting for the
 other inputs, and may hold page k+2 until page k has closed on the output.
 The selection input accepts a beat only once the decode has reached it
-(section 3.4), so a selection beat of page k+1 waits until page k has been
-walked and page k+1 has been walked up to the beat's first selected row. A
+(section 3.4), so a selection beat of page k+1 with a selected row waits
+until page k has been walked and page k+1 has been walked up to that row. A
 page closes on the output only after its TLAST has been accepted on every
 input, so every error of a page is found before it closes. The rule that the
 sources must follow is given in the Harstad-SKD Interface, section 2.3.
