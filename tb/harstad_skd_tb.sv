@@ -24,6 +24,36 @@
 //   4  alternate rows                    latency: r2_alternate
 //   5  four entries per row              latency: r2_rep4_row250, rep4_*, rep64_*
 //   6  rows ahead of the first selected  latency: r2_rle50_row200, r2_rle8_row200, runs1_*
+// Deferred acceptance review
+//   D1 beats that never yield a take     latency: err_* pages, pad_only_*, empty_last_ahead,
+//                                        each closed alone with ERROR read
+//   D2 selection rate on sparse lines    workload: sparse phase, FIGURE sparse_cycles
+//   D3 first slot of a line              every run: drain check as before, no exemption
+//   D4 line edges                        latency: b2b_every_row, b2b_every_rep4, busy_line_*
+//   D5 wait before acceptance            latency: wait printed beside every latency
+//   D6 counted path                      latency: every measured page held to 18 cycles
+// Selection Path Redesign, first review (case 8 is a cell count)
+//   1 earlier line busy                  latency: busy_line_0_199, busy_line_200
+//   2 landing past 1,024 runs            latency: far_landing_1024
+//   3 value count and selection short    latency: err_val_count, err_sel_short
+//   4 page ahead, values late            latency: sel_page_ahead, sel_before_vals
+//   5 row 250 of a repeated column       latency: r2_rep4_row250, rep4_*, rep64_*
+//   6 every row selected, line by line   latency: b2b_every_rep4
+//   7 no row selected, line by line      latency: skip_by_line
+//   9, 10 packed and deep RLE landings   latency: landing_bp_w10, landing_rle_deep
+//   11 take cut at a run's end           latency: take_cut_run_end
+//   12 row 0 on a first page line        latency: row0_trace
+// Selection Path Redesign, second review
+//   1 far landing and the next run       latency: far_landing_next
+//   2 null rows past the values          latency: null_past_values, all_null_page
+//   3 65,536 values                      latency: values_65536, no error
+//   4 end landing at the page limit      latency: end_landing_4092
+//   5 value across a line edge           latency: landing_edge_bp, landing_edge_rle
+//   6 short pages of every row           latency: take_short_b behind take_short_a
+//   7 far walk over long runs            latency: far_walk_long
+//   8 value count error, then 600 runs   latency: err_val_cnt_r200, after_count_600
+//   9 wait before 64 entries per row     latency: rep64_*, rep64_null_r250, wait printed
+//   10 empty last beat sent ahead        latency: empty_last_ahead, pad_only_ahead
 // Further directed cases
 //   value parser level with the writer  stalls: paced values (value beats spaced out)
 //   takes waiting on packer credits     stalls: credit pages, m_out_tready low in stretches
@@ -46,8 +76,8 @@ module harstad_skd_tb;
   // Sizes and codes
   // ------------------------------------------------------------------------
 
-  localparam int MAX_BEATS    = 4096;
-  localparam int MAX_EXPECTED = 65536;
+  localparam int MAX_BEATS    = 8192;
+  localparam int MAX_EXPECTED = 131072;
   localparam int MAX_PAGES    = 128;
   localparam int STREAMS      = 3;
   localparam int LVL          = 0;
@@ -58,10 +88,13 @@ module harstad_skd_tb;
   localparam int SERIAL       = 1;
   localparam int SEL_AFTER    = 2;
   localparam int VAL_FIRST    = 4;
+  localparam int ERROR_PAGE   = 8;
   localparam int MEASURE      = 16;
   localparam int NO_GAPS      = 32;
   localparam int STATUS_POLL  = 128;
   localparam int INDEXED      = 256;
+  localparam int EARLY        = 512;
+  localparam int NO_TAKE      = 1024;
 
   // page control fields
   localparam int F_FLAGS      = 0;
@@ -80,6 +113,7 @@ module harstad_skd_tb;
 
   localparam int TAG_TAKE     = 1;
   localparam int TAG_SKIP     = 2;
+  localparam int TAG_SPARSE   = 3;
 
   // registers
   localparam logic [7:0]  REG_ID          = 8'h00;
@@ -102,6 +136,11 @@ module harstad_skd_tb;
   localparam int DRAIN_GAP         = 9;
   localparam int READY_SETTLE      = 4;
   localparam int WAIT_RUNS         = 6;
+
+  // selection latency bound less its 2 cycles of margin, and the bound of
+  // the sparse phase's cycles per selection beat
+  localparam int LATENCY_LIMIT     = 18;
+  localparam real SPARSE_LIMIT     = 14.0;
 
   // ------------------------------------------------------------------------
   // Design under test
@@ -258,6 +297,18 @@ module harstad_skd_tb;
   int           latency_worst = -1;
   int           latency_count = 0;
   int           measured_page = -1;
+  int           measure_wait;
+  logic         early_offer = 1'b0;
+  int           latency_misses = 0;
+  string        latency_missed = "";
+
+  // selection beats from offer to acceptance
+  int           offer_cycle [STREAMS] = '{0, 0, 0};
+  int           sel_wait_worst = 0;
+  int           no_take_pages = 0;
+  int           sparse_first_offer = -1;
+  int           sparse_last_accept = -1;
+  int           sparse_beats = 0;
 
   // partial beats
   int           ready_low_cycle = 0;
@@ -432,6 +483,8 @@ module harstad_skd_tb;
   task automatic source_step(int stream);
     int page;
     int beat;
+    int waited;
+    int flags;
     logic accepted;
     logic offer;
 
@@ -439,16 +492,42 @@ module harstad_skd_tb;
     if (accepted) begin
       page = pages_in[stream];
       beat = ptr[stream] - page_first[stream][page];
+      flags = field(page, F_FLAGS);
+      waited = cycle - offer_cycle[stream];
       if (first_beat_cycle[page] < 0)
         first_beat_cycle[page] = cycle;
-      if (stream == SEL && (field(page, F_FLAGS) & MEASURE) != 0 && beat == field(page, F_BEAT)) begin
-        if (pages_in[LVL] <= page || pages_in[VAL] <= page || out_pages != page)
+      if (stream == SEL && beat == 0)
+        sel_wait_worst = 0;
+      if (stream == SEL && waited > sel_wait_worst)
+        sel_wait_worst = waited;
+      if (stream == SEL && (flags & MEASURE) != 0 && beat == field(page, F_BEAT)) begin
+        if ((flags & EARLY) == 0 && (pages_in[LVL] <= page || pages_in[VAL] <= page || out_pages != page))
           fail($sformatf("page %0d (%s): measured selection beat taken before levels and values or with page %0d open",
                          page, page_name(page), out_pages));
+        if ((flags & EARLY) != 0 && !early_offer)
+          fail($sformatf("page %0d (%s): measured selection beat offered after its levels and values with no page open",
+                         page, page_name(page)));
+        if (measure_armed)
+          fail($sformatf("page %0d (%s): measured beat taken before page %0d (%s) was measured", page,
+                         page_name(page), measure_page, page_name(measure_page)));
         measure_armed = 1'b1;
         measure_page = page;
         measure_slot = field(page, F_SLOT);
         measure_cycle = cycle;
+        measure_wait = waited;
+      end
+      if (stream == SEL && src_word[stream][256]) begin
+        if ((flags & NO_TAKE) != 0) begin
+          no_take_pages++;
+          $display("no take %s: %0d selection beats accepted, longest wait %0d cycles", page_name(page),
+                   beat + 1, sel_wait_worst);
+        end
+      end
+      if (stream == SEL && field(page, F_TAG) == TAG_SPARSE) begin
+        if (sparse_first_offer < 0)
+          sparse_first_offer = offer_cycle[SEL];
+        sparse_last_accept = cycle;
+        sparse_beats++;
       end
       ptr[stream]++;
       beat_wait[stream] = 0;
@@ -488,8 +567,12 @@ module harstad_skd_tb;
         offer = 1'b0;
     end
     src_valid[stream] <= offer;
-    if (offer)
+    if (offer) begin
       src_word[stream] <= stream_word(stream, ptr[stream]);
+      offer_cycle[stream] = cycle;
+      if (stream == SEL && beat == field(page, F_BEAT))
+        early_offer = out_pages < page || pages_in[LVL] <= page || pages_in[VAL] <= page;
+    end
   endtask
 
   task automatic monitor_beat();
@@ -501,6 +584,7 @@ module harstad_skd_tb;
     logic checked;
     logic wait_judged;
     int flags;
+    int latency;
 
     filled = 0;
     gap = 1'b0;
@@ -588,9 +672,16 @@ module harstad_skd_tb;
       if (ready_low_cycle >= measure_cycle && test_name == "latency")
         fail($sformatf("page %0d (%s): m_out_tready low during the latency measurement", out_pages,
                        page_name(out_pages)));
-      $display("latency %s %0d", page_name(out_pages), cycle - measure_cycle);
-      if (cycle - measure_cycle > latency_worst)
-        latency_worst = cycle - measure_cycle;
+      latency = cycle - measure_cycle;
+      if (latency <= LATENCY_LIMIT) begin
+        $display("latency %s %0d wait %0d", page_name(out_pages), latency, measure_wait);
+      end else begin
+        $display("latency %s %0d wait %0d, over %0d", page_name(out_pages), latency, measure_wait, LATENCY_LIMIT);
+        latency_misses++;
+        latency_missed = {latency_missed, " ", page_name(out_pages)};
+      end
+      if (latency > latency_worst)
+        latency_worst = latency;
       latency_count++;
       measured_page = out_pages;
       measure_armed = 1'b0;
@@ -1659,6 +1750,53 @@ module harstad_skd_tb;
     finish_run();
   endtask
 
+  // Pages whose selection yields no take are gated one at a time, so that
+  // each closes alone and its error bits are read before the next starts.
+  task automatic run_latency();
+    logic [31:0] data;
+    int start;
+    int closed;
+    int flags;
+
+    gap_percent = 0;
+    stall_percent = 0;
+    start_run();
+    take_snapshot();
+    for (int page = 0; page < page_count; page++) begin
+      flags = field(page, F_FLAGS);
+      if ((flags & (ERROR_PAGE | NO_TAKE)) == 0)
+        continue;
+      page_gate = page + 1;
+      start = cycle;
+      closed = out_pages;
+      while (out_pages <= page) begin
+        @(negedge clk);
+        if (out_pages != closed) begin
+          start = cycle;
+          closed = out_pages;
+        end
+        if (cycle - start > 20000) begin
+          fail($sformatf("page %0d (%s) not closed, selection input at page %0d beat %0d, offered %0d cycles ago",
+                         page, page_name(page), pages_in[SEL], ptr[SEL] - page_first[SEL][pages_in[SEL]],
+                         src_valid[SEL] ? cycle - offer_cycle[SEL] : 0));
+          $finish;
+        end
+      end
+      wait_cycles(24);
+      reg_read(REG_ERROR, data);
+      $display("outcome %s: ERROR %h, must hold %h", page_name(page), data, page_must[page]);
+      if ((data[6:0] & page_must[page]) != page_must[page] || (data & ~{25'b0, page_must[page] | page_may[page]}) != 0)
+        fail($sformatf("page %0d (%s): ERROR reads %h, must hold %h, may hold %h", page, page_name(page), data,
+                       page_must[page], page_may[page]));
+      if (data != 0)
+        reg_write(REG_ERROR, data);
+      error_must = '0;
+      error_may = '0;
+    end
+    page_gate = page_count;
+    finish_run();
+  endtask
+
   task automatic print_latency();
     if (latency_count == 0)
       fail("no latency measured");
@@ -1669,6 +1807,7 @@ module harstad_skd_tb;
   task automatic print_workload();
     real rate;
     real cost;
+    real sparse;
     if (take_first_cycle < 0 || take_last_cycle <= take_first_cycle || skip_runs == 0) begin
       fail("workload windows not seen");
       return;
@@ -1679,6 +1818,16 @@ module harstad_skd_tb;
     $display("skip phase: %0d runs from cycle %0d to %0d", skip_runs, skip_first_cycle, skip_last_cycle);
     $display("FIGURE take_rate %0.3f", rate);
     $display("FIGURE skip_cost %0.3f", cost);
+    if (sparse_beats == 0) begin
+      fail("sparse phase not seen");
+      return;
+    end
+    sparse = real'(sparse_last_accept - sparse_first_offer) / real'(sparse_beats);
+    $display("sparse phase: %0d selection beats from cycle %0d to %0d", sparse_beats, sparse_first_offer,
+             sparse_last_accept);
+    $display("FIGURE sparse_cycles %0.2f", sparse);
+    if (sparse > SPARSE_LIMIT)
+      fail($sformatf("sparse phase takes %0.2f cycles per selection beat, over %0.1f", sparse, SPARSE_LIMIT));
   endtask
 
   // ------------------------------------------------------------------------
@@ -1756,12 +1905,17 @@ module harstad_skd_tb;
       "axil":     run_axil();
       "resets":   run_resets();
       "latency": begin
-        run_free(0, 0);
+        run_latency();
         print_latency();
         if (drain_checks == 0)
           fail("no partial beat left by the drain rule, so its check never ran");
         if (wait_pairs == 0)
           fail("no slot pair with skipped value runs between them, so the wait rule check never ran");
+        if (no_take_pages == 0)
+          fail("no page without a take was seen");
+        if (latency_misses > 0)
+          fail($sformatf("%0d of %0d measured pages over %0d cycles:%s", latency_misses, latency_count,
+                         LATENCY_LIMIT, latency_missed));
       end
       "workload": begin
         run_free(0, 0);
