@@ -1775,10 +1775,24 @@ module harstad_skd_tb;
           start = cycle;
           closed = out_pages;
         end
-        if (cycle - start > 20000) begin
+        if (cycle - start > 10000) begin
           fail($sformatf("page %0d (%s) not closed, selection input at page %0d beat %0d, offered %0d cycles ago",
                          page, page_name(page), pages_in[SEL], ptr[SEL] - page_first[SEL][pages_in[SEL]],
                          src_valid[SEL] ? cycle - offer_cycle[SEL] : 0));
+          $finish;
+        end
+      end
+      // The output may close an error page before its selection is offered,
+      // so the selection page is awaited after the close.
+      if (pages_in[SEL] <= page)
+        $display("page %0d (%s) closed on the output before its selection page was accepted", page,
+                 page_name(page));
+      start = cycle;
+      while (pages_in[SEL] <= page) begin
+        @(negedge clk);
+        if (cycle - start > 10000) begin
+          fail($sformatf("page %0d (%s): selection beat %0d not accepted, offered %0d cycles ago", page,
+                         page_name(page), ptr[SEL] - page_first[SEL][page], src_valid[SEL] ? cycle - offer_cycle[SEL] : 0));
           $finish;
         end
       end
