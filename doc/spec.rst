@@ -1462,10 +1462,85 @@ check of the testbench sees either fault.
      - fail
      - 106, on all four pages
 
-The latency figure is taken as section 8.1 defines it. The testbench fails
-a measurement whose selection beat is accepted before the page's levels and
-values are accepted in full or while an earlier page is open, and, in the
-latency run, one during which ``m_out_tready`` falls.
+The latency figure is taken as section 8.1 defines it, from the edge at
+which the measured selection beat is transferred. The testbench also counts
+the wait, the cycles from the edge after which the beat's ``s_sel_tvalid``
+rises to the transfer, so a beat taken at the first edge at which it is
+offered waits 1 cycle. The latency run prints both for every measured page
+and fails every page whose latency exceeds 18 cycles, the bound of 20 less
+its 2 cycles of margin. The pages over 18 are named in one failure at the
+end of the run, so that the worst figure is still printed.
+``m_out_tready`` is held at 1 in the latency run, and a fall during a
+measurement fails it.
+
+Most measured pages are sent alone, with their selection 100 or 300 cycles
+after their levels and values, and the testbench fails a measurement whose
+beat is accepted before the page's levels and values are accepted in full
+or while an earlier page is open. The pages flagged EARLY in the case files
+measure the other cases. Their measured beat must be offered while an
+earlier page is open or before the page's levels and values are in, and the
+testbench fails the page when it was not, since the case would then not
+have arisen. A measured beat accepted before the slot of the previous
+measured beat has left also fails, so that no measurement is lost.
+
+The pages whose selection yields no take (flag NO_TAKE) are the error pages
+with a selected row behind the error, the pages with bits set only in the
+padding past the last row or in an extra beat, and the pages with no bit
+set. The latency run holds back every later page until such a page has
+closed and its ERROR register has been read. The page must close within
+10,000 cycles of the page before it, and its selection page must then be
+accepted in full within 10,000 cycles, so that a beat that is never accepted
+fails the run with the beat and its wait named. 24 cycles after the close
+the ERROR register must hold the page's own causes and no others than the
+model allows, as in the error run, and 0 for a page without an error. It is
+then cleared. The longest wait of the page's selection beats is printed.
+
+On the RTL of release 1.0 (commit f1e6142) and of commit 89b67a9, the level
+header pages ``err_lvl_entries0`` and ``err_lvl_width5`` close on the output
+before their selection beat is offered, which comes 100 cycles after their
+levels and values. Section 2.10 states that a page closes only after its
+TLAST has been accepted on every input. The testbench prints the early
+close and does not fail it, and the selection beat is accepted afterwards.
+
+The drain check above is kept unchanged for deferred acceptance, because
+the acceptance of a selection beat holds back no operation (section 3.8)
+and the partly filled beat that carries a line's first slot is then judged
+like any other. On the RTL of commit 89b67a9 every run passed with the
+check unchanged, and the latency run judged 8 drains with a least gap of
+30 cycles. The case files therefore mark no first slot of a line.
+
+The checks of the latency and workload runs for deferred acceptance were
+each seen to fail on the inputs given below, none of which is kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Check
+     - Input
+     - Failure
+   * - Latency over 18 cycles
+     - RTL of release 1.0, and the bound lowered to 10 on commit 89b67a9
+     - 42 of 47 pages, and 18 of 47
+   * - Selection of a page without a take accepted
+     - commit 89b67a9 with the finder's acceptance of a walked page held at 0
+     - ``pad_only_300``, beat 1 not accepted 10,023 cycles after its offer
+   * - ERROR after a page without a take
+     - ``err_val_count`` expected to set VAL_HEADER
+     - ERROR reads 10, must hold 04
+   * - Measured beat offered early
+     - ``sel_page_ahead`` sent alone, after its levels and values
+     - offered with no page open
+   * - Measurements kept apart
+     - ``take_short_a`` also measured, at beat 7, on release 1.0
+     - ``take_short_b``'s beat taken before ``take_short_a`` was measured
+   * - Sparse phase at most 14 cycles per beat
+     - the bound lowered to 12 on commit 89b67a9
+     - 12.70 cycles per beat
+   * - Pages without a take, sparse phase present
+     - the case files of release 1.0
+     - none seen, in each run
 
 11.2 Runs
 ---------
@@ -1502,13 +1577,15 @@ from sign-off. All runs together last under 40 seconds.
        a random start, in each cycle of a transfer between clocks, and an
        access in the first cycle after each reset ends
    * - ``+test=latency``
-     - ``select_latency`` over the pages of section 11.3, the
-       partial-beat check on pages whose selection beats end in a partly
-       filled beat, each beat 60 cycles after the last, and the wait-rule
-       check on pages whose selected values lie 0 to 20 value runs apart
+     - ``select_latency`` over the pages of section 11.3, each measured
+       page held to 18 cycles with its wait printed, pages whose selection
+       yields no take closed alone with ERROR read, the partial-beat check
+       on pages whose selection beats end in a partly filled beat, each beat
+       60 cycles after the last, and the wait-rule check on pages whose
+       selected values lie 0 to 20 value runs apart
    * - ``+test=workload``
-     - take phase and skip phase, ``take_rate`` and ``skip_cost``, activity
-       for power
+     - take, skip and sparse phases, ``take_rate``, ``skip_cost`` and
+       ``sparse_cycles``, activity for power
    * - ``+test=ahead``
      - value pages sent whole ahead of their levels and selection, with 200,
        600 and 1,024 runs, and a width that changes every page (32, 10, 1,
@@ -1521,105 +1598,369 @@ from sign-off. All runs together last under 40 seconds.
        of section 11.5
 
 The figures are printed as ``FIGURE select_latency N`` by the latency run
-and ``FIGURE take_rate X`` and ``FIGURE skip_cost X`` by the workload run,
-and sign-off holds them to the bounds of section 8.2.
+and ``FIGURE take_rate X``, ``FIGURE skip_cost X`` and
+``FIGURE sparse_cycles X`` by the workload run. Sign-off holds the first
+three to the bounds of section 8.2, and the workload run fails when
+``sparse_cycles`` exceeds 14, its bound in the same section.
+
+The sparse phase follows the skip phase in the workload run. It has four
+pages of 16,384 flat rows at width 8, in value runs of 64, with one selected
+row in each 256-row line at a place drawn at random. Each page's selection
+follows its levels and values, and its 64 beats are offered back to back,
+each at the edge at which the one before is transferred. The first page
+starts only after the last skip page has closed, so the take and skip
+phases and their windows are unchanged. ``sparse_cycles`` is the cycles
+from the edge after which the ``s_sel_tvalid`` of the phase's first beat
+rises to the edge at which its last beat is transferred, divided by the
+phase's 256 beats, and it is printed with 2 decimals. The page switches are
+included. The workload run measured 3.44 on the RTL of release 1.0, which
+accepts beats on arrival, and 12.70 on commit 89b67a9, against the 12
+cycles per beat that section 8.1 derives. ``take_rate`` (0.992) and
+``skip_cost`` (1.023) were the same on both.
 
 11.3 Latency cases
 ------------------
 
 Every page of the latency run lies within the limits of section 2.8. The
 pages given below each have one measured selection beat. The drain and wait
-pages of section 11.1 are decoded in the same run and measure none. The pages and the cycles that the
-latency run measured on the RTL of commits ca76d5c and 856e03f, which gave
-the same figures, are given below.
+pages of section 11.1 are decoded in the same run and measure none, and
+the pages whose selection yields no take are given in the second table.
+The latency run was made with this testbench on two RTLs, that of release
+1.0 (commit f1e6142), which accepts selection beats on arrival, and the
+deferred acceptance of section 8.1 (commit 89b67a9). The release 1.0 column
+gives the latency in cycles there, with a wait of 1 cycle on every page but
+``sel_before_vals`` (2 cycles). The last two columns give the latency and
+the wait on commit 89b67a9. The first 14 rows are the measured pages of
+release 1.0. A case taken from a review of the Selection Path Redesign
+(Harstad-SKD Design Review, sections 3 and 4) gives its review and case
+number, and every case of those reviews that applies to deferred acceptance
+is in the run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 8 12
+   :widths: 20 44 7 11 9 9
 
    * - Page
      - Shape
      - Beat
-     - Cycles
+     - Release 1.0
+     - Latency
+     - Wait
    * - ``f1_64beat_row0``, ``f1_64beat_row255``
      - 16,384 flat rows, width 3, one selected row
      - 0
      - 18, 18
+     - 9, 8
+     - 10, 11
    * - ``f1_64beat_r16383``
      - the same page, row 16,383, beat 200 cycles after the one before
      - 63
      - 20
+     - 9
+     - 12
    * - ``f1_5beat_row0``, ``f1_5beat_row255``
      - 1,280 flat rows, width 11
      - 0
      - 18, 18
+     - 9, 8
+     - 10, 11
    * - ``f2_packed_levels``
      - 512 nullable rows over bit-packed levels, row 255
      - 0
      - 20
+     - 8
+     - 41
    * - ``f2_short_runs``
      - 512 rows in value runs of 8, row 255
      - 0
      - 52
+     - 8
+     - 42
    * - ``r2_rle50_row200``, ``r2_rle8_row200``
      - 512 rows in value runs of 50 and of 8, row 200
      - 0
      - 24, 45
+     - 8, 8
+     - 14, 35
    * - ``r2_rep4_row250``, ``rep4_rle_row250``
      - 256 rows of 4 entries, only row 250, bit-packed and RLE levels
      - 0
      - 115, 521
+     - 11, 11
+     - 133, 511
    * - ``rep64_bp_row250``, ``rep64_rle_row250``
-     - 256 rows of 64 entries, width 3, only row 250, bit-packed and RLE
-       levels
+     - 256 rows of 64 entries, width 3, only row 250, bit-packed and RLE levels
      - 0
      - 1,988, 519
+     - 8, 9
+     - 2,009, 511
    * - ``rep64_runs_r250``
      - the same rows with one value run per row
      - 0
      - 767
+     - 9
+     - 759
    * - ``runs1_bp_row255``, ``runs1_rle_row255``
-     - 256 rows, only row 255, behind 255 value runs of one value each,
-       bit-packed and RLE levels
+     - 256 rows, only row 255, behind 255 value runs of one value each, bit-
+       packed and RLE levels
      - 0
      - 275, 273
+     - 9, 9
+     - 286, 265
    * - ``r2_alternate``, ``alternate_nulls``, ``alternate_rep2``
-     - every other row of 1,024 flat rows, of 1,024 nullable rows, and of
-       512 rows of 2 entries, further takes following
+     - every other row of 1,024 flat rows, of 1,024 nullable rows, and of 512
+       rows of 2 entries, further takes following
      - 0
      - 20, 21, 20
+     - 11, 11, 11
+     - 10, 11, 10
    * - ``deep_run_r250``, ``deep_run_r16000``
-     - 16,384 rows in one definition level run of 16,384 entries, rows 250
-       and 16,000
+     - 16,384 rows in one definition level run of 16,384 entries, rows 250 and
+       16,000
      - 0, 62
      - 21, 21
+     - 8, 9
+     - 11, 11
    * - ``b2b_beat0``, ``b2b_beat3``
      - 2,048 flat rows with the selection beats back to back, rows 250 and
        1,000 first in their beats, later rows selected
      - 0, 3
      - 21, 25
+     - 8, 9
+     - 11, 11
    * - ``r2_beat_gap``
      - rows 200 to 255 and 300, the next beat 100 cycles later
      - 0
      - 18
+     - 8
+     - 11
+   * - ``row0_trace``
+     - 256 flat rows, width 20, row 0 (first review, case 12)
+     - 0
+     - 20
+     - 11
+     - 10
+   * - ``busy_line_0_199``, ``busy_line_200``
+     - 512 rows of 64 entries, width 1, rows 0 to 199 (12,800 slots) or 200 to
+       255 of line 0 selected and row 256 of line 1, beats back to back (first
+       review, case 1)
+     - 1
+     - 3,713, 1,425
+     - 9, 10
+     - 3,298, 896
+   * - ``b2b_every_row``, ``b2b_every_rep4``
+     - every row of 1,024 flat rows and of 1,024 rows of 4 entries, beats back
+       to back (first review, case 6)
+     - 2
+     - 144, 1,040
+     - 8, 8
+     - 64, 256
+   * - ``far_landing_1024``
+     - 256 rows of 4 entries in 1,024 one-value RLE runs, row 250 (first
+       review, case 2)
+     - 0
+     - 1,518
+     - 11
+     - 1,508
+   * - ``landing_bp_w10``
+     - 256 rows of 4 entries in one bit-packed run of 1,024 values at width 10,
+       row 250 (first review, case 9)
+     - 0
+     - 521
+     - 11
+     - 511
+   * - ``landing_rle_deep``
+     - 16,384 flat rows in one RLE run at width 8, row 10,000 (first review,
+       case 10)
+     - 39
+     - 24
+     - 8
+     - 11
+   * - ``far_landing_next``
+     - 2,000 rows of 2 entries in 4,000 one-value RLE runs, rows 511 and 512,
+       beats back to back (second review, case 1)
+     - 2
+     - 1,130
+     - 9
+     - 11
+   * - ``end_landing_4092``
+     - 4,092 flat rows in as many one-value RLE runs at width 8, 8,192 bytes,
+       row 4,000 (second review, case 4)
+     - 15
+     - 4,005
+     - 11
+     - 3,966
+   * - ``landing_edge_bp``, ``landing_edge_rle``
+     - value 18 of a bit-packed run at width 10 on bits 252 to 261, and a
+       4-byte RLE value at byte 30, across the edge of the first value line
+       (second review, case 5)
+     - 0
+     - 21, 25
+     - 11, 11
+     - 11, 15
+   * - ``far_walk_long``
+     - 512 one-value RLE runs, then 110 bit-packed runs of 8 groups at width 8,
+       row 7,000 (second review, case 7)
+     - 27
+     - 772
+     - 11
+     - 709
+   * - ``take_cut_run_end``
+     - defined bits 1 0 1 1 0 1 1 1 in every group, value runs of 6, 3 and 5,
+       rows 8 to 15 (first review, case 11)
+     - 0
+     - 19
+     - 9
+     - 11
+   * - ``null_past_values``, ``all_null_page``
+     - 10 rows with 5 defined and null row 7 selected, and 300 null rows
+       (second review, case 2)
+     - 0
+     - 26, 21
+     - 11, 11
+     - 16, 11
+   * - ``rep64_null_r250``
+     - as ``rep64_bp_row250`` with the first entry of row 250 null (second
+       review, case 9)
+     - 0
+     - 1,991
+     - 11
+     - 2,009
+   * - ``pad_rows_300``
+     - 300 flat rows, rows 20 and 299 selected and padding bits 300, 400 and
+       511 set
+     - 1
+     - 49
+     - 10
+     - 30
+   * - ``sel_page_ahead``
+     - 700 flat rows, offered while the page before, 16,384 selected rows of 8
+       entries each, is decoded (first review, case 4)
+     - 0
+     - 6,306
+     - 11
+     - 522
+   * - ``sel_before_vals``
+     - 700 flat rows, the value page sent 200 cycles after the selection (first
+       review, case 4)
+     - 0
+     - 248
+     - 11
+     - 239
+   * - ``take_short_b``
+     - 2,040 one-entry rows in one bit-packed run at width 32, all selected,
+       offered while ``take_short_a`` of the same form is decoded (second
+       review, case 6)
+     - 0
+     - 1,056
+     - 8
+     - 95
+   * - ``after_count_600``
+     - 600 value runs in the value half of ``err_val_cnt_r200``, two pages
+       after it (second review, case 8)
+     - 0
+     - 21
+     - 11
+     - 11
+   * - ``after_errors``
+     - 300 flat rows after the error pages, rows 0 to 2
+     - 0
+     - 20
+     - 9
+     - 10
 
-The worst case, 1,988 cycles, is printed as ``FIGURE select_latency 1988``
-and stands in the sign-off pending list. Fifteen of the 24 pages miss the
-bound of 20 cycles. Ten of them hold the first selected row more than 256
-entries or several value runs ahead, the two cases of section 8.1. The
-other five (``alternate_nulls``, both ``deep_run`` pages and both ``b2b``
-pages) miss by 1 to 5 cycles. They were traced cycle by cycle in the
+On commit 89b67a9 the worst page is 11 cycles, printed as
+``FIGURE select_latency 11``, and the run passes. The waits follow the
+stages of section 8.1: 10 to 12 cycles with nothing ahead of the first
+selected row, and one cycle more for each level run or group, value run or
+take walked ahead of it, up to 3,966 cycles on ``end_landing_4092``. On
+release 1.0, 42 of the 47 measured pages exceed 18 cycles and the worst is
+6,306 cycles on ``sel_page_ahead``, so the latency run fails there and
+stands in the sign-off pending list.
+
+The pages whose selection yields no take are given below with the causes
+that ERROR must hold after each, and the longest wait of their selection
+beats on commit 89b67a9. Each closed with exactly these causes on both
+RTLs, and every selection beat was accepted. Except where given, each is
+sent alone, with its selection 100 cycles after its levels and values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 14 12
+
+   * - Page
+     - Selection
+     - ERROR
+     - Wait
+   * - ``values_65536``
+     - one row of 65,535 entries over RLE runs of 65,535 and 1 values, so
+       65,536 values (second review, case 3), no bit set
+     - none
+     - 3
+   * - ``pad_only_300``
+     - 300 rows, only padding bit 400 set
+     - none
+     - 6
+   * - ``empty_last_ahead``, ``pad_only_ahead``
+     - 100 rows with no bit set, and with only padding bit 200 set, each
+       offered while a page of 2,048 selected rows is decoded (second
+       review, case 10)
+     - none
+     - 3, 6
+   * - ``skip_by_line``
+     - 2,048 flat rows in 32 RLE runs of 64, no bit set, the beats right
+       behind the value page (first review, case 7)
+     - none
+     - 4
+   * - ``err_lvl_entries0``, ``err_lvl_width5``
+     - entry count 0, and level width 5, rows 5, 60 and 119 selected
+     - LVL_HEADER
+     - 4, 4
+   * - ``err_lvl_short``
+     - a definition section one level short, row 119 selected
+     - LVL_OVERRUN
+     - 55
+   * - ``err_val_run_hdr``
+     - a zero count in the 21st value run header, rows 300 and 400
+       selected
+     - VAL_HEADER
+     - 30
+   * - ``err_val_overrun``
+     - the last bit-packed run cut short, row 510 selected
+     - VAL_OVERRUN
+     - 10
+   * - ``err_val_count``, ``err_val_cnt_r200``
+     - 100 values for 1,024 and for 1,000 flat rows, rows 150 and 200
+       selected (first review, case 3, and second review, case 8)
+     - VAL_COUNT
+     - 12, 12
+   * - ``err_sel_long``, ``err_sel_xbeat``
+     - 300 rows with a third beat, whose bit 5 is set beside rows 10 and
+       290, or is the only bit set
+     - SEL_LENGTH
+     - 11, 4
+   * - ``err_sel_short``
+     - 1,000 rows with a selection of 2 beats, rows 100 and 300 selected
+       (first review, case 3)
+     - SEL_LENGTH
+     - 11
+
+The rest of this section traces the misses of the release 1.0 RTL. Fifteen
+of the first 24 pages miss the bound of 20 cycles there. Ten of them hold
+the first selected row more than 256 entries or several value runs ahead.
+The other five (``alternate_nulls``, both ``deep_run`` pages and both
+``b2b`` pages) miss by 1 to 5 cycles. They were traced cycle by cycle in the
 latency run on the RTL of commit 32f42b7, which gave the figures above for
 all 24 pages, against ``r2_alternate``, ``f1_5beat_row255`` and
 ``b2b_beat0``.
 
-A beat whose first row is selected reaches the packer's input 15 cycles
-after it is accepted. That is one cycle more than section 8.1 gives for the
-same stages, because the value buffer read takes 3 cycles (request
+On release 1.0 a beat whose first row is selected reaches the packer's
+input 15 cycles after it is accepted. That is one cycle more than the stage
+table of that release gave, because the value buffer read takes 3 cycles (request
 register, macro and read register). The packer sends a partly filled beat
 2 cycles later when the drain rule of section 3.8 applies at once, or
 5 cycles later by the wait rule, so the wait adds 3 cycles rather than 4.
-The totals agree with section 8.1, and a first selected row with no rows
+The totals agree with that table, and a first selected row with no rows
 ahead of it meets the bound exactly when the wait applies
 (``r2_alternate``, 20 cycles).
 
@@ -1675,9 +2016,9 @@ there to the accepted output beat.
        (6 cycles after acceptance instead of 2).
 
 Four of the five pages therefore exceed the bound by the one skip ahead of
-the first selected row, the rows-ahead term of section 8.1 for which the
-bound leaves no cycle when the wait applies. Section 8.1 ties the wait to
-further takes, but the drain rule waits for any operation of the page in
+the first selected row, the rows-ahead term of the release 1.0 stage table
+for which the bound left no cycle when the wait applies. That table tied
+the wait to further takes, but the drain rule waits for any operation of the page in
 flight, so skips and the page end bring it on as well.
 
 In ``b2b_beat3`` the search of ``skd_segment_finder`` trails the writer,

@@ -634,7 +634,7 @@ def deferred_pages():
     level, value = model.encode_column(column, rng, "rle", "bp")
     select = model.encode_selection_page([10, 290], 300) + model.encode_selection_page([5], 256)
     error("err_sel_long", level, value, select, model.SEL_LENGTH)
-    error("err_sel_xbeat", level, value, model.encode_selection_page([261], 300, beats=3),
+    error("err_sel_xbeat", level, value, model.encode_selection_page([517], 300, beats=3),
           model.SEL_LENGTH)
     column = model.flat_column(1000, 8, rng)
     level, value = model.encode_column(column, rng, "rle", "bp")
@@ -901,8 +901,8 @@ meta.hex   160     counts of pages, level, value, selection and expected words
 The page control fields, from bit 0 up, are: flags, settle cycles, level,
 value and selection start delays, measured selection beat (FFFF for none),
 first slot of that beat, gap before it, gap after it, phase tag (1 take,
-2 skip), value runs, level, value and selection beats, and the slot count
-(two fields). The fields above the name are the least cycles between beats
+2 skip, 3 sparse), value runs, level, value and selection beats, and the
+slot count (two fields). The fields above the name are the least cycles between beats
 on the level, value and selection inputs, and the longest low and high
 stretches of m_out_tready while the page is the oldest open one on the
 output (0 for the run's own pattern). The flags are the constants at the
@@ -914,9 +914,13 @@ them is skipped (0 for the first slot of a page, at most FFFF). A
 bit-packed run counts once, whatever its number of groups.
 
 The latency folder holds one measured page for each case of the
-Harstad-SKD Specification, section 11.3. Each is sent alone (flags SERIAL,
-SEL_AFTER and NO_GAPS), and its selection waits 300 cycles after its level
-and value pages. Three further pages (drain_flat, drain_nulls and
+Harstad-SKD Specification, section 11.3. Most are sent alone (flags SERIAL,
+SEL_AFTER and NO_GAPS), with their selection 100 or 300 cycles after their
+level and value pages. The pages flagged EARLY have their measured beat
+offered while the page before is decoded or before their own values, and
+the pages flagged NO_TAKE have a selection that yields no take: error pages
+with a selected row behind the error, bits set only in the padding or in an
+extra beat, and no bit set. Three further pages (drain_flat, drain_nulls and
 drain_rep) are not measured. Their selection beats each end in a selected
 stretch and come 60 cycles apart, so that partly filled beats leave by the
 drain rule and the testbench times the next slot after each of them. Four
@@ -926,6 +930,10 @@ runs, a nullable and a repeated column, their selected values lie 0 to 20
 whole value runs apart, so that the testbench can require every slot with 6
 or more skipped runs behind it to leave in a later beat than the slot
 before it.
+
+The workload folder ends with four sparse pages (phase tag 3) of 16,384
+flat rows with one selected row in each 256-row line, whose selection beats
+give the cycles per beat of the sparse phase.
 
 The table folder checks that a value page is indexed while it loads, as
 far as its run table reaches, without waiting for the page before it to be
