@@ -558,10 +558,10 @@ def deferred_pages():
                            flags=LATENCY | NO_TAKE, settle=100))
 
     # padding past the last row, with and without selected rows
-    measured("pad_rows_300", model.flat_column(300, 6, rng), [20, 299, 300, 400, 511], 1,
-             value_style="mixed")
-    pages[-1].select = model.encode_selection_page([20, 299, 300, 400, 511], 300)
-    pages[-1].result = model.decode_page(pages[-1].level, pages[-1].value, pages[-1].select)
+    column = model.flat_column(300, 6, rng)
+    level, value = model.encode_column(column, rng, "rle", "mixed")
+    pages.append(Page("pad_rows_300", level, value, model.encode_selection_page([20, 299, 300, 400, 511], 300),
+                      flags=LATENCY, settle=100, measure_beat=1))
     column = model.flat_column(300, 6, rng)
     level, value = model.encode_column(column, rng, "rle", "bp")
     pages.append(Page("pad_only_300", level, value, model.encode_selection_page([400], 300),
