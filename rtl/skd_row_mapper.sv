@@ -523,8 +523,26 @@ module skd_row_mapper
   // Assertions
   // ------------------------------------------------------------------------
 
+  // A marked segment stays in the segment register, then its operation in
+  // the operation register, until the pulse. An abort drops it at once.
+  logic              mark_inside;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      mark_inside <= 1'b0;
+    end else if (segment_loading && seg_first) begin
+      mark_inside <= 1'b1;
+    end else if (first_issued) begin
+      mark_inside <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!logic_reset) begin
+      assert (mark_inside == ((segment_valid && segment_first) || (op_valid && op_first) || first_issued))
+        else $error("marked segment left the mapper without a pulse");
+      assert (!(segment_valid && segment_first && page_state == PAGE_ABORT && !first_drop))
+        else $error("marked segment kept in an abort");
       assert (!(step_op && !step_last && step_take && step_values > 16'(run_rem) && run_held))
         else $error("take passes the run end");
       assert (!(step_op && !step_last && !step_take && (!run_held || step_values > run_rem)))

@@ -1330,8 +1330,33 @@ module skd_segment_finder
   // Assertions
   // ==========================================================================
 
+  // The mark in flight lies in exactly one place until its pulse: the piece
+  // register, the accumulator, the segment register, or the mapper once
+  // handed over. The mapper checks its own part.
+  logic              mark_handed;
+  logic [2:0]        mark_places;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      mark_handed <= 1'b0;
+    end else if (seg_valid && seg_ready && seg_first) begin
+      mark_handed <= 1'b1;
+    end else if (first_issued) begin
+      mark_handed <= 1'b0;
+    end
+  end
+
+  assign mark_places = 3'(piece_valid && piece_q_first) + 3'(acc_valid && acc_first) +
+                       3'(seg_valid && seg_first) + 3'(mark_handed);
+
   always_ff @(posedge clk) begin
     if (!logic_reset) begin
+      assert (mark_places == 3'(mark_out))
+        else $error("selection mark lost or doubled before its pulse");
+      assert (!(merge && piece_q_first))
+        else $error("marked piece merged into the segment before it");
+      assert (!(piece_valid && piece_q_first && out_free && !piece_take))
+        else $error("marked piece waits with stage 2 free");
       assert (!(sel_buf0_ce && sel_buf0_we && read_request && !read_half))
         else $error("read and write of selection buffer 0 in one cycle");
       assert (!(sel_buf1_ce && sel_buf1_we && read_request && read_half))
