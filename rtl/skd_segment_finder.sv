@@ -80,11 +80,18 @@ module skd_segment_finder
   assign transfer     = s_sel_tvalid && tready_q;
   assign s_sel_tready = tready_q;
 
+  // A beat with no bit set raises ready at its copy, from the OR of the
+  // input bus, so it is transferred one cycle after the copy. The OR ends
+  // in the ready flop alone.
+  logic              offer_empty;
+
+  assign offer_empty = skid_push && !(|s_sel_tdata);
+
   always_ff @(posedge clk) begin
     if (port_reset || logic_reset) begin
       tready_q <= 1'b0;
     end else begin
-      tready_q <= accept_now && !tready_q;
+      tready_q <= (accept_now || offer_empty) && !tready_q;
     end
   end
 
@@ -1357,6 +1364,8 @@ module skd_segment_finder
         else $error("marked piece merged into the segment before it");
       assert (!(piece_valid && piece_q_first && out_free && !piece_take))
         else $error("marked piece waits with stage 2 free");
+      assert (!(tready_q && beat_fresh && head_any))
+        else $error("ready at the copy of a beat with a bit set");
       assert (!(sel_buf0_ce && sel_buf0_we && read_request && !read_half))
         else $error("read and write of selection buffer 0 in one cycle");
       assert (!(sel_buf1_ce && sel_buf1_we && read_request && read_half))
