@@ -261,6 +261,8 @@ The error causes are given below. Each sets its bit of the ERROR register
 On an error the page is drained to TLAST on every input and closed on the
 output with one TLAST beat, the cause is held in the ERROR register, the
 interrupt is raised when enabled, and the next page is decoded normally.
+After a level error the selection input may be drained after the close
+(section 2.10).
 Slots already sent for that page stay sent. They are a prefix of the page's
 slot sequence when the page is well formed up to the error, and undefined
 otherwise. No input sequence stalls the block, provided that the sources
@@ -272,12 +274,25 @@ follow the rule of section 2.10.
 The three inputs are independent streams. The level and value inputs each
 accept page k+1 in full while page k is decoded, without waiting for the
 other inputs, and may hold page k+2 until page k has closed on the output.
-The selection input accepts a beat only once the decode has reached it
-(section 3.4), so a selection beat of page k+1 with a selected row waits
-until page k has been walked and page k+1 has been walked up to that row. A
-page closes on the output only after its TLAST has been accepted on every
-input, so every error of a page is found before it closes. The rule that the
-sources must follow is given in the Harstad-SKD Interface, section 2.3.
+The selection input holds one beat at a time and accepts it as given in
+section 3.4, so a selection beat of page k+1 with a selected row waits
+until page k has been walked and page k+1 has been walked up to that row.
+The two selection halves hold two pages. While page k is walked and page
+k+1 is loaded, the first beat of page k+2 is copied but stays in the skid
+register, and no later beat is copied until page k has closed in the
+segment finder.
+
+A page closes on the output once its TLAST has been accepted on the level
+and value inputs and the segment finder has ended its walk of the page. A
+walk that reaches the page's end waits for the selection's TLAST, because
+it checks the selection's beat count, so such a page closes after its TLAST
+has been accepted on every input. The level decoder ends a page in error
+with an error chunk in place of its remaining chunks (section 3.3), and the
+walk ends there, so the page closes without waiting for the selection. Its remaining selection beats are accepted as they arrive and
+discarded, and the selection's length is no longer checked, so SEL_LENGTH
+is reported for such a page only when it was found before the level error.
+The rule that the sources must follow is given in the Harstad-SKD
+Interface, section 2.3.
 
 3 Units
 =======
@@ -373,7 +388,9 @@ selection beat is accepted only once the walk has reached it
 (section 3.4). The level header, section lengths and
 level counts are checked here, as is the page's row count. A section that
 holds fewer levels than the page's entries raises LVL_OVERRUN as soon as it
-has been parsed, without waiting for the merge to reach its end.
+has been parsed, without waiting for the merge to reach its end. On any
+level error the decoder sends one error chunk, marked as the page's last,
+behind the chunks already queued, and sends no further chunk of the page.
 
 3.4 Segment finder
 ------------------
@@ -382,54 +399,86 @@ The segment finder searches a selection beat before it accepts it. A source
 holds TDATA and TLAST stable while TVALID is 1 until the handshake, as
 AXI4-Stream requires, so the finder copies the offered beat into its skid
 register with ``s_sel_tready`` low, writes it as one 256-row line to the
-loading selection half, sets the line's two summary bits (some row
-selected, every row selected) and searches it. The level decoder, mapper and
-skip engine walk towards the beat's first selected row as they do for any
-other row. Only one beat that has not been accepted is held at a time, and
-a new beat is copied only after the one before it has been accepted and
-written. ``s_sel_tready`` comes from a register and is 1 for one cycle per
-beat.
+half that its page loads, sets the line's two summary bits (some row
+selected, every row selected) and searches it. The level decoder, mapper
+and skip engine walk towards the beat's first selected row as they do for
+any other row. The skid register holds one beat, and a beat is copied in
+the first cycle in which TVALID is 1, the port is open (section 5.3) and
+the skid register is empty. The skid register empties at the edge at which
+its beat is written to its half, normally the edge after the copy. The
+write waits in a cycle in which a read of the same half takes the macro,
+and it waits while both halves hold pages that the finder has not closed,
+so a beat is never written over a loaded half. ``s_sel_tready`` comes from
+a register and is 1 for one cycle per beat.
 
-A beat is accepted as given below. An event registered at edge E raises
-``s_sel_tready`` at edge E+1, and the beat is transferred at edge E+2.
+The held beat is accepted as given below. Except for a beat with no bit
+set, ready rises at the edge after the event, and the beat is transferred
+at the edge after that. A beat with a
+selected row is accepted on the first of the events in the table to occur,
+except that a beat whose mark is in flight always waits for the mark's
+pulse.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 60
 
    * - Held beat
      - Event
    * - No bit set
-     - the copy into the skid register, so the beat is transferred 3 cycles
-       after its TVALID rises, or 4 when the finder was idle and its port
-       closed
-   * - First selected row inside the page, page decoded normally
-     - the skip engine takes the first operation of the segment that starts
-       at that row, or the mapper drops that segment in an abort
-       (section 3.5)
-   * - Page in error, or walked to its end with no row of the beat taken
-       (selected bits only in the padding past the page's last row, or a
-       beat past the page's last row)
-     - the finder leaves its page walk (checking the page's beat count,
-       closing or draining it), or the page has already closed
-   * - Page after the one decoded
-     - as above, once the earlier page has closed in the finder
+     - the copy itself: the ready flop takes the OR of the input bus at
+       the copy edge, so the beat is transferred one edge after its copy,
+       whatever its page
+   * - First selected row inside the page
+     - the mapper's pulse for the marked segment, registered when the skip
+       engine takes the segment's first operation or when the mapper drops
+       the segment in an abort (section 3.5)
+   * - Any beat with a bit set and no mark in flight
+     - the finder leaves its walk of the beat's page, or the page has
+       already closed in the finder
+
+The finder leaves the walk of a page at the page's last chunk, where it
+checks the selection's beat count, at a level error chunk (section 3.3), or
+when it finds the selection too short. This one rule covers every beat that
+yields no take. Bits set only in the padding past the page's last row, and
+a beat past the page's last beat, are accepted at the walk's end. A beat of
+a page with a level error is accepted when the walk reaches the error
+chunk, and at once when the page has already closed. A value error does not
+end the walk. The mapper drops the page's segments as the finder hands them
+over (section 3.5), so a beat of a page with a value error is accepted when
+the walk reaches its first selected row, whose mark the mapper drops, or
+the page's end, whichever comes first. A beat of a page after the one
+walked waits until the earlier page has closed in the finder.
 
 The finder marks the piece that starts at the held beat's first selected
-row, and the mark stays with the segment that the piece begins through the
-merge in stage 2 and the mapper. One mark is in flight at a time. A held beat
-whose mark is in flight waits for the mapper's pulse even when its page ends
-first, so its latency never counts operations that are still ahead of the
-take. The first selected row of the held beat must start a segment. When
-the last row before the held line and the line's first row are both
-selected, the search therefore queues a segment end at the line's first row
-that does not change the value, and the builder drops it in one cycle. Only
-the held line gets this end, so a selected stretch over lines already
-accepted stays one segment. Each such edge costs the builder at most one
-cycle and the mapper at most one take of fewer than ``LANES`` slots. In the
-take phase the held line is searched while the mapper still takes the line
-before it, so the edges cost the output nothing, and ``take_rate`` stays at
-0.992 (section 8.2).
+row, and the mark stays with the segment that the piece begins through
+stage 2 and the mapper. One mark is in flight at a time, and it lies in
+exactly one of the piece register, the accumulator, the segment register
+and the mapper's segment and operation registers until its pulse. A level
+or value error never removes a mark from these registers. An abort in the
+mapper drops the marked segment with its pulse as soon as it reaches the
+mapper, and a level error is found by the walk in row order, so it lies
+behind any mark already made. A held beat whose mark is in flight waits for
+the pulse even when its page ends first, so its latency never counts
+operations that are still ahead of the take. Assertions check that the mark
+is never lost or doubled, that a marked piece never waits while stage 2 is
+free, and that an abort drops a marked segment in the cycle in which it is
+the mapper's current segment. The flight from the mark to the pulse has no
+fixed length, because the operations of earlier rows that are still in the
+mapper and skip engine go first, and these can wait for value runs and for
+the output.
+
+The first selected row of the held beat must start a segment. When the last
+row before the held line and the line's first row are both selected, the
+search therefore queues an end at the line's first row that keeps the
+selection value. The builder ends the piece before it there, as at a
+change, and does not flip the value, so the marked piece starts at the
+line's first row. Stage 2 never merges a marked piece into the segment
+before it, which an assertion checks. Only the held line gets this end, so
+a selected stretch over lines already accepted stays one segment. Each such
+edge costs the builder at most one cycle and the mapper at most one take of
+fewer than ``LANES`` slots. In the take phase the held line is searched
+while the mapper still takes the line before it, so the edges cost the
+output nothing, and ``take_rate`` stays at 0.992 (section 8.2).
 
 A segment is a stretch of rows with one selection value. The finder keeps
 the selection changes of the current 256-row line in a register, and finds
@@ -501,9 +550,39 @@ the new position.
 A take sends its bit address, slot count and null mask down the value
 pipeline. An RLE take reads the run's value from the page line at the
 descriptor's offset. A take with no defined slot needs no read. The engine
-holds 8 credits after reset and issues a take or a page end only against a
-credit returned by the packer, so the pipeline behind it has a fixed latency
-and never stalls.
+holds 8 credits after reset (``PACKER_QUEUE_DEPTH``) and issues a take or a
+page end only against a credit returned by the packer, so the pipeline
+behind it has a fixed latency and never stalls.
+
+The credit loop is derived below. The packer takes an entry straight from
+its input when its queue is empty and its skid register is free, and it
+returns the credit in the cycle in which it takes the entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Stage, from the cycle C in which a take spends its credit
+     - Cycles
+   * - Value buffer read (request register, macro and read register)
+     - 3
+   * - Funnel shifter
+     - 2
+   * - Unpack and null insertion, entry at the packer's input in cycle C+7
+     - 2
+   * - Credit registered in the skip engine, usable in cycle C+8
+     - 1
+   * - Loop
+     - 8
+
+Eight credits therefore sustain one take per cycle with none to spare. A
+copy of the RTL of commit c5fb8e9 outside the repository that counts the
+cycles in which a take waited for a credit counted none over the workload run's take phase,
+whose ``take_rate`` was 0.992 (section 8.2), and the first credit came back
+7 cycles after the first take was issued. Credits run short only while the
+packer's queue holds entries, which happens after ``m_out_tready`` has been
+0. The credit count equals the queue's depth, so the queue never
+overflows.
 
 3.7 Funnel shifter and unpack array
 -----------------------------------
@@ -536,9 +615,20 @@ still held. The packer returns a credit to the skip engine for every entry
 that leaves its input queue. The AXI4-Lite registers, counters and
 interrupt (``skd_axil_regs``) belong to this unit.
 
-The acceptance of a selection beat holds back no operation, so the first
-slot of a line passes the packer like any other slot, and no partly filled
-beat arises from it.
+The acceptance of a selection beat holds back no operation of its own
+rows, so the first slot of a line passes the packer like any other slot.
+A selected stretch that runs into a line whose beat has not yet been
+copied is different. The next beat is copied only after the held one has
+been accepted, 2 cycles after the take of its first selected row, and its
+first take follows about 10 cycles later (section 8.1). The takes of the
+earlier line's last rows reach the packer in that gap, nothing of the page
+is in flight behind them, and the drain rule sends them as a partly filled
+beat of at most 7 slots. With beats back to back this happens at a line
+edge inside a selected stretch when the earlier line's takes, from its
+first selected row on, end before the next line's first take, and their
+slots do not fill whole beats. Rows 250 to 260 selected across the edge of
+lines 0 and 1 give a beat of the 6 slots of rows 250 to 255. In the take
+phase every line takes 64 cycles, so no such beat arises there.
 
 3.9 Rates
 ---------
@@ -558,9 +648,9 @@ cycle whatever its length, and so does each level run or group of eight.
    * - Level input
      - 1 beat per 2 cycles
    * - Selection input
-     - 1 beat per 3 cycles with no bit set, and 1 beat with a selected row
-       per 12 cycles at most where nothing lies ahead of the row
-       (section 8.1)
+     - 1 beat per 2 cycles with no bit set, and 1 beat with a selected row
+       per 12 cycles where nothing lies ahead of the row, more where
+       level runs, value runs or takes lie ahead of it (section 8.1)
    * - Level decoder
      - 1 RLE run or bit-packed group of eight per cycle
    * - Segment finder
@@ -793,10 +883,11 @@ terms of an enable are decoded from registers.
 A beat reaches the level decoder or the segment finder, and its ready
 reaches the pin, only while the port's flop is set, so no beat is accepted
 while its gate is closed. The port stays open while its unit is busy, so a
-page streams at the full rate of section 3.9. The first beat after the unit
-has been idle is accepted one cycle after its ``tvalid`` rises. The
-selection latency of section 8.1 counts from the accepted beat and does not
-change.
+page streams at the full rate of section 3.9. The first level beat after
+the unit has been idle is accepted one cycle after its ``tvalid`` rises,
+and the first selection beat is copied one cycle later than on an open
+port, which adds one cycle to its wait (section 8.1). The selection latency
+of section 8.1 counts from the accepted beat and does not change.
 
 5.4 Modes
 ---------
@@ -889,6 +980,15 @@ beat. A beat accepted at E3 on an input belongs to an aborted page. The
 AXI4-Lite domain runs on, its registers keep their values, and
 STATUS.CORE_RESET reads 1 while the core logic reset is asserted. Events of
 pages aborted by the reset are not counted.
+
+A selection beat that is held in the skid register and not transferred by
+E3 is never accepted, and the logic reset clears it at E4. Its source shares
+``rst_n`` and must withdraw it like any other beat of an aborted page, since
+a beat still offered after the release is taken as the first beat of a new
+page. The selection port's flop opens at R4 at the earliest, so the block
+copies no selection beat before edge R5. The first selection transfer is at
+R6 for a beat with no bit set, and at R14 at the earliest for a beat with a
+selected row, whose wait of section 8.1 then starts with the copy at R5.
 
 6.3 AXI4-Lite reset alone
 -------------------------
@@ -1057,9 +1157,18 @@ to at most 25% of cells.
 The selection latency is counted from the edge at which a selection beat is
 accepted to the edge at which the output beat that carries the first slot
 of a selected row of that beat is accepted. It is bounded at 20 cycles with
-no condition other than ``m_out_tready`` held at 1, so earlier pages in
+no condition other than ``m_out_tready`` held at 1 from 12 cycles before
+the acceptance to the output beat's acceptance, so earlier pages in
 flight, back-to-back beats and a page's first line are included. The design
 keeps 2 cycles of margin, and the latency run fails a page over 18 cycles.
+
+The bound counts from the acceptance. Deferred acceptance moves the wait
+for the walk ahead of the handshake, where the selection source holds the
+beat with ``s_sel_tready`` at 0, so the time from the offer to the output
+beat is not shortened. In the latency run, ``rep64_bp_row250`` waits 2,009
+cycles before its acceptance and then takes 8. A scheduler that sizes its
+credits on this bound must count from the acceptance, and the wait before
+it is given in the second table of this section.
 
 A beat is accepted only after the skip engine has taken the first operation
 of its first selected row (section 3.4). Whatever lies ahead of that row,
@@ -1107,10 +1216,18 @@ The other conditions add nothing. Operations of earlier pages, and of
 earlier rows of the same page, left the mapper before the marked one, and
 the packer sends their beats ahead of it at one beat per cycle. A
 back-to-back beat is not copied until this one is accepted, so none of its
-rows can reach the mapper ahead of the take. With ``m_out_tready`` at 1 the
-packer returns credits faster than the skip engine spends them, so the take
-never waits for a credit. The worst latency of 14 cycles leaves 4 cycles
-under the 18 that the latency run allows.
+rows can reach the mapper ahead of the take. The take holds a credit, so at
+most 7 entries lie ahead of it between the skip engine and the packer's
+queue. With ``m_out_tready`` at 1 from X-10, the packer's skid register
+empties within 2 cycles and its queue of at most 8 entries within 8 more,
+after which the credit loop of section 3.6 takes every entry on arrival, so
+the marked take enters the packer at X+7 without waiting. When
+``m_out_tready`` has been 0 later than X-10, entries of earlier rows can
+still be queued ahead of the take, and the latency can exceed this table,
+which the bound then does not cover. The worst latency of 14 cycles leaves
+4 cycles under the 18 that the latency run allows. That run sends no random
+output stalls, and it fails a page whose ``m_out_tready`` falls after the
+acceptance.
 
 The skip engine's handshake is the earliest point after which the count no
 longer depends on the page. At the finder's judgment of the marked piece,
@@ -1120,9 +1237,14 @@ skip engine would lie between the acceptance and the take, and with the
 partial-beat wait they could exceed 18 cycles. Where nothing lies ahead of
 the row, the handshake follows the judgment by 4 cycles.
 
-The wait from the cycle in which TVALID rises to the acceptance is bounded
-by the decode ahead of the beat, not by a fixed number. The stages for a
-beat offered while no other beat is held, with its page's levels and values
+The wait before the acceptance is bounded by the decode ahead of the beat,
+not by a fixed number. It is counted from the first cycle in which the beat
+can be copied, with TVALID at 1, the port open and the skid register empty
+(section 3.4). On an idle input the port opens one cycle after TVALID
+rises, which adds 1 cycle. A beat offered right after the transfer of the
+one before finds the skid register empty, because that beat was written to
+its half in the cycle after its copy, unless both halves were full. The
+stages for a beat with a selected row, with its page's levels and values
 accepted in full, are given below.
 
 .. list-table::
@@ -1138,7 +1260,7 @@ accepted in full, are given below.
    * - Change or held line's segment end queued
      - 1
    * - Builder pieces: the marked piece, plus 1 for an unselected piece
-       ahead of it in the line or for the dropped entry at a line's first
+       ahead of it in the line or for the kept end at the held line's first
        row
      - 1 or 2
    * - Stage 2 and segment register
@@ -1157,20 +1279,35 @@ accepted in full, are given below.
    * - Earlier page in flight
      - until the mapper has started the beat's page
 
-A beat with no bit set waits 3 cycles, or 4 on an idle input. A beat whose rows are all past the
-page's last row, and every beat of a page in error, waits until the finder
-has walked the page to its end. A level or value source must not hold its
+A beat with no bit set is copied at the end of the first cycle and
+transferred at the end of the second, so it waits 2 cycles, 3 on an idle
+input, and beats with no bit set pass back to back at one per 2 cycles. A
+beat with a bit set that yields no take waits for the end of its page's
+walk, and a beat of a page with a level error waits until the walk reaches
+the error chunk (section 3.4). A level or value source must not hold its
 page waiting for a selection beat to be accepted, because that beat waits
 for the walk of the same page (Harstad-SKD Interface, section 2.3).
 
 The wait is 10 cycles for the page's first row and 12 for the first row of
-a later line. On sparse lines the selection input therefore carries one
-beat with a selected row per 12 cycles at most where nothing lies ahead of
-the row, and a beat with none per 3 cycles. A page of 64 lines with one
-selected row per line takes about 64 x 12 = 768 cycles at the selection
-input, against about 130 when beats were accepted on arrival. The
-workload's sparse phase measures this figure as ``sparse_cycles``
-(section 8.2).
+a later line when nothing lies ahead of the row. The selection input holds
+one beat at a time, so on sparse lines it carries one beat with a selected
+row per 12 cycles plus the walk ahead of the row that the previous beat's
+walk has not covered, and one beat with none per 2 cycles. The design
+keeps this one-beat look-ahead, so the rates below stand as a deviation
+from the release 1.0 design, which accepted beats on arrival.
+
+- A page of 16,384 flat rows with row 0 of every line selected and one RLE
+  value run for the whole page takes 64 takes and 64 skips, about
+  64 x 12 = 768 cycles at the selection input, against about 130 when beats
+  were accepted on arrival.
+- A page with no row selected passes 256 rows per 2 cycles at the selection
+  input. With value runs of 100 values the value side, at one cycle per
+  run, is the slower, and with runs of 256 values or more the selection
+  input sets 2 cycles per run (3 before commit 1661893). ``skip_cost`` is
+  measured on runs of 8 to 64 values and does not show this.
+
+The workload's sparse phase measures the cycles per beat with a selected
+row as ``sparse_cycles``, on the pages defined in section 8.2.
 
 The latency run on commit d00dcde measured the pages of section 11.3 as
 given below, with the wait from the cycle in which ``s_sel_tvalid`` rose to
@@ -1235,7 +1372,11 @@ The same copy of the testbench sent four pages of 16,384 flat rows with one
 selected row in each of the 64 lines, beats back to back, on commit
 d00dcde. It measured 11.0 cycles per beat with row 100 of every line
 selected, 12.0 with row 0, 12.0 with row 255 and 11.0 with a random row,
-and 3 cycles per beat with no bit set.
+and 3 cycles per beat with no bit set. Since commit 1661893 a beat with no
+bit set passes in 2 cycles, which a copy of the RTL outside the repository
+that prints each selection copy and transfer showed in the resets run
+(transfers of back-to-back empty beats 2 cycles apart, and 3 cycles from
+TVALID on an idle input).
 
 The Selection Path Redesign (Harstad-SKD Selection Path Redesign) is not
 built. It reaches the bound with a row index, a two-entry record queue, a
@@ -1275,13 +1416,25 @@ and pipeline fill within a phase.
      - Worst selection latency of section 8.1 over the latency run's cases
      - at most 20
 
-The sparse phase of the workload run sends lines with one selected row
-each, beats back to back. Its figure ``sparse_cycles`` is the cycles per
-selection beat from the first beat's offer to the last beat's acceptance,
-derived in section 8.1 as 12 at most, and bounded at 14. The segment
-finder's chunk queue is cut to 4 chunks, with which the workload run on
-commit d00dcde measured ``take_rate`` 0.992 and ``skip_cost`` 1.023, the
-figures of the 32-chunk queue.
+The sparse phase of the workload run sends four pages, each of 16,384 flat
+rows (every entry defined, no repetition) in RLE levels, with 8-bit values
+in 256 RLE value runs of 64 values. One row at a random position is
+selected in each 256-row line, the selection beats follow back to back
+once the page's level and value pages have been accepted in full, and the
+first page waits until the pages before it have closed on the output. The
+figure ``sparse_cycles`` is the cycles per selection beat from the first
+beat's offer to the last beat's acceptance. A beat costs 12 cycles when
+nothing lies ahead of its row (section 8.1), and one more for each value
+run ahead of the row in its line that the walk has not already skipped
+while the beat was copied and searched. The bound of 14 holds for these
+pages only. A row at position 128 over value runs of 32 values, for
+instance, waits about 16 cycles. The workload run on commit 1661893
+measured 12.70, as on commit 89b67a9.
+
+The segment finder's chunk queue is cut to 4 chunks, with which the
+workload run on commit d00dcde measured ``take_rate`` 0.992 and
+``skip_cost`` 1.023, the figures of the 32-chunk queue, and the workload
+run on commit 1661893 measured the same.
 
 On a value page of more than 512 runs the rebuild of section 3.2 shares the
 buffer's port with the skip engine, so ``skip_cost`` is held on pages of at
