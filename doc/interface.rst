@@ -263,10 +263,15 @@ accepted one cycle after its ``tvalid`` rises, at the earliest.
 The selection input accepts a beat only after it has searched it. The block
 copies the offered beat with ``s_sel_tready`` at 0, so the source must hold
 ``s_sel_tdata`` and ``s_sel_tlast`` unchanged while ``s_sel_tvalid`` is 1
-until the transfer, as AXI4-Stream requires. The beat is copied in a cycle
-after one in which ``s_sel_tvalid`` was 1 or the unit was busy.
-``s_sel_tready`` is 1 for exactly one cycle per beat, in which the beat is
-transferred. The beat is accepted at the times given below, counted from
+until the transfer, as AXI4-Stream requires. The block holds one beat at a
+time. It copies a beat in the first cycle in which ``s_sel_tvalid`` is 1,
+the input is open and the beat before has been written to its selection
+half. The input is open in a cycle after one in which ``s_sel_tvalid`` was
+1 or the unit was busy. The beat before is written in the cycle after its
+copy, unless the two selection halves hold two pages that the block has not
+yet walked (Harstad-SKD Specification, section 2.10). ``s_sel_tready`` is 1
+for exactly one cycle per beat, in which the beat is transferred. The
+transfer times are given below, counted from the copy at edge C or from
 the edge E at which the event is registered (Harstad-SKD Specification,
 section 3.4).
 
@@ -277,23 +282,34 @@ section 3.4).
    * - Beat
      - Transfer
    * - No bit set
-     - 3 cycles after ``s_sel_tvalid`` rises, 4 when the input was idle
+     - at C+1, so 2 cycles after ``s_sel_tvalid`` rises, 3 when the input
+       was idle, and one beat per 2 cycles back to back
    * - First selected row inside the page
      - at E+2, where E is the edge at which the skip engine takes the first
-       operation of that row, 10 to 12 cycles after ``s_sel_tvalid`` rises
-       when nothing lies ahead of the row
-   * - Selected bits only past the page's last row, or the page in error
+       operation of that row or the block drops it in an abort, 10 to 12
+       cycles after ``s_sel_tvalid`` rises when nothing lies ahead of the
+       row
+   * - A bit set, and no row of the beat taken or dropped
      - at E+2, where E is the edge at which the block's walk of the page
-       ends or the page closes
-   * - Beat of a later page
-     - as above, once the pages before it have been walked
+       ends (the page's end, a level error or a selection length error),
+       or at C+3 when the page has already closed
+
+A beat with a bit set is transferred at the earlier of the last two times,
+but always after the take or drop of its first selected row once the block
+has reached that row. Bits set only in the padding past the page's last
+row, and a beat past the page's last beat, are transferred at the end of
+the walk. A value error does not end the walk, so a beat of a page with a
+value error is transferred when the walk reaches its first selected row or
+the page's end. A beat of a later page waits until the pages before it have
+been walked.
 
 The output beat that carries the first slot of the beat's first selected
 row is accepted at most 14 cycles after the beat is accepted, with
-``m_out_tready`` held at 1, and the bound is 20 cycles. The wait before the
-transfer has no fixed bound: it grows by one cycle for each level run or
-group of eight entries, each value run and each take that the block walks
-ahead of the row, and it includes the decode of earlier pages.
+``m_out_tready`` held at 1 from 12 cycles before the acceptance, and the
+bound is 20 cycles. The bound counts from the acceptance. The wait before
+the transfer has no fixed bound: it grows by one cycle for each level run
+or group of eight entries, each value run and each take that the block
+walks ahead of the row, and it includes the decode of earlier pages.
 
 2.2 Output
 ----------
@@ -627,7 +643,14 @@ The outcome of each reset against stream transfers is given below.
    * - ``rst_n`` from E3 to R4
      - every ``tready`` output and ``m_out_tvalid`` are 0
    * - Input beat at R5
-     - accepted normally as the first beat of a page
+     - accepted normally as the first beat of a page, on the level and
+       value inputs
+   * - Selection beat held, not transferred by E3
+     - never accepted, and the source must withdraw it, since a beat still
+       offered after the release is taken as the first beat of a page
+   * - Selection beat after the release
+     - copied at R5 at the earliest, so the first transfer is at R6 with no
+       bit set and at R14 at the earliest with a selected row
    * - ``axil_rst_n`` during stream transfers
      - no effect on them, events are lost as in section 5.1
 
@@ -661,16 +684,30 @@ The outcome where pages meet on the output is given below.
      - the page closes on the output after the selection's TLAST is
        accepted
    * - A selection beat with no bit set
-     - accepted without a search, at the time given in section 2.1
+     - accepted without a search, at the time given in section 2.1, also
+       when it lies past the page's last beat or belongs to a page two
+       ahead of the one walked, in which case it waits in the skid register
+       and the next beat is not copied until a selection half is free
    * - Selection bits set in the padding past the page's last row
      - ignored, no slot and no error, and the beat is accepted once the
        block has walked the page to its end
+   * - A selection beat past the page's last beat, with a bit set
+     - accepted once the block has walked the page to its end
    * - A selection beat past the page's last beat, with or without a bit
        set
-     - accepted once the block has walked the page to its end, SEL_LENGTH
-       set, and the rest of the selection page drained to its TLAST
-   * - A selection beat of a page in error
-     - accepted once the error is found, and discarded
+     - SEL_LENGTH set, and the rest of the selection page drained to its
+       TLAST
+   * - A level error
+     - the page closes on the output without waiting for its selection
+       page, whose beats are accepted as they arrive and discarded, and
+       whose length is no longer checked
+   * - A selection beat of a page with a level error
+     - accepted once the block's walk reaches the error, or at once when
+       the page has closed, and discarded
+   * - A selection beat of a page with a value error
+     - accepted once the block takes or drops the first operation of its
+       first selected row, or once the walk reaches the page's end, since a
+       value error does not stop the walk
    * - A selection beat offered while an earlier page is decoded
      - held with ``s_sel_tready`` at 0 until the earlier page has been
        walked and its own page has been walked up to its first selected row
