@@ -491,3 +491,145 @@ yet written.
        beat waits for its page's end record, and the skip phase must
        count that wait (sections 2.1, 5).
      - ``+test=ahead``, case ``empty_last_beat_ahead``
+
+5 Deferred Acceptance Review
+============================
+
+The specification of deferred acceptance was reviewed from the requirements
+and the specification alone, at commit b2eadf1, by working concrete cases
+through it. The reviewer did not read the RTL, the testbench or any run.
+Each finding is given below with its failing case, the conclusion and the
+change, and the check that covers it now. A case marked as not in the
+testbench still has to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Conclusion and change
+     - Covered by
+   * - 1
+     - 16,384 flat rows in one RLE value run, row 0 of every line
+       selected, beats back to back, cost about 12 cycles per line, 768
+       in all against about 130. With no row selected, a beat with no bit
+       set cost 3 cycles, so runs of 256 values cost 3 cycles each.
+     - serious
+     - A deviation of the chosen design, with its one-beat look-ahead, and
+       no fault. The rates are stated with figures (sections 3.9, 8.1).
+       A beat with no bit set now passes in 2 cycles, the ready flop taking
+       the OR of the input bus at the copy (commit 1661893), so such runs
+       cost 2 cycles.
+     - ``+test=workload``, ``sparse_cycles`` 12.70. The two phases of the
+       case, with runs of 100 and 256, are not in the testbench.
+   * - 2
+     - Page k decodes for about 2,000 cycles, page k+1 is one beat with no
+       bit set, and page k+2's first beat, also with no bit set, follows.
+       Three texts gave its time, and it would be written over a loaded
+       half.
+     - medium
+     - A fault of the text. The RTL never writes a loaded half, since the
+       write waits while both halves hold pages the finder has not closed.
+       One rule now stands: a beat is copied when the skid register is
+       empty and, with no bit set, transferred one edge after the copy,
+       whatever its page. Page k+2's first beat therefore waits in the skid
+       register, and its next beat is not copied until page k closes
+       (sections 2.10, 3.4, Interface 2.1 and 5.4).
+     - Not in the testbench.
+   * - 3
+     - An abort while the held beat's marked piece is in the finder's
+       stage 2 or segment register would leave no pulse, and the beat would
+       never be accepted.
+     - medium
+     - Not a fault of the RTL. An error never clears the finder's
+       registers, a level error lies behind any mark already made, and the
+       mapper drops a marked segment with its pulse in an abort. Assertions
+       now check that the mark lies in exactly one register until its
+       pulse, that a marked piece never waits with stage 2 free, and that
+       an abort drops a marked segment at once (commit c643835, section
+       3.4). Each failed on an altered copy of the RTL.
+     - The assertions, in every run. The sweep of the error over the
+       mark's flight is not in the testbench.
+   * - 4
+     - A core reset while a beat is held, with the source still offering
+       it after the release, would copy it as rows 0 to 255 of the
+       restarted page.
+     - medium
+     - A gap in the text. The held beat is never accepted, the source must
+       withdraw it, no selection beat is copied before R5, and the first
+       transfer is at R6 (section 6.2, Interface 5.3).
+     - ``+test=resets``. The sweep over each cycle of a held beat's wait
+       is not in the testbench.
+   * - 5
+     - With a 3-cycle value read the credit loop seemed to need 9 cycles,
+       so 8 credits would give 0.89 takes per cycle.
+     - medium
+     - Not a fault. The packer takes an entry on arrival when its queue is
+       empty, so the loop is 8 cycles and 8 credits sustain one take per
+       cycle. The loop is derived in section 3.6, and no take waited for a
+       credit over the take phase.
+     - ``+test=workload``, ``take_rate`` 0.992
+   * - 6
+     - The verification section excluded measurements taken while an
+       earlier page is open, carried release 1.0 figures, and section 3.4
+       cited figures that section 8.2 lacked.
+     - medium
+     - Section 8.2 now gives the measured figures with 4 chunks. Section
+       11 is left to the testbench's author.
+     - ``+test=workload``, ``+test=latency``
+   * - 7
+     - The bound of 14 on ``sparse_cycles`` fails for a row at position
+       128 over value runs of 32 values (about 16 cycles).
+     - note
+     - A fault of the text. The sparse phase's pages are defined in
+       section 8.2, and the bound is stated for them alone.
+     - ``+test=workload``
+   * - 8
+     - "3 cycles after TVALID rises" could not be checked on an idle input,
+       behind a held write, or for back-to-back beats.
+     - note
+     - A fault of the text. The wait counts from the first cycle in which
+       the beat can be copied, with 1 cycle more on an idle input
+       (sections 3.4, 5.3, 8.1).
+     - Not in the testbench.
+   * - 9
+     - Rows 250 to 260 selected across a line edge give a beat of 6 slots
+       by the drain rule, against the text.
+     - note
+     - A fault of the text, which now gives the case (section 3.8).
+     - ``+test=latency``, drain check
+   * - 10
+     - An output stalled until the acceptance edge can hold earlier takes
+       in the packer's queue, giving about 16 to 17 cycles.
+     - note
+     - A fault of the text. ``m_out_tready`` must be 1 from 12 cycles
+       before the acceptance, derived from the credit loop (section 8.1).
+     - Not in the testbench.
+   * - 11
+     - The acceptance of a beat of a page in error was stated three ways,
+       which differ for a bad value run header at run 550 of 600.
+     - note
+     - A fault of the text. One rule stands: a beat with a bit set is
+       accepted after its mark's pulse, or when the finder leaves the
+       page's walk. A value error does not end the walk (section 3.4,
+       Interface 2.1 and 5.4).
+     - ``+test=latency``, no-take pages. The case at run 550 is not in
+       the testbench.
+   * - 12
+     - "The builder drops it in one cycle" read as if the held line's
+       segment end were dropped, so no segment would start at the row.
+     - note
+     - A fault of the text. The end is kept without a change of value,
+       and stage 2 never merges a marked piece, which an assertion checks
+       (section 3.4).
+     - The assertion, in every run
+   * - 13
+     - The bound is met by moving the wait before the handshake, so the
+       time from offer to output is unchanged (about 1,990 cycles for
+       ``rep64_bp_row250``).
+     - note
+     - The specification now states that the bound counts from the
+       acceptance and that the wait moves to the source (section 8.1).
+     - ``+test=latency`` prints each wait
