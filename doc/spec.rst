@@ -1053,7 +1053,8 @@ pulses are outside this specification.
 7.1 Ports
 ---------
 
-Every input but ``m_out_tready`` enters a flop with no logic ahead of it,
+Every input but ``m_out_tready`` and the selection input enters a flop
+with no logic ahead of it,
 and every output comes straight from a flop, except ``s_lvl_tready`` and
 ``s_sel_tready``, which are each the AND of the unit's ready flop and the
 port's open flop (section 5.3). ``m_out_tready`` drives the
@@ -1102,7 +1103,15 @@ delay and the setup uncertainty.
 The tightest use of these is ``m_out_tready``. It reaches one clock-gate
 enable and about 15 flops, a buffer tree of two levels that takes about
 100 ps at the slow corner, and with 100 ps of wire and the gate's setup it
-uses about 250 ps of its 671 ps (estimate). An output uses about 105 ps of clock to output and
+uses about 250 ps of its 671 ps (estimate). The selection input also has
+logic ahead of its flops, because the segment finder copies a beat while
+it holds it (section 3.4). ``s_sel_tvalid`` enables the copy into the skid
+register and sets the held-beat flags, and ``s_sel_tdata`` passes a
+256-input OR into the ready flop, so that a beat with no bit set is
+accepted one edge after its copy. On the synthesized netlist of commit
+1661893 at SS, with ideal clocks and no wire, the OR path takes 330 ps of
+its 551 ps through five levels of OR gates and leaves 191 ps of slack, the
+worst core path of that netlist, and the enable paths leave 346 ps. An output uses about 105 ps of clock to output and
 its wire to the pin out of 611 ps. Every port is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF. The port registers of
 each interface are clocked from one balanced branch, within 5% of the period
