@@ -1111,7 +1111,13 @@ register and sets the held-beat flags, and ``s_sel_tdata`` passes a
 accepted one edge after its copy. On the synthesized netlist of commit
 1661893 at SS, with ideal clocks and no wire, the OR path takes 330 ps of
 its 551 ps through five levels of OR gates and leaves 191 ps of slack, the
-worst core path of that netlist, and the enable paths leave 346 ps. An output uses about 105 ps of clock to output and
+worst core path of that netlist, and the enable paths leave 346 ps. A trial
+placement of the same RTL through the flow's detail placement, with
+placement wire estimates and ideal clocks, left 46.5 ps on the OR path,
+which gained the port's input buffer and one repeater, 30.1 ps on the copy
+enable into ``beat_held``, and 5.8 ps on the worst core path, in the
+segment finder's search. These margins are still to be read with the
+clock tree and OCV. An output uses about 105 ps of clock to output and
 its wire to the pin out of 611 ps. Every port is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF. The port registers of
 each interface are clocked from one balanced branch, within 5% of the period
