@@ -346,7 +346,9 @@ held page to go on:
 - a level or value source must not hold its page k, or wait to offer it,
   until a selection beat of page k or a later page has been accepted.
 
-The three inputs need no other alignment.
+The sink must not hold ``m_out_tready`` at 0 until a selection beat has
+been accepted, because the beat can wait for takes of earlier rows, and
+these need the output to move. The three inputs need no other alignment.
 
 3 Page Formats
 ==============

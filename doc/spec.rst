@@ -1239,7 +1239,13 @@ after which the credit loop of section 3.6 takes every entry on arrival, so
 the marked take enters the packer at X+7 without waiting. When
 ``m_out_tready`` has been 0 later than X-10, entries of earlier rows can
 still be queued ahead of the take, and the latency can exceed this table,
-which the bound then does not cover. The worst latency of 14 cycles leaves
+which the bound then does not cover. A copy of the testbench outside the
+repository that held ``m_out_tready`` at 0 from each selection offer until
+the acceptance, for waits of up to 40 cycles, measured every page of the
+latency run at 8 to 11 cycles on commit 2314e60, because few takes were
+queued ahead of the marked one in these cases. Without the 40-cycle limit
+that copy deadlocked, since a held beat can wait for takes of earlier rows
+that need the output (Harstad-SKD Interface, section 2.3). The worst latency of 14 cycles leaves
 4 cycles under the 18 that the latency run allows. That run sends no random
 output stalls, and it fails a page whose ``m_out_tready`` falls after the
 acceptance.
