@@ -606,6 +606,9 @@ testbench still has to be written.
      - note
      - A fault of the text. ``m_out_tready`` must be 1 from 12 cycles
        before the acceptance, derived from the credit loop (section 8.1).
+       A copy of the testbench that stalled the output until each
+       acceptance measured 8 to 11 cycles, and showed that a sink must not
+       hold the output for a selection acceptance (Interface 2.3).
      - Not in the testbench.
    * - 11
      - The acceptance of a beat of a page in error was stated three ways,
