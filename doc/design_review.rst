@@ -536,7 +536,12 @@ testbench still has to be written.
        empty and, with no bit set, transferred one edge after the copy,
        whatever its page. Page k+2's first beat therefore waits in the skid
        register, and its next beat is not copied until page k closes
-       (sections 2.10, 3.4, Interface 2.1 and 5.4).
+       (sections 2.10, 3.4, Interface 2.1 and 5.4). A copy of the testbench
+       outside the repository ran the case on commit 936550d (page k with
+       row 0 selected and about 2,000 cycles of walk behind it). Page
+       k+1's beat and page k+2's first beat passed 2 cycles apart, page
+       k+2's second beat 2,044 cycles later as page k closed, and every
+       slot matched the model.
      - Not in the testbench.
    * - 3
      - An abort while the held beat's marked piece is in the finder's
