@@ -76,20 +76,57 @@ functional use.
 The stream rules are given in the Harstad-SKD Interface, section 2. The
 tile's switch must follow the source rules there. The level and value
 inputs each take one whole page ahead of the page being decoded. The
-selection input accepts a beat only once the block has walked its page up
-to the beat's first selected row, so the level and value sources must never
-hold page k waiting for a selection beat of page k or later to be accepted,
-and no source may hold a page on one input until a later page on another
-input has been accepted. Output page k is formed from page k of each input,
-so the three sources must send their pages in the same order.
+selection input searches an offered beat before it accepts it, so the
+selection source must hold TDATA and TLAST while TVALID is 1, as
+AXI4-Stream requires. A beat with a selected row is accepted only once the
+block has walked its page up to that row. The switch must therefore follow
+three rules:
+
+- the level and value sources must never hold page k, or wait to offer it,
+  until a selection beat of page k or a later page has been accepted;
+- no source may hold a page on one input until a later page on another
+  input has been accepted;
+- the output sink must not hold ``m_out_tready`` at 0 until a selection
+  beat has been accepted, because the beat can wait for takes of earlier
+  rows that need the output to move.
+
+Output page k is formed from page k of each input, so the three sources
+must send their pages in the same order. After a core reset the selection
+source must withdraw a beat that was offered and not transferred, because
+the block never accepts it (Harstad-SKD Interface, section 5.3).
 
 The scan scheduler may size its credits on a selection latency of 20 cycles
-from the accepted selection beat, with ``m_out_tready`` held at 1
-(Harstad-SKD Specification, section 8.1). The wait from the offer of a
-selection beat to its acceptance is not bounded by a fixed number: it is 3
-cycles for a beat with no selected row, 10 to 12 cycles where nothing lies
-ahead of the first selected row, and one cycle more for each level run or
-group, value run and take that the block walks ahead of the row.
+from the accepted selection beat to the output beat that carries its first
+selected slot, with ``m_out_tready`` held at 1 from 12 cycles before the
+acceptance. The block keeps 2 cycles of margin, and the worst page of the
+latency run on commit 58d8c16 takes 11 cycles (Harstad-SKD Specification,
+section 8.1). The bound
+counts from acceptance, so the time that the block spends walking ahead of
+the row is spent before the transfer, with the selection source held. The
+wait from the offer of a beat to its transfer has no fixed bound, and the
+table below gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Selection beat
+     - Wait from offer to transfer
+   * - No bit set
+     - 2 cycles, 3 on an idle input, one beat per 2 cycles back to back
+   * - First selected row with nothing ahead of it
+     - 10 to 12 cycles
+   * - First selected row behind other rows
+     - one cycle more for each level run or group of eight entries, each
+       value run and each take that the block walks ahead of the row, and
+       the decode of earlier pages
+   * - No row of the page's rows selected (padding bits only, a beat past
+       the page's end), or a page with a level error
+     - until the block's walk of the page ends
+
+On sparse selections the selection input therefore limits the rate: a page
+of 64 lines with one selected row per line takes about 12 cycles per line
+(``sparse_cycles``, Harstad-SKD Specification, section 8.2).
 
 ``irq`` is a level output on the AXI4-Lite clock, from a flop.
 
