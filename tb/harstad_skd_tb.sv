@@ -54,6 +54,17 @@
 //   8 value count error, then 600 runs   latency: err_val_cnt_r200, after_count_600
 //   9 wait before 64 entries per row     latency: rep64_*, rep64_null_r250, wait printed
 //   10 empty last beat sent ahead        latency: empty_last_ahead, pad_only_ahead
+// Deferred acceptance, second review
+//   E2 empty beats and both halves taken latency: halves_k, halves_k1_empty, halves_k2, err_sel_xzero
+//   E3 error meeting a marked row        errors: lvl sweep, rebuild and lvl fault pages, acceptance
+//                                        watchdog on every beat
+//   E4 core reset during a held beat     resets: held reset pages, E3 on each edge of the wait
+//   E5 takes waiting on credits          workload: FIGURE take_lost_cycles
+//   E7 mid-line rows on sparse lines     workload: sparse mid pages, FIGURE sparse_mid_cycles
+//   E8 empty beat timing                 latency: zero_after_idle, zero_b2b, skip_by_line
+//   E10 output ready from acceptance     latency: ready_late_* pages
+//   E11 header fault at run 550 of 600   errors: val hdr run 550, rebuild pages
+//   selection half address aliasing      latency: alias_lines_0, alias_lines_1
 // Further directed cases
 //   value parser level with the writer  stalls: paced values (value beats spaced out)
 //   takes waiting on packer credits     stalls: credit pages, m_out_tready low in stretches
@@ -95,6 +106,10 @@ module harstad_skd_tb;
   localparam int INDEXED      = 256;
   localparam int EARLY        = 512;
   localparam int NO_TAKE      = 1024;
+  localparam int SWEEP        = 2048;
+  localparam int HELD_RESET   = 8192;
+  localparam int READY_LATE   = 16384;
+  localparam int EMPTY_TIMED  = 32768;
 
   // page control fields
   localparam int F_FLAGS      = 0;
@@ -110,10 +125,13 @@ module harstad_skd_tb;
   localparam int F_SPACING    = 16;
   localparam int F_READY_LOW  = 19;
   localparam int F_READY_HIGH = 20;
+  localparam int F_RELEASE    = 21;
+  localparam int F_FIRST_WAIT = 22;
 
   localparam int TAG_TAKE     = 1;
   localparam int TAG_SKIP     = 2;
   localparam int TAG_SPARSE   = 3;
+  localparam int TAG_SPARSE_MID = 4;
 
   // registers
   localparam logic [7:0]  REG_ID          = 8'h00;
@@ -141,6 +159,23 @@ module harstad_skd_tb;
   // the sparse phase's cycles per selection beat
   localparam int LATENCY_LIMIT     = 18;
   localparam real SPARSE_LIMIT     = 14.0;
+
+  // Sparse lines with the row at position 128 behind value runs of 32: the
+  // wait of 12 cycles for a later line's first row plus one cycle for each
+  // of the 4 value runs skipped ahead of the row in its own line
+  localparam real SPARSE_MID_LIMIT = 16.0;
+
+  // Cycles lost inside the take phase's pages with m_out_tready at 1, over
+  // one take of LANES slots per cycle. Below one cycle, no take waited for
+  // a packer credit.
+  localparam real TAKE_LOST_LIMIT  = 1.0;
+
+  // a beat with no bit set, offered back to back or on an idle input
+  localparam int EMPTY_WAIT        = 3;
+  localparam int EMPTY_IDLE_WAIT   = 4;
+
+  // longest selection wait in the error sweep and the held-beat reset sweep
+  localparam int ACCEPT_WATCHDOG   = 3000;
 
   // ------------------------------------------------------------------------
   // Design under test
@@ -309,6 +344,12 @@ module harstad_skd_tb;
   int           sparse_first_offer = -1;
   int           sparse_last_accept = -1;
   int           sparse_beats = 0;
+  int           sparse_mid_first_offer = -1;
+  int           sparse_mid_last_accept = -1;
+  int           sparse_mid_beats = 0;
+  int           last_sel_transfer = -1000;
+  int           sel_first_transfer = -1000;
+  int           empty_timed_beats = 0;
 
   // partial beats
   int           ready_low_cycle = 0;
@@ -325,6 +366,11 @@ module harstad_skd_tb;
   int           take_last_cycle = -1;
   longint       take_slots = 0;
   int           take_first_slots = 0;
+  int           take_page = -1;
+  int           take_page_first = 0;
+  int           take_page_last = 0;
+  int           take_page_slots = 0;
+  real          take_lost = 0.0;
   int           skip_first_cycle = -1;
   int           skip_last_cycle = -1;
   longint       skip_runs = 0;
@@ -382,6 +428,7 @@ module harstad_skd_tb;
   int           response_stall_percent = 0;
   int           ready_mode = 0;          // 0 random, 1 held low, 2 held high
   logic         source_hold = 1'b0;
+  int           beat_gate [STREAMS] = '{MAX_BEATS, MAX_BEATS, MAX_BEATS};
   logic         axil_hold = 1'b0;
   logic         random_inputs = 1'b0;
   logic         monitor_on = 1'b0;
@@ -480,6 +527,26 @@ module harstad_skd_tb;
   assign {s_val_tlast, s_val_tdata} = src_word[VAL];
   assign {s_sel_tlast, s_sel_tdata} = src_word[SEL];
 
+  // A beat with no bit set is accepted EMPTY_WAIT cycles after its offer
+  // when it follows the previous beat's transfer at once, and EMPTY_WAIT or
+  // EMPTY_IDLE_WAIT cycles otherwise. The page's first wait field, when set,
+  // fixes the wait of its first beat.
+  task automatic empty_beat_check(int page, int beat, int waited, logic back_to_back);
+    int least;
+    int most;
+    least = EMPTY_WAIT;
+    most = back_to_back ? EMPTY_WAIT : EMPTY_IDLE_WAIT;
+    if (beat == 0 && field(page, F_FIRST_WAIT) != 0) begin
+      least = field(page, F_FIRST_WAIT);
+      most = least;
+    end
+    empty_timed_beats++;
+    $display("empty beat %s %0d: wait %0d%s", page_name(page), beat, waited, back_to_back ? ", back to back" : "");
+    if (waited < least || waited > most)
+      fail($sformatf("page %0d (%s): selection beat %0d with no bit set accepted %0d cycles after its offer, not %0d to %0d",
+                     page, page_name(page), beat, waited, least, most));
+  endtask
+
   task automatic source_step(int stream);
     int page;
     int beat;
@@ -529,6 +596,18 @@ module harstad_skd_tb;
         sparse_last_accept = cycle;
         sparse_beats++;
       end
+      if (stream == SEL && field(page, F_TAG) == TAG_SPARSE_MID) begin
+        if (sparse_mid_first_offer < 0)
+          sparse_mid_first_offer = offer_cycle[SEL];
+        sparse_mid_last_accept = cycle;
+        sparse_mid_beats++;
+      end
+      if (stream == SEL && (flags & EMPTY_TIMED) != 0 && src_word[stream][255:0] == '0)
+        empty_beat_check(page, beat, waited, offer_cycle[SEL] == last_sel_transfer);
+      if (stream == SEL)
+        last_sel_transfer = cycle;
+      if (stream == SEL && beat == 0)
+        sel_first_transfer = cycle;
       ptr[stream]++;
       beat_wait[stream] = 0;
       if (src_word[stream][256]) begin
@@ -565,6 +644,8 @@ module harstad_skd_tb;
       end
       if (offer && (field(page, F_FLAGS) & NO_GAPS) == 0 && chance(gap_percent))
         offer = 1'b0;
+      if (ptr[stream] >= beat_gate[stream])
+        offer = 1'b0;
     end
     src_valid[stream] <= offer;
     if (offer) begin
@@ -573,6 +654,13 @@ module harstad_skd_tb;
       if (stream == SEL && beat == field(page, F_BEAT))
         early_offer = out_pages < page || pages_in[LVL] <= page || pages_in[VAL] <= page;
     end
+  endtask
+
+  // cycles a take page's beats spent over LANES slots per cycle, from its
+  // first beat with slots to its last
+  task automatic take_page_close();
+    if (take_page >= 0)
+      take_lost += real'(take_page_last - take_page_first) - real'(take_page_slots) / real'(LANES);
   endtask
 
   task automatic monitor_beat();
@@ -669,7 +757,8 @@ module harstad_skd_tb;
     // latency from the measured selection beat
     if (measure_armed && measure_page == out_pages && filled > 0
         && measure_slot >= page_slots - filled && measure_slot < page_slots) begin
-      if (ready_low_cycle >= measure_cycle && test_name == "latency")
+      if ((ready_low_cycle > measure_cycle || ready_low_cycle == measure_cycle && (flags & READY_LATE) == 0)
+          && test_name == "latency")
         fail($sformatf("page %0d (%s): m_out_tready low during the latency measurement", out_pages,
                        page_name(out_pages)));
       latency = cycle - measure_cycle;
@@ -695,6 +784,14 @@ module harstad_skd_tb;
     // skip_cost divides its cycles by the value runs of the skip pages after
     // the first, so that the fill of the first page is left out.
     if (field(out_pages, F_TAG) == TAG_TAKE && filled > 0) begin
+      if (take_page != out_pages) begin
+        take_page_close();
+        take_page = out_pages;
+        take_page_first = cycle;
+        take_page_slots = -filled;
+      end
+      take_page_last = cycle;
+      take_page_slots += filled;
       if (take_first_cycle < 0) begin
         take_first_cycle = cycle;
         take_first_slots = filled;
@@ -867,6 +964,14 @@ module harstad_skd_tb;
     s_axil_rready <= !axil_hold && !chance(response_stall_percent);
   endtask
 
+  // m_out_tready stays low on a READY_LATE page until its measured beat is
+  // accepted, and rises at that edge
+  function automatic logic ready_held_late();
+    if (out_pages >= page_count || (field(out_pages, F_FLAGS) & READY_LATE) == 0)
+      return 1'b0;
+    return measured_page != out_pages && !(measure_armed && measure_page == out_pages);
+  endfunction
+
   always @(posedge clk) begin
     logic output_accepted;
 
@@ -949,7 +1054,9 @@ module harstad_skd_tb;
       1:       m_out_tready <= 1'b0;
       2:       m_out_tready <= 1'b1;
       default: begin
-        if (out_pages < page_count && field(out_pages, F_READY_LOW) != 0) begin
+        if (ready_held_late()) begin
+          m_out_tready <= 1'b0;
+        end else if (out_pages < page_count && field(out_pages, F_READY_LOW) != 0) begin
           if (stretch_left == 0) begin
             stretch_low = !stretch_low;
             stretch_left = 1 + int'(bench_random() % 32'(field(out_pages, stretch_low ? F_READY_LOW : F_READY_HIGH)));
@@ -1265,6 +1372,61 @@ module harstad_skd_tb;
     finish_run();
   endtask
 
+  // Every selection beat of a sweep page must be accepted. When the page
+  // has a release offset, its last level beat, which holds its error, is
+  // held back until that offset from the offer of its first selection beat,
+  // so that the error meets the beat at a different stage on each page.
+  task automatic sweep_page(int page);
+    int offset;
+    int start;
+    int offer;
+
+    page_gate = page + 1;
+    offer = -1;
+    if (field(page, F_RELEASE) != 0) begin
+      offset = field(page, F_RELEASE) - 100;
+      stream_gate[SEL] = page;
+      beat_gate[LVL] = page_first[LVL][page + 1] - 1;
+      start = cycle;
+      while (ptr[LVL] < beat_gate[LVL] || pages_in[VAL] <= page) begin
+        @(negedge clk);
+        if (cycle - start > 20000) begin
+          fail($sformatf("page %0d (%s): beats ahead of the held level beat not taken", page, page_name(page)));
+          $finish;
+        end
+      end
+      wait_cycles(40);
+      offer = cycle + 20;
+      while (cycle <= offer) begin
+        if (cycle == offer + offset)
+          beat_gate[LVL] = MAX_BEATS;
+        if (cycle == offer)
+          stream_gate[SEL] = MAX_PAGES;
+        @(negedge clk);
+      end
+      if (!(src_valid[SEL] && offer_cycle[SEL] == offer))
+        fail($sformatf("page %0d (%s): selection beat 0 not offered at cycle %0d", page, page_name(page), offer));
+    end
+
+    start = cycle;
+    while (pages_in[SEL] <= page) begin
+      if (offer >= 0 && cycle == offer + offset)
+        beat_gate[LVL] = MAX_BEATS;
+      @(negedge clk);
+      if (cycle - start > ACCEPT_WATCHDOG) begin
+        fail($sformatf("page %0d (%s): selection beat %0d not accepted, offered %0d cycles ago", page,
+                       page_name(page), ptr[SEL] - page_first[SEL][page], cycle - offer_cycle[SEL]));
+        $finish;
+      end
+    end
+    beat_gate[LVL] = MAX_BEATS;
+    if (offer >= 0)
+      $display("sweep %s: level beat offered at %0d, selection beat 0 accepted at %0d", page_name(page), offset,
+               sel_first_transfer - offer);
+    else
+      $display("sweep %s: longest selection wait %0d cycles", page_name(page), sel_wait_worst);
+  endtask
+
   task automatic run_errors();
     logic [31:0] data;
     gap_percent = 10;
@@ -1273,7 +1435,10 @@ module harstad_skd_tb;
     take_snapshot();
     reg_write(REG_IRQ_ENABLE, 32'h7F);
     for (int page = 0; page < page_count; page++) begin
-      page_gate = page + 1;
+      if ((field(page, F_FLAGS) & SWEEP) != 0)
+        sweep_page(page);
+      else
+        page_gate = page + 1;
       wait_pages(page + 1);
       wait_cycles(24);
       reg_read(REG_ERROR, data);
@@ -1684,9 +1849,80 @@ module harstad_skd_tb;
     end
     error_must = '0;
     error_may = '0;
+    held_reset_sweep(page);
     take_snapshot();
     page_gate = page_count;
     finish_run();
+  endtask
+
+  // rst_n falls so that E3 meets each edge of a held beat's wait, from its
+  // copy to the edge after its transfer. The source keeps TVALID up to E3,
+  // as the stream reset rule allows. The first page times the wait with no
+  // reset. Each page must restart whole, with its slots and no error.
+  task automatic held_reset_sweep(inout int page);
+    int wait_beat1;
+    int sweep;
+    int release_at;
+    int reset_at;
+    int restart;
+    int start;
+
+    wait_beat1 = -1;
+    sweep = 0;
+    while (page < page_count && (field(page, F_FLAGS) & HELD_RESET) != 0) begin
+      beat_gate[SEL] = page_first[SEL][page] + 1;
+      page_gate = page + 1;
+      start = cycle;
+      while (ptr[SEL] < beat_gate[SEL]) begin
+        @(negedge clk);
+        if (cycle - start > 20000) begin
+          fail($sformatf("page %0d (%s): selection beat 0 not accepted", page, page_name(page)));
+          $finish;
+        end
+      end
+      release_at = cycle + 30;
+      reset_at = wait_beat1 < 0 || sweep > wait_beat1 ? -1 : release_at - 1 + sweep;
+      restart = -1;
+      while (cycle <= release_at || (reset_at >= 0 ? restart < 0 : ptr[SEL] == page_first[SEL][page] + 1)) begin
+        if (cycle == release_at)
+          beat_gate[SEL] = MAX_BEATS;
+        if (cycle == reset_at)
+          rst_n = 1'b0;
+        if (cycle == reset_at + 2)
+          source_hold = 1'b1;
+        if (cycle == reset_at + CORE_RESET_CYCLES) begin
+          rst_n = 1'b1;
+          source_hold = 1'b0;
+          rewind_request++;
+          restart = cycle;
+        end
+        @(negedge clk);
+        if (cycle - release_at > ACCEPT_WATCHDOG) begin
+          fail($sformatf("page %0d (%s): selection beat 1 not accepted %0d cycles after its offer", page,
+                         page_name(page), ACCEPT_WATCHDOG));
+          $finish;
+        end
+      end
+      if (wait_beat1 < 0) begin
+        wait_beat1 = last_sel_transfer - release_at;
+        $display("held reset: beat 1 of %s accepted %0d cycles after its offer", page_name(page), wait_beat1);
+      end else if (restart >= 0) begin
+        while (last_sel_transfer < restart)
+          @(negedge clk);
+        $display("held reset: E3 %0d cycles after the offer of beat 1, first selection transfer at R%0d",
+                 reset_at + 2 - release_at, last_sel_transfer - restart + 1);
+        if (last_sel_transfer - restart + 1 < 5)
+          fail($sformatf("page %0d (%s): selection beat accepted at R%0d of a core reset, before R5", page,
+                         page_name(page), last_sel_transfer - restart + 1));
+        sweep++;
+      end
+      wait_pages(page + 1);
+      wait_cycles(30);
+      expect_reg(REG_ERROR, 32'h0, $sformatf("page %0d (%s) restarted by a core reset", page, page_name(page)));
+      page++;
+    end
+    if (wait_beat1 < 0 || sweep <= wait_beat1)
+      fail($sformatf("held-beat reset sweep ended after %0d resets, the wait is %0d cycles", sweep, wait_beat1));
   endtask
 
   // An INDEXED page has a run header fault that the indexer must find while
@@ -1842,6 +2078,25 @@ module harstad_skd_tb;
     $display("FIGURE sparse_cycles %0.2f", sparse);
     if (sparse > SPARSE_LIMIT)
       fail($sformatf("sparse phase takes %0.2f cycles per selection beat, over %0.1f", sparse, SPARSE_LIMIT));
+
+    take_page_close();
+    take_page = -1;
+    $display("take phase: %0.1f cycles lost inside its pages, against %0d slots per cycle", take_lost, LANES);
+    $display("FIGURE take_lost_cycles %0.1f", take_lost);
+    if (take_lost >= TAKE_LOST_LIMIT)
+      fail($sformatf("take phase loses %0.1f cycles inside its pages with m_out_tready at 1", take_lost));
+
+    if (sparse_mid_beats == 0) begin
+      fail("sparse phase with mid-line rows not seen");
+      return;
+    end
+    sparse = real'(sparse_mid_last_accept - sparse_mid_first_offer) / real'(sparse_mid_beats);
+    $display("sparse phase, row 128 of each line: %0d selection beats from cycle %0d to %0d", sparse_mid_beats,
+             sparse_mid_first_offer, sparse_mid_last_accept);
+    $display("FIGURE sparse_mid_cycles %0.2f", sparse);
+    if (sparse > SPARSE_MID_LIMIT)
+      fail($sformatf("sparse phase with mid-line rows takes %0.2f cycles per selection beat, over %0.1f", sparse,
+                     SPARSE_MID_LIMIT));
   endtask
 
   // ------------------------------------------------------------------------
