@@ -1757,6 +1757,130 @@ repository.
      - the case files of release 1.0
      - none seen, in each run
 
+The cases below answer the second review of deferred acceptance
+(Harstad-SKD Design Review, section 5). Every selection beat with no bit
+set on a page flagged EMPTY_TIMED is timed from the edge after which its
+``s_sel_tvalid`` rises. A beat offered at the edge at which the beat
+before it is transferred must be accepted exactly 3 cycles later. Any
+other offer may find the input idle and must be accepted 3 or 4 cycles
+later (section 8.1). The testbench cannot see whether the finder's clock
+gate is shut, so it does not fix which of the two applies.
+``skip_by_line``, ``zero_after_idle`` and ``zero_b2b`` carry the flag,
+and so do the pages of the half case below.
+
+Three pages test both selection halves taken. ``halves_k`` holds 256 rows
+of 64 entries with row 2 selected, so the page is walked for about 2,000
+cycles after its beat is accepted. ``halves_k1_empty`` is one beat with no
+bit set, and the first beat of ``halves_k2``, also without a bit set, is
+offered at the edge at which that beat is transferred, while the halves
+hold pages k and k+1. Both beats must be accepted 3 cycles after their
+offer, and page k+1 must close with no slot and no error. A write of page
+k+2's beat into a half still in use sets SEL_LENGTH, which the end of the
+run reads. ``err_sel_xzero`` adds a third beat with no bit set to a page of
+300 rows and must close with SEL_LENGTH alone.
+
+The errors run holds three sweeps of an error against a held beat, and
+every selection beat of their pages must be accepted within 3,000 cycles
+of its offer. On the ``lvl sweep`` pages the last level beat, which ends a
+short definition section, is held back and offered 6 cycles before to 14
+cycles after the selection beat whose row 20 would be marked. On the
+``rebuild`` pages the header of value run 550 of 600 has a zero count, which
+the table rebuild of section 3.2 parses mid-walk, and the marked row lies
+in run 530 to run 552, one run further on each page. On the ``lvl fault``
+pages the header of definition level run 300 of 500 has a zero count, and
+the marked row is row 1,180 to row 1,203. On the RTL of commit b588c4c the
+level beat's offset moved the acceptance 28 cycles behind the release on
+every ``lvl sweep`` page, so the walk did not reach row 20 before the last
+level beat. The ``rebuild`` pages took the mark up to run 549 and were accepted
+when the walk reached the fault from run 550 on, with a wait of 486 to 506
+cycles. The ``lvl fault`` pages took the mark up to row 1,195 with a wait
+of 798 to 809 cycles, and were accepted after 262 cycles from row 1,196 on,
+where the level error ends the walk. ``val hdr run 550``, in the
+same run, puts the fault of the ``rebuild`` pages under rows 100, 2,180,
+2,250 and 2,350.
+
+The resets run asserts ``rst_n`` so that E3 falls on each edge of a held
+beat's wait. Beat 1 of a 512-row page of value runs of 50, whose row 450 is
+selected behind row 100 of beat 0, is offered 30 cycles after beat 0 is
+accepted. The first of the 30 ``held reset`` pages measures its wait with
+no reset (14 cycles on commit b588c4c), and on each later page E3 falls one
+edge later, from the copy at the first edge after the offer to the edge
+after the transfer. The source keeps TVALID up to E3 and withdraws it
+then, as Harstad-SKD Interface, section 5.3, requires. Each page must then
+restart from its first beat, give the model's slots and leave ERROR at 0,
+and its first selection transfer must come no sooner than R5. On commit
+b588c4c it came at R30 on every page, after the walk to row 100.
+
+Four latency pages (``ready_late_0``, ``_4``, ``_16`` and ``_28``) hold
+``m_out_tready`` at 0 from the page's start to the edge at which the
+measured beat is accepted, and at 1 from that edge on. Their measured beat
+holds row 300, and 0 to 28 rows of beat 0 are selected ahead of it, up to 7
+takes, which fill the packer's queue and spend 7 of the 8 credits. These
+pages are held to 18 cycles like every other. A fall of ``m_out_tready``
+after the acceptance edge fails them as before. They measured 11, 11, 11
+and 9 cycles on commit b588c4c.
+
+The workload run gives ``take_lost_cycles``, the cycles by which the beats
+of each take page, from its first beat with slots to its last, exceed one
+take of ``LANES`` slots per cycle, summed over the take phase with
+``m_out_tready`` at 1. A take that waits for a credit adds at least one,
+so the run fails at 1 cycle or more. It measured 0.0 on commit b588c4c. A
+second sparse phase of two pages in value runs of 32 selects row 128 of
+every line, and gives ``sparse_mid_cycles`` with the definition of
+``sparse_cycles``. The bound of 16 cycles is the 12 of a later line's
+first row (section 8.1) and one for each of the 4 value runs ahead of the
+row in its line. It measured 14.05 on commit b588c4c.
+
+``alias_lines_0`` and ``alias_lines_1`` select every even row of line 0,
+row 255, no row of lines 1 and 2, and rows 800 to 811. Beats 1 and 2 have
+no bit set and are accepted at once, so beat 3 is written while line 0 is
+still walked. Line 1 is read back after that write, because the value in
+force at its first row is 1. The two pages lie in different halves.
+
+Each of these checks was seen to fail on the input given below. The RTL
+copies were made outside the repository from commit b588c4c, and the
+testbench copies changed one line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Check
+     - Input
+     - Failure
+   * - Wait of a beat with no bit set
+     - finder copy that raises ready a cycle after the copy for such beats;
+       RTL of commit 1661893, which transfers them a cycle earlier
+     - ``skip_by_line`` beat 0 after 5 cycles, beats 1 to 7 after 4; beats
+       1 to 7 after 2
+   * - Halves taken, page k+1 clean
+     - finder copy whose write ignores the page distance, in a run of the
+       new latency pages alone
+     - ERROR reads 20 at the end of the run, with no page in error
+   * - Acceptance in an error sweep
+     - mapper copy without the pulse for a marked segment dropped in an
+       abort
+     - ``rebuild 550``, beat 8 not accepted 2,803 cycles after its offer
+   * - Restart after a reset on a held beat
+     - finder copy whose logic reset leaves the skid register full
+     - ``held reset 1``, wrong first slot and TLAST after 1 slot of 2, then
+       the watchdog
+   * - Latency with the output held until acceptance
+     - testbench copy that releases ``m_out_tready`` 10 cycles after the
+       acceptance
+     - ``ready_late_0``, ``_4`` and ``_16``, ``m_out_tready`` low during
+       the measurement
+   * - ``take_lost_cycles`` under 1
+     - skip engine copy with 7 credits after reset
+     - 727.0 cycles lost, ``take_rate`` 0.870
+   * - ``sparse_mid_cycles`` at most 16
+     - testbench copy with the bound at 14
+     - 14.05 cycles per beat
+   * - Slots of ``alias_lines_1``
+     - top-level copy with bit 1 of ``sel_buf1_addr`` stuck at 0, the
+       survivor of section 11.5
+     - slots 129 onwards of ``alias_lines_1`` differ
+
 11.2 Runs
 ---------
 
@@ -1781,7 +1905,8 @@ from sign-off. All runs together last under 40 seconds.
      - the same with another seed
    * - ``+test=errors``
      - each error cause, drain to TLAST, one TLAST beat, sticky bits,
-       interrupt, next page decoded
+       interrupt, next page decoded, and the three sweeps of an error
+       against a held beat with a watchdog on its acceptance
    * - ``+test=axil``
      - every register, byte strobes, SLVERR, same-cycle read and write, W1C
        against an event, ``axil_rst_n`` released in both phases and
@@ -1789,18 +1914,23 @@ from sign-off. All runs together last under 40 seconds.
        STATUS.BUSY polled while pages wait for a late input
    * - ``+test=resets``
      - each reset alone and both together at minimum length, mid-page, from
-       a random start, in each cycle of a transfer between clocks, and an
-       access in the first cycle after each reset ends
+       a random start, in each cycle of a transfer between clocks, an
+       access in the first cycle after each reset ends, and a core reset
+       with E3 on each edge of a held selection beat's wait
    * - ``+test=latency``
      - ``select_latency`` over the pages of section 11.3, each measured
        page held to 18 cycles with its wait printed, pages whose selection
        yields no take closed alone with ERROR read, the partial-beat check
        on pages whose selection beats end in a partly filled beat, each beat
-       60 cycles after the last, and the wait-rule check on pages whose
-       selected values lie 0 to 20 value runs apart
+       60 cycles after the last, the wait-rule check on pages whose
+       selected values lie 0 to 20 value runs apart, the wait of every
+       beat with no bit set on the pages flagged EMPTY_TIMED, both
+       selection halves taken, and ``m_out_tready`` held at 0 until the
+       acceptance
    * - ``+test=workload``
-     - take, skip and sparse phases, ``take_rate``, ``skip_cost`` and
-       ``sparse_cycles``, activity for power
+     - take, skip and sparse phases, ``take_rate``, ``skip_cost``,
+       ``sparse_cycles``, ``take_lost_cycles`` and ``sparse_mid_cycles``,
+       activity for power
    * - ``+test=ahead``
      - value pages sent whole ahead of their levels and selection, with 200,
        600 and 1,024 runs, and a width that changes every page (32, 10, 1,
@@ -1816,7 +1946,10 @@ The figures are printed as ``FIGURE select_latency N`` by the latency run
 and ``FIGURE take_rate X``, ``FIGURE skip_cost X`` and
 ``FIGURE sparse_cycles X`` by the workload run. Sign-off holds the first
 three to the bounds of section 8.2, and the workload run fails when
-``sparse_cycles`` exceeds 14, its bound in the same section.
+``sparse_cycles`` exceeds 14, its bound in the same section. The workload
+run also prints ``FIGURE take_lost_cycles X`` and
+``FIGURE sparse_mid_cycles X`` and fails them at 1 and above 16
+(section 11.1).
 
 The sparse phase follows the skip phase in the workload run. It has four
 pages of 16,384 flat rows at width 8, in value runs of 64, with one selected
@@ -2083,8 +2216,30 @@ is in the run.
      - 20
      - 9
      - 10
+   * - ``zero_after_idle``
+     - 300 flat rows, row 280, beat 0 with no bit set
+     - 1
+     - not run
+     - 11
+     - 11
+   * - ``zero_b2b``
+     - 2,048 flat rows, row 1,900, beats 0 to 6 with no bit set, back to
+       back
+     - 7
+     - not run
+     - 11
+     - 11
+   * - ``ready_late_0``, ``_4``, ``_16``, ``_28``
+     - 512 flat rows, row 300 behind 0 to 28 selected rows of beat 0, with
+       ``m_out_tready`` at 0 until the acceptance
+     - 1
+     - not run
+     - 11, 11, 11, 9
+     - 11 each
 
-On commit 89b67a9 the worst page is 11 cycles, printed as
+The last three rows were added for the second review of deferred
+acceptance and measured on commit b588c4c, where every earlier row gave
+the figures above. On commit 89b67a9 the worst page is 11 cycles, printed as
 ``FIGURE select_latency 11``, and the run passes. The waits follow the
 stages of section 8.1: 10 to 12 cycles with nothing ahead of the first
 selected row, and one cycle more for each level run or group, value run or
@@ -2157,6 +2312,11 @@ sent alone, with its selection 100 cycles after its levels and values.
    * - ``err_sel_short``
      - 1,000 rows with a selection of 2 beats, rows 100 and 300 selected
        (first review, case 3)
+     - SEL_LENGTH
+     - 11
+   * - ``err_sel_xzero``
+     - 300 rows with a third beat with no bit set, rows 10 and 290
+       selected, on commit b588c4c
      - SEL_LENGTH
      - 11
 

@@ -1022,19 +1022,23 @@ exp.hex    64      expected slots {runs between at 48:33, null at bit 32,
                    also be set at 14:8 and the error bits that must be set
                    at 6:0
 pages.hex  512     page controls, sixteen 16-bit fields, a 16-character name
-                   at bits 383:256 and five more 16-bit fields above it
+                   at bits 383:256 and seven more 16-bit fields above it
 meta.hex   160     counts of pages, level, value, selection and expected words
 =========  ======  ===========================================================
 
 The page control fields, from bit 0 up, are: flags, settle cycles, level,
 value and selection start delays, measured selection beat (FFFF for none),
 first slot of that beat, gap before it, gap after it, phase tag (1 take,
-2 skip, 3 sparse), value runs, level, value and selection beats, and the
-slot count (two fields). The fields above the name are the least cycles between beats
-on the level, value and selection inputs, and the longest low and high
-stretches of m_out_tready while the page is the oldest open one on the
-output (0 for the run's own pattern). The flags are the constants at the
-top of model/gen_cases.py.
+2 skip, 3 sparse, 4 sparse with the row in mid-line), value runs, level,
+value and selection beats, and the slot count (two fields). The fields
+above the name are the least cycles between beats on the level, value and
+selection inputs, the longest low and high stretches of m_out_tready while
+the page is the oldest open one on the output (0 for the run's own
+pattern), the offset from the first selection beat's offer at which the
+page's last level beat is offered, plus 100 (0 for none), and the wait
+that the page's first selection beat must have when it has no bit set (0
+for 3 or 4 cycles). The flags are the constants at the top of
+model/gen_cases.py.
 
 The runs between a slot and the slot before it in its page count the value
 runs whose values all lie between the two slots' entries, so every one of
@@ -1059,9 +1063,31 @@ whole value runs apart, so that the testbench can require every slot with 6
 or more skipped runs behind it to leave in a later beat than the slot
 before it.
 
+The latency folder also holds pages flagged EMPTY_TIMED, whose selection
+beats with no bit set must be accepted 3 cycles after an offer at the edge
+of the previous transfer and 3 or 4 cycles after any other offer
+(zero_after_idle, zero_b2b, skip_by_line, and the three halves pages, of
+which page k+2's first beat follows page k+1's only beat while page k is
+still walked). The ready_late pages (flag READY_LATE) hold m_out_tready at
+0 until their measured beat is accepted. The two alias_lines pages have
+beats with no bit set between selected lines, so that a line is read back
+from its half after the line two further on was written.
+
+The errors folder ends with three sweeps of pages flagged SWEEP, each of
+whose selection beats the testbench must see accepted within 3,000 cycles.
+On the lvl sweep pages the last level beat is held back to the offset in
+its field, and on the rebuild and lvl fault pages the marked row moves
+towards a run header fault, one value run or one row per page.
+
+The resets folder holds 30 pages flagged HELD_RESET, on which the
+testbench holds back selection beat 1, times its wait on the first page,
+and asserts rst_n on the later pages so that E3 falls one edge later on
+each.
+
 The workload folder ends with four sparse pages (phase tag 3) of 16,384
 flat rows with one selected row in each 256-row line, whose selection beats
-give the cycles per beat of the sparse phase.
+give the cycles per beat of the sparse phase, and two more (phase tag 4)
+with row 128 of each line selected over value runs of 32.
 
 The table folder checks that a value page is indexed while it loads, as
 far as its run table reaches, without waiting for the page before it to be
