@@ -124,6 +124,8 @@ module skd_mapper_pair{suffix}
   logic [15:0] seg_def_count;
   logic        seg_last;
   logic        seg_error;
+  logic        seg_first;
+  logic        first_issued;
 
   skd_segment_finder{suffix} u_segment_finder (
     .clk(clk),{gate_connection}
@@ -139,7 +141,7 @@ module skd_mapper_pair{suffix}
     .chunk_error(chunk_error),
     .seg_valid(seg_valid), .seg_ready(seg_ready), .seg_selected(seg_selected), .seg_count(seg_count),
     .seg_uniform(seg_uniform), .seg_defined(seg_defined), .seg_def_count(seg_def_count),
-    .seg_last(seg_last), .seg_error(seg_error),
+    .seg_last(seg_last), .seg_error(seg_error), .seg_first(seg_first), .first_issued(first_issued),
     .error_event(segment_error_event), .busy(segment_busy), .idle(),
     .clock_enable(segment_clock_enable)
   );
@@ -149,12 +151,12 @@ module skd_mapper_pair{suffix}
     .port_reset(port_reset), .logic_reset(logic_reset),
     .seg_valid(seg_valid), .seg_ready(seg_ready), .seg_selected(seg_selected), .seg_count(seg_count),
     .seg_uniform(seg_uniform), .seg_defined(seg_defined), .seg_def_count(seg_def_count),
-    .seg_last(seg_last), .seg_error(seg_error),
+    .seg_last(seg_last), .seg_error(seg_error), .seg_first(seg_first),
     .run_valid(run_valid), .run_ready(run_ready), .run_count(run_count), .run_end(run_end),
     .run_error(run_error),
     .op_valid(op_valid), .op_ready(op_ready), .op_take(op_take), .op_values(op_values),
     .op_slots(op_slots), .op_null(op_null), .op_run_end(op_run_end), .op_last(op_last),
-    .op_error(op_error),
+    .op_error(op_error), .first_issued(first_issued),
     .error_event(mapper_error_event), .busy(mapper_busy), .idle(mapper_idle),
     .clock_enable(mapper_clock_enable)
   );
@@ -490,27 +492,34 @@ DECODE_CHAIN_RECORD = """\
 PROOFS = [
     {
         "name": "change_queue_tail",
-        "mutant": "rtl/skd_segment_finder.sv:463, bit 0 of a constant inverted",
+        "mutant": "rtl/skd_segment_finder.sv:550, bit 0 of a constant inverted",
         "module": "skd_segment_finder",
         "old": "        end else if (i < CHANGE_DEPTH - 1) begin\n"
-               "          change_row[i] <= change_row[i + 1];\n"
+               "          change_row[i]  <= change_row[i + 1];\n"
+               "          change_keep[i] <= change_keep[i + 1];\n"
                "        end\n",
         "new": "        end else if (i < CHANGE_DEPTH - 1) begin\n"
-               "          change_row[i] <= change_row[i + 1];\n"
+               "          change_row[i]  <= change_row[i + 1];\n"
+               "          change_keep[i] <= change_keep[i + 1];\n"
                "        end else begin\n"
-               "          change_row[i] <= change_found;\n"
+               "          change_row[i]  <= change_in_row;\n"
+               "          change_keep[i] <= edge_push;\n"
                "        end\n",
         "broken": "        end else if (i < CHANGE_DEPTH - 2) begin\n"
-                  "          change_row[i] <= change_row[i + 1];\n"
+                  "          change_row[i]  <= change_row[i + 1];\n"
+                  "          change_keep[i] <= change_keep[i + 1];\n"
                   "        end else begin\n"
-                  "          change_row[i] <= change_found;\n"
+                  "          change_row[i]  <= change_in_row;\n"
+                  "          change_keep[i] <= edge_push;\n"
                   "        end\n",
-        "loose": ["change_row"],
+        "loose": ["change_row", "change_keep"],
         "invariant": """\
     assert (u_gold.change_count <= 3'd4);
     for (int i = 0; i < 4; i++)
-      if (i < u_gold.change_count)
+      if (i < u_gold.change_count) begin
         assert (u_gold.change_row[i] == u_mutant.change_row[i]);
+        assert (u_gold.change_keep[i] == u_mutant.change_keep[i]);
+      end
 """,
     },
     {
@@ -600,7 +609,7 @@ PROOFS = [
     },
     {
         "name": "mapper_gate_open",
-        "mutant": "rtl/skd_segment_finder.sv:1175, u_segment_finder.clock_enable stuck at 1",
+        "mutant": "rtl/skd_segment_finder.sv:1327, u_segment_finder.clock_enable stuck at 1",
         "module": "skd_mapper_pair",
         "parts": ["skd_segment_finder", "skd_row_mapper"],
         "wrapper": MAPPER_PAIR,
@@ -622,7 +631,7 @@ PROOFS = [
         # The search registers stand at their page reset values until the
         # page's first line arrives, and a stale prefix needs a live segment.
         "invariant": """\
-    assert (u_gold.u_segment_finder.build_state <= 3'd4 && u_gold.u_segment_finder.skid_count <= 2'd2);
+    assert (u_gold.u_segment_finder.build_state <= 3'd4);
     assert (u_gold.u_segment_finder.change_count <= 3'd4);
     if (!u_gold.u_segment_finder.search_started) begin
       assert (u_gold.u_segment_finder.search_row == 15'd0 && !u_gold.u_segment_finder.search_strict);
@@ -633,6 +642,22 @@ PROOFS = [
       assert (u_gold.u_segment_finder.avail_seen == 7'd0 && !u_gold.u_segment_finder.crossing);
     if (u_gold.u_row_mapper.prefix_stale)
       assert (u_gold.u_row_mapper.segment_valid);
+    if (u_gold.u_segment_finder.held_edge || u_gold.u_segment_finder.tready_q || u_gold.u_segment_finder.mark_held)
+      assert (u_gold.u_segment_finder.beat_held);
+    if (u_gold.u_segment_finder.mark_done)
+      assert (u_gold.u_segment_finder.mark_held);
+    if (u_gold.u_segment_finder.piece_valid && u_gold.u_segment_finder.piece_q_first)
+      assert (u_gold.u_segment_finder.piece_q_selected);
+    if (u_gold.u_segment_finder.acc_valid && u_gold.u_segment_finder.acc_first)
+      assert (u_gold.u_segment_finder.acc_selected);
+    if (u_gold.u_segment_finder.seg_valid && u_gold.u_segment_finder.seg_first)
+      assert (u_gold.u_segment_finder.seg_selected);
+    assert (3'(u_gold.u_segment_finder.mark_out) ==
+            3'(u_gold.u_segment_finder.piece_valid && u_gold.u_segment_finder.piece_q_first) +
+            3'(u_gold.u_segment_finder.acc_valid && u_gold.u_segment_finder.acc_first) +
+            3'(u_gold.u_segment_finder.seg_valid && u_gold.u_segment_finder.seg_first) +
+            3'(u_gold.u_row_mapper.segment_valid && u_gold.u_row_mapper.segment_first) +
+            3'(u_gold.u_row_mapper.op_valid && u_gold.u_row_mapper.op_first) + 3'(u_gold.first_issued));
 """,
     },
     {
