@@ -1881,6 +1881,27 @@ testbench copies changed one line.
        survivor of section 11.5
      - slots 129 onwards of ``alias_lines_1`` differ
 
+These cases leave the following open. The testbench cannot tell whether
+the finder's port was closed when a beat with no bit set was offered, so
+it allows 3 or 4 cycles for every offer that does not follow a transfer.
+``zero_after_idle`` took 3 cycles although its beat came 100 cycles after
+the page's last level and value beats, and ``skip_by_line`` took 4, so the
+idle condition of section 8.1 is not fixed by any case. On the ``lvl
+sweep`` pages the mark is never made before the level error, so only the
+``rebuild`` and ``lvl fault`` pages bring an abort near a mark in flight,
+and of those only ``rebuild 550``, whose marked row lies in the faulty
+run, drops a marked segment in an abort. The sweeps move the marked row by
+one value run or one row per page, which moves the mark by about one cycle,
+rather than setting the error's cycle directly. The ``ready_late`` pages
+keep to 7 takes ahead of the measured row, because the measured take needs
+a credit of its own, so with 8 takes ahead the beat would never be
+accepted while ``m_out_tready`` is 0. The 16 to 17 cycles that the review
+expected for this case were not reached (at most 11). ``take_lost_cycles``
+counts every lost cycle inside a take page, whatever its cause, and leaves
+out the page switches. The wait of page k+2's second beat, which has a
+selected row, is not checked. The reset sweep covers beat 1 of one page
+shape.
+
 11.2 Runs
 ---------
 
@@ -2432,6 +2453,22 @@ against a bar of 26. With the table run of section 11.2 added (commit
 cbf0f77) it catches 26 of 30 and meets the bar. The control draw catches 17
 of 20 against a bar of 14 on both commits.
 
+The check on commit c5fb8e9, with deferred acceptance in the segment
+finder and mapper, caught 27 of 30 in the ``all`` draw and 18 of 20 in the
+control draw. Its one survivor in the new RTL held bit 1 of
+``sel_buf1_addr`` at 0 at the macro's pins, so that lines two apart share a
+word of selection half 1. A line with a selected row is searched before its
+beat is accepted, and a later line is copied only after that acceptance,
+so a line is read back after the line two further on was written only when
+beats with no bit set are accepted ahead of the walk and the walk then
+reads a line that it had not searched. The latency pages ``alias_lines_0``
+and ``alias_lines_1`` of section 11.1 make that case, and the latency run
+caught the mutant on commit b588c4c, where the check caught 28 of 30 and
+18 of 20. The four survivors left there (``skd_clock_gate.sv:12``,
+``skd_level_decoder.sv:749`` and ``:968``, ``skd_output_packer.sv:341``) lie
+in RTL that deferred acceptance did not change, and the proofs below cover
+them.
+
 Six mutants that survived on commit 856e03f, and the two packer mutants
 drawn later, are proved equivalent by ``make proof-mutants``. Each proof
 builds a miter of the module as written and the mutated module with free
@@ -2449,6 +2486,19 @@ rule proof that covers several units gates each as the top level does. The
 proofs of ``page_open`` start from a reset instead of zeros, because the
 credit count and the queue pointers have no meaning before one. The widest
 sum in these proofs has 19 bits, so Yices is used.
+
+Deferred acceptance changed the text of the change queue and the ports
+between the segment finder and the mapper, and on commit c5fb8e9
+``make proof-mutants`` stopped at its first proof, whose mutated text no
+longer occurs. On commit d565fe7 ``change_queue_tail`` also compares the
+queue's keep flags below its count, and the gate proof of the finder and
+mapper carries the mark and its pulse between them. Its invariant states
+that a held beat is present whenever the edge flag, the ready flop or the
+mark is set, that a marked piece, accumulator or segment is selected, and
+that the mark in flight lies in exactly one of the piece register, the
+accumulator, the segment register, the mapper's segment or operation
+register and the pulse. The two proofs took 76 s and 104 s there, and
+their broken variants did not pass.
 
 ``make proof-mutants-broken`` replaces each mutation by one that changes
 the function, or drops one term of the gate enable, and each of those
@@ -2563,7 +2613,7 @@ where the six proofs were run side by side, of the proofs of
    * - Mutant (draw)
      - Change
      - Outcome
-   * - ``skd_segment_finder.sv:463`` (all)
+   * - ``skd_segment_finder.sv:463`` (all), now line 550
      - the last change queue entry is written on every pop
      - proved equivalent (``change_queue_tail``, 358 s):
        the entry is then past the queue's count, and a push writes it
@@ -2577,7 +2627,7 @@ where the six proofs were run side by side, of the proofs of
      - proved equivalent (``level_gate_open``, 246 s): in a
        closed cycle the decoder is idle, and only ``page_bytes`` loads,
        which is loaded again before the next page's header is checked
-   * - ``skd_segment_finder.sv:1175`` (all)
+   * - ``skd_segment_finder.sv:1175`` (all), now line 1327
      - the segment finder's clock enable is stuck at 1, so the mapper's
        gate stays open
      - proved equivalent (``mapper_gate_open``, 811 s) on
