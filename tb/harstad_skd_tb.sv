@@ -55,15 +55,15 @@
 //   9 wait before 64 entries per row     latency: rep64_*, rep64_null_r250, wait printed
 //   10 empty last beat sent ahead        latency: empty_last_ahead, pad_only_ahead
 // Deferred acceptance, second review
-//   E2 empty beats and both halves taken latency: halves_k, halves_k1_empty, halves_k2, err_sel_xzero
-//   E3 error meeting a marked row        errors: lvl sweep, rebuild and lvl fault pages, acceptance
+//   2 empty beats, both halves taken     latency: halves_k, halves_k1_empty, halves_k2, err_sel_xzero
+//   3 error meeting a marked row         errors: lvl sweep, rebuild and lvl fault pages, acceptance
 //                                        watchdog on every beat
-//   E4 core reset during a held beat     resets: held reset pages, E3 on each edge of the wait
-//   E5 takes waiting on credits          workload: FIGURE take_lost_cycles
-//   E7 mid-line rows on sparse lines     workload: sparse mid pages, FIGURE sparse_mid_cycles
-//   E8 empty beat timing                 latency: zero_after_idle, zero_b2b, skip_by_line
-//   E10 output ready from acceptance     latency: ready_late_* pages
-//   E11 header fault at run 550 of 600   errors: val hdr run 550, rebuild pages
+//   4 core reset during a held beat      resets: held reset pages, E3 on each edge of the wait
+//   5 takes waiting on credits           workload: FIGURE take_lost_cycles
+//   7 mid-line rows on sparse lines      workload: sparse mid pages, FIGURE sparse_mid_cycles
+//   8 empty beat timing                  latency: zero_after_idle, zero_b2b, skip_by_line
+//   10 output ready from acceptance      latency: ready_late_* pages
+//   11 header fault at run 550 of 600    errors: val hdr run 550, rebuild pages
 //   selection half address aliasing      latency: alias_lines_0, alias_lines_1
 // Further directed cases
 //   value parser level with the writer  stalls: paced values (value beats spaced out)
