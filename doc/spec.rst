@@ -2497,8 +2497,9 @@ that a held beat is present whenever the edge flag, the ready flop or the
 mark is set, that a marked piece, accumulator or segment is selected, and
 that the mark in flight lies in exactly one of the piece register, the
 accumulator, the segment register, the mapper's segment or operation
-register and the pulse. The two proofs took 76 s and 104 s there, and
-their broken variants did not pass.
+register and the pulse. The two proofs took 76 s and 104 s there. On the
+same commit all 15 proofs of the script passed and none of the 15 broken
+variants did.
 
 ``make proof-mutants-broken`` replaces each mutation by one that changes
 the function, or drops one term of the gate enable, and each of those
