@@ -499,8 +499,7 @@ The specification of deferred acceptance was reviewed from the requirements
 and the specification alone, at commit b2eadf1, by working concrete cases
 through it. The reviewer did not read the RTL, the testbench or any run.
 Each finding is given below with its failing case, the conclusion and the
-change, and the check that covers it now. A case marked as not in the
-testbench still has to be written.
+change, and the check that covers it now.
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +522,8 @@ testbench still has to be written.
        the OR of the input bus at the copy (commit 1661893), so such runs
        cost 2 cycles.
      - ``+test=workload``, ``sparse_cycles`` 12.70. The two phases of the
-       case, with runs of 100 and 256, are not in the testbench.
+       case with no row selected, over runs of 100 and 256 values, are not
+       in the testbench, and their rate is derived only.
    * - 2
      - Page k decodes for about 2,000 cycles, page k+1 is one beat with no
        bit set, and page k+2's first beat, also with no bit set, follows.
@@ -542,7 +542,9 @@ testbench still has to be written.
        k+1's beat and page k+2's first beat passed 2 cycles apart, page
        k+2's second beat 2,044 cycles later as page k closed, and every
        slot matched the model.
-     - Not in the testbench.
+     - ``+test=latency``, pages ``halves_k``, ``halves_k1_empty`` and
+       ``halves_k2``, and ``err_sel_xzero`` for an all-zero beat past a
+       page's end
    * - 3
      - An abort while the held beat's marked piece is in the finder's
        stage 2 or segment register would leave no pulse, and the beat would
@@ -555,8 +557,10 @@ testbench still has to be written.
        pulse, that a marked piece never waits with stage 2 free, and that
        an abort drops a marked segment at once (commit c643835, section
        3.4). Each failed on an altered copy of the RTL.
-     - The assertions, in every run. The sweep of the error over the
-       mark's flight is not in the testbench.
+     - The assertions, in every run, and ``+test=errors``, the sweeps
+       ``lvl sweep``, ``rebuild 530`` to ``552`` and ``lvl fault 1180`` to
+       ``1203``, each with a watchdog on the acceptance. Only
+       ``rebuild 550`` drops a marked segment in an abort.
    * - 4
      - A core reset while a beat is held, with the source still offering
        it after the release, would copy it as rows 0 to 255 of the
@@ -565,8 +569,8 @@ testbench still has to be written.
      - A gap in the text. The held beat is never accepted, the source must
        withdraw it, no selection beat is copied before R5, and the first
        transfer is at R6 (section 6.2, Interface 5.3).
-     - ``+test=resets``. The sweep over each cycle of a held beat's wait
-       is not in the testbench.
+     - ``+test=resets``, the 30 ``held reset`` pages, whose reset moves
+       one edge a page from the copy to one edge past the transfer
    * - 5
      - With a 3-cycle value read the credit loop seemed to need 9 cycles,
        so 8 credits would give 0.89 takes per cycle.
@@ -590,7 +594,8 @@ testbench still has to be written.
      - note
      - A fault of the text. The sparse phase's pages are defined in
        section 8.2, and the bound is stated for them alone.
-     - ``+test=workload``
+     - ``+test=workload``, ``sparse_cycles`` 12.70, and the two pages of
+       the case, ``sparse_mid_cycles`` 14.05 against 16
    * - 8
      - "3 cycles after TVALID rises" could not be checked on an idle input,
        behind a held write, or for back-to-back beats.
@@ -598,7 +603,10 @@ testbench still has to be written.
      - A fault of the text. The wait counts from the first cycle in which
        the beat can be copied, with 1 cycle more on an idle input
        (sections 3.4, 5.3, 8.1).
-     - Not in the testbench.
+     - ``+test=latency``, pages flagged EMPTY_TIMED (``zero_after_idle``,
+       ``zero_b2b``, ``skip_by_line`` and the three halves pages). The
+       testbench cannot see an idle input, so it allows one cycle more on
+       any offer that does not follow a transfer.
    * - 9
      - Rows 250 to 260 selected across a line edge give a beat of 6 slots
        by the drain rule, against the text.
@@ -614,7 +622,8 @@ testbench still has to be written.
        A copy of the testbench that stalled the output until each
        acceptance measured 8 to 11 cycles, and showed that a sink must not
        hold the output for a selection acceptance (Interface 2.3).
-     - Not in the testbench.
+     - ``+test=latency``, the four ``ready_late`` pages, with the output
+       released at the acceptance edge
    * - 11
      - The acceptance of a beat of a page in error was stated three ways,
        which differ for a bad value run header at run 550 of 600.
@@ -623,8 +632,8 @@ testbench still has to be written.
        accepted after its mark's pulse, or when the finder leaves the
        page's walk. A value error does not end the walk (section 3.4,
        Interface 2.1 and 5.4).
-     - ``+test=latency``, no-take pages. The case at run 550 is not in
-       the testbench.
+     - ``+test=latency``, no-take pages, and ``+test=errors``, page
+       ``val hdr run 550``
    * - 12
      - "The builder drops it in one cycle" read as if the held line's
        segment end were dropped, so no segment would start at the row.
@@ -641,3 +650,78 @@ testbench still has to be written.
      - The specification now states that the bound counts from the
        acceptance and that the wait moves to the source (section 8.1).
      - ``+test=latency`` prints each wait
+
+6 Deferred Acceptance, Review of the Direction
+==============================================
+
+Before the specification of section 5 was written, the direction itself
+was reviewed by reading the requirements, the specification as built, the
+Selection Path Redesign with its two reviews, the RTL and the testbench.
+Nothing was run. The review found that the direction can meet the bound
+with a counted path of 12 to 16 cycles, and it found the faults below,
+which the specification answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A beat that never yields a take would never be accepted: a page
+       with a level header error and a selected row behind it, a legal
+       300-row page with padding bit 144 of beat 1 set, and a selection
+       beat past the page's end with a bit set.
+     - serious
+     - A beat with no bit set passes at once, and a beat with a bit set
+       passes after its mark's pulse or when the walk of its page ends
+       (section 3.4, Interface 2.1 and 5.4). Padding bits give no slot
+       and no error.
+     - ``+test=latency``, the 15 no-take pages, each held to close and to
+       have its selection accepted, with ERROR as stated
+   * - D2
+     - One beat is visible at a time, so on sparse lines each beat with a
+       selected row pays the search, the walk and the handshake, about
+       580 cycles for 64 lines against about 130.
+     - serious
+     - A deviation of the design, stated with its figures: about 12
+       cycles per beat with a selected row and 2 per beat with no bit set
+       (sections 3.9, 8.1, 8.2).
+     - ``+test=workload``, ``sparse_cycles`` 12.70 against 14
+   * - D3
+     - A drain check that fails the next slot sooner than the drain gap
+       would reject the partial beat carrying a line's first slot.
+     - medium
+     - No operation is held for an acceptance, so no such beat arises
+       beyond the line-edge case of section 3.8, and the drain check is
+       unchanged.
+     - ``+test=latency`` and ``+test=workload``, drain check
+   * - D4
+     - Holding each line's first take for the ready would cost 2 cycles
+       per line edge (``take_rate`` 0.96), and a segment across a line
+       edge could deadlock a rule keyed to a take that starts in the beat.
+     - medium
+     - No take waits for the ready. The held line's first selected row
+       starts a segment of its own where the row before it is selected
+       (section 3.4).
+     - ``+test=workload``, ``take_rate`` 0.992, and the latency pages
+       ``landing_edge_bp`` and ``landing_edge_rle``
+   * - D5
+     - With only row 250 of a repeated column selected, ``s_sel_tready``
+       is low for about 1,975 cycles, and the wait was stated nowhere.
+     - note
+     - The wait from offer to transfer, and the source and sink rules,
+       stand beside the bound (section 8.1, Interface 2.1 and 2.3, and the
+       integration notes).
+     - ``+test=latency`` prints each page's wait
+   * - D6
+     - The counted path is 12 to 16 cycles, not 9, once the 3-cycle value
+       read and the ready register are counted.
+     - note
+     - The count is derived stage by stage with the ready registers, a
+       page's first line and the partial-beat wait: at most 14 cycles,
+       against the 18 that the latency run allows (section 8.1).
+     - ``+test=latency``, worst page 11 cycles

@@ -1935,8 +1935,8 @@ The cases below answer the second review of deferred acceptance
 (Harstad-SKD Design Review, section 5). Every selection beat with no bit
 set on a page flagged EMPTY_TIMED is timed from the edge after which its
 ``s_sel_tvalid`` rises. A beat offered at the edge at which the beat
-before it is transferred must be accepted exactly 3 cycles later. Any
-other offer may find the input idle and must be accepted 3 or 4 cycles
+before it is transferred must be accepted exactly 2 cycles later. Any
+other offer may find the input idle and must be accepted 2 or 3 cycles
 later (section 8.1). The testbench cannot see whether the finder's clock
 gate is shut, so it does not fix which of the two applies.
 ``skip_by_line``, ``zero_after_idle`` and ``zero_b2b`` carry the flag,
@@ -1947,7 +1947,7 @@ of 64 entries with row 2 selected, so the page is walked for about 2,000
 cycles after its beat is accepted. ``halves_k1_empty`` is one beat with no
 bit set, and the first beat of ``halves_k2``, also without a bit set, is
 offered at the edge at which that beat is transferred, while the halves
-hold pages k and k+1. Both beats must be accepted 3 cycles after their
+hold pages k and k+1. Both beats must be accepted 2 cycles after their
 offer, and page k+1 must close with no slot and no error. A write of page
 k+2's beat into a half still in use sets SEL_LENGTH, which the end of the
 run reads. ``err_sel_xzero`` adds a third beat with no bit set to a page of
@@ -2057,9 +2057,9 @@ testbench copies changed one line.
 
 These cases leave the following open. The testbench cannot tell whether
 the finder's port was closed when a beat with no bit set was offered, so
-it allows 3 or 4 cycles for every offer that does not follow a transfer.
-``zero_after_idle`` took 3 cycles although its beat came 100 cycles after
-the page's last level and value beats, and ``skip_by_line`` took 4, so the
+it allows 2 or 3 cycles for every offer that does not follow a transfer.
+``zero_after_idle`` took 2 cycles although its beat came 100 cycles after
+the page's last level and value beats, and ``skip_by_line`` took 3, so the
 idle condition of section 8.1 is not fixed by any case. On the ``lvl
 sweep`` pages the mark is never made before the level error, so only the
 ``rebuild`` and ``lvl fault`` pages bring an abort near a mark in flight,

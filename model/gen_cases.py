@@ -1037,7 +1037,7 @@ the page is the oldest open one on the output (0 for the run's own
 pattern), the offset from the first selection beat's offer at which the
 page's last level beat is offered, plus 100 (0 for none), and the wait
 that the page's first selection beat must have when it has no bit set (0
-for 3 or 4 cycles). The flags are the constants at the top of
+for 2 or 3 cycles). The flags are the constants at the top of
 model/gen_cases.py.
 
 The runs between a slot and the slot before it in its page count the value
@@ -1064,8 +1064,8 @@ or more skipped runs behind it to leave in a later beat than the slot
 before it.
 
 The latency folder also holds pages flagged EMPTY_TIMED, whose selection
-beats with no bit set must be accepted 3 cycles after an offer at the edge
-of the previous transfer and 3 or 4 cycles after any other offer
+beats with no bit set must be accepted 2 cycles after an offer at the edge
+of the previous transfer and 2 or 3 cycles after any other offer
 (zero_after_idle, zero_b2b, skip_by_line, and the three halves pages, of
 which page k+2's first beat follows page k+1's only beat while page k is
 still walked). The ready_late pages (flag READY_LATE) hold m_out_tready at

@@ -171,8 +171,8 @@ module harstad_skd_tb;
   localparam real TAKE_LOST_LIMIT  = 1.0;
 
   // a beat with no bit set, offered back to back or on an idle input
-  localparam int EMPTY_WAIT        = 3;
-  localparam int EMPTY_IDLE_WAIT   = 4;
+  localparam int EMPTY_WAIT        = 2;
+  localparam int EMPTY_IDLE_WAIT   = 3;
 
   // longest selection wait in the error sweep and the held-beat reset sweep
   localparam int ACCEPT_WATCHDOG   = 3000;
