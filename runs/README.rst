@@ -369,3 +369,13 @@ the stages that produce them run.
      -
      -
      - r24_release_repeat
+   * - r29
+     - 1efbe68
+     - placement of the deferred-acceptance RTL, 4 threads
+     - +5.4
+     -
+     - not run
+     -
+     -
+     - 7,587 (synthesis)
+     - r29_selection_freeze
