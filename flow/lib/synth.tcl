@@ -43,9 +43,12 @@ foreach lib [concat $logic_libs $ram_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
+# The parser runs on one thread. With its default of one thread per core,
+# names were created in a different order on every run, and the later
+# passes, which visit cells in that order, gave another netlist each time.
 set rtl_files $::env(RTL_FILES)
 read_slang -D SYNTHESIS --top $design_name --compat=vcs --ignore-assertions \
-  --keep-hierarchy {*}$rtl_files
+  --threads 1 --keep-hierarchy {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design_name
 
