@@ -58,11 +58,17 @@ hierarchy -check -top $design_name
 # registers were merged into memory ports, neighbouring words into one wide
 # port, and flops took the name of a wire that later became an alias, which
 # left registers that the RTL-to-netlist proof could not pair.
+#
+# Every splitnets is followed by sort. splitnets adds the new wires in the
+# order of the old wires' memory addresses, which shift with the length of
+# the checkout path and of the environment, and later passes visit wires in
+# that order. sort puts every object back in name order.
 yosys proc
 memory_collect
 memory_map
 opt_clean
 splitnets
+sort
 simplemap t:\$dff t:\$adff t:\$dffe t:\$sdff
 yosys rename -wire t:\$_*DFF*
 
@@ -81,6 +87,7 @@ opt_clean -purge
 
 # Flops that synthesis made itself are named after their output nets.
 splitnets
+sort
 yosys rename -wire t:*DFF*
 
 # ---------------------------------------------------------------- mapping
@@ -104,6 +111,7 @@ abc -script $::env(FLOW_HOME)/scripts/abc_${abc_script}.script \
 file delete $constraint_file
 
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$min_buffer
