@@ -36,11 +36,6 @@ REFERENCE_STAGE ?= 4_1_cts_tree
 # Timing-driven global placement; 0 places for legality alone.
 GPL_TIMING_DRIVEN ?= 1
 
-# Placement runs on its own thread count, whatever THREADS asks for. The
-# global placer sums its density and wire forces in parallel, so another
-# thread count gives another placement.
-PLACE_THREADS ?= 4
-
 # Setup repair on global-route parasitics; 0 routes without it. It is off:
 # with the clock tree dont_touch, the incremental router stopped both
 # revisions in the first repair iteration with an edge usage of 65535
@@ -48,12 +43,11 @@ PLACE_THREADS ?= 4
 # database instead.
 GRT_REPAIR ?= 0
 
-export DESIGN THREADS PLACE_THREADS FLOW_HOME BUILD_DIR BLOCK_DIR RTL_FILES SDC_FILES GPL_TIMING_DRIVEN GRT_REPAIR REFERENCE_DIR REFERENCE_STAGE
+export DESIGN THREADS FLOW_HOME BUILD_DIR BLOCK_DIR RTL_FILES SDC_FILES GPL_TIMING_DRIVEN GRT_REPAIR REFERENCE_DIR REFERENCE_STAGE
 
 # ---------------------------------------------------------------- tools
 LOGS           := $(BUILD_DIR)/logs
 OPENROAD       := openroad -exit -no_init -threads $(THREADS)
-OPENROAD_PLACE := openroad -exit -no_init -threads $(PLACE_THREADS)
 KLAYOUT        := klayout -zz
 
 # Yosys runs its passes and ABC on one thread, because the order in which a
@@ -116,11 +110,11 @@ place: $(BUILD_DIR)/3_place.odb
 
 $(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/2_floorplan.odb flow/lib/global_place.tcl \
                                    $(SCAN_SCRIPTS) $(SDC_FILES) $(LIB_SCRIPTS)
-	$(call stage,3_1_global_place,$(OPENROAD_PLACE) flow/lib/global_place.tcl)
+	$(call stage,3_1_global_place,$(OPENROAD) flow/lib/global_place.tcl)
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global_place.odb flow/lib/detail_place.tcl \
                           $(SDC_FILES) $(LIB_SCRIPTS)
-	$(call stage,3_2_detail_place,$(OPENROAD_PLACE) flow/lib/detail_place.tcl)
+	$(call stage,3_2_detail_place,$(OPENROAD) flow/lib/detail_place.tcl)
 
 # ---------------------------------------------------------------- continuous integration
 # The stages themselves stop on an SDC name that matches nothing, a finding

@@ -4,7 +4,7 @@
 
 source flow/lib/platform.tcl
 source $::env(BLOCK_DIR)/setup.tcl
-set_thread_count $::env(PLACE_THREADS)
+set_thread_count $::env(THREADS)
 
 read_db [build_path 3_1_global_place.odb]
 read_libs SS
