@@ -46,13 +46,12 @@ GRT_REPAIR ?= 0
 export DESIGN THREADS FLOW_HOME BUILD_DIR BLOCK_DIR RTL_FILES SDC_FILES GPL_TIMING_DRIVEN GRT_REPAIR REFERENCE_DIR REFERENCE_STAGE
 
 # ---------------------------------------------------------------- tools
-LOGS           := $(BUILD_DIR)/logs
-OPENROAD       := openroad -exit -no_init -threads $(THREADS)
-KLAYOUT        := klayout -zz
-
+LOGS     := $(BUILD_DIR)/logs
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Yosys runs its passes and ABC on one thread, because the order in which a
 # thread pool finishes its work can change the netlist.
-YOSYS          := TMPDIR=/tmp YOSYS_MAX_THREADS=1 yosys -q
+YOSYS    := TMPDIR=/tmp YOSYS_MAX_THREADS=1 yosys -q
+KLAYOUT  := klayout -zz
 
 # Runs one stage, logs it and appends its wall time to runtimes.txt.
 define stage
