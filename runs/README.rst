@@ -349,3 +349,13 @@ the stages that produce them run.
      - 0 router, drc pass
      - 11,351
      - r23_release_run
+   * - r25
+     - 141af6e
+     - synthesis and placement from two clean clones at 2 and 7 threads, equal netlist and placed DEF
+     - -37.5
+     - -9,028
+     - not run
+     -
+     -
+     - 11,105
+     - r25_repeatability

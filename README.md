@@ -153,9 +153,15 @@ Known weaknesses, written down so that they are not lost:
   are never used, because a page end reaches the packer with no slots
   (Harstad-SKD Specification, section 11.5).
 - Synthesis of the same RTL gave 9,165.7 to 9,193.7 um2 of cells in six
-  runs (r16 to r23), so the outline and placement differ from run to
-  run. The cause is not traced. A's tree needed 1,307 hold buffers in
-  r19, 4,336 in r21, 1,495 in r22 and 4,653 in r23.
+  runs (r16 to r23), so the outline and placement differed from run to
+  run. A's tree needed 1,307 hold buffers in r19, 4,336 in r21, 1,495 in
+  r22 and 4,653 in r23. The causes were the SystemVerilog parser's
+  threads and the memory order of Yosys's `splitnets`. Synthesis now runs
+  on one thread and sorts the design after each `splitnets`, and two
+  clean checkouts at 2 and 7 threads gave equal netlists and equal placed
+  DEF (runs, r25). That netlist has 9,224.7 um2 of cells, and its die of
+  48,127 um2 is 27 um2 over the die goal of 48,100 um2 that the RTL of
+  0d91a84 was given. The stages after placement have not been run twice.
 - The AXI4-Lite inputs are repaired for shift-mode hold with a fixed 50 ps
   of extra hold in the flow, because the flow cannot time shift mode
   through the divider's gate. Sign-off's shift timing is what judges them.
