@@ -99,9 +99,10 @@ Yosys's count without the ten macros.
      - ``build/harstad_skd`` of two clones
      - 76,239 in both
    * - With ``sort`` after ``splitnets`` (2f32c0c and later)
-     - folders of 2 and 34 characters, and four clones of four path
-       lengths
-     - 77,236 in all six
+     - folders of 2 and 34 characters, four clones of four path
+       lengths, and one run with a 3,000-character variable added to the
+       environment
+     - 77,236 in all seven
 
 2 Fix
 =====
@@ -182,6 +183,10 @@ race inside the tool and not an effect of the thread count.
 The tree stage (``make build/harstad_skd/4_1_cts_tree.odb THREADS=2``)
 on each of the two placed databases gave equal logs and equal instances
 and nets, and its databases again differ in 2,585 bytes of bookkeeping.
+
+On the run at 2 threads, CI's own floorplan and constraint checks
+(``make ci-checks``) passed on the global placement, and so did
+``signoff run --early`` (SIGNOFF PARTIAL, 4 passed).
 
 Two earlier clones of 2f32c0c, with placement pinned at 4 threads and
 callers at 2 and 7, gave the same netlist, global placement, placed
