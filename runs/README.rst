@@ -369,6 +369,16 @@ the stages that produce them run.
      -
      -
      - r24_release_repeat
+   * - r25
+     - 141af6e
+     - synthesis and placement from two clean clones at 2 and 7 threads, equal netlist and placed DEF
+     - -37.5
+     - -9,028
+     - not run
+     -
+     -
+     - 11,105
+     - r25_repeatability
    * - r29
      - 1efbe68
      - placement of the deferred-acceptance RTL, 4 threads
