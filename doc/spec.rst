@@ -1617,7 +1617,12 @@ selection buffers stand above value page A in the west column. This
 removes one 16.72 um column and one 12 um channel. The west column holds
 2 x 84 + 2 x 46.8 = 261.6 um of macros, so its three gaps take the
 10.83 um that the core height leaves, 3.6 um each on the macro grid. The
-halos then overlap by 0.4 um and no row is left between the macros. Every
+halos then overlap by 0.4 um and no row is left between the macros. The
+RTL frozen at 1661893 is smaller, and its 48% outline gives a core height
+of about 264.3 um, so the gaps shrink to about 0.9 um. The east column
+still fits with its 4 um gaps, and the west column's macros stand under
+1 um apart with their halos overlapping, which is allowed because every
+pin faces west and nothing is placed or routed between them. Every
 column is aligned on its east face, so the 16.53 um notch beside page A
 joins the logic band. The columns are given below (die coordinates, in um).
 

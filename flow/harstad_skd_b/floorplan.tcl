@@ -66,14 +66,16 @@ set page_b_x [expr {$east_x - [macro_width u_level_buf0] - $channel_width}]
 set west_x   [expr {$page_b_x - [macro_width u_value_buf2] - $channel_width}]
 
 # The west column's four macros fill the core height, so its gaps take
-# what the height leaves, on the macro grid.
+# what the height leaves, on the macro grid. At the height of the RTL frozen
+# at 1661893 that is under 1 um, and the halos of neighbouring macros
+# overlap. Nothing needs the gap, because every pin faces west.
 set west_height 0.0
 foreach name $west_names {
   set west_height [expr {$west_height + [macro_height $name]}]
 }
 set west_gaps [expr {[llength $west_names] - 1}]
 set west_gap [expr {floor(($core_height - $west_height) / $west_gaps / $macro_grid + 1e-9) * $macro_grid}]
-if {$west_gap < 2.0 * $macro_halo - 0.5} {
+if {$west_gap < $macro_grid} {
   error [format "the west column leaves %.3f um between its macros" $west_gap]
 }
 
