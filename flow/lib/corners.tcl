@@ -5,6 +5,7 @@
 # The fakeram views exist at the typical corner only, so the same view is
 # read for both corners and the SDC derates it.
 set timing_corners {SS FF}
+set hold_corner     FF
 
 proc read_corner_libs {} {
   global platform_dir timing_corners
@@ -21,24 +22,107 @@ proc read_corner_libs {} {
 set axil_input_patterns {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
                          s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}
 
-# With both corners in one session, the divided clock takes the slow
-# corner's latency up to its divider at the fast corner too, so every hold
-# check that it captures reads about 100 ps short. Those checks are left to
-# sign-off, which loads one corner at a time, and are taken out of repair.
-# The AXI4-Lite inputs stay in. Their delays count from a register of the
-# divided clock, so launch and capture carry the same latency.
-proc release_divided_clock_hold {} {
-  set axil_names {}
-  foreach port [get_ports $::axil_input_patterns] {
-    lappend axil_names [get_full_name $port]
-  }
-  set other_inputs {}
-  foreach port [get_ports -filter "direction == input"] {
-    if {[get_full_name $port] ni $axil_names} {
-      lappend other_inputs $port
+# ---------------------------------------------------------------- divided clock by corner
+# With both corners in one session, OpenSTA gives the divided clock one
+# source latency for both, the fast corner's early latency up to its gate
+# and the slow corner's late one. Every check that the divided clock
+# launches or captures then reads up to 150 ps short at one corner. In
+# r23 the flow read -132.0 ps of hold at FF into page_count[28], where
+# sign-off read +9.0 ps. The latency of each corner is therefore rebuilt
+# from the master clock's arrival at the gate and the gate's own delay,
+# and set on the divided clock for one corner at a time. A check from
+# core_clk into the divided clock then loses the reconvergence credit of
+# the tree above the gate, and reads about 4 ps short at FF.
+set divided_clock axil_clk
+
+# Gate delay by input edge, as the delay calculator gives it.
+proc gate_arc_delays {from to corner side} {
+  tee -quiet -variable text [list report_dcalc -from $from -to $to -scene $corner -$side -digits 4]
+  set delays [dict create]
+  set edge ""
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^\S+ ([\^v]) -> \S+ [\^v]$} $line -> mark]} {
+      set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    } elseif {$edge ne "" && [regexp {^Delay = (\S+)} $line -> delay]} {
+      if {![dict exists $delays $edge]} {
+        dict set delays $edge $delay
+      }
+      set edge ""
     }
   }
-  set_false_path -hold -from [concat [all_registers] $other_inputs] -to [get_clocks axil_clk]
+  return $delays
+}
+
+# Source latency of the divided clock at every corner, in ps, as
+# {corner {min,rise value ...}}. It is empty in a mode without the clock.
+# The gate's derates are taken from the two latencies that OpenSTA does
+# get right, the fast corner's early one and the slow corner's late one.
+proc divided_clock_latencies {} {
+  global divided_clock timing_corners
+  set clock [get_clocks -quiet $divided_clock]
+  if {$clock eq ""} {
+    return {}
+  }
+  unset_clock_latency -source $clock
+  set output [get_property $clock sources]
+  set gate [get_full_name [get_cells -of_objects $output]]
+  set input [get_pins $gate/CLK]
+  set in_vertex [lindex [$input vertices] 0]
+  set out_vertex [lindex [$output vertices] 0]
+  sta::worst_slack_cmd max
+
+  set latencies [dict create]
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      set master [dict create]
+      dict for {key time} [::clock_arrival::edges $in_vertex $edge $side] {
+        lassign $key name corner
+        if {$name ne $divided_clock} {
+          dict set master $corner [sta::time_sta_ui $time]
+        }
+      }
+      set shared {}
+      dict for {key time} [::clock_arrival::edges $out_vertex $edge $side] {
+        lappend shared [sta::time_sta_ui $time]
+      }
+      set shared [tcl::mathfunc::$side {*}$shared]
+      set delays [dict create]
+      foreach corner $timing_corners {
+        dict set delays $corner [dict get [gate_arc_delays $input $output $corner $side] $edge]
+      }
+
+      set ranked [lsort -real -stride 2 -index 1 [dict get $master]]
+      set reference [lindex $ranked [expr {$side eq "min" ? 0 : [llength $ranked] - 2}]]
+      set derate [expr {($shared - [dict get $master $reference]) / [dict get $delays $reference]}]
+      foreach corner $timing_corners {
+        dict set latencies $corner $side,$edge \
+          [expr {[dict get $master $corner] + $derate * [dict get $delays $corner]}]
+      }
+    }
+  }
+  return $latencies
+}
+
+# The corner given is then timed as sign-off times it, and the other one
+# is not.
+proc time_divided_clock_at {corner} {
+  set latencies [divided_clock_latencies]
+  if {![dict exists $latencies $corner]} {
+    return
+  }
+  set clock [get_clocks $::divided_clock]
+  dict for {key latency} [dict get $latencies $corner] {
+    lassign [split $key ,] side edge
+    set_clock_latency -source -$edge [expr {$side eq "min" ? "-early" : "-late"}] $latency $clock
+  }
+}
+
+proc clear_divided_clock_latency {} {
+  set clock [get_clocks -quiet $::divided_clock]
+  if {$clock ne ""} {
+    unset_clock_latency -source $clock
+  }
 }
 
 # In shift mode the AXI4-Lite inputs count from the mean arrival of every
@@ -74,12 +158,14 @@ proc build_sram_hold_margin {} {
   puts "corners: [llength $pins] SRAM clock pins with [expr {8 + $::sram_hold_extra}] ps of hold uncertainty"
 }
 
-# Worst and total slack of each corner, in ps, one line a corner.
+# Worst and total slack of each corner, in ps, one line a corner, each
+# with its own latency of the divided clock.
 proc report_corner_slack {stage {channel stdout}} {
   global timing_corners
   puts $channel [format "%-12s %-6s %10s %12s %10s %12s" \
     stage corner setup_wns setup_tns hold_wns hold_tns]
   foreach corner $timing_corners {
+    time_divided_clock_at $corner
     set scene [sta::find_scene $corner]
     set values {}
     foreach side {max min} {
@@ -89,6 +175,7 @@ proc report_corner_slack {stage {channel stdout}} {
     }
     puts $channel [format "%-12s %-6s %10.1f %12.1f %10.1f %12.1f" $stage $corner {*}$values]
   }
+  clear_divided_clock_latency
 }
 
 proc write_corner_slack {stage} {
@@ -104,9 +191,11 @@ proc write_corner_paths {stage} {
   set report [report_path ${stage}_timing.rpt]
   file delete $report
   foreach corner $timing_corners {
+    time_divided_clock_at $corner
     report_checks -scenes $corner -path_delay max -group_path_count 5 \
       -fields {slew cap fanout} -digits 1 >> $report
     report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 1 >> $report
   }
+  clear_divided_clock_latency
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }

@@ -50,13 +50,19 @@ write_corner_slack 4_cts_tree
 unset_dont_use [get_lib_cells -quiet */*_ASAP7_75t_SL]
 set_dont_use_cells $layout_dont_use
 set_max_fanout $max_fanout [current_design]
-release_divided_clock_hold
 build_sram_hold_margin
 build_axil_shift_hold_margin
 protect_clock_tree
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Hold is repaired with the fast corner's latency on the divided clock,
+# where its hold binds. The slow corner's hold into the divided clock then
+# reads better than it is, and the reports below time each corner with
+# its own latency.
+time_divided_clock_at $hold_corner
 repair_timing -hold -hold_margin 20
+clear_divided_clock_latency
 global_connect
 detailed_placement
 optimize_mirroring

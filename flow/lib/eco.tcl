@@ -65,7 +65,6 @@ global_route -start_incremental
 # reported and leaves hold repair to run.
 set_dont_use_cells $layout_dont_use
 set_max_fanout $max_fanout [current_design]
-release_divided_clock_hold
 build_sram_hold_margin
 build_axil_shift_hold_margin
 protect_clock_tree
@@ -176,7 +175,9 @@ puts "eco: [llength $moved] load buffers moved toward their drivers: $moved"
 # In the trial on r17's route of B, the second round's buffers on an SRAM
 # address path left its setup at -20.6 ps after the route.
 if {$eco_full} {
+  time_divided_clock_at $hold_corner
   repair_timing -hold -hold_margin 10 -setup_margin 20
+  clear_divided_clock_latency
 }
 
 # Every cell that was there before is locked while the new, resized and
