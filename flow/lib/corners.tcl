@@ -32,7 +32,8 @@ set axil_input_patterns {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstr
 # from the master clock's arrival at the gate and the gate's own delay,
 # and set on the divided clock for one corner at a time. A check from
 # core_clk into the divided clock then loses the reconvergence credit of
-# the tree above the gate, and reads about 4 ps short at FF.
+# the tree above the gate and reads short by it, 4.2 ps at FF on A's
+# worst such path in r23 and 17.5 ps on B's.
 set divided_clock axil_clk
 
 # Gate delay by input edge, as the delay calculator gives it.
