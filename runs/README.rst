@@ -349,3 +349,23 @@ the stages that produce them run.
      - 0 router, drc pass
      - 11,351
      - r23_release_run
+   * - r26 A
+     - 435ee5d
+     - repair after the tree on r23's tree, before and after the change
+     - +3.9, +3.9
+     - 0, 0
+     - +15.5, +15.5 (flow, FF), with 4,653 and 4,685 hold buffers
+     -
+     -
+     -
+     - r26_hold_as_signoff
+   * - r26 B
+     - 435ee5d
+     - repair after the tree on r23's tree, before and after the change
+     - +3.7, +3.7
+     - 0, 0
+     - +17.9, +17.9 (flow, FF), with 2,570 and 2,602 hold buffers
+     -
+     -
+     -
+     - r26_hold_as_signoff

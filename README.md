@@ -155,7 +155,15 @@ Known weaknesses, written down so that they are not lost:
 - Synthesis of the same RTL gave 9,165.7 to 9,193.7 um2 of cells in six
   runs (r16 to r23), so the outline and placement differ from run to
   run. The cause is not traced. A's tree needed 1,307 hold buffers in
-  r19, 4,336 in r21, 1,495 in r22 and 4,653 in r23.
+  r19, 4,336 in r21, 1,495 in r22 and 4,653 in r23. From r23's own tree
+  the repair gave the same count again at a pinned thread count (run
+  r26).
+- With both corners in one session, OpenSTA gives the divided AXI4-Lite
+  clock one source latency for both. The flow sets each corner's own
+  latency on that clock for its reports, and FF's for hold repair (run
+  r26). A check from the core clock into the divided clock then loses the
+  reconvergence credit above the divider's gate, and read 17.5 ps less
+  hold at FF than sign-off on B's final database of r23.
 - The AXI4-Lite inputs are repaired for shift-mode hold with a fixed 50 ps
   of extra hold in the flow, because the flow cannot time shift mode
   through the divider's gate. Sign-off's shift timing is what judges them.
