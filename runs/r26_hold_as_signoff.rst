@@ -90,7 +90,7 @@ sets one corner's latency on ``axil_clk`` (``set_clock_latency
 (``report_corner_slack``, ``write_corner_paths``) time each corner with
 its own latency. The tree's repair (``flow/lib/cts_repair.tcl``) and the
 routed ECO (``flow/lib/eco.tcl``) no longer release the checks into the
-divided clock: hold is repaired with FF's latency set, the corner where
+divided clock. Hold is repaired with FF's latency set, the corner where
 those checks bind. Sign-off's 8 ps of hold uncertainty and the SRAM hold
 extra stay as they were.
 
@@ -99,7 +99,12 @@ Two differences remain, and both make the flow read short:
 - A check from ``core_clk`` into ``axil_clk`` loses the reconvergence
   credit of the tree above the gate, since the set latency has no clock
   path. That credit was 4.2 ps at FF on A's ``page_count[28]`` path and
-  17.5 ps on B's ``page_count[25]/SI`` path.
+  17.5 ps on B's ``page_count[25]/SI`` path in the final databases. On
+  the repaired trees of section 4, every FF hold check under 40 ps was
+  compared with a session of FF alone. The 31 checks from ``core_clk``
+  into ``axil_clk`` on A read 4.6 to 10.7 ps short, and B's 15 read
+  5.9 ps short. The checks within the divided clock (182 and 181) read
+  the same, and the other 13,628 and 12,495 checks within 0.7 ps.
 - The input budgets count from the register that ``at_mean_arrival``
   picks nearest the mean at both corners, where sign-off picks it at one.
   ``s_val_tdata[17]`` read 2.7 ps less hold at SS on A for that reason.
@@ -108,11 +113,17 @@ Two differences remain, and both make the flow read short:
 ===================================
 
 The tables give the worst slack in ps on r23's final databases, A and B,
-per mode and corner. The flow's figures come from the final stage's
-timing (``flow/lib/finish.tcl``: both corners, ``read_spef -corner`` for
-each, ``report_corner_slack``) with sign-off's own constraints for the
-mode, once with r23's ``corners.tcl`` and once with this change.
-Sign-off's figures are r23's (``report.json``).
+per mode and corner. The flow's figures come from a session that times
+the database as the final stage does (``flow/lib/finish.tcl``, with both
+corners, ``read_spef -corner`` for each and ``report_corner_slack``),
+read with sign-off's constraint files for the mode and without the
+flow's release of the scan enable, once with r23's ``corners.tcl`` and
+once with this change. Sign-off's figures are r23's (``report.json``).
+The session of A's functional mode after the change reported::
+
+    stage        corner  setup_wns    setup_tns   hold_wns     hold_tns
+    new_func     SS            5.2          0.0       11.4          0.0
+    new_func     FF          260.2          0.0        4.9          0.0
 
 .. list-table:: Revision A, r23 final database
    :header-rows: 1
@@ -211,7 +222,26 @@ core clock. It read +11.4 and +4.9 ps at SS and FF on A after the change
 ``4_2_cts_repair`` ran from r23's ``4_1_cts_tree.odb`` of each revision,
 once with the flow of f1e6142 and once with this change, at two threads
 each, in the build folder. Setup and slew repair are the same in both,
-so the setup repair's log lines repeat to the digit.
+so the setup repair's log lines repeat to the digit. The stage's reports
+on A before the change::
+
+    4_cts_tree   SS         -344.5    -107617.2      -42.1      -5321.5
+    4_cts_tree   FF          -21.1        -32.4     -141.9     -16728.1
+    [INFO RSZ-0046] Found 2244 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4653 hold buffers.
+    4_cts        SS            3.9          0.0       25.7          0.0
+    4_cts        FF          202.8          0.0       15.5          0.0
+
+and after it, with each corner on its own latency::
+
+    4_cts_tree   SS         -283.8    -101140.7      -42.1      -5321.5
+    4_cts_tree   FF          122.0          0.0      -51.4     -13180.8
+    [INFO RSZ-0046] Found 2271 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4685 hold buffers.
+    4_cts        SS            3.9          0.0       25.7          0.0
+    4_cts        FF          265.9          0.0       15.5          0.0
+
+The table compares the four runs.
 
 .. list-table:: Repair after the tree, r23's trees (ps)
    :header-rows: 1
@@ -263,17 +293,35 @@ the divided clock. The same sessions read SS setup at -13.4 ps on
 in the stage's own report. That difference of estimates between a fresh
 session and the stage was not traced.
 
-5 Not Checked
+5 Routed ECO
+============
+
+The first ECO round (``5_3_eco``) ran with this change on r23's routed
+database of A (``5_2_route.odb`` and its extraction), at two threads. Its
+setup repair and slew sizing repeated r23's (+5.0 ps at SS, the same
+seven drivers). Its hold repair, with FF's latency on the divided clock,
+found 98 endpoints and inserted 87 hold buffers, against 91 and 81 in
+r23's round at seven threads with the checks into the divided clock
+released. Its report before repair read the extracted database at::
+
+    5_3_eco_before SS          -52.4      -2851.5       -7.0        -37.5
+    5_3_eco_before FF          260.8          0.0       -6.2        -35.3
+
+where r23's read -132.1 ps of hold and +202.9 ps of setup at FF.
+
+6 Not Checked
 =============
 
-- The routed ECO's hold repair with the fast corner's latency was not
-  run. It calls the same procedures as the tree's repair.
-- No run went past the tree with this change, so its effect on routing,
-  the ECO rounds and sign-off is not measured.
+- No run went past the tree's repair and the first ECO round with this
+  change, so its effect on the later rounds, the final database and
+  sign-off is not measured.
 - The reconvergence credit lost on checks from ``core_clk`` into
-  ``axil_clk`` (up to 17.5 ps on B) makes hold repair add buffers there
-  that sign-off would not ask for. Repairing hold in a session with FF
-  alone, or a per-scene source latency in OpenSTA, would remove it.
+  ``axil_clk`` makes hold repair add buffers there that sign-off would
+  not ask for. Repairing hold in a session with FF alone, or a source
+  latency for each scene in OpenSTA, would remove it.
 - The SS hold into ``axil_clk`` is repaired with FF's latency set, so it
   reads better than it is during that repair. The stage reports after
-  repair time it with SS's own latency.
+  repair time it with SS's own latency, and on r23's trees it read
+  +22.9 ps (A) and +33.2 ps (B) after the change.
+- Shift mode's hold in the flow's own timing misses the registers behind
+  clock gates, as before.
