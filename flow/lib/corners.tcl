@@ -59,6 +59,8 @@ proc gate_arc_delays {from to corner side} {
 # {corner {min,rise value ...}}. It is empty in a mode without the clock.
 # The gate's derates are taken from the two latencies that OpenSTA does
 # get right, the fast corner's early one and the slow corner's late one.
+# Arrivals by corner are read with the port-budget helper that the SDC
+# sources.
 proc divided_clock_latencies {} {
   global divided_clock timing_corners
   set clock [get_clocks -quiet $divided_clock]
