@@ -208,13 +208,16 @@ and so do three of B's. B's FF hold reads 17.5 ps short on
 ``line_any[0][40]`` to ``page_count[25]/SI``, the reconvergence credit of
 section 2. Shift mode has no divided clock, so the change leaves it as it
 was. Its setup agrees, and its hold does not, because the flow's
-OpenSTA passes no edge through a clock gate whose SE is held at 1, and
-the registers behind the gates go untimed in the flow's shift session.
-Sign-off's worst shift hold lies behind a gate on both revisions
-(``skid_entry1[17]`` at SS and ``page_count[28]`` at FF on A). The flow's
+OpenSTA passes no edge through a clock gate whose SE is held at 1. The
+registers behind the gates go untimed in the flow's shift session
+(``page_count[28]``, sign-off's worst at FF on A, among them), and the
+mean arrival that the port budgets count from is taken over the other
+registers alone. On A at SS the input delay of ``s_val_tdata[17]``
+counted from 516.3 ps in the flow and from 497.8 ps at sign-off, which
+gave 32.7 against 14.2 ps of hold into ``skid_entry1[17]``. The flow's
 own constraint leaves the scan enable free and times those paths on the
 core clock. It read +11.4 and +4.9 ps at SS and FF on A after the change
-(r23's stage report: +11.4 and -132.0).
+(r23's stage report read +11.4 and -132.0).
 
 4 Repair After the Tree
 =======================
