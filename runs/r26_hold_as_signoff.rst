@@ -305,7 +305,9 @@ setup repair and slew sizing repeated r23's (+5.0 ps at SS, the same
 seven drivers). Its hold repair, with FF's latency on the divided clock,
 found 98 endpoints and inserted 87 hold buffers, against 91 and 81 in
 r23's round at seven threads with the checks into the divided clock
-released. Its report before repair read the extracted database at::
+released. Its 1,451 nets were routed again with no violation left, in
+2,818 s for the whole round. Its report before repair read the extracted
+database at::
 
     5_3_eco_before SS          -52.4      -2851.5       -7.0        -37.5
     5_3_eco_before FF          260.8          0.0       -6.2        -35.3
