@@ -189,6 +189,12 @@ Known weaknesses, written down so that they are not lost:
   DEF (runs, r25). That netlist has 9,224.7 um2 of cells, and its die of
   48,127 um2 is 27 um2 over the die goal of 48,100 um2 that the RTL of
   0d91a84 was given. The stages after placement have not been run twice.
+- With both corners in one session, OpenSTA gives the divided AXI4-Lite
+  clock one source latency for both. The flow sets each corner's own
+  latency on that clock for its reports, and FF's for hold repair (run
+  r26). A check from the core clock into the divided clock then loses the
+  reconvergence credit above the divider's gate, and read 17.5 ps less
+  hold at FF than sign-off on B's final database of r23.
 - The AXI4-Lite inputs are repaired for shift-mode hold with a fixed 50 ps
   of extra hold in the flow, because the flow cannot time shift mode
   through the divider's gate. Sign-off's shift timing is what judges them.
