@@ -292,7 +292,7 @@ CORNER_SCRIPTS := flow/lib/platform.tcl flow/lib/corners.tcl $(BLOCK_DIR)/setup.
 cts: $(BUILD_DIR)/4_cts.odb
 
 $(BUILD_DIR)/4_1_cts_tree.odb: $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl \
-                               flow/lib/scan_stitch.tcl $(SDC_FILES) $(CORNER_SCRIPTS)
+                               flow/lib/gate_placement.tcl flow/lib/scan_stitch.tcl $(SDC_FILES) $(CORNER_SCRIPTS)
 	$(call stage,4_1_cts_tree,$(OPENROAD) flow/lib/cts.tcl)
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_cts_tree.odb flow/lib/cts_repair.tcl $(BLOCK_DIR)/clock.tcl \

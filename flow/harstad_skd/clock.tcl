@@ -15,6 +15,11 @@ set clock_cluster_size 12
 set clock_cluster_um   20
 set clock_sram_buffer  BUFx8_ASAP7_75t_R
 
+# ---------------------------------------------------------------- clock gates
+# A gate is placed among its registers within this Manhattan distance of
+# its enable logic, twice the leaf cluster diameter.
+set clock_gate_reach   40.0
+
 # ---------------------------------------------------------------- SRAM clock pins
 # The tree builder gives macros a tree of their own, which clocked SRAMs
 # well ahead of their read registers and cost hold buffers. Their clock pins

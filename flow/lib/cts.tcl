@@ -14,6 +14,10 @@ set_parasitics
 set_dont_use_cells [concat $layout_dont_use $slvt_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(BLOCK_DIR)/clock.tcl
+source flow/lib/gate_placement.tcl
+
+# ---------------------------------------------------------------- clock gates
+place_clock_gates
 
 # ---------------------------------------------------------------- tree
 # The tree is sized at the slow corner, the first one defined. Non-default
@@ -32,6 +36,10 @@ estimate_parasitics -placement
 size_clock_drivers
 balance_clock_branches
 report_clock_branches
+set channel [open [report_path 4_1_clock_gates.rpt] w]
+report_clock_gates $channel
+close $channel
+report_clock_gates
 
 # ---------------------------------------------------------------- scan chains
 # A netlist taken from another block's layout keeps that block's chain
