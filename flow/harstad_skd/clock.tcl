@@ -15,11 +15,6 @@ set clock_cluster_size 12
 set clock_cluster_um   20
 set clock_sram_buffer  BUFx8_ASAP7_75t_R
 
-# ---------------------------------------------------------------- clock gates
-# A gate is placed among its registers within this Manhattan distance of
-# its enable logic, twice the leaf cluster diameter.
-set clock_gate_reach   40.0
-
 # ---------------------------------------------------------------- SRAM clock pins
 # The tree builder gives macros a tree of their own, which clocked SRAMs
 # well ahead of their read registers and cost hold buffers. Their clock pins
@@ -156,17 +151,32 @@ proc pin_arrivals {pins property} {
   return $times
 }
 
+# Worst slack of a gate's enable at one corner, setup (max) or hold (min).
+proc enable_slack {gate delay corner} {
+  set ends [find_timing_paths -to [get_pins $gate/ENA] -path_delay $delay -scenes $corner]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+
+# Each branch's arrivals at the slow corner, with the gate's enable checks,
+# setup at the slow corner and hold at the fast one.
 proc report_clock_branches {{channel stdout}} {
-  puts $channel [format "%-36s %6s %8s %8s %8s %8s" branch sinks gate mean min max]
+  lassign [list [lindex $::timing_corners 0] [lindex $::timing_corners end]] slow fast
+  puts $channel [format "%-46s %6s %8s %8s %8s %8s %9s %9s" branch sinks gate mean min max \
+    "ena_$slow" "ena_$fast"]
   dict for {branch pins} [clock_branches] {
     set times [pin_arrivals $pins arrival_max_rise]
-    set gate_time ""
+    lassign {"" "" ""} gate_time setup hold
     if {$branch ne "free"} {
       set gate_time [format %.1f [get_property [get_pins $branch/CLK] arrival_max_rise]]
+      set setup [enable_slack $branch max $slow]
+      set hold [enable_slack $branch min $fast]
     }
-    puts $channel [format "%-36s %6d %8s %8.1f %8.1f %8.1f" $branch [llength $pins] $gate_time \
+    puts $channel [format "%-46s %6d %8s %8.1f %8.1f %8.1f %9s %9s" $branch [llength $pins] $gate_time \
       [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $setup $hold]
   }
 }
 
