@@ -1,5 +1,5 @@
 # =============================================================================
-# gate_placement.tcl  --  clock gates placed among their registers
+# gate_placement.tcl  --  clock gates placed at their branch roots
 # =============================================================================
 
 # ---------------------------------------------------------------- gate queries
@@ -65,6 +65,19 @@ proc gate_depth {gate} {
   return $depth
 }
 
+# Bounding box of the sinks' centres, in um: x_min y_min x_max y_max.
+proc sink_box {sinks} {
+  set xs {}
+  set ys {}
+  foreach inst $sinks {
+    lassign [inst_center $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+               [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
 proc centroid {insts} {
   set sum_x 0.0
   set sum_y 0.0
@@ -76,85 +89,61 @@ proc centroid {insts} {
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 
-# ---------------------------------------------------------------- branch point
-# The registers of a gate within reach of the spot that placement gave it,
-# which lies beside its enable logic. A unit whose registers are spread over
-# several groups (the level decoder's reach the east macro column) keeps its
-# gate at the group nearest its enable, and the tree carries the clock from
-# there. With fewer registers than one leaf cluster in reach, every register
-# counts.
-proc gate_branch_sinks {gate sinks} {
-  lassign [inst_center $gate] gate_x gate_y
-  set near {}
-  foreach inst $sinks {
-    lassign [inst_center $inst] x y
-    if {abs($x - $gate_x) + abs($y - $gate_y) <= $::clock_gate_reach} {
-      lappend near $inst
-    }
-  }
-  if {[llength $near] < $::clock_cluster_size} {
-    return $sinks
-  }
-  return $near
-}
-
 # ---------------------------------------------------------------- placement
-# Each gate is placed at the centroid of its branch, the deepest gates
-# first, so that a gate above others sees them where they will stay. The
-# gates are legalized and then set FIRM. The tree builder moves a gate that
-# is not fixed to the centre of its registers' bounding box, which in r23
-# put the skip engine's gate 81 um from its registers and 83 um from its
-# enable logic.
+# The tree builder roots the tree below a gate at the centre of its sinks'
+# bounding box, and moves a gate that is not fixed onto that point once
+# placement is done. Each gate is therefore placed at that root before the
+# tree, deepest gates first so that a gate above others sees them where
+# they stay, then legalized and set FIRM, so that the tree builder neither
+# moves nor clones it. A gate placed at the centroid of its registers or
+# beside its enable logic drove the distance to the root over a clock wire,
+# which made the latest branch later and, through the branch balance, every
+# other branch too (run r28).
 proc place_clock_gates {} {
   set gates [lsort -command {apply {{a b} {expr {[gate_depth $b] - [gate_depth $a]}}}} [clock_gates]]
-  set ::clock_gate_places [dict create]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set ::clock_gate_origins [dict create]
   foreach gate $gates {
-    set branch [gate_branch_sinks $gate [gate_sinks $gate]]
-    lassign [centroid $branch] x y
-    dict set ::clock_gate_places [$gate getName] [list {*}[inst_center $gate] [llength $branch] $x $y]
+    dict set ::clock_gate_origins [$gate getName] [inst_center $gate]
+    lassign [sink_box [gate_sinks $gate]] x_min y_min x_max y_max
     set box [$gate getBBox]
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
-    set half_width [expr {([$box xMax] - [$box xMin]) / 2.0 / $units}]
-    set half_height [expr {([$box yMax] - [$box yMin]) / 2.0 / $units}]
-    place_inst -name [$gate getName] -location [list [expr {$x - $half_width}] [expr {$y - $half_height}]] \
-      -status PLACED
+    set x [expr {($x_min + $x_max) / 2.0 - ([$box xMax] - [$box xMin]) / 2.0 / $units}]
+    set y [expr {($y_min + $y_max) / 2.0 - ([$box yMax] - [$box yMin]) / 2.0 / $units}]
+    place_inst -name [$gate getName] -location [list $x $y] -status PLACED
   }
 
   detailed_placement
   foreach gate $gates {
     $gate setPlacementStatus FIRM
   }
-  puts "clock: [llength $gates] clock gates placed at their branches and set FIRM"
+  puts "clock: [llength $gates] clock gates placed at their branch roots and set FIRM"
 }
 
 # ---------------------------------------------------------------- report
-# Each gate's place against its registers and its enable driver, in um.
-# The origin and the branch are those of place_clock_gates in the same
-# session, and otherwise the gate's own place and the branch around it.
+# Each gate against its sinks and its enable driver, in um. The origin is
+# the gate's place before place_clock_gates in the same session.
 proc report_clock_gates {{channel stdout}} {
-  puts $channel [format "%-46s %6s %6s %13s %13s %13s %13s %9s %9s %9s" \
-    gate sinks branch origin branch_at location centroid to_branch to_all to_enable]
+  puts $channel [format "%-46s %6s %13s %13s %13s %13s %8s %8s %8s" \
+    gate sinks sink_box origin location centroid to_root to_mean to_enable]
   foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [clock_gates]] {
     set sinks [gate_sinks $gate]
+    lassign [sink_box $sinks] x_min y_min x_max y_max
     lassign [inst_center $gate] x y
-    if {[info exists ::clock_gate_places] && [dict exists $::clock_gate_places [$gate getName]]} {
-      lassign [dict get $::clock_gate_places [$gate getName]] origin_x origin_y branch_count branch_x branch_y
-    } else {
-      set branch [gate_branch_sinks $gate $sinks]
-      lassign [list $x $y [llength $branch] {*}[centroid $branch]] origin_x origin_y branch_count branch_x branch_y
+    lassign [centroid $sinks] mean_x mean_y
+    set origin "-"
+    if {[info exists ::clock_gate_origins] && [dict exists $::clock_gate_origins [$gate getName]]} {
+      set origin [format "%.1f,%.1f" {*}[dict get $::clock_gate_origins [$gate getName]]]
     }
-    lassign [centroid $sinks] all_x all_y
-    set enable [[[$gate findITerm ENA] getNet] getFirstOutput]
     set to_enable "-"
+    set enable [[[$gate findITerm ENA] getNet] getFirstOutput]
     if {$enable ne "NULL"} {
       lassign [inst_center [$enable getInst]] enable_x enable_y
       set to_enable [format %.1f [expr {abs($x - $enable_x) + abs($y - $enable_y)}]]
     }
-    puts $channel [format "%-46s %6d %6d %13s %13s %13s %13s %9.1f %9.1f %9s" \
-      [$gate getName] [llength $sinks] $branch_count \
-      [format "%.1f,%.1f" $origin_x $origin_y] [format "%.1f,%.1f" $branch_x $branch_y] \
-      [format "%.1f,%.1f" $x $y] [format "%.1f,%.1f" $all_x $all_y] \
-      [expr {abs($x - $branch_x) + abs($y - $branch_y)}] \
-      [expr {abs($x - $all_x) + abs($y - $all_y)}] $to_enable]
+    puts $channel [format "%-46s %6d %13s %13s %13s %13s %8.1f %8.1f %8s" \
+      [$gate getName] [llength $sinks] [format "%.0fx%.0f" [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]] \
+      $origin [format "%.1f,%.1f" $x $y] [format "%.1f,%.1f" $mean_x $mean_y] \
+      [expr {abs($x - ($x_min + $x_max) / 2.0) + abs($y - ($y_min + $y_max) / 2.0)}] \
+      [expr {abs($x - $mean_x) + abs($y - $mean_y)}] $to_enable]
   }
 }
