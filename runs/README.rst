@@ -349,3 +349,13 @@ the stages that produce them run.
      - 0 router, drc pass
      - 11,351
      - r23_release_run
+   * - r28 A
+     - 6d6c0c9, on r23's placement
+     - clock tree and repair at one thread, gates at their branch roots
+     - +5.0
+     - 0
+     - +15.5 (flow, FF)
+     -
+     -
+     -
+     - r28_gate_placement

@@ -1,0 +1,359 @@
+==========================================================
+r28 Clock Gates at Their Branches
+==========================================================
+
+Revision A's 17 clock gates (``skd_clock_gate``, ASAP7 ``ICGx2``) were
+traced from placement through the tree, and the tree and its repair were
+run again from r23's ``3_place.odb`` of revision A (commit 1444e2d, whose
+flow equals f1e6142) in a build folder of this run. Every stage ran at one
+thread (``THREADS=1``): once with the flow of f1e6142 as the baseline, and
+once for each placement of the gates below. The figures come from one
+OpenROAD session for each database, with both corners loaded and the SDC
+read again after the tree, as the repair stage reads it, and placement wire
+estimates. A gate's checks are the worst paths into its ``ENA`` pin at one
+corner (``find_timing_paths -to``), setup at SS and hold at SS and FF, the
+query that the branch report of the flow now makes. The tree stage of the
+baseline at one thread gave the same slack and branch arrivals as r23's at
+seven.
+
+1 Where the Gates Were
+======================
+
+Global placement puts each gate beside its enable logic (the enable's last
+cell lies within 3 um of it). The tree builder then moves every gate that
+is not fixed to the centre of its sinks' bounding box, which is also where
+it roots the tree below that gate, and builds an H-tree over that box. The
+gates were therefore not near the root of the free-running tree but at the
+root of their own, and the enable net had to cross from the placement spot
+to that root. The table below gives the unit gates in r23's
+``4_1_cts_tree.odb`` (centres in um).
+
+.. list-table:: Unit gates after the tree in r23
+   :header-rows: 1
+
+   * - Gate
+     - Sinks
+     - Sink box (um)
+     - Placed at
+     - After the tree
+     - Sink centroid
+     - To the enable driver (um)
+   * - ``u_cg_level``
+     - 1,743
+     - 153 x 223
+     - 23.4, 201.0
+     - 87.6, 154.8
+     - 104.4, 190.9
+     - 111.1
+   * - ``u_cg_mapper``
+     - 3,671
+     - 57 x 212
+     - 31.3, 210.5
+     - 32.4, 155.7
+     - 32.1, 156.5
+     - 56.1
+   * - ``u_cg_skip``
+     - 773
+     - 61 x 218
+     - 72.6, 229.6
+     - 87.6, 162.4
+     - 89.5, 241.2
+     - 82.5
+   * - ``u_cg_unpack``
+     - 887
+     - 89 x 76
+     - 61.2, 78.7
+     - 78.2, 41.2
+     - 65.7, 34.6
+     - 55.5
+   * - ``u_divider``
+     - 190
+     - 26 x 11
+     - 66.1, 271.5
+     - 63.4, 269.1
+     - 63.2, 269.8
+     - 4.5
+
+The skip engine's box is 218 um tall because 17 of its 773 registers lie
+near the unpack array, about 170 um south of the rest, so its gate sat 81 um from
+its registers' centroid. The packer's eleven gates stay within 10 um of their
+own centroids.
+
+What the enable path loses is the insertion below its gate, from the gate's
+clock pin to the mean of its registers, because every branch is balanced to
+the same mean arrival. It is 357 ps for the level decoder, 301 ps for the
+mapper, 332 ps for the skip engine and 246 ps for the unpack array, against
+134 to 185 ps for the packer's entry gates of 137 registers each. The
+mapper's worst enable path at SS after the tree reads::
+
+    602.4 ^ u_value_indexer.dec_half$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+    1544.2 ^ _139525_/Y (OR3x1_ASAP7_75t_R)         slew 157.3
+    1554.1 ^ u_cg_mapper.u_icg/ENA (ICGx2_ASAP7_75t_R)
+    1416.8 ^ u_cg_mapper.u_icg/CLK   (1176 + 240.8 of insertion)
+     -92.2   library setup time
+    -255.8   slack (VIOLATED)
+
+The 54 um of enable wire also slows the enable's edge to 157 ps, which
+raises the gate's own setup time to 92 ps.
+
+2 Placements Tried
+==================
+
+Three placements were tried, each set before the tree, legalized and set
+FIRM, so that the tree builder neither moved nor cloned the gate:
+
+- At the centroid of the gate's registers that lie within 40 um (twice the
+  leaf cluster diameter) of its placed spot, which is the cluster nearest
+  its enable, or of all its registers when fewer than 12 lie there (commit
+  27dd3f7).
+- The same with every gate sized to ``ICGx5``, since an ``ICGx2`` drove the
+  wire from there to the root of its H-tree.
+- At the root of its branch, the centre of its sinks' bounding box, which is
+  the spot the tree builder chose in r23 (commit 6d6c0c9).
+
+The tree builder still roots the H-tree below a gate at the centre of the
+bounding box wherever the gate lies, so a gate away from that point drives
+the distance to it on its own output. The first placement put 105 um of
+clock wire between the level decoder's gate and its root buffer
+(``clkbuf_0_level_clk``), 81 um for the skip engine and 55 um for the
+mapper. The latest branch came 133 ps later, and the branch balance, which
+brings every branch to the latest one's mean, delayed all the others by as
+much. The divider's gate was moved by 4 um, yet its enable lost 150 ps,
+because its launching registers now arrived 133 ps later. The table below
+gives the enable setup slack at SS and the block's figures after the tree,
+before repair.
+
+.. list-table:: After the tree, before repair (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Baseline (f1e6142)
+     - Centroid near the enable
+     - Same, ``ICGx5``
+     - Branch root, fixed
+   * - ``u_cg_level`` enable, SS
+     - -33.6
+     - +11.7
+     - +55.4
+     - -67.3
+   * - ``u_cg_mapper``
+     - -255.8
+     - -262.4
+     - -267.5
+     - -256.0
+   * - ``u_cg_skip``
+     - -283.8
+     - -307.3
+     - -229.6
+     - -283.6
+   * - ``u_cg_unpack``
+     - +66.8
+     - -27.2
+     - +54.4
+     - +66.4
+   * - ``u_divider``
+     - -176.0
+     - -326.3
+     - -258.6
+     - -179.6
+   * - ``u_cg_packer``
+     - +70.2
+     - +16.0
+     - +53.2
+     - +69.6
+   * - The packer's ten lower gates, worst
+     - +169.6
+     - +106.5
+     - +156.0
+     - +161.1
+   * - Enable hold at FF, worst gate
+     - +139.5
+     - +161.1
+     - +142.3
+     - +140.5
+   * - Setup WNS at SS
+     - -344.5
+     - -363.1
+     - -322.6
+     - -348.6
+   * - Setup TNS at SS (ns)
+     - -107.1
+     - -87.6
+     - -81.6
+     - -110.3
+   * - Hold WNS at SS and FF
+     - -42.1, -61.4
+     - -79.1, -62.0
+     - -66.7, -65.3
+     - -74.3, -61.1
+   * - Mean register insertion at SS
+     - 575.9
+     - 721.0
+     - 668.5
+     - 582.2
+   * - Register arrivals at SS, earliest to latest
+     - 437.4 to 649.6
+     - 575.1 to 792.5
+     - 534.7 to 736.7
+     - 467.6 to 650.2
+
+Beside its enable, a gate sees a short, sharp enable (the skip gate's
+library setup time fell from 92 to 62 ps), and the level decoder's and skip
+engine's enables gained 89 and 54 ps with ``ICGx5``. The mapper's did not,
+since the wire that its enable lost came back on its clock, and the divider,
+the unpack array and the packer lost because every branch came later.
+
+At the branch root the gates stand within 1.6 um of where r23's tree left
+them, the level decoder's and skip engine's 8 um east of their box centres
+as in r23, where legalization found room. The figures equal the baseline's
+except for the level decoder's branch, which came out 34 ps later below its
+gate with the gate and its root buffer on the same spots. The tree below a
+gate is built differently in detail once the gates are legal before the
+tree, and that alone moved one branch by 34 ps.
+
+3 After Repair
+==============
+
+The repair stage ran on the baseline's tree, on the tree with the gates at
+their branch roots, and on the tree with the gates beside their enables and
+sized to ``ICGx5``. The baseline at one thread ended exactly as r23 at
+seven (+3.9 ps of setup at SS and 4,653 hold buffers). The block's slack
+and the repair's counts below are the stage's own (``4_cts_slack.rpt`` and
+its log), and the gating checks and the tree's figures come from the
+reading session described above.
+
+.. list-table:: After the tree and its repair (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Baseline (f1e6142)
+     - Branch root, fixed (6d6c0c9)
+     - Beside the enable, ``ICGx5``
+   * - ``u_cg_level`` enable, SS
+     - +56.2
+     - +22.5
+     - +58.7
+   * - ``u_cg_mapper``
+     - +123.3
+     - +123.2
+     - +63.0
+   * - ``u_cg_skip``
+     - +22.3
+     - +22.7
+     - +31.6
+   * - ``u_cg_unpack``
+     - +69.2
+     - +68.8
+     - +56.7
+   * - ``u_divider``
+     - +249.3
+     - +244.3
+     - +108.6
+   * - ``u_cg_packer``
+     - +75.3
+     - +73.2
+     - +56.4
+   * - The packer's ten lower gates, worst
+     - +168.7
+     - +164.0
+     - +154.6
+   * - Enable hold at SS and FF, worst gate
+     - +282.3, +138.4
+     - +292.0, +142.6
+     - +291.0, +142.6
+   * - Setup WNS and TNS at SS (stage report)
+     - +3.9, 0
+     - +5.0, 0
+     - -5.3, -5.3
+   * - Hold WNS at SS and FF (stage report)
+     - +25.7, +15.5
+     - +24.3, +15.5
+     - +26.4, +15.5
+   * - Cells resized by setup repair (to SLVT)
+     - 1,404 (1,097)
+     - 1,403 (1,087)
+     - 1,286 (976)
+   * - Hold buffers
+     - 4,653
+     - 4,868
+     - 1,244
+   * - Mean register insertion, SS
+     - 572.5
+     - 578.9
+     - 666.1
+   * - Register arrivals, SS
+     - 436.1 to 646.3
+     - 466.2 to 647.1
+     - 533.3 to 734.5
+   * - Register arrivals, FF
+     - 243.8 to 377.5
+     - 259.4 to 378.2
+     - 301.6 to 435.6
+   * - Clock skew with the gates' clock pins, SS
+     - 432.3
+     - 438.1
+     - 486.5
+   * - Core clock port registers, widest offset from their mean, SS
+     - +17.9 (``s_sel``)
+     - +17.8 (``s_sel``)
+     - +27.7 (``m_out``)
+   * - Cell area without macros (um2)
+     - 11,710
+     - 11,726
+     - 11,745
+
+Repair cleared every enable in all three, and no enable is among the ten
+worst endpoints after repair. In the baseline the worst enable keeps
++22.3 ps, on the skip engine's gate, and its path now starts at the core
+reset synchronizer. The
+gates at the branch root repeat the baseline within 5 ps, except the level
+decoder's enable, which kept 34 ps less from the slower branch noted in
+section 2. With ``ICGx5`` beside the enables, repair swapped 121 fewer cells
+to SLVT, but setup ended at -5.3 ps, the divider's enable kept 141 ps less,
+and the mean insertion is 94 ps longer at SS, which the 5% derate and the
+tree's power pay for. Its 1,244 hold buffers are not credited to the gates:
+the flow's hold buffer count on revision A moved from 4,653 to 3 between
+r23 and the second clean run of the same flow, for the causes that the hold
+item of release 1.1 addresses.
+
+4 Adopted Placement
+===================
+
+``flow/lib/gate_placement.tcl`` now places every clock gate at the root of
+its branch before the tree, found from its sinks by query, legalizes it and
+sets it FIRM, and ``cts.tcl`` writes ``4_1_clock_gates.rpt`` with each gate
+against its sink box, centroid and enable driver. The branch report in
+``4_cts_clock.rpt`` and ``5_1_grt_clock.rpt`` now gives each gate's enable
+setup slack at SS and hold slack at FF beside its clock arrival. The step
+does not gain slack over the baseline, since the tree builder already put
+the gates there. It makes the gates' places a stated part of the flow,
+keeps the tree builder from moving them, and keeps it from cloning them,
+which it would do unasked on a netlist whose gated nets have Steiner edges
+longer than its maximum wire length. Revision B's tree, run the same way
+from r23's ``3_place.odb`` of B, placed its gates the same way, and its
+enables after the tree equal the baseline's within 10 ps (mapper -220.3
+against -220.6 ps, skip engine -167.4 against -158.3 ps).
+
+5 Open Items
+============
+
+The enable's loss is the gated tree's insertion, which follows from how many
+registers one gate clocks and how far apart they lie, not from where the gate
+stands. The four unit gates clock 773 to 3,671 registers over boxes of up
+to 153 x 223 um and lose 246 to 357 ps, while the packer's entry gates of
+137 registers lose 134 to 185 ps. Closing the gap needs smaller gated
+domains, either a gate for each register cluster (a second gate for the skip
+engine's 17 registers near the unpack array would take most of the height
+out of its box) or enables split in the RTL. Neither was tried.
+
+What was not run:
+
+- Revision B's repair, and both revisions' routing, extraction and ECO,
+  so no gating check is read on extracted wires or by sign-off. Sign-off's
+  gating checks, its ``slack`` items at SS and FF, need a routed database.
+- Shift mode, where the flow cannot time through the gates (design review,
+  item 13).
+- The reading session's worst setup endpoint at SS is an address pin of
+  ``u_select_buf0`` in all three ``4_cts.odb`` (-13.4, -13.5 and -5.5 ps in
+  the order of the table), where the stage's own reports give +3.9, +5.0 and
+  -5.3 ps. The difference was not traced.
