@@ -449,18 +449,25 @@ proc direct_tops {net} {
   return $tops
 }
 
-# A gate with no gate below it is delayed at its clock pin. Otherwise only
-# its own registers are delayed, and the gates below it are balanced on
-# their own.
+# A gate with no gate below it is delayed at its clock pin, so that the
+# delay also comes later at the gate and stays off its enable path.
+# Otherwise only its own registers are delayed, and the gates below it are
+# balanced on their own. Up to r28 the cone was taken from the gate's own
+# output pin, which found the gate itself, so every gated branch was
+# delayed below its gate.
 proc branch_tops {branch} {
   if {$branch eq "free"} {
     return [direct_tops [get_nets clk]]
   }
-  set clock_pin [get_pins $branch/CLK]
-  if {"gate" ni [cone_kinds [get_pins $branch/GCLK]]} {
-    return $clock_pin
+  set gated_net [get_nets -of_objects [get_pins $branch/GCLK]]
+  set kinds {}
+  foreach load [get_pins -of_objects $gated_net -filter "direction==input"] {
+    set kinds [concat $kinds [cone_kinds $load]]
   }
-  return [direct_tops [get_nets -of_objects [get_pins $branch/GCLK]]]
+  if {"gate" ni $kinds} {
+    return [get_pins $branch/CLK]
+  }
+  return [direct_tops $gated_net]
 }
 
 proc mean_arrival {pins} {
