@@ -7,7 +7,9 @@ traced from placement through the tree, and the tree and its repair were
 run again from r23's ``3_place.odb`` of revision A (commit 1444e2d, whose
 flow equals f1e6142) in a build folder of this run. Every stage ran at one
 thread (``THREADS=1``): once with the flow of f1e6142 as the baseline, and
-once for each placement of the gates below. The figures come from one
+once for each placement of the gates below, and the tree and its repair
+then ran once more with the branch balance corrected (section 3), at two
+threads. The figures come from one
 OpenROAD session for each database, with both corners loaded and the SDC
 read again after the tree, as the repair stage reads it, and placement wire
 estimates. A gate's checks are the worst paths into its ``ENA`` pin at one
@@ -75,16 +77,20 @@ to that root. The table below gives the unit gates in r23's
      - 4.5
 
 The skip engine's box is 218 um tall because 17 of its 773 registers lie
-near the unpack array, about 170 um south of the rest, so its gate sat 81 um from
-its registers' centroid. The packer's eleven gates stay within 10 um of their
-own centroids.
+near the unpack array, about 170 um south of the rest, so its gate sat 81 um
+from its registers' centroid. The packer's eleven gates stay within 10 um of
+their own centroids.
 
 What the enable path loses is the insertion below its gate, from the gate's
 clock pin to the mean of its registers, because every branch is balanced to
-the same mean arrival. It is 357 ps for the level decoder, 301 ps for the
-mapper, 332 ps for the skip engine and 246 ps for the unpack array, against
-134 to 185 ps for the packer's entry gates of 137 registers each. The
-mapper's worst enable path at SS after the tree reads::
+the same mean arrival. Part of it was the balance itself: the branch balance
+of ``clock.tcl`` put its delay buffers between each gate and the root of its
+tree instead of ahead of the gate (one ``BUFx4`` below the level decoder's,
+mapper's and unpack array's gates, three below the skip engine's and four
+below the divider's). The insertion below the gate was 357 ps for the level
+decoder, 301 ps for the mapper, 332 ps for the skip engine and 246 ps for
+the unpack array, against 134 to 185 ps for the packer's entry gates of 137
+registers each. The mapper's worst enable path at SS after the tree reads::
 
     602.4 ^ u_value_indexer.dec_half$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
     1544.2 ^ _139525_/Y (OR3x1_ASAP7_75t_R)         slew 157.3
@@ -110,6 +116,8 @@ FIRM, so that the tree builder neither moved nor cloned the gate:
   wire from there to the root of its H-tree.
 - At the root of its branch, the centre of its sinks' bounding box, which is
   the spot the tree builder chose in r23 (commit 6d6c0c9).
+
+All three ran with the branch balance of f1e6142, which section 3 corrects.
 
 The tree builder still roots the H-tree below a gate at the centre of the
 bounding box wherever the gate lies, so a gate away from that point drives
@@ -211,7 +219,86 @@ gate with the gate and its root buffer on the same spots. The tree below a
 gate is built differently in detail once the gates are legal before the
 tree, and that alone moved one branch by 34 ps.
 
-3 After Repair
+3 Balance Below the Gates
+=========================
+
+The branch balance (``balance_clock_branches``) delays each early branch at
+its top, a ``BUFx4`` a round, until its mean arrival lies within 18 ps of
+the latest branch's. For a gate with no gate below it the top is meant to
+be the gate's clock pin. The test for gates below took the cone from the
+gate's own output pin, found the gate itself, and so delayed every gated
+branch below its gate, where the delay comes off the enable path. The test
+now takes the cone from the loads of the gate's output net (commit c489c11),
+so the same buffers go ahead of the gate, which delays its clock as much as
+its registers. The target (589.2 ps) and the registers' arrivals stay as
+they were, and the gates' clocks come later by the buffers moved: 36 ps for
+the level decoder, 47 ps for the mapper, 106 ps for the skip engine, 33 ps
+for the unpack array and 133 ps for the divider. The table below gives the
+tree stage with the gates at their branch roots, before repair.
+
+.. list-table:: After the tree, before repair, balance corrected (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Baseline (f1e6142)
+     - Branch root, fixed
+     - Branch root, balance corrected
+   * - ``u_cg_level`` enable, SS
+     - -33.6
+     - -67.3
+     - -2.2
+   * - ``u_cg_mapper``
+     - -255.8
+     - -256.0
+     - -209.0
+   * - ``u_cg_skip``
+     - -283.8
+     - -283.6
+     - -190.3
+   * - ``u_cg_unpack``
+     - +66.8
+     - +66.4
+     - +96.0
+   * - ``u_divider``
+     - -176.0
+     - -179.6
+     - -39.2
+   * - ``u_cg_packer``
+     - +70.2
+     - +69.6
+     - +69.6
+   * - Enable hold at FF, worst gate
+     - +139.5
+     - +140.5
+     - +125.8
+   * - Setup WNS and TNS (ns) at SS
+     - -344.5, -107.1
+     - -348.6, -110.3
+     - -385.4, -81.0
+   * - Setup WNS at FF
+     - -21.1
+     - -17.4
+     - -83.2
+   * - Mean register insertion at SS
+     - 575.9
+     - 582.2
+     - 581.2
+
+The packer's own gate has gates below it, so its registers are still
+delayed below it, as intended, and its figure does not change. The worst
+setup endpoints at SS and FF are now in the ``axil_clk`` group
+(``u_axil_regs.page_count[0]``, -385.4 ps against -344.5 ps). The divider's
+gate generates ``axil_clk``, and its four buffers now lie ahead of that
+gate, in the divided clock's source latency, which a session with both
+corners loaded mixes across corners (``corners.tcl``, the divided clock's
+hold). A session with the SS views alone, as sign-off loads them, reads
+that endpoint at -210.6 ps on the baseline and -193.4 ps with the balance
+corrected, and the whole block at -283.8 and -265.3 ps of WNS and -100.8
+and -70.9 ns of TNS, with the same enable figures as the table. The
+correction therefore gains at SS on every path read, and the loss shown
+above belongs to the two-corner session.
+
+4 After Repair
 ==============
 
 The repair stage ran on the baseline's tree, on the tree with the gates at
@@ -316,7 +403,7 @@ the flow's hold buffer count on revision A moved from 4,653 to 3 between
 r23 and the second clean run of the same flow, for the causes that the hold
 item of release 1.1 addresses.
 
-4 Adopted Placement
+5 Adopted Placement
 ===================
 
 ``flow/lib/gate_placement.tcl`` now places every clock gate at the root of
@@ -334,7 +421,7 @@ from r23's ``3_place.odb`` of B, placed its gates the same way, and its
 enables after the tree equal the baseline's within 10 ps (mapper -220.3
 against -220.6 ps, skip engine -167.4 against -158.3 ps).
 
-5 Open Items
+6 Open Items
 ============
 
 The enable's loss is the gated tree's insertion, which follows from how many
