@@ -350,11 +350,11 @@ the stages that produce them run.
      - 11,351
      - r23_release_run
    * - r28 A
-     - 6d6c0c9, on r23's placement
-     - clock tree and repair at one thread, gates at their branch roots
-     - +5.0
+     - c489c11, on r23's placement
+     - clock tree and repair, gates at their branch roots, balance ahead of the gates
+     - +3.0
      - 0
-     - +15.5 (flow, FF)
+     - +15.4 (flow, FF)
      -
      -
      -

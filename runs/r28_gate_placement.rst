@@ -3,28 +3,27 @@ r28 Clock Gates at Their Branches
 ==========================================================
 
 Revision A's 17 clock gates (``skd_clock_gate``, ASAP7 ``ICGx2``) were
-traced from placement through the tree, and the tree and its repair were
-run again from r23's ``3_place.odb`` of revision A (commit 1444e2d, whose
-flow equals f1e6142) in a build folder of this run. Every stage ran at one
-thread (``THREADS=1``): once with the flow of f1e6142 as the baseline, and
-once for each placement of the gates below, and the tree and its repair
-then ran once more with the branch balance corrected (section 3), at two
-threads. The figures come from one
-OpenROAD session for each database, with both corners loaded and the SDC
-read again after the tree, as the repair stage reads it, and placement wire
+traced from placement through the tree, and the tree and its repair were run
+again from r23's ``3_place.odb`` of revision A (commit 1444e2d, whose flow
+equals f1e6142) in a build folder of this run: once with the flow of f1e6142
+as the baseline, once for each placement of the gates below, and once more
+with the branch balance corrected (section 3). Every stage ran at one thread
+(``THREADS=1``), except the tree and repair with the balance corrected, which
+ran at two. The baseline at one thread ended exactly as r23 at seven, so the
+thread count does not move these two stages. The figures come from one
+OpenROAD session for each database, with both corners loaded and the SDC read
+again after the tree, as the repair stage reads it, and placement wire
 estimates. A gate's checks are the worst paths into its ``ENA`` pin at one
 corner (``find_timing_paths -to``), setup at SS and hold at SS and FF, the
-query that the branch report of the flow now makes. The tree stage of the
-baseline at one thread gave the same slack and branch arrivals as r23's at
-seven.
+query that the branch report of the flow now makes.
 
 1 Where the Gates Were
 ======================
 
 Global placement puts each gate beside its enable logic (the enable's last
-cell lies within 3 um of it). The tree builder then moves every gate that
-is not fixed to the centre of its sinks' bounding box, which is also where
-it roots the tree below that gate, and builds an H-tree over that box. The
+cell lies within 3 um of it). The tree builder then moves every gate that is
+not fixed to the centre of its sinks' bounding box, which is also where it
+roots the tree below that gate, and builds an H-tree over that box. The
 gates were therefore not near the root of the free-running tree but at the
 root of their own, and the enable net had to cross from the placement spot
 to that root. The table below gives the unit gates in r23's
@@ -224,17 +223,17 @@ tree, and that alone moved one branch by 34 ps.
 
 The branch balance (``balance_clock_branches``) delays each early branch at
 its top, a ``BUFx4`` a round, until its mean arrival lies within 18 ps of
-the latest branch's. For a gate with no gate below it the top is meant to
-be the gate's clock pin. The test for gates below took the cone from the
-gate's own output pin, found the gate itself, and so delayed every gated
-branch below its gate, where the delay comes off the enable path. The test
-now takes the cone from the loads of the gate's output net (commit c489c11),
-so the same buffers go ahead of the gate, which delays its clock as much as
-its registers. The target (589.2 ps) and the registers' arrivals stay as
-they were, and the gates' clocks come later by the buffers moved: 36 ps for
-the level decoder, 47 ps for the mapper, 106 ps for the skip engine, 33 ps
-for the unpack array and 133 ps for the divider. The table below gives the
-tree stage with the gates at their branch roots, before repair.
+the latest branch's. For a gate with no gate below it the top is meant to be
+the gate's clock pin. The test for gates below took the cone from the gate's
+own output pin, found the gate itself, and so delayed every gated branch
+below its gate, where the delay comes off the enable path. The test now
+takes the cone from the loads of the gate's output net (commit c489c11), so
+the same buffers go ahead of the gate, which delays its clock as much as its
+registers. The target (589.2 ps) and the registers' arrivals stay as they
+were, and the gates' clocks come later by the buffers moved: 36 ps for the
+level decoder, 47 ps for the mapper, 106 ps for the skip engine, 33 ps for
+the unpack array and 133 ps for the divider. The table below gives the tree
+stage with the gates at their branch roots, before repair.
 
 .. list-table:: After the tree, before repair, balance corrected (ps)
    :header-rows: 1
@@ -284,163 +283,233 @@ tree stage with the gates at their branch roots, before repair.
      - 582.2
      - 581.2
 
-The packer's own gate has gates below it, so its registers are still
-delayed below it, as intended, and its figure does not change. The worst
-setup endpoints at SS and FF are now in the ``axil_clk`` group
-(``u_axil_regs.page_count[0]``, -385.4 ps against -344.5 ps). The divider's
-gate generates ``axil_clk``, and its four buffers now lie ahead of that
-gate, in the divided clock's source latency, which a session with both
-corners loaded mixes across corners (``corners.tcl``, the divided clock's
-hold). A session with the SS views alone, as sign-off loads them, reads
-that endpoint at -210.6 ps on the baseline and -193.4 ps with the balance
-corrected, and the whole block at -283.8 and -265.3 ps of WNS and -100.8
-and -70.9 ns of TNS, with the same enable figures as the table. The
-correction therefore gains at SS on every path read, and the loss shown
-above belongs to the two-corner session.
+The packer's own gate has gates below it, so its registers are still delayed
+below it, as intended, and its figure does not change. The worst setup
+endpoint at SS is now in the ``axil_clk`` group
+(``u_axil_regs.page_count[0]``, -385.4 ps against -344.5 ps), and WNS at FF
+fell from -21.1 to -83.2 ps. The divider's gate generates ``axil_clk``, and
+its four buffers now lie ahead of that gate, in the divided clock's source
+latency, which a session with both corners loaded mixes across corners
+(``corners.tcl``, the divided clock's hold). A session with the SS views
+alone, as sign-off loads them, reads that endpoint at -210.6 ps on the
+baseline and -193.4 ps with the balance corrected, and the whole block at
+-283.8 and -265.3 ps of WNS and -100.8 and -70.9 ns of TNS, with the same
+enable figures as the table. The correction therefore gains at SS, and the
+loss shown above belongs to the two-corner session.
 
 4 After Repair
 ==============
 
 The repair stage ran on the baseline's tree, on the tree with the gates at
-their branch roots, and on the tree with the gates beside their enables and
-sized to ``ICGx5``. The baseline at one thread ended exactly as r23 at
-seven (+3.9 ps of setup at SS and 4,653 hold buffers). The block's slack
-and the repair's counts below are the stage's own (``4_cts_slack.rpt`` and
-its log), and the gating checks and the tree's figures come from the
-reading session described above.
+their branch roots, on the same with the balance corrected, and on the tree
+with the gates beside their enables and sized to ``ICGx5``. The baseline
+ended as r23 (+3.9 ps of setup at SS and 4,653 hold buffers). The block's slack and the repair's counts below are the
+stage's own (``4_cts_slack.rpt`` and its log), and the gating checks and the
+tree's figures come from the reading session described above. The enable
+columns that ``4_cts_clock.rpt`` now prints before repair equal that
+session's figures.
 
 .. list-table:: After the tree and its repair (ps)
    :header-rows: 1
 
    * - Figure
      - Baseline (f1e6142)
-     - Branch root, fixed (6d6c0c9)
+     - Branch root (6d6c0c9)
+     - Branch root, balance corrected (c489c11)
      - Beside the enable, ``ICGx5``
    * - ``u_cg_level`` enable, SS
      - +56.2
      - +22.5
+     - +31.8
      - +58.7
    * - ``u_cg_mapper``
      - +123.3
      - +123.2
+     - +23.5
      - +63.0
    * - ``u_cg_skip``
      - +22.3
      - +22.7
+     - +19.5
      - +31.6
    * - ``u_cg_unpack``
      - +69.2
      - +68.8
+     - +98.3
      - +56.7
    * - ``u_divider``
      - +249.3
      - +244.3
+     - +327.8
      - +108.6
    * - ``u_cg_packer``
      - +75.3
+     - +73.2
      - +73.2
      - +56.4
    * - The packer's ten lower gates, worst
      - +168.7
      - +164.0
+     - +164.8
      - +154.6
    * - Enable hold at SS and FF, worst gate
      - +282.3, +138.4
      - +292.0, +142.6
+     - +285.2, +123.4
      - +291.0, +142.6
    * - Setup WNS and TNS at SS (stage report)
      - +3.9, 0
      - +5.0, 0
+     - +3.0, 0
      - -5.3, -5.3
    * - Hold WNS at SS and FF (stage report)
      - +25.7, +15.5
      - +24.3, +15.5
+     - +27.7, +15.4
      - +26.4, +15.5
    * - Cells resized by setup repair (to SLVT)
      - 1,404 (1,097)
      - 1,403 (1,087)
+     - 1,242 (953)
      - 1,286 (976)
    * - Hold buffers
      - 4,653
      - 4,868
+     - 4,585
      - 1,244
    * - Mean register insertion, SS
      - 572.5
      - 578.9
+     - 577.4
      - 666.1
    * - Register arrivals, SS
      - 436.1 to 646.3
      - 466.2 to 647.1
+     - 438.5 to 651.1
      - 533.3 to 734.5
    * - Register arrivals, FF
      - 243.8 to 377.5
      - 259.4 to 378.2
+     - 245.0 to 379.8
      - 301.6 to 435.6
    * - Clock skew with the gates' clock pins, SS
      - 432.3
      - 438.1
+     - 400.5
      - 486.5
    * - Core clock port registers, widest offset from their mean, SS
      - +17.9 (``s_sel``)
      - +17.8 (``s_sel``)
+     - +16.6 (``s_lvl``)
      - +27.7 (``m_out``)
    * - Cell area without macros (um2)
      - 11,710
      - 11,726
+     - 11,703
      - 11,745
 
-Repair cleared every enable in all three, and no enable is among the ten
-worst endpoints after repair. In the baseline the worst enable keeps
-+22.3 ps, on the skip engine's gate, and its path now starts at the core
-reset synchronizer. The
-gates at the branch root repeat the baseline within 5 ps, except the level
-decoder's enable, which kept 34 ps less from the slower branch noted in
-section 2. With ``ICGx5`` beside the enables, repair swapped 121 fewer cells
-to SLVT, but setup ended at -5.3 ps, the divider's enable kept 141 ps less,
-and the mean insertion is 94 ps longer at SS, which the 5% derate and the
-tree's power pay for. Its 1,244 hold buffers are not credited to the gates:
-the flow's hold buffer count on revision A moved from 4,653 to 3 between
-r23 and the second clean run of the same flow, for the causes that the hold
-item of release 1.1 addresses.
+Repair cleared every enable in all four, and no enable is among the ten
+worst endpoints after repair. Repair stops at its margin, so the enables'
+slack after it shows where it stopped rather than what the tree gave: with
+the balance corrected, the mapper's enable started 47 ps better and ended
+with +23.5 ps instead of +123.3 ps, and repair resized 162 fewer cells, 144
+fewer of them to SLVT, for the same closure (+3.0 against +3.9 ps at SS).
+With the SS views alone the corrected database reads -9.8 ps of WNS and
+-28.5 ps of TNS against -13.4 and -13.4 ps for the baseline, both on
+``u_select_buf0``'s address pins. Hold at FF and the hold buffers are
+unchanged within the run-to-run spread, and the clock skew measured with
+the gates' clock pins fell from 432 to 401 ps, since the gates now come
+later.
 
-5 Adopted Placement
-===================
+The gates at the branch root alone repeat the baseline within 5 ps, except
+the level decoder's enable, which kept 34 ps less from the slower branch
+noted in section 2. With ``ICGx5`` beside the enables, repair swapped 121
+fewer cells to SLVT, but setup ended at -5.3 ps, the divider's enable kept
+141 ps less, and the mean insertion is 94 ps longer at SS, which the 5%
+derate and the tree's power pay for. Its 1,244 hold buffers are not credited
+to the gates: the flow's hold buffer count on revision A moved from 4,653 to
+3 between r23 and the second clean run of the same flow, for the causes that
+the hold item of release 1.1 addresses.
 
-``flow/lib/gate_placement.tcl`` now places every clock gate at the root of
-its branch before the tree, found from its sinks by query, legalizes it and
-sets it FIRM, and ``cts.tcl`` writes ``4_1_clock_gates.rpt`` with each gate
-against its sink box, centroid and enable driver. The branch report in
-``4_cts_clock.rpt`` and ``5_1_grt_clock.rpt`` now gives each gate's enable
-setup slack at SS and hold slack at FF beside its clock arrival. The step
-does not gain slack over the baseline, since the tree builder already put
-the gates there. It makes the gates' places a stated part of the flow,
-keeps the tree builder from moving them, and keeps it from cloning them,
-which it would do unasked on a netlist whose gated nets have Steiner edges
-longer than its maximum wire length. Revision B's tree, run the same way
-from r23's ``3_place.odb`` of B, placed its gates the same way, and its
-enables after the tree equal the baseline's within 10 ps (mapper -220.3
-against -220.6 ps, skip engine -167.4 against -158.3 ps).
+5 Adopted Flow
+==============
+
+``flow/lib/gate_placement.tcl`` places every clock gate at the root of its
+branch before the tree, found from its sinks by query, legalizes it and sets
+it FIRM, and ``cts.tcl`` writes ``4_1_clock_gates.rpt`` with each gate
+against its sink box, centroid and enable driver. The tree builder put the
+gates at the same spots, so the placement alone gains no slack. It makes the
+gates' places a stated part of the flow, keeps the tree builder from moving
+them, and keeps it from cloning them, which it would do unasked on a netlist
+whose gated nets have Steiner edges longer than its maximum wire length. The
+branch balance of ``clock.tcl`` delays each gate without gates below it at
+its clock pin, which takes its buffers off the enable paths. The branch
+report in ``4_cts_clock.rpt`` and ``5_1_grt_clock.rpt`` gives each gate's
+enable setup slack at SS and hold slack at FF beside its clock arrival.
+
+Revision B's tree ran the same way from r23's ``3_place.odb`` of B, at one
+thread, with f1e6142 and with c489c11. Its gates went to their branch roots
+as on A, and the table below gives its tree stage before repair.
+
+.. list-table:: Revision B after the tree, before repair (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Baseline (f1e6142)
+     - Branch root, balance corrected (c489c11)
+   * - ``u_cg_level`` enable, SS
+     - +95.5
+     - +162.0
+   * - ``u_cg_mapper``
+     - -220.6
+     - -183.7
+   * - ``u_cg_skip``
+     - -158.3
+     - -100.7
+   * - ``u_cg_unpack``
+     - +88.9
+     - +186.5
+   * - ``u_divider``
+     - +244.7
+     - +365.1
+   * - ``u_cg_packer``
+     - +43.9
+     - +43.5
+   * - Setup WNS and TNS (ns) at SS
+     - -220.6, -32.4
+     - -183.7, -31.8
 
 6 Open Items
 ============
 
-The enable's loss is the gated tree's insertion, which follows from how many
-registers one gate clocks and how far apart they lie, not from where the gate
-stands. The four unit gates clock 773 to 3,671 registers over boxes of up
-to 153 x 223 um and lose 246 to 357 ps, while the packer's entry gates of
-137 registers lose 134 to 185 ps. Closing the gap needs smaller gated
-domains, either a gate for each register cluster (a second gate for the skip
-engine's 17 registers near the unpack array would take most of the height
-out of its box) or enables split in the RTL. Neither was tried.
+Most of the enable's loss remains the gated tree's own insertion, which
+follows from how many registers one gate clocks and how far apart they lie.
+The four unit gates clock 773 to 3,671 registers over boxes of up to 153 x
+223 um, and the insertion below them is still 214 to 326 ps with the balance
+corrected, against 133 to 155 ps for the packer's entry gates of 137
+registers. A trial that split the level decoder's gate into three and the
+mapper's and skip engine's into two by region (by hand on the database, not
+kept) cut the insertion below the gates by 25 to 149 ps. The balance target
+then rose by 46 ps and an enable drove gates up to 145 um apart. The skip
+engine's and mapper's worst enables lost 35 and 37 ps against the corrected
+balance alone, the level decoder's ranged from 24 ps worse to 129 ps better,
+and the tree stage's TNS at SS went from -81.0 to -202.9 ns. Smaller gated
+domains would have to come from enables split in the RTL, placed with their
+registers, and were not tried.
 
 What was not run:
 
-- Revision B's repair, and both revisions' routing, extraction and ECO,
-  so no gating check is read on extracted wires or by sign-off. Sign-off's
+- Revision B's repair, and both revisions' routing, extraction and ECO, so
+  no gating check is read on extracted wires or by sign-off. Sign-off's
   gating checks, its ``slack`` items at SS and FF, need a routed database.
+- With both corners loaded, the corrected balance reads the ``axil_clk``
+  paths 41 ps worse at SS and the block 62 ps worse at FF before repair,
+  while the SS views alone read those paths 17 ps better (section 3). The
+  flow's repair acts on the two-corner view, which the hold item of release
+  1.1 addresses for the divided clock.
 - Shift mode, where the flow cannot time through the gates (design review,
   item 13).
 - The reading session's worst setup endpoint at SS is an address pin of
-  ``u_select_buf0`` in all three ``4_cts.odb`` (-13.4, -13.5 and -5.5 ps in
-  the order of the table), where the stage's own reports give +3.9, +5.0 and
-  -5.3 ps. The difference was not traced.
+  ``u_select_buf0`` in every ``4_cts.odb`` (-13.4, -13.5, -9.8 and -5.5 ps in
+  the order of the table), where the stage's own reports give +3.9, +5.0,
+  +3.0 and -5.3 ps. The difference was not traced.
