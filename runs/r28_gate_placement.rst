@@ -303,11 +303,11 @@ loss shown above belongs to the two-corner session.
 The repair stage ran on the baseline's tree, on the tree with the gates at
 their branch roots, on the same with the balance corrected, and on the tree
 with the gates beside their enables and sized to ``ICGx5``. The baseline
-ended as r23 (+3.9 ps of setup at SS and 4,653 hold buffers). The block's slack and the repair's counts below are the
-stage's own (``4_cts_slack.rpt`` and its log), and the gating checks and the
-tree's figures come from the reading session described above. The enable
-columns that ``4_cts_clock.rpt`` now prints before repair equal that
-session's figures.
+ended as r23 (+3.9 ps of setup at SS and 4,653 hold buffers). The block's
+slack and the repair's counts below are the stage's own (``4_cts_slack.rpt``
+and its log), and the gating checks and the tree's figures come from the
+reading session described above. The enable columns that ``4_cts_clock.rpt``
+now prints before repair equal that session's figures.
 
 .. list-table:: After the tree and its repair (ps)
    :header-rows: 1
