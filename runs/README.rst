@@ -399,6 +399,16 @@ the stages that produce them run.
      -
      -
      - r26_hold_as_signoff
+   * - r28 A
+     - c489c11, on r23's placement
+     - clock tree and repair, gates at their branch roots, balance ahead of the gates
+     - +3.0
+     - 0
+     - +15.4 (flow, FF)
+     -
+     -
+     -
+     - r28_gate_placement
    * - r29
      - 1efbe68
      - placement of the deferred-acceptance RTL, 4 threads

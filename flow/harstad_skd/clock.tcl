@@ -151,17 +151,32 @@ proc pin_arrivals {pins property} {
   return $times
 }
 
+# Worst slack of a gate's enable at one corner, setup (max) or hold (min).
+proc enable_slack {gate delay corner} {
+  set ends [find_timing_paths -to [get_pins $gate/ENA] -path_delay $delay -scenes $corner]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+
+# Each branch's arrivals at the slow corner, with the gate's enable checks,
+# setup at the slow corner and hold at the fast one.
 proc report_clock_branches {{channel stdout}} {
-  puts $channel [format "%-36s %6s %8s %8s %8s %8s" branch sinks gate mean min max]
+  lassign [list [lindex $::timing_corners 0] [lindex $::timing_corners end]] slow fast
+  puts $channel [format "%-46s %6s %8s %8s %8s %8s %9s %9s" branch sinks gate mean min max \
+    "ena_$slow" "ena_$fast"]
   dict for {branch pins} [clock_branches] {
     set times [pin_arrivals $pins arrival_max_rise]
-    set gate_time ""
+    lassign {"" "" ""} gate_time setup hold
     if {$branch ne "free"} {
       set gate_time [format %.1f [get_property [get_pins $branch/CLK] arrival_max_rise]]
+      set setup [enable_slack $branch max $slow]
+      set hold [enable_slack $branch min $fast]
     }
-    puts $channel [format "%-36s %6d %8s %8.1f %8.1f %8.1f" $branch [llength $pins] $gate_time \
+    puts $channel [format "%-46s %6d %8s %8.1f %8.1f %8.1f %9s %9s" $branch [llength $pins] $gate_time \
       [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $setup $hold]
   }
 }
 
@@ -434,18 +449,25 @@ proc direct_tops {net} {
   return $tops
 }
 
-# A gate with no gate below it is delayed at its clock pin. Otherwise only
-# its own registers are delayed, and the gates below it are balanced on
-# their own.
+# A gate with no gate below it is delayed at its clock pin, so that the
+# delay also comes later at the gate and stays off its enable path.
+# Otherwise only its own registers are delayed, and the gates below it are
+# balanced on their own. Up to r28 the cone was taken from the gate's own
+# output pin, which found the gate itself, so every gated branch was
+# delayed below its gate.
 proc branch_tops {branch} {
   if {$branch eq "free"} {
     return [direct_tops [get_nets clk]]
   }
-  set clock_pin [get_pins $branch/CLK]
-  if {"gate" ni [cone_kinds [get_pins $branch/GCLK]]} {
-    return $clock_pin
+  set gated_net [get_nets -of_objects [get_pins $branch/GCLK]]
+  set kinds {}
+  foreach load [get_pins -of_objects $gated_net -filter "direction==input"] {
+    set kinds [concat $kinds [cone_kinds $load]]
   }
-  return [direct_tops [get_nets -of_objects [get_pins $branch/GCLK]]]
+  if {"gate" ni $kinds} {
+    return [get_pins $branch/CLK]
+  }
+  return [direct_tops $gated_net]
 }
 
 proc mean_arrival {pins} {
