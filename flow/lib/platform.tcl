@@ -76,6 +76,11 @@ proc set_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
 
+  # Signal wires of the placement and tree estimate, per um of Steiner
+  # length, as extraction gave them on a routed block (run r27). The kit's
+  # 32 ohm/um misses the vias of the short nets on M2 and M3.
+  set_wire_rc -signal -resistance 3.80e-2 -capacitance 1.727e-1
+
   # The kit gives M8 and M9 no resistance, which stops any drop analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
