@@ -55,7 +55,9 @@ build_sram_hold_margin
 build_axil_shift_hold_margin
 protect_clock_tree
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# The setup margin covers the spread of the placement estimate against
+# extraction, which the wire values do not remove (derived in run r27).
+repair_timing -setup -setup_margin 40 -repair_tns 100
 repair_timing -hold -hold_margin 20
 global_connect
 detailed_placement
