@@ -69,7 +69,9 @@ release_divided_clock_hold
 build_sram_hold_margin
 build_axil_shift_hold_margin
 protect_clock_tree
-if {$eco_full && [catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap,sizeup" -skip_last_gasp} message]} {
+# The setup target is what a round's route gave back, 14 to 26 ps in runs
+# r22 and r23, with a little to spare.
+if {$eco_full && [catch {repair_timing -setup -setup_margin 30 -repair_tns 100 -sequence "vt_swap,sizeup" -skip_last_gasp} message]} {
   puts "eco: setup repair stopped: $message"
 }
 write_corner_slack ${eco_out}_setup
