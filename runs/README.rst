@@ -349,3 +349,13 @@ the stages that produce them run.
      - 0 router, drc pass
      - 11,351
      - r23_release_run
+   * - r27 A
+     - 3d95e1b, from r23's tree of 1444e2d
+     - tree repair and global route, one thread
+     - -32.2
+     - -3,244
+     - not run
+     - 0
+     - not run
+     - 11,504
+     - r27_wire_estimate
