@@ -399,6 +399,16 @@ the stages that produce them run.
      -
      -
      - r26_hold_as_signoff
+   * - r27 A
+     - 3d95e1b, from r23's tree of 1444e2d
+     - tree repair and global route, one thread
+     - -32.2
+     - -3,244
+     - not run
+     - 0
+     - not run
+     - 11,504
+     - r27_wire_estimate
    * - r28 A
      - c489c11, on r23's placement
      - clock tree and repair, gates at their branch roots, balance ahead of the gates
