@@ -158,6 +158,11 @@ set sram_hold_extra 10
 proc build_sram_hold_margin {} {
   set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~fakeram*"] -filter "name==clk"]
   set_clock_uncertainty -hold [expr {8 + $::sram_hold_extra}] $pins
+
+  # A pin's own uncertainty replaces the clock's for setup as well, which
+  # read the SRAM inputs 35 ps optimistic in every repair (run r27), so the
+  # SDC's setup uncertainty of the core clock is set on the pins again.
+  set_clock_uncertainty -setup 35 $pins
   puts "corners: [llength $pins] SRAM clock pins with [expr {8 + $::sram_hold_extra}] ps of hold uncertainty"
 }
 
