@@ -351,11 +351,11 @@ the stages that produce them run.
      - r23_release_run
    * - r27 A
      - 3d95e1b, from r23's tree of 1444e2d
-     - tree repair and global route, one thread
-     - -32.2
-     - -3,244
+     - tree repair and global route (one thread), detailed route and extraction, no ECO
+     - -25.5
+     - -441
      - not run
      - 0
-     - not run
+     - 0 router
      - 11,504
      - r27_wire_estimate

@@ -28,8 +28,9 @@ node is left out. The placement estimate of the same netlist was written
 with ``estimate_parasitics -placement -spef_file``, and its length per net
 is its wire capacitance over the estimate's 0.1733 fF/um.
 
-A least-squares fit of the 92,803 signal nets, net resistance against
-length per layer and via count, gives the values below. The resistance
+A least-squares fit over the 92,803 signal nets, of resistance against
+length per layer and via count and of capacitance against length per
+layer and pin count, gives the values below. The resistance
 fit leaves 0.1% of the total unexplained, and the capacitance fit 13.6%
 (11.8% on B), most of it coupling that depends on the neighbours. The fit
 also gives 0.016 fF a pin (B 0.014). B's routed block gives the same
@@ -223,10 +224,10 @@ Over all endpoints the estimate's error has a standard deviation of 17 ps
 on A and 14 ps on B, and the endpoints that end worst are those whose nets
 happened to route long or among dense neighbours. On the nets of A's 100
 worst extracted paths, capacitance was 0.202 fF/um and resistance 41.8
-ohm/um of Steiner length; on the nets of the 50 worst paths as the kit's
-estimate ranks them, 0.156 fF/um and 38.0 ohm/um. The first set is chosen
-by its own error. Used as the estimate (41.8 ohm/um, 0.2016 fF/um), it
-reads every endpoint 48 ps pessimistic on average.
+ohm/um of Steiner length. On the nets of the 50 worst paths as the kit's
+estimate ranks them, they were 0.156 fF/um and 38.0 ohm/um. The first set
+is chosen by its own error, and used as the estimate (41.8 ohm/um, 0.2016
+fF/um) it reads the endpoints within 60 ps 48 ps pessimistic on average.
 
 Three other settings were timed on A and not taken:
 
@@ -293,7 +294,11 @@ global route).
 
 The stage reports of the tree repair use each flow's own estimate, so
 both tree databases were also timed in a fresh session with either
-estimate. Slack is at SS in ps.
+estimate. After's global-route database was then routed at three threads
+(3,009 s, no violation left) and extracted with ``extract.tcl``. Before's
+extracted figures are r23's, whose global-route database before repeated
+exactly, routed at seven threads. Both were timed in the ECO's order. Slack
+is at SS in ps.
 
 .. list-table:: Revision A by stage, one thread
    :header-rows: 1
@@ -331,9 +336,15 @@ estimate. Slack is at SS in ps.
    * - Run time of tree repair and global route (s)
      - 3,073, 1,753
      - 3,900, 1,820
-   * - Extracted before the ECO (r23, seven threads)
-     - -52.4
-     - not run
+   * - Extracted before the ECO: WNS, TNS
+     - -52.4, -2,851.5
+     - -25.5, -440.6
+   * - Extracted: endpoints failing, under 20 ps
+     - 226, 590
+     - 54, 234
+   * - Extracted: hold at SS, WNS and TNS
+     - -7.0, -37.5
+     - -11.6, -114.9
 
 The worst endpoint of both tree databases in a fresh session is the SRAM
 input ``u_select_buf0.u_macro/addr_in[0]``, which the repair saw 35 ps
@@ -342,9 +353,9 @@ optimistic (section 5).
 At global route the worst slack is 12.1 ps better and the total 60%
 smaller, for 15.4 um2 more cell area (0.13%) and 827 s more repair at one
 thread. The setup repair ended at +2.0 ps, 38 ps short of its margin,
-with 438 endpoints under it. The worst paths at
-global route run through chains of BUFx2 fanout buffers that each drive
-24 loads (the flow's fanout limit), 19 to 24 fF at 110 to 185 ps of slew::
+with 438 endpoints under it. The worst paths at global route run through
+chains of BUFx2 fanout buffers that each drive 24 loads (the flow's
+fanout limit), 19 to 24 fF at 110 to 185 ps of slew::
 
     u_output_packer.queue_filled$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)    714.8
     fanout18738/Y (BUFx2_ASAP7_75t_SL)        24 loads  23.7 fF         843.0
@@ -355,6 +366,14 @@ global route run through chains of BUFx2 fanout buffers that each drive
 
 Those are the short nets with four loads and more, whose resistance the
 estimate still reads 29% low at 38 ohm/um.
+
+After extraction, before any ECO, A reads -25.5 ps where r23 read -52.4
+ps, with 54 failing endpoints in place of 226. The worst are again the
+packer's ``out_data`` registers and the value indexer's ``cur_line``. On
+this database the global-route report was 6.7 ps pessimistic at the worst
+endpoint, where r23's was 8.1 ps optimistic, and over the endpoints within
+60 ps it read 25.1 ps pessimistic on average, as on r23. The routed ECO, whose setup target is now 30 ps, was not run on this database,
+so the final slack of these settings is not known yet.
 
 5 Findings Outside These Settings
 =================================
@@ -369,8 +388,8 @@ run. The tree repair and every ECO round call it before their setup
 repair, so those repairs see the SRAM inputs 35 ps optimistic, and so do
 the tree repair's report and the ECO's report after its repair. The global
 route report and the ECO's first report are read without it. A setup
-value set on the same pins restores the check. The hold settings of the
-flow are being reworked separately, so it is not changed here.
+value of 35 ps set on the same pins should restore the check. It was
+neither tried nor changed in this run.
 
 The hold repair after the tree runs without a setup margin, so its hold
 buffers may spend the setup margin of section 3 down to zero as the
@@ -383,7 +402,13 @@ difference. With the procedure run, the same session reads +1.1 ps.
 6 Not Checked
 =============
 
-The new settings have not been through detailed route, extraction, the
-ECO or sign-off, and B's stages were not run. Whether a tree repair with
-a 40 ps margin holds it through hold repair and routing is therefore
-open, and so is the final slack at SS.
+The new settings have not been through the routed ECO or sign-off, and
+B's stages were not run, so the aim of a final slack at SS above the
+run-to-run spread on both revisions is open. The ECO's new setup target
+of 30 ps rests on the give-back of r22 and r23 and was not run. The
+extraction of A is 27 ps better than r23's before the ECO, from which
+r23's three rounds gained 58 ps. Whether the ECO reaches its target from
+-25.5 ps was not measured. The detailed route of after ran at
+three threads and before's at seven, so that step is not pinned. Hold at
+SS after extraction is 4.6 ps worse than in r23, which the ECO's hold
+repair treats, and was not examined further.
