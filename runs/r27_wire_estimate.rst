@@ -387,9 +387,10 @@ read -13.4 ps with the clock's 35 ps and +21.6 ps once the procedure had
 run. The tree repair and every ECO round call it before their setup
 repair, so those repairs see the SRAM inputs 35 ps optimistic, and so do
 the tree repair's report and the ECO's report after its repair. The global
-route report and the ECO's first report are read without it. A setup
-value of 35 ps set on the same pins should restore the check. It was
-neither tried nor changed in this run.
+route report and the ECO's first report are read without it. With
+``set_clock_uncertainty -setup 35`` on the same pins after the procedure,
+the same session read -13.4 ps again and its hold slack did not change.
+The procedure itself was not changed in this run.
 
 The hold repair after the tree runs without a setup margin, so its hold
 buffers may spend the setup margin of section 3 down to zero as the
