@@ -390,7 +390,10 @@ the tree repair's report and the ECO's report after its repair. The global
 route report and the ECO's first report are read without it. With
 ``set_clock_uncertainty -setup 35`` on the same pins after the procedure,
 the same session read -13.4 ps again and its hold slack did not change.
-The procedure itself was not changed in this run.
+The procedure itself was not changed in this run. Commit 7cd5afc adds
+the setup value to it, and on r23's routed database the same path then
+read +41.4 ps, as sign-off reads it, against +76.4 ps with the hold value
+alone.
 
 The hold repair after the tree runs without a setup margin, so its hold
 buffers may spend the setup margin of section 3 down to zero as the
