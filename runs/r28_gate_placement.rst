@@ -448,10 +448,11 @@ report in ``4_cts_clock.rpt`` and ``5_1_grt_clock.rpt`` gives each gate's
 enable setup slack at SS and hold slack at FF beside its clock arrival.
 
 Revision B's tree ran the same way from r23's ``3_place.odb`` of B, at one
-thread, with f1e6142 and with c489c11. Its gates went to their branch roots
-as on A, and the table below gives its tree stage before repair.
+thread, with f1e6142 and with c489c11, and its repair with c489c11. Its gates
+went to their branch roots as on A, and the table below gives its tree stage
+before repair and the repair's result.
 
-.. list-table:: Revision B after the tree, before repair (ps)
+.. list-table:: Revision B after the tree and its repair (ps)
    :header-rows: 1
 
    * - Figure
@@ -478,6 +479,24 @@ as on A, and the table below gives its tree stage before repair.
    * - Setup WNS and TNS (ns) at SS
      - -220.6, -32.4
      - -183.7, -31.8
+   * - After repair, setup WNS at SS (stage report)
+     - +3.7
+     - +3.7
+   * - After repair, hold WNS at SS and FF (stage report)
+     - +33.9, +17.9
+     - +29.2, +18.0
+   * - Cells resized by setup repair (to SLVT)
+     - 1,006 (809)
+     - 1,156 (962)
+   * - Hold buffers
+     - 2,570
+     - 2,497
+
+B's repair ran at three threads, and its baseline column is r23's own repair
+at seven. It closed at the same +3.7 ps, but resized 150 more cells than
+r23, 153 more of them to SLVT, so the 162 fewer on revision A are no rule.
+Repair works to a margin and stops, and its counts move with the order in
+which it meets the paths.
 
 6 Open Items
 ============
@@ -499,9 +518,10 @@ registers, and were not tried.
 
 What was not run:
 
-- Revision B's repair, and both revisions' routing, extraction and ECO, so
-  no gating check is read on extracted wires or by sign-off. Sign-off's
-  gating checks, its ``slack`` items at SS and FF, need a routed database.
+- Both revisions' routing, extraction and ECO, so no gating check is read
+  on extracted wires or by sign-off. Sign-off's gating checks, its ``slack``
+  items at SS and FF, need a routed database. Revision B's databases after
+  repair were not read gate by gate.
 - With both corners loaded, the corrected balance reads the ``axil_clk``
   paths 41 ps worse at SS and the block 62 ps worse at FF before repair,
   while the SS views alone read those paths 17 ps better (section 3). The
