@@ -532,4 +532,6 @@ What was not run:
 - The reading session's worst setup endpoint at SS is an address pin of
   ``u_select_buf0`` in every ``4_cts.odb`` (-13.4, -13.5, -9.8 and -5.5 ps in
   the order of the table), where the stage's own reports give +3.9, +5.0,
-  +3.0 and -5.3 ps. The difference was not traced.
+  +3.0 and -5.3 ps. It was not traced in this run. Run r27 found its cause,
+  the SRAM clock pins' hold uncertainty replacing the clock's setup
+  uncertainty in every repair, which commit 7cd5afc restores.
