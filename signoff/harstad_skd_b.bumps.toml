@@ -80,19 +80,4 @@ VSS = [
   ["M9", 100.000, 242.000],
   ["M9", 100.000, 250.000],
   ["M9", 100.000, 258.000],
-  ["M9", 143.200, 42.000],
-  ["M9", 143.200, 50.000],
-  ["M9", 143.200, 58.000],
-  ["M9", 143.200, 92.000],
-  ["M9", 143.200, 100.000],
-  ["M9", 143.200, 108.000],
-  ["M9", 143.200, 142.000],
-  ["M9", 143.200, 150.000],
-  ["M9", 143.200, 158.000],
-  ["M9", 143.200, 192.000],
-  ["M9", 143.200, 200.000],
-  ["M9", 143.200, 208.000],
-  ["M9", 143.200, 242.000],
-  ["M9", 143.200, 250.000],
-  ["M9", 143.200, 258.000],
 ]
