@@ -265,6 +265,12 @@ set port_interfaces {
 # which the flow's SDC does not define.
 set scan_period 10000.0
 
+# Sign-off's functional mode keeps the scan ports' delays, so it counts the
+# first and last register of every chain as a port register of its own
+# clock. One chain head of B stood 73.7 ps before the core clock's mean at
+# SS in r30, against 58.8.
+set chain_ports {scan_in* scan_out*}
+
 proc port_register_clock_pins {patterns} {
   set cells {}
   foreach pattern $patterns {
@@ -289,30 +295,40 @@ proc port_register_clock_pins {patterns} {
 # Spread of the port registers' clock arrival about their mean, late
 # arrival for the slow corner and early for the fast. The limit is 5% of
 # the interface clock's period.
+proc port_spread_row {name clock pins} {
+  set row [list $name $clock [llength $pins]]
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set times {}
+    foreach pin $pins {
+      lappend times [get_property $pin $property]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend row $mean [expr {[tcl::mathfunc::min {*}$times] - $mean}] \
+      [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+  }
+  if {$clock eq "scan_clk"} {
+    lappend row [expr {0.05 * $::scan_period}]
+  } else {
+    lappend row [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  }
+  return [format "%-8s %-9s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %7.1f" {*}$row]
+}
+
+# One row for each interface, and one for each functional clock over all
+# of its port registers, chain ends included, as sign-off groups them.
 proc report_port_register_spread {channel} {
-  puts $channel [format "%-8s %-9s %6s %8s %8s %8s %8s %8s %8s %7s"     interface clock regs ss_mean ss_min ss_max ff_mean ff_min ff_max limit]
+  puts $channel [format "%-8s %-9s %6s %8s %8s %8s %8s %8s %8s %7s" \
+    interface clock regs ss_mean ss_min ss_max ff_mean ff_min ff_max limit]
   foreach {name clock patterns} $::port_interfaces {
     set pins [port_register_clock_pins $patterns]
     if {[llength $pins] == 0} {
       puts $channel [format "%-8s %-9s %6d" $name $clock 0]
       continue
     }
-    set row [list $name $clock [llength $pins]]
-    foreach property {arrival_max_rise arrival_min_rise} {
-      set times {}
-      foreach pin $pins {
-        lappend times [get_property $pin $property]
-      }
-      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      lappend row $mean [expr {[tcl::mathfunc::min {*}$times] - $mean}] \
-        [expr {[tcl::mathfunc::max {*}$times] - $mean}]
-    }
-    if {$clock eq "scan_clk"} {
-      lappend row [expr {0.05 * $::scan_period}]
-    } else {
-      lappend row [expr {0.05 * [get_property [get_clocks $clock] period]}]
-    }
-    puts $channel [format "%-8s %-9s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %7.1f" {*}$row]
+    puts $channel [port_spread_row $name $clock $pins]
+  }
+  foreach clock {core_clk axil_clk} {
+    puts $channel [port_spread_row all $clock [clock_port_register_pins $clock]]
   }
 }
 
@@ -324,17 +340,33 @@ proc report_port_register_spread {channel} {
 # until none lies further than half the limit before the mean.
 set port_balance_buffer BUFx4_ASAP7_75t_R
 
+proc clock_port_register_pins {clock} {
+  set pins {}
+  foreach {name interface_clock patterns} $::port_interfaces {
+    if {$interface_clock eq $clock} {
+      set pins [concat $pins [port_register_clock_pins $patterns]]
+    }
+  }
+  foreach pin [port_register_clock_pins $::chain_ports] {
+    foreach pin_clock [get_property $pin clocks] {
+      if {[get_name $pin_clock] eq $clock} {
+        lappend pins $pin
+      }
+    }
+  }
+  set unique [dict create]
+  foreach pin $pins {
+    dict set unique [get_full_name $pin] $pin
+  }
+  return [dict values $unique]
+}
+
 proc balance_port_registers {{rounds 3}} {
   set index 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set inserted 0
     foreach clock {core_clk axil_clk} {
-      set pins {}
-      foreach {name interface_clock patterns} $::port_interfaces {
-        if {$interface_clock eq $clock} {
-          set pins [concat $pins [port_register_clock_pins $patterns]]
-        }
-      }
+      set pins [clock_port_register_pins $clock]
       set times {}
       foreach pin $pins {
         lappend times [get_property $pin arrival_max_rise]
