@@ -164,7 +164,7 @@ supply differs from them must have the block's drop analysed again.
 On the revision A outline this gives 15 bumps for each rail. The feed
 points are generated from the floorplan's straps by ``make bump-sites``.
 
-The drop that sign-off measured with these feed points in run r23 is given
+The drop that sign-off measured with these feed points in run r30 is given
 below, for each revision and rail.
 
 .. list-table::
@@ -174,10 +174,12 @@ below, for each revision and rail.
    * - Rail
      - Revision A
      - Revision B
-   * - Worst of VDD and VSS
-     - 2.71% (19.0 mV), within 3%
-     - 2.64% (18.5 mV), within 3%, with the core's M5 straps at half of
-       A's pitch
+   * - VDD
+     - 2.43% (17.0 mV), within 3%
+     - 1.98% (13.9 mV), within 3%
+   * - VSS
+     - 1.94% (13.6 mV), within 3%
+     - 4.22% (29.6 mV), over 3%, fed at 10 bumps (see section 8)
 
 No grid of the tile lies between the bumps and the block's straps, so the
 block's share is the whole 3%. If the tile routes the supply to the block
@@ -198,10 +200,10 @@ and M6. The north edge carries the AXI4-Lite ports, ``irq``, ``clk``,
 ports, all on M5. The east edge has no pins.
 
 Every north and south pin lies within the western 65% of revision A's
-width (up to x = 111.39 um on A's 172.908 um die). Revision B must keep
-them within the western 80% of its own edge (121.09 um of 151.362 um), so
-A's pins stand in B unchanged, and the tile can route to both revisions
-alike.
+width (up to x = 109.09 um on A's 167.832 um die in run r30). Revision B
+must keep them within the western 80% of its own edge (117.55 um of
+146.934 um), so A's pins stand in B unchanged, and the tile can route to
+both revisions alike.
 
 7 Hand-off Views
 ================
@@ -299,11 +301,11 @@ run-table read bits and 118 buffers left without a load).
 
 Revision A is taken by the current stepping and revision B by the next.
 Revision B gives up a full-height strip on the east side to the
-hash-aggregation block. For the RTL frozen at 0d91a84 (run r23, release 1.0) its die is
-151.686 x 277.290 um with its origin at revision A's (173.232 x 277.290
-um), at 55% starting utilization. Both outlines follow the synthesized
-cell area, which has differed by up to 28 um2 between runs of the same
-RTL, so the released views, not this text, give the outline. It uses revision A's scan-inserted
+hash-aggregation block. For the RTL frozen at 1661893 (run r30, release
+1.1) its die is 146.934 x 268.650 um with its origin at revision A's
+(167.832 x 268.650 um), at 55% starting utilization. Both outlines follow
+the synthesized cell area, which synthesis now repeats exactly for one
+RTL (run r25), and the released views give the outline. It uses revision A's scan-inserted
 netlist, taken after A's scan stitch by clock leaf, which
 sign-off's equivalence check proves against B's final netlist, and keeps
 the coordinates of every west, north and south port, which sign-off
@@ -329,13 +331,15 @@ they are listed below.
      - 25, 75, 125, 175, 225
      - 24.4, 67.6, 132.4
    * - VSS
-     - 50, 100, 150
+     - 50, 100
      - 50, 100, 150, 200, 250
-     - 56.8, 100.0, 143.2
+     - 56.8, 100.0
 
-This gives 15 bumps for each rail, as on revision A, because the strip
-that B gives up holds no bump site. The VSS bumps at x = 150 um stand
-1.4 um inside B's east edge, and their pads reach over the neighbouring
-block. B's M9 straps are placed 6.04 um east of A's so that every pad
-covers a strap of its rail, and ``make bump-sites DESIGN=harstad_skd_b``
-refuses a bump whose pad reaches no strap.
+This gives 15 bumps for VDD and 10 for VSS. B's die of the RTL frozen at
+1661893 ends at x = 146.934 um, so the tile's VSS bumps at x = 150 um lie
+outside it, and the east macro column is fed across 50 um of B's grid
+from the bumps at x = 100 um. The VSS drop is then 4.22% (run r30), over
+the 3% limit, and stands in B's sign-off pending list. B's M9 straps are
+placed 6.04 um east of A's so that every pad covers a strap of its rail,
+and ``make bump-sites DESIGN=harstad_skd_b`` refuses a bump whose pad
+reaches no strap.

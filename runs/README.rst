@@ -429,3 +429,23 @@ the stages that produce them run.
      -
      - 7,587 (synthesis)
      - r29_selection_freeze
+   * - r30 A
+     - 7cd5afc
+     - release run of the new freeze, GDS and full sign-off, SIGNOFF PASS, and PASS with --release
+     - +30.7
+     - 0
+     - +9.9 (func and shift, FF)
+     - 0
+     - 0 router, drc pass
+     - 9,599
+     - r30_release_run
+   * - r30 B
+     - 7cd5afc
+     - as A, SIGNOFF FAIL on port-register skew, then with B's own feed points and the pending list of 86b10c7 (see the record)
+     - +30.2
+     - 0
+     - +9.4 (func, FF)
+     - 0
+     - 0 router, drc pass
+     - 9,611
+     - r30_release_run
