@@ -67,7 +67,7 @@ delays a gate ahead of its clock pin rather than below it (run r28).
 After r30, commit 636ae44 adds the scan chains' first and last registers
 to the port-register balance, which has not yet been through a tree stage.
 
-**Release 1.0** (commit 1444e2d, tag `release-1.0`, run r23) was built
+**Release 1.0** (commit 1444e2d, run r23) was built
 from the RTL frozen at 0d91a84. It left A open on its goals and B open on
 setup (-7.7 ps), and a second clean run of the same commit gave other
 verdicts (run r24: A -0.03 ps of setup and -5.4 ps of hold, B -45.3 ps),
