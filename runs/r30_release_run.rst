@@ -126,13 +126,14 @@ now feeds VSS at 10 bumps in place of 15 (commit d8fd9fc). B's sign-off
 ran again on the same build with those feed points and with the pending
 rows of commit 86b10c7, and gave::
 
-    B_B3_VERDICT
+    SIGNOFF OPEN harstad_skd_b (not signed off): 28 passed; open: ir, clocks; not applicable: antenna, rebuilt, levels, faults
 
 The VSS drop is 4.22% at ``u_value_runs0`` in the east macro column,
 which is now fed across 50 um of grid from the bumps at x = 100 um. B's
 grid keeps A's M8 and M9 pitch. Both misses are listed in
-``signoff/pending`` with their figures and causes. Neither was attempted
-in this run, and no target row is needed for them yet. ``frozen`` passes:
+``signoff/pending`` with their figures and causes, and neither was
+attempted in this run. ``record`` passed against the figures that B's
+first sign-off of the same build wrote. ``frozen`` passes:
 B's logic, every west, north and south pin and the pin order equal A's
 final database of the same run, with 0 changes in each.
 
