@@ -123,8 +123,10 @@ revision B's configuration held from release 1.0, written for B's die of
 151.686 um. The die of the new freeze is 146.934 um wide, so the tile's
 VSS bump column at x = 150 um lies outside it, and ``make bump-sites``
 now feeds VSS at 10 bumps in place of 15 (commit d8fd9fc). B's sign-off
-ran again on the same build with those feed points and with the pending
-rows of commit 86b10c7, and gave::
+ran again on the same build with those feed points and the port-skew row
+listed (commit 8d9ae41), and failed ``ir`` alone, with ``clocks`` open.
+With the drop listed as well (commit 86b10c7), a third sign-off of the
+same build gave::
 
     SIGNOFF OPEN harstad_skd_b (not signed off): 28 passed; open: ir, clocks; not applicable: antenna, rebuilt, levels, faults
 
