@@ -33,10 +33,13 @@ configuration is that of revision A.
      - A beat whose only selected row is 255, over bit-packed levels, took
        about 43 cycles while the level decoder walked the groups.
      - serious
-     - The level decoder runs ahead and keeps running counts at every chunk
-       for at least 256 entries (section 3.3). This holds for about one
-       entry per row; case 5 below is open.
-     - ``+test=latency``
+     - A beat is accepted only once the walk has reached its first
+       selected row (deferred acceptance, sections 3.3, 3.4 and 8.1), so
+       the level groups ahead of the row lengthen the wait before the
+       transfer and not the latency. The decoder's lead of 256 entries in
+       release 1.0 is no longer needed (case 5 of section 2).
+     - ``+test=latency``, page ``f2_packed_levels``, 8 cycles in run r33
+       after a wait of 41
    * - 3
      - With no row selected, window edges ended segments and one long RLE
        run took 256 steps, so ``skip_cost`` reached 1.5.
@@ -172,28 +175,29 @@ with their status as the design stands.
    * - 5
      - With four entries per row, a first selected row at 250 lies beyond
        the 256 entries counted ahead, so the decoder walks about 93 cycles.
-     - open
-     - To be closed by the redesign of section 3, which is not yet built.
-       The row index places the row while its beat waits, so the entries
-       ahead cost waiting time and no latency (Harstad-SKD Selection Path
-       Redesign, sections 3.1 and 4.2). In the design as built the 32-chunk
-       crossing queue brought the case from 145 to 115 cycles.
-     - ``+test=latency`` measures it, and ``select_latency`` stays on the
-       pending list until the redesign is built and measured
+     - closed
+     - Closed by deferred acceptance (section 8.1), which was built in
+       place of the redesign of section 3. A beat is accepted only once the
+       level decoder, mapper and skip engine have walked to its first
+       selected row, so the entries ahead of row 250 cost waiting time
+       before the transfer and no latency. Release 1.0 took 115 cycles.
+     - ``+test=latency``, pages ``r2_rep4_row250`` and ``rep4_rle_row250``
+       (section 11.3), 11 cycles each in run r33 after waits of 133 and
+       511
    * - 6
      - A selected row behind several empty windows and many value runs
        costs one cycle per window and per run, 22 cycles with runs of 50
        and 43 with runs of 8.
-     - open
-     - To be closed by the redesign of section 3, which is not yet built.
-       The finder searches the whole line of the waiting beat, and the head
-       take lands past any number of value runs, with or without their
-       descriptors (Harstad-SKD Selection Path Redesign, sections 3.2, 3.6
-       and 4.2). In the design as built empty stretches cost no window
-       cycles, but each skipped run still costs a cycle (24 cycles with
-       runs of 50, 45 with runs of 8).
-     - ``+test=latency`` measures it, and ``select_latency`` stays on the
-       pending list until the redesign is built and measured
+     - closed
+     - Closed by deferred acceptance (section 8.1). Empty stretches cost no
+       window cycles, and the value runs ahead of the row are skipped
+       before the beat is accepted, so each adds a cycle to the wait and
+       none to the latency. Release 1.0 took 24 cycles with runs of 50 and
+       45 with runs of 8.
+     - ``+test=latency``, pages ``r2_rle50_row200`` and ``r2_rle8_row200``
+       (section 11.3), 8 cycles each in run r33 after waits of 14 and 35,
+       and ``runs1_bp_row255`` and ``runs1_rle_row255`` behind 255 value
+       runs, 9 cycles each
 
 3 Selection Path Redesign, First Review
 =======================================
