@@ -360,19 +360,23 @@ Harstad-SKD Selection Path Redesign.
 The second version of the proposal, which answers section 3, was reviewed
 in the same way. Its cost table, ``skip_cost`` in both selection orders and
 the timing of its loops were worked through without fault except where
-given below. None of the findings is answered yet. Each is given with the
-fix that the review suggests and the case that must cover it, which is not
-yet written.
+given below. The redesign was not built, and deferred acceptance with the
+existing walk (Harstad-SKD Specification, section 8.1, and sections 5 and 6
+below) was chosen in its place. A finding is closed where deferred
+acceptance meets its case, and withdrawn where the fault lay in a part of
+the redesign that was not built. Every case is a page of the latency run
+(Harstad-SKD Specification, section 11.3), and the figures are those of
+that run in the sign-off of run r33, which passed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 32 9 7 26 22
+   :widths: 4 30 8 9 29 20
 
    * - No.
      - Failing case
      - Severity
      - Status
-     - Fix suggested
+     - Outcome
      - Covered by
    * - 1
      - A value page of 4,000 one-value RLE runs, 2 entries per row, only
@@ -382,12 +386,13 @@ yet written.
        far walk for rows 513 to 768 goes ahead of the rebuild. Row 512's
        first slot leaves more than 500 cycles after acceptance.
      - serious
-     - open
-     - Set the flag only when every range left lies in the current run or
-       the next run's count is in the mapper, and give the rebuild
-       priority over the far walk until the run after a far landing is
-       queued (sections 3.4, 3.5).
-     - ``+test=latency``, case ``far_landing_next_run``
+     - withdrawn
+     - Found in the redesign's far landing, whose flag and rebuild order are
+       not built. Deferred acceptance walks every run ahead of row 512 with
+       the existing skip engine before beat 2 is accepted, so no run is
+       fetched after the acceptance.
+     - ``+test=latency``, page ``far_landing_next``, 9 cycles after a wait
+       of 11
    * - 2
      - A flat column of 10 entries with definition levels (1 x 5)(0 x 5),
        one RLE value run of 5, only row 7 selected. D = V = 5 with a null
@@ -395,22 +400,24 @@ yet written.
        returned, beat 0 waits forever and the page never closes. A page
        with no defined entry fails in the same way.
      - serious
-     - open
-     - The landing for D = V is the page's end landing (values 0),
-       returned once the last header is parsed, and a head take with a
-       null slot skips the read (sections 3.1, 3.8).
-     - ``+test=latency``, cases ``null_row_past_values`` and
-       ``all_null_page``
+     - withdrawn
+     - Found in the redesign's landing records, which are not built.
+       Deferred acceptance returns no landing. The walk reaches row 7 as it
+       reaches any other row, and the beat is accepted once the row's take
+       is issued. A page with no defined entry closes like any other.
+     - ``+test=latency``, pages ``null_past_values`` and ``all_null_page``,
+       11 cycles each
    * - 3
      - One row of 65,535 entries and a value page of two RLE runs of
        65,535 and 1 at width 8, so V is 65,536, which is legal. The 16-bit
        counts wrap, and VAL_COUNT is raised on a legal page.
      - medium
-     - open
-     - Carry V and the run end indexes in 17 bits in the indexer, the row
-       index and the skip engine (sections 3.1, 3.4, 3.6).
-     - ``+test=errors``, case ``values_65536``, which must close with no
-       error
+     - withdrawn
+     - Found in the 16-bit counts of the redesign's row index and records,
+       which are not built. The design as built closes the page with no
+       error.
+     - ``+test=latency``, page ``values_65536``, closed with ERROR 0. Its
+       beat has no bit set, so it measures no latency
    * - 4
      - 4,092 one-value RLE runs at width 8 (8,184 bytes, 256 beats), a
        flat level page of 4,092 entries, row 4,000 selected. The end
@@ -418,10 +425,12 @@ yet written.
        13 and 16 bits, and the rebuild resumes at byte 0 and parses the
        width byte as a header.
      - medium
-     - open
-     - Widen the fields (a 77-bit record), or give the end landing a bit
-       that stops the rebuild (section 3.1).
-     - ``+test=latency``, case ``end_landing_at_limit``
+     - withdrawn
+     - Found in the redesign's end landing and its rebuild start, which are
+       not built. Deferred acceptance keeps no end landing, and the walk
+       reaches row 4,000 over its 4,000 runs before the beat is accepted.
+     - ``+test=latency``, page ``end_landing_4092``, 11 cycles after a wait
+       of 3,981
    * - 5
      - A flat column of 32 entries, width 10, one bit-packed run of 4
        groups from byte 9, only row 18 selected. Value 18 lies at bits 252
@@ -430,10 +439,13 @@ yet written.
        head take needs a second read and one more cycle. A 4-byte RLE
        value at byte 30 does the same.
      - medium
-     - open
-     - Read both lines and count the cycle (15 within a page, 18 on a
-       first line), or let the landing carry the line pair (section 4.1).
-     - ``+test=latency``, case ``landing_line_edge``
+     - closed
+     - Closed by deferred acceptance. A take that spans two lines of which
+       neither is held pays one line fill, which the stage table of the
+       Harstad-SKD Specification, section 8.1, counts within its worst
+       latency of 14 cycles. A page's first take is such a take.
+     - ``+test=latency``, pages ``landing_edge_bp`` and
+       ``landing_edge_rle``, 11 cycles each
    * - 6
      - Take phase at width 32, one bit-packed run of 255 groups (2,040
        values) over 2,040 one-entry rows with packed repetition levels,
@@ -441,11 +453,18 @@ yet written.
        and each line for one, about 561 cycles for 2,040 slots, so
        ``take_rate`` is about 0.91.
      - medium
-     - open
-     - Ask for the next page's first-line records once the old end record
-       is returned, or let the flag admit three ranges, or state the page
-       size and width for which 0.95 holds (sections 4.2, 5).
-     - ``+test=workload``, take phase, case ``take_short_pages``
+     - withdrawn, rate open
+     - The 35-cycle page switch belongs to the redesign's record request,
+       which is not built. On the design as built the rate over such pages
+       is neither stated nor measured. ``take_short_b`` measures only its
+       latency, and ``take_lost_cycles`` leaves page switches out. The
+       workload's take phase, five pages of 4,088 to 4,096 entries at
+       widths 16 and 12, took 5,152 cycles for 20,456 slots in run r33
+       (``take_rate`` 0.992) with no cycle lost inside a page, so its four
+       page switches cost about 38 cycles. At that cost a page of 2,040
+       slots would give about 0.98, which no run has checked.
+     - ``+test=latency``, pages ``take_short_a`` and ``take_short_b``,
+       8 cycles after a wait of 95. The rate on such pages is open
    * - 7
      - Runs 0 to 511 are one-value RLE runs, followed by 110 bit-packed
        runs of 8 groups at width 8 (65 bytes each). Each far-walk step
@@ -453,22 +472,26 @@ yet written.
        the macro and the read register, so it takes at least 3 cycles per
        run (330 cycles, not 110).
      - note
-     - open
-     - State one run per cycle within held lines and 3 cycles per line
-       jump, and add the loop to the internal paths (sections 3.4, 6).
-     - ``+test=ahead``, case ``far_walk_long_runs``, holding the wait to
-       the bound of section 2.2
+     - withdrawn
+     - Found in the redesign's far walk of the run table, which is not built.
+       Deferred acceptance skips the runs ahead of row 7,000 with the
+       existing skip engine before the beat is accepted, so they lengthen
+       the wait and not the latency.
+     - ``+test=latency``, page ``far_walk_long``, 11 cycles after a wait of
+       736
    * - 8
      - A flat page of 1,000 entries with a value page of 100 values.
        VAL_COUNT is raised at the record for row 200, and the error jump's
        landing, freed count, rebuild and far-walk state are undefined.
      - note
-     - open
-     - Make the error jump a jump with no landing that clears the half's
-       descriptor queue, free count, rebuild and far-walk positions
-       (sections 3.5, 3.6).
-     - ``+test=errors``, case ``value_count_short`` followed by a page of
-       more than 512 runs in the same half
+     - withdrawn
+     - Found in the redesign's error jump, which is not built. On the design
+       as built a page with VAL_COUNT drains and closes, and the next page
+       in the same value half is decoded normally (Harstad-SKD
+       Specification, section 2.9).
+     - ``+test=latency``, page ``err_val_cnt_r200``, closed with VAL_COUNT
+       alone, and ``after_count_600``, 600 runs in the same half, 11 cycles
+       after a wait of 11
    * - 9
      - A repeated column of 64 entries per row over bit-packed repetition
        levels, only row 250 selected. The row index walks 16,000 entries
@@ -476,13 +499,16 @@ yet written.
        about 2,000 cycles before the 14 that are counted. When the first
        entry is null, the slot counted carries no value.
      - note
-     - open
-     - State beside the latency bound, and in the integration notes, that
-       it starts at acceptance, give the bound from offer to acceptance
-       next to it, and state that a null slot counts as the first value
-       (sections 2.2, 4.1).
-     - ``+test=latency``, printing each case's wait from offer to
-       acceptance beside its latency
+     - closed
+     - Closed by deferred acceptance, which has the same wait. The bound
+       counts from the acceptance, and the wait from offer to transfer is
+       given beside it (Harstad-SKD Specification, section 8.1, Harstad-SKD
+       Interface, section 2.1, and Harstad-SKD Integration Notes, section
+       4). The bound ends at the first slot of the row, and a null slot is
+       a filled slot (Harstad-SKD Interface, section 2.2).
+     - ``+test=latency``, pages ``rep64_bp_row250``, 8 cycles, and
+       ``rep64_null_r250`` with a null first entry, 11 cycles, each after a
+       wait of 2,009. The run prints every page's wait
    * - 10
      - A page of 100 rows whose one selection beat is all zero with TLAST,
        sent while the page before is decoded. The beat is to be accepted
@@ -490,11 +516,16 @@ yet written.
        holds it until its page is decoded. R is not known when the beat is
        judged.
      - note
-     - open
-     - Keep one of the two rules. If padding counts as set, every TLAST
-       beat waits for its page's end record, and the skip phase must
-       count that wait (sections 2.1, 5).
-     - ``+test=ahead``, case ``empty_last_beat_ahead``
+     - closed
+     - Closed by deferred acceptance, which keeps one rule (Harstad-SKD
+       Specification, section 3.4). A beat with no bit set is transferred
+       one edge after its copy, and a beat with bits set only in the
+       padding is transferred when the walk of its page ends, so no page
+       total is needed to judge a beat. The skip phase's beats have no bit
+       set.
+     - ``+test=latency``, pages ``empty_last_ahead`` and ``pad_only_ahead``,
+       accepted after 2 and 6 cycles with ERROR 0, and ``skip_by_line``,
+       2 cycles a beat back to back
 
 5 Deferred Acceptance Review
 ============================
