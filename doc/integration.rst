@@ -164,6 +164,59 @@ supply differs from them must have the block's drop analysed again.
 On the revision A outline this gives 15 bumps for each rail. The feed
 points are generated from the floorplan's straps by ``make bump-sites``.
 
+Sign-off computes the block's power at the TT corner (0.70 V, 25 C) with
+the TT extraction of the final layout. The activity comes from the
+testbench's workload run on the gate-level netlist, simulated without cell
+delays, so glitch power is left out. That run lasts 13,549 core cycles at
+850 MHz (15.93 us) and sends a take phase of five pages with every row
+selected (20,456 slots), a skip phase of six pages with no row selected
+(2,288 value runs dropped), and two sparse phases of six pages in all with
+one selected row in each 256-row line. The figures of run r33 are given
+below in mW, split once by kind and once by group. The split by kind
+covers the cells and the macros' Liberty views, and the stated macro power
+of the table above is added to it. The split by group counts the stated
+power among the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Total power (``power_mw``)
+     - 56.70
+     - 56.60
+   * - Internal (``internal_power_mw``)
+     - 32.90
+     - 32.85
+   * - Switching (``switching_power_mw``)
+     - 4.48
+     - 4.44
+   * - Leakage (``leakage_power_mw``)
+     - 1.32
+     - 1.31
+   * - Stated macro power (6 x 2.0 + 2 x 2.0 + 2 x 1.0)
+     - 18.00
+     - 18.00
+   * - Clock network (``clock_power_mw``)
+     - 4.86
+     - 4.86
+   * - Sequential cells (``sequential_power_mw``)
+     - 7.10
+     - 7.11
+   * - Combinational cells (``combinational_power_mw``)
+     - 2.55
+     - 2.43
+   * - Macros, stated power included (``macro_power_mw``)
+     - 42.20
+     - 42.20
+
+The drop analysis takes the whole of this power, 56.7 mW on A and 56.6 mW
+on B at 0.70 V, so each macro carries its stated power beside the power
+that its Liberty view gives for the workload. The macros' Liberty views
+are typical-only abstracts, so the macro figures are estimates.
+
 The drop that sign-off measured with these feed points in run r33
 (release 1.1) is given below, for each revision and rail.
 
