@@ -117,3 +117,180 @@ against the record that the run wrote, from 15:01 to 15:31:
 Release 1.1 is therefore this run's layout of commit 657154d. Both layout
 pictures, ``doc/images/harstad_skd_routed.png`` (A) and
 ``runs/r33_b_routed.png`` (B), and ``runs/signoff.csv`` come from it.
+
+4 Worst Paths
+=============
+
+Sign-off times both modes at SS, TT and FF, and its timing output of this
+run (``timing/<mode>/<corner>/setup.rpt`` and ``hold.rpt`` in each
+revision's sign-off folder) gives the paths below as the worst of each
+check. Their slacks are the figures of ``report.json``.
+
+.. list-table:: Worst paths of revision A, slack in ps
+   :header-rows: 1
+   :widths: 12 8 36 36 8
+
+   * - Mode, corner
+     - Check
+     - Startpoint
+     - Endpoint
+     - Slack
+   * - ``func``, SS
+     - setup
+     - ``s_lvl_tvalid``
+     - ``u_level_decoder.beat_data[175]$_DFFE_PP_``
+     - +29.5
+   * - ``func``, SS
+     - hold
+     - ``m_out_tready``
+     - ``page_error$_SDFF_PP0_``
+     - +32.7
+   * - ``func``, TT
+     - setup
+     - ``s_sel_tvalid``
+     - ``sel_buf0_wd[91]$_DFFE_PP_``
+     - +173.0
+   * - ``func``, TT
+     - hold
+     - ``s_val_tdata[79]``
+     - ``u_value_indexer.skid_entry0[79]$_DFFE_PP_``
+     - +19.5
+   * - ``func``, FF
+     - setup
+     - ``s_sel_tvalid``
+     - ``sel_buf0_wd[91]$_DFFE_PP_``
+     - +251.3
+   * - ``func``, FF
+     - hold
+     - ``s_val_tdata[5]``
+     - ``u_value_indexer.skid_entry1[5]$_DFFE_PP_``
+     - +10.3
+   * - ``shift``, SS
+     - setup
+     - ``rst_n``
+     - ``u_core_reset_sync.sync_stage1_reg$_DFF_P_``
+     - +507.6
+   * - ``shift``, SS
+     - hold
+     - ``m_out_tready``
+     - ``page_error$_SDFF_PP0_``
+     - +32.7
+   * - ``shift``, TT
+     - setup
+     - ``rst_n``
+     - ``u_core_reset_sync.sync_stage1_reg$_DFF_P_``
+     - +536.0
+   * - ``shift``, TT
+     - hold
+     - ``s_val_tdata[79]``
+     - ``u_value_indexer.skid_entry0[79]$_DFFE_PP_``
+     - +19.3
+   * - ``shift``, FF
+     - setup
+     - ``rst_n``
+     - ``u_core_reset_sync.sync_stage1_reg$_DFF_P_``
+     - +549.6
+   * - ``shift``, FF
+     - hold
+     - ``s_val_tdata[5]``
+     - ``u_value_indexer.skid_entry1[5]$_DFFE_PP_``
+     - +8.9
+
+.. list-table:: Worst paths of revision B, slack in ps
+   :header-rows: 1
+   :widths: 12 8 36 36 8
+
+   * - Mode, corner
+     - Check
+     - Startpoint
+     - Endpoint
+     - Slack
+   * - ``func``, SS
+     - setup
+     - ``s_lvl_tvalid``
+     - ``u_level_decoder.beat_data[216]$_DFFE_PP_``
+     - +29.8
+   * - ``func``, SS
+     - hold
+     - ``s_val_tdata[198]``
+     - ``u_value_indexer.skid_entry1[198]$_DFFE_PP_``
+     - +13.2
+   * - ``func``, TT
+     - setup
+     - ``s_sel_tvalid``
+     - ``sel_buf0_wd[212]$_DFFE_PP_``
+     - +174.6
+   * - ``func``, TT
+     - hold
+     - ``s_val_tdata[198]``
+     - ``u_value_indexer.skid_entry1[198]$_DFFE_PP_``
+     - +11.8
+   * - ``func``, FF
+     - setup
+     - ``s_sel_tvalid``
+     - ``sel_buf0_wd[212]$_DFFE_PP_``
+     - +252.9
+   * - ``func``, FF
+     - hold
+     - ``s_val_tdata[198]``
+     - ``u_value_indexer.skid_entry1[198]$_DFFE_PP_``
+     - +9.9
+   * - ``shift``, SS
+     - setup
+     - ``rst_n``
+     - ``u_core_reset_sync.sync_stage1_reg$_DFF_P_``
+     - +542.7
+   * - ``shift``, SS
+     - hold
+     - ``s_val_tdata[198]``
+     - ``u_value_indexer.skid_entry1[198]$_DFFE_PP_``
+     - +15.7
+   * - ``shift``, TT
+     - setup
+     - ``rst_n``
+     - ``u_core_reset_sync.sync_stage1_reg$_DFF_P_``
+     - +558.1
+   * - ``shift``, TT
+     - hold
+     - ``s_val_tdata[198]``
+     - ``u_value_indexer.skid_entry1[198]$_DFFE_PP_``
+     - +12.2
+   * - ``shift``, FF
+     - setup
+     - ``rst_n``
+     - ``u_core_reset_sync.sync_stage1_reg$_DFF_P_``
+     - +566.9
+   * - ``shift``, FF
+     - hold
+     - ``s_val_tdata[198]``
+     - ``u_value_indexer.skid_entry1[198]$_DFFE_PP_``
+     - +10.1
+
+The worst functional setup path at SS is a level input into the level
+decoder's beat register on both revisions. A's report gives it as follows,
+in part::
+
+    Startpoint: s_lvl_tvalid (input port clocked by core_clk)
+    Endpoint: u_level_decoder.beat_data[175]$_DFFE_PP_
+                                  0.4700    1.0102 ^ input external delay
+                                            1.6160   data required time
+                                           -1.5864   data arrival time
+                                            0.0295   slack (MET)
+
+The input delay counts from the clock arrival of the register that
+``at_mean_arrival`` picks (0.5402 ns on this path), and the level
+decoder's register is clocked 0.4958 ns after its edge, so the path loses
+44.4 ps against that reference. Every worst hold path is likewise a port
+input into its first register, mostly the value indexer's skid entries,
+whose clock arrives 39 to 83 ps after the reference register's. A's paths
+carry up to five hold buffers and B's none. The worst hold of each
+revision is at FF, +8.9 ps on A in ``shift`` and +9.9 ps on B in
+``func``.
+
+In ``shift`` the worst setup path at every corner is the 588 ps
+``set_max_delay`` from ``rst_n`` to the core reset synchronizer, which
+both modes' constraints set and which ignores clock latency. The shift
+setup figure (+507.6 ps on A, +542.7 ps on B at SS) therefore judges the
+reset input, not the scan clock. The worst path of ``scan_clk`` itself,
+from ``s_axil_araddr[6]`` to an ``s_axil_rdata`` register, has +5,191.3 ps
+on A and +5,156.5 ps on B at SS.
