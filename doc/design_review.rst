@@ -388,9 +388,10 @@ that run in the sign-off of run r33, which passed.
      - serious
      - withdrawn
      - Found in the redesign's far landing, whose flag and rebuild order are
-       not built. Deferred acceptance walks every run ahead of row 512 with
-       the existing skip engine before beat 2 is accepted, so no run is
-       fetched after the acceptance.
+       not built. Deferred acceptance accepts beat 2 only once the skip
+       engine has taken row 512's first operation, so the runs ahead of it
+       and their rebuild from the buffer lie in the wait, not in the
+       latency.
      - ``+test=latency``, page ``far_landing_next``, 9 cycles after a wait
        of 11
    * - 2
