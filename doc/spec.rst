@@ -745,6 +745,9 @@ table that is written and read at once (section 3.2) needs the port only
 every other cycle on each side. The unit that owns a macro arbitrates its
 port and asserts that a read and a write are never granted together.
 
+Each macro is clocked only in the cycles in which it is read or written,
+through a clock gate of its own (section 5.3.1).
+
 The platform's behavioral models of ``fakeram_256x128`` and
 ``fakeram_256x64`` OR a write into the old word, and ``fakeram7_64x256``
 ships as an empty stub. The project therefore simulates with its own model
@@ -888,6 +891,476 @@ the unit has been idle is accepted one cycle after its ``tvalid`` rises,
 and the first selection beat is copied one cycle later than on an open
 port, which adds one cycle to its wait (section 8.1). The selection latency
 of section 8.1 counts from the accepted beat and does not change.
+
+5.3.1 SRAM clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the ten macros is clocked through its own ``skd_clock_gate``
+inside its SRAM wrapper (``u_clock_gate``). The gate's enable is the
+macro's ``ce``, which is high exactly in the cycles in which the macro is
+read or written, and its test enable is ``scan_en``, tied to the wrapper's
+``test_enable`` input at the top. A macro therefore receives a clock edge
+only at the end of a cycle in which it is accessed, and in every cycle of
+scan shift. The macro's ``ce_in`` stays connected to ``ce``, so the macro
+still ignores an edge without an access, as in shift.
+
+Read data stay valid without the clock. The macro models hold ``rd_out``
+from one read to the next, a write leaves it unchanged (section 4), and
+every consumer takes the read data exactly one cycle after its read, as
+listed below. No consumer relies on an edge in a cycle without ``ce``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Macros
+     - Read data register
+     - Load
+   * - ``u_value_buf0`` to ``u_value_buf3``
+     - ``u_value_indexer.line_q[h]``
+     - every cycle; the skip engine's line (``skip_line_half``) and the
+       parser's line (``fetch_valid[1]``) are taken from it one cycle
+       after the read
+   * - ``u_value_runs0``, ``u_value_runs1``
+     - ``u_value_indexer.desc_q[h]``
+     - every cycle; the skip engine pushes the word one cycle after the
+       read (``skip_desc_half``, ``fetch_valid[2]``)
+   * - ``u_level_buf0``, ``u_level_buf1``
+     - ``u_level_decoder.line_q[h]``
+     - ``pending_valid``, the cycle after a granted read
+   * - ``u_select_buf0``, ``u_select_buf1``
+     - ``u_segment_finder.pending``
+     - ``read_pending[h]``, the cycle after the read
+
+The gate's cell is resized in the layout. ``ICGx2_ASAP7_75t_R`` driving the
+25 fF clock pin gives a clock-pin slew of 117 ps at TT, against the 60 ps
+that sign-off allows. The flow therefore swaps each SRAM gate to
+``ICGx5_ASAP7_75t_R``, which has the same pins, function and enable setup,
+and keeps its instance name. Clock gates are barred from the repair tools,
+so the flow makes this swap itself. Its figures at 26 fF of load, from the
+platform's Liberty views, are given below, with the ``BUFx8_ASAP7_75t_R``
+that drives the pin in release 1.1 (run r33).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``ICGx5``, clock to ``GCLK``
+     - 71
+     - 51
+     - 37
+   * - ``ICGx5``, ``GCLK`` slew
+     - 82
+     - 52
+     - 36
+   * - ``ICGx5``, ``ENA`` setup, 20 to 75 ps input slew
+     - 66 to 79
+     -
+     - 37 to 41
+   * - ``ICGx5``, ``ENA`` hold, 20 to 75 ps input slew
+     - -30 to -46
+     -
+     - -17 to -26
+   * - ``BUFx8`` at the pin in run r33, input to pin, late
+     - 69 to 86
+     -
+     - 34 to 47
+   * - Macro ``ce_in`` setup (typical view)
+     - 50
+     - 50
+     - 50
+
+The gate takes the place of that buffer. Its ``CLK`` is a sink of the
+free-running core-clock tree on the net that drives the register leaf
+buffer nearest the macro's clock pin, one level above the register leaves,
+as the flow's ``attach_sram_clocks`` connects the buffer now. The gate is
+placed beside the clock pin, which lies at the top of the macro's west edge
+on M4, 0.3 um above ``ce_in``, and its gated net is one short wire to that
+pin and nothing else. The gate is left out of the tree builder's view and
+joined after the tree is built, like the macro pin today. Because the gate's
+delay matches the buffer's within 15 ps at SS and 10 ps at FF, the macro's
+clock arrives where it does in release 1.1, at or before the registers
+that launch into its pins. Hold into the macro's inputs (50 ps at every
+corner) needs that order, since a macro clocked after its launching
+registers needs hold delay on the address and data pins, which costs setup
+there (run r20). The read data registers capture 218 ps (typical view)
+after the macro's edge and keep their margin.
+
+The enable must settle before the rising edge at the gate's ``CLK`` less
+the gate's setup. The gate's ``CLK`` is one buffer delay ahead of the
+macro's clock, so against the macro's own ``ce_in`` check the enable loses
+that delay and the difference of the two setups, 86 to 115 ps at SS. The
+sources of ``ce`` and their setup slack at ``ce_in`` at SS on the final
+database of run r33 are given below, with the slack expected at the gate
+before any repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 19 19
+
+   * - Macros
+     - Source of ``ce`` (path class)
+     - Slack at ``ce_in`` (r33, ps)
+     - Expected at ``ENA`` (ps)
+   * - value buffers
+     - indexer's parser read request and grant (``parse_rd_req``,
+       ``parse_rd_grant``) from ``parse_half_q``, about 23 cells, and the
+       skip engine's registered ``line_rd_req``; free-running and
+       ``skip_clk`` registers
+     - 67 to 139
+     - -20 to +53
+   * - selection buffers
+     - segment finder's read decision from ``read_half`` and the search
+       state, about 20 cells; ``mapper_clk`` registers
+     - 138, 179
+     - +38, +95
+   * - level buffers
+     - level decoder's fetch request and write (``fetch_want``,
+       ``write_line_now``), about 10 cells; ``level_clk`` registers
+     - 433, 489
+     - above 340
+   * - run tables
+     - registered ``desc_rd_req`` and the indexer's table write
+     - 644, 696
+     - above 550
+
+The value buffers' enable is therefore the one path that the flow must
+repair for the gates (``u_value_buf2`` by about 20 ps, ``u_value_buf0`` by
+a few ps, before the flow's own margins). It shares its cone with the
+address path, which keeps its present requirement. Should repair not
+close it, the parser's read request is registered one cycle earlier in the
+indexer, which is a change of the indexer's timing and is reviewed as
+such. Hold on the enable is met without delay, because the gate's ``CLK``
+arrives ahead of every launching register and the gate's hold is negative.
+
+5.3.2 Register group gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Large register groups that hold their value for many cycles get a gate of
+their own inside their module, as the output packer's registers have,
+below the unit gate that clocks the module or, for the value indexer, on
+the free-running tree. Each gate's enable is the OR of its registers'
+load conditions, so the group is clocked exactly in the cycles in which one
+of its registers loads. None of these registers has a synchronous reset,
+so no reset term is needed, and the test enable is ``scan_en``. Where the
+load condition includes a ``tvalid`` pin, the enable is its registered
+part (the port's ready and open flops) and the register keeps its own
+load enable, because section 5.3 takes no enable from a pin. Where the
+enable equals the load condition of a single register, that register is
+written without its hold multiplexer.
+
+The groups are given below. Duty is the share of cycles in which the
+group is clocked, over the sign-off workload run (13,550 cycles), before
+and after its gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 30 8 27 9 9
+
+   * - Gate
+     - Registers
+     - Count
+     - Enable
+     - Duty now
+     - Duty
+   * - ``u_value_indexer.u_skid0_gate``
+     - ``u_value_indexer.skid_entry0``
+     - 257
+     - ``s_val_tready`` and not ``skid_tail``
+     - 100%
+     - 7.8%
+   * - ``u_value_indexer.u_skid1_gate``
+     - ``u_value_indexer.skid_entry1``
+     - 257
+     - ``s_val_tready`` and ``skid_tail``
+     - 100%
+     - 39.3%
+   * - ``u_value_indexer.u_line_gate``
+     - ``u_value_indexer.line_data[0]``, ``line_data[1]``
+     - 512
+     - ``capture_cur`` or ``capture_nxt`` or ``fetch_valid[1]``
+     - 100%
+     - 6.3%
+   * - ``u_value_indexer.u_read0_gate``
+     - ``u_value_indexer.line_q[0]``
+     - 256
+     - ``line_read_done[0]``, a new flop holding ``line_read[0]``
+     - 100%
+     - 9.3%
+   * - ``u_value_indexer.u_read1_gate``
+     - ``u_value_indexer.line_q[1]``
+     - 256
+     - ``line_read_done[1]``, as above
+     - 100%
+     - 6.8%
+   * - ``u_value_indexer.u_table_gate``
+     - ``u_value_indexer.desc_q[0]``, ``desc_q[1]``
+     - 120
+     - ``desc_read_done``, a new flop holding ``skip_desc_read[0]`` or
+       ``skip_desc_read[1]``
+     - 100%
+     - 17.8%
+   * - ``u_level_decoder.u_beat_gate``
+     - ``u_level_decoder.beat_data``, ``beat_last``
+     - 257
+     - ``level_port_open`` and ``tready_q``
+     - 59.0%
+     - 19.5%
+   * - ``u_level_decoder.u_data_gate``
+     - ``u_level_decoder.g_parse[0..1].line0``, ``line1``, ``line_q[0..1]``,
+       ``queue[0..3]``
+     - 905
+     - ``pending_valid``, ``pop_line`` or ``push_line`` of either side,
+       ``queue_push``
+     - 59.0%
+     - 1.05%
+   * - ``u_segment_finder.u_copy_gate``
+     - ``u_segment_finder.head_data``, ``head_last``
+     - 257
+     - ``select_port_open`` and not ``beat_held`` and not ``head_valid``
+     - 98.6%
+     - 16.4%
+   * - ``u_segment_finder.u_summary_gate``
+     - ``u_segment_finder.line_any[0..1]``, ``line_all[0..1]``
+     - 256
+     - ``summary_write``
+     - 98.6%
+     - 6.1%
+   * - ``u_skip_engine.u_queue_gate``
+     - ``u_skip_engine.fifo_entry[0..15]``
+     - 480
+     - ``fetch_push`` (``fetch_valid[2]``)
+     - 96.6%
+     - 17.8%
+   * - ``u_funnel_shifter.u_held_gate``
+     - ``u_funnel_shifter.held``
+     - 256
+     - ``take_valid`` and ``take_read``
+     - 53.4%
+     - 9.8%
+
+The read data registers of the value indexer load in every cycle today.
+Their new enable is the read of the cycle before, the only cycle after
+which ``rd_out`` can change (section 5.3.1), so their contents are the same
+in every cycle. ``line_read_done`` and ``desc_read_done`` are cleared by
+the core logic reset.
+
+Every enable is a flop or a short decode of flops (``push_line``,
+``queue_push`` and ``summary_write`` take about six cells), except one.
+A gate of some 250 registers is placed at the root of its own branch and
+receives its clock about 150 ps ahead of its registers, so such an enable
+keeps over 600 ps at SS. The value line registers' enable is the
+exception. ``capture_cur`` and ``capture_nxt`` compare the parse position
+with the load line from ``parse_half_q`` through about 18 cells, and the
+worst path into these registers left 42 ps at SS in run r33 through their
+256-load enable. At the gate it loses the branch's lead and the gate's
+setup and gains the fanout tree, about 100 ps net, so this gate is kept
+only if its enable closes after repair. Otherwise its registers stay on
+the free-running clock and the saving of section 5.3.4 falls by 0.74 mW.
+
+The skid entries, the level beat and the selection copy are the port
+registers of ``s_val``, ``s_lvl`` and ``s_sel`` (section 7.1). Their gates
+sit in the port registers' branches, which must stay within 58.8 ps of the
+core clock's mean arrival at SS.
+
+The groups below were looked at and are not gated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Registers
+     - Count
+     - Reason
+   * - ``u_segment_finder.pending``
+     - 255
+     - its enable (``load_now``, ``change_push``) comes out of the search
+       loop, the block's worst setup path, through about 25 cells
+   * - ``u_value_indexer`` result and table write stages (``result_*``,
+       ``write_data``, ``half_even``)
+     - 250
+     - loaded whenever the result stage can take a run, or from the
+       result's error checks through deep logic
+   * - funnel shifter and unpack pipeline data (``stage1_data``,
+       ``aligned_data``, ``lane_coarse``, ``slot_data``)
+     - 563
+     - pipeline registers with no load enable, clocked only while their
+       unit's gate is open
+   * - output packer data
+     - 1,870
+     - already behind the packer's 11 gates
+
+5.3.3 Gated clock tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock's tree with the new gates is given below. Register counts
+are those of the synthesized netlist of release 1.1 (run r33, 9,253
+registers), moved to the new gates. A count below a unit gate excludes the
+registers of the gates beneath it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 10 10 10
+
+   * - Gate
+     - Clocks
+     - Registers
+     - Duty now
+     - Duty
+   * - (free-running)
+     - rest of the value indexer, reset synchronizers, divider toggle
+       flop, port-open and other control flops
+     - 525
+     - 100%
+     - 100%
+   * - ``u_value_indexer.u_skid0_gate``, ``u_skid1_gate``
+     - value skid entries
+     - 257, 257
+     - 100%
+     - 7.8%, 39.3%
+   * - ``u_value_indexer.u_line_gate``
+     - parser line registers
+     - 512
+     - 100%
+     - 6.3%
+   * - ``u_value_indexer.u_read0_gate``, ``u_read1_gate``
+     - value read data of halves A and B
+     - 256, 256
+     - 100%
+     - 9.3%, 6.8%
+   * - ``u_value_indexer.u_table_gate``
+     - run table read data
+     - 120
+     - 100%
+     - 17.8%
+   * - ``u_value_buf0.u_clock_gate`` to ``u_value_runs1.u_clock_gate``
+     - one macro each
+     - (10 macros)
+     - 100%
+     - 0.4% to 18.3%
+   * - ``u_divider.u_clock_gate``
+     - AXI4-Lite registers
+     - 190
+     - 50%
+     - 50%
+   * - ``u_cg_level``
+     - level decoder
+     - 581
+     - 59.0%
+     - 59.0%
+   * - ``u_level_decoder.u_beat_gate``
+     - level beat
+     - 257
+     - 59.0%
+     - 19.5%
+   * - ``u_level_decoder.u_data_gate``
+     - parser lines, read data, chunk queue
+     - 905
+     - 59.0%
+     - 1.05%
+   * - ``u_cg_mapper``
+     - segment finder, mapper
+     - 1,047
+     - 98.6%
+     - 98.6%
+   * - ``u_segment_finder.u_copy_gate``
+     - selection copy
+     - 257
+     - 98.6%
+     - 16.4%
+   * - ``u_segment_finder.u_summary_gate``
+     - selection summary bits
+     - 256
+     - 98.6%
+     - 6.1%
+   * - ``u_cg_skip``
+     - skip engine
+     - 293
+     - 96.6%
+     - 96.6%
+   * - ``u_skip_engine.u_queue_gate``
+     - descriptor queue
+     - 480
+     - 96.6%
+     - 17.8%
+   * - ``u_cg_unpack``
+     - funnel shifter, unpack array
+     - 631
+     - 53.4%
+     - 53.4%
+   * - ``u_funnel_shifter.u_held_gate``
+     - held line
+     - 256
+     - 53.4%
+     - 9.8%
+   * - ``u_cg_packer``
+     - packer control
+     - 51
+     - 60.9%
+     - 60.9%
+   * - ``u_output_packer``, 11 gates
+     - entries, skid, output and held data
+     - 1,866
+     - 0% to 60.9%
+     - unchanged
+
+The tree then holds 39 gates: the 17 of release 1.1, 10 SRAM gates and 12
+register group gates. The unit gates are still placed at the roots of
+their branches (run r28), and each new register gate at the root of its
+own branch below them.
+
+5.3.4 Clock power
+~~~~~~~~~~~~~~~~~
+
+Sign-off computes power at TT with the TT extraction and the gate-level
+activity of the workload run. Each macro's clock pin draws 1.345 pJ at each
+edge in its Liberty view, 2.29 mW at 850 MHz when clocked in every cycle,
+whatever ``ce_in``. Gated, it draws that share of 2.29 mW that its ``ce``
+is high, as given below (duties of run r33's activity, equal to the
+RTL count of the same run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macros
+     - ``ce`` duty
+     - mW now
+     - mW gated
+   * - ``u_level_buf0``, ``u_level_buf1``
+     - 0.41%, 0.37%
+     - 4.57
+     - 0.02
+   * - ``u_select_buf0``, ``u_select_buf1``
+     - 3.1%, 3.1%
+     - 4.57
+     - 0.14
+   * - ``u_value_buf0`` to ``u_value_buf3``
+     - 18.0%, 18.0%, 12.8%, 12.8%
+     - 9.15
+     - 1.41
+   * - ``u_value_runs0``, ``u_value_runs1``
+     - 17.4%, 18.3%
+     - 4.57
+     - 0.82
+   * - Ten macros
+     -
+     - 22.87
+     - 2.38
+
+The SRAM gates thus save 20.5 mW. The ten ``BUFx8`` buffers that they
+replace drew 0.14 mW in run r33, and the gates draw about 3 uW each
+(estimate). The register group gates save about 4.6 mW: the 4,069
+registers and their leaf buffers drew 5.25 mW in run r33, estimated from
+each register's clock toggles at 0.58 fJ a toggle (a fit over the run's
+9,253 registers) and its share of its leaf buffer's power, and draw about
+0.68 mW at the new duties. The block's ``power_mw`` of 56.70 mW in run r33
+is thus expected to fall to about 31.5 mW (estimate), of which 18.0 mW is
+the stated access power of the macros, which gating does not change.
 
 5.4 Modes
 ---------
