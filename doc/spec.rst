@@ -901,8 +901,9 @@ macro's ``ce``, which is high exactly in the cycles in which the macro is
 read or written, and its test enable is ``scan_en``, tied to the wrapper's
 ``test_enable`` input at the top. A macro therefore receives a clock edge
 only at the end of a cycle in which it is accessed, and in every cycle of
-scan shift. The macro's ``ce_in`` stays connected to ``ce``, so the macro
-still ignores an edge without an access, as in shift.
+scan shift. The macro's ``ce_in`` stays connected to ``ce``, so that in
+shift, where the gate passes every edge, the macro still acts only in a
+cycle with ``ce``, as it does today.
 
 Read data stay valid without the clock. The macro models hold ``rd_out``
 from one read to the next, a write leaves it unchanged (section 4), and
@@ -979,16 +980,20 @@ free-running core-clock tree on the net that drives the register leaf
 buffer nearest the macro's clock pin, one level above the register leaves,
 as the flow's ``attach_sram_clocks`` connects the buffer now. The gate is
 placed beside the clock pin, which lies at the top of the macro's west edge
-on M4, 0.3 um above ``ce_in``, and its gated net is one short wire to that
+on M4 just above ``ce_in``, and its gated net is one short wire to that
 pin and nothing else. The gate is left out of the tree builder's view and
 joined after the tree is built, like the macro pin today. Because the gate's
 delay matches the buffer's within 15 ps at SS and 10 ps at FF, the macro's
-clock arrives where it does in release 1.1, at or before the registers
-that launch into its pins. Hold into the macro's inputs (50 ps at every
-corner) needs that order, since a macro clocked after its launching
-registers needs hold delay on the address and data pins, which costs setup
-there (run r20). The read data registers capture 218 ps (typical view)
-after the macro's edge and keep their margin.
+clock arrives where it does in release 1.1, within about 20 ps of the
+registers that launch into its pins (run r20), and its input pins keep
+their hold slack of 20 to 61 ps at FF (run r33). Hold into the macro's
+inputs (50 ps at every corner) needs the macro's clock no later than its
+launching registers', since hold delay on the address pins costs setup
+there (run r20). A gate hung one level higher would clock the macro about
+50 ps earlier, which hold would gain and the enable and the address
+setup would lose in full, so the gate keeps the buffer's place. The read
+data registers capture 218 ps (typical view) after the macro's edge and
+keep their margin.
 
 The enable must settle before the rising edge at the gate's ``CLK`` less
 the gate's setup. The gate's ``CLK`` is one buffer delay ahead of the
@@ -1015,7 +1020,7 @@ before any repair.
      - -20 to +53
    * - selection buffers
      - segment finder's read decision from ``read_half`` and the search
-       state, about 20 cells; ``mapper_clk`` registers
+       state, 19 to 24 cells; ``mapper_clk`` registers
      - 138, 179
      - +38, +95
    * - level buffers
@@ -1145,20 +1150,21 @@ and after its gate.
 
 The read data registers of the value indexer load in every cycle today.
 Their new enable is the read of the cycle before, the only cycle after
-which ``rd_out`` can change (section 5.3.1), so their contents are the same
-in every cycle. ``line_read_done`` and ``desc_read_done`` are cleared by
+which ``rd_out`` can change (section 5.3.1), so they hold in every cycle
+the value that they hold now. ``line_read_done`` and ``desc_read_done`` are cleared by
 the core logic reset.
 
 Every enable is a flop or a short decode of flops (``push_line``,
 ``queue_push`` and ``summary_write`` take about six cells), except one.
 A gate of some 250 registers is placed at the root of its own branch and
-receives its clock about 150 ps ahead of its registers, so such an enable
-keeps over 600 ps at SS. The value line registers' enable is the
+receives its clock about 155 ps ahead of its registers, as the packer's
+gates do in run r33, so such an enable keeps some 500 ps or more at SS
+(estimate). The value line registers' enable is the
 exception. ``capture_cur`` and ``capture_nxt`` compare the parse position
-with the load line from ``parse_half_q`` through about 18 cells, and the
-worst path into these registers left 42 ps at SS in run r33 through their
-256-load enable. At the gate it loses the branch's lead and the gate's
-setup and gains the fanout tree, about 100 ps net, so this gate is kept
+with the load line, and the worst path into these registers, from
+``parse_half_q`` through about 18 cells, left 42 ps at SS in run r33. At
+the gate the enable loses the branch's lead and the gate's setup and
+gains the 512-load fanout tree, about 100 ps net, so this gate is kept
 only if its enable closes after repair. Otherwise its registers stay on
 the free-running clock and the saving of section 5.3.4 falls by 0.74 mW.
 
@@ -1179,10 +1185,11 @@ The groups below were looked at and are not gated.
    * - ``u_segment_finder.pending``
      - 255
      - its enable (``load_now``, ``change_push``) comes out of the search
-       loop, the block's worst setup path, through about 25 cells
+       loop through about 25 cells, and the path into it left 34 ps at SS
+       in run r33
    * - ``u_value_indexer`` result and table write stages (``result_*``,
        ``write_data``, ``half_even``)
-     - 250
+     - about 250
      - loaded whenever the result stage can take a run, or from the
        result's error checks through deep logic
    * - funnel shifter and unpack pipeline data (``stage1_data``,
@@ -1191,7 +1198,7 @@ The groups below were looked at and are not gated.
      - pipeline registers with no load enable, clocked only while their
        unit's gate is open
    * - output packer data
-     - 1,870
+     - 1,866
      - already behind the packer's 11 gates
 
 5.3.3 Gated clock tree
