@@ -919,13 +919,13 @@ listed below. No consumer relies on an edge in a cycle without ``ce``.
      - Load
    * - ``u_value_buf0`` to ``u_value_buf3``
      - ``u_value_indexer.line_q[h]``
-     - every cycle; the skip engine's line (``skip_line_half``) and the
-       parser's line (``fetch_valid[1]``) are taken from it one cycle
-       after the read
+     - every cycle; the value loaded in the cycle after a read is the one
+       used, by the skip engine (``skip_line_half``) and the parser
+       (``fetch_valid[1]``)
    * - ``u_value_runs0``, ``u_value_runs1``
      - ``u_value_indexer.desc_q[h]``
-     - every cycle; the skip engine pushes the word one cycle after the
-       read (``skip_desc_half``, ``fetch_valid[2]``)
+     - every cycle; the value loaded in the cycle after a read is the one
+       that the skip engine pushes (``skip_desc_half``, ``fetch_valid[2]``)
    * - ``u_level_buf0``, ``u_level_buf1``
      - ``u_level_decoder.line_q[h]``
      - ``pending_valid``, the cycle after a granted read
@@ -940,7 +940,10 @@ that sign-off allows. The flow therefore swaps each SRAM gate to
 and keeps its instance name. Clock gates are barred from the repair tools,
 so the flow makes this swap itself. Its figures at 26 fF of load, from the
 platform's Liberty views, are given below, with the ``BUFx8_ASAP7_75t_R``
-that drives the pin in release 1.1 (run r33).
+that drives the pin in release 1.1 (run r33). The slew at the macro's pin
+is 52 ps at TT against sign-off's 60 ps. At SS it is 82 ps, above the
+55 ps to which the flow sizes the drivers of register clock pins, a target
+that the flow applies to ``CLK`` pins only and that does not bind here.
 
 .. list-table::
    :header-rows: 1
@@ -1326,9 +1329,9 @@ own branch below them.
 Sign-off computes power at TT with the TT extraction and the gate-level
 activity of the workload run. Each macro's clock pin draws 1.345 pJ at each
 edge in its Liberty view, 2.29 mW at 850 MHz when clocked in every cycle,
-whatever ``ce_in``. Gated, it draws that share of 2.29 mW that its ``ce``
-is high, as given below (duties of run r33's activity, equal to the
-RTL count of the same run).
+whatever ``ce_in``. Gated, it draws 2.29 mW times the share of cycles in
+which its ``ce`` is high, as given below (duties of run r33's activity,
+equal to a count in the RTL simulation of the same run).
 
 .. list-table::
    :header-rows: 1
@@ -1361,13 +1364,73 @@ RTL count of the same run).
 
 The SRAM gates thus save 20.5 mW. The ten ``BUFx8`` buffers that they
 replace drew 0.14 mW in run r33, and the gates draw about 3 uW each
-(estimate). The register group gates save about 4.6 mW: the 4,069
-registers and their leaf buffers drew 5.25 mW in run r33, estimated from
-each register's clock toggles at 0.58 fJ a toggle (a fit over the run's
-9,253 registers) and its share of its leaf buffer's power, and draw about
-0.68 mW at the new duties. The block's ``power_mw`` of 56.70 mW in run r33
-is thus expected to fall to about 31.5 mW (estimate), of which 18.0 mW is
-the stated access power of the macros, which gating does not change.
+(estimate).
+
+The clock power of each register group is given below. It is each
+register's clock-pin power, 0.58 fJ for each clock toggle (a fit over the
+9,253 registers of run r33's power table), and its share of the power of
+the leaf buffer that drives it, scaled from the duty now to the duty of
+section 5.3.2 (estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Gate
+     - Registers
+     - mW now
+     - mW gated
+   * - ``u_value_indexer.u_skid0_gate``, ``u_skid1_gate``
+     - 514
+     - 0.78
+     - 0.18
+   * - ``u_value_indexer.u_line_gate``
+     - 512
+     - 0.79
+     - 0.05
+   * - ``u_value_indexer.u_read0_gate``, ``u_read1_gate``
+     - 512
+     - 0.78
+     - 0.06
+   * - ``u_value_indexer.u_table_gate``
+     - 120
+     - 0.18
+     - 0.03
+   * - ``u_level_decoder.u_beat_gate``
+     - 257
+     - 0.23
+     - 0.08
+   * - ``u_level_decoder.u_data_gate``
+     - 905
+     - 0.81
+     - 0.01
+   * - ``u_segment_finder.u_copy_gate``
+     - 257
+     - 0.39
+     - 0.06
+   * - ``u_segment_finder.u_summary_gate``
+     - 256
+     - 0.38
+     - 0.02
+   * - ``u_skip_engine.u_queue_gate``
+     - 480
+     - 0.71
+     - 0.13
+   * - ``u_funnel_shifter.u_held_gate``
+     - 256
+     - 0.21
+     - 0.04
+   * - Twelve gates
+     - 4,069
+     - 5.25
+     - 0.68
+
+The register group gates thus save about 4.6 mW, for twelve gates of
+about 1.5 uW each. The block's ``power_mw`` of 56.70 mW in run r33 is
+expected to fall to about 31.5 mW (estimate), of which 18.0 mW is the
+stated access power of the macros, which gating does not change. Revision
+B places the same netlist and is expected to fall by as much from its
+56.60 mW.
 
 5.4 Modes
 ---------
