@@ -1439,7 +1439,8 @@ The block has two modes. In ``func``, ``scan_en`` is 0. In ``shift``,
 ``scan_en`` is 1 and ``clk`` runs at 100 MHz, and the full scan design
 shifts through eight chains of nearly equal length (``scan_in[i]`` to
 ``scan_out[i]``). Every gate is then open, so the AXI4-Lite registers shift
-on every scan edge. The flops of the two synchronizers are left out of the
+on every scan edge and every macro is clocked, reading or writing as its
+``ce`` and ``we`` happen to stand. The flops of the two synchronizers are left out of the
 chains. Both resets must be applied after a shift before functional use.
 
 With ``scan_en`` held at 1, OpenSTA passes no edge through an ASAP7
