@@ -919,13 +919,13 @@ listed below. No consumer relies on an edge in a cycle without ``ce``.
      - Load
    * - ``u_value_buf0`` to ``u_value_buf3``
      - ``u_value_indexer.line_q[h]``
-     - every cycle; the value loaded in the cycle after a read is the one
-       used, by the skip engine (``skip_line_half``) and the parser
+     - every cycle, and the value loaded in the cycle after a read is the
+       one used, by the skip engine (``skip_line_half``) and the parser
        (``fetch_valid[1]``)
    * - ``u_value_runs0``, ``u_value_runs1``
      - ``u_value_indexer.desc_q[h]``
-     - every cycle; the value loaded in the cycle after a read is the one
-       that the skip engine pushes (``skip_desc_half``, ``fetch_valid[2]``)
+     - every cycle, and the value loaded in the cycle after a read is the
+       one that the skip engine pushes (``skip_desc_half``, ``fetch_valid[2]``)
    * - ``u_level_buf0``, ``u_level_buf1``
      - ``u_level_decoder.line_q[h]``
      - ``pending_valid``, the cycle after a granted read
@@ -1017,18 +1017,19 @@ before any repair.
    * - value buffers
      - indexer's parser read request and grant (``parse_rd_req``,
        ``parse_rd_grant``) from ``parse_half_q``, about 23 cells, and the
-       skip engine's registered ``line_rd_req``; free-running and
-       ``skip_clk`` registers
+       skip engine's registered ``line_rd_req``, launched by free-running
+       and ``skip_clk`` registers
      - 67 to 139
      - -20 to +53
    * - selection buffers
      - segment finder's read decision from ``read_half`` and the search
-       state, 19 to 24 cells; ``mapper_clk`` registers
+       state, 19 to 24 cells, launched by ``mapper_clk`` registers
      - 138, 179
      - +38, +95
    * - level buffers
      - level decoder's fetch request and write (``fetch_want``,
-       ``write_line_now``), about 10 cells; ``level_clk`` registers
+       ``write_line_now``), about 10 cells, launched by ``level_clk``
+       registers
      - 433, 489
      - above 340
    * - run tables
