@@ -761,3 +761,225 @@ which the specification answers.
        page's first line and the partial-beat wait: at most 14 cycles,
        against the 18 that the latency run allows (section 8.1).
      - ``+test=latency``, worst page 11 cycles
+
+7 Clock Gating Review
+=====================
+
+The clock gates of the SRAMs and register groups (Harstad-SKD
+Specification, sections 5.3.1 to 5.3.4) were reviewed before their RTL is
+written, by working concrete cases through the text. The review read the
+requirements and the specification only, at commit 8b48c26, namely
+sections 4, 5.1 to 5.4, 6 and 7, and sections 2.10, 3, 8.1, 9.2, 9.4, 10.2
+and 11.3 to 11.5 where these rely on them. Cell figures are taken from the
+platform's RVT Liberty views of the ICG and buffer cells and from the
+macros' views, at 26 fF of load and 50 ps of input slew unless stated.
+The findings are given below. Each stays open until the specification or
+the RTL answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 40 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Conclusion
+     - Status
+   * - 1
+     - Each SRAM gate is tapped on the net that drives the register leaf
+       buffer nearest the macro's clock pin. The registers next to the
+       pins are the read data and interface registers of the macro's
+       owner, and this change moves many of them behind ``u_read0_gate``,
+       ``u_table_gate``, ``u_data_gate`` and ``u_copy_gate``. If the tap
+       is chosen by distance, as the sentence allows, the gate of
+       ``u_select_buf0`` can hang below ``u_copy_gate`` (16.4% duty),
+       which is closed while a beat is held. A line read back from the
+       buffer during that wait (``b2b_beat3``, section 11.3) then gets no
+       edge, and ``pending`` takes the line read before it. Likewise ``u_level_buf0`` below
+       ``u_data_gate`` (1.05%) loses a line write, because that enable
+       has no write term. The 100% duty now and the 22.87 mW of section
+       5.3.4 also hold only if every tap of release 1.1 is free-running
+       (level buffers below ``u_cg_level`` would draw 2.70 mW, not 4.57).
+     - serious
+     - The tap must be a net of the free-running tree with no gate above
+       it, and the flow must fail where a macro's clock pin has any gate
+       in its fan-in but its own. The tap, its distance and the arrival
+       against the launching registers are to be given for each macro
+       and revision, with the tap of release 1.1 that the power figures
+       assume.
+     - open
+   * - 2
+     - At 26 fF ``ICGx5`` gives 82 ps of clock-pin slew at SS at any input
+       slew, against 57 ps from today's ``BUFx8``. This is over both the
+       60 ps of sign-off and the 55 ps of the flow. The requirements ask
+       that the tree meet its clock-path slew limit at the slow corner, at
+       every pin of the tree, clock pins included. The only cell that
+       meets 60 ps at SS is ``ICGx8DC`` (52 ps, and 32 ps at TT). Its
+       enable setup at SS is 115 to 128 ps against 68 to 81 ps, and its
+       5.6 fF clock pin loads the tap net (0.8 fF for ``BUFx8``). The
+       value buffers' enable then falls to -97 to +5 ps and the selection
+       buffers' to -26 to +45 ps. ``ICGx5`` followed by a buffer instead
+       adds one buffer of lead on the enable, or its delay to the macro's
+       clock, which hold at the macro pins (20 ps at FF) cannot take.
+       The new register gates (``ICGx2``, kept from the repair tools)
+       reach 60 ps at SS with about 7.7 fF of load.
+     - serious
+     - State the slew limit that applies at SS to macro clock pins. Use
+       ``ICGx8DC`` and register the value buffers' read request one cycle
+       earlier now, reviewed as a change of the indexer's timing, rather
+       than as a fallback after repair. Re-derive the selection buffers'
+       enable. Give each register gate a load under 7 fF (one nearby
+       buffer) or a larger cell.
+     - open
+   * - 3
+     - ``u_held_gate`` opens on ``take_valid and take_read``, while section
+       3.6 has the skip cycle read the line of the new position. Take a
+       bit-packed run of width 32. A skip of 15 values lands at bit 480,
+       and its cycle reads line 1. The next take of 4 values covers bits
+       480 to 607 and reads line 2, so it needs line 1 in ``held``. With
+       loads on takes alone, ``held`` still holds the line of the last
+       take (line 0), and the slot at bit 480 is wrong. The enables of
+       the skid entries, ``line_data`` and ``fifo_entry`` are likewise
+       given without the load conditions that they replace, so none of
+       them can be checked from the text.
+     - serious
+     - For each group, state the present load condition in the terms of
+       sections 3.2 to 3.7 beside its enable. The enable of ``held`` must
+       include every line read that reaches the funnel shifter (the skip
+       cycle's read and any line fill). Each group gate is to be proved
+       as section 11.5 proves the unit gates, against the unit clocked in
+       every cycle. The testbench gets a page with a skip into a line
+       and a take that spans into the next, at widths 32 and 10.
+     - open
+   * - 4
+     - Section 5.3 takes no enable from deep logic, yet the value buffers'
+       ``ce`` passes about 23 cells and the selection buffers' 19 to 24.
+       The stated loss at ``ENA`` is 86 to 115 ps. The expected column
+       subtracts about 86 ps for the value buffers (67 ps to -20 ps), 100
+       and 84 ps for the selection buffers, and at most about 94 ps for the
+       level buffers and run tables. With 115 ps the value buffers reach -48 ps, not
+       -20. When ``ce`` of a parser read-back is late at ``ENA``, the latch
+       closes at 0 or resolves late, so ``u_value_buf2`` gets no edge or a
+       narrow late one, while ``ce_in`` still meets its own check by
+       67 ps. The parser then takes the line of the previous read.
+     - serious
+     - Give the loss for each macro (its lead and input slew), or use
+       115 ps throughout. Restate the rule of section 5.3 as a slack at the
+       gate's ``CLK`` at SS that every gate enable must meet after
+       synthesis. Together with finding 2 the registered read request is
+       the plan, decided before the RTL.
+     - open
+   * - 5
+     - The enable of ``u_line_gate`` (18 cells from ``parse_half_q``, 42 ps
+       at the registers in run r33) loses about 100 ps at the gate, so it
+       is near -58 ps. The gate is kept only if repair closes it. The RTL
+       (gate or hold multiplexers), the equivalence with it and the
+       0.74 mW of section 5.3.4 would then be settled only after layout.
+     - medium
+     - Decide before the RTL. Either the line registers stay on the
+       free-running clock and the estimate becomes about 32.3 mW, or
+       ``capture_cur`` and ``capture_nxt`` are registered a cycle ahead as
+       a reviewed change of the indexer.
+     - open
+   * - 6
+     - Section 6.1 clears every flop but the port flops with the logic
+       reset, and section 5.3.2 says that no register of the twelve groups
+       has a reset. Take a core reset alone with the value input idle.
+       ``s_val_tready`` is cleared at E3, so the skid gates pass no edge at
+       E4, and ``line_read_done`` and ``desc_read_done`` are 0, so the
+       read gates pass none either. The registers keep their values
+       through the reset, which section 6.1 forbids. If any of them has a
+       reset in the RTL, its gate drops it, as the unit gates once did
+       (section 1, finding 9).
+     - medium
+     - Section 6.1 must list the registers without a reset (the twelve
+       groups and the packer's data), and the RTL gives them none. A
+       register of a gated group that needs a reset brings the logic reset
+       into its gate's enable. The four-state simulation then shows that no
+       control output depends on them.
+     - open
+   * - 7
+     - The hold slack at the macro pins (20 to 61 ps at FF, run r33) was
+       measured with the launching registers on the branches of release
+       1.1. By sections 3.4 and 9.4, ``head_data`` drives the selection
+       buffers' write data, and it moves behind ``u_copy_gate``. As a port
+       register that branch may lie up to 58.8 ps from the mean. A branch
+       25 ps early at FF against the selection gate's output leaves about
+       -5 ps at ``wd_in`` if the least slack is there, and a selection line
+       is written wrongly.
+     - medium
+     - State the launching registers of each macro and their gates. The
+       tree must place them no earlier than the macro's clock at FF, and
+       the hold figures are to be re-derived after the tree, for both
+       revisions.
+     - open
+   * - 8
+     - Section 7.1 clocks the port registers of an interface from one
+       balanced branch, within 59 ps of their own mean. Section 5.3.2 asks
+       58.8 ps from the core clock's mean. After the change ``s_sel`` has
+       port registers below ``u_copy_gate``, ``u_cg_mapper`` and the
+       free-running tree. With the copy registers at +55 ps and
+       ``select_port_open`` at -55 ps, section 5.3.2 passes, while the
+       port mean is about +53 ps and the open flop lies 108 ps from it.
+       The load enables from ``s_val_tvalid`` (514 flops) and
+       ``s_lvl_tvalid`` (257), which section 5.3.2 keeps, are also
+       missing from the inputs with logic ahead in section 7.1.
+     - medium
+     - One definition, that of section 7.1, over every flop that a port
+       reaches or leaves, gated or not, at each corner that sign-off
+       times. The budgets of ``s_val_tvalid`` and ``s_lvl_tvalid`` are to
+       be derived as that of ``m_out_tready`` is.
+     - open
+   * - 9
+     - The budget of ``m_out_tready`` in section 7.1 (about 250 of 671 ps)
+       counts from the port registers' clock. The output register's gate
+       receives its clock about 155 ps earlier (section 5.3.2), so from
+       that clock the path uses about 405 of its 671 ps.
+     - note
+     - Count the gate's lead in every budget that ends at a gate enable.
+     - open
+   * - 10
+     - Six group gates lie below unit gates, and none is required to open
+       only while its unit gate is open. For example page k+2's first beat,
+       with no bit set, waits in the skid register until page k closes in
+       the finder (section 2.10), with ``s_sel_tvalid`` low after its
+       transfer. Its ``summary_write`` then falls in the cycle after the
+       close, where ``u_cg_mapper`` is open only if the finder counted as
+       busy in the cycle before.
+     - note
+     - State that the enable of each of ``u_beat_gate``, ``u_data_gate``,
+       ``u_copy_gate``, ``u_summary_gate``, ``u_queue_gate`` and
+       ``u_held_gate`` implies that of its unit gate, and assert it in the
+       RTL.
+     - open
+   * - 11
+     - The flow's own shift timing passes no edge through a gate
+       (section 1, finding 13). With the change it sees only the 525
+       free-running registers, against 2,183 registers and the ten macros
+       before, so hold across the new branches in shift is first timed at
+       sign-off. ``scan_en`` is held constant in both modes, so its change
+       at the 39 gates, where it is latched, is never timed. A ``scan_en``
+       that falls with ``clk`` already at 850 MHz can leave a gate
+       half-open for one edge.
+     - note
+     - State that ``scan_en`` changes only at the shift rate, and time the
+       shift mode of the flow with ``scan_en`` set as sign-off sets it, or
+       give a written reason for leaving it.
+     - open
+   * - 12
+     - The expected 31.5 mW is 56.70 less the two savings (20.49 and
+       4.57 mW) and the buffers (0.14 mW), plus the gates. By the method of
+       section 5.3.4 (Liberty at TT), it holds 2.38 mW of macro clock power
+       and no term for the stated 18.0 mW of macro power, so "of which
+       18.0 mW" does not follow. The 20.5 mW saving comes from the
+       abstract views, which charge 1.345 pJ per edge whatever ``ce_in``.
+     - note
+     - Say what sign-off's figure holds, and that the silicon saving
+       depends on the macro's clock energy without an access. The
+       workload run is to report each gate's duty, since no port shows a
+       gate left open.
+     - open
+
+Findings 2 to 6 and 10 must be answered before the RTL is written.
+Findings 1, 7 and 8 must be answered before the clock tree scripts
+change, and findings 9, 11 and 12 are corrections of the text.
