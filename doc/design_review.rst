@@ -813,22 +813,23 @@ the RTL answers it.
        slew, against 57 ps from today's ``BUFx8``. This is over both the
        60 ps of sign-off and the 55 ps of the flow. The requirements ask
        that the tree meet its clock-path slew limit at the slow corner, at
-       every pin of the tree, clock pins included. The only cell that
-       meets 60 ps at SS is ``ICGx8DC`` (52 ps, and 32 ps at TT). Its
-       enable setup at SS is 115 to 128 ps against 68 to 81 ps, and its
-       5.6 fF clock pin loads the tap net (0.8 fF for ``BUFx8``). The
-       value buffers' enable then falls to -97 to +5 ps and the selection
-       buffers' to -26 to +45 ps. ``ICGx5`` followed by a buffer instead
+       every pin of the tree, clock pins included. Of the RVT gates only
+       ``ICGx8DC`` meets 60 ps at SS (52 ps), with an enable setup of 115
+       to 128 ps against 68 to 81 ps. The LVT ``ICGx8DC`` gives 42 ps with
+       90 to 98 ps. Both load the tap net with about 5.6 fF (0.8 fF for
+       ``BUFx8``). The value buffers' enable then falls to -97 to +5 ps
+       (RVT) or -67 to +30 ps (LVT), and the selection buffers' to -26 to
+       +45 ps or +4 to +70 ps. ``ICGx5`` followed by a buffer instead
        adds one buffer of lead on the enable, or its delay to the macro's
        clock, which hold at the macro pins (20 ps at FF) cannot take.
        The new register gates (``ICGx2``, kept from the repair tools)
        reach 60 ps at SS with about 7.7 fF of load.
      - serious
      - State the slew limit that applies at SS to macro clock pins. Use
-       ``ICGx8DC`` and register the value buffers' read request one cycle
-       earlier now, reviewed as a change of the indexer's timing, rather
-       than as a fallback after repair. Re-derive the selection buffers'
-       enable. Give each register gate a load under 7 fF (one nearby
+       ``ICGx8DC`` (the LVT cell, if section 7.2 allows it for clock gates)
+       and register the value buffers' read request one cycle earlier now,
+       reviewed as a change of the indexer's timing, rather than as a
+       fallback after repair. Re-derive the selection buffers' enable. Give each register gate a load under 7 fF (one nearby
        buffer) or a larger cell.
      - open
    * - 3
@@ -921,9 +922,10 @@ the RTL answers it.
        free-running tree. With the copy registers at +55 ps and
        ``select_port_open`` at -55 ps, section 5.3.2 passes, while the
        port mean is about +53 ps and the open flop lies 108 ps from it.
-       The load enables from ``s_val_tvalid`` (514 flops) and
-       ``s_lvl_tvalid`` (257), which section 5.3.2 keeps, are also
-       missing from the inputs with logic ahead in section 7.1.
+       Where the skid entries and the level beat keep a load enable from
+       ``s_val_tvalid`` (514 flops) and ``s_lvl_tvalid`` (257), as section
+       5.3.2 provides, these pins also have logic ahead of their flops,
+       which section 7.1 does not list.
      - medium
      - One definition, that of section 7.1, over every flop that a port
        reaches or leaves, gated or not, at each corner that sign-off
@@ -959,8 +961,8 @@ the RTL answers it.
        before, so hold across the new branches in shift is first timed at
        sign-off. ``scan_en`` is held constant in both modes, so its change
        at the 39 gates, where it is latched, is never timed. A ``scan_en``
-       that falls with ``clk`` already at 850 MHz can leave a gate
-       half-open for one edge.
+       that falls close to an edge with ``clk`` already at 850 MHz can
+       give a runt pulse at a gate's output.
      - note
      - State that ``scan_en`` changes only at the shift rate, and time the
        shift mode of the flow with ``scan_en`` set as sign-off sets it, or
