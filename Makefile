@@ -182,6 +182,20 @@ proof-mutants-broken:
 	$(call stage,proof_mutants_broken,$(PYTHON) formal/mutant_proofs.py --broken --out build/formal)
 	@tail -1 $(LOGS)/proof_mutants_broken.log
 
+# The output packer against its release 1.1 version, kept in
+# formal/reference, with the page-end rules that the proof takes as given.
+# The broken run must end in counterexamples for a packer that loses the
+# page end's beat and for a page end that brings slots.
+.PHONY: proof-packer proof-packer-broken
+
+proof-packer:
+	$(call stage,proof_packer,$(PYTHON) formal/packer_proof.py --out build/formal)
+	@tail -1 $(LOGS)/proof_packer.log
+
+proof-packer-broken:
+	$(call stage,proof_packer_broken,$(PYTHON) formal/packer_proof.py --broken --out build/formal)
+	@tail -1 $(LOGS)/proof_packer_broken.log
+
 # The whole continuous-integration run: model, bench, and the flow through
 # placement with its checks, then revision B's floorplan from A's placed
 # netlist. The last line counts the steps. CI places for legality alone:

@@ -187,71 +187,6 @@ PACKER_ENABLES = [
      "always_ff @(posedge clk) if (compaction_active) begin"),
 ]
 
-# held_close moves to a block of its own, where the mutation inverts its
-# reset condition alone.
-PACKER_HELD = """\
-  always_ff @(posedge clk) begin
-    if (logic_reset) begin
-      held_fill  <= 3'd0;
-      held_close <= 1'b0;
-      held_error <= 1'b0;
-      held_age   <= 2'd0;
-    end
-    else if (emit) begin
-      held_fill  <= full ? 3'(total - TOTAL_BITS'(BEAT_SLOTS)) : 3'd0;
-      held_close <= head_usable & head_last & (total > TOTAL_BITS'(BEAT_SLOTS));
-      held_error <= head_error;
-      held_age   <= 2'd0;
-    end
-    else begin
-      if (take) begin
-        held_fill <= 3'(total);
-      end
-      if (held_fill == 3'd0) begin
-        held_age <= 2'd0;
-      end
-      else if (held_age != 2'(FLUSH_AGE)) begin
-        held_age <= held_age + 2'd1;
-      end
-    end
-  end
-
-"""
-
-PACKER_HELD_SPLIT = """\
-  always_ff @(posedge clk) begin
-    if (logic_reset) begin
-      held_fill  <= 3'd0;
-      held_error <= 1'b0;
-      held_age   <= 2'd0;
-    end
-    else if (emit) begin
-      held_fill  <= full ? 3'(total - TOTAL_BITS'(BEAT_SLOTS)) : 3'd0;
-      held_error <= head_error;
-      held_age   <= 2'd0;
-    end
-    else begin
-      if (take) begin
-        held_fill <= 3'(total);
-      end
-      if (held_fill == 3'd0) begin
-        held_age <= 2'd0;
-      end
-      else if (held_age != 2'(FLUSH_AGE)) begin
-        held_age <= held_age + 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if ({reset})
-      held_close <= 1'b0;
-    else if (emit)
-      held_close <= head_usable & head_last & ({close});
-  end
-
-"""
-
 # The packer's page_open follows the head's last flag, and with no entry at
 # the head that is the unpack array's slot_last, which the decode pipeline
 # keeps loading between slots. Both sides of that interface keep the same
@@ -691,95 +626,6 @@ PROOFS = [
       assert (u_gold.page_cause == '0);
 """,
     },
-    {
-        "name": "packer_close_reset",
-        "mutant": "rtl/skd_output_packer.sv:310, 'logic_reset' inverted for held_close",
-        "module": "skd_output_packer",
-        "wrapper": CLOCK_GATE_STUB,
-        "enables": PACKER_ENABLES,
-        "old": PACKER_HELD,
-        "new": PACKER_HELD_SPLIT.format(reset="!logic_reset", close="total > TOTAL_BITS'(BEAT_SLOTS)"),
-        "broken": PACKER_HELD_SPLIT.format(reset="logic_reset", close="total <= TOTAL_BITS'(BEAT_SLOTS)"),
-        # The page end reaches the packer as an entry with no slots, as the
-        # page_end proofs below show. Without that rule an entry could close
-        # a page with more slots than the beat has room for, which is the
-        # one case in which held_close is set.
-        "drive": {"slot_count": "slot_last ? '0 : slot_count"},
-        "loose": [],
-        "invariant": """\
-    assert (!u_gold.held_close);
-    assert ((u_gold.read_select & (u_gold.read_select - 8'd1)) == 8'd0);
-    if (u_gold.queue_head_last)
-      assert (u_gold.queue_head_count == '0);
-""" + "".join("""\
-    if (u_gold.g_entry[%d].entry_last)
-      assert (u_gold.g_entry[%d].entry_count == '0);
-""" % (entry, entry) for entry in range(8)),
-    },
-    # The packer proof needs the page end to reach the packer with no slots.
-    # These four carry that rule from the mapper, which never issues the
-    # page end with a take, down to the packer's input. Each unit loads the
-    # count and the last flag together, so its own clock gate does not
-    # matter.
-    {
-        "name": "page_end_mapper",
-        "mutant": "rule for packer_close_reset, the mapper's page end has no take",
-        "module": "skd_row_mapper",
-        "kind": "rule",
-        "old": "      op_take    <= step_take;\n",
-        "broken": "      op_take    <= step_take | step_last;\n",
-        "invariant": """\
-    assert (!(u_gold.op_last && u_gold.op_take));
-""",
-    },
-    {
-        "name": "page_end_skip",
-        "mutant": "rule for packer_close_reset, the skip engine's page end has no slots",
-        "module": "skd_skip_engine",
-        "kind": "rule",
-        "drive": {"op_take": "op_take & ~op_last"},
-        "old": "    pipe_count[0]  <= s0_take ? s0_slots : '0;\n",
-        "broken": "    pipe_count[0]  <= s0_take ? s0_slots : LANE_BITS'(s0_last);\n",
-        "invariant": """\
-    assert (!(u_gold.skid_last && u_gold.skid_take));
-    assert (!(u_gold.s0_last && u_gold.s0_take));
-    for (int i = 0; i < 3; i++)
-      if (u_gold.pipe_last[i])
-        assert (u_gold.pipe_count[i] == '0);
-    if (gold_take_last)
-      assert (gold_take_count == '0);
-""",
-    },
-    {
-        "name": "page_end_funnel",
-        "mutant": "rule for packer_close_reset, the funnel shifter passes an empty page end",
-        "module": "skd_funnel_shifter",
-        "kind": "rule",
-        "drive": {"take_count": "take_last ? '0 : take_count"},
-        "old": "    stage1_count <= take_count;\n",
-        "broken": "    stage1_count <= take_count | LANE_BITS'(take_last);\n",
-        "invariant": """\
-    if (u_gold.stage1_last)
-      assert (u_gold.stage1_count == '0);
-    if (gold_aligned_last)
-      assert (gold_aligned_count == '0);
-""",
-    },
-    {
-        "name": "page_end_unpack",
-        "mutant": "rule for packer_close_reset, the unpack array passes an empty page end",
-        "module": "skd_unpack_array",
-        "kind": "rule",
-        "drive": {"aligned_count": "aligned_last ? '0 : aligned_count"},
-        "old": "    slot_count <= lane_count;\n",
-        "broken": "    slot_count <= lane_count | LANE_BITS'(lane_last);\n",
-        "invariant": """\
-    if (u_gold.lane_last)
-      assert (u_gold.lane_count == '0);
-    if (gold_slot_last)
-      assert (gold_slot_count == '0);
-""",
-    },
     # The mutant loads page_open in every open cycle of the packer's gate,
     # so with no entry at the head it follows slot_last between slots. A
     # slot_last other than the latest slot's comes only from an operation
@@ -793,7 +639,7 @@ PROOFS = [
     # the other's rule only from earlier cycles.
     {
         "name": "packer_page_open",
-        "mutant": "rtl/skd_output_packer.sv:341, page_open loaded in every clocked cycle",
+        "mutant": "rtl/skd_output_packer.sv:334, page_open loaded in every clocked cycle",
         "module": "skd_output_packer",
         "wrapper": CLOCK_GATE_STUB,
         "enables": PACKER_GATED_ENABLES,
@@ -819,7 +665,7 @@ PROOFS = [
         if (u_gold.queue_filled && u_gold.write_select[(e + 1) % 8])
           assert (u_gold.queue_last[e] == last_seen);
       if (!seen) begin
-        assert (!gate_held && !u_gold.queue_filled && u_gold.held_fill == 3'd0 && !u_gold.held_close);
+        assert (!gate_held && !u_gold.queue_filled && u_gold.held_fill == 3'd0);
         assert (!u_gold.out_valid && !u_gold.skid_valid && !u_gold.page_done && u_gold.slots_sent == 4'd0);
         assert (!u_gold.page_open && !u_mutant.page_open);
       end
@@ -1075,7 +921,7 @@ def enabled_text(proof, path):
 
 
 def write_gold(proof, folder):
-    path = os.path.join(RTL, proof["module"] + ".sv")
+    path = proof.get("source", os.path.join(RTL, proof["module"] + ".sv"))
     text = enabled_text(proof, path)
     if "unit_gate" in proof:
         text = with_gate(proof["module"], text)
@@ -1101,14 +947,16 @@ def write_mutant(proof, folder, broken):
     if "mutate" in proof:
         write_mutated_part(proof, folder, broken)
         return
-    path = os.path.join(RTL, proof["module"] + ".sv")
+    path = proof.get("mutant_source", os.path.join(RTL, proof["module"] + ".sv"))
+    header = proof.get("mutant_module", proof["module"])
     text = enabled_text(proof, path)
-    if text.count(proof["old"]) != 1:
-        raise SystemExit("%s: the mutated text does not occur exactly once in %s" % (proof["name"], path))
-    text = text.replace(proof["old"], proof["broken"] if broken else proof["new"])
+    if "old" in proof:
+        if text.count(proof["old"]) != 1:
+            raise SystemExit("%s: the mutated text does not occur exactly once in %s" % (proof["name"], path))
+        text = text.replace(proof["old"], proof["broken"] if broken else proof["new"])
     if "unit_gate" in proof:
-        text = with_gate(proof["module"], text)
-    text, count = re.subn(r"^module %s\b" % proof["module"], "module %s_mutant" % proof["module"], text, flags=re.M)
+        text = with_gate(header, text)
+    text, count = re.subn(r"^module %s\b" % header, "module %s_mutant" % proof["module"], text, flags=re.M)
     if count != 1:
         raise SystemExit("%s: module header not found in %s" % (proof["name"], path))
     with open(os.path.join(folder, "mutant.sv"), "w") as handle:
@@ -1130,7 +978,7 @@ def write_mutated_part(proof, folder, broken):
         handle.write(text + "\n" + wrapper)
 
 
-def write_sby(proof, folder):
+def write_sby(proof, folder, depth):
     name = proof["module"]
     root = os.getcwd()
     sources = [os.path.abspath(path) for path in sources_of(proof, folder)]
@@ -1138,7 +986,7 @@ def write_sby(proof, folder):
     removed = " ".join("a:src=%s*" % os.path.basename(path) for path in sources)
     sby = """[options]
 mode prove
-depth 2
+depth {depth}
 
 [engines]
 smtbmc yices
@@ -1158,10 +1006,48 @@ zinit -all
 {sources}
 {work}/mutant.sv
 {work}/miter.sv
-""".format(name=name, names=names, removed=removed, root=root, package=PACKAGE, sources="\n".join(sources),
+""".format(name=name, depth=depth, names=names, removed=removed, root=root, package=PACKAGE, sources="\n".join(sources),
            work=os.path.abspath(folder))
     with open(os.path.join(folder, "proof.sby"), "w") as handle:
         handle.write(sby)
+
+
+def run_proof(proof, out, broken):
+    folder = os.path.join(out, proof["name"] + ("_broken" if broken else ""))
+    os.makedirs(folder, exist_ok=True)
+    if "wrapper" in proof:
+        with open(os.path.join(folder, "wrapper.sv"), "w") as handle:
+            handle.write(proof["wrapper"].format(suffix="", gate_port="", gate_connection=""))
+    if "enables" in proof:
+        write_gold(proof, folder)
+    if proof.get("gated_parts"):
+        write_gated_parts(proof, folder)
+    module = yosys_json(proof["module"], sources_of(proof, folder), os.path.join(folder, "module.json"))
+    write_mutant(proof, folder, broken)
+    write_miter(proof, module, folder, broken)
+    write_sby(proof, folder, proof.get("broken_depth", 2) if broken else proof.get("depth", 2))
+    run = subprocess.run(["sby", "-f", "-d", os.path.join(folder, "proof"), os.path.join(folder, "proof.sby")],
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    with open(os.path.join(folder, "sby.log"), "w") as handle:
+        handle.write(run.stdout)
+    verdict = "ERROR"
+    for word in ("PASS", "FAIL", "UNKNOWN"):
+        if "DONE (%s" % word in run.stdout:
+            verdict = word
+    print("%-20s %-7s %s" % (proof["name"], verdict, proof["mutant"]), flush=True)
+    return verdict
+
+
+# A broken variant must not pass: a counterexample (FAIL) or an induction
+# step that does not close (UNKNOWN) both show that the proof can see it,
+# unless the proof asks for a counterexample ("broken_verdicts").
+def missed_of(proofs, verdicts, broken):
+    missed = []
+    for proof, verdict in zip(proofs, verdicts):
+        wanted = proof.get("broken_verdicts", ("FAIL", "UNKNOWN")) if broken else ("PASS",)
+        if verdict not in wanted:
+            missed.append(proof["name"])
+    return missed
 
 
 def main():
@@ -1171,43 +1057,12 @@ def main():
     parser.add_argument("--only", nargs="*", help="run only these proofs")
     arguments = parser.parse_args()
 
-    results = []
-    for proof in PROOFS:
-        if arguments.only and proof["name"] not in arguments.only:
-            continue
-        folder = os.path.join(arguments.out, proof["name"] + ("_broken" if arguments.broken else ""))
-        os.makedirs(folder, exist_ok=True)
-        if "wrapper" in proof:
-            with open(os.path.join(folder, "wrapper.sv"), "w") as handle:
-                handle.write(proof["wrapper"].format(suffix="", gate_port="", gate_connection=""))
-        if "enables" in proof:
-            write_gold(proof, folder)
-        if proof.get("gated_parts"):
-            write_gated_parts(proof, folder)
-        module = yosys_json(proof["module"], sources_of(proof, folder), os.path.join(folder, "module.json"))
-        write_mutant(proof, folder, arguments.broken)
-        write_miter(proof, module, folder, arguments.broken)
-        write_sby(proof, folder)
-        run = subprocess.run(["sby", "-f", "-d", os.path.join(folder, "proof"), os.path.join(folder, "proof.sby")],
-                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        with open(os.path.join(folder, "sby.log"), "w") as handle:
-            handle.write(run.stdout)
-        verdict = "ERROR"
-        for word in ("PASS", "FAIL", "UNKNOWN"):
-            if "DONE (%s" % word in run.stdout:
-                verdict = word
-        results.append((proof["name"], proof["mutant"], verdict))
-        print("%-20s %-7s %s" % (proof["name"], verdict, proof["mutant"]), flush=True)
-
-    # A broken variant must not pass: a counterexample (FAIL) or an induction
-    # step that does not close (UNKNOWN) both show that the proof can see it.
-    if arguments.broken:
-        missed = [name for name, mutant, verdict in results if verdict not in ("FAIL", "UNKNOWN")]
-    else:
-        missed = [name for name, mutant, verdict in results if verdict != "PASS"]
-    print("%d of %d proofs %s as they must" % (len(results) - len(missed), len(results),
+    chosen = [proof for proof in PROOFS if not arguments.only or proof["name"] in arguments.only]
+    verdicts = [run_proof(proof, arguments.out, arguments.broken) for proof in chosen]
+    missed = missed_of(chosen, verdicts, arguments.broken)
+    print("%d of %d proofs %s as they must" % (len(chosen) - len(missed), len(chosen),
                                                "fail" if arguments.broken else "pass"))
-    sys.exit(1 if missed or not results else 0)
+    sys.exit(1 if missed or not chosen else 0)
 
 
 if __name__ == "__main__":

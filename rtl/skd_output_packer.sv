@@ -199,12 +199,9 @@ module skd_output_packer
   logic [HELD_SLOTS-1:0][VALUE_BITS-1:0] held_data;
   logic [HELD_SLOTS-1:0]                 held_null;
   logic [2:0]                            held_fill;
-  logic                                  held_close;
-  logic                                  held_error;
   logic [1:0]                            held_age;
   logic                                  page_open;
 
-  logic                                  head_usable;
   logic [TOTAL_BITS-1:0]                 total;
   logic                                  full_from_queue;
   logic                                  full_from_input;
@@ -223,14 +220,12 @@ module skd_output_packer
   logic                                  beat_last;
   logic                                  beat_error;
 
-  // The residual's closing beat goes out alone, so the head waits a cycle.
-  assign head_usable = head_valid & ~held_close;
-  assign total       = TOTAL_BITS'(held_fill) + (head_usable ? TOTAL_BITS'(head_count) : '0);
+  assign total = TOTAL_BITS'(held_fill) + (head_valid ? TOTAL_BITS'(head_count) : '0);
 
   // Both fill sums are formed from flops, ahead of the bypass select.
   assign full_from_queue = (TOTAL_BITS'(held_fill) + TOTAL_BITS'(queue_head_count) >= TOTAL_BITS'(BEAT_SLOTS));
   assign full_from_input = (TOTAL_BITS'(held_fill) + TOTAL_BITS'(slot_count) >= TOTAL_BITS'(BEAT_SLOTS));
-  assign full            = ~held_close & (queue_filled ? full_from_queue : slot_valid & full_from_input);
+  assign full            = queue_filled ? full_from_queue : slot_valid & full_from_input;
 
   // Residual followed by the head's lanes. Positions past the total carry
   // no data, so only held_fill selects here.
@@ -260,15 +255,15 @@ module skd_output_packer
 
   assign flush_due   = (held_fill != 3'd0) & (held_age == 2'(FLUSH_AGE));
   assign drain_idle  = (held_fill != 3'd0) & ~head_valid & decode_idle;
-  assign emit_wanted = held_close | flush_due | full | (head_valid & head_last) | drain_idle;
+  assign emit_wanted = flush_due | full | (head_valid & head_last) | drain_idle;
 
   // The head is taken only while the skid register is free, even when it
   // would fit in the residual, so slot_credit stays a few gates from flops.
   assign output_open = ~skid_valid;
   assign emit        = emit_wanted & output_open;
-  assign take        = head_usable & output_open;
+  assign take        = head_valid & output_open;
 
-  assign compaction_active = head_valid | (held_fill != 3'd0) | held_close;
+  assign compaction_active = head_valid | (held_fill != 3'd0);
 
   // beat flags
   always_comb begin
@@ -278,8 +273,10 @@ module skd_output_packer
     end
   end
 
-  assign beat_last  = held_close | (head_usable & head_last & (total <= TOTAL_BITS'(BEAT_SLOTS)));
-  assign beat_error = held_close ? held_error : head_error;
+  // The page end arrives as an entry without slots, so the beat that ends a
+  // page always has room for the held slots and no second beat is needed.
+  assign beat_last  = head_valid & head_last;
+  assign beat_error = head_error;
 
   // residual
   logic held_clk;
@@ -308,16 +305,12 @@ module skd_output_packer
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      held_fill  <= 3'd0;
-      held_close <= 1'b0;
-      held_error <= 1'b0;
-      held_age   <= 2'd0;
+      held_fill <= 3'd0;
+      held_age  <= 2'd0;
     end
     else if (emit) begin
-      held_fill  <= full ? 3'(total - TOTAL_BITS'(BEAT_SLOTS)) : 3'd0;
-      held_close <= head_usable & head_last & (total > TOTAL_BITS'(BEAT_SLOTS));
-      held_error <= head_error;
-      held_age   <= 2'd0;
+      held_fill <= full ? 3'(total - TOTAL_BITS'(BEAT_SLOTS)) : 3'd0;
+      held_age  <= 2'd0;
     end
     else begin
       if (take) begin
@@ -479,7 +472,7 @@ module skd_output_packer
     end
   end
 
-  assign idle = ~queue_filled & ~slot_valid & (held_fill == 3'd0) & ~held_close & ~out_valid & ~skid_valid;
+  assign idle = ~queue_filled & ~slot_valid & (held_fill == 3'd0) & ~out_valid & ~skid_valid;
   assign busy = page_open | ~idle;
 
   // The event flops are included so that each pulse is cleared after it.
@@ -495,9 +488,11 @@ module skd_output_packer
         else $error("skd_output_packer: slot queue overflow");
       assert (!(slot_valid && slot_count > LANE_BITS'(LANES)))
         else $error("skd_output_packer: slot_count above LANES");
+      assert (!(slot_valid && slot_last && slot_count != '0))
+        else $error("skd_output_packer: page end with slots");
       assert (!(emit && !beat_last && !full && !flush_due && !drain_idle))
         else $error("skd_output_packer: partial beat without a flush condition");
-      assert (!(flush_due && !held_close && output_open && !emit))
+      assert (!(flush_due && output_open && !emit))
         else $error("skd_output_packer: held slot waited past the flush age");
     end
   end
