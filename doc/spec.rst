@@ -611,7 +611,9 @@ filled beat leaves in either of these cases:
 
 The second rule bounds the wait of a slot that further takes follow
 (section 8.1). The end of the page leaves as the TLAST beat with any slots
-still held. The packer returns a credit to the skip engine for every entry
+still held. The page end reaches the packer as an entry without slots
+(section 3.6), so that beat always has room for them, and the packer
+asserts this in simulation. The packer returns a credit to the skip engine for every entry
 that leaves its input queue. The AXI4-Lite registers, counters and
 interrupt (``skd_axil_regs``) belong to this unit.
 
@@ -2691,12 +2693,14 @@ that the mark in flight lies in exactly one of the piece register, the
 accumulator, the segment register, the mapper's segment or operation
 register and the pulse. The two proofs took 76 s and 104 s there. On the
 same commit all 15 proofs of the script passed and none of the 15 broken
-variants did.
+variants did. Since ``held_close`` was removed (below), the script holds 10
+proofs, and the four ``page_end`` rule proofs run with the packer's own
+proof.
 
 ``make proof-mutants-broken`` replaces each mutation by one that changes
 the function, or drops one term of the gate enable, and each of those
 proofs must not pass. The broken proofs of the mapper gate and of
-``held_close`` end in a counterexample, and the other six stop at the
+``held_close`` ended in a counterexample, and the other six stop at the
 induction step. The broken variant of ``page_open`` never clears the
 register. The broken variant of each ``page_end`` rule proof gives the page
 end a slot in its unit. The funnel shifter's ends in a counterexample and
@@ -2710,7 +2714,8 @@ Sign-off reads no proof of the project. Its own proofs of five of the six
 ran out of time on the whole design, so it counts them as survivors. On
 commits 912ec7b and cbf0f77 it proved ``skd_level_decoder.sv:129`` itself
 and drew ``skd_output_packer.sv:310`` in its place, which survives there and
-is proved equivalent by the project's own proof.
+was proved equivalent by the project's own proof until its register was
+removed.
 
 The survivor ``skd_value_indexer.sv:262`` counts a run table's use one entry
 high while no descriptor of that half is in the result stage. The stage is
@@ -2741,28 +2746,29 @@ cycle and printed the same figures on the RTL and on a copy with the
 mutation, so no bound on throughput or on the last output beat separates
 the two.
 
-The survivor ``skd_output_packer.sv:310`` inverts the reset condition of
-``held_close``, so the register is cleared in every cycle outside a reset
-and loads as written only during one. In the design the register is set
-only when a beat of eight slots leaves while the head entry ends the page
-and brings more slots than that beat takes. The page end is an operation of
+The survivor ``skd_output_packer.sv:310`` of release 1.1 inverted the reset
+condition of ``held_close``, so the register was cleared in every cycle
+outside a reset and loaded as written only during one. The register was set
+only when a beat of eight slots left while the head entry ended the page
+and brought more slots than that beat took. The page end is an operation of
 its own (section 3.6), and its entry reaches the packer with no slots. The
 mapper issues it without a take, the skip engine gives an operation without
 a take a count of zero, and every later stage loads the count and the last
 flag together. The total is then the number of held slots, at most 7, so
-the design never sets ``held_close``, and the mutant, whose only set term
-is the same, never sets it either. No output differs, and no test at the
-ports can separate the two. The proof takes the page end's empty count as a
-rule on the packer's input, and without it the induction step does not
-close. Four rule proofs of the same script carry the rule from the mapper's
-output through the skip engine, funnel shifter and unpack array, each unit
-given the rule on its input and proved to keep it on its output. A unit's
-own clock gate does not change this, because the unit loads the count and
-the last flag together. Note that the closing beat that ``held_close``
-sends on its own is never used in this design.
+the design never set ``held_close``, and the mutant, whose only set term
+was the same, never set it either. No output differed, and no test at the
+ports could separate the two. The proof took the page end's empty count as
+a rule on the packer's input, and without it the induction step did not
+close. Four rule proofs carry the rule from the mapper's output through the
+skip engine, funnel shifter and unpack array, each unit given the rule on
+its input and proved to keep it on its output. A unit's own clock gate does
+not change this, because the unit loads the count and the last flag
+together. The register and the closing beat that it sent were removed
+after release 1.1, as described at the end of this section, so the mutant
+no longer exists.
 
-The survivor ``skd_output_packer.sv:341`` loads ``page_open`` in every
-cycle in which the packer's clock gate is open, and not only when the head
+The survivor ``skd_output_packer.sv:341``, now line 334, loads
+``page_open`` in every cycle in which the packer's clock gate is open, and not only when the head
 entry is taken. With no entry at the head, the head's last flag is the
 unpack array's ``slot_last``. The skip engine, funnel shifter and unpack
 array load their last flags in every clocked cycle, between takes as well,
@@ -2846,7 +2852,7 @@ where the six proofs were run side by side, of the proofs of
        count is read only once the half is full, and the last beat writes
        it in the edge that sets the full flag. Sign-off's own proof
        finished on commits 912ec7b and cbf0f77
-   * - ``skd_output_packer.sv:341`` (control)
+   * - ``skd_output_packer.sv:341`` (control), now line 334
      - ``page_open`` follows the head's last flag in every clocked cycle
      - proved equivalent (``packer_page_open``, 67 s, with the three
        ``page_open`` rule proofs, under 1 s each). Between slots the head's
@@ -2858,4 +2864,134 @@ where the six proofs were run side by side, of the proofs of
      - proved equivalent (``packer_close_reset``, 40 s, with the four
        ``page_end`` rule proofs, under 1 s each): the page end reaches the
        packer with no slots, so the set term of ``held_close`` is never
-       true and the register stays clear in both
+       true and the register stays clear in both. The register was removed
+       after release 1.1
+
+The release 1.1 packer sent a closing beat of its own whenever
+``held_close`` was set, and that beat never occurred. The register, the
+error flag ``held_error`` that travelled with it and the closing beat were
+therefore removed for release 1.2, because every cell must serve the
+function. The residual's clock gate ``u_held_gate`` stays, because the held
+slots need it, and its enable loses the ``held_close`` term. The packer now
+asserts in simulation that an entry with the last flag brings no slots.
+
+``make proof-packer`` proves the packer as written equal to the release 1.1
+packer, which is kept unchanged in ``formal/reference`` under the name
+``skd_output_packer_1_1``. The miter holds both copies with their own clock
+gates replaced by clock enables, behind one free unit gate that the logic
+reset opens as at the top level. Both start from zeros with the logic reset
+applied in the first cycle. Every output and register of the two copies
+must match in every cycle, except ``held_close`` and ``held_error``, which
+the new packer lacks, and the held slots at or above ``held_fill``, which no
+beat reads. The invariants state that ``held_close`` stays clear, that the
+read pointer has at most one bit set, and that no queue entry or head with
+the last flag carries a slot. The proof takes the page-end rule on its
+input, and the four ``page_end`` rule proofs run with it. The clock
+enables leave out the gates' test enable, so the proof covers the ``func``
+mode. A proof that is undecided (UNKNOWN) or cannot run fails the target,
+and the packer proof without its invariants ends UNKNOWN and fails it.
+
+``make proof-packer-broken`` runs the packer proof on two changed inputs,
+each of which must end in a counterexample, and the four rule proofs on
+their broken variants, which must not pass. The first changed input is a
+packer that also drops the page end's own beat. The second gives the
+release 1.1 packer a page end with slots, with counts of at most ``LANES``,
+and shows where ``held_close`` can be reached. The results on commit 812d0cd
+are given in the table below, with the process time of each proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Proof
+     - Input
+     - Result
+   * - ``packer_release``
+     - packer as written
+     - PASS by k-induction at depth 2 (113 s)
+   * - ``page_end_mapper``, ``page_end_skip``, ``page_end_funnel``,
+       ``page_end_unpack``
+     - units as written
+     - PASS (under 1 s each)
+   * - ``packer_release``
+     - page end's own beat dropped
+     - FAIL in cycle 2 (1 s). A page end arrives with no slot held, the
+       release 1.1 packer raises ``m_out_tvalid`` with its empty TLAST
+       beat, and the broken packer sends nothing
+   * - ``packer_release_open_input``
+     - page end with slots
+     - FAIL in cycle 4 (3 s). Entries of 3 and 4 slots after the reset
+       leave 7 held, and the page end brings 3 more. The release 1.1 packer
+       sends eight slots without TLAST and sets ``held_close`` to send the
+       other 2 in its closing beat, while the new packer sends the same
+       eight slots with TLAST
+   * - ``page_end`` rule proofs
+     - page end given a slot in the unit
+     - the funnel shifter's FAIL, the other three UNKNOWN
+
+``held_close`` can thus be reached at the packer's own ports, but only with
+a page end that brings slots, which the mapper never issues and no later
+unit creates. Such a page end would now end the page in a beat of eight
+slots and leave the rest for the next beat, and the packer's assertion
+flags it. The proof ``packer_page_open`` passed on the same commit and its
+broken variant stayed UNKNOWN. The other nine proofs of ``make
+proof-mutants`` cover RTL that the removal did not change.
+
+The packer's cells, from the flow's synthesis, are given in the table
+below. The packer-alone figures come from the flow's synthesis script with
+the packer as its top, run on both versions in the same session. Two
+hierarchical runs of the same RTL differed by 119 cells in the segment
+finder, so only the packer's own row is compared there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Synthesis
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - Packer alone, cells
+     - 7,267
+     - 7,216
+     - -51
+   * - Packer alone, area (um2)
+     - 1,058.4
+     - 1,054.7
+     - -3.7
+   * - Packer alone, flops
+     - 1,917
+     - 1,915
+     - -2
+   * - Packer alone, clock gates
+     - 11
+     - 11
+     - 0
+   * - Packer in the hierarchical block (``make synth-units``), cells
+     - 7,147
+     - 7,135
+     - -12
+   * - Whole block, flat (``make synth``), cells without macros
+     - 65,765 (run r33)
+     - 66,140
+     - +375
+   * - Whole block, flat, flops
+     - 9,253
+     - 9,251
+     - -2
+
+The flat synthesis of the block is repeatable (run r25), and a run of
+release 1.1 with one packer register renamed gave its 65,765 cells again,
+so the rise of 375 cells follows from the change. It does not lie in the
+packer. Counting each logic cell towards the clock gates of the flops whose
+inputs it feeds, the logic behind the mapper's gate (segment finder and
+row mapper, whose RTL did not change) rose by 504 cells and that behind the
+level decoder's fell by 109, while the packer's rose by 50. The removal
+therefore moves the whole block's mapping by more than it saves, and the
+placed cells must be judged on a full build.
+
+Sign-off's mutant check (``make bench-check``) on commit 812d0cd caught 28
+of 30 in the ``all`` draw and 18 of 20 in the control draw, with the four
+survivors named above and ``skd_output_packer.sv:341`` drawn at line 334.
+Its bench passed all 11 runs with the same figures as release 1.1
+(``take_rate`` 0.992, ``skip_cost`` 1.023, ``select_latency`` 11).

@@ -19,8 +19,8 @@ REFERENCE = os.path.join("formal", "reference", "skd_output_packer_1_1.sv")
 # load their registers only on their own clock gates' enables and sit behind
 # one free unit gate, which the logic reset opens as at the top level. They
 # start from zeros with the logic reset applied in the first cycle. Every
-# output and every register of both copies must match in every cycle, which
-# k-induction proves with the invariants below.
+# output, and every register that both copies have, must match in every
+# cycle, which k-induction proves with the invariants below.
 FROM_RESET = """\
   logic started;
   logic reset_applied;

@@ -166,9 +166,18 @@ Known weaknesses, written down so that they are not lost:
   B's buffer on `s_val_tdata[71]` stood 167 um from its pin in r17, and
   its input slew of 322.5 ps had no driver cell that the ECO could size.
   The placements of r19 to r23 had no such pin.
-- The packer's `held_close` register and the closing beat that it sends
-  are never used, because a page end reaches the packer with no slots
-  (Harstad-SKD Specification, section 11.5).
+- The packer's `held_close` register, its error flag and the closing beat
+  that it sent were never used, because a page end reaches the packer with
+  no slots, and they were removed after release 1.1. `make proof-packer`
+  proves the packer equal at every port to the release 1.1 packer, kept in
+  `formal/reference`, given that rule, which four rule proofs carry from
+  the mapper to the packer (Harstad-SKD Specification, section 11.5). A
+  page end with slots, which no unit makes, would now end the page in a
+  full beat and leave the rest for the next beat. The packer asserts the
+  rule in simulation only. The removal takes 51 cells out of the packer
+  synthesized alone, but the flat synthesis of the block gave 375 cells
+  more (66,140), mostly behind the mapper's clock gate, whose RTL did
+  not change, because ABC maps the flat design as a whole.
 - Synthesis of the same RTL gave 9,165.7 to 9,193.7 um2 of cells in six
   runs (r16 to r23), so the outline and placement differed from run to
   run. A's tree needed 1,307 hold buffers in r19, 4,336 in r21, 1,495 in
@@ -268,6 +277,7 @@ KLayout and Python 3 with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make bump-sites` | the supply feed points at the bump sites, written beside the sign-off configuration |
 | `make xprop`, `make scan-sim`, `make vt-mix` | four-state reset simulation, a shift through all eight chains, SLVT share (`make project-checks` runs the three) |
 | `make proof-mutants` | equivalence proofs of the surviving mutants (about 20 minutes), and `make proof-mutants-broken` showing each proof fail on a changed variant |
+| `make proof-packer` | equivalence of the output packer with its release 1.1 version and the page-end rules that it rests on (about 2 minutes), and `make proof-packer-broken` showing it fail on a broken packer and on a page end with slots |
 | `make image`, `make image-final` | the layout picture of the placed and of the routed design, cells coloured by unit |
 
 `.ci/run` calls `make ci`. Results go to `build/`.
@@ -278,7 +288,7 @@ KLayout and Python 3 with the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `rtl/` | SystemVerilog of the six units, the wrappers and the top `harstad_skd` |
 | `tb/`, `tests/cases/`, `model/` | the testbench, its cases, and the reference model that generates them |
-| `formal/` | equivalence proofs of surviving mutants |
+| `formal/` | equivalence proofs of surviving mutants, and of the output packer against its release 1.1 version in `formal/reference/` |
 | `sim/models/` | overwriting simulation models of the three SRAM macros |
 | `constraints/` | SDC of the flow and of the `func` and `shift` modes |
 | `flow/` | the Tcl flow library (`flow/lib`) and each revision's setup, netlist, floorplan and clock files |
