@@ -2949,7 +2949,7 @@ finder, so only the packer's own row is compared there.
 
    * - Synthesis
      - Release 1.1
-     - Release 1.2
+     - Commit 812d0cd
      - Change
    * - Packer alone, cells
      - 7,267
@@ -2982,11 +2982,11 @@ finder, so only the packer's own row is compared there.
 
 The flat synthesis of the block is repeatable (run r25), and a run of
 release 1.1 with one packer register renamed gave its 65,765 cells again,
-so the rise of 375 cells follows from the change. It does not lie in the
-packer. Counting each logic cell towards the clock gates of the flops whose
-inputs it feeds, the logic behind the mapper's gate (segment finder and
-row mapper, whose RTL did not change) rose by 504 cells and that behind the
-level decoder's fell by 109, while the packer's rose by 50. The removal
+so the rise of 375 cells follows from the change, though not inside the
+packer. Counting each logic cell towards the clock gates of the flops that
+it feeds, the logic that feeds only flops behind the mapper's gate (segment
+finder and row mapper, whose RTL did not change) rose by 504 cells, that of
+the level decoder fell by 109, and that of the packer rose by 50. The removal
 therefore moves the whole block's mapping by more than it saves, and the
 placed cells must be judged on a full build.
 
