@@ -2933,9 +2933,9 @@ are given in the table below, with the process time of each proof.
 a page end that brings slots, which the mapper never issues and no later
 unit creates. Such a page end would now end the page in a beat of eight
 slots and leave the rest for the next beat, and the packer's assertion
-flags it. The proof ``packer_page_open`` passed on the same commit and its
-broken variant stayed UNKNOWN. The other nine proofs of ``make
-proof-mutants`` cover RTL that the removal did not change.
+flags it. On the same commit all 10 proofs of ``make proof-mutants``
+passed, ``packer_page_open`` among them, and none of the 10 broken
+variants did (``mapper_gate_open`` FAIL, the other nine UNKNOWN).
 
 The packer's cells, from the flow's synthesis, are given in the table
 below. The packer-alone figures come from the flow's synthesis script with
