@@ -115,13 +115,13 @@ def main():
     order = ["synthesis, registers", "synthesis, clock gates", "synthesis, logic"] + \
             [label for label, _ in NAME_ORIGINS[1:] + MASTER_ORIGINS]
     print(f"cells  {args.def_file}")
-    print(f"{'origin':<32} {'cells':>8} {'share':>6}")
+    print(f"{'origin':<34} {'cells':>8} {'share':>6}")
     for label in order:
         count = counts.get(label, 0)
-        print(f"{label:<32} {count:>8,} {100 * count / placed:>5.1f}%")
-    print(f"{'placed cells':<32} {placed:>8,} {100.0:>5.1f}%")
+        print(f"{label:<34} {count:>8,} {100 * count / placed:>5.1f}%")
+    print(f"{'placed cells':<34} {placed:>8,} {100.0:>5.1f}%")
     for label, _ in UNCOUNTED:
-        print(f"{label + ' (not counted)':<32} {counts.get(label, 0):>8,}")
+        print(f"{label + ' (not counted)':<34} {counts.get(label, 0):>8,}")
     return 0
 
 
