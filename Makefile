@@ -297,8 +297,8 @@ $(BUILD_DIR)/4_1_cts_tree.odb: $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl $(BLOCK
                                flow/lib/gate_placement.tcl flow/lib/scan_stitch.tcl $(SDC_FILES) $(CORNER_SCRIPTS)
 	$(call stage,4_1_cts_tree,$(OPENROAD) flow/lib/cts.tcl)
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_cts_tree.odb flow/lib/cts_repair.tcl $(BLOCK_DIR)/clock.tcl \
-                        $(SDC_FILES) $(CORNER_SCRIPTS)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_cts_tree.odb flow/lib/cts_repair.tcl flow/lib/hold_breakdown.tcl \
+                        $(BLOCK_DIR)/clock.tcl $(SDC_FILES) $(CORNER_SCRIPTS)
 	$(call stage,4_2_cts_repair,$(OPENROAD) flow/lib/cts_repair.tcl)
 
 # ---------------------------------------------------------------- routing

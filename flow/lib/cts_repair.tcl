@@ -4,6 +4,7 @@
 
 source flow/lib/platform.tcl
 source flow/lib/corners.tcl
+source flow/lib/hold_breakdown.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 set_thread_count $::env(THREADS)
 
@@ -63,6 +64,9 @@ repair_timing -setup -setup_margin 40 -repair_tns 100
 # reads better than it is, and the reports below time each corner with
 # its own latency.
 time_divided_clock_at $hold_corner
+set channel [open [report_path 4_cts_hold_breakdown.rpt] w]
+report_hold_breakdown $channel 20
+close $channel
 repair_timing -hold -hold_margin 20
 clear_divided_clock_latency
 global_connect
