@@ -486,6 +486,32 @@ signoff-run: $(FINAL_GDS)
 	@tail -1 $(LOGS)/signoff_run.log | grep -E '^SIGNOFF (PASS|OPEN)' \
 	  || { echo "signoff-run: the run gave no PASS or OPEN verdict, see $(LOGS)/signoff_run.log"; exit 1; }
 
+# ---------------------------------------------------------------- breakdown
+# Power by part from a sign-off output folder, placed cells by origin from
+# the final DEF, and the hold misses that the tree repair met, in one
+# report. It stays out of SIGNOFF_STEPS, because a cell of a new kind fails
+# the origin count until its name is given an origin.
+.PHONY: breakdown
+
+BREAKDOWN_SIGNOFF ?= build/signoff/$(DESIGN)
+BREAKDOWN_LIMITS  ?= signoff/harstad_skd.limits.toml
+BREAKDOWN_DEF     ?= $(BUILD_DIR)/6_final.def
+BREAKDOWN_HOLD    ?= $(BUILD_DIR)/reports/4_cts_hold_breakdown.rpt
+BREAKDOWN_OUT     := $(BUILD_DIR)/reports/breakdown.txt
+
+breakdown:
+	@mkdir -p $(dir $(BREAKDOWN_OUT))
+	@{ $(PYTHON) scripts/power_breakdown.py $(BREAKDOWN_SIGNOFF) --limits $(BREAKDOWN_LIMITS) && echo && \
+	   $(PYTHON) scripts/cell_origins.py $(BREAKDOWN_DEF) --report $(BREAKDOWN_SIGNOFF)/report.json && echo && \
+	   { test -f $(BREAKDOWN_HOLD) || { echo "breakdown: $(BREAKDOWN_HOLD) is missing"; false; }; } && \
+	   { ! grep -q FAIL $(BREAKDOWN_HOLD) || { cat $(BREAKDOWN_HOLD); false; }; } && \
+	   { grep -qE '^hold_breakdown: [0-9]+ endpoints$$' $(BREAKDOWN_HOLD) \
+	     || { echo "breakdown: $(BREAKDOWN_HOLD) has no endpoint count"; false; }; } && \
+	   echo "hold   $(BREAKDOWN_HOLD)" && cat $(BREAKDOWN_HOLD); } > $(BREAKDOWN_OUT).part; \
+	status=$$?; cat $(BREAKDOWN_OUT).part; \
+	if [ $$status -ne 0 ]; then rm -f $(BREAKDOWN_OUT).part; echo "breakdown: FAIL"; exit 1; fi; \
+	mv $(BREAKDOWN_OUT).part $(BREAKDOWN_OUT)
+
 # ---------------------------------------------------------------- both revisions
 # Revision B's flow starts once A's tree stage has stitched the chains by
 # clock leaf, and runs beside A's under make -j. B's sign-off waits for A's
