@@ -499,3 +499,13 @@ the stages that produce them run.
      - 0 router, drc pass
      - 9,607
      - r33_release_run
+   * - r34
+     - 8759133, on r33's databases
+     - breakdown of r33's power (TT), placed cells by origin and FF hold misses before the tree repair; no flow run
+     -
+     -
+     - 1,906 (A) and 2,790 (B) endpoints under the repair's margin
+     -
+     -
+     -
+     - r34_breakdown

@@ -89,7 +89,7 @@ and the final floorplan.
    * - Drop, VDD and VSS
      - 2.43%, 1.93%
      - 1.75%, 2.53%
-   * - Power at SS
+   * - Power at TT with the TT extraction, workload run
      - 56.70 mW
      - 56.60 mW
    * - Die, placed cells, cell area
