@@ -504,7 +504,7 @@ the stages that produce them run.
      - breakdown of r33's power (TT), placed cells by origin and FF hold misses before the tree repair; no flow run
      -
      -
-     - 1,906 (A) and 2,790 (B) endpoints under the repair's margin
+     - 1,907 (A) and 2,791 (B) endpoints under the repair's margin at FF
      -
      -
      -

@@ -2,14 +2,14 @@
 r34 Breakdown of Power, Cells and Hold Misses
 ==========================================================
 
-Run r34 runs no flow. It applies the project's three breakdown scripts
-of commit 8759133
-(``scripts/power_breakdown.py``, ``scripts/cell_origins.py`` and the
-tree repair's ``report_hold_breakdown`` in ``flow/lib/hold_breakdown.tcl``)
-to the release run r33 of commit 657154d, whose flow scripts equal those
-of this commit apart from the hold report. Every figure below is of
-r33's databases and sign-off output. ``make breakdown`` joins the three
-into ``build/<design>/reports/breakdown.txt`` after a full build.
+Run r34 runs no flow. It applies the three breakdown scripts of commit
+8759133 (``scripts/power_breakdown.py``, ``scripts/cell_origins.py`` and
+the tree repair's ``report_hold_breakdown`` in
+``flow/lib/hold_breakdown.tcl``) to the release run r33 of commit
+657154d, whose flow scripts equal 8759133's apart from the hold report.
+Every figure below is of r33's databases and sign-off output.
+``make breakdown`` joins the three into
+``build/<design>/reports/breakdown.txt`` after a full build.
 
 1 Power
 =======
@@ -198,25 +198,25 @@ are given below, slacks in ps.
      - B worst (SDC)
    * - Flop data
      - skew
-     - 953
-     - -58.6 (-58.6)
-     - 326
-     - -28.3 (-28.3)
+     - 1,017
+     - -62.4 (-62.4)
+     - 327
+     - -28.5 (-28.5)
    * - Flop data
      - margin
-     - 98
-     - 0.0 (0.0)
+     - 34
+     - +0.3 (+0.3)
      - 270
      - +0.1 (+0.1)
    * - Scan input
      - skew
-     - 2
-     - -22.1 (-22.1)
+     - 3
+     - -25.9 (-25.9)
      - 22
-     - -31.8 (-31.8)
+     - -32.0 (-32.0)
    * - Scan input
      - margin
-     - 116
+     - 115
      - +1.4 (+1.4)
      - 1,094
      - +0.3 (+0.3)
@@ -234,48 +234,48 @@ are given below, slacks in ps.
      - -10.0 (0.0)
    * - AXI4-Lite register
      - margin
-     - 76
-     - -42.9 (+7.1)
+     - 77
+     - -43.0 (+7.0)
      - 92
      - -43.9 (+6.1)
    * - All
      - skew
-     - 1,379
+     - 1,444
      - -75.2 (-65.2)
-     - 802
+     - 803
      - -103.6 (-93.6)
    * - All
      - margin
-     - 527
-     - -42.9 (0.0)
+     - 463
+     - -43.0 (0.0)
      - 1,988
      - -43.9 (0.0)
    * - All
      -
-     - 1,906
+     - 1,907
      -
-     - 2,790
+     - 2,791
      -
 
 No miss is a short path. Every endpoint that misses the SDC's own hold
 would meet it if its launch and capture registers were clocked together,
 so the misses arise in the tree, and the mean skew of A's skew misses is
-56.8 ps (70.8 ps at the SRAM pins). The SRAM pins are the largest group
+58.4 ps (70.8 ps at the SRAM pins). The SRAM pins are the largest group
 on both revisions (661 on A, 986 on B): an SRAM clock buffer hangs each
 macro below a register leaf, so the macro is clocked late against the
 registers that drive it. On A, ``u_select_buf0.u_macro/clk`` is reached
 at 356.3 ps at FF through ``clkbuf_sram_212262`` (68.7 ps), while its
 write-data register ``sel_buf0_wd[239]`` is clocked at 265.2 ps on the
-mapper's gated branch, a skew of 86.6 ps after the credit. Most of A's other misses are flop
-data under skew (953). On B the scan inputs lead (1,116), and 1,094 of
-them meet the SDC's hold and miss only the repair's 20 ps margin. That
-fits B's chains keeping A's order across B's leaves, which was not
-traced further. Every AXI4-Lite miss is made by the 50 ps extra.
+mapper's gated branch, a skew of 86.6 ps after the credit. Most of A's
+other misses are flop data under skew (1,017). On B the scan inputs lead
+(1,116), and 1,094 of them meet the SDC's hold and miss only the
+repair's 20 ps margin. That fits B's chains keeping A's order across
+B's leaves, which was not traced further. Every AXI4-Lite miss is made
+by the 50 ps extra.
 
-The report counts 1,906 endpoints on A and 2,790 on B, where the repair
-counted 1,907 and 2,791 (RSZ-0046 in r33's logs). The one endpoint of
-each was not traced. The repair inserted 6,072 and 5,393 buffers for
-them, about 3.2 and 1.9 an endpoint.
+The report counts 1,907 endpoints on A and 2,791 on B, as many as the
+repair found in r33 (RSZ-0046). The repair inserted 6,072 and 5,393
+buffers for them, about 3.2 and 1.9 an endpoint.
 
 4 Commands
 ==========
@@ -293,14 +293,15 @@ together with the hold table:
      BREAKDOWN_DEF=R/build/harstad_skd/6_final.def
 
 For the hold table, r33's ``4_1_cts_tree.odb`` of each revision was
-copied into the build folder and ``flow/lib/cts_repair.tcl`` was run up
-to its repair of hold (a copy of the script cut after
-``time_divided_clock_at``, ending in ``write_db``), at two threads for A
-(6 min 53 s) and one for B. A second session read that database,
-repeated the script's constraints, extras and divided-clock latency, and
-called ``report_hold_breakdown``, which took 21 s on A and 23 s on B.
-The script's copy cut after the new report lines then ran on A's tree
-database in one session as well.
+copied into the build folder, and a copy of ``flow/lib/cts_repair.tcl``
+cut after the new report lines (``close $channel``) ran on it at three
+threads, in 6 min 46 s on A and 6 min 10 s on B. The report itself takes
+about 20 s. An earlier trial wrote the database just before the hold
+repair and read it again in a new session with the script's
+constraints, extras and divided-clock latency. It counted 1,906
+endpoints on A and 2,790 on B, with flop-data slacks up to 4 ps better
+than in the stage's own session, so the report belongs in that session, where
+``cts_repair.tcl`` now calls it.
 
 5 Checks Seen to Fail
 =====================
