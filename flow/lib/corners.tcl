@@ -133,8 +133,10 @@ proc clear_divided_clock_latency {} {
 # and r14 missed their hold by 30 ps at SS in that mode only. The flow
 # cannot time shift mode through the gate (its SE held at 1 passes no edge
 # in OpenSTA), so it repairs these inputs against a minimum delay lowered by
-# the extra below.
-set axil_shift_hold_extra 50
+# the extra below. In r33 sign-off read these inputs 20.0 ps (A) and 38.4 ps
+# (B) worse in shift mode than in the functional mode at FF, and the extra
+# covers B's difference with the flow's hold margins (run r36).
+set axil_shift_hold_extra 37
 
 proc build_axil_shift_hold_margin {} {
   set ports [get_ports $::axil_input_patterns]
@@ -142,18 +144,13 @@ proc build_axil_shift_hold_margin {} {
   puts "corners: [llength $ports] AXI4-Lite inputs with $::axil_shift_hold_extra ps of extra hold"
 }
 
-# The SRAM write-data pins missed hold by 12 ps at FF in r09 after the
-# routed ECO, whose 10 ps margin was spent on the change to extracted
-# wires. The flow gives their clock pins further hold uncertainty, so that
-# repair builds the margin at both corners. It was 20 ps until r19, where
-# the SRAM pins kept 30 to 42 ps of hold at FF at sign-off, and hold
-# buffers on the address pins cost their setup (three on B's path into
-# u_select_buf0, 140 ps at SS). The routed ECO now repairs hold on
-# extracted wires with this margin as well. With 10 ps, repair after r19's
-# trees inserted 962 and 2,885 hold buffers (A, B) against 1,307 and
-# 3,740, and setup at global route went from -51.0 to -47.3 ps on A and
-# from -94.6 to -78.5 ps on B (run r20).
-set sram_hold_extra 10
+# The SRAM pins get further hold uncertainty on their clock pins, so that
+# the repair builds the margin at both corners. r33's SRAM pins read up to
+# 16.0 ps less hold at sign-off than at the tree repair (1st percentile of
+# both revisions), against 4.0 ps for register-to-register paths, and the
+# extra covers the difference (run r36). Hold buffers on the address pins
+# cost setup (three on B's path into u_select_buf0, 140 ps at SS in r19).
+set sram_hold_extra 12
 
 proc build_sram_hold_margin {} {
   set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~fakeram*"] -filter "name==clk"]
@@ -164,6 +161,20 @@ proc build_sram_hold_margin {} {
   # SDC's setup uncertainty of the core clock is set on the pins again.
   set_clock_uncertainty -setup 35 $pins
   puts "corners: [llength $pins] SRAM clock pins with [expr {8 + $::sram_hold_extra}] ps of hold uncertainty"
+}
+
+# The stream inputs count from the mean register arrival, and their first
+# registers sit up to 70 ps later at FF, so every input bit carries a chain
+# of hold buffers. Their estimate misses more than that of register paths
+# (1st percentile 17.6 ps against 4.0 ps in r33), so the tree repair builds
+# an extra margin on them by a lowered minimum input delay (run r36).
+set port_hold_extra 14
+
+proc build_port_hold_margin {} {
+  set ports [get_ports {s_val_tdata* s_val_tvalid s_val_tlast s_lvl_tdata* s_lvl_tvalid s_lvl_tlast
+                        s_sel_tdata* s_sel_tvalid s_sel_tlast m_out_tready axil_phase}]
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::port_hold_extra}] $ports
+  puts "corners: [llength $ports] stream inputs with $::port_hold_extra ps of extra hold"
 }
 
 # Worst and total slack of each corner, in ps, one line a corner, each

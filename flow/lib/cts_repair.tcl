@@ -44,14 +44,13 @@ report_port_register_spread stdout
 write_corner_slack 4_cts_tree
 
 # ---------------------------------------------------------------- repair
-# SLVT is released for repair only. The hold margin covers most of the
-# change from placement estimates to extracted wires, and the routed ECO
-# takes the rest.
+# SLVT is released for repair only.
 unset_dont_use [get_lib_cells -quiet */*_ASAP7_75t_SL]
 set_dont_use_cells $layout_dont_use
 set_max_fanout $max_fanout [current_design]
 build_sram_hold_margin
 build_axil_shift_hold_margin
+build_port_hold_margin
 protect_clock_tree
 repair_design -slew_margin 20 -cap_margin 10
 # The setup margin covers the spread of the placement estimate against
@@ -62,8 +61,11 @@ repair_timing -setup -setup_margin 40 -repair_tns 100
 # where its hold binds. The slow corner's hold into the divided clock then
 # reads better than it is, and the reports below time each corner with
 # its own latency.
+# The hold margin is the routed ECO's 5 ps and the 4.0 ps by which r33's
+# register paths read worse at sign-off than here (1st percentile), so
+# that few endpoints are left to the ECO (run r36).
 time_divided_clock_at $hold_corner
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 9
 clear_divided_clock_latency
 global_connect
 detailed_placement

@@ -188,10 +188,12 @@ puts "eco: [llength $moved] load buffers moved toward their drivers: $moved"
 # Hold buffers go only where setup keeps 20 ps as the repair sees it,
 # because their nets are timed on estimates until the next extraction.
 # In the trial on r17's route of B, the second round's buffers on an SRAM
-# address path left its setup at -20.6 ps after the route.
+# address path left its setup at -20.6 ps after the route. The hold margin
+# covers the flow's difference from sign-off on a final database, within
+# 5 ps in run r26 and 1.3 ps in r33 (run r36).
 if {$eco_full} {
   time_divided_clock_at $hold_corner
-  repair_timing -hold -hold_margin 10 -setup_margin 20
+  repair_timing -hold -hold_margin 5 -setup_margin 20
   clear_divided_clock_latency
 }
 
