@@ -134,9 +134,10 @@ proc clear_divided_clock_latency {} {
 # cannot time shift mode through the gate (its SE held at 1 passes no edge
 # in OpenSTA), so it repairs these inputs against a minimum delay lowered by
 # the extra below. In r33 sign-off read these inputs 20.0 ps (A) and 38.4 ps
-# (B) worse in shift mode than in the functional mode at FF, and the extra
-# covers B's difference with the flow's hold margins (run r36).
-set axil_shift_hold_extra 37
+# (B) worse in shift mode than in the functional mode at FF. With the tree
+# repair's margin, the extra covers B's difference and the routed ECO's
+# margin (run r36).
+set axil_shift_hold_extra 35
 
 proc build_axil_shift_hold_margin {} {
   set ports [get_ports $::axil_input_patterns]
@@ -145,12 +146,14 @@ proc build_axil_shift_hold_margin {} {
 }
 
 # The SRAM pins get further hold uncertainty on their clock pins, so that
-# the repair builds the margin at both corners. r33's SRAM pins read up to
-# 16.0 ps less hold at sign-off than at the tree repair (1st percentile of
-# both revisions), against 4.0 ps for register-to-register paths, and the
-# extra covers the difference (run r36). Hold buffers on the address pins
-# cost setup (three on B's path into u_select_buf0, 140 ps at SS in r19).
-set sram_hold_extra 12
+# the tree repair builds the margin at both corners. Their hold is read
+# worse after extraction than on placement estimates by more than that of
+# register paths (17.3 ps against 4.0 ps for the same share of endpoints in
+# r33, run r36), and the extra covers the difference. The routed ECO sets
+# the extra to 0, since it times extracted wires. Hold buffers on the
+# address pins cost setup (three on B's path into u_select_buf0, 140 ps at
+# SS in r19).
+set sram_hold_extra 14
 
 proc build_sram_hold_margin {} {
   set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~fakeram*"] -filter "name==clk"]
@@ -165,10 +168,11 @@ proc build_sram_hold_margin {} {
 
 # The stream inputs count from the mean register arrival, and their first
 # registers sit up to 70 ps later at FF, so every input bit carries a chain
-# of hold buffers. Their estimate misses more than that of register paths
-# (1st percentile 17.6 ps against 4.0 ps in r33), so the tree repair builds
-# an extra margin on them by a lowered minimum input delay (run r36).
-set port_hold_extra 14
+# of hold buffers. Their hold is read worse after extraction by more than
+# that of register paths (10.7 ps against 4.0 ps for the same share of
+# endpoints in r33), so the tree repair builds an extra margin on them by a
+# lowered minimum input delay (run r36).
+set port_hold_extra 7
 
 proc build_port_hold_margin {} {
   set ports [get_ports {s_val_tdata* s_val_tvalid s_val_tlast s_lvl_tdata* s_lvl_tvalid s_lvl_tlast

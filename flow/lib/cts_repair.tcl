@@ -61,8 +61,8 @@ repair_timing -setup -setup_margin 40 -repair_tns 100
 # where its hold binds. The slow corner's hold into the divided clock then
 # reads better than it is, and the reports below time each corner with
 # its own latency.
-# The hold margin is the routed ECO's 5 ps and the 4.0 ps by which r33's
-# register paths read worse at sign-off than here (1st percentile), so
+# The hold margin is the routed ECO's 5 ps and the 4.0 ps by which
+# extraction read 1% of r33's register paths worse than this stage, so
 # that few endpoints are left to the ECO (run r36).
 time_divided_clock_at $hold_corner
 repair_timing -hold -hold_margin 9

@@ -78,6 +78,8 @@ global_route -start_incremental
 # reported and leaves hold repair to run.
 set_dont_use_cells $layout_dont_use
 set_max_fanout $max_fanout [current_design]
+# The SRAM extra covers the placement estimate, and these wires are extracted.
+set sram_hold_extra 0
 build_sram_hold_margin
 build_axil_shift_hold_margin
 protect_clock_tree
