@@ -499,3 +499,23 @@ the stages that produce them run.
      - 0 router, drc pass
      - 9,607
      - r33_release_run
+   * - r36 A
+     - edc16ba, on r33's trees
+     - tree repair with hold margins from the flow's correlation with extraction and sign-off, and global route; 4,925 hold buffers (r33 6,072); cell area at global route without macros
+     - -14.2
+     - -341.7
+     - +2.4 (FF, global route)
+     - 0
+     - not run
+     - 9,729
+     - r36_hold_causes
+   * - r36 B
+     - edc16ba, on r33's trees
+     - as A; 3,525 hold buffers (r33 5,393), 89 on scan inputs (1,107)
+     - -36.6
+     - -459.7
+     - -11.5 (FF, global route)
+     - 0
+     - not run
+     - 9,620
+     - r36_hold_causes
