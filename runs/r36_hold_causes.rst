@@ -160,20 +160,23 @@ two causes.
   reference early and the capture clock late, with no reconvergence
   credit between them. At FF the input registers of A that miss were
   clocked 27 to 72 ps (median 50 ps) after the reference, and B's 20 to
-  63 ps (median 35 ps). Sign-off's worst hold of A in
-  r33 is such a path, with six hold buffers on it::
+  63 ps (median 35 ps). Sign-off's worst hold of A in r33 is such a
+  path, with six hold buffers on it (FF,
+  ns)::
 
-      u_value_indexer.line_q[0][222]$_DFF_P_/CLK   0.2654   (reference)
-      s_val_tdata[5] (in)                          0.2673
-      u_value_indexer.skid_entry1[5]$_DFFE_PP_/D   0.3634   data arrival time
-      u_value_indexer.skid_entry1[5]$_DFFE_PP_/CLK 0.3403   (clkbuf_leaf_15_clk_regs, 64 ps)
-      clock reconvergence pessimism                0.0000
-      slack (MET)                                  0.0103
+      0.2651 ^ clkbuf_leaf_113_clk_regs/Y (BUFx8_ASAP7_75t_R)
+      0.2654 ^ u_value_indexer.line_q[0][222]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      0.2654 v input external delay
+      0.3634 v u_value_indexer.skid_entry1[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+      0.3393 ^ clkbuf_leaf_15_clk_regs/Y (BUFx8_ASAP7_75t_R)
+      0.3403 ^ u_value_indexer.skid_entry1[5]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      0.3483   clock reconvergence pessimism
+      0.0103   slack (MET)
 
   The port-register balance of the tree (``balance_port_registers``) only
   moves early port registers later, towards the mean of the port
-  registers, which lay 6 ps after the reference at FF in r33's tree
-  report.
+  registers, which at FF lay 6 ps after the reference in r33's tree
+  (280.7 against 274.6 ps).
 - SRAM pins. The macros' views hold every input for 50 ps (typical view,
   with the 10% derate), and the read and write registers stand next to
   the pins. A's 282 short paths miss even at zero skew. On B, 403 pins
@@ -278,7 +281,8 @@ From the extraction to sign-off, the register-to-register checks change
 by 0.5 ps at the 1st percentile, so what the table shows is the
 placement estimate's error. Against sign-off directly, the SRAM pins and
 stream inputs read only -16.0 and -17.6 ps at the 1st percentile, because
-the routed ECO repaired the worst of them in between. The first candidate
+the routed ECO's hold repair raised the worst of them in between (SRAM
+pins gain 4.1 ps on average from the extraction to sign-off). The first candidate
 of section 6 rested on that comparison, which understates their error.
 
 In sign-off's tables the AXI4-Lite inputs read 20.0 ps (A) and 38.4 ps
