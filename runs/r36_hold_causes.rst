@@ -161,8 +161,7 @@ two causes.
   credit between them. At FF the input registers of A that miss were
   clocked 27 to 72 ps (median 50 ps) after the reference, and B's 20 to
   63 ps (median 35 ps). Sign-off's worst hold of A in r33 is such a
-  path, with six hold buffers on it (FF,
-  ns)::
+  path, with six hold buffers on it (FF, ns)::
 
       0.2651 ^ clkbuf_leaf_113_clk_regs/Y (BUFx8_ASAP7_75t_R)
       0.2654 ^ u_value_indexer.line_q[0][222]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
