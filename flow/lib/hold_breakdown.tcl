@@ -121,7 +121,7 @@ proc hold_other_slacks {} {
 # Misses at the hold corner against the repair's margin, with the flow's
 # extras in place, as repair_timing -hold finds them.
 proc hold_breakdown_rows {hold_margin} {
-  global hold_corner sram_hold_extra axil_shift_hold_extra
+  global hold_corner sram_hold_extra axil_shift_hold_extra port_hold_extra
   set paths [hold_read_paths -path_delay min -scenes $hold_corner -group_path_count 1000000 \
                -endpoint_path_count 1 -slack_max $hold_margin]
 
@@ -142,6 +142,8 @@ proc hold_breakdown_rows {hold_margin} {
       if {[dict exists $other_slack $pin]} {
         set sdc_slack [expr {min($sdc_slack, [dict get $other_slack $pin])}]
       }
+    } elseif {$start_port && [regexp {^(s_(val|lvl|sel)_t|m_out_tready|axil_phase)} $start]} {
+      set sdc_slack [expr {$slack + $port_hold_extra}]
     }
 
     if {$sdc_slack >= 0} {
@@ -165,7 +167,7 @@ proc report_hold_breakdown {channel {hold_margin 20}} {
     puts "hold_breakdown: FAIL: $rows"
     return
   }
-  global hold_corner sram_hold_extra axil_shift_hold_extra
+  global hold_corner sram_hold_extra axil_shift_hold_extra port_hold_extra
 
   set table [dict create]
   foreach row $rows {
@@ -181,7 +183,8 @@ proc report_hold_breakdown {channel {hold_margin 20}} {
   }
 
   puts $channel "hold_breakdown: corner $hold_corner, repair margin $hold_margin ps,\
-SRAM extra $sram_hold_extra ps, AXI4-Lite input extra $axil_shift_hold_extra ps"
+SRAM extra $sram_hold_extra ps, AXI4-Lite input extra $axil_shift_hold_extra ps,\
+stream input extra $port_hold_extra ps"
   puts $channel "hold_breakdown: a miss is an endpoint whose hold slack with the extras is below the repair margin"
   puts $channel "hold_breakdown: sdc_slack is that slack without the extras, skew the capture clock arrival\
 less the launch clock arrival after reconvergence credit"
