@@ -149,8 +149,9 @@ module harstad_skd
   // Memories
   // ==========================================================================
 
-  // The macros run on the ungated core clock, so that a read or write
-  // issued in a unit's last enabled cycle always completes.
+  // Each wrapper gates its macro's clock with ce from the free-running
+  // clock, so that a read or write issued in a unit's last enabled cycle
+  // still completes.
   logic                     val_buf0_ce;
   logic                     val_buf0_we;
   logic [7:0]               val_buf0_addr;
@@ -203,93 +204,103 @@ module harstad_skd
   logic [RUN_WORD_BITS-1:0] val_runs1_rd;
 
   skd_sram_256x128 u_value_buf0 (
-    .clk  (clk),
-    .ce   (val_buf0_ce),
-    .we   (val_buf0_we),
-    .addr (val_buf0_addr),
-    .wd   (val_buf0_wd),
-    .rd   (val_buf0_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (val_buf0_ce),
+    .we          (val_buf0_we),
+    .addr        (val_buf0_addr),
+    .wd          (val_buf0_wd),
+    .rd          (val_buf0_rd)
   );
 
   skd_sram_256x128 u_value_buf1 (
-    .clk  (clk),
-    .ce   (val_buf1_ce),
-    .we   (val_buf1_we),
-    .addr (val_buf1_addr),
-    .wd   (val_buf1_wd),
-    .rd   (val_buf1_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (val_buf1_ce),
+    .we          (val_buf1_we),
+    .addr        (val_buf1_addr),
+    .wd          (val_buf1_wd),
+    .rd          (val_buf1_rd)
   );
 
   skd_sram_256x128 u_value_buf2 (
-    .clk  (clk),
-    .ce   (val_buf2_ce),
-    .we   (val_buf2_we),
-    .addr (val_buf2_addr),
-    .wd   (val_buf2_wd),
-    .rd   (val_buf2_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (val_buf2_ce),
+    .we          (val_buf2_we),
+    .addr        (val_buf2_addr),
+    .wd          (val_buf2_wd),
+    .rd          (val_buf2_rd)
   );
 
   skd_sram_256x128 u_value_buf3 (
-    .clk  (clk),
-    .ce   (val_buf3_ce),
-    .we   (val_buf3_we),
-    .addr (val_buf3_addr),
-    .wd   (val_buf3_wd),
-    .rd   (val_buf3_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (val_buf3_ce),
+    .we          (val_buf3_we),
+    .addr        (val_buf3_addr),
+    .wd          (val_buf3_wd),
+    .rd          (val_buf3_rd)
   );
 
   skd_sram_256x128 u_level_buf0 (
-    .clk  (clk),
-    .ce   (lvl_buf0_ce),
-    .we   (lvl_buf0_we),
-    .addr (lvl_buf0_addr),
-    .wd   (lvl_buf0_wd),
-    .rd   (lvl_buf0_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (lvl_buf0_ce),
+    .we          (lvl_buf0_we),
+    .addr        (lvl_buf0_addr),
+    .wd          (lvl_buf0_wd),
+    .rd          (lvl_buf0_rd)
   );
 
   skd_sram_256x128 u_level_buf1 (
-    .clk  (clk),
-    .ce   (lvl_buf1_ce),
-    .we   (lvl_buf1_we),
-    .addr (lvl_buf1_addr),
-    .wd   (lvl_buf1_wd),
-    .rd   (lvl_buf1_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (lvl_buf1_ce),
+    .we          (lvl_buf1_we),
+    .addr        (lvl_buf1_addr),
+    .wd          (lvl_buf1_wd),
+    .rd          (lvl_buf1_rd)
   );
 
   skd_sram_64x256 u_select_buf0 (
-    .clk  (clk),
-    .ce   (sel_buf0_ce),
-    .we   (sel_buf0_we),
-    .addr (sel_buf0_addr),
-    .wd   (sel_buf0_wd),
-    .rd   (sel_buf0_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (sel_buf0_ce),
+    .we          (sel_buf0_we),
+    .addr        (sel_buf0_addr),
+    .wd          (sel_buf0_wd),
+    .rd          (sel_buf0_rd)
   );
 
   skd_sram_64x256 u_select_buf1 (
-    .clk  (clk),
-    .ce   (sel_buf1_ce),
-    .we   (sel_buf1_we),
-    .addr (sel_buf1_addr),
-    .wd   (sel_buf1_wd),
-    .rd   (sel_buf1_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (sel_buf1_ce),
+    .we          (sel_buf1_we),
+    .addr        (sel_buf1_addr),
+    .wd          (sel_buf1_wd),
+    .rd          (sel_buf1_rd)
   );
 
   skd_sram_256x64 u_value_runs0 (
-    .clk  (clk),
-    .ce   (val_runs0_ce),
-    .we   (val_runs0_we),
-    .addr (val_runs0_addr),
-    .wd   (val_runs0_wd),
-    .rd   (val_runs0_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (val_runs0_ce),
+    .we          (val_runs0_we),
+    .addr        (val_runs0_addr),
+    .wd          (val_runs0_wd),
+    .rd          (val_runs0_rd)
   );
 
   skd_sram_256x64 u_value_runs1 (
-    .clk  (clk),
-    .ce   (val_runs1_ce),
-    .we   (val_runs1_we),
-    .addr (val_runs1_addr),
-    .wd   (val_runs1_wd),
-    .rd   (val_runs1_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (val_runs1_ce),
+    .we          (val_runs1_we),
+    .addr        (val_runs1_addr),
+    .wd          (val_runs1_wd),
+    .rd          (val_runs1_rd)
   );
 
   // ==========================================================================

@@ -4,6 +4,7 @@
 
 module skd_sram_256x128 (
   input  logic             clk,
+  input  logic             test_enable,
   input  logic             ce,
   input  logic             we,
   input  logic [7:0]       addr,
@@ -11,8 +12,22 @@ module skd_sram_256x128 (
   output logic [127:0]     rd
 );
 
+  logic macro_clk;
+
+  // ---------------------------------------------------------------- clock
+  // The macro is clocked only in a cycle in which it is read or written.
+  skd_clock_gate #(
+    .DRIVE (5)
+  ) u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  // ---------------------------------------------------------------- macro
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
