@@ -326,6 +326,7 @@ module harstad_skd
     .clk            (clk),
     .port_reset     (core_port_reset),
     .logic_reset    (core_logic_reset),
+    .test_enable    (scan_en),
     .s_val_tdata    (s_val_tdata),
     .s_val_tvalid   (s_val_tvalid),
     .s_val_tready   (s_val_tready),

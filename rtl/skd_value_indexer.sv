@@ -8,6 +8,7 @@ module skd_value_indexer
   input  logic                     clk,
   input  logic                     port_reset,
   input  logic                     logic_reset,
+  input  logic                     test_enable,
 
   // ------------------------------------------------------------ value stream
   input  logic [STREAM_BITS-1:0]   s_val_tdata,
@@ -528,13 +529,55 @@ module skd_value_indexer
   logic [1:0]                 skip_line_half;
   logic [1:0]                 skip_desc_half;
 
+  // A macro's rd_out changes only at the edge that ends one of its reads,
+  // so each read data group is clocked only in the cycle after a read. The
+  // flops of the reads carry no reset, because they only follow the macro
+  // pins, which the logic reset has settled by the cycle after it.
+  logic [1:0] line_read_done;
+  logic       desc_read_done;
+  logic       line0_clk;
+  logic       line1_clk;
+  logic       desc_clk;
+
   always_ff @(posedge clk) begin
-    line_q[0] <= {val_buf1_rd, val_buf0_rd};
-    line_q[1] <= {val_buf3_rd, val_buf2_rd};
-    desc_q[0] <= val_runs0_rd;
-    desc_q[1] <= val_runs1_rd;
+    line_read_done <= {line_read[1], line_read[0]};
+    desc_read_done <= skip_desc_read[0] || skip_desc_read[1];
     skip_line_half <= {skip_line_half[0], dec_half};
     skip_desc_half <= {skip_desc_half[0], dec_half};
+  end
+
+  skd_clock_gate u_read0_gate (
+    .clk         (clk),
+    .enable      (line_read_done[0]),
+    .test_enable (test_enable),
+    .gated_clk   (line0_clk)
+  );
+
+  skd_clock_gate u_read1_gate (
+    .clk         (clk),
+    .enable      (line_read_done[1]),
+    .test_enable (test_enable),
+    .gated_clk   (line1_clk)
+  );
+
+  skd_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (desc_read_done),
+    .test_enable (test_enable),
+    .gated_clk   (desc_clk)
+  );
+
+  always_ff @(posedge line0_clk) begin
+    line_q[0] <= {val_buf1_rd, val_buf0_rd};
+  end
+
+  always_ff @(posedge line1_clk) begin
+    line_q[1] <= {val_buf3_rd, val_buf2_rd};
+  end
+
+  always_ff @(posedge desc_clk) begin
+    desc_q[0] <= val_runs0_rd;
+    desc_q[1] <= val_runs1_rd;
   end
 
   assign line_rd_data = line_q[skip_line_half[1]];
@@ -937,6 +980,12 @@ module skd_value_indexer
       assert (!(line_read[1] && line_write[1]));
       assert (!(skip_desc_read[0] && table_write[0]));
       assert (!(skip_desc_read[1] && table_write[1]));
+      assert (line_read_done[0] || $stable({val_buf1_rd, val_buf0_rd}))
+        else $error("value read data of half A changed with its gate closed");
+      assert (line_read_done[1] || $stable({val_buf3_rd, val_buf2_rd}))
+        else $error("value read data of half B changed with its gate closed");
+      assert (desc_read_done || $stable({val_runs1_rd, val_runs0_rd}))
+        else $error("run table read data changed with their gate closed");
     end
   end
 
