@@ -102,6 +102,7 @@ module harstad_skd
   logic segment_clock_enable;
   logic mapper_clock_enable;
   logic skip_clock_enable;
+  logic skip_queue_enable;
   logic funnel_clock_enable;
   logic unpack_clock_enable;
   logic packer_clock_enable;
@@ -572,6 +573,7 @@ module harstad_skd
     .clk           (skip_clk),
     .port_reset    (core_port_reset),
     .logic_reset   (core_logic_reset),
+    .test_enable   (scan_en),
     .dec_ready     (dec_ready),
     .dec_done      (dec_done),
     .dec_error     (dec_error),
@@ -610,6 +612,7 @@ module harstad_skd
     .take_error    (take_error),
     .idle          (skip_idle),
     .busy          (skip_busy),
+    .queue_enable  (skip_queue_enable),
     .clock_enable  (skip_clock_enable)
   );
 
@@ -778,5 +781,18 @@ module harstad_skd
   // ---------------------------------------------------------------- scan
   // The chains are stitched by the flow, which connects scan_in and scan_out.
   assign scan_out = '0;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // A group gate below a unit gate loads nothing while the unit gate is
+  // closed, so its enable must imply the unit gate's.
+  always_ff @(posedge clk) begin
+    if (!core_logic_reset) begin
+      assert (!(skip_queue_enable && !skip_clock_enable))
+        else $error("descriptor queue gate open below a closed skip engine gate");
+    end
+  end
 
 endmodule

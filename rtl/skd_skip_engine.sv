@@ -8,6 +8,7 @@ module skd_skip_engine
   input  logic                     clk,
   input  logic                     port_reset,
   input  logic                     logic_reset,
+  input  logic                     test_enable,
 
   // ------------------------------------------------------------ decoded half
   input  logic                     dec_ready,
@@ -62,6 +63,7 @@ module skd_skip_engine
   // ------------------------------------------------------------ status
   output logic                     idle,
   output logic                     busy,
+  output logic                     queue_enable,
   output logic                     clock_enable
 );
 
@@ -152,7 +154,20 @@ module skd_skip_engine
   assign desc_low  = desc_rd_data[ENTRY_BITS-1:0];
   assign desc_high = desc_rd_data[DESC_BITS +: ENTRY_BITS];
 
-  always_ff @(posedge clk) begin
+  // The entries are clocked only when a fetched word arrives, and each
+  // entry keeps its own load condition behind that gate.
+  logic queue_clk;
+
+  assign queue_enable = fetch_push;
+
+  skd_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (fetch_push)
       fifo_entry[tail_ptr] <= desc_low;
     if (fetch_push_pair)
@@ -499,5 +514,16 @@ module skd_skip_engine
   assign clock_enable = op_valid || skid_valid || s0_valid || page_free || slot_credit || (flight != '0)
                         || (fetch_valid != 3'b000) || fetch_issue || desc_rd_req || line_rd_req
                         || run_valid;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!logic_reset) begin
+      assert (!((fetch_push || fetch_push_pair) && !queue_enable))
+        else $error("descriptor queue loaded with its gate closed");
+    end
+  end
 
 endmodule
