@@ -99,6 +99,7 @@ module harstad_skd
   logic unpack_clk;
   logic packer_clk;
   logic level_clock_enable;
+  logic level_data_enable;
   logic segment_clock_enable;
   logic mapper_clock_enable;
   logic skip_clock_enable;
@@ -424,6 +425,7 @@ module harstad_skd
     .clk             (level_clk),
     .port_reset      (core_port_reset),
     .logic_reset     (core_logic_reset),
+    .test_enable     (scan_en),
     .s_lvl_tdata     (s_lvl_tdata),
     .s_lvl_tvalid    (level_tvalid),
     .s_lvl_tready    (level_tready),
@@ -451,6 +453,7 @@ module harstad_skd
     .error_event     (level_error_event),
     .busy            (level_busy),
     .idle            (),
+    .data_enable     (level_data_enable),
     .clock_enable    (level_clock_enable)
   );
 
@@ -790,6 +793,8 @@ module harstad_skd
   // closed, so its enable must imply the unit gate's.
   always_ff @(posedge clk) begin
     if (!core_logic_reset) begin
+      assert (!(level_data_enable && !(level_clock_enable || level_port_open)))
+        else $error("level data gate open below a closed level decoder gate");
       assert (!(skip_queue_enable && !skip_clock_enable))
         else $error("descriptor queue gate open below a closed skip engine gate");
     end

@@ -8,6 +8,7 @@ module skd_level_decoder
   input  logic                   clk,
   input  logic                   port_reset,
   input  logic                   logic_reset,
+  input  logic                   test_enable,
 
   input  logic [255:0]           s_lvl_tdata,
   input  logic                   s_lvl_tvalid,
@@ -39,6 +40,7 @@ module skd_level_decoder
   output logic [ERROR_BITS-1:0]  error_event,
   output logic                   busy,
   output logic                   idle,
+  output logic                   data_enable,
   output logic                   clock_enable
 );
 
@@ -211,8 +213,24 @@ module skd_level_decoder
     end
   end
 
+  // ------------------------------------------------------------ data gate
+  // The line registers, read data and chunk queue are clocked only when one
+  // of them can load. The enable is a superset of their load conditions,
+  // built from flops alone, so each register keeps its own condition.
+  logic              data_clk;
+  logic              side_pop [0:1];
+  logic              side_push [0:1];
+  logic              side_crossed [0:1];
+
+  skd_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
   // read data registered beside each macro
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (pending_valid && !read_half) begin
       line_q[0] <= lvl_buf0_rd;
     end
@@ -573,7 +591,7 @@ module skd_level_decoder
     end
 
     // line0 holds the line of the parse pointer, line1 the one after it
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       if (pop_line) begin
         line0 <= (line_count == 2'd2) ? line1 : returned_line;
         if (push_line) begin
@@ -622,6 +640,9 @@ module skd_level_decoder
       end
     end
 
+    assign side_pop[side]           = pop_line;
+    assign side_push[side]          = push_line;
+    assign side_crossed[side]       = crossed;
     assign side_done[side]          = settled;
     assign side_count_bad[side]     = count_bad;
     assign side_header_error[side]  = header_error;
@@ -860,7 +881,7 @@ module skd_level_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (queue_push) begin
       queue[queue_write] <= queue_entry;
     end
@@ -1051,6 +1072,7 @@ module skd_level_decoder
   assign busy         = beat_valid || half_full[0] || half_full[1] || page_state != PAGE_IDLE ||
                         queue_count != '0 || chunk_valid || zip_valid;
   assign idle         = !busy;
+  assign data_enable  = pending_valid || returned_valid || side_crossed[0] || side_crossed[1] || zip_valid;
   // The level valid opens this gate through a flop at the top level.
   assign clock_enable = busy || port_reset || !tready_q;
 
@@ -1070,6 +1092,9 @@ module skd_level_decoder
         else $error("empty chunk");
       assert (!(page_state != PAGE_IDLE && (read_grant[0] || read_grant[1]) && !half_full[read_half]))
         else $error("level read of a half that is not loaded");
+      assert (!((pending_valid || side_pop[0] || side_pop[1] || side_push[0] || side_push[1] || queue_push)
+                && !data_enable))
+        else $error("level data group loaded with its gate closed");
     end
   end
 
