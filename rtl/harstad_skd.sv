@@ -106,6 +106,7 @@ module harstad_skd
   logic skip_queue_enable;
   logic funnel_clock_enable;
   logic unpack_clock_enable;
+  logic funnel_held_enable;
   logic packer_clock_enable;
   logic level_port_open;
   logic select_port_open;
@@ -642,6 +643,7 @@ module harstad_skd
     .clk           (unpack_clk),
     .port_reset    (core_port_reset),
     .logic_reset   (core_logic_reset),
+    .test_enable   (scan_en),
     .take_valid    (take_valid),
     .take_read     (take_read),
     .take_emit     (take_emit),
@@ -661,6 +663,7 @@ module harstad_skd
     .aligned_rle   (aligned_rle),
     .aligned_last  (aligned_last),
     .aligned_error (aligned_error),
+    .held_enable   (funnel_held_enable),
     .clock_enable  (funnel_clock_enable)
   );
 
@@ -797,6 +800,8 @@ module harstad_skd
         else $error("level data gate open below a closed level decoder gate");
       assert (!(skip_queue_enable && !skip_clock_enable))
         else $error("descriptor queue gate open below a closed skip engine gate");
+      assert (!(funnel_held_enable && !(funnel_clock_enable || unpack_clock_enable)))
+        else $error("held line gate open below a closed unpack gate");
     end
   end
 

@@ -8,6 +8,7 @@ module skd_funnel_shifter
   input  logic                       clk,
   input  logic                       port_reset,
   input  logic                       logic_reset,
+  input  logic                       test_enable,
 
   // ------------------------------------------------------------ take control
   input  logic                       take_valid,
@@ -32,6 +33,7 @@ module skd_funnel_shifter
   output logic                       aligned_last,
   output logic                       aligned_error,
 
+  output logic                       held_enable,
   output logic                       clock_enable
 );
 
@@ -42,10 +44,21 @@ module skd_funnel_shifter
   // ------------------------------------------------------------ held line
   logic [VALUE_LINE_BITS-1:0]   held;
   logic [WINDOW_BITS-1:0]       window;
+  logic                         held_clk;
 
-  always_ff @(posedge clk) begin
-    if (take_valid && take_read)
-      held <= line_data;
+  // Every line read passes here as a take with take_read set, the skip
+  // cycle's read included, so the gate's enable is the load condition.
+  assign held_enable = take_valid && take_read;
+
+  skd_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_enable),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= line_data;
   end
 
   assign window = {line_data, held};
