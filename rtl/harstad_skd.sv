@@ -101,6 +101,7 @@ module harstad_skd
   logic level_clock_enable;
   logic level_data_enable;
   logic segment_clock_enable;
+  logic segment_summary_enable;
   logic mapper_clock_enable;
   logic skip_clock_enable;
   logic skip_queue_enable;
@@ -462,6 +463,7 @@ module harstad_skd
     .clk             (mapper_clk),
     .port_reset      (core_port_reset),
     .logic_reset     (core_logic_reset),
+    .test_enable     (scan_en),
     .s_sel_tdata     (s_sel_tdata),
     .s_sel_tvalid    (select_tvalid),
     .s_sel_tready    (select_tready),
@@ -500,6 +502,7 @@ module harstad_skd
     .error_event     (segment_error_event),
     .busy            (segment_busy),
     .idle            (),
+    .summary_enable  (segment_summary_enable),
     .clock_enable    (segment_clock_enable)
   );
 
@@ -798,6 +801,8 @@ module harstad_skd
     if (!core_logic_reset) begin
       assert (!(level_data_enable && !(level_clock_enable || level_port_open)))
         else $error("level data gate open below a closed level decoder gate");
+      assert (!(segment_summary_enable && !(segment_clock_enable || mapper_clock_enable || select_port_open)))
+        else $error("selection summary gate open below a closed mapper gate");
       assert (!(skip_queue_enable && !skip_clock_enable))
         else $error("descriptor queue gate open below a closed skip engine gate");
       assert (!(funnel_held_enable && !(funnel_clock_enable || unpack_clock_enable)))

@@ -8,6 +8,7 @@ module skd_segment_finder
   input  logic                   clk,
   input  logic                   port_reset,
   input  logic                   logic_reset,
+  input  logic                   test_enable,
 
   input  logic [255:0]           s_sel_tdata,
   input  logic                   s_sel_tvalid,
@@ -52,6 +53,7 @@ module skd_segment_finder
   output logic [ERROR_BITS-1:0]  error_event,
   output logic                   busy,
   output logic                   idle,
+  output logic                   summary_enable,
   output logic                   clock_enable
 );
 
@@ -271,9 +273,19 @@ module skd_segment_finder
   // off the search path.
   logic              summary_write;
 
-  assign summary_write = write_here && write_allowed && write_line < 7'(LINES);
+  logic              summary_clk;
 
-  always_ff @(posedge clk) begin
+  assign summary_write  = write_here && write_allowed && write_line < 7'(LINES);
+  assign summary_enable = summary_write;
+
+  skd_clock_gate u_summary_gate (
+    .clk         (clk),
+    .enable      (summary_enable),
+    .test_enable (test_enable),
+    .gated_clk   (summary_clk)
+  );
+
+  always_ff @(posedge summary_clk) begin
     if (summary_write) begin
       line_any[write_half][write_line[5:0]] <= head_any;
       line_all[write_half][write_line[5:0]] <= head_all;
