@@ -524,7 +524,8 @@ module skd_value_indexer
   end
 
   // ------------------------------------------------------------ read data
-  logic [VALUE_LINE_BITS-1:0] line_q [2];
+  // Packed, so that the two halves' gated clocks do not make it a memory.
+  logic [1:0][VALUE_LINE_BITS-1:0] line_q;
   logic [RUN_WORD_BITS-1:0]   desc_q [2];
   logic [1:0]                 skip_line_half;
   logic [1:0]                 skip_desc_half;

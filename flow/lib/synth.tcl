@@ -132,6 +132,17 @@ if {$hierarchical} {
   }
   close $table
 } else {
+  # The clock gate wrapper picks its cell in a generate block (g_x2, g_x5),
+  # which flattening adds to the name. The cell takes the wrapper's own
+  # name again (u_divider.u_clock_gate.u_icg), which the constraints and
+  # the clock scripts look for.
+  yosys cd $design_name
+  foreach cell [split [string trim [tee -q -s result.string select -list *.g_x*.u_icg]] "\n"] {
+    set name [lindex [split $cell /] end]
+    yosys rename "\\$name" "\\[regsub {\.g_x\d\.} $name .]"
+  }
+  yosys cd
+
   tee -o [report_path synth_check.txt] check -assert -mapped
   tee -o [report_path synth_stat.txt] stat {*}$liberty_args
   write_verilog -noattr -noexpr -nohex -nodec [build_path 1_synth.v]
