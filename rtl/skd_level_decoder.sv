@@ -1072,7 +1072,8 @@ module skd_level_decoder
   assign busy         = beat_valid || half_full[0] || half_full[1] || page_state != PAGE_IDLE ||
                         queue_count != '0 || chunk_valid || zip_valid;
   assign idle         = !busy;
-  assign data_enable  = pending_valid || returned_valid || side_crossed[0] || side_crossed[1] || zip_valid;
+  assign data_enable  = pending_valid || returned_valid || side_crossed[0] || side_crossed[1]
+                        || (zip_valid && queue_count != (QUEUE_BITS + 1)'(QUEUE_DEPTH));
   // The level valid opens this gate through a flop at the top level.
   assign clock_enable = busy || port_reset || !tready_q;
 
