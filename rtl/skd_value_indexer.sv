@@ -523,6 +523,12 @@ module skd_value_indexer
       parse_line_read[h] = parse_rd_req && parse_rd_grant && (parse_half_q == 1'(h));
   end
 
+  // ------------------------------------------------------------ macro ports
+  logic [7:0] line_addr [2];
+  logic       line_read [2];
+  logic       line_write[2];
+  logic [7:0] desc_addr [2];
+
   // ------------------------------------------------------------ read data
   // Packed, so that the two halves' gated clocks do not make it a memory.
   logic [1:0][VALUE_LINE_BITS-1:0] line_q;
@@ -585,10 +591,6 @@ module skd_value_indexer
   assign desc_rd_data = desc_q[skip_desc_half[1]];
 
   // ------------------------------------------------------------ macro pins
-  logic [7:0] line_addr [2];
-  logic       line_read [2];
-  logic       line_write[2];
-  logic [7:0] desc_addr [2];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -975,18 +977,35 @@ module skd_value_indexer
   assign busy          = (half_started != 2'b00) || (skid_count != 2'd0);
 
   // ------------------------------------------------------------ checks
+  // A read data register is compared with its macro's rd_out only after
+  // the first read since reset, because both start with any value.
+  logic [1:0] line_seen;
+  logic       desc_seen;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      line_seen <= 2'b00;
+      desc_seen <= 1'b0;
+    end else begin
+      line_seen <= line_seen | line_read_done;
+      desc_seen <= desc_seen | desc_read_done;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!logic_reset) begin
       assert (!(line_read[0] && line_write[0]));
       assert (!(line_read[1] && line_write[1]));
       assert (!(skip_desc_read[0] && table_write[0]));
       assert (!(skip_desc_read[1] && table_write[1]));
-      assert (line_read_done[0] || $stable({val_buf1_rd, val_buf0_rd}))
+      assert (line_read_done[0] || !line_seen[0] || line_q[0] === {val_buf1_rd, val_buf0_rd})
         else $error("value read data of half A changed with its gate closed");
-      assert (line_read_done[1] || $stable({val_buf3_rd, val_buf2_rd}))
+      assert (line_read_done[1] || !line_seen[1] || line_q[1] === {val_buf3_rd, val_buf2_rd})
         else $error("value read data of half B changed with its gate closed");
-      assert (desc_read_done || $stable({val_runs1_rd, val_runs0_rd}))
-        else $error("run table read data changed with their gate closed");
+      assert (desc_read_done || !desc_seen || desc_q[0] === val_runs0_rd)
+        else $error("run table A read data changed with their gate closed");
+      assert (desc_read_done || !desc_seen || desc_q[1] === val_runs1_rd)
+        else $error("run table B read data changed with their gate closed");
     end
   end
 
