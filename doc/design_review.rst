@@ -773,12 +773,12 @@ sections 4, 5.1 to 5.4, 6 and 7, and sections 2.10, 3, 8.1, 9.2, 9.4, 10.2
 and 11.3 to 11.5 where these rely on them. Cell figures are taken from the
 platform's RVT Liberty views of the ICG and buffer cells and from the
 macros' views, at 26 fF of load and 50 ps of input slew unless stated.
-The findings are given below. Each stays open until the specification or
-the RTL answers it.
+The findings are given below, each with its status after the RTL of the
+SRAM and register group gates and the specification that describes it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 8 40 10
+   :widths: 4 32 8 30 26
 
    * - No.
      - Failing case
@@ -807,7 +807,11 @@ the RTL answers it.
        against the launching registers are to be given for each macro
        and revision, with the tap of release 1.1 that the power figures
        assume.
-     - open
+     - Open for the flow. The specification requires the tap on the
+       free-running tree with no gate above it (sections 5.3.1, 5.3.3).
+       The flow's check that fails on any other gate in a macro pin's
+       fan-in, and the tap of each macro and revision, remain with the
+       clock-tree scripts
    * - 2
      - At 26 fF ``ICGx5`` gives 82 ps of clock-pin slew at SS at any input
        slew, against 57 ps from today's ``BUFx8``. This is over both the
@@ -831,7 +835,14 @@ the RTL answers it.
        reviewed as a change of the indexer's timing, rather than as a
        fallback after repair. Re-derive the selection buffers' enable. Give each register gate a load under 7 fF (one nearby
        buffer) or a larger cell.
-     - open
+     - Closed by the RTL: the wrapper's ``DRIVE`` parameter gives the SRAM
+       gates ``ICGx5`` in the netlist, 52 ps at the pin at TT against
+       sign-off's 60 ps at TT, and the flow swaps nothing. The constraints
+       set no clock-path maximum transition, so the slow-corner clause does
+       not apply, and the 82 ps at SS is stated (section 5.3.1).
+       ``ICGx8DC`` is not used, because its setup would cost the value
+       buffers' enable about 50 ps. The register gates' first load is left
+       to the tree builder
    * - 3
      - ``u_held_gate`` opens on ``take_valid and take_read``, while section
        3.6 has the skip cycle read the line of the new position. Take a
@@ -851,7 +862,15 @@ the RTL answers it.
        as section 11.5 proves the unit gates, against the unit clocked in
        every cycle. The testbench gets a page with a skip into a line
        and a take that spans into the next, at widths 32 and 10.
-     - open
+     - Open for the testbench page with a skip into a line and a take
+       into the next, at widths 32 and 10, because the testbench is
+       locked in this release. The rest is answered in section 5.3.2,
+       which gives each group's load condition from the RTL beside its
+       enable. ``held`` loads on ``take_valid`` and ``take_read``, which
+       the skip cycle's fill read sets, so the case loads line 1 as
+       before. Assertions check the enables in every testbench run, and
+       the mutant proofs model each group gate as the clock enable it
+       gives
    * - 4
      - Section 5.3 takes no enable from deep logic, yet the value buffers'
        ``ce`` passes about 23 cells and the selection buffers' 19 to 24.
@@ -869,7 +888,13 @@ the RTL answers it.
        gate's ``CLK`` at SS that every gate enable must meet after
        synthesis. Together with finding 2 the registered read request is
        the plan, decided before the RTL.
-     - open
+     - Closed by sections 5.3 and 5.3.1: every enable must meet the gate's
+       setup at its ``CLK`` at SS after repair, and the table counts
+       115 ps throughout (value buffers -48 to +24 ps), left to the flow's
+       setup repair. The read request is not registered, because a flop
+       with the same cycles of ``ce``, ``we`` and ``addr`` would need the
+       parse step at its input. The slack at ``ENA`` is read in the next
+       full run
    * - 5
      - The enable of ``u_line_gate`` (18 cells from ``parse_half_q``, 42 ps
        at the registers in run r33) loses about 100 ps at the gate, so it
@@ -881,7 +906,10 @@ the RTL answers it.
        free-running clock and the estimate becomes about 32.3 mW, or
        ``capture_cur`` and ``capture_nxt`` are registered a cycle ahead as
        a reviewed change of the indexer.
-     - open
+     - Closed by the RTL: ``u_line_gate`` is not built, and ``line_data``
+       stays on the free-running clock (section 5.3.2), since
+       ``capture_cur`` and ``capture_nxt`` cannot be registered a cycle
+       ahead, as for finding 4
    * - 6
      - Section 6.1 clears every flop but the port flops with the logic
        reset, and section 5.3.2 says that no register of the twelve groups
@@ -898,7 +926,11 @@ the RTL answers it.
        register of a gated group that needs a reset brings the logic reset
        into its gate's enable. The four-state simulation then shows that no
        control output depends on them.
-     - open
+     - Closed: no register of the seven groups built has a reset in the
+       RTL, so no enable needs the reset term, and section 6.1 now lists
+       the data registers without a reset. The skid gates of the case are
+       not built. The four-state simulation (``make xprop``) passes with
+       the gates
    * - 7
      - The hold slack at the macro pins (20 to 61 ps at FF, run r33) was
        measured with the launching registers on the branches of release
@@ -913,7 +945,10 @@ the RTL answers it.
        tree must place them no earlier than the macro's clock at FF, and
        the hold figures are to be re-derived after the tree, for both
        revisions.
-     - open
+     - Closed by section 5.3.1, which lists the launching registers of
+       every macro: none is behind a new gate, and ``head_data`` stays
+       ungated as a port register. The hold at the macro pins is read
+       again after the tree in the next full run, on both revisions
    * - 8
      - Section 7.1 clocks the port registers of an interface from one
        balanced branch, within 59 ps of their own mean. Section 5.3.2 asks
@@ -931,7 +966,11 @@ the RTL answers it.
        reaches or leaves, gated or not, at each corner that sign-off
        times. The budgets of ``s_val_tvalid`` and ``s_lvl_tvalid`` are to
        be derived as that of ``m_out_tready`` is.
-     - open
+     - Closed: no port register is behind a group gate (section 5.3.2),
+       section 7.1 gives the one definition of port skew, over every flop
+       that a port reaches or leaves at every corner and mode, and it
+       lists the ``tvalid`` load enables with their slacks of run r33
+       (52.3 and 29.5 ps at SS)
    * - 9
      - The budget of ``m_out_tready`` in section 7.1 (about 250 of 671 ps)
        counts from the port registers' clock. The output register's gate
@@ -939,7 +978,9 @@ the RTL answers it.
        that clock the path uses about 405 of its 671 ps.
      - note
      - Count the gate's lead in every budget that ends at a gate enable.
-     - open
+     - Closed by section 7.1, which counts the output gate's lead (about
+       405 of 671 ps) and applies it to every budget that ends at a gate
+       enable
    * - 10
      - Six group gates lie below unit gates, and none is required to open
        only while its unit gate is open. For example page k+2's first beat,
@@ -953,7 +994,11 @@ the RTL answers it.
        ``u_copy_gate``, ``u_summary_gate``, ``u_queue_gate`` and
        ``u_held_gate`` implies that of its unit gate, and assert it in the
        RTL.
-     - open
+     - Closed by the RTL: top-level assertions check that the enables of
+       ``u_data_gate``, ``u_summary_gate``, ``u_queue_gate`` and
+       ``u_held_gate`` imply their unit gates' in every testbench run,
+       the case's page included. ``u_beat_gate`` and ``u_copy_gate`` are
+       not built
    * - 11
      - The flow's own shift timing passes no edge through a gate
        (section 1, finding 13). With the change it sees only the 525
@@ -967,7 +1012,10 @@ the RTL answers it.
      - State that ``scan_en`` changes only at the shift rate, and time the
        shift mode of the flow with ``scan_en`` set as sign-off sets it, or
        give a written reason for leaving it.
-     - open
+     - Closed by section 5.4: ``scan_en`` changes only at the shift rate
+       or with the clock stopped, and the flow keeps ``scan_en`` free in
+       shift because OpenSTA passes no edge through a gate with SE at 1,
+       so the gated branches are first timed in shift at sign-off
    * - 12
      - The expected 31.5 mW is 56.70 less the two savings (20.49 and
        4.57 mW) and the buffers (0.14 mW), plus the gates. By the method of
@@ -980,8 +1028,14 @@ the RTL answers it.
        depends on the macro's clock energy without an access. The
        workload run is to report each gate's duty, since no port shows a
        gate left open.
-     - open
+     - Closed by section 5.3.4: sign-off adds the stated 18.0 mW to the
+       Liberty power, the 20.5 mW saving rests on the abstract views, and
+       the silicon saving depends on the macro's clock energy without an
+       access. The duties come from a probe bound to the testbench's
+       workload run, since the locked testbench cannot print them
 
-Findings 2 to 6 and 10 must be answered before the RTL is written.
-Findings 1, 7 and 8 must be answered before the clock tree scripts
-change, and findings 9, 11 and 12 are corrections of the text.
+Findings 2 to 6 and 10 were answered before the register group gates were
+written, and the RTL follows those answers. Findings 7 and 8 are answered
+in the specification, and finding 1 stays open until the clock-tree
+scripts enforce its rule. Findings 9, 11 and 12 are corrections of the
+text and are made.

@@ -852,18 +852,29 @@ samples only at these edges.
 5.3 Clock gates
 ---------------
 
-Unit clock gates (``skd_clock_gate`` around ``ICGx2_ASAP7_75t_R``) stop the
-level decoder, segment finder, mapper, skip engine, unpack pipeline and
-packer datapath when they have no work. Each gate's enable is its unit's
-activity or the core logic reset, so the synchronous reset behind the gate
-always takes effect. The test enable of every gate, the divider's included,
-is ``scan_en``.
+Every clock gate is a ``skd_clock_gate``, whose parameter ``DRIVE`` selects
+the cell, ``ICGx2_ASAP7_75t_R`` by default and ``ICGx5_ASAP7_75t_R`` for the
+SRAM gates (section 5.3.1). Synthesis names the cell after the wrapper
+instance (``u_cg_level.u_icg``, ``u_value_buf0.u_clock_gate.u_icg``), without
+the generate block that selects it, and the flow swaps no gate cell. The
+test enable of every gate, the divider's included, is ``scan_en``.
 
-A unit gate receives its clock ahead of the registers behind it (about
-350 ps at SS in run r09), so no enable is taken from a pin or from deep
-logic. The enables that
-need an input are registered a cycle ahead, as given below. The other
-terms of an enable are decoded from registers.
+Unit clock gates stop the level decoder, segment finder, mapper, skip
+engine, unpack pipeline and packer datapath when they have no work. Each
+gate's enable is its unit's activity or the core logic reset, so the
+synchronous reset behind the gate always takes effect. Inside the units,
+register groups that hold their value for many cycles have gates of their
+own (section 5.3.2), and every macro is clocked through a gate of its own
+(section 5.3.1).
+
+Every gate enable must meet the gate's setup at its ``CLK`` pin at SS after
+the flow's repair. A unit or group gate receives its clock ahead of the
+registers behind it (about 350 ps at SS for a unit gate in run r09, about
+155 ps for a group gate), so these enables are taken from flops or from a
+decode of a few flops, and never from a pin. An SRAM gate's enable is the
+macro's ``ce``, which for the value buffers passes about 23 cells, and its
+slack is given in section 5.3.1. The enables that need an input are
+registered a cycle ahead, as given below.
 
 .. list-table::
    :header-rows: 1
@@ -896,14 +907,15 @@ of section 8.1 counts from the accepted beat and does not change.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each of the ten macros is clocked through its own ``skd_clock_gate``
-inside its SRAM wrapper (``u_clock_gate``). The gate's enable is the
-macro's ``ce``, which is high exactly in the cycles in which the macro is
-read or written, and its test enable is ``scan_en``, tied to the wrapper's
-``test_enable`` input at the top. A macro therefore receives a clock edge
-only at the end of a cycle in which it is accessed, and in every cycle of
-scan shift. The macro's ``ce_in`` stays connected to ``ce``, so that in
-shift, where the gate passes every edge, the macro still acts only in a
-cycle with ``ce``, as it does today.
+inside its SRAM wrapper (``u_clock_gate``, ``DRIVE`` 5). The gate's enable
+is the macro's ``ce``, which is high exactly in the cycles in which the
+macro is read or written, and its test enable is the wrapper's
+``test_enable``, tied to ``scan_en`` at the top. A macro therefore receives
+a clock edge only at the end of a cycle in which it is accessed, and in
+every cycle of scan shift. The macro's ``ce_in`` stays connected to ``ce``,
+so that in shift, where the gate passes every edge, the macro still acts
+only in a cycle with ``ce``. The cycles of ``ce``, ``we`` and ``addr`` are
+those of release 1.1.
 
 Read data stay valid without the clock. The macro models hold ``rd_out``
 from one read to the next, a write leaves it unchanged (section 4), and
@@ -919,13 +931,13 @@ listed below. No consumer relies on an edge in a cycle without ``ce``.
      - Load
    * - ``u_value_buf0`` to ``u_value_buf3``
      - ``u_value_indexer.line_q[h]``
-     - every cycle, and the value loaded in the cycle after a read is the
-       one used, by the skip engine (``skip_line_half``) and the parser
+     - the cycle after a read of the half (``line_read_done[h]``), used
+       there by the skip engine (``skip_line_half``) and the parser
        (``fetch_valid[1]``)
    * - ``u_value_runs0``, ``u_value_runs1``
      - ``u_value_indexer.desc_q[h]``
-     - every cycle, and the value loaded in the cycle after a read is the
-       one that the skip engine pushes (``skip_desc_half``, ``fetch_valid[2]``)
+     - the cycle after a table read (``desc_read_done``), used there by the
+       skip engine (``skip_desc_half``, ``fetch_valid[2]``)
    * - ``u_level_buf0``, ``u_level_buf1``
      - ``u_level_decoder.line_q[h]``
      - ``pending_valid``, the cycle after a granted read
@@ -933,17 +945,11 @@ listed below. No consumer relies on an edge in a cycle without ``ce``.
      - ``u_segment_finder.pending``
      - ``read_pending[h]``, the cycle after the read
 
-The gate's cell is resized in the layout. ``ICGx2_ASAP7_75t_R`` driving the
-25 fF clock pin gives a clock-pin slew of 117 ps at TT, against the 60 ps
-that sign-off allows. The flow therefore swaps each SRAM gate to
-``ICGx5_ASAP7_75t_R``, which has the same pins, function and enable setup,
-and keeps its instance name. Clock gates are barred from the repair tools,
-so the flow makes this swap itself. Its figures at 26 fF of load, from the
-platform's Liberty views, are given below, with the ``BUFx8_ASAP7_75t_R``
-that drives the pin in release 1.1 (run r33). The slew at the macro's pin
-is 52 ps at TT against sign-off's 60 ps. At SS it is 82 ps, above the
-55 ps to which the flow sizes the drivers of register clock pins, a target
-that the flow applies to ``CLK`` pins only and that does not bind here.
+The gate drives the macro's 25 fF clock pin on its own. ``ICGx2`` would
+give that pin 117 ps of slew at TT, so the wrappers select ``ICGx5``, which
+has the same pins, function and enable setup. Its figures at 26 fF of load,
+from the platform's Liberty views, are given below, with the
+``BUFx8_ASAP7_75t_R`` that drove the pin in release 1.1 (run r33).
 
 .. list-table::
    :header-rows: 1
@@ -978,25 +984,66 @@ that the flow applies to ``CLK`` pins only and that does not bind here.
      - 50
      - 50
 
+The slew at the macro's pin is 52 ps at TT, against the 60 ps at TT that
+sign-off allows at every clock pin. The constraints set no maximum
+transition on clock paths, so the requirement that such a limit be met at
+the slow corner does not apply. At SS the slew is 82 ps, above the 55 ps to
+which the flow sizes the drivers of register clock pins, a target that the
+flow applies to ``CLK`` pins only. ``ICGx8DC``, which meets 60 ps at SS, is
+not used, because its enable setup of 115 to 128 ps at SS would leave the
+value buffers' enable about 50 ps worse than the table below.
+
 The gate takes the place of that buffer. Its ``CLK`` is a sink of the
-free-running core-clock tree on the net that drives the register leaf
-buffer nearest the macro's clock pin, one level above the register leaves,
-as the flow's ``attach_sram_clocks`` connects the buffer now. The gate is
-placed beside the clock pin, which lies at the top of the macro's west edge
-on M4 just above ``ce_in``, and its gated net is one short wire to that
-pin and nothing else. The gate is left out of the tree builder's view and
-joined after the tree is built, like the macro pin today. Because the gate's
-delay matches the buffer's within 15 ps at SS and 10 ps at FF, the macro's
-clock arrives where it does in release 1.1, within about 20 ps of the
-registers that launch into its pins (run r20), and its input pins keep
-their hold slack of 20 to 61 ps at FF (run r33). Hold into the macro's
-inputs (50 ps at every corner) needs the macro's clock no later than its
-launching registers', since hold delay on the address pins costs setup
-there (run r20). A gate hung one level higher would clock the macro about
-50 ps earlier, which hold would gain and the enable and the address
-setup would lose in full, so the gate keeps the buffer's place. The read
-data registers capture 218 ps (typical view) after the macro's edge and
-keep their margin.
+free-running core-clock tree, on a net with no clock gate above it. It is
+never hung below a unit or group gate, because such a gate is closed in
+cycles in which the macro is accessed (a selection line read back while
+``u_cg_mapper`` is open and a group gate below it is not, a level line
+written in a cycle without a line move), and the macro would lose those
+edges. Within that rule the tap is the net that drives the free-running
+register leaf buffer nearest the macro's clock pin, one level above the
+register leaves, as the flow's ``attach_sram_clocks`` connects the buffer
+now. The gate is placed beside the clock pin, which lies at the top of the
+macro's west edge on M4 just above ``ce_in``, and its gated net is one
+short wire to that pin and nothing else. The gate is left out of the tree
+builder's view and joined after the tree is built, like the macro pin in
+release 1.1. Because the gate's delay matches the buffer's within 15 ps at
+SS and 10 ps at FF, the macro's clock arrives where it does in release 1.1,
+within about 20 ps of the registers that launch into its pins (run r20),
+and its input pins keep their hold slack of 20 to 61 ps at FF (run r33).
+The registers that launch into the macro pins, given below, stay on the
+branches of release 1.1, because none of them is in a group of section
+5.3.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Macros
+     - Launching registers
+     - Clock
+   * - value buffers
+     - ``u_value_indexer`` skid entries (``wd_in``), parser and port state
+       (``ce_in``, ``addr_in``), ``u_skip_engine.line_rd_req``,
+       ``line_rd_addr``
+     - free-running, ``skip_clk``
+   * - run tables
+     - ``u_value_indexer.write_data``, ``write_addr``,
+       ``u_skip_engine.desc_rd_req``, ``desc_rd_addr``
+     - free-running, ``skip_clk``
+   * - level buffers
+     - ``u_level_decoder.beat_data`` and its write and read state
+     - ``level_clk``
+   * - selection buffers
+     - ``u_segment_finder.head_data`` and its write and read state
+     - ``mapper_clk``
+
+Hold into the macro's inputs (50 ps at every corner) needs the macro's
+clock no later than its launching registers', since hold delay on the
+address pins costs setup there (run r20). A gate hung one level higher
+would clock the macro about 50 ps earlier, which hold would gain and the
+enable and the address setup would lose in full, so the gate keeps the
+buffer's place. The read data registers capture 218 ps (typical view)
+after the macro's edge and keep their margin.
 
 The enable must settle before the rising edge at the gate's ``CLK`` less
 the gate's setup. The gate's ``CLK`` is one buffer delay ahead of the
@@ -1004,7 +1051,7 @@ macro's clock, so against the macro's own ``ce_in`` check the enable loses
 that delay and the difference of the two setups, 86 to 115 ps at SS. The
 sources of ``ce`` and their setup slack at ``ce_in`` at SS on the final
 database of run r33 are given below, with the slack expected at the gate
-before any repair.
+before any repair, counted with the full 115 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1020,164 +1067,177 @@ before any repair.
        skip engine's registered ``line_rd_req``, launched by free-running
        and ``skip_clk`` registers
      - 67 to 139
-     - -20 to +53
+     - -48 to +24
    * - selection buffers
      - segment finder's read decision from ``read_half`` and the search
        state, 19 to 24 cells, launched by ``mapper_clk`` registers
      - 138, 179
-     - +38, +95
+     - +23, +64
    * - level buffers
      - level decoder's fetch request and write (``fetch_want``,
        ``write_line_now``), about 10 cells, launched by ``level_clk``
        registers
      - 433, 489
-     - above 340
+     - above 310
    * - run tables
      - registered ``desc_rd_req`` and the indexer's table write
      - 644, 696
-     - above 550
+     - above 520
 
 The value buffers' enable is therefore the one path that the flow must
-repair for the gates (``u_value_buf2`` by about 20 ps, ``u_value_buf0`` by
-a few ps, before the flow's own margins). It shares its cone with the
-address path, which keeps its present requirement. Should repair not
-close it, the parser's read request is registered one cycle earlier in the
-indexer, which is a change of the indexer's timing and is reviewed as
-such. Hold on the enable is met without delay, because the gate's ``CLK``
-arrives ahead of every launching register and the gate's hold is negative.
+repair for the gates, by up to about 48 ps at SS before the flow's own
+margins, which lies within what the flow's setup repair closes. It shares
+its cone with the address path, which keeps its present requirement. The
+read request is not registered a cycle earlier. ``parse_rd_req`` is formed
+from the parse position, the line window's flags and the half choice as
+the previous edge left them, and a flop holding it a cycle ahead with the
+same cycles of ``ce``, ``we`` and ``addr`` would need the whole parse step
+at its input, the header offset loop included, whose path into the parser's
+line registers left 42 ps at SS in run r33. Hold on the enable is met
+without delay, because the gate's ``CLK`` arrives ahead of every launching
+register and the gate's hold is negative.
 
 5.3.2 Register group gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Large register groups that hold their value for many cycles get a gate of
-their own inside their module, as the output packer's registers have,
-below the unit gate that clocks the module or, for the value indexer, on
-the free-running tree. Each gate's enable is the OR of its registers'
-load conditions, so the group is clocked exactly in the cycles in which one
-of its registers loads. None of these registers has a synchronous reset,
-so no reset term is needed, and the test enable is ``scan_en``. Where the
-load condition includes a ``tvalid`` pin, the enable is its registered
-part (the port's ready and open flops) and the register keeps its own
-load enable, because section 5.3 takes no enable from a pin. Where the
-enable equals the load condition of a single register, that register is
-written without its hold multiplexer.
+Seven register groups that hold their value for many cycles have a gate of
+their own inside their module, below the unit gate that clocks the module
+or, for the value indexer, on the free-running tree. Each enable is a flop
+or a decode of a few flops and covers every cycle in which a register of
+the group can change. Where the enable is exactly the load condition of
+every register of the group, the registers have no hold multiplexer. Where
+it is a superset, each register keeps its own load condition behind the
+gate. No register of these groups has a reset, so no enable carries the
+reset term (section 6.1).
 
-The groups are given below. Duty is the share of cycles in which the
-group is clocked, over the sign-off workload run (13,550 cycles), before
-and after its gate.
+The groups are given below with their load conditions in the RTL. Duty is
+the share of cycles in which the group is clocked over the testbench's
+workload run (13,550 cycles), before and after its gate, counted by a probe
+bound to the testbench on the RTL of this release. Registers are counted
+in the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 17 30 8 27 9 9
+   :widths: 17 22 7 27 15 6 6
 
-   * - Gate
+   * - Gate (above it)
      - Registers
      - Count
+     - Load condition
      - Enable
-     - Duty now
-     - Duty
-   * - ``u_value_indexer.u_skid0_gate``
-     - ``u_value_indexer.skid_entry0``
-     - 257
-     - ``s_val_tready`` and not ``skid_tail``
-     - 100%
-     - 7.8%
-   * - ``u_value_indexer.u_skid1_gate``
-     - ``u_value_indexer.skid_entry1``
-     - 257
-     - ``s_val_tready`` and ``skid_tail``
-     - 100%
-     - 39.3%
-   * - ``u_value_indexer.u_line_gate``
-     - ``u_value_indexer.line_data[0]``, ``line_data[1]``
-     - 512
-     - ``capture_cur`` or ``capture_nxt`` or ``fetch_valid[1]``
-     - 100%
-     - 6.3%
-   * - ``u_value_indexer.u_read0_gate``
-     - ``u_value_indexer.line_q[0]``
+     - Duty before
+     - Duty after
+   * - ``u_value_indexer.u_read0_gate`` (free-running)
+     - ``line_q[0]``
      - 256
-     - ``line_read_done[0]``, a new flop holding ``line_read[0]``
+     - every cycle, and ``rd_out`` changes only at the edge that ends a
+       read of value half A
+     - ``line_read_done[0]``, a flop of ``line_read[0]``
      - 100%
      - 9.3%
-   * - ``u_value_indexer.u_read1_gate``
-     - ``u_value_indexer.line_q[1]``
+   * - ``u_value_indexer.u_read1_gate`` (free-running)
+     - ``line_q[1]``
      - 256
-     - ``line_read_done[1]``, as above
+     - as above, value half B
+     - ``line_read_done[1]``
      - 100%
      - 6.8%
-   * - ``u_value_indexer.u_table_gate``
-     - ``u_value_indexer.desc_q[0]``, ``desc_q[1]``
+   * - ``u_value_indexer.u_table_gate`` (free-running)
+     - ``desc_q[0]``, ``desc_q[1]``
      - 120
-     - ``desc_read_done``, a new flop holding ``skip_desc_read[0]`` or
+     - every cycle, and ``rd_out`` changes only at the edge that ends a
+       table read
+     - ``desc_read_done``, a flop of ``skip_desc_read[0]`` or
        ``skip_desc_read[1]``
      - 100%
      - 17.8%
-   * - ``u_level_decoder.u_beat_gate``
-     - ``u_level_decoder.beat_data``, ``beat_last``
-     - 257
-     - ``level_port_open`` and ``tready_q``
-     - 59.0%
-     - 19.5%
-   * - ``u_level_decoder.u_data_gate``
-     - ``u_level_decoder.g_parse[0..1].line0``, ``line1``, ``line_q[0..1]``,
+   * - ``u_level_decoder.u_data_gate`` (``u_cg_level``)
+     - ``g_parse[0..1].line0``, ``line1``, ``line_q[0..1]``,
        ``queue[0..3]``
-     - 905
-     - ``pending_valid``, ``pop_line`` or ``push_line`` of either side,
-       ``queue_push``
+     - 908
+     - ``line_q[h]``: ``pending_valid`` for ``read_half`` h. ``line0``,
+       ``line1``: ``pop_line`` (``crossed``) or ``push_line``
+       (``returned_valid`` for its side, not ``stop_sides``).
+       ``queue[i]``: ``queue_push`` (``zip_take``) at ``queue_write`` i
+     - ``pending_valid``, ``returned_valid``, either side's ``crossed``,
+       or ``zip_valid`` with the queue not full (superset)
      - 59.0%
      - 1.05%
-   * - ``u_segment_finder.u_copy_gate``
-     - ``u_segment_finder.head_data``, ``head_last``
-     - 257
-     - ``select_port_open`` and not ``beat_held`` and not ``head_valid``
-     - 98.6%
-     - 16.4%
-   * - ``u_segment_finder.u_summary_gate``
-     - ``u_segment_finder.line_any[0..1]``, ``line_all[0..1]``
+   * - ``u_segment_finder.u_summary_gate`` (``u_cg_mapper``)
+     - ``line_any[0..1]``, ``line_all[0..1]``
      - 256
-     - ``summary_write``
+     - ``summary_write`` at ``write_half`` and ``write_line``
+     - ``summary_write``, about six cells from ``write_here``,
+       ``write_allowed`` and ``write_line``
      - 98.6%
      - 6.1%
-   * - ``u_skip_engine.u_queue_gate``
-     - ``u_skip_engine.fifo_entry[0..15]``
+   * - ``u_skip_engine.u_queue_gate`` (``u_cg_skip``)
+     - ``fifo_entry[0..15]``
      - 480
-     - ``fetch_push`` (``fetch_valid[2]``)
+     - ``fetch_push`` at ``tail_ptr``, ``fetch_push_pair`` at the entry
+       after it
+     - ``fetch_push`` (``fetch_valid[2]``), which ``fetch_push_pair``
+       implies
      - 96.6%
      - 17.8%
-   * - ``u_funnel_shifter.u_held_gate``
-     - ``u_funnel_shifter.held``
+   * - ``u_funnel_shifter.u_held_gate`` (``u_cg_unpack``)
+     - ``held``
      - 256
      - ``take_valid`` and ``take_read``
+     - the load condition itself, so ``held`` has no hold multiplexer
      - 53.4%
      - 9.8%
 
-The read data registers of the value indexer load in every cycle today.
-Their new enable is the read of the cycle before, the only cycle after
-which ``rd_out`` can change (section 5.3.1), so they hold in every cycle
-the value that they hold now. ``line_read_done`` and ``desc_read_done`` are cleared by
-the core logic reset.
+The value read data registers loaded in every cycle in release 1.1. Since
+the macros are gated, ``rd_out`` changes only at the edge that ends a read,
+so the registers hold in every cycle the value that they held before. The
+flops of the reads carry no reset, because they only follow the macro
+ports, which the logic reset has settled by the cycle after it.
 
-Every enable is a flop or a short decode of flops (``push_line``,
-``queue_push`` and ``summary_write`` take about six cells), except one.
-A gate of some 250 registers is placed at the root of its own branch and
-receives its clock about 155 ps ahead of its registers, as the packer's
-gates do in run r33, so such an enable keeps some 500 ps or more at SS
-(estimate). The value line registers' enable is the
-exception. ``capture_cur`` and ``capture_nxt`` compare the parse position
-with the load line, and the worst path into these registers, from
-``parse_half_q`` through about 18 cells, left 42 ps at SS in run r33. At
-the gate the enable loses the branch's lead and the gate's setup and
-gains the 512-load fanout tree, about 100 ps net, so this gate is kept
-only if its enable closes after repair. Otherwise its registers stay on
-the free-running clock and the saving of section 5.3.4 falls by 0.74 mW.
+Every line that the funnel shifter uses passes it as a take with
+``take_read`` set. The skip engine's ``issue_read`` covers the read of a
+take and the skip cycle's read of the line at the new position (section
+3.6), and every such read enters the take pipeline (``issue_entry``), with
+``take_emit`` low for the skip's read. ``held`` thus loads the skip's line,
+and the take that follows finds it there, as before the gate.
 
-The skid entries, the level beat and the selection copy are the port
-registers of ``s_val``, ``s_lvl`` and ``s_sel`` (section 7.1). Their gates
-sit in the port registers' branches, which must stay within 58.8 ps of the
-core clock's mean arrival at SS.
+The assertions below are in the RTL and run in every testbench run. Each
+was seen to fail on a copy of the RTL with one term of its enable dropped
+or forced, and each passes on the RTL as built.
 
-The groups below were looked at and are not gated.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Assertion
+   * - ``skd_value_indexer``
+     - ``rd_out`` of each value half and of the run tables holds in every
+       cycle in which its gate is closed
+   * - ``skd_level_decoder``
+     - no register of the data group loads in a cycle with ``data_enable``
+       low
+   * - ``skd_skip_engine``
+     - no queue entry loads in a cycle with ``queue_enable`` low
+   * - ``harstad_skd``
+     - the enable of ``u_data_gate``, ``u_summary_gate``, ``u_queue_gate``
+       and ``u_held_gate`` implies the enable of its unit gate (without the
+       reset term), in every cycle after the logic reset
+
+The summary and held gates' enables are their load conditions themselves,
+so no load-side assertion is written for them. A group gate below a unit
+gate passes no edge while the unit gate is closed, so the top-level
+assertions show that no load is lost to the unit gate. For the queue and
+held gates they hold by construction, because ``fetch_valid`` and
+``take_valid`` are terms of their units' enables, and for the data and
+summary gates they held over every testbench run.
+
+Every group gate receives its clock about 155 ps ahead of its registers,
+as the packer's gates do in run r33, so an enable from flops keeps some
+500 ps or more at SS (estimate), and the summary enable, the deepest,
+about six cells.
+
+The register groups below were examined and are not gated.
 
 .. list-table::
    :header-rows: 1
@@ -1186,6 +1246,26 @@ The groups below were looked at and are not gated.
    * - Registers
      - Count
      - Reason
+   * - ``u_value_indexer.skid_entry0``, ``skid_entry1``
+     - 514
+     - port registers of ``s_val``. Their load condition holds the pin
+       ``s_val_tvalid``, and a gate would move them off the balanced port
+       branch that section 7.1 bounds, for about 0.6 mW
+   * - ``u_level_decoder.beat_data``, ``beat_last``
+     - 257
+     - port registers of ``s_lvl``, as above, for about 0.15 mW
+   * - ``u_segment_finder.head_data``, ``head_last``
+     - 257
+     - port registers of ``s_sel``, as above, for about 0.33 mW. These
+       also drive the selection buffers' ``wd_in``
+   * - ``u_value_indexer.line_data[0]``, ``line_data[1]``
+     - 512
+     - loaded on ``capture_cur`` or ``capture_nxt``, which compare the parse
+       position with the load line through about 18 cells from
+       ``parse_half_q``. The path into these registers left 42 ps at SS in
+       run r33 and would lose about 100 ps at a gate. A flop a cycle ahead
+       would need the parse step at its input, as for the read request of
+       section 5.3.1
    * - ``u_segment_finder.pending``
      - 255
      - its enable (``load_now``, ``change_push``) comes out of the search
@@ -1209,35 +1289,27 @@ The groups below were looked at and are not gated.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The core clock's tree with the new gates is given below. Register counts
-are those of the synthesized netlist of release 1.1 (run r33, 9,253
-registers), moved to the new gates. A count below a unit gate excludes the
-registers of the gates beneath it.
+are those of the synthesized netlist of this release (9,256 registers),
+against release 1.1 (run r33, 9,253). A count below a unit gate excludes
+the registers of the gates beneath it, and the duties are those of section
+5.3.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 34 10 10 10
+   :widths: 34 32 14 10 10
 
    * - Gate
      - Clocks
-     - Registers
-     - Duty now
+     - Registers (r33)
+     - Duty before
      - Duty
    * - (free-running)
-     - rest of the value indexer, reset synchronizers, divider toggle
-       flop, port-open and other control flops
-     - 525
+     - rest of the value indexer (skid entries, parser lines, result and
+       table stages), reset synchronizers, divider toggle flop,
+       port-open and other control flops
+     - 1,554 (2,183)
      - 100%
      - 100%
-   * - ``u_value_indexer.u_skid0_gate``, ``u_skid1_gate``
-     - value skid entries
-     - 257, 257
-     - 100%
-     - 7.8%, 39.3%
-   * - ``u_value_indexer.u_line_gate``
-     - parser line registers
-     - 512
-     - 100%
-     - 6.3%
    * - ``u_value_indexer.u_read0_gate``, ``u_read1_gate``
      - value read data of halves A and B
      - 256, 256
@@ -1255,34 +1327,24 @@ registers of the gates beneath it.
      - 0.4% to 18.3%
    * - ``u_divider.u_clock_gate``
      - AXI4-Lite registers
-     - 190
+     - 190 (190)
      - 50%
      - 50%
    * - ``u_cg_level``
      - level decoder
-     - 581
+     - 835 (1,743)
      - 59.0%
      - 59.0%
-   * - ``u_level_decoder.u_beat_gate``
-     - level beat
-     - 257
-     - 59.0%
-     - 19.5%
    * - ``u_level_decoder.u_data_gate``
      - parser lines, read data, chunk queue
-     - 905
+     - 908
      - 59.0%
      - 1.05%
    * - ``u_cg_mapper``
      - segment finder, mapper
-     - 1,047
+     - 1,304 (1,560)
      - 98.6%
      - 98.6%
-   * - ``u_segment_finder.u_copy_gate``
-     - selection copy
-     - 257
-     - 98.6%
-     - 16.4%
    * - ``u_segment_finder.u_summary_gate``
      - selection summary bits
      - 256
@@ -1290,7 +1352,7 @@ registers of the gates beneath it.
      - 6.1%
    * - ``u_cg_skip``
      - skip engine
-     - 293
+     - 293 (773)
      - 96.6%
      - 96.6%
    * - ``u_skip_engine.u_queue_gate``
@@ -1300,7 +1362,7 @@ registers of the gates beneath it.
      - 17.8%
    * - ``u_cg_unpack``
      - funnel shifter, unpack array
-     - 631
+     - 631 (887)
      - 53.4%
      - 53.4%
    * - ``u_funnel_shifter.u_held_gate``
@@ -1310,29 +1372,33 @@ registers of the gates beneath it.
      - 9.8%
    * - ``u_cg_packer``
      - packer control
-     - 51
+     - 51 (51)
      - 60.9%
      - 60.9%
    * - ``u_output_packer``, 11 gates
      - entries, skid, output and held data
-     - 1,866
+     - 1,866 (1,866)
      - 0% to 60.9%
      - unchanged
 
-The tree then holds 39 gates: the 17 of release 1.1, 10 SRAM gates and 12
+The tree then holds 34 gates: the 17 of release 1.1, 10 SRAM gates and 7
 register group gates. The unit gates are still placed at the roots of
-their branches (run r28), and each new register gate at the root of its
-own branch below them.
+their branches (run r28), and each register group gate at the root of its
+own branch below its unit gate, or on the free-running tree for the value
+indexer. The SRAM gates hang on the free-running tree only (section
+5.3.1).
 
 5.3.4 Clock power
 ~~~~~~~~~~~~~~~~~
 
 Sign-off computes power at TT with the TT extraction and the gate-level
-activity of the workload run. Each macro's clock pin draws 1.345 pJ at each
-edge in its Liberty view, 2.29 mW at 850 MHz when clocked in every cycle,
+activity of the workload run, from the Liberty views of the cells and the
+macros, and adds the stated access power of the macros (18.0 mW), which
+gating does not change. Each macro's clock pin draws 1.345 pJ at each edge
+in its Liberty view, 2.29 mW at 850 MHz when clocked in every cycle,
 whatever ``ce_in``. Gated, it draws 2.29 mW times the share of cycles in
 which its ``ce`` is high, as given below (duties of run r33's activity,
-equal to a count in the RTL simulation of the same run).
+equal to the count of section 5.3.2 on the RTL of this release).
 
 .. list-table::
    :header-rows: 1
@@ -1340,7 +1406,7 @@ equal to a count in the RTL simulation of the same run).
 
    * - Macros
      - ``ce`` duty
-     - mW now
+     - mW before
      - mW gated
    * - ``u_level_buf0``, ``u_level_buf1``
      - 0.41%, 0.37%
@@ -1363,14 +1429,17 @@ equal to a count in the RTL simulation of the same run).
      - 22.87
      - 2.38
 
-The SRAM gates thus save 20.5 mW. The ten ``BUFx8`` buffers that they
-replace drew 0.14 mW in run r33, and the gates draw about 3 uW each
-(estimate).
+The SRAM gates thus save 20.5 mW of sign-off's figure. The ten ``BUFx8``
+buffers that they replace drew 0.14 mW in run r33, and the gates draw about
+3 uW each (estimate). This saving rests on the abstract views, which charge
+the clock pin's energy at every edge whatever ``ce_in``. In silicon it
+depends on the energy that a macro draws at an edge without an access,
+which those views do not give.
 
 The clock power of each register group is given below. It is each
 register's clock-pin power, 0.58 fJ for each clock toggle (a fit over the
 9,253 registers of run r33's power table), and its share of the power of
-the leaf buffer that drives it, scaled from the duty now to the duty of
+the leaf buffer that drives it, scaled from the duty before to the duty of
 section 5.3.2 (estimate).
 
 .. list-table::
@@ -1379,16 +1448,8 @@ section 5.3.2 (estimate).
 
    * - Gate
      - Registers
-     - mW now
+     - mW before
      - mW gated
-   * - ``u_value_indexer.u_skid0_gate``, ``u_skid1_gate``
-     - 514
-     - 0.78
-     - 0.18
-   * - ``u_value_indexer.u_line_gate``
-     - 512
-     - 0.79
-     - 0.05
    * - ``u_value_indexer.u_read0_gate``, ``u_read1_gate``
      - 512
      - 0.78
@@ -1397,18 +1458,10 @@ section 5.3.2 (estimate).
      - 120
      - 0.18
      - 0.03
-   * - ``u_level_decoder.u_beat_gate``
-     - 257
-     - 0.23
-     - 0.08
    * - ``u_level_decoder.u_data_gate``
-     - 905
+     - 908
      - 0.81
      - 0.01
-   * - ``u_segment_finder.u_copy_gate``
-     - 257
-     - 0.39
-     - 0.06
    * - ``u_segment_finder.u_summary_gate``
      - 256
      - 0.38
@@ -1421,16 +1474,19 @@ section 5.3.2 (estimate).
      - 256
      - 0.21
      - 0.04
-   * - Twelve gates
-     - 4,069
-     - 5.25
-     - 0.68
+   * - Seven gates
+     - 2,532
+     - 3.07
+     - 0.29
 
-The register group gates thus save about 4.6 mW, for twelve gates of
-about 1.5 uW each. The block's ``power_mw`` of 56.70 mW in run r33 is
-expected to fall to about 31.5 mW (estimate), of which 18.0 mW is the
-stated access power of the macros, which gating does not change. Revision
-B places the same netlist and is expected to fall by as much from its
+The register group gates thus save about 2.8 mW, for seven gates of about
+1.5 uW each. The groups left ungated in section 5.3.2 (the three port
+register groups and the value parser's lines) keep about 2.2 mW. The
+block's ``power_mw`` of 56.70 mW in run r33 is expected to fall to about
+33.4 mW (estimate), 56.70 mW less the macro clock saving (20.49 mW), the
+register saving (2.78 mW) and the replaced buffers (0.14 mW), plus the
+gates. The stated 18.0 mW of macro power stays in that figure. Revision B
+places the same netlist and is expected to fall by as much from its
 56.60 mW.
 
 5.4 Modes
@@ -1444,10 +1500,14 @@ on every scan edge and every macro is clocked, reading or writing as its
 ``ce`` and ``we`` happen to stand. The flops of the two synchronizers are left out of the
 chains. Both resets must be applied after a shift before functional use.
 
-With ``scan_en`` held at 1, OpenSTA passes no edge through an ASAP7
-integrated clock gate. The flow's own shift-mode timing therefore leaves the
-gated registers out, its SDC leaves ``scan_en`` free, and only sign-off,
-which holds ``scan_en`` by case analysis, times them.
+``scan_en`` changes only while ``clk`` is stopped or runs at the shift
+rate, never while it runs at 850 MHz, so its change at the latch of a gate
+is never timed at the core rate. With ``scan_en`` held at 1, OpenSTA passes
+no edge through an ASAP7 integrated clock gate. The flow's own shift-mode
+timing therefore sees only the 1,554 free-running registers, its SDC
+leaves ``scan_en`` free, and only sign-off, which holds ``scan_en`` by case
+analysis, times the gated registers and the macros in shift. Hold across
+the new branches in shift is thus first timed at sign-off.
 
 6 Resets
 ========
@@ -1462,8 +1522,18 @@ through two flops without asynchronous reset and drives two levels, the
 port reset and one edge later the logic reset. The port handshake flops
 (every ``tready`` output, ``m_out_tvalid``, the AXI4-Lite ready and valid
 outputs and ``irq``) are cleared synchronously by the port reset or the
-logic reset, and every other flop by the logic reset. The ready and valid
-outputs come straight from these flops.
+logic reset, and every other control flop by the logic reset. The ready
+and valid outputs come straight from these flops.
+
+Data registers that are read only under a valid flag, pointer or count
+that the logic reset clears have no reset. They are the input skid entries
+and beat registers, the line, read data and queue registers of the value
+indexer, level decoder and skip engine (among them every group of section
+5.3.2), the selection summary bits, the held line and pipeline data of the
+funnel shifter and unpack array, and the packer's entries and data. A
+register group gate therefore needs no reset term in its enable, and a
+group that holds a register with a synchronous reset would get the core
+logic reset in its enable, as the unit gates have.
 
 Assertion is synchronous for a reason. A reset that reaches the flops of one
 bus asynchronously can clear some of them before an edge and others after
@@ -1598,11 +1668,13 @@ pulses are outside this specification.
 7.1 Ports
 ---------
 
-Every input but ``m_out_tready`` and the selection input enters a flop
-with no logic ahead of it,
-and every output comes straight from a flop, except ``s_lvl_tready`` and
-``s_sel_tready``, which are each the AND of the unit's ready flop and the
-port's open flop (section 5.3). ``m_out_tready`` drives the
+Every input but ``m_out_tready``, the three ``tvalid`` inputs and the
+selection data enters a flop with no logic ahead of it, and every output
+comes straight from a flop, except ``s_lvl_tready`` and ``s_sel_tready``,
+which are each the AND of the unit's ready flop and the port's open flop
+(section 5.3). ``s_val_tvalid`` and ``s_lvl_tvalid`` reach the load enables
+of the skid entries (514 flops) and of the level beat (257 flops) through
+the accept AND of valid and ready. ``m_out_tready`` drives the
 enable of the output register's clock gate and about 15 control flops of
 the two-beat skid buffer, because the output register must load the next beat at the edge at
 which tready is sampled. The budgets below count from the mean clock arrival
@@ -1648,7 +1720,14 @@ delay and the setup uncertainty.
 The tightest use of these is ``m_out_tready``. It reaches one clock-gate
 enable and about 15 flops, a buffer tree of two levels that takes about
 100 ps at the slow corner, and with 100 ps of wire and the gate's setup it
-uses about 250 ps of its 671 ps (estimate). The selection input also has
+uses about 250 ps of its 671 ps counted from the port registers' clock
+(estimate). The output register's gate receives its clock about 155 ps
+earlier, so counted from that gate's clock the path uses about 405 ps.
+Every budget that ends at a gate enable counts that gate's lead in the same
+way. On the final database of run r33 at SS the worst slack from
+``s_val_tvalid`` into the skid entries was 52.3 ps, from ``s_lvl_tvalid``
+into the level beat 29.5 ps, and from ``s_sel_tvalid`` into the selection
+copy 31.3 ps. The selection input also has
 logic ahead of its flops, because the segment finder copies a beat while
 it holds it (section 3.4). ``s_sel_tvalid`` enables the copy into the skid
 register and sets the held-beat flags, and ``s_sel_tdata`` passes a
@@ -1664,9 +1743,17 @@ enable into ``beat_held``, and 5.8 ps on the worst core path, in the
 segment finder's search. These margins are still to be read with the
 clock tree and OCV. An output uses about 105 ps of clock to output and
 its wire to the pin out of 611 ps. Every port is driven by a
-``BUFx4_ASAP7_75t_R`` and every output sees 10 fF. The port registers of
-each interface are clocked from one balanced branch, within 5% of the period
-of their mean arrival (59 ps on ``core_clk``, 118 ps on ``axil_clk``).
+``BUFx4_ASAP7_75t_R`` and every output sees 10 fF.
+
+The port registers are every flop that a port reaches through logic
+without another flop, or from which a port is driven through logic
+without another flop, whether it is behind a clock gate or not. At every
+corner and mode that sign-off times, the clock arrival of each must lie
+within 5% of the period of the mean arrival over the port registers of its
+clock (58.8 ps on ``core_clk``, 117.6 ps on ``axil_clk``). This is the one
+definition of port skew in this specification. The port registers of each
+interface are clocked from one balanced branch to meet it, and no port
+register is behind a register group gate (section 5.3.2).
 
 7.2 Internal paths
 ------------------
