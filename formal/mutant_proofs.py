@@ -919,6 +919,41 @@ PROOFS = [
 
 # ---------------------------------------------------------------- helpers
 
+# A register group gate inside a unit becomes a clock enable on the unit's
+# own clock, which is what an integrated clock gate gives: its registers
+# load at an edge only when the enable was high in the cycle before it. The
+# packer keeps its gates, which its proofs handle themselves.
+GROUP_GATE = re.compile(
+    r"\n[ \t]*skd_clock_gate (\w+) \(\s*"
+    r"\.clk\s*\(clk\),\s*"
+    r"\.enable\s*\((?P<enable>[^;]*?)\),\s*"
+    r"\.test_enable\s*\(test_enable\),\s*"
+    r"\.gated_clk\s*\((?P<clock>\w+)\)\s*\);\n")
+
+
+def rtl_text(part):
+    text = open(os.path.join(RTL, part + ".sv")).read()
+    if part == "skd_output_packer":
+        return text
+    for gate in list(GROUP_GATE.finditer(text)):
+        enable = gate.group("enable")
+        clock = gate.group("clock")
+        text = text.replace(gate.group(0), "\n", 1)
+        text, count = re.subn(r"\balways_ff @\(posedge %s\) " % clock,
+                              "always_ff @(posedge clk) if (%s) " % enable, text)
+        if count == 0:
+            raise SystemExit("%s: gate %s clocks no block" % (part, gate.group(1)))
+    if "skd_clock_gate" in text:
+        raise SystemExit("%s has a clock gate that the proofs cannot turn into an enable" % part)
+    return text
+
+
+def rtl_copy(part, folder):
+    path = os.path.join(folder, part + ".sv")
+    with open(path, "w") as handle:
+        handle.write(rtl_text(part))
+    return path
+
 
 def parts_of(proof):
     return proof.get("parts", [proof["module"]])
@@ -930,7 +965,7 @@ def sources_of(proof, folder):
     elif proof.get("gated_parts"):
         paths = [os.path.join(folder, part + "_gated.sv") for part in parts_of(proof)]
     else:
-        paths = [os.path.join(RTL, part + ".sv") for part in parts_of(proof)]
+        paths = [rtl_copy(part, folder) for part in parts_of(proof)]
     if "wrapper" in proof:
         paths.append(os.path.join(folder, "wrapper.sv"))
     return paths
@@ -1056,7 +1091,7 @@ def with_gate(name, text):
 
 
 def write_gated(proof, folder):
-    texts = [gated_text(part, open(os.path.join(RTL, part + ".sv")).read()) for part in parts_of(proof)]
+    texts = [gated_text(part, rtl_text(part)) for part in parts_of(proof)]
     if "wrapper" in proof:
         texts.append(proof["wrapper"].format(suffix="_gated",
                                              gate_port="\n  input  logic                   gate_open,",
@@ -1066,7 +1101,7 @@ def write_gated(proof, folder):
 
 
 def enabled_text(proof, path):
-    text = open(path).read()
+    text = rtl_text(os.path.splitext(os.path.basename(path))[0])
     for clocked, enabled in proof.get("enables", []):
         if text.count(clocked) != 1:
             raise SystemExit("%s: '%s' does not occur exactly once in %s" % (proof["name"], clocked, path))
@@ -1085,7 +1120,7 @@ def write_gold(proof, folder):
 
 def write_gated_parts(proof, folder):
     for part in parts_of(proof):
-        text = gated_text(part, open(os.path.join(RTL, part + ".sv")).read())
+        text = gated_text(part, rtl_text(part))
         with open(os.path.join(folder, part + "_gated.sv"), "w") as handle:
             handle.write(text)
 
@@ -1120,7 +1155,7 @@ def write_mutant(proof, folder, broken):
 def write_mutated_part(proof, folder, broken):
     part = proof["mutate"]
     path = os.path.join(RTL, part + ".sv")
-    text = open(path).read()
+    text = rtl_text(part)
     if text.count(proof["old"]) != 1:
         raise SystemExit("%s: the mutated text does not occur exactly once in %s" % (proof["name"], path))
     text = gated_text(part, text.replace(proof["old"], proof["broken"] if broken else proof["new"]))
