@@ -1113,8 +1113,8 @@ reset term (section 6.1).
 The groups are given below with their load conditions in the RTL. Duty is
 the share of cycles in which the group is clocked over the testbench's
 workload run (13,550 cycles), before and after its gate, counted by a probe
-bound to the testbench on the RTL of this release. Registers are counted
-in the synthesized netlist.
+bound to the testbench on the RTL of commit 2053c0b. Registers are counted
+in the synthesized netlist of commit c5a820f.
 
 .. list-table::
    :header-rows: 1
@@ -1289,7 +1289,7 @@ The register groups below were examined and are not gated.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The core clock's tree with the new gates is given below. Register counts
-are those of the synthesized netlist of this release (9,256 registers),
+are those of the synthesized netlist of commit c5a820f (9,256 registers),
 against release 1.1 (run r33, 9,253). A count below a unit gate excludes
 the registers of the gates beneath it, and the duties are those of section
 5.3.2.
@@ -1398,7 +1398,7 @@ gating does not change. Each macro's clock pin draws 1.345 pJ at each edge
 in its Liberty view, 2.29 mW at 850 MHz when clocked in every cycle,
 whatever ``ce_in``. Gated, it draws 2.29 mW times the share of cycles in
 which its ``ce`` is high, as given below (duties of run r33's activity,
-equal to the count of section 5.3.2 on the RTL of this release).
+equal to the count of section 5.3.2 on the RTL of commit 2053c0b).
 
 .. list-table::
    :header-rows: 1
@@ -3310,6 +3310,21 @@ rule proof that covers several units gates each as the top level does. The
 proofs of ``page_open`` start from a reset instead of zeros, because the
 credit count and the queue pointers have no meaning before one. The widest
 sum in these proofs has 19 bits, so Yices is used.
+
+The register group gates of section 5.3.2 are turned into the clock
+enables that they give before any proof reads a unit, because an
+integrated clock gate loads its registers at an edge only when its enable
+was high in the cycle before it. The packer's gates keep the handling given
+above. On commit 35e4769, which adds the SRAM and register group gates, all
+15 proofs passed. Sign-off's mutant check on the same RTL caught 29 of 30
+in the ``all`` draw and 18 of 20 in the control draw, with two mutants
+proved equivalent by sign-off itself and one set aside by its rule. The
+three survivors (``skd_level_decoder.sv:770`` and ``:989``,
+``skd_output_packer.sv:341``) are the mutants of ``level_head_shift``,
+``level_stop_sides`` and ``packer_page_open`` at their new line numbers.
+No mutant of the new gates survived. The draw hit the new lines twice
+(the macro clock of ``u_value_runs1`` stuck at 1 and a packer gate's clock
+stuck at 0), and the testbench caught both.
 
 Deferred acceptance changed the text of the change queue and the ports
 between the segment finder and the mapper, and on commit c5fb8e9
