@@ -1234,8 +1234,8 @@ summary gates they held over every testbench run.
 
 Every group gate receives its clock about 155 ps ahead of its registers,
 as the packer's gates do in run r33, so an enable from flops keeps some
-500 ps or more at SS (estimate), and the summary enable, the deepest,
-about six cells.
+500 ps or more at SS (estimate). The deepest of these enables, that of the
+summary bits, passes about six cells.
 
 The register groups below were examined and are not gated.
 
