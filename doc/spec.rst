@@ -3326,6 +3326,19 @@ No mutant of the new gates survived. The draw hit the new lines twice
 (the macro clock of ``u_value_runs1`` stuck at 1 and a packer gate's clock
 stuck at 0), and the testbench caught both.
 
+A second draw (``--seed 2``) on the same RTL caught 26 of 30 and 16 of 20,
+which meets both bars, and left eight survivors. Seven lie in logic that
+the gates did not change (``skd_level_decoder.sv:81``, ``:458``, ``:464``,
+``skd_row_mapper.sv:456``, ``skd_value_indexer.sv:327``,
+``skd_segment_finder.sv:898``, ``:1270``). The eighth,
+``skd_level_decoder.sv:237``, holds the read condition of ``line_q[1]``
+at 1, so that the register loads in every cycle in which ``u_data_gate``
+is open. The line is older than the gate. A proof that uses
+``line_q[1]`` only where a line of half B returns fails at the induction
+step, because the parser's line registers also take ``returned_line`` on a
+pop without a returning line, so the proof also needs their validity from
+the line count. The mutant stays a survivor of that draw and has no proof.
+
 Deferred acceptance changed the text of the change queue and the ports
 between the segment finder and the mapper, and on commit c5fb8e9
 ``make proof-mutants`` stopped at its first proof, whose mutated text no
