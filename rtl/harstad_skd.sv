@@ -99,11 +99,15 @@ module harstad_skd
   logic unpack_clk;
   logic packer_clk;
   logic level_clock_enable;
+  logic level_data_enable;
   logic segment_clock_enable;
+  logic segment_summary_enable;
   logic mapper_clock_enable;
   logic skip_clock_enable;
+  logic skip_queue_enable;
   logic funnel_clock_enable;
   logic unpack_clock_enable;
+  logic funnel_held_enable;
   logic packer_clock_enable;
   logic level_port_open;
   logic select_port_open;
@@ -149,8 +153,9 @@ module harstad_skd
   // Memories
   // ==========================================================================
 
-  // The macros run on the ungated core clock, so that a read or write
-  // issued in a unit's last enabled cycle always completes.
+  // Each wrapper gates its macro's clock with ce from the free-running
+  // clock, so that a read or write issued in a unit's last enabled cycle
+  // still completes.
   logic                     val_buf0_ce;
   logic                     val_buf0_we;
   logic [7:0]               val_buf0_addr;
@@ -203,93 +208,103 @@ module harstad_skd
   logic [RUN_WORD_BITS-1:0] val_runs1_rd;
 
   skd_sram_256x128 u_value_buf0 (
-    .clk  (clk),
-    .ce   (val_buf0_ce),
-    .we   (val_buf0_we),
-    .addr (val_buf0_addr),
-    .wd   (val_buf0_wd),
-    .rd   (val_buf0_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (val_buf0_ce),
+    .we          (val_buf0_we),
+    .addr        (val_buf0_addr),
+    .wd          (val_buf0_wd),
+    .rd          (val_buf0_rd)
   );
 
   skd_sram_256x128 u_value_buf1 (
-    .clk  (clk),
-    .ce   (val_buf1_ce),
-    .we   (val_buf1_we),
-    .addr (val_buf1_addr),
-    .wd   (val_buf1_wd),
-    .rd   (val_buf1_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (val_buf1_ce),
+    .we          (val_buf1_we),
+    .addr        (val_buf1_addr),
+    .wd          (val_buf1_wd),
+    .rd          (val_buf1_rd)
   );
 
   skd_sram_256x128 u_value_buf2 (
-    .clk  (clk),
-    .ce   (val_buf2_ce),
-    .we   (val_buf2_we),
-    .addr (val_buf2_addr),
-    .wd   (val_buf2_wd),
-    .rd   (val_buf2_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (val_buf2_ce),
+    .we          (val_buf2_we),
+    .addr        (val_buf2_addr),
+    .wd          (val_buf2_wd),
+    .rd          (val_buf2_rd)
   );
 
   skd_sram_256x128 u_value_buf3 (
-    .clk  (clk),
-    .ce   (val_buf3_ce),
-    .we   (val_buf3_we),
-    .addr (val_buf3_addr),
-    .wd   (val_buf3_wd),
-    .rd   (val_buf3_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (val_buf3_ce),
+    .we          (val_buf3_we),
+    .addr        (val_buf3_addr),
+    .wd          (val_buf3_wd),
+    .rd          (val_buf3_rd)
   );
 
   skd_sram_256x128 u_level_buf0 (
-    .clk  (clk),
-    .ce   (lvl_buf0_ce),
-    .we   (lvl_buf0_we),
-    .addr (lvl_buf0_addr),
-    .wd   (lvl_buf0_wd),
-    .rd   (lvl_buf0_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (lvl_buf0_ce),
+    .we          (lvl_buf0_we),
+    .addr        (lvl_buf0_addr),
+    .wd          (lvl_buf0_wd),
+    .rd          (lvl_buf0_rd)
   );
 
   skd_sram_256x128 u_level_buf1 (
-    .clk  (clk),
-    .ce   (lvl_buf1_ce),
-    .we   (lvl_buf1_we),
-    .addr (lvl_buf1_addr),
-    .wd   (lvl_buf1_wd),
-    .rd   (lvl_buf1_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (lvl_buf1_ce),
+    .we          (lvl_buf1_we),
+    .addr        (lvl_buf1_addr),
+    .wd          (lvl_buf1_wd),
+    .rd          (lvl_buf1_rd)
   );
 
   skd_sram_64x256 u_select_buf0 (
-    .clk  (clk),
-    .ce   (sel_buf0_ce),
-    .we   (sel_buf0_we),
-    .addr (sel_buf0_addr),
-    .wd   (sel_buf0_wd),
-    .rd   (sel_buf0_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (sel_buf0_ce),
+    .we          (sel_buf0_we),
+    .addr        (sel_buf0_addr),
+    .wd          (sel_buf0_wd),
+    .rd          (sel_buf0_rd)
   );
 
   skd_sram_64x256 u_select_buf1 (
-    .clk  (clk),
-    .ce   (sel_buf1_ce),
-    .we   (sel_buf1_we),
-    .addr (sel_buf1_addr),
-    .wd   (sel_buf1_wd),
-    .rd   (sel_buf1_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (sel_buf1_ce),
+    .we          (sel_buf1_we),
+    .addr        (sel_buf1_addr),
+    .wd          (sel_buf1_wd),
+    .rd          (sel_buf1_rd)
   );
 
   skd_sram_256x64 u_value_runs0 (
-    .clk  (clk),
-    .ce   (val_runs0_ce),
-    .we   (val_runs0_we),
-    .addr (val_runs0_addr),
-    .wd   (val_runs0_wd),
-    .rd   (val_runs0_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (val_runs0_ce),
+    .we          (val_runs0_we),
+    .addr        (val_runs0_addr),
+    .wd          (val_runs0_wd),
+    .rd          (val_runs0_rd)
   );
 
   skd_sram_256x64 u_value_runs1 (
-    .clk  (clk),
-    .ce   (val_runs1_ce),
-    .we   (val_runs1_we),
-    .addr (val_runs1_addr),
-    .wd   (val_runs1_wd),
-    .rd   (val_runs1_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (val_runs1_ce),
+    .we          (val_runs1_we),
+    .addr        (val_runs1_addr),
+    .wd          (val_runs1_wd),
+    .rd          (val_runs1_rd)
   );
 
   // ==========================================================================
@@ -315,6 +330,7 @@ module harstad_skd
     .clk            (clk),
     .port_reset     (core_port_reset),
     .logic_reset    (core_logic_reset),
+    .test_enable    (scan_en),
     .s_val_tdata    (s_val_tdata),
     .s_val_tvalid   (s_val_tvalid),
     .s_val_tready   (s_val_tready),
@@ -411,6 +427,7 @@ module harstad_skd
     .clk             (level_clk),
     .port_reset      (core_port_reset),
     .logic_reset     (core_logic_reset),
+    .test_enable     (scan_en),
     .s_lvl_tdata     (s_lvl_tdata),
     .s_lvl_tvalid    (level_tvalid),
     .s_lvl_tready    (level_tready),
@@ -438,6 +455,7 @@ module harstad_skd
     .error_event     (level_error_event),
     .busy            (level_busy),
     .idle            (),
+    .data_enable     (level_data_enable),
     .clock_enable    (level_clock_enable)
   );
 
@@ -445,6 +463,7 @@ module harstad_skd
     .clk             (mapper_clk),
     .port_reset      (core_port_reset),
     .logic_reset     (core_logic_reset),
+    .test_enable     (scan_en),
     .s_sel_tdata     (s_sel_tdata),
     .s_sel_tvalid    (select_tvalid),
     .s_sel_tready    (select_tready),
@@ -483,6 +502,7 @@ module harstad_skd
     .error_event     (segment_error_event),
     .busy            (segment_busy),
     .idle            (),
+    .summary_enable  (segment_summary_enable),
     .clock_enable    (segment_clock_enable)
   );
 
@@ -560,6 +580,7 @@ module harstad_skd
     .clk           (skip_clk),
     .port_reset    (core_port_reset),
     .logic_reset   (core_logic_reset),
+    .test_enable   (scan_en),
     .dec_ready     (dec_ready),
     .dec_done      (dec_done),
     .dec_error     (dec_error),
@@ -598,6 +619,7 @@ module harstad_skd
     .take_error    (take_error),
     .idle          (skip_idle),
     .busy          (skip_busy),
+    .queue_enable  (skip_queue_enable),
     .clock_enable  (skip_clock_enable)
   );
 
@@ -624,6 +646,7 @@ module harstad_skd
     .clk           (unpack_clk),
     .port_reset    (core_port_reset),
     .logic_reset   (core_logic_reset),
+    .test_enable   (scan_en),
     .take_valid    (take_valid),
     .take_read     (take_read),
     .take_emit     (take_emit),
@@ -643,6 +666,7 @@ module harstad_skd
     .aligned_rle   (aligned_rle),
     .aligned_last  (aligned_last),
     .aligned_error (aligned_error),
+    .held_enable   (funnel_held_enable),
     .clock_enable  (funnel_clock_enable)
   );
 
@@ -766,5 +790,24 @@ module harstad_skd
   // ---------------------------------------------------------------- scan
   // The chains are stitched by the flow, which connects scan_in and scan_out.
   assign scan_out = '0;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // A group gate below a unit gate loads nothing while the unit gate is
+  // closed, so its enable must imply the unit gate's.
+  always_ff @(posedge clk) begin
+    if (!core_logic_reset) begin
+      assert (!(level_data_enable && !(level_clock_enable || level_port_open)))
+        else $error("level data gate open below a closed level decoder gate");
+      assert (!(segment_summary_enable && !(segment_clock_enable || mapper_clock_enable || select_port_open)))
+        else $error("selection summary gate open below a closed mapper gate");
+      assert (!(skip_queue_enable && !skip_clock_enable))
+        else $error("descriptor queue gate open below a closed skip engine gate");
+      assert (!(funnel_held_enable && !(funnel_clock_enable || unpack_clock_enable)))
+        else $error("held line gate open below a closed unpack gate");
+    end
+  end
 
 endmodule

@@ -8,6 +8,7 @@ module skd_value_indexer
   input  logic                     clk,
   input  logic                     port_reset,
   input  logic                     logic_reset,
+  input  logic                     test_enable,
 
   // ------------------------------------------------------------ value stream
   input  logic [STREAM_BITS-1:0]   s_val_tdata,
@@ -522,29 +523,74 @@ module skd_value_indexer
       parse_line_read[h] = parse_rd_req && parse_rd_grant && (parse_half_q == 1'(h));
   end
 
+  // ------------------------------------------------------------ macro ports
+  logic [7:0] line_addr [2];
+  logic       line_read [2];
+  logic       line_write[2];
+  logic [7:0] desc_addr [2];
+
   // ------------------------------------------------------------ read data
-  logic [VALUE_LINE_BITS-1:0] line_q [2];
+  // Packed, so that the two halves' gated clocks do not make it a memory.
+  logic [1:0][VALUE_LINE_BITS-1:0] line_q;
   logic [RUN_WORD_BITS-1:0]   desc_q [2];
   logic [1:0]                 skip_line_half;
   logic [1:0]                 skip_desc_half;
 
+  // A macro's rd_out changes only at the edge that ends one of its reads,
+  // so each read data group is clocked only in the cycle after a read. The
+  // flops of the reads carry no reset, because they only follow the macro
+  // pins, which the logic reset has settled by the cycle after it.
+  logic [1:0] line_read_done;
+  logic       desc_read_done;
+  logic       line0_clk;
+  logic       line1_clk;
+  logic       desc_clk;
+
   always_ff @(posedge clk) begin
-    line_q[0] <= {val_buf1_rd, val_buf0_rd};
-    line_q[1] <= {val_buf3_rd, val_buf2_rd};
-    desc_q[0] <= val_runs0_rd;
-    desc_q[1] <= val_runs1_rd;
+    line_read_done <= {line_read[1], line_read[0]};
+    desc_read_done <= skip_desc_read[0] || skip_desc_read[1];
     skip_line_half <= {skip_line_half[0], dec_half};
     skip_desc_half <= {skip_desc_half[0], dec_half};
+  end
+
+  skd_clock_gate u_read0_gate (
+    .clk         (clk),
+    .enable      (line_read_done[0]),
+    .test_enable (test_enable),
+    .gated_clk   (line0_clk)
+  );
+
+  skd_clock_gate u_read1_gate (
+    .clk         (clk),
+    .enable      (line_read_done[1]),
+    .test_enable (test_enable),
+    .gated_clk   (line1_clk)
+  );
+
+  skd_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (desc_read_done),
+    .test_enable (test_enable),
+    .gated_clk   (desc_clk)
+  );
+
+  always_ff @(posedge line0_clk) begin
+    line_q[0] <= {val_buf1_rd, val_buf0_rd};
+  end
+
+  always_ff @(posedge line1_clk) begin
+    line_q[1] <= {val_buf3_rd, val_buf2_rd};
+  end
+
+  always_ff @(posedge desc_clk) begin
+    desc_q[0] <= val_runs0_rd;
+    desc_q[1] <= val_runs1_rd;
   end
 
   assign line_rd_data = line_q[skip_line_half[1]];
   assign desc_rd_data = desc_q[skip_desc_half[1]];
 
   // ------------------------------------------------------------ macro pins
-  logic [7:0] line_addr [2];
-  logic       line_read [2];
-  logic       line_write[2];
-  logic [7:0] desc_addr [2];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -931,12 +977,35 @@ module skd_value_indexer
   assign busy          = (half_started != 2'b00) || (skid_count != 2'd0);
 
   // ------------------------------------------------------------ checks
+  // A read data register is compared with its macro's rd_out only after
+  // the first read since reset, because both start with any value.
+  logic [1:0] line_seen;
+  logic       desc_seen;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      line_seen <= 2'b00;
+      desc_seen <= 1'b0;
+    end else begin
+      line_seen <= line_seen | line_read_done;
+      desc_seen <= desc_seen | desc_read_done;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!logic_reset) begin
       assert (!(line_read[0] && line_write[0]));
       assert (!(line_read[1] && line_write[1]));
       assert (!(skip_desc_read[0] && table_write[0]));
       assert (!(skip_desc_read[1] && table_write[1]));
+      assert (line_read_done[0] || !line_seen[0] || line_q[0] === {val_buf1_rd, val_buf0_rd})
+        else $error("value read data of half A changed with its gate closed");
+      assert (line_read_done[1] || !line_seen[1] || line_q[1] === {val_buf3_rd, val_buf2_rd})
+        else $error("value read data of half B changed with its gate closed");
+      assert (desc_read_done || !desc_seen || desc_q[0] === val_runs0_rd)
+        else $error("run table A read data changed with their gate closed");
+      assert (desc_read_done || !desc_seen || desc_q[1] === val_runs1_rd)
+        else $error("run table B read data changed with their gate closed");
     end
   end
 
