@@ -1797,6 +1797,51 @@ Synthesis maps to RVT and LVT cells, with RVT for flops and clock buffers.
 SLVT cells are used only by timing repair, and a project script holds them
 to at most 25% of cells.
 
+7.3 Repair margins
+------------------
+
+The tree repair times hold on placement estimates, and the routed ECO
+times it on the extraction that sign-off also reads. The ECO's hold margin
+is 5 ps, which covers the flow's difference from sign-off on one extracted
+database (within 5 ps in run r26, 1.3 ps in run r33). The ECO adds no SRAM
+extra, because it reads extracted wires. Each margin of the tree repair
+adds the estimate's hold error at FF of its endpoint class to the ECO's
+5 ps. The error was measured on run r33's tree and routed databases of both
+revisions, at the endpoint that leaves 1% of the register paths (about 130
+endpoints a class) to the ECO (run r36). The margins are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Endpoint class
+     - Estimate error (ps)
+     - Margin at the tree repair (ps)
+     - Set by
+   * - Register paths (scan input, flop data)
+     - 4.0
+     - 9
+     - hold margin
+   * - SRAM pins
+     - 17.3
+     - 23
+     - hold margin, and 14 ps of hold uncertainty on the macro clock pins
+   * - Stream inputs
+     - 10.7
+     - 16
+     - hold margin, and a minimum input delay 7 ps below the SDC's
+   * - AXI4-Lite inputs
+     - 0.3, and 38.4 between shift and functional timing (B, FF)
+     - 44
+     - hold margin, and a 35 ps extra that the ECO keeps
+
+The tree repair's 40 ps setup margin covers the estimate's setup error at
+SS on A (36.9 ps at the 1st percentile, run r36). B's larger error in the
+segment finder (up to 85 ps) is left to the routed ECO. The routed ECO
+repairs setup to 30 ps, which is more than a round's route gives back (at
+most 4.5 ps in run r33) with the flow's 1.0 ps difference from sign-off,
+because the ECO's hold repair keeps 20 ps of setup.
+
 8 Latency and Throughput
 ========================
 
