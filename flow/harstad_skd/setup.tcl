@@ -18,6 +18,11 @@ set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 set slvt_cells      {*_ASAP7_75t_SL}
 
+# The kit bars its narrow cells, the delay cells among them, to ease
+# congestion. Hold repair alone may use the RVT delay cells, of which one
+# HB4xp67 does the work of about three BUFx2 (run r37).
+set hold_cells      {HB*xp67_ASAP7_75t_R}
+
 # ---------------------------------------------------------------- synthesis
 # The kit flow's area script, whose mapping is delay-driven, gave both fewer
 # cells and faster paths here than its speed script.

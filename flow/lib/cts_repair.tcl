@@ -67,6 +67,7 @@ repair_timing -setup -setup_margin 40 -repair_tns 100
 # that few endpoints are left to the ECO (run r36).
 time_divided_clock_at $hold_corner
 set hold_margin 9
+unset_dont_use [get_lib_cells */$hold_cells]
 set channel [open [report_path 4_cts_hold_breakdown.rpt] w]
 report_hold_breakdown $channel $hold_margin
 close $channel

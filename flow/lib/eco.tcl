@@ -195,6 +195,7 @@ puts "eco: [llength $moved] load buffers moved toward their drivers: $moved"
 # 5 ps in run r26 and 1.3 ps in r33 (run r36).
 if {$eco_full} {
   time_divided_clock_at $hold_corner
+  unset_dont_use [get_lib_cells */$hold_cells]
   repair_timing -hold -hold_margin 5 -setup_margin 20
   clear_divided_clock_latency
 }
