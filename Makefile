@@ -230,7 +230,8 @@ FINAL_GDS     := $(BUILD_DIR)/6_final.gds
 FLOORPLAN_DB  ?= $(BUILD_DIR)/2_floorplan.odb
 
 # Clock insertion, skew and port-register spread of the final database,
-# one session for each mode and corner.
+# one session for each mode and corner, and the tree repair's hold buffers
+# from the databases before and after it.
 CLOCK_MODES   := func shift
 CLOCK_CORNERS := SS TT FF
 
@@ -241,6 +242,7 @@ clock-tree: $(FINAL_DB) $(FINAL_SPEF)
 	    log=$(LOGS)/check_clock_tree_$${mode}_$$corner.log; \
 	    echo "== check_clock_tree $$mode $$corner"; \
 	    CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	      CLOCK_TREE_DB=$(BUILD_DIR)/4_1_cts_tree.odb CLOCK_REPAIR_DB=$(BUILD_DIR)/4_cts.odb \
 	      $(OPENROAD) -no_splash scripts/check_clock_tree.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
 	    grep -E '^(core_clk|axil_clk|scan_clk) |^FAIL|^check_clock_tree:' $$log \
 	      || { echo "check_clock_tree: no result, see $$log"; failed=$$((failed + 1)); }; \

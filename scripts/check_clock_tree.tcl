@@ -3,6 +3,7 @@
 # =============================================================================
 
 # usage: CLOCK_DB=6_final.odb CLOCK_SPEF=6_final.spef CLOCK_MODE=func|shift CLOCK_CORNER=SS|TT|FF
+#        CLOCK_TREE_DB=4_1_cts_tree.odb CLOCK_REPAIR_DB=4_cts.odb
 #        openroad -exit -no_init -no_splash -threads 4 scripts/check_clock_tree.tcl
 
 set failures 0
@@ -21,9 +22,12 @@ proc finish {} {
 
 # ---------------------------------------------------------------- limits
 # Port registers sit within 5% of their clock's period of the mean register
-# arrival, from which the port budgets count. The specification sets no
-# bound on insertion delay or skew, so those are reported only.
-set spread_share 0.05
+# arrival, from which the port budgets count. Skew over the register and
+# SRAM clock pins of each clock and the hold buffers of the tree repair
+# have the clocking section's limits. Insertion delay is reported only.
+set spread_share      0.05
+set skew_limit        80.0
+set hold_buffer_limit 2000
 set mode_sdc {
   func  {constraints/func.sdc constraints/harstad_skd.sdc}
   shift {constraints/shift.sdc}
@@ -34,7 +38,7 @@ set mode_clocks {
 }
 
 # ---------------------------------------------------------------- inputs
-foreach name {CLOCK_DB CLOCK_SPEF CLOCK_MODE CLOCK_CORNER} {
+foreach name {CLOCK_DB CLOCK_SPEF CLOCK_MODE CLOCK_CORNER CLOCK_TREE_DB CLOCK_REPAIR_DB} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     item inputs 0 "$name is unset"
     finish
@@ -50,13 +54,47 @@ if {$corner ni {SS TT FF}} {
   item inputs 0 "corner $corner is none of SS TT FF"
   finish
 }
-foreach file [concat $::env(CLOCK_DB) $::env(CLOCK_SPEF) [dict get $mode_sdc $mode]] {
+foreach file [concat $::env(CLOCK_DB) $::env(CLOCK_SPEF) $::env(CLOCK_TREE_DB) $::env(CLOCK_REPAIR_DB) \
+                [dict get $mode_sdc $mode]] {
   if {![file readable $file]} {
     item inputs 0 "$file is missing"
     finish
   }
 }
 set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "flow/harstad_skd"}]
+
+# ---------------------------------------------------------------- hold buffers
+# Hold repair names its buffers hold1, hold2 and so on, and the routed ECO
+# starts that count again, so the final database cannot tell the two
+# apart. The tree repair's buffers are the instances of that name in its
+# own database that the tree's database does not hold.
+proc instance_names {file} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $file
+  set names [dict create]
+  foreach inst [[[$db getChip] getBlock] getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
+  }
+  odb::dbDatabase_destroy $db
+  return $names
+}
+
+if {[catch {
+  set before [instance_names $::env(CLOCK_TREE_DB)]
+  set after [instance_names $::env(CLOCK_REPAIR_DB)]
+} message]} {
+  item hold_buffers 0 "$message"
+  finish
+}
+set hold_masters [dict create]
+dict for {name master} $after {
+  if {[regexp {^hold\d+$} $name] && ![dict exists $before $name]} {
+    dict incr hold_masters $master
+  }
+}
+set hold_buffers [tcl::mathop::+ 0 {*}[dict values $hold_masters]]
+item hold_buffers [expr {$hold_buffers <= $hold_buffer_limit}] \
+  "$hold_buffers added by the tree repair ([join [lmap {master count} $hold_masters {format "%d %s" $count $master}] {, }]), limit $hold_buffer_limit"
 
 # ---------------------------------------------------------------- views
 # One corner a session, so that a generated clock's latency is not mixed
@@ -150,6 +188,7 @@ item clocked_sinks [expr {![llength $unclocked] && ![llength $shared]}] \
 
 set register_mean {}
 set periods {}
+set skews {}
 puts ""
 puts [format "%-9s %-6s %-6s %7s %7s %8s %8s %8s %8s %8s" clock mode corner regs macros min mean max skew reg_skew]
 foreach clock_name [dict get $mode_clocks $mode] {
@@ -173,8 +212,16 @@ foreach clock_name [dict get $mode_clocks $mode] {
   set register_skew [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
   puts [format "%-9s %-6s %-6s %7d %7d %8.1f %8.1f %8.1f %8.1f %8.1f" $clock_name $mode $corner \
     [llength $registers] [llength $macros] $low $mean $high [expr {$high - $low}] $register_skew]
+  dict set skews $clock_name [list [expr {$high - $low}] [llength $sinks]]
 }
-puts "insertion delay and skew in ps at register and SRAM clock pins; the specification states no limit for them"
+puts "insertion delay and skew in ps at register and SRAM clock pins"
+puts ""
+dict for {clock_name entry} $skews {
+  lassign $entry skew count
+  item skew_$clock_name [expr {$skew <= $skew_limit}] \
+    [format "%s %s %s: %.1f ps over %d register and SRAM clock pins, limit %.1f ps" \
+      $clock_name $mode $corner $skew $count $skew_limit]
+}
 puts ""
 
 # ---------------------------------------------------------------- port registers

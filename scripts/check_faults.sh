@@ -95,7 +95,8 @@ final_check() {
   local kind=$1 db=$2 log=$3
   case $kind in
     clock)
-      CLOCK_DB=$db CLOCK_SPEF=$spef CLOCK_MODE=func CLOCK_CORNER=TT $openroad scripts/check_clock_tree.tcl ;;
+      CLOCK_DB=$db CLOCK_SPEF=$spef CLOCK_MODE=func CLOCK_CORNER=TT CLOCK_TREE_DB=$(dirname "$final")/4_1_cts_tree.odb \
+        CLOCK_REPAIR_DB=$(dirname "$final")/4_cts.odb $openroad scripts/check_clock_tree.tcl ;;
     floorplan)
       CHECK_DB=$db CHECK_FLOORPLAN_DB=$floorplan $openroad scripts/check_floorplan.tcl ;;
     abstract)
