@@ -361,17 +361,19 @@ proc clock_port_register_pins {clock} {
   return [dict values $unique]
 }
 
+# A clock's port registers, their late arrivals and the mean of those.
+proc port_register_arrivals {clock} {
+  set pins [clock_port_register_pins $clock]
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [list $pins $times [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
 proc balance_port_registers {{rounds 3}} {
   set index 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set inserted 0
     foreach clock {core_clk axil_clk} {
-      set pins [clock_port_register_pins $clock]
-      set times {}
-      foreach pin $pins {
-        lappend times [get_property $pin arrival_max_rise]
-      }
-      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lassign [port_register_arrivals $clock] pins times mean
       set floor [expr {$mean - 0.025 * [get_property [get_clocks $clock] period]}]
 
       set early [dict create]
@@ -438,12 +440,7 @@ proc speed_late_port_registers {{passes 3}} {
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set swaps [dict create]
     foreach clock {core_clk axil_clk} {
-      set pins [clock_port_register_pins $clock]
-      set times {}
-      foreach pin $pins {
-        lappend times [get_property $pin arrival_max_rise]
-      }
-      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lassign [port_register_arrivals $clock] pins times mean
       set ceiling [expr {$mean + $::port_late_fraction * [get_property [get_clocks $clock] period]}]
       set late 0
       foreach pin $pins time $times {
