@@ -8,7 +8,8 @@
 set_wire_rc -clock -layer M5
 
 # ---------------------------------------------------------------- tree cells
-# RVT only, as the flops. The root and trunk take the strongest buffer.
+# RVT, as the flops, except where the leaf balance swaps a late path to
+# LVT. The root and trunk take the strongest buffer.
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer  BUFx12_ASAP7_75t_R
 set clock_cluster_size 12
@@ -19,20 +20,39 @@ set clock_sram_buffer  BUFx8_ASAP7_75t_R
 # The tree builder gives macros a tree of their own, which clocked SRAMs
 # well ahead of their read registers and cost hold buffers. Their clock pins
 # are therefore taken off before the tree is built and joined to the leaf
-# net of the nearest register on the same clock afterwards.
+# net of the nearest register on the same clock afterwards. An SRAM whose
+# clock comes through its own gate keeps it, and the gate's clock pin is
+# taken off instead.
+proc sram_clock_gate {inst} {
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    error "clock: the gate of [$inst getName] drives [llength $loads] pins, where only the macro's clk is expected"
+  }
+  return [$driver getInst]
+}
+
 proc detach_sram_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set pin [$inst findITerm clk]
+    set gate [sram_clock_gate $inst]
+    set pin [expr {$gate eq "" ? [$inst findITerm clk] : [$gate findITerm CLK]}]
     set net [$pin getNet]
     if {$net eq "NULL"} {
       error "clock: [$inst getName] has no clock net"
     }
     $pin disconnect
-    lappend detached [list [$inst getName] [$net getName]]
+    lappend detached [list [$inst getName] [$net getName] [expr {$gate eq "" ? "" : [$gate getName]}]]
   }
   puts "clock: [llength $detached] SRAM clock pins taken off the tree"
   return $detached
@@ -72,39 +92,58 @@ proc clock_leaf_nets {root_net} {
   return $leaves
 }
 
+# Leaf net nearest to a point, by its driver's place, in database units.
+proc nearest_clock_leaf {root_net x y} {
+  set best_driver ""
+  set best_distance ""
+  foreach net [clock_leaf_nets $root_net] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best_driver [$driver getInst]
+    }
+  }
+  return [list $best_driver $best_distance]
+}
+
 # Each SRAM gets a buffer of its own at its clock pin, in parallel with the
 # leaf buffer nearest to that pin. Hung on a register leaf instead, an SRAM
-# stretched the leaf net across 60 um and broke the clock pin slew.
+# stretched the leaf net across 60 um and broke the clock pin slew. A gated
+# SRAM's gate takes the place of that buffer, beside the pin where the gate
+# placement put it.
+set sram_gate_level parent
+
 proc attach_sram_clocks {detached} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set index 0
   foreach entry $detached {
-    lassign $entry inst_name net_name
+    lassign $entry inst_name net_name gate_name
     set inst [$block findInst $inst_name]
     set pin_box [[$inst findITerm clk] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-    set best_driver ""
-    set best_distance ""
-    foreach net [clock_leaf_nets [$block findNet $net_name]] {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      lassign [[$driver getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best_distance eq "" || $distance < $best_distance} {
-        set best_distance $distance
-        set best_driver [$driver getInst]
-      }
-    }
+    lassign [nearest_clock_leaf [$block findNet $net_name] $pin_x $pin_y] best_driver best_distance
     if {$best_driver eq ""} {
       error "clock: no register leaf below $net_name for $inst_name"
     }
-
     set parent [[$best_driver findITerm A] getNet]
+
+    if {$gate_name ne ""} {
+      set leaf [[$best_driver findITerm Y] getNet]
+      set target [expr {$::sram_gate_level eq "leaf" ? $leaf : $parent}]
+      [[$block findInst $gate_name] findITerm CLK] connect $target
+      puts [format "clock: %-24s gate on %s net of %s, %.1f um away" \
+        $inst_name $::sram_gate_level [$best_driver getName] [expr {double($best_distance) / $units}]]
+      continue
+    }
+
     [$inst findITerm clk] connect $parent
     insert_buffer -buffer_cell $::clock_sram_buffer -net [get_nets [$parent getName]] \
       -load_pins [get_pins $inst_name/clk] \
@@ -508,14 +547,15 @@ proc remove_delay_buffers {} {
 }
 
 # ---------------------------------------------------------------- branch balance
-# Every branch (the free-running registers with the SRAMs, and the
+# Every branch (the free-running registers with the ungated SRAMs, and the
 # registers of each clock gate, the divider's included) is brought to the
 # mean arrival of the latest branch at the slow corner. An early branch
 # gets one buffer a round at its top. The target is fixed at the start,
 # and a branch is delayed only while it lies more than half a buffer's
 # delay (about 35 ps at SS) before it, because a moving target made the
 # branches chase each other upwards. A later gate clock also gives the
-# gate's enable more time.
+# gate's enable more time. An SRAM's own gate is left to the leaf balance,
+# because its single pin would otherwise set the target for every branch.
 set branch_tolerance 18.0
 set branch_buffer    BUFx4_ASAP7_75t_R
 
@@ -583,7 +623,9 @@ proc mean_arrival {pins} {
 }
 
 proc balance_clock_branches {{rounds 8}} {
-  set branches [clock_branches]
+  set branches [dict filter [clock_branches] script {branch pins} {
+    expr {$branch eq "free" || [get_property [lindex $pins 0] lib_pin_name] ne "clk"}
+  }]
   set target [tcl::mathfunc::max {*}[lmap pins [dict values $branches] {mean_arrival $pins}]]
   set index 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -608,6 +650,113 @@ proc balance_clock_branches {{rounds 8}} {
       break
     }
     estimate_parasitics -placement
+  }
+}
+
+# ---------------------------------------------------------------- leaf balance
+# The branch balance evens out the branches' means, and their spread then
+# set the core clock's skew in r33 (126.1 ps at SS on A's final database).
+# At the early end sat registers hung directly on trunk buffers of the
+# level decoder's and the free tree (26 to 42 ps before the next register),
+# at the late end an SRAM buffer hung 39.6 um from its leaf and the
+# farthest leaves of the unpack gate. Every leaf net is therefore brought
+# into a window about the mean arrival of all register and SRAM clock
+# pins at the slow corner. Sinks early on a trunk net get a leaf buffer of
+# their own, and an early leaf gets a buffer ahead of its driver. A late
+# leaf has the first RVT buffer above it swapped to LVT of the same size,
+# which leaves its parent's load as it was, so a leaf still late in the
+# next round has its parent swapped as well. Upsizing the late leaves
+# instead loaded their parents and made them later still.
+set leaf_window       25.0
+set leaf_delay_buffer BUFx4_ASAP7_75t_R
+
+# Register and SRAM clock pins below clk by the net that drives them, each
+# with a flag for a net that also drives tree cells.
+proc clock_sink_nets {} {
+  set nets [dict create]
+  set pending [list [get_nets clk]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set sinks {}
+    set trunk 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master]} {
+        lappend pending [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]]
+        set trunk 1
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        set trunk 1
+      } elseif {[get_property $load lib_pin_name] in {CLK clk}} {
+        lappend sinks $load
+      }
+    }
+    if {[llength $sinks] > 0} {
+      dict set nets [get_full_name $net] [list $sinks $trunk]
+    }
+  }
+  return $nets
+}
+
+# Buffers go in before any driver is resized, because insert_buffer stops
+# on the parasitics that a resize leaves stale (EST-0104).
+proc balance_clock_leaves {{rounds 4}} {
+  set index 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set nets [clock_sink_nets]
+    set all_pins [concat {*}[lmap entry [dict values $nets] {lindex $entry 0}]]
+    set all_times [pin_arrivals $all_pins arrival_max_rise]
+    set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+    set low [expr {$mean - $::leaf_window}]
+    set high [expr {$mean + $::leaf_window}]
+
+    set inserts {}
+    set upsizes [dict create]
+    lassign {0 0} split delayed
+    dict for {net entry} $nets {
+      lassign $entry pins trunk
+      set times [pin_arrivals $pins arrival_max_rise]
+      if {$trunk} {
+        set early [lmap pin $pins time $times {expr {$time < $low ? $pin : [continue]}}]
+        if {[llength $early] > 0} {
+          lappend inserts [list $net $early split]
+          incr split
+        }
+        continue
+      }
+
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction==output"]]
+      if {[tcl::mathfunc::max {*}$times] > $high} {
+        set swap [faster_clock_buffer [lindex $pins 0]]
+        if {$swap ne ""} {
+          dict set upsizes {*}$swap
+        }
+      } elseif {[tcl::mathfunc::min {*}$times] < $low && [tcl::mathfunc::max {*}$times] < $mean} {
+        set input [lmap pin [get_pins -of_objects $driver -filter "direction==input"] {
+          expr {[get_property $pin lib_pin_name] in {A CLK} ? $pin : [continue]}
+        }]
+        lappend inserts [list [get_full_name [get_nets -of_objects $input]] $input delay]
+        incr delayed
+      }
+    }
+
+    foreach entry $inserts {
+      lassign $entry net loads kind
+      insert_buffer -buffer_cell $::leaf_delay_buffer -net [get_nets $net] -load_pins $loads \
+        -buffer_name clkbuf_${kind}_$index -net_name clknet_${kind}_$index
+      incr index
+    }
+    dict for {name master} $upsizes {
+      replace_cell [get_cells $name] $master
+    }
+    puts [format "clock: leaf round %d, mean %.1f, skew %.1f, %d trunk nets split, %d leaves delayed, %d buffers to LVT" \
+      $round $mean [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}] \
+      $split $delayed [dict size $upsizes]]
+    estimate_parasitics -placement
+    if {[llength $inserts] + [dict size $upsizes] == 0} {
+      break
+    }
   }
 }
 

@@ -35,6 +35,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 size_clock_drivers
 balance_clock_branches
+balance_clock_leaves
 report_clock_branches
 set channel [open [report_path 4_1_clock_gates.rpt] w]
 report_clock_gates $channel

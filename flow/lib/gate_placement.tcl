@@ -89,6 +89,20 @@ proc centroid {insts} {
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 
+# An SRAM's own gate, which drives the macro's clock pin alone, and that
+# pin, or "" for any other gate.
+proc sram_gate_pin {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+
 # ---------------------------------------------------------------- placement
 # The tree builder roots the tree below a gate at the centre of its sinks'
 # bounding box, and moves a gate that is not fixed onto that point once
@@ -98,17 +112,32 @@ proc centroid {insts} {
 # moves nor clones it. A gate placed at the centroid of its registers or
 # beside its enable logic drove the distance to the root over a clock wire,
 # which made the latest branch later and, through the branch balance, every
-# other branch too (run r28).
+# other branch too (run r28). An SRAM's gate goes beside the macro's clock
+# pin instead, just outside the halo of its west edge, which keeps the
+# gated net a stub.
+set sram_gate_gap $macro_halo
+
 proc place_clock_gates {} {
   set gates [lsort -command {apply {{a b} {expr {[gate_depth $b] - [gate_depth $a]}}}} [clock_gates]]
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set ::clock_gate_origins [dict create]
+  set sram_gates 0
   foreach gate $gates {
     dict set ::clock_gate_origins [$gate getName] [inst_center $gate]
-    lassign [sink_box [gate_sinks $gate]] x_min y_min x_max y_max
     set box [$gate getBBox]
-    set x [expr {($x_min + $x_max) / 2.0 - ([$box xMax] - [$box xMin]) / 2.0 / $units}]
-    set y [expr {($y_min + $y_max) / 2.0 - ([$box yMax] - [$box yMin]) / 2.0 / $units}]
+    set width [expr {double([$box xMax] - [$box xMin]) / $units}]
+    set height [expr {double([$box yMax] - [$box yMin]) / $units}]
+    set pin [sram_gate_pin $gate]
+    if {$pin ne ""} {
+      set pin_box [$pin getBBox]
+      set x [expr {double([$pin_box xMin]) / $units - $::sram_gate_gap - $width}]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units - $height / 2.0}]
+      incr sram_gates
+    } else {
+      lassign [sink_box [gate_sinks $gate]] x_min y_min x_max y_max
+      set x [expr {($x_min + $x_max) / 2.0 - $width / 2.0}]
+      set y [expr {($y_min + $y_max) / 2.0 - $height / 2.0}]
+    }
     place_inst -name [$gate getName] -location [list $x $y] -status PLACED
   }
 
@@ -116,7 +145,7 @@ proc place_clock_gates {} {
   foreach gate $gates {
     $gate setPlacementStatus FIRM
   }
-  puts "clock: [llength $gates] clock gates placed at their branch roots and set FIRM"
+  puts "clock: [llength $gates] clock gates placed and set FIRM, $sram_gates of them beside their SRAM's clock pin"
 }
 
 # ---------------------------------------------------------------- report
