@@ -663,10 +663,13 @@ proc balance_clock_branches {{rounds 8}} {
 # into a window about the mean arrival of all register and SRAM clock
 # pins at the slow corner. Sinks early on a trunk net get a leaf buffer of
 # their own, and an early leaf gets a buffer ahead of its driver. A late
-# leaf has the first RVT buffer above it swapped to LVT of the same size,
-# which leaves its parent's load as it was, so a leaf still late in the
-# next round has its parent swapped as well. Upsizing the late leaves
-# instead loaded their parents and made them later still.
+# SRAM has its buffer or gate moved one level up the tree, since on B the
+# SRAM buffers hung 30 to 73 um from their leaf came 50 to 65 ps after the
+# mean. A late register leaf has the first RVT buffer above it swapped to
+# LVT of the same size, which leaves its parent's load as it was, so a
+# leaf still late in the next round has its parent swapped as well.
+# Upsizing the late leaves instead loaded their parents and made them
+# later still.
 set leaf_window       25.0
 set leaf_delay_buffer BUFx4_ASAP7_75t_R
 
@@ -699,9 +702,31 @@ proc clock_sink_nets {} {
   return $nets
 }
 
+# Clock input of a tree buffer or gate.
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Net one buffer above the net that clocks a cell, or "" where a gate, the
+# root or a port is above it.
+proc clock_grandparent_net {cell} {
+  set parent [[clock_input [sta::sta_to_db_inst $cell]] getNet]
+  set driver [$parent getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
 # Buffers go in before any driver is resized, because insert_buffer stops
 # on the parasitics that a resize leaves stale (EST-0104).
-proc balance_clock_leaves {{rounds 4}} {
+proc balance_clock_leaves {{rounds 6}} {
   set index 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set nets [clock_sink_nets]
@@ -712,6 +737,7 @@ proc balance_clock_leaves {{rounds 4}} {
     set high [expr {$mean + $::leaf_window}]
 
     set inserts {}
+    set raises {}
     set upsizes [dict create]
     lassign {0 0} split delayed
     dict for {net entry} $nets {
@@ -728,6 +754,11 @@ proc balance_clock_leaves {{rounds 4}} {
 
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction==output"]]
       if {[tcl::mathfunc::max {*}$times] > $high} {
+        set grandparent [clock_grandparent_net $driver]
+        if {[get_property [lindex $pins 0] lib_pin_name] eq "clk" && $grandparent ne ""} {
+          lappend raises [list $driver $grandparent]
+          continue
+        }
         set swap [faster_clock_buffer [lindex $pins 0]]
         if {$swap ne ""} {
           dict set upsizes {*}$swap
@@ -747,14 +778,20 @@ proc balance_clock_leaves {{rounds 4}} {
         -buffer_name clkbuf_${kind}_$index -net_name clknet_${kind}_$index
       incr index
     }
+    foreach entry $raises {
+      lassign $entry driver grandparent
+      set input [clock_input [sta::sta_to_db_inst $driver]]
+      $input disconnect
+      $input connect $grandparent
+    }
     dict for {name master} $upsizes {
       replace_cell [get_cells $name] $master
     }
-    puts [format "clock: leaf round %d, mean %.1f, skew %.1f, %d trunk nets split, %d leaves delayed, %d buffers to LVT" \
+    puts [format "clock: leaf round %d, mean %.1f, skew %.1f, %d trunk nets split, %d leaves delayed, %d SRAMs a level up, %d buffers to LVT" \
       $round $mean [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}] \
-      $split $delayed [dict size $upsizes]]
+      $split $delayed [llength $raises] [dict size $upsizes]]
     estimate_parasitics -placement
-    if {[llength $inserts] + [dict size $upsizes] == 0} {
+    if {[llength $inserts] + [llength $raises] + [dict size $upsizes] == 0} {
       break
     }
   }
