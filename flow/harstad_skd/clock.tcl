@@ -222,11 +222,16 @@ proc report_clock_branches {{channel stdout}} {
 # ---------------------------------------------------------------- clock pin slew
 # Sign-off allows 60 ps at the clock pins at the typical corner. Drivers of
 # clock nets whose pins exceed that at the slow corner here are upsized.
+# The SRAMs' clock pins (clk, 25 fF) count as well: an SRAM's own ICGx2
+# gave its pin 147 ps at SS on the gated netlist.
 set clock_upsizes {
   BUFx4_ASAP7_75t_R  BUFx8_ASAP7_75t_R
   BUFx8_ASAP7_75t_R  BUFx12_ASAP7_75t_R
   BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
   BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+  ICGx2_ASAP7_75t_R  ICGx3_ASAP7_75t_R
+  ICGx3_ASAP7_75t_R  ICGx4_ASAP7_75t_R
+  ICGx4_ASAP7_75t_R  ICGx5_ASAP7_75t_R
 }
 set clock_slew_target 55.0
 set clock_pin_buffers 0
@@ -236,7 +241,7 @@ proc size_clock_drivers {{rounds 3}} {
     set drivers {}
     set slow_pins [dict create]
     set largest {}
-    foreach pin [get_pins -hierarchical */CLK] {
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
       set slew [get_property $pin slew_max_rise]
       if {$slew eq "" || $slew <= $::clock_slew_target} {
         continue
