@@ -222,16 +222,12 @@ proc report_clock_branches {{channel stdout}} {
 # ---------------------------------------------------------------- clock pin slew
 # Sign-off allows 60 ps at the clock pins at the typical corner. Drivers of
 # clock nets whose pins exceed that at the slow corner here are upsized.
-# The SRAMs' clock pins (clk, 25 fF) count as well: an SRAM's own ICGx2
-# gave its pin 147 ps at SS on the gated netlist.
+# The SRAMs' clock pins (clk, 25 fF) count as well.
 set clock_upsizes {
   BUFx4_ASAP7_75t_R  BUFx8_ASAP7_75t_R
   BUFx8_ASAP7_75t_R  BUFx12_ASAP7_75t_R
   BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
   BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
-  ICGx2_ASAP7_75t_R  ICGx3_ASAP7_75t_R
-  ICGx3_ASAP7_75t_R  ICGx4_ASAP7_75t_R
-  ICGx4_ASAP7_75t_R  ICGx5_ASAP7_75t_R
 }
 set clock_slew_target 55.0
 set clock_pin_buffers 0

@@ -114,8 +114,11 @@ proc sram_gate_pin {gate} {
 # which made the latest branch later and, through the branch balance, every
 # other branch too (run r28). An SRAM's gate goes beside the macro's clock
 # pin instead, just outside the halo of its west edge, which keeps the
-# gated net a stub.
-set sram_gate_gap $macro_halo
+# gated net a stub. It is sized for the macro's 25 fF clock pin before it
+# is placed, because a gate resized once it is FIRM overlapped the macro's
+# tap cells, and the ICGx2 of the netlist gave the pin 147 ps of slew at SS.
+set sram_gate_gap  $macro_halo
+set sram_gate_cell ICGx5_ASAP7_75t_R
 
 proc place_clock_gates {} {
   set gates [lsort -command {apply {{a b} {expr {[gate_depth $b] - [gate_depth $a]}}}} [clock_gates]]
@@ -129,6 +132,9 @@ proc place_clock_gates {} {
     set height [expr {double([$box yMax] - [$box yMin]) / $units}]
     set pin [sram_gate_pin $gate]
     if {$pin ne ""} {
+      $gate swapMaster [[ord::get_db] findMaster $::sram_gate_cell]
+      set box [$gate getBBox]
+      set width [expr {double([$box xMax] - [$box xMin]) / $units}]
       set pin_box [$pin getBBox]
       set x [expr {double([$pin_box xMin]) / $units - $::sram_gate_gap - $width}]
       set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units - $height / 2.0}]
