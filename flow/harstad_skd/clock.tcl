@@ -268,11 +268,14 @@ proc size_clock_drivers {{rounds 3}} {
     }
 
     # A slow pin behind the largest buffer sits at the end of a long trunk
-    # wire, and gets a buffer of its own beside it.
+    # wire, and gets a buffer of its own beside it. The place is the pin's,
+    # since a macro's origin lies up to 100 um from its clock pin.
     set isolated 0
     foreach name [lsort -unique $largest] {
       foreach pin [dict get $slow_pins $name] {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
         set units [[ord::get_db_block] getDbUnitsPerMicron]
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $pin] \
           -load_pins $pin -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
