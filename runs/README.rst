@@ -499,3 +499,23 @@ the stages that produce them run.
      - 0 router, drc pass
      - 9,607
      - r33_release_run
+   * - r35 A
+     - a8af3a8, on r33's placement
+     - clock tree and repair at 4 threads, leaf balance of the tree (skew at SS on estimates 46.0 ps after the repair, 114.6 with c1d50e7), 4,478 hold buffers against 6,072
+     - 0.0
+     - 0
+     - +18.9 (flow, FF)
+     -
+     -
+     - 9,699
+     - r35_clock_tree
+   * - r35 B
+     - a8af3a8, on r33's placement
+     - as A (skew 43.9 ps after the repair, 178.2 with c1d50e7), 3,449 hold buffers against 5,393
+     - +3.7
+     - 0
+     - +18.4 (flow, FF)
+     -
+     -
+     - 9,618
+     - r35_clock_tree

@@ -668,8 +668,8 @@ proc balance_clock_branches {{rounds 8}} {
 # pins at the slow corner. Sinks early on a trunk net get a leaf buffer of
 # their own, and an early leaf gets a buffer ahead of its driver. A late
 # SRAM has its buffer or gate moved one level up the tree, since on B the
-# SRAM buffers hung 30 to 73 um from their leaf came 50 to 65 ps after the
-# mean. A late register leaf has the first RVT buffer above it swapped to
+# SRAM buffers, hung up to 73 um from their leaf, came up to 67 ps after
+# the mean. A late register leaf has the first RVT buffer above it swapped to
 # LVT of the same size, which leaves its parent's load as it was, so a
 # leaf still late in the next round has its parent swapped as well.
 # Upsizing the late leaves instead loaded their parents and made them
