@@ -41,9 +41,10 @@ rounds. Registers early on a trunk net get a ``BUFx4`` of their own, an
 early leaf gets a ``BUFx4`` ahead of its driver, a late SRAM has its buffer
 or gate moved one level up the tree, and a late register leaf has the first
 RVT buffer above it swapped to LVT of the same size, its parent in the next
-round if still late. Upsizing the late leaves was tried first and made the
-skew worse (86.1 ps after two rounds, 106.7 after four), because the larger
-leaves loaded their parents. The log of A's tree stage reads::
+round if still late. Upsizing the late leaves was tried first, and the
+balance's own reading of A's skew (late arrival at SS) fell from 122.8 to
+86.1 ps in two rounds and rose again to 106.7 ps in four, because the
+larger leaves loaded their parents. The log of A's tree stage reads::
 
     clock: leaf round 1, mean 566.3, skew 122.8, 6 trunk nets split, 0 leaves delayed, 7 SRAMs a level up, 40 buffers to LVT
     clock: leaf round 3, mean 567.2, skew 53.7, 0 trunk nets split, 0 leaves delayed, 0 SRAMs a level up, 23 buffers to LVT
