@@ -1491,6 +1491,66 @@ gates. The stated 18.0 mW of macro power stays in that figure. Revision B
 places the same netlist and is expected to fall by as much from its
 56.60 mW.
 
+5.3.5 Clock tree
+~~~~~~~~~~~~~~~~
+
+The core clock enters at ``clk`` and is distributed by one buffered tree,
+estimated on M5 and routed on M4 to M7. A ``BUFx12`` drives the root and
+trunk, and ``BUFx4`` to ``BUFx12`` the levels below, with leaf clusters of
+up to 12 sinks within 20 um. A register's clock passes 11 or 12 cells from
+the pin, its unit's clock gate and group gate among them where it has
+them. Each gated branch is delayed at its gate's clock pin until its mean
+arrival is within 18 ps of the latest branch (run r28). Every leaf is then
+brought within 25 ps of the mean arrival of all register and SRAM clock
+pins at SS, in up to six rounds, as follows.
+
+- A register hung directly on a trunk buffer gets a ``BUFx4`` of its own.
+- An early leaf gets a ``BUFx4`` ahead of its driver.
+- A late SRAM has its gate moved one level up the tree.
+- A late leaf has the first RVT buffer above it swapped to LVT of the same
+  size, and its parent too if it is still late in the next round.
+
+The tree is therefore RVT except for those swaps. Upsizing late leaves was
+tried first and made the skew worse, because larger leaves loaded their
+parents (run r35).
+
+Each SRAM's clock pin is driven by its own gate, placed just west of the
+pin outside the macro's halo and clocked from the net one level above the
+nearest register leaf, so that the gate's delay takes the place of a leaf
+buffer's. The flow's clock-pin slew target of 55 ps at SS adds a ``BUFx8``
+at the macro pin where the gate alone gives 64 ps. The gate samples ``ce``
+ahead of the macro's own edge, so the enable path, not the address path,
+binds at the macro (section 5.3.1).
+
+The tree's limits are given below. The project's clock-tree script reads
+skew and insertion midway between early and late arrival at SS on the final
+database, and counts the hold buffers that the tree repair added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Limit
+     - Source
+   * - Skew over register and SRAM clock pins, SS
+     - 80 ps
+     - this section
+   * - Mean insertion, SS
+     - 505.7 ps (release 1.1, run r33)
+     - no later than release 1.1
+   * - Clock-pin slew, TT
+     - 60 ps
+     - sign-off
+   * - Port registers about their clock's mean, SS
+     - 58.8 ps
+     - section 7.1
+   * - Hold buffers added by the tree repair
+     - 2,000
+     - this section
+
+The run records give the measured figures of each release.
+
 5.4 Modes
 ---------
 
