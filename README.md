@@ -49,15 +49,22 @@ and failed B on seven s_val registers that one slow routed clock net put
 late port register to LVT of the same size (commit 657154d), and B's
 sign-off in r33 read 40.6 ps as its largest port skew (runs, r32 and r33).
 
-**RTL freeze**: the RTL is frozen at commit 1661893. It accepts a
-selection beat only once the walk has reached the beat's first selected
-row (deferred acceptance, Harstad-SKD Specification, sections 3.4 and 8.1),
-and the segment finder's chunk queue holds 4 chunks in place of 32. The
-design was reviewed from the requirements and the specification before the
-RTL was built (design review, sections 5 and 6). The latency run's worst
-page takes 11 cycles from acceptance against the bound of 20, synthesis
-gives 65,765 cells against 76,825 at release 1.0, and placement at SS with
-scan, clock gates and derates ended at +5.4 ps (run r29). Any later RTL
+**RTL freeze**: the RTL is frozen at commit 1a5daa3, for the reasons
+that sign-off's power report of release 1.1 gave. Every macro was clocked
+in every cycle, and their clock pins drew 22.9 mW of 56.7 mW while their
+enables were high in under 19% of cycles. Each macro now has a clock gate
+of its own on its access, and seven register groups that hold their value
+for many cycles (value and run-table read data, the level decoder's parse
+lines and chunk queue, the selection summary, the descriptor queue and the
+funnel shifter's held line) have gates on their load conditions
+(Harstad-SKD Specification, sections 5.3.1 to 5.3.5). The change was
+reviewed from the requirements and the specification before its RTL was
+written (design review, section 7). The same freeze removes the output
+packer's closing beat, which no unit can reach, and a proof shows that the
+block's outputs are unchanged (`make proof-packer`, section 11.5). The
+bench's figures are those of the freeze before it (1661893), which
+accepted a selection beat only once the walk had reached its first
+selected row (deferred acceptance, sections 3.4 and 8.1). Any later RTL
 change needs a reason from a report, a review finding or a failing test,
 and names it in its commit message.
 
