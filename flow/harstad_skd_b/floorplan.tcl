@@ -65,21 +65,28 @@ set east_x   $core_ux
 set page_b_x [expr {$east_x - [macro_width u_level_buf0] - $channel_width}]
 set west_x   [expr {$page_b_x - [macro_width u_value_buf2] - $channel_width}]
 
-# The west column's four macros fill the core height, so its gaps take
-# what the height leaves, on the macro grid. At the height of the RTL frozen
-# at 1661893 that is under 1 um, and the halos of neighbouring macros
-# overlap. Nothing needs the gap, because every pin faces west.
-set west_height 0.0
-foreach name $west_names {
-  set west_height [expr {$west_height + [macro_height $name]}]
+# A column's gaps take what the core height leaves, on the macro grid, up
+# to the macro gap. The west column's four macros fill the height, and at
+# the RTL frozen at 1661893 its gaps were under 1 um. The east column's
+# gaps fall below 4 um from the freeze at 1a5daa3, whose smaller cell area
+# gives A, and so B, a core 0.27 um lower. The halos of neighbouring macros
+# then overlap, which nothing needs, because every pin faces west.
+proc column_gap {names} {
+  set height 0.0
+  foreach name $names {
+    set height [expr {$height + [macro_height $name]}]
+  }
+  set gaps [expr {[llength $names] - 1}]
+  set gap [expr {floor(($::core_height - $height) / $gaps / $::macro_grid + 1e-9) * $::macro_grid}]
+  if {$gap < $::macro_grid} {
+    error [format "a column of %s leaves %.3f um between its macros" [join $names {, }] $gap]
+  }
+  return [expr {min($gap, $::macro_gap)}]
 }
-set west_gaps [expr {[llength $west_names] - 1}]
-set west_gap [expr {floor(($core_height - $west_height) / $west_gaps / $macro_grid + 1e-9) * $macro_grid}]
-if {$west_gap < $macro_grid} {
-  error [format "the west column leaves %.3f um between its macros" $west_gap]
-}
+set east_gap [column_gap $east_names]
+set west_gap [column_gap $west_names]
 
-set east_rows   [place_column $east_x   $core_ly $macro_gap $east_names]
+set east_rows   [place_column $east_x   $core_ly $east_gap  $east_names]
 set page_b_rows [place_column $page_b_x $core_ly $macro_gap $page_b_names]
 set west_rows   [place_column $west_x   $core_ly $west_gap  $west_names]
 
@@ -89,8 +96,8 @@ foreach rows [list $east_rows $page_b_rows $west_rows] {
   }
 }
 set band [expr {[lindex $west_rows 2] - $core_lx}]
-puts [format "floorplan: west column gap %.3f um, west logic band %.3f um, %.3f um beside page A" \
-  $west_gap $band [expr {$west_x - [macro_width u_value_buf0] - $core_lx}]]
+puts [format "floorplan: east column gap %.3f um, west column gap %.3f um, west logic band %.3f um, %.3f um beside page A" \
+  $east_gap $west_gap $band [expr {$west_x - [macro_width u_value_buf0] - $core_lx}]]
 
 # ---------------------------------------------------------------- channels
 # A soft blockage covers the west half of each channel where both of its
