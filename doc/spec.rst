@@ -1500,9 +1500,14 @@ trunk, and ``BUFx4`` to ``BUFx12`` the levels below, with leaf clusters of
 up to 12 sinks within 20 um. A register's clock passes 11 or 12 cells from
 the pin, its unit's clock gate and group gate among them where it has
 them. Each gated branch is delayed at its gate's clock pin until its mean
-arrival is within 18 ps of the latest branch (run r28). Every leaf is then
+arrival is within 18 ps of the latest branch (run r28). Before that, a
+gate below another gate whose branch lies more than 25 ps after the mean of
+all sinks is hung one buffer higher in its parent's tree, in up to six
+rounds, because the nested gates of the freeze at 1a5daa3 otherwise set
+the latest branch 60 to 140 ps after the unit branches. A unit gate is not
+raised, because that takes the time from its enable. Every leaf is then
 brought within 25 ps of the mean arrival of all register and SRAM clock
-pins at SS, in up to six rounds, as follows.
+pins at SS, in up to eight rounds, as follows.
 
 - A register hung directly on a trunk buffer gets a ``BUFx4`` of its own.
 - An early leaf gets a ``BUFx4`` ahead of its driver.

@@ -657,6 +657,82 @@ proc balance_clock_branches {{rounds 8}} {
   }
 }
 
+# ---------------------------------------------------------------- late gates
+# At the freeze of 1a5daa3 the gates below other gates came 60 to 140 ps
+# after the unit branches (the funnel shifter's held line at 674 ps at SS
+# against 535 ps for the level decoder, the packer's gates at 652 to
+# 663 ps), and the branch balance then delayed every other branch to them.
+# A gate below another gate whose branch lies after the mean of all sinks
+# is therefore hung one buffer higher in its parent's tree before the
+# balance, unless the gate above it is raised too. A unit gate stays where it
+# is, because raising it takes the time from its enable.
+set gate_window 25.0
+
+# Nearest gate above a cell through the tree's buffers and inverters.
+proc gate_above {cell} {
+  for {set step 0} {$step < 64} {incr step} {
+    set input [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+    if {[get_property $cell ref_name] ne "" && [string match ICG* [get_property $cell ref_name]]} {
+      set input [get_pins [get_full_name $cell]/CLK]
+    }
+    set net [get_nets -quiet -of_objects $input]
+    if {$net eq ""} {
+      return ""
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return [get_full_name $cell]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc raise_late_gates {{rounds 6}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set branches [clock_branches]
+    set ceiling [expr {[mean_arrival [concat {*}[dict values $branches]]] + $::gate_window}]
+    set late {}
+    dict for {branch pins} $branches {
+      if {$branch eq "free" || [get_property [lindex $pins 0] lib_pin_name] eq "clk"} {
+        continue
+      }
+      if {[mean_arrival $pins] > $ceiling} {
+        lappend late $branch
+      }
+    }
+
+    set nested [lmap gate $late {expr {[gate_above [get_cells $gate]] ne "" ? $gate : [continue]}}]
+    set raised {}
+    foreach gate $nested {
+      if {[gate_above [get_cells $gate]] in $nested} {
+        continue
+      }
+      set grandparent [clock_grandparent_net [get_cells $gate]]
+      if {$grandparent eq ""} {
+        continue
+      }
+      set input [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK]
+      $input disconnect
+      $input connect $grandparent
+      lappend raised $gate
+    }
+    puts [format "clock: gate round %d, ceiling %.1f, %d late, raised: %s" \
+      $round $ceiling [llength $late] [join $raised {, }]]
+    estimate_parasitics -placement
+    if {[llength $raised] == 0} {
+      break
+    }
+  }
+}
+
 # ---------------------------------------------------------------- leaf balance
 # The branch balance evens out the branches' means, and their spread then
 # set the core clock's skew in r33 (126.1 ps at SS on A's final database).
@@ -730,7 +806,7 @@ proc clock_grandparent_net {cell} {
 
 # Buffers go in before any driver is resized, because insert_buffer stops
 # on the parasitics that a resize leaves stale (EST-0104).
-proc balance_clock_leaves {{rounds 6}} {
+proc balance_clock_leaves {{rounds 8}} {
   set index 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set nets [clock_sink_nets]
@@ -768,6 +844,11 @@ proc balance_clock_leaves {{rounds 6}} {
           dict set upsizes {*}$swap
         }
       } elseif {[tcl::mathfunc::min {*}$times] < $low && [tcl::mathfunc::max {*}$times] < $mean} {
+        # An early SRAM is delayed ahead of its gate, which keeps the
+        # delay off the gate's enable path.
+        if {[get_property [lindex $pins 0] lib_pin_name] eq "clk" && [gate_above $driver] ne ""} {
+          set driver [get_cells [gate_above $driver]]
+        }
         set input [lmap pin [get_pins -of_objects $driver -filter "direction==input"] {
           expr {[get_property $pin lib_pin_name] in {A CLK} ? $pin : [continue]}
         }]

@@ -33,6 +33,7 @@ remove_delay_buffers
 attach_sram_clocks $detached
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+raise_late_gates
 size_clock_drivers
 balance_clock_branches
 balance_clock_leaves
