@@ -549,3 +549,13 @@ the stages that produce them run.
      - not run
      - 9,620
      - r36_hold_causes
+   * - r37
+     - 3160c39, on r33's tree of A
+     - tree repair with the kit's RVT delay cells freed for hold repair; 1,632 hold cells (1,627 HB4xp67) against r36's 4,925 BUFx2
+     - +0.3
+     - 0.0
+     - +8.3 (FF, tree repair)
+     -
+     - not run
+     -
+     - r37_hold_delay_cells
