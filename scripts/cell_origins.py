@@ -18,8 +18,8 @@ NAME_ORIGINS = [
     ("port buffers",            r"(input|output)\d+"),
     ("global placement repair", r"place\d+"),
     ("electrical repair",       r"(fanout|wire|load_slew|max_cap|max_length)\d+"),
-    ("clock tree",              r"clkbuf_(?!(sram|pin|port|branch)_\d+$).+|delaybuf_\d+_.+|clkload\d+"),
-    ("clock edits of the flow", r"clkbuf_(sram|pin|port|branch)_\d+"),
+    ("clock tree",              r"clkbuf_(?!(sram|pin|port|branch|split|delay)_\d+$).+|delaybuf_\d+_.+|clkload\d+"),
+    ("clock edits of the flow", r"clkbuf_(sram|pin|port|branch|split|delay)_\d+"),
     ("setup repair",            r"(rebuffer|split|clone|gate_clone)\d+"),
     ("hold repair",             r"hold\d+"),
 ]
