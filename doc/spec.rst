@@ -1896,9 +1896,10 @@ endpoints a class) to the ECO (run r36). The margins are given below.
      - 16
      - hold margin, and a minimum input delay 7 ps below the SDC's
    * - AXI4-Lite inputs
-     - 0.3, and 38.4 between shift and functional timing (B, FF)
-     - 44
-     - hold margin, and a 35 ps extra that the ECO keeps
+     - 0.3, and up to 43.3 between shift and functional timing (B, FF,
+       run r38)
+     - 54
+     - hold margin, and a 45 ps extra that the ECO keeps
 
 The tree repair's 40 ps setup margin covers the estimate's setup error at
 SS on A (36.9 ps at the 1st percentile, run r36). B's larger error in the

@@ -134,10 +134,11 @@ proc clear_divided_clock_latency {} {
 # cannot time shift mode through the gate (its SE held at 1 passes no edge
 # in OpenSTA), so it repairs these inputs against a minimum delay lowered by
 # the extra below. In r33 sign-off read these inputs 20.0 ps (A) and 38.4 ps
-# (B) worse in shift mode than in the functional mode at FF. With the tree
-# repair's margin, the extra covers B's difference and the routed ECO's
-# margin (run r36).
-set axil_shift_hold_extra 35
+# (B) worse in shift mode than in the functional mode at FF. The 35 ps set
+# from that in run r36 left B's s_axil_awvalid to s_axil_bvalid 3.3 ps
+# short in shift mode at FF in run r38, a difference of 43.3 ps, so the
+# extra covers that with the routed ECO's 5 ps margin and 2 ps to spare.
+set axil_shift_hold_extra 45
 
 proc build_axil_shift_hold_margin {} {
   set ports [get_ports $::axil_input_patterns]
