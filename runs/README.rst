@@ -559,3 +559,13 @@ the stages that produce them run.
      - not run
      -
      - r37_hold_delay_cells
+   * - r38
+     - 6d36d5c, clean clone
+     - release 1.2 candidate on the RTL frozen at 1a5daa3: A SIGNOFF PASS and PASS with --release, 34.01 mW, 73,016 placed, 1,260 tree hold cells; B SIGNOFF FAIL on one shift hold endpoint (-3.3 ps); clock-tree script fails skew on both (98.6 and 86.4 ps against 80)
+     - +30.0 (A), +30.8 (B)
+     - 0.0
+     - +0.4 (A), -3.3 (B, shift FF)
+     - 0
+     - 0 router, drc pass
+     - 9,367.7 (A)
+     - r38_release_candidate

@@ -40,6 +40,42 @@ that built both revisions to GDS at seven threads in one pass (about
   mix, the clock tree in both modes at three corners, and the final
   floorplan.
 
+**Release 1.2 is not yet made.** Its candidate, run r38 (a clean clone
+of commit 6d36d5c on the RTL frozen at 1a5daa3), meets the power and
+cell goals on both revisions and signs off A, but misses the clock-tree
+skew limit on both and one hold check on B (runs, r38).
+
+- Revision A: **SIGNOFF PASS**, 28 checks passing, and **SIGNOFF PASS**
+  with `--release` (29 passing). Setup is +30.0 ps at SS and hold +0.4 ps
+  at FF. Power is 34.01 mW (56.70 in r33, goal 45.0), with 73,016 placed
+  cells (77,250, goal 74,250).
+- Revision B: **SIGNOFF FAIL** on `slack` alone, 28 checks passing: one
+  shift-mode hold path at FF (`s_axil_awvalid` to `s_axil_bvalid`) misses
+  by 3.3 ps under the flow's lowered AXI4-Lite extra, which commit
+  5f07eea raises to 45 ps. Power is 33.59 mW and placed cells 73,144
+  (goal 74,900). `--release` was not run on B.
+- The tree repair adds 1,260 hold cells on A and 1,259 on B (6,072 and
+  5,393 in r33, goal 2,000), but the project's clock-tree script fails
+  the core clock's skew at SS on both, 98.6 ps on A and 86.4 ps on B
+  against 80 ps, and the mean insertion at SS is 576.1 ps on A against
+  release 1.1's 505.7. The other project steps pass on both.
+
+The table compares the candidate with release 1.1. Sign-off figures
+except where the row names the clock-tree script or the flow.
+
+| Figure | A r33 | A r38 | B r33 | B r38 |
+|---|---|---|---|---|
+| Power at TT (mW) | 56.70 | 34.01 | 56.60 | 33.59 |
+| of it, SRAM clock pins | 22.87 | 2.38 | 22.87 | 2.38 |
+| of it, registers and clock network | 11.96 | 9.81 | 11.97 | 9.58 |
+| of it, stated SRAM access power | 18.00 | 18.00 | 18.00 | 18.00 |
+| Placed cells | 77,250 | 73,016 | 77,941 | 73,144 |
+| Hold cells of the tree repair (flow) | 6,072 | 1,260 | 5,393 | 1,259 |
+| Core-clock skew at SS (clock-tree script) | 126.1 | 98.6 | 195.5 | 86.4 |
+| Mean insertion at SS (clock-tree script) | 505.7 | 576.1 | 502.5 | 599.6 |
+| Setup at SS, hold at FF (ps) | +29.5, +8.9 | +30.0, +0.4 | +29.8, +9.9 | +30.8, -3.3 |
+| Drop, VDD and VSS | 2.43%, 1.93% | 1.69%, 1.85% | 1.75%, 2.53% | 1.15%, 1.25% |
+
 Run r30 (commit 7cd5afc) had signed off A and left B open on the port skew
 of one scan-chain head and, with B's own feed points, a VSS drop of 4.22%.
 The chain heads now join the port-register balance (commit 636ae44), and
@@ -83,6 +119,18 @@ delays a gate ahead of its clock pin rather than below it (run r28).
 The chain heads join the port-register balance, B's M8 pitch is half of
 A's, and the routed ECO moves late port registers earlier by LVT swaps
 of their clock buffers (runs r31 to r33).
+
+**Flow changes since release 1.1.** The tree repair's hold margins come
+from the flow's measured error against extraction and sign-off by endpoint
+class (run r36, Harstad-SKD Specification, section 7.3), and hold repair
+may use the kit's RVT delay cells, which the platform bars with its other
+narrow cells (run r37). A leaf balance after the branch balance brings
+every leaf to within 25 ps of the mean at the tree stage, gates nested
+below unit gates are raised in their parent's tree, and each SRAM's gate
+stands beside its clock pin (runs r35 and r38, section 5.3.5). The
+project's clock-tree script fails over 80 ps of core-clock skew and over
+2,000 hold cells from the tree repair, and `make breakdown` splits power,
+placed cells and hold misses by cause (run r34).
 
 **Release 1.0** (commit 1444e2d, run r23) was built
 from the RTL frozen at 0d91a84. It left A open on its goals and B open on
@@ -138,7 +186,27 @@ Known weaknesses, written down so that they are not lost:
   registers each (run r28). Smaller gated domains would need enables split
   in the RTL, which was not tried.
 - Balancing every branch to the latest one raised the mean insertion at SS
-  by about 77 ps (run r11), which costs hold margin on every port input.
+  by about 77 ps (run r11). The nested group gates of the freeze at
+  1a5daa3 stand one gate deeper, and r38's insertion at SS is 576.1 ps on
+  A against 505.7 ps in r33, although the nested gates are raised in
+  their parent's tree. Gates of one level with their unit's enable in the
+  AND would avoid it, but change the RTL.
+- The tree stage estimated A's leaf skew at 49.4 ps in r38, and the routed
+  database read 98.6 ps, from the unpack gate's leaves (early) to the
+  level decoder's data gate leaves (late). Nothing balances the leaves
+  after routing except the LVT swap above late port registers.
+- The SRAM gates sample each macro's `ce` about 90 ps ahead of the macro's
+  own edge, and the value buffers' `ce` comes from about 23 cells of the
+  value indexer, so that path is left to the flow's setup repair
+  (Harstad-SKD Specification, section 5.3.1). The saving of 20.5 mW at the
+  macro clock pins rests on the abstract views, which charge every clock
+  edge whatever `ce_in`.
+- A's functional and shift hold at FF in r38 is +0.4 ps, on a path from
+  `error_event[1]` into the AXI4-Lite registers. The routed ECO's hold
+  repair keeps 20 ps of setup and inserted nothing for its last two
+  endpoints under its 5 ps margin.
+- The delay cells that hold repair now uses are barred by the platform to
+  ease congestion. 1,260 of them routed with no violation on A in r38.
 - Setup repair during global route is off, because the incremental router
   stopped both revisions with an edge usage of 65535 (GRT-0228, GRT-0229)
   once the tree was dont_touch (run r14). The routed ECO repairs setup
@@ -160,9 +228,10 @@ Known weaknesses, written down so that they are not lost:
   A worse (run r20). A register beside each SRAM, or hold delay on the
   short branch alone, was not tried.
 - Revision B keeps A's scan-chain order, which its frozen logic check
-  compares, on a tree whose leaves differ from A's, so about 1,900 of
-  B's hold buffers after the tree sit on scan-in pins, against about 250
-  on A (r19's and r20's trees).
+  compares, on a tree whose leaves differ from A's. About 1,900 of B's
+  hold buffers after the tree sat on scan-in pins in r19 to r21, and
+  1,094 of B's 2,791 hold misses in r33 were scan inputs under the 20 ps
+  margin alone, which r36's 9 ps margin removes.
 - The ECO adds no buffers for slew. Where a slew driver has no larger
   cell, it moves the load buffer over the limit halfway towards it, with
   no hold check after the move. The two buffers that it moved in r19
@@ -195,28 +264,30 @@ Known weaknesses, written down so that they are not lost:
   DEF (runs, r25). The stages after placement have not been run twice,
   and one detailed placement in five at seven threads wrote a database
   that differs in its bookkeeping alone.
-- The tree repair inserted 6,072 hold buffers on A and 5,393 on B in r33
-  (r30: 6,072 and 5,391), against 4,653 and 2,570 in r23, under the flow's
-  margins (20 ps, the SRAM hold extra and the 50 ps AXI4-Lite shift
-  extra). On A, 1,907 endpoints missed hold at FF before the repair (worst
-  -75.2 ps at an SRAM data pin, total -43.8 ns), about three buffers an
-  endpoint. Following each buffer's chain of hold buffers to its first
-  other load on r30's tree database of A: 852 reach flop data pins, 132
-  scan inputs, 415 SRAM pins and 4,673 a logic gate, whose endpoints were
-  not traced. Why the count rose from r23 was not traced further.
+- The tree repair inserted 6,072 hold buffers on A and 5,393 on B in r33,
+  against 4,653 and 2,570 in r23. The breakdown of r33 (run r34) found no
+  short path among them: every miss was clock skew or the flow's own
+  margins. Why the count rose from r23 was not traced, because r23's
+  build is gone. With the margins of r36 and the delay cells of r37 the
+  tree repair added 1,260 cells on A and 1,259 on B in r38.
 - With both corners in one session, OpenSTA gives the divided AXI4-Lite
   clock one source latency for both. The flow sets each corner's own
   latency on that clock for its reports, and FF's for hold repair (run
   r26). A check from the core clock into the divided clock then loses the
   reconvergence credit above the divider's gate, and read 17.5 ps less
   hold at FF than sign-off on B's final database of r23.
-- The AXI4-Lite inputs are repaired for shift-mode hold with a fixed 50 ps
-  of extra hold in the flow, because the flow cannot time shift mode
-  through the divider's gate. Sign-off's shift timing is what judges them.
-- Clock skew at SS is 108.0 ps on A and 156.4 ps on B in r33 (106.5 and
-  184.9 ps in r30, 94 to 125 ps in r16 to r23), within sign-off's
-  `clocks` check. The clock-pin slew at TT varies with the run, 41.0 to
-  56.0 ps over r17 to r33, against its 60 ps limit.
+- The AXI4-Lite inputs are repaired for shift-mode hold with a fixed
+  extra hold in the flow, because the flow cannot time shift mode through
+  the divider's gate. Sign-off's shift timing is what judges them. The
+  extra was 50 ps to r33 and 35 ps in r38, where B missed by 3.3 ps, and
+  is 45 ps from commit 5f07eea, which no run has built.
+- Sign-off's clock skew at SS is 108.0 ps on A and 156.4 ps on B in r33
+  (106.5 and 184.9 ps in r30, 94 to 125 ps in r16 to r23), and 98.6 and
+  70.3 ps in r38, within sign-off's `clocks` check. The clock-pin slew at
+  TT varies with the run, 41.0 to 56.0 ps over r17 to r38, against its
+  60 ps limit. Each SRAM gate (ICGx5) gives its macro pin 52 ps at TT by
+  the Liberty tables, so the flow's 55 ps target at SS adds a BUFx8 at
+  the pin.
 - The port registers are balanced at the tree on placement estimates,
   and a routed clock net can still move a group late (B in r32: +64.5 ps
   against 58.8). The routed ECO answers that only by LVT swaps of the
@@ -279,7 +350,8 @@ KLayout and Python 3 with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make -j2 signoff THREADS=7` | revisions A and B side by side to GDS, then for each `signoff run` in full, the views with their read-back, and the project's checks; B starts from A's netlist once A's tree stage has stitched the chains |
 | `make signoff-level`, `make DESIGN=harstad_skd_b BUILD_DIR=build/harstad_skd_b signoff-level` | the same for one revision |
 | `make views`, `make views-check` | GDS, LEF abstract, Liberty at SS, TT and FF (one corner per session), netlist, SPEF, SDC and pin order of the final database, then each read back in OpenROAD, OpenSTA and KLayout |
-| `make clock-tree`, `make floorplan-final` | insertion, skew and port-register spread by clock, mode and corner; outline, pins and routed layers of the final database |
+| `make clock-tree`, `make floorplan-final` | insertion, skew (limit 80 ps), the tree repair's hold cells (limit 2,000) and port-register spread by clock, mode and corner; outline, pins and routed layers of the final database |
+| `make breakdown` | power by part from a sign-off output, placed cells by origin and the tree repair's hold misses by class and cause |
 | `make check-faults`, `make check-faults-final` | plant faults and show the floorplan, constraint, clock and view scripts catching each |
 | `make bump-sites` | the supply feed points at the bump sites, written beside the sign-off configuration |
 | `make xprop`, `make scan-sim`, `make vt-mix` | four-state reset simulation, a shift through all eight chains, SLVT share (`make project-checks` runs the three) |
