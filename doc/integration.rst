@@ -217,6 +217,14 @@ on B at 0.70 V, so each macro carries its stated power beside the power
 that its Liberty view gives for the workload. The macros' Liberty views
 are typical-only abstracts, so the macro figures are estimates.
 
+The RTL frozen at 1a5daa3 clocks each macro only in the cycles of its
+access, and seven register groups only when they load. Its candidate
+layout (run r38, not released) draws 34.01 mW on A and 33.59 mW on B
+under the same workload, of which the macros' clock pins draw 2.38 mW in
+place of 22.87 mW and the registers 5.30 mW in place of 7.10 mW. The
+stated macro power of 18.0 mW is unchanged, and the drop read 1.69% (VDD)
+and 1.85% (VSS) on A and 1.15% and 1.25% on B.
+
 The drop that sign-off measured with these feed points in run r33
 (release 1.1) is given below, for each revision and rail.
 
