@@ -514,6 +514,89 @@ proc speed_late_port_registers {{passes 3}} {
   puts "clock: [llength $swapped] clock buffers swapped to LVT for late port registers: $swapped"
 }
 
+# ---------------------------------------------------------------- routed leaf balance
+# The leaf balance evens the leaves on placement estimates, and the routed
+# tree spreads them again. On run r38's routed A the tree stage's 49.4 ps
+# of skew at SS came out as 98.6 ps, from the unpack gate's leaves (526 to
+# 535 ps) to the level decoder's data leaves and the free tree's farthest
+# (617 to 624.6 ps), and on B as 86.4 ps. The routed ECO therefore takes in
+# the late end once more: a leaf whose latest clock pin stands more than
+# routed_leaf_window after the mean of the core clock's register and SRAM
+# clock pins (late arrival at SS) has the first RVT buffer above it swapped
+# to LVT, or where the path up to its gate is LVT already, the first LVT
+# buffer to SLVT. Both keep the outline and pins, so that no wire changes,
+# and a leaf still late in the next pass has its parent swapped. One LVT
+# leaf buffer took its registers 15.0 ps earlier on r38's routed A. On
+# r38's final databases the swaps alone gave 77.8 ps on A and 76.6 ps on B
+# with a window of 30 ps.
+# The early end is left as it is: sizing the early parts of the tree down
+# moved them by a few ps at most, since the lighter load speeds the cell
+# above, and by wire changes that the trial could not time.
+set routed_leaf_window 22.0
+
+# The first RVT buffer up from a clock pin to the nearest gate, with its LVT
+# twin, or failing that the first LVT buffer with its SLVT twin.
+proc faster_leaf_buffer {pin} {
+  set net [get_nets -of_objects $pin]
+  set first_lvt ""
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> base vt]} {
+      break
+    }
+    if {$vt eq "R"} {
+      return [list [get_full_name $cell] ${base}_ASAP7_75t_L]
+    }
+    if {$vt eq "L" && $first_lvt eq ""} {
+      set first_lvt [list [get_full_name $cell] ${base}_ASAP7_75t_SL]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  }
+  return $first_lvt
+}
+
+proc balance_routed_leaves {{passes 6}} {
+  set swapped {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set nets [dict filter [clock_sink_nets] script {net entry} {
+      expr {[get_full_name [get_property [lindex $entry 0 0] clocks]] eq "core_clk"}
+    }]
+    set all_times [pin_arrivals [concat {*}[lmap entry [dict values $nets] {lindex $entry 0}]] arrival_max_rise]
+    set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+    set high [expr {$mean + $::routed_leaf_window}]
+
+    set faster [dict create]
+    dict for {net entry} $nets {
+      set pins [lindex $entry 0]
+      if {[tcl::mathfunc::max {*}[pin_arrivals $pins arrival_max_rise]] > $high} {
+        set swap [faster_leaf_buffer [lindex $pins 0]]
+        if {$swap ne ""} {
+          dict set faster {*}$swap
+        }
+      }
+    }
+    dict for {name master} $faster {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      set protected [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [get_cells $name] $master
+      $inst setDoNotTouch $protected
+      lappend swapped $name
+    }
+    puts [format "clock: routed leaf pass %d, mean %.1f, skew %.1f, %d buffers to a faster Vt" \
+      $pass $mean [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}] \
+      [dict size $faster]]
+    if {[dict size $faster] == 0} {
+      break
+    }
+  }
+  puts "clock: [llength [lsort -unique $swapped]] clock buffers swapped for late leaves"
+}
+
 # ---------------------------------------------------------------- delay buffers
 # The tree builder balances each gate's subtree against the free-running
 # registers with strings of BUFx12 delay buffers, sized from its own

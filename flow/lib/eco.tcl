@@ -31,13 +31,15 @@ read_constraints
 set_propagated_clock [all_clocks]
 write_corner_slack ${eco_out}_before
 
-# ---------------------------------------------------------------- port registers
-# A port register that its routed clock made late gets faster clock
-# buffers of the same size (routed port balance, in the block's clock
-# script). This comes before the snapshot below, since the swaps keep every
-# wire as routed, and before the repairs, which then see the new arrivals.
-# The third round repairs no hold, so it swaps nothing either.
+# ---------------------------------------------------------------- clock leaves
+# A leaf that its routed clock made late, and then a port register still
+# late, gets faster clock buffers of the same size (routed leaf balance and
+# routed port balance, in the block's clock script). This comes before the
+# snapshot below, since the swaps keep every wire as routed, and before the
+# repairs, which then see the new arrivals. The third round repairs no
+# hold, so it swaps nothing either.
 if {$eco_full} {
+  balance_routed_leaves
   speed_late_port_registers
 }
 set channel [open [report_path ${eco_out}_ports.rpt] w]
