@@ -1515,6 +1515,25 @@ pins at SS, in up to eight rounds, as follows.
 - A late leaf has the first RVT buffer above it swapped to LVT of the same
   size, and its parent too if it is still late in the next round.
 
+The routed tree spreads the leaves again: on release candidate r38 the
+tree stage estimated 49.4 ps of skew at SS on A, and the final database
+read 98.6 ps, with the unpack gate's whole branch early (526 to 558 ps)
+and the level decoder's data leaves and the farthest free leaves late (up
+to 624.6 ps) about a mean of 576.1 ps. The first two rounds of the routed
+ECO (section 7.3) therefore balance the late end once more on the extracted
+clock, in up to six passes: a leaf whose latest clock pin stands more than
+22 ps after the mean of the core clock's register and SRAM clock pins
+(late arrival at SS) has the first RVT buffer above it swapped to LVT, or,
+where its path up to the gate is LVT already, the first LVT buffer to
+SLVT. The swapped cells keep their outline and pins, so no wire changes.
+The early end is left as routed: sizing the early parts of the tree down
+moved them by a few ps at most, because the lighter load speeds the cell
+above. On r38's final databases the swaps alone gave 68.6 ps on A (190
+buffers) and 70.2 ps on B (53 buffers). In release 1.2 (run r39) the ECO
+swapped 161 buffers on A and 56 on B, and the clock-tree script read
+66.4 and 69.5 ps at SS. The early end is then a part of a branch or, on
+B, one SRAM about 47 ps before the mean.
+
 The tree is therefore RVT except for those swaps. Upsizing late leaves was
 tried first and made the skew worse, because larger leaves loaded their
 parents (run r35).

@@ -569,3 +569,23 @@ the stages that produce them run.
      - 0 router, drc pass
      - 9,367.7 (A)
      - r38_release_candidate
+   * - r39
+     - 887a377, clean clone
+     - release 1.2: A SIGNOFF PASS (28) and PASS with --release (29), B SIGNOFF PASS (29) and PASS with --release (30); 34.05 and 33.63 mW, 73,026 and 73,151 placed, 1,278 and 1,268 tree hold cells; the routed leaf balance took core-clock skew at SS to 66.4 and 69.5 ps; mean insertion at SS 585.1 and 600.5 ps (goal 505.7, missed)
+     - +31.0 (A), +30.0 (B)
+     - 0.0
+     - +5.4 (A, FF), +1.8 (B, shift SS)
+     - 0
+     - 0 router, drc pass
+     - 9,368.7 (A)
+     - r39_release_run
+   * - r40
+     - 887a377 with every tree buffer LVT, on r39's placement of A (trial)
+     - tree, tree repair, route and the first ECO round: branch target 555.1 ps (r39 654.1), mean insertion at SS 490.2 ps and skew 59.0 ps after the first ECO round, 1,199 tree hold cells; not carried to sign-off, B not built
+     - +30.1 (first ECO round, as its repair read it)
+     - 0.0
+     - -5.3 (SS, before the ECO)
+     - 0
+     - 0 router, sign-off not run
+     -
+     - r40_lvt_tree_trial

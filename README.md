@@ -11,70 +11,61 @@ macros.
 
 ![Routed layout of revision A](doc/images/harstad_skd_routed.png)
 
-The picture shows revision A after routing and fill (run r33). Registers
+The picture shows revision A after routing and fill (run r39). Registers
 are coloured by the unit that their instance name names. Every other cell
 takes the unit most common among the cells on its signal nets, leaving out the clock, reset and scan-enable nets. The clock
 tree has a colour of its own, and cells that no register reaches in this
 way, mostly the reset and scan-enable buffers, are grey. The SRAM columns
 stand on the east side with their pins facing west, the four streams enter
 on the west edge, and the scan ports sit on the south edge. Revision B's
-picture is `runs/r33_b_routed.png`.
+picture is `runs/r39_b_routed.png`.
 
 ## Status
 
-**Release 1.1** is the layout of run r33, a clean clone of commit 657154d
-that built both revisions to GDS at seven threads in one pass (about
-2 h 18 min) and ran `signoff run` in full on each, in the `func` and
-`shift` modes at SS, TT and FF, and then `signoff run --release` on each
-(runs, r33). The pending list is empty. Both revisions are signed off.
+**Release 1.2** is the layout of run r39, a clean clone of commit 887a377
+on the RTL frozen at 1a5daa3, which built both revisions to GDS at seven
+threads in one pass (about 2 h 46 min, empty build folder and HOME), ran
+`signoff run` in full on each in the `func` and `shift` modes at SS, TT
+and FF, and then `signoff run --release` on each (runs, r39). The pending
+list is empty. Both revisions are signed off. Later commits change only
+documents and run records.
 
 - Revision A: **SIGNOFF PASS**, 28 checks passing, and **SIGNOFF PASS**
-  with `--release` (29 passing, `record` included). Setup is +29.5 ps at
-  SS and hold +8.9 ps at FF.
+  with `--release` (29 passing, `record` included). Setup is +31.0 ps at
+  SS and hold +5.4 ps at FF. Power is 34.05 mW (goal 45.0) with 73,026
+  placed cells (goal 74,250).
 - Revision B: **SIGNOFF PASS**, 29 checks passing, and **SIGNOFF PASS**
-  with `--release` (30 passing). Setup is +29.8 ps at SS and hold +9.9 ps
-  at FF. `frozen` passes: B's logic, every west, north and south pin and
-  the pin order equal A's final database of the same run.
-- The project's eight steps passed on each revision: views written and
-  read back, X propagation, the scan shift through every chain, the Vt
-  mix, the clock tree in both modes at three corners, and the final
-  floorplan.
+  with `--release` (30 passing). Setup is +30.0 ps at SS and hold +1.8 ps
+  at SS. Power is 33.63 mW with 73,151 placed cells (goal 74,900).
+  `frozen` passes against A's final database of the same run.
+- The project's eight steps passed on each revision, the clock-tree
+  script among them: core-clock skew at SS is 66.4 ps on A and 69.5 ps on
+  B (limit 80), and the tree repair added 1,278 and 1,268 hold cells
+  (limit 2,000).
+- Missed goal: the mean insertion at SS is 585.1 ps on A and 600.5 ps on
+  B, later than release 1.1's 505.7 ps. An LVT clock tree took A's to
+  490.2 ps in a trial that has not been built to sign-off (runs, r40).
 
-**Release 1.2 is not yet made.** Its candidate, run r38 (a clean clone
-of commit 6d36d5c on the RTL frozen at 1a5daa3), meets the power and
-cell goals on both revisions and signs off A, but misses the clock-tree
-skew limit on both and one hold check on B (runs, r38).
+**Release 1.1** is the layout of run r33, a clean clone of commit 657154d
+(both revisions SIGNOFF PASS, and PASS with `--release`; runs, r33). Run
+r38 (commit 6d36d5c) was the first candidate for release 1.2 and failed
+B on one shift hold path and both revisions on the skew limit (runs, r38).
 
-- Revision A: **SIGNOFF PASS**, 28 checks passing, and **SIGNOFF PASS**
-  with `--release` (29 passing). Setup is +30.0 ps at SS and hold +0.4 ps
-  at FF. Power is 34.01 mW (56.70 in r33, goal 45.0), with 73,016 placed
-  cells (77,250, goal 74,250).
-- Revision B: **SIGNOFF FAIL** on `slack` alone, 28 checks passing: one
-  shift-mode hold path at FF (`s_axil_awvalid` to `s_axil_bvalid`) misses
-  by 3.3 ps under the flow's lowered AXI4-Lite extra, which commit
-  5f07eea raises to 45 ps. Power is 33.59 mW and placed cells 73,144
-  (goal 74,900). `--release` was not run on B.
-- The tree repair adds 1,260 hold cells on A and 1,259 on B (6,072 and
-  5,393 in r33, goal 2,000), but the project's clock-tree script fails
-  the core clock's skew at SS on both, 98.6 ps on A and 86.4 ps on B
-  against 80 ps, and the mean insertion at SS is 576.1 ps on A against
-  release 1.1's 505.7. The other project steps pass on both.
-
-The table compares the candidate with release 1.1. Sign-off figures
+The table compares release 1.2 with release 1.1. Sign-off figures
 except where the row names the clock-tree script or the flow.
 
-| Figure | A r33 | A r38 | B r33 | B r38 |
+| Figure | A r33 | A r39 | B r33 | B r39 |
 |---|---|---|---|---|
-| Power at TT (mW) | 56.70 | 34.01 | 56.60 | 33.59 |
+| Power at TT (mW) | 56.70 | 34.05 | 56.60 | 33.63 |
 | of it, SRAM clock pins | 22.87 | 2.38 | 22.87 | 2.38 |
-| of it, registers and clock network | 11.96 | 9.81 | 11.97 | 9.58 |
+| of it, registers and clock network | 11.96 | 9.84 | 11.97 | 9.63 |
 | of it, stated SRAM access power | 18.00 | 18.00 | 18.00 | 18.00 |
-| Placed cells | 77,250 | 73,016 | 77,941 | 73,144 |
-| Hold cells of the tree repair (flow) | 6,072 | 1,260 | 5,393 | 1,259 |
-| Core-clock skew at SS (clock-tree script) | 126.1 | 98.6 | 195.5 | 86.4 |
-| Mean insertion at SS (clock-tree script) | 505.7 | 576.1 | 502.5 | 599.6 |
-| Setup at SS, hold at FF (ps) | +29.5, +8.9 | +30.0, +0.4 | +29.8, +9.9 | +30.8, -3.3 |
-| Drop, VDD and VSS | 2.43%, 1.93% | 1.69%, 1.85% | 1.75%, 2.53% | 1.15%, 1.25% |
+| Placed cells | 77,250 | 73,026 | 77,941 | 73,151 |
+| Hold cells of the tree repair (flow) | 6,072 | 1,278 | 5,393 | 1,268 |
+| Core-clock skew at SS (clock-tree script) | 126.1 | 66.4 | 195.5 | 69.5 |
+| Mean insertion at SS (clock-tree script) | 505.7 | 585.1 | 502.5 | 600.5 |
+| Setup at SS, hold (ps) | +29.5, +8.9 | +31.0, +5.4 | +29.8, +9.9 | +30.0, +1.8 |
+| Drop, VDD and VSS | 2.43%, 1.93% | 1.70%, 1.87% | 1.75%, 2.53% | 1.15%, 1.25% |
 
 Run r30 (commit 7cd5afc) had signed off A and left B open on the port skew
 of one scan-chain head and, with B's own feed points, a VSS drop of 4.22%.
@@ -128,6 +119,9 @@ narrow cells (run r37). A leaf balance after the branch balance brings
 every leaf to within 25 ps of the mean at the tree stage, gates nested
 below unit gates are raised in their parent's tree, and each SRAM's gate
 stands beside its clock pin (runs r35 and r38, section 5.3.5). The
+routed ECO's first two rounds balance the late leaves once more on the
+extracted clock, by LVT or SLVT swaps of the buffers above them (run
+r39). The AXI4-Lite shift hold extra is 45 ps. The
 project's clock-tree script fails over 80 ps of core-clock skew and over
 2,000 hold cells from the tree repair, and `make breakdown` splits power,
 placed cells and hold misses by cause (run r34).
@@ -139,32 +133,32 @@ verdicts (run r24: A -0.03 ps of setup and -5.4 ps of hold, B -45.3 ps),
 which the flow changes above address.
 
 The table gives each target of the requirements against the measured
-figures of both revisions, all from run r33 on commit 657154d (sign-off
+figures of both revisions, all from run r39 on commit 887a377 (sign-off
 figures in `runs/signoff.csv` and the run record) unless the row names
 another run.
 
 | Target (requirements) | Revision A | Revision B | State |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | setup +29.5 ps; func hold +10.3 ps at FF | setup +29.8 ps; func hold +9.9 ps at FF | met |
+| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | setup +31.0 ps; func hold +5.4 ps at FF | setup +30.0 ps; func hold +1.9 ps at SS | met |
 | AXI4-Lite clock 425 MHz divided from the core clock | timed as a generated clock in func, met | as A | met |
-| Scan shift 100 MHz | setup +507.6 ps; hold +8.9 ps at FF | setup +542.7 ps; hold +10.1 ps at FF | met |
+| Scan shift 100 MHz | setup +511.1 ps; hold +5.4 ps at FF | setup +542.7 ps; hold +1.8 ps at SS | met |
 | Uncertainty, port budgets, derates, drivers and loads | `sdc`, `constrained`, `exceptions` pass | as A | met |
-| Full scan in 8 chains, clock gating | 8 chains of 1,156 or 1,157 flops, stitched by clock leaf, each shifted through by `scan-sim`; 17 clock gates | A's chains | met |
-| Clock-pin slew at most 60 ps at TT | 48.9 ps | 42.8 ps | met |
-| Port registers within 5% of the period of their mean | 49.8 ps against 58.8 | 40.6 ps, after the routed ECO's LVT swaps (64.5 ps without them in r32) | met |
+| Full scan in 8 chains, clock gating | 8 chains of 1,156 or 1,157 flops, stitched by clock leaf, each shifted through by `scan-sim`; 34 clock gates (17 unit and group gates of release 1.1, seven register group gates, ten SRAM gates) | A's chains | met |
+| Clock-pin slew at most 60 ps at TT | 48.5 ps | 49.7 ps | met |
+| Port registers within 5% of the period of their mean | 32.0 ps against 58.8 | 31.6 ps (64.5 ps in r32, before the routed ECO's LVT swaps) | met |
 | Slew, capacitance and fanout | `electrical` passes | as A | met |
-| SLVT at most 25% of cells | 1.66% of 77,250 cells | 1.06% of 77,941 cells | met |
-| Outline ratio 1.6 (A), 55% narrower outline (B); starting utilization | 1.6007, 48.0%, die 167.832 x 268.650 um | west edge 1.828 times the north edge, 55.0%, die 146.934 x 268.650 um | met |
-| Die area goal | 45,088 um2 against 48,100 | 39,474 um2 against 42,100 | met |
+| SLVT at most 25% of cells | 2.81% of 73,026 cells | 1.67% of 73,151 cells | met |
+| Outline ratio 1.6 (A), 55% narrower outline (B); starting utilization | 1.5996, 48.5%, die 167.778 x 268.380 um | west edge 1.8265 times the north edge, 55.5%, die 146.934 x 268.380 um | met |
+| Die area goal | 45,028 um2 against 48,100 | 39,434 um2 against 42,100 | met |
 | West edge order and LSB first; north and south pins in the western 80% | checked by `floorplan-final` | `frozen` pins and pin order equal to A's | met |
 | M1 to M7 for signals, M8 and M9 for power | `routing`, `lvs` and `drc` pass (the deck ran on the windows that sign-off draws) | as A | met |
-| Static IR drop 3% per rail, fed at the bump sites | VDD 2.43% (17.0 mV), VSS 1.93%; 56.7 mW | VDD 1.75%, VSS 2.53% (17.7 mV) at B's own 10 VSS bumps, with M8 at half A's pitch (4.22% with A's grid in r30); 56.6 mW | met |
-| About 50,000 placed cells and ten SRAMs (estimate) | 65,765 synthesized, 77,250 placed, ten macros | 77,941 placed | over the estimate at the smallest `LANES`, see r02 |
+| Static IR drop 3% per rail, fed at the bump sites | VDD 1.70% (11.9 mV), VSS 1.87% (13.1 mV); 34.05 mW | VDD 1.15%, VSS 1.25% (8.7 mV) at B's own 10 VSS bumps, with M8 at half A's pitch; 33.63 mW | met |
+| About 50,000 placed cells and ten SRAMs (estimate) | 65,487 synthesized, 73,026 placed, ten macros | 73,151 placed | over the estimate at the smallest `LANES`, see r02 |
 | take_rate at least 0.95 | 0.992 | 0.992 | met |
 | skip_cost at most 1.05 | 1.023 | 1.023 | met |
 | select_latency at most 20 cycles | 11 (1,988 at release 1.0) | 11 | met |
 | Cycles per selection beat on sparse lines (`sparse_cycles`, bound 14 derived in the specification, section 8.2) | 12.70 (3.44 at release 1.0) | as A | within the derived bound |
-| Coverage, mutants | lines 98.5%, branches 98.4%; mutants 28 of 30, control 18 of 20 | same bench | met |
+| Coverage, mutants | lines 98.5%, branches 98.3%; mutants 29 of 30, control 18 of 20 | same bench | met |
 | Gate-level simulation, equivalence, rtl, structure, crossings | `gatesim`, `equiv`, `rtl`, `structure`, `crossings` pass | as A, and `equiv` against A's netlist | met |
 | Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, each read back | as A | met |
 
@@ -187,26 +181,35 @@ Known weaknesses, written down so that they are not lost:
   in the RTL, which was not tried.
 - Balancing every branch to the latest one raised the mean insertion at SS
   by about 77 ps (run r11). The nested group gates of the freeze at
-  1a5daa3 stand one gate deeper, and r38's insertion at SS is 576.1 ps on
-  A against 505.7 ps in r33, although the nested gates are raised in
-  their parent's tree. Gates of one level with their unit's enable in the
-  AND would avoid it, but change the RTL.
+  1a5daa3 stand one gate deeper, and release 1.2's insertion at SS is
+  585.1 ps on A and 600.5 ps on B against 505.7 and 502.5 ps in r33,
+  although the nested gates are raised in their parent's tree. This goal
+  of release 1.2 is missed. An LVT tree (every tree buffer LVT, the gates
+  RVT) took A's branch target from 654.1 to 555.1 ps at the tree stage and
+  the mean insertion to 490.2 ps after the first ECO round, with 59.0 ps
+  of skew and 1,199 tree hold cells (run r40), but no run has built it to
+  sign-off. Gates of one level with their unit's enable in the AND would
+  also avoid it, but change the RTL.
 - The tree stage estimated A's leaf skew at 49.4 ps in r38, and the routed
   database read 98.6 ps, from the unpack gate's leaves (early) to the
-  level decoder's data gate leaves (late). Nothing balances the leaves
-  after routing except the LVT swap above late port registers.
+  level decoder's data gate leaves (late). The routed ECO now swaps the
+  buffers above late leaves to a faster Vt (161 swaps on A and 56 on B in
+  r39, which read 66.4 and 69.5 ps), but moves no early leaf: sizing the
+  early parts of the tree down moved them by a few ps at most in the
+  trial on r38's database. B's earliest sink is one SRAM
+  (`u_select_buf1`), about 47 ps before the mean.
 - The SRAM gates sample each macro's `ce` about 90 ps ahead of the macro's
   own edge, and the value buffers' `ce` comes from about 23 cells of the
   value indexer, so that path is left to the flow's setup repair
   (Harstad-SKD Specification, section 5.3.1). The saving of 20.5 mW at the
   macro clock pins rests on the abstract views, which charge every clock
   edge whatever `ce_in`.
-- A's functional and shift hold at FF in r38 is +0.4 ps, on a path from
-  `error_event[1]` into the AXI4-Lite registers. The routed ECO's hold
-  repair keeps 20 ps of setup and inserted nothing for its last two
-  endpoints under its 5 ps margin.
+- B's hold in r39 is thinnest at SS, +1.8 ps from `s_sel_tlast` into
+  `u_segment_finder.head_last`. The flow repairs hold at FF with a 5 ps
+  margin and does not target SS, where its own final session read
+  +3.0 ps. A's was +0.4 ps at FF in r38 and is +5.4 ps in r39.
 - The delay cells that hold repair now uses are barred by the platform to
-  ease congestion. 1,260 of them routed with no violation on A in r38.
+  ease congestion. 1,278 of them routed with no violation on A in r39.
 - Setup repair during global route is off, because the incremental router
   stopped both revisions with an edge usage of 65535 (GRT-0228, GRT-0229)
   once the tree was dont_touch (run r14). The routed ECO repairs setup
@@ -269,7 +272,8 @@ Known weaknesses, written down so that they are not lost:
   short path among them: every miss was clock skew or the flow's own
   margins. Why the count rose from r23 was not traced, because r23's
   build is gone. With the margins of r36 and the delay cells of r37 the
-  tree repair added 1,260 cells on A and 1,259 on B in r38.
+  tree repair added 1,260 cells on A and 1,259 on B in r38, and 1,278
+  and 1,268 in r39.
 - With both corners in one session, OpenSTA gives the divided AXI4-Lite
   clock one source latency for both. The flow sets each corner's own
   latency on that clock for its reports, and FF's for hold repair (run
@@ -280,11 +284,12 @@ Known weaknesses, written down so that they are not lost:
   extra hold in the flow, because the flow cannot time shift mode through
   the divider's gate. Sign-off's shift timing is what judges them. The
   extra was 50 ps to r33 and 35 ps in r38, where B missed by 3.3 ps, and
-  is 45 ps from commit 5f07eea, which no run has built.
+  is 45 ps from commit 5f07eea, under which B's path passed in r39.
 - Sign-off's clock skew at SS is 108.0 ps on A and 156.4 ps on B in r33
-  (106.5 and 184.9 ps in r30, 94 to 125 ps in r16 to r23), and 98.6 and
-  70.3 ps in r38, within sign-off's `clocks` check. The clock-pin slew at
-  TT varies with the run, 41.0 to 56.0 ps over r17 to r38, against its
+  (106.5 and 184.9 ps in r30, 94 to 125 ps in r16 to r23), 98.6 and
+  70.3 ps in r38, and 66.3 and 57.4 ps in r39, within sign-off's `clocks`
+  check. The clock-pin slew at
+  TT varies with the run, 41.0 to 56.0 ps over r17 to r39, against its
   60 ps limit. Each SRAM gate (ICGx5) gives its macro pin 52 ps at TT by
   the Liberty tables, so the flow's 55 ps target at SS adds a BUFx8 at
   the pin.
@@ -293,7 +298,8 @@ Known weaknesses, written down so that they are not lost:
   against 58.8). The routed ECO answers that only by LVT swaps of the
   clock buffers above late registers, which cannot move a register later;
   an early group after routing would not be corrected. LVT clock buffers
-  also leak more than RVT (seven on B in r33).
+  also leak more than RVT (seven on B in r33, and with the routed leaf
+  balance 161 on A and 56 on B in r39).
 - Revision B's narrower die of the new freeze (146.934 um) leaves the
   tile's VSS bump column at x = 150 um outside its outline, so VSS is fed
   at 10 bumps. B's M8 pitch is half of A's to carry the east column's
@@ -317,8 +323,8 @@ Known weaknesses, written down so that they are not lost:
   cycles of margin. A packer that waits 6 cycles rather than 4 passes
   the bench, and one that waits 7 fails it (Harstad-SKD Specification,
   section 11.1).
-- The design is about 55% over the 50,000-cell estimate in placed cells
-  (77,250 on A in r33) even at the smallest `LANES`, although the cut of
+- The design is about 46% over the 50,000-cell estimate in placed cells
+  (73,026 on A in r39, 77,250 in r33) even at the smallest `LANES`, although the cut of
   the segment finder's chunk queue to 4 chunks took about 10,000 cells
   out of the netlist.
 - Timing rests on the typical-only SRAM views with a 10% derate, so every
