@@ -21,8 +21,8 @@ buffer that the slew repair puts at a slow clock pin) is the LVT cell of
 the same size in place of the RVT one. The trial started from run r39's
 placed database of A (``3_place.odb``) and ran the tree stage and the tree
 repair at 3 threads, global and detailed routing, extraction and the first
-round of the routed ECO at 4 threads, each with the flow's own stage script
-runs it, in a folder of its own. Nothing of this trial is committed to the
+round of the routed ECO at 4 threads, each with the flow's own stage
+script, in a folder of its own. Nothing of this trial is committed to the
 flow.
 
 Results
