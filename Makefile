@@ -306,21 +306,25 @@ $(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb scripts/layout_image.py
 
 # ---------------------------------------------------------------- clock tree
 CORNER_SCRIPTS := flow/lib/platform.tcl flow/lib/corners.tcl $(BLOCK_DIR)/setup.tcl
+# Every stage that sources the block's clock script; revision B's sources
+# revision A's.
+CLOCK_SCRIPTS  := $(sort flow/harstad_skd/clock.tcl $(BLOCK_DIR)/clock.tcl)
 
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_1_cts_tree.odb: $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl \
+$(BUILD_DIR)/4_1_cts_tree.odb: $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl $(CLOCK_SCRIPTS) \
                                flow/lib/gate_placement.tcl flow/lib/scan_stitch.tcl $(SDC_FILES) $(CORNER_SCRIPTS)
 	$(call stage,4_1_cts_tree,$(OPENROAD) flow/lib/cts.tcl)
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_cts_tree.odb flow/lib/cts_repair.tcl flow/lib/hold_breakdown.tcl \
-                        $(BLOCK_DIR)/clock.tcl $(SDC_FILES) $(CORNER_SCRIPTS)
+                        $(CLOCK_SCRIPTS) $(SDC_FILES) $(CORNER_SCRIPTS)
 	$(call stage,4_2_cts_repair,$(OPENROAD) flow/lib/cts_repair.tcl)
 
 # ---------------------------------------------------------------- routing
 route: $(BUILD_DIR)/5_2_route.odb
 
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl $(SDC_FILES) $(CORNER_SCRIPTS)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl $(CLOCK_SCRIPTS) $(SDC_FILES) \
+                         $(CORNER_SCRIPTS)
 	$(call stage,5_1_global_route,$(OPENROAD) flow/lib/global_route.tcl)
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(LIB_SCRIPTS)
@@ -335,21 +339,21 @@ $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb flow/lib/extract.tcl $(L
 eco: $(BUILD_DIR)/5_5_eco.odb
 
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef flow/lib/eco.tcl \
-                          $(SDC_FILES) $(CORNER_SCRIPTS)
+                          $(CLOCK_SCRIPTS) $(SDC_FILES) $(CORNER_SCRIPTS)
 	$(call stage,5_3_eco,ECO_IN=5_2_route ECO_OUT=5_3_eco $(OPENROAD) flow/lib/eco.tcl)
 
 $(BUILD_DIR)/5_3_eco.spef: $(BUILD_DIR)/5_3_eco.odb flow/lib/extract.tcl $(LIB_SCRIPTS)
 	$(call stage,5_3_extract,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/lib/extract.tcl)
 
 $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/5_3_eco.spef flow/lib/eco.tcl \
-                          $(SDC_FILES) $(CORNER_SCRIPTS)
+                          $(CLOCK_SCRIPTS) $(SDC_FILES) $(CORNER_SCRIPTS)
 	$(call stage,5_4_eco,ECO_IN=5_3_eco ECO_OUT=5_4_eco $(OPENROAD) flow/lib/eco.tcl)
 
 $(BUILD_DIR)/5_4_eco.spef: $(BUILD_DIR)/5_4_eco.odb flow/lib/extract.tcl $(LIB_SCRIPTS)
 	$(call stage,5_4_extract,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/lib/extract.tcl)
 
 $(BUILD_DIR)/5_5_eco.odb: $(BUILD_DIR)/5_4_eco.odb $(BUILD_DIR)/5_4_eco.spef flow/lib/eco.tcl \
-                          $(SDC_FILES) $(CORNER_SCRIPTS)
+                          $(CLOCK_SCRIPTS) $(SDC_FILES) $(CORNER_SCRIPTS)
 	$(call stage,5_5_eco,ECO_IN=5_4_eco ECO_OUT=5_5_eco ECO_SCOPE=slew $(OPENROAD) flow/lib/eco.tcl)
 
 # ---------------------------------------------------------------- bump sites
@@ -364,7 +368,8 @@ bump-sites: $(BUILD_DIR)/2_floorplan.odb scripts/bump_sites.tcl
 # ---------------------------------------------------------------- fill, final timing and GDS
 finish: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_5_eco.odb flow/lib/finish.tcl $(SDC_FILES) $(CORNER_SCRIPTS)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_5_eco.odb flow/lib/finish.tcl $(CLOCK_SCRIPTS) $(SDC_FILES) \
+                         $(CORNER_SCRIPTS)
 	$(call stage,6_1_finish,$(OPENROAD) flow/lib/finish.tcl)
 
 # The technology file's LEF paths are relative to the DEF's folder, and a

@@ -27,8 +27,10 @@ on the RTL frozen at 1a5daa3, which built both revisions to GDS at seven
 threads in one pass (about 2 h 46 min, empty build folder and HOME), ran
 `signoff run` in full on each in the `func` and `shift` modes at SS, TT
 and FF, and then `signoff run --release` on each (runs, r39). The pending
-list is empty. Both revisions are signed off. Later commits change only
-documents and run records.
+list is empty. Both revisions are signed off. Later commits change
+documents and run records, and the Makefile's stage prerequisites (every
+stage that sources a clock script now lists it), which change no command
+that a stage runs.
 
 - Revision A: **SIGNOFF PASS**, 28 checks passing, and **SIGNOFF PASS**
   with `--release` (29 passing, `record` included). Setup is +31.0 ps at
