@@ -580,12 +580,12 @@ the stages that produce them run.
      - 9,368.7 (A)
      - r39_release_run
    * - r40
-     - 887a377 with every tree buffer LVT, on r39's placement of A (trial)
-     - tree, tree repair, route and the first ECO round: branch target 555.1 ps (r39 654.1), mean insertion at SS 490.2 ps and skew 59.0 ps after the first ECO round, 1,199 tree hold cells; not carried to sign-off, B not built
-     - +30.1 (first ECO round, as its repair read it)
+     - 887a377 with every tree buffer LVT, on r39's placements (trial)
+     - A to sign-off: branch target 555.1 ps (r39 654.1), mean insertion at SS 490.2 ps, skew 59.0 ps, 1,199 tree hold cells, 34.53 mW; SIGNOFF FAIL on one divided-clock hold path (-4.1 ps at FF) and on trial-folder artifacts (record, synthesized netlist missing, rerun passing); B to its first ECO round, 481.4 ps and 59.6 ps
+     - +31.0 (A)
      - 0.0
-     - -5.3 (SS, before the ECO)
+     - -4.1 (A, FF)
      - 0
-     - 0 router, sign-off not run
-     -
+     - 0 router, drc pass (A)
+     - 9,361.6 (A)
      - r40_lvt_tree_trial

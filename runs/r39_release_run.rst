@@ -201,8 +201,8 @@ that stand one gate deeper since the freeze at 1a5daa3. Three attempts
 were made: raising nested gates in their parent's tree (r38, branch
 target 673.7 to 654.1 ps at the tree stage), the routed leaf balance of
 this run (late end earlier, mean not), and an LVT tree (run r40), which
-took A's mean insertion to 490.2 ps on its first ECO round but has not
-been built to sign-off.
+took A's final mean insertion to 490.2 ps but failed its sign-off on one
+divided-clock hold path by 4.1 ps.
 
 4 Breakdown
 ===========

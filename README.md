@@ -46,7 +46,8 @@ that a stage runs.
   (limit 2,000).
 - Missed goal: the mean insertion at SS is 585.1 ps on A and 600.5 ps on
   B, later than release 1.1's 505.7 ps. An LVT clock tree took A's to
-  490.2 ps in a trial that has not been built to sign-off (runs, r40).
+  490.2 ps in a trial whose sign-off failed one hold path by 4.1 ps
+  (runs, r40).
 
 **Release 1.1** is the layout of run r33, a clean clone of commit 657154d
 (both revisions SIGNOFF PASS, and PASS with `--release`; runs, r33). Run
@@ -188,9 +189,11 @@ Known weaknesses, written down so that they are not lost:
   although the nested gates are raised in their parent's tree. This goal
   of release 1.2 is missed. An LVT tree (every tree buffer LVT, the gates
   RVT) took A's branch target from 654.1 to 555.1 ps at the tree stage and
-  the mean insertion to 490.2 ps after the first ECO round, with 59.0 ps
-  of skew and 1,199 tree hold cells (run r40), but no run has built it to
-  sign-off. Gates of one level with their unit's enable in the AND would
+  the final mean insertion to 490.2 ps, with 59.0 ps of skew and 1,199
+  tree hold cells, and B's to 481.4 ps after its first ECO round (run
+  r40). A's sign-off then failed one hold path from the core clock into
+  the divided AXI4-Lite clock by 4.1 ps at FF, where the flow's hold
+  repair read +5.0 ps, so the tree was not adopted. Gates of one level with their unit's enable in the AND would
   also avoid it, but change the RTL.
 - The tree stage estimated A's leaf skew at 49.4 ps in r38, and the routed
   database read 98.6 ps, from the unpack gate's leaves (early) to the
