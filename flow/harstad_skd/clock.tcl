@@ -8,13 +8,19 @@
 set_wire_rc -clock -layer M5
 
 # ---------------------------------------------------------------- tree cells
-# RVT, as the flops, except where the leaf balance swaps a late path to
-# LVT. The root and trunk take the strongest buffer.
-set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer  BUFx12_ASAP7_75t_R
+# LVT throughout, and the root and trunk take the strongest buffer. With
+# RVT buffers (release 1.2, run r39) the branch balance brought every
+# branch to the latest one, 654.1 ps at SS on A, and the core clock's mean
+# insertion at SS on the final database stood at 585.1 ps. The same tree in
+# LVT (run r40) set the branch target at 555.1 ps and the final mean at
+# 490.2 ps, with skew at SS from 66.4 to 59.0 ps, tree hold cells from
+# 1,278 to 1,199 and power from 34.05 to 34.53 mW. The leaf balances then
+# have no RVT buffer to swap, and the routed one swaps LVT to SLVT.
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_cluster_size 12
 set clock_cluster_um   20
-set clock_sram_buffer  BUFx8_ASAP7_75t_R
+set clock_sram_buffer  BUFx8_ASAP7_75t_L
 
 # ---------------------------------------------------------------- SRAM clock pins
 # The tree builder gives macros a tree of their own, which clocked SRAMs
@@ -224,10 +230,10 @@ proc report_clock_branches {{channel stdout}} {
 # clock nets whose pins exceed that at the slow corner here are upsized.
 # The SRAMs' clock pins (clk, 25 fF) count as well.
 set clock_upsizes {
-  BUFx4_ASAP7_75t_R  BUFx8_ASAP7_75t_R
-  BUFx8_ASAP7_75t_R  BUFx12_ASAP7_75t_R
-  BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
-  BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+  BUFx4_ASAP7_75t_L  BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L  BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 }
 set clock_slew_target 55.0
 set clock_pin_buffers 0
@@ -277,7 +283,7 @@ proc size_clock_drivers {{rounds 3}} {
         set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
         set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
         set units [[ord::get_db_block] getDbUnitsPerMicron]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $pin] \
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] \
           -load_pins $pin -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
           -buffer_name clkbuf_pin_$::clock_pin_buffers -net_name clknet_pin_$::clock_pin_buffers
         incr ::clock_pin_buffers
@@ -381,7 +387,7 @@ proc report_port_register_spread {channel} {
 # within 5% of the period of their mean. Each leaf net's early port
 # registers get a buffer ahead of their clock pins, at the slow corner,
 # until none lies further than half the limit before the mean.
-set port_balance_buffer BUFx4_ASAP7_75t_R
+set port_balance_buffer BUFx4_ASAP7_75t_L
 
 proc clock_port_register_pins {clock} {
   set pins {}
@@ -458,7 +464,9 @@ proc balance_port_registers {{rounds 3}} {
 set port_late_fraction 0.04
 
 # The first RVT buffer on the clock path up from a register's clock pin,
-# and its LVT twin. A gate or any other cell ends the search.
+# and its LVT twin. A gate or any other cell ends the search. The LVT tree
+# holds no RVT buffer, so this finds none; in run r40 no port register was
+# late after the routed leaf balance.
 proc faster_clock_buffer {pin} {
   set net [get_nets -of_objects $pin]
   while {1} {
@@ -644,7 +652,7 @@ proc remove_delay_buffers {} {
 # gate's enable more time. An SRAM's own gate is left to the leaf balance,
 # because its single pin would otherwise set the target for every branch.
 set branch_tolerance 18.0
-set branch_buffer    BUFx4_ASAP7_75t_R
+set branch_buffer    BUFx4_ASAP7_75t_L
 
 proc cone_kinds {pin} {
   set found {}
@@ -830,11 +838,12 @@ proc raise_late_gates {{rounds 6}} {
 # SRAM buffers, hung up to 73 um from their leaf, came up to 67 ps after
 # the mean. A late register leaf has the first RVT buffer above it swapped to
 # LVT of the same size, which leaves its parent's load as it was, so a
-# leaf still late in the next round has its parent swapped as well.
-# Upsizing the late leaves instead loaded their parents and made them
-# later still.
+# leaf still late in the next round has its parent swapped as well; the
+# LVT tree has no RVT buffer left for it, and its late leaves wait for the
+# routed leaf balance. Upsizing the late leaves instead loaded their
+# parents and made them later still.
 set leaf_window       25.0
-set leaf_delay_buffer BUFx4_ASAP7_75t_R
+set leaf_delay_buffer BUFx4_ASAP7_75t_L
 
 # Register and SRAM clock pins below clk by the net that drives them, each
 # with a flag for a net that also drives tree cells.

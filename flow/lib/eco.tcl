@@ -189,6 +189,95 @@ foreach line [split $slew_report "\n"] {
 puts "eco: [dict size $resized] slew drivers sized up: [dict keys $resized]"
 puts "eco: [llength $moved] load buffers moved toward their drivers: $moved"
 
+# ---------------------------------------------------------------- backed-out hold buffers
+# repair_timing -hold backs a buffer out when its driver's slew rises, and
+# it reads that slew on the placement estimate of the split net against the
+# extraction of the whole one. The net that it backs out stays on the
+# estimate, which can read the endpoint as repaired. In run r40 (an all-LVT
+# tree) error_event[1] into u_axil_regs.pending_errors[1] read -4.1 ps at
+# FF on the extraction, +5.4 ps after the buffer was backed out, and -4.1
+# ps at sign-off. The endpoints below the margin on the extraction are
+# therefore listed before the repair, and each one whose worst path after
+# it holds no cell that the repair added gets a hold cell ahead of its pin:
+# the smallest that covers its shortfall on the extraction, where setup
+# keeps the repair's margin at the slow corner with the largest of them.
+# On r40's first-round database of A, HB1xp67 did not cover that path's
+# 9.1 ps and HB2xp67 added 21.5 ps.
+proc hold_endpoint_slacks {margin} {
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay min -scenes $::hold_corner -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    dict set ends [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+  }
+  return $ends
+}
+
+proc endpoint_slack {pin path_delay scene} {
+  set path_end [find_timing_paths -path_delay $path_delay -scenes $scene -to $pin]
+  if {[llength $path_end] != 1} {
+    error "eco: no $path_delay path at $scene ends at [get_full_name $pin]"
+  }
+  return [get_property $path_end slack]
+}
+
+proc path_has_new_cell {pin before} {
+  set path_end [find_timing_paths -path_delay min -scenes $::hold_corner -to $pin]
+  foreach point [get_property $path_end points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell ne "" && ![dict exists $before [[sta::sta_to_db_inst $cell] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc repair_backed_out_hold {ends margin setup_margin before} {
+  set cells {}
+  foreach cell [lsort -dictionary [get_lib_cells */$::hold_cells]] {
+    lappend cells [get_name $cell]
+  }
+  set inserted 0
+  dict for {name extracted} $ends {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "eco: hold at port $name stays at $extracted ps"
+      continue
+    }
+    if {[path_has_new_cell $pin $before]} {
+      continue
+    }
+    set setup [endpoint_slack $pin max SS]
+    if {$setup - $setup_margin < 60.0} {
+      puts "eco: hold at $name stays at $extracted ps: setup slack $setup ps"
+      continue
+    }
+    set shortfall [expr {$margin - $extracted}]
+    set start [endpoint_slack $pin min $::hold_corner]
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $units}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]
+    set name_base hold_eco_[incr ::hold_eco_buffers]
+    insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -location [list $x $y] \
+      -buffer_name $name_base -net_name net_$name_base
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
+                                         -filter "direction==output"]]
+    set buffer_name [get_full_name $buffer]
+    foreach cell $cells {
+      replace_cell $buffer $cell
+      set gain [expr {[endpoint_slack $pin min $::hold_corner] - $start}]
+      if {$gain >= $shortfall} {
+        break
+      }
+    }
+    puts [format "eco: %s before %s: %.1f ps short on the extraction, %s adds %.1f ps" \
+            $buffer_name $name $shortfall $cell $gain]
+    incr inserted
+  }
+  puts "eco: $inserted hold cells for endpoints whose repair was backed out"
+}
+
+# ---------------------------------------------------------------- hold repair
 # Hold buffers go only where setup keeps 20 ps as the repair sees it,
 # because their nets are timed on estimates until the next extraction.
 # In the trial on r17's route of B, the second round's buffers on an SRAM
@@ -198,7 +287,9 @@ puts "eco: [llength $moved] load buffers moved toward their drivers: $moved"
 if {$eco_full} {
   time_divided_clock_at $hold_corner
   unset_dont_use [get_lib_cells */$hold_cells]
+  set hold_ends [hold_endpoint_slacks 5]
   repair_timing -hold -hold_margin 5 -setup_margin 20
+  repair_backed_out_hold $hold_ends 5 20 $before
   clear_divided_clock_latency
 }
 
