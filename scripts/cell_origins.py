@@ -21,7 +21,8 @@ NAME_ORIGINS = [
     ("clock tree",              r"clkbuf_(?!(sram|pin|port|branch|split|delay)_\d+$).+|delaybuf_\d+_.+|clkload\d+"),
     ("clock edits of the flow", r"clkbuf_(sram|pin|port|branch|split|delay)_\d+"),
     ("setup repair",            r"(rebuffer|split|clone|gate_clone)\d+"),
-    ("hold repair",             r"hold\d+"),
+    # hold_eco_ names the ECO's own cells where the repair backed out.
+    ("hold repair",             r"hold\d+|hold_eco_\d+"),
 ]
 MASTER_ORIGINS = [
     ("tie cells",               r"TIE(HI|LO)x\d+_ASAP7_75t_\w+"),

@@ -228,7 +228,12 @@ proc report_clock_branches {{channel stdout}} {
 # ---------------------------------------------------------------- clock pin slew
 # Sign-off allows 60 ps at the clock pins at the typical corner. Drivers of
 # clock nets whose pins exceed that at the slow corner here are upsized.
-# The SRAMs' clock pins (clk, 25 fF) count as well.
+# The SRAMs' clock pins (clk, 25 fF) count as well. The rounds go on until
+# one changes nothing: with three, B's tree in run r41 upsized a leaf
+# driver to BUFx24 in the last round and left its far pin,
+# u_value_indexer.line_q[221] 110 um from its three cluster mates, at
+# 76.5 ps at SS on the estimate and 65.4 ps at TT at sign-off. A fourth
+# round gives such a pin a buffer of its own.
 set clock_upsizes {
   BUFx4_ASAP7_75t_L  BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_L  BUFx12_ASAP7_75t_L
@@ -238,7 +243,7 @@ set clock_upsizes {
 set clock_slew_target 55.0
 set clock_pin_buffers 0
 
-proc size_clock_drivers {{rounds 3}} {
+proc size_clock_drivers {{rounds 6}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set drivers {}
     set slow_pins [dict create]

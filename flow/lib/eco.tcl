@@ -133,7 +133,7 @@ proc move_load_buffer {net driver pin_name} {
     return
   }
   set cell [get_cells -of_objects $load]
-  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  set inst [sta::sta_to_db_inst $cell]
   if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]
       || [$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]
       || [$inst getName] in $::moved} {
@@ -174,13 +174,16 @@ foreach line [split $slew_report "\n"] {
   }
   set inst [get_cells -of_objects $driver]
   set inst_name [get_full_name $inst]
-  if {[dict exists $resized $inst_name] || [[ord::get_db_block] findInst $inst_name] eq "NULL"
-      || [[[ord::get_db_block] findInst $inst_name] isDoNotTouch]} {
+  # The database's name of a register escapes its brackets, so the
+  # instance is taken from the timer's; by name, r41's B skipped its only
+  # violator, u_level_decoder.line_q[0][106] (352.7 ps at SS at sign-off).
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {[dict exists $resized $inst_name] || [$db_inst isDoNotTouch]} {
     continue
   }
   set stronger [stronger_cell [get_property $inst ref_name]]
   if {$stronger eq ""} {
-    move_load_buffer $net [[ord::get_db_block] findInst $inst_name] $pin_name
+    move_load_buffer $net $db_inst $pin_name
     continue
   }
   dict set resized $inst_name [get_name $stronger]
