@@ -556,7 +556,7 @@ signoff-b: layout-a layout-b
 
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-a signoff-b; status=$$?; \
-	echo "signoff: revisions A and B $$(test $$status -eq 0 && echo passed || echo 'failed, see above')"; \
+	echo "signoff: $$(test $$status -eq 0 && echo 'revisions A and B passed' || echo 'revision A, B or both failed, see above')"; \
 	exit $$status
 
 clean:

@@ -1495,8 +1495,8 @@ places the same netlist and is expected to fall by as much from its
 ~~~~~~~~~~~~~~~~
 
 The core clock enters at ``clk`` and is distributed by one buffered tree,
-estimated on M5 and routed on M4 to M7. A ``BUFx12`` drives the root and
-trunk, and ``BUFx4`` to ``BUFx12`` the levels below, with leaf clusters of
+estimated on M5 and routed on M4 to M7. Its buffers are LVT. A ``BUFx12``
+drives the root and trunk, and ``BUFx4`` to ``BUFx12`` the levels below, with leaf clusters of
 up to 12 sinks within 20 um. A register's clock passes 11 or 12 cells from
 the pin, its unit's clock gate and group gate among them where it has
 them. Each gated branch is delayed at its gate's clock pin until its mean
@@ -1513,7 +1513,9 @@ pins at SS, in up to eight rounds, as follows.
 - An early leaf gets a ``BUFx4`` ahead of its driver.
 - A late SRAM has its gate moved one level up the tree.
 - A late leaf has the first RVT buffer above it swapped to LVT of the same
-  size, and its parent too if it is still late in the next round.
+  size, and its parent too if it is still late in the next round. The LVT
+  tree has no RVT buffer, so this step swaps nothing, and late leaves are
+  left to the routed balance below.
 
 The routed tree spreads the leaves again: on release candidate r38 the
 tree stage estimated 49.4 ps of skew at SS on A, and the final database
@@ -1534,9 +1536,26 @@ swapped 161 buffers on A and 56 on B, and the clock-tree script read
 66.4 and 69.5 ps at SS. The early end is then a part of a branch or, on
 B, one SRAM about 47 ps before the mean.
 
-The tree is therefore RVT except for those swaps. Upsizing late leaves was
-tried first and made the skew worse, because larger leaves loaded their
-parents (run r35).
+Upsizing late leaves was tried first and made the skew worse, because
+larger leaves loaded their parents (run r35).
+
+Up to release 1.2 the tree's buffers were RVT, as the flops, and the
+branch balance brought every branch to the latest one: 654.1 ps at SS on
+A in run r39, where the final database read a mean insertion of 585.1 ps
+against 505.7 ps in release 1.1. Raising nested gates (run r38) and the
+routed leaf balance (run r39) moved the late end but not the mean. The
+same tree in LVT set the branch target at 555.1 ps and the final mean at
+490.2 ps on A (run r40), for about 0.5 mW more power, and it is the tree
+from then on. The routed leaf balance then swaps LVT buffers to SLVT. In
+the clean run r41 the final databases read 496.4 ps on A and 487.0 ps on
+B, with 57.4 and 54.9 ps of skew at SS.
+
+The clock script sizes up the driver of every clock net with a pin over
+55 ps at SS on the estimate, and gives a pin behind the largest buffer
+(``BUFx24``) a ``BUFx4`` of its own beside it, in rounds until one
+changes nothing (at most six). With three rounds, B's tree in run r41
+left a register that the tree builder had clustered 110 um from its three
+leaf mates at 76.5 ps at SS, and sign-off read it at 65.4 ps at TT.
 
 Each SRAM's clock pin is driven by its own gate, placed just west of the
 pin outside the macro's halo and clocked from the net one level above the
@@ -1561,7 +1580,7 @@ database, and counts the hold buffers that the tree repair added.
      - 80 ps
      - this section
    * - Mean insertion, SS
-     - 505.7 ps (release 1.1, run r33)
+     - 505.7 ps on A, 502.5 ps on B (release 1.1, run r33)
      - no later than release 1.1
    * - Clock-pin slew, TT
      - 60 ps
@@ -1877,7 +1896,8 @@ next to the pins. The loops that feed themselves are cut as follows.
 - The indexer's header offset loop has no multiplier.
 - The funnel shifter takes two stages and the unpack lanes one or two.
 
-Synthesis maps to RVT and LVT cells, with RVT for flops and clock buffers.
+Synthesis maps to RVT and LVT cells, with RVT for flops. The clock tree's
+buffers are LVT (section 5.3.5).
 SLVT cells are used only by timing repair, and a project script holds them
 to at most 25% of cells.
 
@@ -1919,6 +1939,18 @@ endpoints a class) to the ECO (run r36). The margins are given below.
        run r38)
      - 54
      - hold margin, and a 45 ps extra that the ECO keeps
+
+The resizer's hold repair backs a buffer out when its driver's slew
+rises, and it reads that slew on the placement estimate of the split net
+against the extraction of the whole one. The backed-out net then stays on
+its estimate, which can read the endpoint as repaired: in run r40 one path
+into ``u_axil_regs.pending_errors[1]`` read -4.1 ps at FF on the
+extraction, +5.4 ps after the buffer was backed out, and -4.1 ps at
+sign-off. The ECO therefore lists the endpoints below its margin on the
+extraction before the repair, and each one whose worst path afterwards
+holds no cell that the repair added gets a delay cell ahead of its pin,
+the smallest that covers its shortfall, where setup keeps 60 ps beyond
+the repair's setup margin.
 
 The tree repair's 40 ps setup margin covers the estimate's setup error at
 SS on A (36.9 ps at the 1st percentile, run r36). B's larger error in the

@@ -581,7 +581,7 @@ the stages that produce them run.
      - r39_release_run
    * - r40
      - 887a377 with every tree buffer LVT, on r39's placements (trial)
-     - A to sign-off: branch target 555.1 ps (r39 654.1), mean insertion at SS 490.2 ps, skew 59.0 ps, 1,199 tree hold cells, 34.53 mW; SIGNOFF FAIL on one divided-clock hold path (-4.1 ps at FF) and on trial-folder artifacts (record, synthesized netlist missing, rerun passing); B to its first ECO round, 481.4 ps and 59.6 ps
+     - A to sign-off: branch target 555.1 ps (r39 654.1), mean insertion at SS 490.2 ps, skew 59.0 ps, 1,199 tree hold cells, 34.53 mW; SIGNOFF FAIL on one hold path (-4.1 ps at FF) whose buffer the ECO's hold repair had backed out and on trial-folder artifacts (record, synthesized netlist missing, rerun passing); B to its first ECO round, 481.4 ps and 59.6 ps
      - +31.0 (A)
      - 0.0
      - -4.1 (A, FF)
@@ -589,3 +589,13 @@ the stages that produce them run.
      - 0 router, drc pass (A)
      - 9,361.6 (A)
      - r40_lvt_tree_trial
+   * - r41
+     - cea4ba8, clean clone
+     - LVT clock tree and the ECO's own hold cells: A SIGNOFF PASS (28), mean insertion at SS 496.4 ps (goal 505.7, met), skew 57.4 ps, 1,199 tree hold cells, 34.52 mW, 72,992 placed; B SIGNOFF FAIL on a clock-pin slew (65.4 ps at TT, limit 60) and a signal slew (352.7 ps at SS, limit 320), mean insertion 487.0 ps, 904 tree hold cells; not a release
+     - +30.6 (A), +25.6 (B)
+     - 0.0
+     - +6.1 (A, FF), +5.0 (B, SS)
+     - 0
+     - 0 router, drc pass
+     - 9,366.0 (A)
+     - r41_lvt_tree_run

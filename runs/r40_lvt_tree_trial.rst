@@ -109,10 +109,15 @@ Sign-off of A's LVT tree fails on one hold path, at FF in both modes:
          fail hold/func/FF: -0.004089 ns (at least 0), error_event[1]$_SDFF_PP0_/QN
          to u_axil_regs.pending_errors[1]$_SDFF_PP0_/D; 1 of 20032 endpoints miss
 
-It is the path from the core clock into the divided AXI4-Lite clock that
-stood at +0.4 ps in r38. The ECO's hold repair, which times the divided
-clock with FF's latency, read +5.0 ps there and inserted nothing; sign-off
-reads 9 ps less. Every other timing, electrical, clock, power, drop,
+Both ends of the path are clocked by the core clock (a first reading of
+it as a path into the divided AXI4-Lite clock was wrong). The ECO's hold
+repair read it at -4.1 ps on the extraction in the second round, as
+sign-off does, and inserted a buffer. It then backed the buffer out,
+because the slew of the driving net rose on the placement estimate that
+replaced its extraction. The backed-out net stayed on the estimate, which
+read the endpoint at +5.4 ps, so the repair reported its worst slack as
++5.0 ps at another endpoint (traced on the first round's database with
+the repair's debug output; run r41 gives the change that followed). Every other timing, electrical, clock, power, drop,
 routing, DRC and LVS check passed. Three checks read the synthesized
 netlist, which the trial's folder lacked at first (``size``, ``equiv``,
 ``gatesim``); they passed in a second run with r39's netlist of the same
@@ -131,7 +136,5 @@ Release 1.2 keeps the RVT tree, so its insertion goal stays missed at
 nested gates (r38), the routed leaf balance (r39, which moves the late
 end but not the mean) and this LVT tree, which reaches the goal on A's
 final database and on B's first ECO round but fails A's sign-off on one
-divided-clock hold path by 4.1 ps. Adopting it needs that path's hold
-repaired against sign-off's timing of the divided clock (a few ps of
-extra on ``u_axil_regs`` inputs from the core clock would do), B built to
-sign-off, and one clean run.
+hold path by 4.1 ps. Adopting it needs that path's hold repaired, B
+built to sign-off, and one clean run (run r41).

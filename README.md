@@ -27,10 +27,10 @@ on the RTL frozen at 1a5daa3, which built both revisions to GDS at seven
 threads in one pass (about 2 h 46 min, empty build folder and HOME), ran
 `signoff run` in full on each in the `func` and `shift` modes at SS, TT
 and FF, and then `signoff run --release` on each (runs, r39). The pending
-list is empty. Both revisions are signed off. Later commits change
-documents and run records, and the Makefile's stage prerequisites (every
-stage that sources a clock script now lists it), which change no command
-that a stage runs.
+list is empty. Both revisions are signed off. Commits after 887a377 up to
+d53da6b changed documents, run records and the Makefile's stage
+prerequisites only. Later commits change the flow, so the head of `main`
+no longer builds release 1.2's layout (see **Since release 1.2** below).
 
 - Revision A: **SIGNOFF PASS**, 28 checks passing, and **SIGNOFF PASS**
   with `--release` (29 passing, `record` included). Setup is +31.0 ps at
@@ -45,9 +45,25 @@ that a stage runs.
   B (limit 80), and the tree repair added 1,278 and 1,268 hold cells
   (limit 2,000).
 - Missed goal: the mean insertion at SS is 585.1 ps on A and 600.5 ps on
-  B, later than release 1.1's 505.7 ps. An LVT clock tree took A's to
-  490.2 ps in a trial whose sign-off failed one hold path by 4.1 ps
-  (runs, r40).
+  B, later than release 1.1's 505.7 and 502.5 ps.
+
+**Since release 1.2.** The flow at the head of `main` builds the clock
+tree from LVT buffers (commit cea4ba8). Run r41, a clean clone of cea4ba8
+built as release 1.2 was, met the insertion goal on both revisions
+(496.4 ps on A, 487.0 ps on B at SS, by the clock-tree script) and signed
+off A (**SIGNOFF PASS**, 28 passing, setup +30.6 ps, hold +6.1 ps,
+34.52 mW, 72,992 placed cells, 1,199 tree hold cells, skew 57.4 ps).
+B failed sign-off on two slew items: one clock pin at 65.4 ps at TT
+(limit 60), behind a leaf driver that the clock script's third and last
+sizing round had made the largest, and one register-driven net at
+352.7 ps at SS (limit 320), which the ECO's slew repair skipped because
+it looked the register up by a name whose brackets the database escapes
+(runs, r41). Commit ce8a2ea changes both; it has not run in a clean
+build, so the LVT tree is not yet a release. Commit cea4ba8 also gives
+an endpoint a delay cell of its own in the routed ECO where the resizer's
+hold repair backed its buffer out and left the endpoint reading as
+repaired on an estimate, which had cost trial r40 its sign-off
+(Harstad-SKD Specification, section 7.3).
 
 **Release 1.1** is the layout of run r33, a clean clone of commit 657154d
 (both revisions SIGNOFF PASS, and PASS with `--release`; runs, r33). Run
@@ -187,14 +203,18 @@ Known weaknesses, written down so that they are not lost:
   1a5daa3 stand one gate deeper, and release 1.2's insertion at SS is
   585.1 ps on A and 600.5 ps on B against 505.7 and 502.5 ps in r33,
   although the nested gates are raised in their parent's tree. This goal
-  of release 1.2 is missed. An LVT tree (every tree buffer LVT, the gates
-  RVT) took A's branch target from 654.1 to 555.1 ps at the tree stage and
-  the final mean insertion to 490.2 ps, with 59.0 ps of skew and 1,199
-  tree hold cells, and B's to 481.4 ps after its first ECO round (run
-  r40). A's sign-off then failed one hold path from the core clock into
-  the divided AXI4-Lite clock by 4.1 ps at FF, where the flow's hold
-  repair read +5.0 ps, so the tree was not adopted. Gates of one level with their unit's enable in the AND would
-  also avoid it, but change the RTL.
+  of release 1.2 is missed. The LVT tree of the head of `main` meets it
+  (run r41: 496.4 and 487.0 ps), but B's sign-off in that run failed on
+  two slews, whose fixes have not run in a clean build. Gates of one level
+  with their unit's enable in the AND would also avoid the deeper
+  branches, but change the RTL.
+- The ECO's own hold cell for an endpoint whose repair was backed out is
+  sized on the session's timing, in which the backed-out net stays on its
+  placement estimate. In r41 it chose HB3xp67 (33.7 ps as the session
+  read it) for a shortfall of 0.4 ps on the extraction, because the
+  smaller cells read as adding less. The cell has the setup to spare
+  (the ECO requires 60 ps beyond its setup margin), but it is larger
+  than needed.
 - The tree stage estimated A's leaf skew at 49.4 ps in r38, and the routed
   database read 98.6 ps, from the unpack gate's leaves (early) to the
   level decoder's data gate leaves (late). The routed ECO now swaps the
@@ -304,7 +324,11 @@ Known weaknesses, written down so that they are not lost:
   clock buffers above late registers, which cannot move a register later;
   an early group after routing would not be corrected. LVT clock buffers
   also leak more than RVT (seven on B in r33, and with the routed leaf
-  balance 161 on A and 56 on B in r39).
+  balance 161 on A and 56 on B in r39). With the LVT tree of the head of
+  `main` that swap finds no RVT buffer, and the routed leaf balance's
+  SLVT swaps are the only routed lever; every port-register spread was
+  within its limit in r41. The LVT tree's clock network drew about
+  0.5 mW more than r39's RVT tree on A.
 - Revision B's narrower die of the new freeze (146.934 um) leaves the
   tile's VSS bump column at x = 150 um outside its outline, so VSS is fed
   at 10 bumps. B's M8 pitch is half of A's to carry the east column's
