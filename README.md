@@ -59,7 +59,13 @@ sizing round had made the largest, and one register-driven net at
 352.7 ps at SS (limit 320), which the ECO's slew repair skipped because
 it looked the register up by a name whose brackets the database escapes
 (runs, r41). Commit ce8a2ea changes both; it has not run in a clean
-build, so the LVT tree is not yet a release. Commit cea4ba8 also gives
+build, so the LVT tree is not yet a release. A trial of ce8a2ea on r41's
+placed databases (runs, r42) read B's final database with its worst
+clock pin at 43.1 ps at TT and no signal pin over 320 ps at SS, in the
+flow's own query; B's sign-off there was not read before this commit.
+A's trial, whose tree the extra rounds also changed, gave SIGNOFF PASS
+(28 passing) with setup +30.8 ps, hold +6.0 ps, 34.53 mW and a mean
+insertion of 494.5 ps at SS. Commit cea4ba8 also gives
 an endpoint a delay cell of its own in the routed ECO where the resizer's
 hold repair backed its buffer out and left the endpoint reading as
 repaired on an estimate, which had cost trial r40 its sign-off
