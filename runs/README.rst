@@ -601,7 +601,7 @@ the stages that produce them run.
      - r41_lvt_tree_run
    * - r42
      - ce8a2ea on r41's placed databases (trial)
-     - clock sizing rounds until one changes nothing, and the ECO's slew repair by the timer's instance: B's far clock pin buffered at the tree stage, its register driver sized up in the first ECO round; B's final database read 43.1 ps worst clock-pin slew at TT and no signal pin over 320 ps at SS (flow query; sign-off not read), mean insertion 485.1 ps, skew 58.5 ps; A SIGNOFF PASS (28), setup +30.8 ps, 34.53 mW, 72,994 placed, mean insertion 494.5 ps, skew 44.9 ps
+     - clock sizing rounds until one changes nothing, and the ECO's slew repair by the timer's instance: B's far clock pin buffered at the tree stage, its register driver sized up in the first ECO round; B's final database read 43.1 ps worst clock-pin slew at TT and no signal pin over 320 ps at SS (flow query); B's sign-off passed 24 checks, clocks and electrical among them, five unfinished at commit, no verdict read, mean insertion 485.1 ps, skew 58.5 ps; A SIGNOFF PASS (28), setup +30.8 ps, 34.53 mW, 72,994 placed, mean insertion 494.5 ps, skew 44.9 ps
      - +31.1 (A), +30.2 (B), flow
      - 0.0
      - +6.0 (A, FF), +5.0 (B, FF), flow

@@ -82,7 +82,7 @@ cells, as in r41.
      - PASS (28)
      - PASS (28; ``lock`` not applicable in the trial's folder)
      - FAIL (27)
-     - started at 11:08; not read before this record was committed
+     - 24 checks passed by 11:29, ``clocks`` and ``electrical`` among them; ``drc``, ``mutants``, ``rtl``, ``goals`` and ``record`` unfinished at commit, no verdict read
 
 The clock-pin and signal slews of r42 were read by a query of the final
 database and extraction at TT and SS in OpenSTA, not by sign-off, except
@@ -99,9 +99,12 @@ Not Done
 
 A's sign-off passed: setup +30.8 ps at SS, hold +6.0 ps at FF, 34.53 mW,
 72,994 placed cells, clock-pin slew 46.1 ps at TT. B's sign-off had not
-finished when this record was committed, so the
-trial shows B's two failures of r41 gone only on the flow's own reading
-of the final database (worst clock pin 43.1 ps at TT, no signal pin over
-320 ps at SS, setup +30.2 ps, hold +5.0 ps at FF). A clean run of both
+finished when this record was committed: by 11:29 it had passed 24
+checks, among them ``clocks`` (r41's clock-pin slew failure), ``electrical``
+(r41's signal slew failure), ``slack``, ``frozen`` and ``equiv``, and
+``drc``, ``mutants``, ``rtl``, ``goals`` and ``record`` were still
+running, so B's verdict was not read. The flow's own reading of B's
+final database gave the worst clock pin 43.1 ps at TT, no signal pin
+over 320 ps at SS, setup +30.2 ps and hold +5.0 ps at FF. A clean run of both
 revisions at the head of ``main``, with sign-off and ``--release`` on
 each, is still needed before the LVT tree can be a release.

@@ -62,7 +62,9 @@ it looked the register up by a name whose brackets the database escapes
 build, so the LVT tree is not yet a release. A trial of ce8a2ea on r41's
 placed databases (runs, r42) read B's final database with its worst
 clock pin at 43.1 ps at TT and no signal pin over 320 ps at SS, in the
-flow's own query; B's sign-off there was not read before this commit.
+flow's own query, and B's sign-off there had passed 24 checks,
+`clocks` and `electrical` among them, with `drc`, `mutants`, `rtl`,
+`goals` and `record` unfinished when this was committed (no verdict read).
 A's trial, whose tree the extra rounds also changed, gave SIGNOFF PASS
 (28 passing) with setup +30.8 ps, hold +6.0 ps, 34.53 mW and a mean
 insertion of 494.5 ps at SS. Commit cea4ba8 also gives
