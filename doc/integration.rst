@@ -115,7 +115,9 @@ table below gives it.
    * - No bit set
      - 2 cycles, 3 on an idle input, one beat per 2 cycles back to back
    * - First selected row with nothing ahead of it
-     - 10 to 12 cycles
+     - the later of 10 to 12 cycles (11 to 13 on an idle input) and the
+       page's start in the block, which ends at least 23 cycles after the
+       page's last level beat and up to 18 after its last value beat
    * - First selected row behind other rows
      - one cycle more for each level run or group of eight entries, each
        value run and each take that the block walks ahead of the row, and

@@ -286,9 +286,11 @@ section 3.4).
        was idle, and one beat per 2 cycles back to back
    * - First selected row inside the page
      - at E+2, where E is the edge at which the skip engine takes the first
-       operation of that row or the block drops it in an abort, 10 to 12
-       cycles after ``s_sel_tvalid`` rises when nothing lies ahead of the
-       row
+       operation of that row or the block drops it in an abort. When nothing
+       lies ahead of the row, this is the later of 10 to 12 cycles after
+       ``s_sel_tvalid`` rises (11 to 13 when the input was idle) and the
+       page's start in the block, which ends at least 23 cycles after the
+       page's last level beat and up to 18 after its last value beat
    * - A bit set, and no row of the beat taken or dropped
      - at E+2, where E is the edge at which the block's walk of the page
        ends (the page's end, a level error or a selection length error),
@@ -585,13 +587,11 @@ reset edges of the Harstad-SKD Specification, section 6.1.
    * - Read of ERROR after a page in error closes
      - the cause bit reads 1 when the read handshake is 6 core cycles or
        more after the page's TLAST transfer
-   * - Event from E1 of ``axil_rst_n`` to R4
+   * - Event from E1 of ``axil_rst_n`` to R4-2
      - lost, and the registers hold their reset values until later events
        reach them
-   * - Event in the 6 core cycles after R4 of ``axil_rst_n``
-     - counted or lost, the order is free
-   * - Event after that
-     - counted
+   * - Event at R4-1 of ``axil_rst_n`` or later
+     - counted, in either phase of ``axil_phase``
    * - Core reset alone
      - registers keep their values, STATUS.CORE_RESET reads 1, slots
        transferred before E4 are counted, the aborted pages add nothing to
@@ -683,8 +683,9 @@ The outcome where pages meet on the output is given below.
      - every input drained to its TLAST, one TLAST beat on the output after
        a prefix of the slots or none, the cause bit set
    * - A selection page with too many beats
-     - the page closes on the output after the selection's TLAST is
-       accepted
+     - the page closes once the walk has reached its end and the first
+       extra beat has arrived, and the remaining beats are accepted and
+       discarded up to the selection's TLAST
    * - A selection beat with no bit set
      - accepted without a search, at the time given in section 2.1, also
        when it lies past the page's last beat or belongs to a page two

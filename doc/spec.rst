@@ -283,16 +283,20 @@ register, and no later beat is copied until page k has closed in the
 segment finder.
 
 A page closes on the output once its TLAST has been accepted on the level
-and value inputs and the segment finder has ended its walk of the page. A
-walk that reaches the page's end waits for the selection's TLAST, because
-it checks the selection's beat count, so such a page closes after its TLAST
-has been accepted on every input. The level decoder ends a page in error
-with an error chunk in place of its remaining chunks (section 3.3), and the
-walk ends there, so the page closes without waiting for the selection. Its remaining selection beats are accepted as they arrive and
-discarded, and the selection's length is no longer checked, so SEL_LENGTH
-is reported for such a page only when it was found before the level error.
-The rule that the sources must follow is given in the Harstad-SKD
-Interface, section 2.3.
+and value inputs and the segment finder has ended its walk of the page.
+When the selection page is not too long, a walk that reaches the page's end
+waits for the selection's TLAST, because it checks the selection's beat
+count, so such a page closes after its TLAST has been accepted on every
+input. A page whose selection has too many beats closes once the walk has
+reached its end and the first extra beat has arrived, and the remaining
+beats are accepted and discarded up to the selection's TLAST. The level
+decoder ends a page in error with an error chunk in place of its remaining
+chunks (section 3.3), and the walk ends there, so the page closes without
+waiting for the selection. Its remaining selection beats are accepted as
+they arrive and discarded, and the selection's length is no longer checked,
+so SEL_LENGTH is reported for such a page only when it was found before the
+level error. The rule that the sources must follow is given in the
+Harstad-SKD Interface, section 2.3.
 
 3 Units
 =======
@@ -1714,10 +1718,10 @@ selected row, whose wait of section 8.1 then starts with the copy at R5.
 -------------------------
 
 An AXI4-Lite reset clears every register, counter and handshake state of
-the AXI4-Lite domain and holds ``irq`` low. Decoding goes on, and the events
-that occur while the reset is asserted are lost. A transaction accepted at
-E3, or a response still pending at E3, gets no response. The master shares
-this reset and drops its own transactions.
+the AXI4-Lite domain and holds ``irq`` low. Decoding goes on. An event from
+E1 to R4-2 is lost, and an event at R4-1 or later is counted. A transaction
+accepted at E3, or a response still pending at E3, gets no response. The
+master shares this reset and drops its own transactions.
 
 6.4 Both resets
 ---------------
@@ -2055,14 +2059,13 @@ partial-beat wait they could exceed 18 cycles. Where nothing lies ahead of
 the row, the handshake follows the judgment by 4 cycles.
 
 The wait before the acceptance is bounded by the decode ahead of the beat,
-not by a fixed number. It is counted from the first cycle in which the beat
-can be copied, with TVALID at 1, the port open and the skid register empty
-(section 3.4). On an idle input the port opens one cycle after TVALID
-rises, which adds 1 cycle. A beat offered right after the transfer of the
-one before finds the skid register empty, because that beat was written to
-its half in the cycle after its copy, unless both halves were full. The
-stages for a beat with a selected row, with its page's levels and values
-accepted in full, are given below.
+not by a fixed number. It is counted from the cycle in which TVALID rises,
+with the skid register empty (section 3.4). On an idle input the port opens
+one cycle later, which adds 1 cycle. A beat offered right after the
+transfer of the one before finds the skid register empty, because that beat
+was written to its half in the cycle after its copy, unless both halves
+were full. The stages for a beat with a selected row, with its page's
+levels and values accepted in full, are given below.
 
 .. list-table::
    :header-rows: 1
@@ -2089,12 +2092,26 @@ accepted in full, are given below.
    * - ``s_sel_tready`` register, then the transfer
      - 2
    * - Wait with nothing ahead of the first selected row
-     - 10 to 12
+     - 10 to 12, 11 to 13 on an idle input
+   * - Page start in the level decoder, from the page's last level beat to
+       its first chunk in the segment finder, in place of the first two
+       stages when it ends later
+     - 15 or more
+   * - Page start in the value indexer, from the page's last value beat to
+       its first run count in the mapper, in place of the stages up to the
+       mapper's segment register when it ends later
+     - up to 14
    * - Rows ahead in the beat's line or in earlier lines not yet walked
      - 1 per level run or group of eight, per chunk piece, per value run
        skipped and per take of earlier rows
    * - Earlier page in flight
      - until the mapper has started the beat's page
+
+A beat with a selected row is therefore transferred at the later of the
+wait from the offer and the page's start, which ends at least 23 cycles
+after the page's last level beat (15 cycles and the 8 that follow the
+forwarded line) and up to 18 after its last value beat (14 cycles and the 4
+that follow the mapper's segment register).
 
 A beat with no bit set is copied at the end of the first cycle and
 transferred at the end of the second, so it waits 2 cycles, 3 on an idle
