@@ -86,9 +86,9 @@ three rules:
   until a selection beat of page k or a later page has been accepted;
 - no source may hold a page on one input until a later page on another
   input has been accepted;
-- the output sink must not hold ``m_out_tready`` at 0 until a selection
-  beat has been accepted, because the beat can wait for takes of earlier
-  rows that need the output to move.
+- the output sink must not hold ``m_out_tready`` at 0 until a beat has
+  been accepted on any input, because every input can wait for the output
+  to move.
 
 Output page k is formed from page k of each input, so the three sources
 must send their pages in the same order. After a core reset the selection

@@ -256,9 +256,10 @@ accepts a page that is in error, or over a limit, up to its TLAST and
 discards it.
 
 ``s_lvl_tready`` is 1 only in a cycle after one in which its ``tvalid`` was
-1 or its unit was busy, so the first beat offered to an idle level input is
-accepted one cycle after its ``tvalid`` rises, at the earliest.
-``s_val_tready`` does not wait for ``tvalid``.
+1 or its unit was busy (holding a level beat or any part of a page that it
+has not passed on to the segment finder), so the first beat offered to an
+idle level input is accepted one cycle after its ``tvalid`` rises, at the
+earliest. ``s_val_tready`` does not wait for ``tvalid``.
 
 The selection input accepts a beat only after it has searched it. The block
 copies the offered beat with ``s_sel_tready`` at 0, so the source must hold
@@ -348,9 +349,11 @@ held page to go on:
 - a level or value source must not hold its page k, or wait to offer it,
   until a selection beat of page k or a later page has been accepted.
 
-The sink must not hold ``m_out_tready`` at 0 until a selection beat has
-been accepted, because the beat can wait for takes of earlier rows, and
-these need the output to move. The three inputs need no other alignment.
+The sink must not hold ``m_out_tready`` at 0 until a beat has been
+accepted on any input, because every input can wait for the output to
+move. A selection beat can wait for takes of earlier rows, and the level
+and value inputs may hold page k+2 until page k has closed. The three
+inputs need no other alignment.
 
 3 Page Formats
 ==============
@@ -589,7 +592,7 @@ reset edges of the Harstad-SKD Specification, section 6.1.
        more after the page's TLAST transfer
    * - Event from E1 of ``axil_rst_n`` to R4-2
      - lost, and the registers hold their reset values until later events
-       reach them
+       reach them, except that STATUS shows the core's state from R4 on
    * - Event at R4-1 of ``axil_rst_n`` or later
      - counted, in either phase of ``axil_phase``
    * - Core reset alone
@@ -641,7 +644,8 @@ The outcome of each reset against stream transfers is given below.
      - the beat is accepted and discarded with its page
    * - ``rst_n`` and an output beat at E3
      - the beat is whole and is taken if ``m_out_tready`` is 1, and its page
-       is aborted without a TLAST beat
+       is aborted without a TLAST beat, unless the beat is the page's TLAST,
+       which closes the page and is counted and not sent again
    * - ``rst_n`` from E3 to R4
      - every ``tready`` output and ``m_out_tvalid`` are 0
    * - Input beat at R5
@@ -701,9 +705,9 @@ The outcome where pages meet on the output is given below.
      - SEL_LENGTH set, and the rest of the selection page drained to its
        TLAST
    * - A level error
-     - the page closes on the output without waiting for its selection
-       page, whose beats are accepted as they arrive and discarded, and
-       whose length is no longer checked
+     - the page closes on the output without waiting for the selection
+       beats of rows past the error, which are accepted as they arrive and
+       discarded, and the selection's length is no longer checked
    * - A selection beat of a page with a level error
      - accepted once the block's walk reaches the error, or at once when
        the page has closed, and discarded

@@ -137,8 +137,10 @@ length. The layout is given below.
      - definition levels, hybrid encoding, width DW
 
 A width of 0 means that every level of that kind is 0, and the section's
-length must then be 0. A section of width above 0 must hold at least E
-levels and fewer than E+8 (the excess lies in the last bit-packed group).
+length must then be 0 (LVL_HEADER otherwise). A section length that passes
+the level page's last beat is a LVL_HEADER error. A section of width above
+0 must hold at least E levels and fewer than E+8 (the count rule alone
+decides, and the excess may lie in any run).
 The header is in error when E is 0, a reserved field is not zero, RW or DW
 is above 4, MD is out of range or the first entry's repetition level is not
 0.
@@ -166,7 +168,8 @@ as a dictionary-index page does. The layout is given below.
 
 The section holds V values (the RLE counts plus 8 per bit-packed group). A
 page with D defined entries must have D <= V < D+8. Value v of the page is
-the v-th value of the section.
+the v-th value of the section. An LV that passes the value page's last beat
+is a VAL_OVERRUN error.
 
 2.6 Selection page
 ------------------
@@ -214,12 +217,6 @@ error.
    * - Entries
      - 65,535
      - 16-bit entry count
-   * - Level width
-     - 0 to 4 bits (maximum level 15)
-     - level chunk queue
-   * - Value width
-     - 1 to 32 bits
-     - unpack lanes
 
 2.9 Errors
 ----------
@@ -253,7 +250,8 @@ The error causes are given below. Each sets its bit of the ERROR register
      - value count V outside D to D+7
    * - 5
      - SEL_LENGTH
-     - selection page has too few or too many beats
+     - selection page has too few or too many beats, whatever its length,
+       also past 64 beats
    * - 6
      - LIMIT
      - a page over a limit of section 2.8
@@ -264,9 +262,10 @@ interrupt is raised when enabled, and the next page is decoded normally.
 After a level error the selection input may be drained after the close
 (section 2.10).
 Slots already sent for that page stay sent. They are a prefix of the page's
-slot sequence when the page is well formed up to the error, and undefined
-otherwise. No input sequence stalls the block, provided that the sources
-follow the rule of section 2.10.
+slot sequence for the entries before the first run in error of either level
+section and of the value section (or before value V when V < D), up to which
+the page is well formed, and undefined after them. No input sequence stalls
+the block, provided that the sources follow the rule of section 2.10.
 
 2.10 Pages ahead
 ----------------
@@ -283,20 +282,20 @@ register, and no later beat is copied until page k has closed in the
 segment finder.
 
 A page closes on the output once its TLAST has been accepted on the level
-and value inputs and the segment finder has ended its walk of the page.
-When the selection page is not too long, a walk that reaches the page's end
-waits for the selection's TLAST, because it checks the selection's beat
-count, so such a page closes after its TLAST has been accepted on every
-input. A page whose selection has too many beats closes once the walk has
-reached its end and the first extra beat has arrived, and the remaining
-beats are accepted and discarded up to the selection's TLAST. The level
-decoder ends a page in error with an error chunk in place of its remaining
-chunks (section 3.3), and the walk ends there, so the page closes without
-waiting for the selection. Its remaining selection beats are accepted as
-they arrive and discarded, and the selection's length is no longer checked,
-so SEL_LENGTH is reported for such a page only when it was found before the
-level error. The rule that the sources must follow is given in the
-Harstad-SKD Interface, section 2.3.
+and value inputs and the segment finder has ended its walk of the page. When
+the selection page is not too long, a walk that reaches the page's end waits
+for the selection's TLAST, because it checks the selection's beat count, so
+such a page closes after its TLAST has been accepted on every input. A page
+whose selection has too many beats closes once the walk has reached its end
+and the first extra beat has arrived, and the remaining beats are accepted
+and discarded up to the selection's TLAST. The level decoder ends a page in
+error with an error chunk in place of its remaining chunks (section 3.3),
+and the walk ends there, so the page closes without waiting for the
+selection beats of rows past the error. Its remaining selection beats are
+accepted as they arrive and discarded, and the selection's length is no
+longer checked, so SEL_LENGTH is reported for such a page only when it was
+found before the level error. The rule that the sources must follow is given
+in the Harstad-SKD Interface, section 2.3.
 
 3 Units
 =======
@@ -650,7 +649,8 @@ cycle whatever its length, and so does each level run or group of eight.
      - Rate
    * - Value input
      - 1 beat per cycle, less one cycle for each line that the parser
-       reads back from the buffer
+       reads back from the buffer (lines past the encoded length are never
+       read back)
    * - Level input
      - 1 beat per 2 cycles
    * - Selection input
@@ -2244,7 +2244,9 @@ and pipeline fill within a phase.
      - at least 0.95
    * - ``skip_cost``
      - Cycles per dropped value run or bit-packed group over the skip phase
-       (no row selected, value runs of 8 to 64 values, RLE levels)
+       (no row selected, value runs of 8 to 64 values, RLE levels), from
+       the TLAST beat of the phase's first page to that of its last, over
+       the value runs of the pages after the first
      - at most 1.05
    * - ``select_latency``
      - Worst selection latency of section 8.1 over the latency run's cases
