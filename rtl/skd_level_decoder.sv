@@ -473,8 +473,13 @@ module skd_level_decoder
               state_next = PARSE_DONE;
             end else if (window_ok && piece_free) begin
               step         = 1'b1;
+              // A run that passes the section end is an overrun even when the
+              // bytes past the end also fail its header checks. A varint of
+              // over three bytes passes it when its fourth byte would, and
+              // more than 8,191 groups exceed any section.
               header_fail  = run_bad;
-              overrun_fail = run_bytes > end_room;
+              overrun_fail = header_long ? (end_room < 3'd4)
+                                         : (run_bytes > end_room || (!run_rle && run_number[19:13] != 7'd0));
               if (run_rle) begin
                 consumed   = run_bytes;
                 make_piece = 1'b1;
@@ -1025,7 +1030,8 @@ module skd_level_decoder
           end else if (parse_error) begin
             page_state                  <= PAGE_ERROR;
             page_cause[ERR_LVL_HEADER]  <= side_header_error[0] || side_header_error[1];
-            page_cause[ERR_LVL_OVERRUN] <= !(side_header_error[0] || side_header_error[1]);
+            page_cause[ERR_LVL_OVERRUN] <= side_overrun_error[0] || side_overrun_error[1] ||
+                                           !(side_header_error[0] || side_header_error[1]);
           end else if (zip_take && zip_last) begin
             page_state <= PAGE_WAIT;
           end else if (page_state == PAGE_RUN && zip_step && left_next == 16'd0) begin

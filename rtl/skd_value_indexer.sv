@@ -639,9 +639,17 @@ module skd_value_indexer
   logic       event_overrun;
   logic       event_limit;
   logic       seek_error;
+  logic       result_past_end;
 
   assign seek_error = seek_valid && seek_overrun && !half_error[parse_half_q]
                       && !(result_valid && result_half == parse_half_q && result_error);
+
+  // A run that passes the section end is an overrun even when the bytes read
+  // past the end also fail its header checks. A varint of over three bytes
+  // passes it when its fourth byte would, and more than 8,191 groups exceed
+  // any section.
+  assign result_past_end = header_bad_q ? (result_start >= half_end[result_half])
+                                        : (result_error_overrun || (result_kind && (result_count[19:13] != 7'd0)));
 
   always_comb begin
     event_header  = 1'b0;
@@ -667,7 +675,7 @@ module skd_value_indexer
     // run headers
     if (result_valid && !result_drop && result_error) begin
       event_header           = event_header  | result_error_header;
-      event_overrun          = event_overrun | (result_error_overrun && !result_error_header);
+      event_overrun          = event_overrun | result_past_end;
       set_error[result_half] = 1'b1;
     end
     if (seek_error) begin
