@@ -1075,8 +1075,10 @@ module skd_level_decoder
   // Status
   // ==========================================================================
 
-  assign busy         = beat_valid || half_full[0] || half_full[1] || page_state != PAGE_IDLE ||
-                        queue_count != '0 || chunk_valid || zip_valid;
+  // A page over the limit can wrap write_beats to 0, so write_over keeps it
+  // counted as partly received.
+  assign busy         = beat_valid || write_beats != 8'd0 || write_over || half_full[0] || half_full[1] ||
+                        page_state != PAGE_IDLE || queue_count != '0 || chunk_valid || zip_valid;
   assign idle         = !busy;
   assign data_enable  = pending_valid || returned_valid || side_crossed[0] || side_crossed[1]
                         || (zip_valid && queue_count != (QUEUE_BITS + 1)'(QUEUE_DEPTH));
