@@ -473,8 +473,13 @@ module skd_level_decoder
               state_next = PARSE_DONE;
             end else if (window_ok && piece_free) begin
               step         = 1'b1;
+              // A run that passes the section end is an overrun even when the
+              // bytes past the end also fail its header checks. A varint of
+              // over three bytes passes it when its fourth byte would, and
+              // more than 8,191 groups exceed any section.
               header_fail  = run_bad;
-              overrun_fail = run_bytes > end_room;
+              overrun_fail = header_long ? (end_room < 3'd4)
+                                         : (run_bytes > end_room || (!run_rle && run_number[19:13] != 7'd0));
               if (run_rle) begin
                 consumed   = run_bytes;
                 make_piece = 1'b1;
@@ -1025,7 +1030,8 @@ module skd_level_decoder
           end else if (parse_error) begin
             page_state                  <= PAGE_ERROR;
             page_cause[ERR_LVL_HEADER]  <= side_header_error[0] || side_header_error[1];
-            page_cause[ERR_LVL_OVERRUN] <= !(side_header_error[0] || side_header_error[1]);
+            page_cause[ERR_LVL_OVERRUN] <= side_overrun_error[0] || side_overrun_error[1] ||
+                                           !(side_header_error[0] || side_header_error[1]);
           end else if (zip_take && zip_last) begin
             page_state <= PAGE_WAIT;
           end else if (page_state == PAGE_RUN && zip_step && left_next == 16'd0) begin
@@ -1069,8 +1075,10 @@ module skd_level_decoder
   // Status
   // ==========================================================================
 
-  assign busy         = beat_valid || half_full[0] || half_full[1] || page_state != PAGE_IDLE ||
-                        queue_count != '0 || chunk_valid || zip_valid;
+  // A page over the limit can wrap write_beats to 0, so write_over keeps it
+  // counted as partly received.
+  assign busy         = beat_valid || write_beats != 8'd0 || write_over || half_full[0] || half_full[1] ||
+                        page_state != PAGE_IDLE || queue_count != '0 || chunk_valid || zip_valid;
   assign idle         = !busy;
   assign data_enable  = pending_valid || returned_valid || side_crossed[0] || side_crossed[1]
                         || (zip_valid && queue_count != (QUEUE_BITS + 1)'(QUEUE_DEPTH));
