@@ -712,15 +712,23 @@ module skd_segment_finder
   // A change can land exactly on next_row when the builder stopped at the
   // frontier before the search reached the next line. One cycle then flips
   // the expected value and drops the change.
+  //
+  // The held line's segment end is dropped only at the entry that starts
+  // the line's first row. A chunk's row end does not show whether its last
+  // row goes on into the next chunk, so the end waits at next_row until the
+  // head chunk starts a row there or the piece that finishes the row before
+  // it is made.
   logic              realign;
+  logic              keep_waits;
 
   assign bound_is_change   = change_count != 3'd0;
   assign bound_keep        = bound_is_change && change_keep[0];
-  assign realign           = bound_is_change && change_row[0] == next_row;
+  assign keep_waits        = change_keep[0] && !(head_chunk_valid && chunk_starts[0]);
+  assign realign           = bound_is_change && change_row[0] == next_row && !keep_waits;
   assign bound             = bound_is_change ? change_row[0] : search_frontier;
   assign bound_ahead       = bound > next_row;
   assign bound_hit         = chunk_row_end > bound;
-  assign row_end_is_change = bound_is_change && chunk_row_end == change_row[0];
+  assign row_end_is_change = bound_is_change && !change_keep[0] && chunk_row_end == change_row[0];
   assign rows_to_bound     = bound - next_row;
   assign rows_to_end       = chunk_row_end - next_row;
   assign next_value        = values_started ? value_next : first_value;
@@ -853,6 +861,7 @@ module skd_segment_finder
         piece_selected = value_current;
         group_used     = first_start;
         piece_closes   = 1'b1;
+        value_flip     = bound_keep && !bound_ahead;
       end else if (bound_ahead) begin
         piece_make        = 1'b1;
         piece_selected    = next_value;
@@ -1173,9 +1182,11 @@ module skd_segment_finder
   logic              emit_error;
   logic              emit_keep;
 
+  // A marked piece always opens a segment, because its mark stands for the
+  // segment's first operation. Stage 1 may leave the piece before it open.
   assign out_free    = !seg_valid || seg_ready;
   assign piece_ready = !piece_valid || piece_take;
-  assign merge       = acc_valid && !acc_closed && piece_valid && !piece_q_mark &&
+  assign merge       = acc_valid && !acc_closed && piece_valid && !piece_q_mark && !piece_q_first &&
                        acc_selected == piece_q_selected &&
                        (!piece_q_selected || (acc_uniform && piece_d_uniform && acc_bits[0] == piece_d_bits[0]));
 
