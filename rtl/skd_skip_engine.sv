@@ -129,8 +129,13 @@ module skd_skip_engine
   logic                   end_ready;
   logic                   closing;
 
+  // A page in error goes on committing descriptors after its run-end
+  // marker, such as the seek run's own and a table write pending at the
+  // error, so nothing is fetched once the marker has been sent. At the
+  // marker every committed descriptor has been fetched and sent, so no
+  // fetch is in flight beside it.
   assign fetch_inflight  = 2'(fetch_valid[0]) + 2'(fetch_valid[1]) + 2'(fetch_valid[2]);
-  assign fetch_avail     = dec_live
+  assign fetch_avail     = dec_live && !end_sent
                            && (({fetch_word, 1'b1} < dec_committed)
                                || (dec_done && ({fetch_word, 1'b0} < dec_committed)));
   assign fetch_space     = (fifo_count + (FIFO_BITS+1)'({fetch_inflight, 1'b0})) <= (FIFO_BITS+1)'(FIFO_DEPTH - 2);
@@ -523,6 +528,8 @@ module skd_skip_engine
     if (!logic_reset) begin
       assert (!((fetch_push || fetch_push_pair) && !queue_enable))
         else $error("descriptor queue loaded with its gate closed");
+      assert (!(end_ready && fetch_issue))
+        else $error("descriptor fetched beside the run-end marker");
     end
   end
 
