@@ -106,6 +106,8 @@ module skd_mapper_pair{suffix}
   output logic                   op_run_end,
   output logic                   op_last,
   output logic                   op_error,
+  output logic                   op_first,
+  input  logic                   first_taken,
   output logic [ERROR_BITS-1:0]  segment_error_event,
   output logic [ERROR_BITS-1:0]  mapper_error_event,
   output logic                   segment_busy,
@@ -156,7 +158,7 @@ module skd_mapper_pair{suffix}
     .run_error(run_error),
     .op_valid(op_valid), .op_ready(op_ready), .op_take(op_take), .op_values(op_values),
     .op_slots(op_slots), .op_null(op_null), .op_run_end(op_run_end), .op_last(op_last),
-    .op_error(op_error), .first_issued(first_issued),
+    .op_error(op_error), .op_first(op_first), .first_taken(first_taken), .first_issued(first_issued),
     .error_event(mapper_error_event), .busy(mapper_busy), .idle(mapper_idle),
     .clock_enable(mapper_clock_enable)
   );
@@ -301,6 +303,7 @@ module skd_decode_chain{suffix}
   input  logic                        op_run_end,
   input  logic                        op_last,
   input  logic                        op_error,
+  input  logic                        op_first,
   input  logic                        slot_credit,
   output logic                        slot_valid,
   output logic [LANE_BITS-1:0]        slot_count,
@@ -344,7 +347,7 @@ module skd_decode_chain{suffix}
     .run_error(run_error),
     .op_valid(op_valid), .op_ready(op_ready), .op_take(op_take), .op_values(op_values),
     .op_slots(op_slots), .op_null(op_null), .op_run_end(op_run_end), .op_last(op_last),
-    .op_error(op_error), .slot_credit(slot_credit),
+    .op_error(op_error), .op_first(op_first), .first_taken(), .slot_credit(slot_credit),
     .take_valid(take_valid), .take_read(take_read), .take_emit(take_emit), .take_offset(take_offset),
     .take_width(take_width), .take_count(take_count), .take_null(take_null), .take_rle(take_rle),
     .take_last(take_last), .take_error(take_error),
@@ -549,8 +552,11 @@ PROOFS = [
         "parts": ["skd_segment_finder", "skd_row_mapper"],
         "wrapper": MAPPER_PAIR,
         "kind": "gate",
+        # The skip engine's pulse comes only for a marked operation that it
+        # has taken from the mapper, once.
         "extra": """\
   logic port_open;
+  logic engine_mark;
 
   always_ff @(posedge clk) begin
     if (port_reset || logic_reset)
@@ -558,8 +564,17 @@ PROOFS = [
     else
       port_open <= s_sel_tvalid | gold_segment_busy;
   end
+
+  always_ff @(posedge clk) begin
+    if (logic_reset)
+      engine_mark <= 1'b0;
+    else if (gold_op_valid && op_ready && gold_op_first)
+      engine_mark <= 1'b1;
+    else if (first_taken)
+      engine_mark <= 1'b0;
+  end
 """,
-        "drive": {"s_sel_tvalid": "s_sel_tvalid & port_open"},
+        "drive": {"s_sel_tvalid": "s_sel_tvalid & port_open", "first_taken": "first_taken & engine_mark"},
         "gate": "gold_segment_clock_enable | gold_mapper_clock_enable | port_open | logic_reset",
         "broken": "gold_mapper_clock_enable | port_open | logic_reset",
         "loose": [],
@@ -592,7 +607,8 @@ PROOFS = [
             3'(u_gold.u_segment_finder.acc_valid && u_gold.u_segment_finder.acc_first) +
             3'(u_gold.u_segment_finder.seg_valid && u_gold.u_segment_finder.seg_first) +
             3'(u_gold.u_row_mapper.segment_valid && u_gold.u_row_mapper.segment_first) +
-            3'(u_gold.u_row_mapper.op_valid && u_gold.u_row_mapper.op_first) + 3'(u_gold.first_issued));
+            3'(u_gold.u_row_mapper.op_valid && u_gold.u_row_mapper.op_first) + 3'(engine_mark) +
+            3'(u_gold.u_row_mapper.first_dropped));
 """,
     },
     {

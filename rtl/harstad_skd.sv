@@ -524,6 +524,8 @@ module harstad_skd
   logic                  op_run_end;
   logic                  op_last;
   logic                  op_error;
+  logic                  op_first;
+  logic                  first_taken;
   logic                  take_valid;
   logic                  take_read;
   logic                  take_emit;
@@ -569,6 +571,8 @@ module harstad_skd
     .op_run_end    (op_run_end),
     .op_last       (op_last),
     .op_error      (op_error),
+    .op_first      (op_first),
+    .first_taken   (first_taken),
     .first_issued  (first_issued),
     .error_event   (mapper_error_event),
     .busy          (mapper_busy),
@@ -606,6 +610,8 @@ module harstad_skd
     .op_run_end    (op_run_end),
     .op_last       (op_last),
     .op_error      (op_error),
+    .op_first      (op_first),
+    .first_taken   (first_taken),
     .slot_credit   (slot_credit),
     .take_valid    (take_valid),
     .take_read     (take_read),

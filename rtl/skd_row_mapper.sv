@@ -35,7 +35,9 @@ module skd_row_mapper
   output logic                   op_run_end,
   output logic                   op_last,
   output logic                   op_error,
+  output logic                   op_first,
 
+  input  logic                   first_taken,
   output logic                   first_issued,
 
   output logic [ERROR_BITS-1:0]  error_event,
@@ -68,7 +70,6 @@ module skd_row_mapper
   logic              segment_last;
   logic              segment_error;
   logic              segment_first;
-  logic              op_first;
 
   // current value run
   logic              run_held;
@@ -342,20 +343,24 @@ module skd_row_mapper
   // First operation of a marked segment
   // ------------------------------------------------------------------------
 
-  // The pulse follows the skip engine's handshake, so that only the fixed
-  // pipeline behind the skip engine lies between it and the slot. An abort
-  // drops the segment without an operation and pulses at once.
+  // The skip engine registers the pulse when its operation stage takes the
+  // marked operation. The handshake would be too early, because the
+  // operation can wait in the engine's skid register until the page's values
+  // are in. An abort drops the segment without an operation and pulses at
+  // once.
   logic              first_step;
   logic              first_drop;
+  logic              first_dropped;
 
-  assign first_step = segment_first && segment_valid && page_state == PAGE_RUN && op_free && step_op;
-  assign first_drop = segment_first && segment_valid && segment_done && !first_step;
+  assign first_step   = segment_first && segment_valid && page_state == PAGE_RUN && op_free && step_op;
+  assign first_drop   = segment_first && segment_valid && segment_done && !first_step;
+  assign first_issued = first_taken || first_dropped;
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       segment_first <= 1'b0;
       op_first      <= 1'b0;
-      first_issued  <= 1'b0;
+      first_dropped <= 1'b0;
     end else begin
       if (segment_loading) begin
         segment_first <= seg_first;
@@ -365,7 +370,7 @@ module skd_row_mapper
       if (op_free) begin
         op_first <= first_step;
       end
-      first_issued <= (op_valid && op_ready && op_first) || first_drop;
+      first_dropped <= first_drop;
     end
   end
 
@@ -524,23 +529,35 @@ module skd_row_mapper
   // ------------------------------------------------------------------------
 
   // A marked segment stays in the segment register, then its operation in
-  // the operation register, until the pulse. An abort drops it at once.
+  // the operation register and the skip engine, until the pulse. An abort
+  // drops it at once.
   logic              mark_inside;
+  logic              mark_engine;
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       mark_inside <= 1'b0;
-    end else if (segment_loading && seg_first) begin
-      mark_inside <= 1'b1;
-    end else if (first_issued) begin
-      mark_inside <= 1'b0;
+      mark_engine <= 1'b0;
+    end else begin
+      if (segment_loading && seg_first) begin
+        mark_inside <= 1'b1;
+      end else if (first_issued) begin
+        mark_inside <= 1'b0;
+      end
+      if (op_valid && op_ready && op_first) begin
+        mark_engine <= 1'b1;
+      end else if (first_taken) begin
+        mark_engine <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!logic_reset) begin
-      assert (mark_inside == ((segment_valid && segment_first) || (op_valid && op_first) || first_issued))
+      assert (mark_inside == ((segment_valid && segment_first) || (op_valid && op_first) || mark_engine || first_issued))
         else $error("marked segment left the mapper without a pulse");
+      assert (!(first_taken && !mark_engine))
+        else $error("first-take pulse from the skip engine without a marked operation");
       assert (!(segment_valid && segment_first && page_state == PAGE_ABORT && !first_drop))
         else $error("marked segment kept in an abort");
       assert (!(step_op && !step_last && step_take && step_values > 16'(run_rem) && run_held))

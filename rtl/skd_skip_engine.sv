@@ -44,6 +44,8 @@ module skd_skip_engine
   input  logic                     op_run_end,
   input  logic                     op_last,
   input  logic                     op_error,
+  input  logic                     op_first,
+  output logic                     first_taken,
 
   // ------------------------------------------------------------ packer credits
   input  logic                     slot_credit,
@@ -210,6 +212,7 @@ module skd_skip_engine
   logic                   skid_run_end;
   logic                   skid_last;
   logic                   skid_error;
+  logic                   skid_first;
 
   logic                   src_take;
   logic [COUNT_BITS-1:0]  src_values;
@@ -218,6 +221,7 @@ module skd_skip_engine
   logic                   src_run_end;
   logic                   src_last;
   logic                   src_error;
+  logic                   src_first;
   logic                   s0_free;
   logic                   s0_load;
   logic                   skid_load;
@@ -229,6 +233,7 @@ module skd_skip_engine
   assign src_run_end = skid_valid ? skid_run_end : op_run_end;
   assign src_last    = skid_valid ? skid_last    : op_last;
   assign src_error   = skid_valid ? skid_error   : op_error;
+  assign src_first   = skid_valid ? skid_first   : op_first;
 
   assign op_ready  = !skid_valid;
   assign s0_load   = s0_free && (skid_valid || op_valid);
@@ -243,6 +248,7 @@ module skd_skip_engine
       skid_run_end <= op_run_end;
       skid_last    <= op_last;
       skid_error   <= op_error;
+      skid_first   <= op_first;
     end
   end
 
@@ -361,6 +367,7 @@ module skd_skip_engine
     if (logic_reset) begin
       s0_valid    <= 1'b0;
       skid_valid  <= 1'b0;
+      first_taken <= 1'b0;
       run_fresh   <= 1'b1;
       bit_ptr     <= '0;
       cur_valid   <= 1'b0;
@@ -389,6 +396,9 @@ module skd_skip_engine
         skid_valid <= 1'b1;
       else if (s0_free)
         skid_valid <= 1'b0;
+
+      // marked operation taken
+      first_taken <= s0_load && src_first;
 
       if (advance && has_values && !s0_run_end) begin
         run_fresh <= 1'b0;
