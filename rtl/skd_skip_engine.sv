@@ -44,6 +44,8 @@ module skd_skip_engine
   input  logic                     op_run_end,
   input  logic                     op_last,
   input  logic                     op_error,
+  input  logic                     op_first,
+  output logic                     first_taken,
 
   // ------------------------------------------------------------ packer credits
   input  logic                     slot_credit,
@@ -129,8 +131,13 @@ module skd_skip_engine
   logic                   end_ready;
   logic                   closing;
 
+  // A page in error goes on committing descriptors after its run-end
+  // marker, such as the seek run's own and a table write pending at the
+  // error, so nothing is fetched once the marker has been sent. At the
+  // marker every committed descriptor has been fetched and sent, so no
+  // fetch is in flight beside it.
   assign fetch_inflight  = 2'(fetch_valid[0]) + 2'(fetch_valid[1]) + 2'(fetch_valid[2]);
-  assign fetch_avail     = dec_live
+  assign fetch_avail     = dec_live && !end_sent
                            && (({fetch_word, 1'b1} < dec_committed)
                                || (dec_done && ({fetch_word, 1'b0} < dec_committed)));
   assign fetch_space     = (fifo_count + (FIFO_BITS+1)'({fetch_inflight, 1'b0})) <= (FIFO_BITS+1)'(FIFO_DEPTH - 2);
@@ -205,6 +212,7 @@ module skd_skip_engine
   logic                   skid_run_end;
   logic                   skid_last;
   logic                   skid_error;
+  logic                   skid_first;
 
   logic                   src_take;
   logic [COUNT_BITS-1:0]  src_values;
@@ -213,6 +221,7 @@ module skd_skip_engine
   logic                   src_run_end;
   logic                   src_last;
   logic                   src_error;
+  logic                   src_first;
   logic                   s0_free;
   logic                   s0_load;
   logic                   skid_load;
@@ -224,6 +233,7 @@ module skd_skip_engine
   assign src_run_end = skid_valid ? skid_run_end : op_run_end;
   assign src_last    = skid_valid ? skid_last    : op_last;
   assign src_error   = skid_valid ? skid_error   : op_error;
+  assign src_first   = skid_valid ? skid_first   : op_first;
 
   assign op_ready  = !skid_valid;
   assign s0_load   = s0_free && (skid_valid || op_valid);
@@ -238,6 +248,7 @@ module skd_skip_engine
       skid_run_end <= op_run_end;
       skid_last    <= op_last;
       skid_error   <= op_error;
+      skid_first   <= op_first;
     end
   end
 
@@ -356,6 +367,7 @@ module skd_skip_engine
     if (logic_reset) begin
       s0_valid    <= 1'b0;
       skid_valid  <= 1'b0;
+      first_taken <= 1'b0;
       run_fresh   <= 1'b1;
       bit_ptr     <= '0;
       cur_valid   <= 1'b0;
@@ -384,6 +396,9 @@ module skd_skip_engine
         skid_valid <= 1'b1;
       else if (s0_free)
         skid_valid <= 1'b0;
+
+      // marked operation taken
+      first_taken <= s0_load && src_first;
 
       if (advance && has_values && !s0_run_end) begin
         run_fresh <= 1'b0;
@@ -523,6 +538,8 @@ module skd_skip_engine
     if (!logic_reset) begin
       assert (!((fetch_push || fetch_push_pair) && !queue_enable))
         else $error("descriptor queue loaded with its gate closed");
+      assert (!(end_ready && fetch_issue))
+        else $error("descriptor fetched beside the run-end marker");
     end
   end
 
