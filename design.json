@@ -44,7 +44,8 @@
       "+test=workload",
       "+test=ahead",
       "+test=review",
-      "+test=table"
+      "+test=table",
+      "+test=faults"
     ]
   },
   "spec": "doc/spec.rst",

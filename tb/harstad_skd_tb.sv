@@ -78,6 +78,12 @@
 //                                        value runs between them
 //   value page indexed while it loads   table: header fault in run 511 raises irq while
 //                                        the page before waits on its selection
+// Faults found at the ports, one group of pages each in the faults run
+//   value error, descriptors late       f1a_*, f1b_*: the next page closes with its slots
+//   row across two level groups         f2_row255_556, f2_row255_356, f2_two_entry_514
+//   first take before the values        f3_null_row0: latency held to 18 cycles
+//   RLE value cut by the section end    f4_val_rle_cut, f4_lvl_rle_cut: overrun bit set
+//   part of a level page accepted       f5_lvl_pause, f5_pause_ahead: STATUS.BUSY read
 
 module harstad_skd_tb;
 
@@ -107,6 +113,7 @@ module harstad_skd_tb;
   localparam int EARLY        = 512;
   localparam int NO_TAKE      = 1024;
   localparam int SWEEP        = 2048;
+  localparam int LEVEL_PAUSE  = 4096;
   localparam int HELD_RESET   = 8192;
   localparam int READY_LATE   = 16384;
   localparam int EMPTY_TIMED  = 32768;
@@ -127,6 +134,7 @@ module harstad_skd_tb;
   localparam int F_READY_HIGH = 20;
   localparam int F_RELEASE    = 21;
   localparam int F_FIRST_WAIT = 22;
+  localparam int F_GROUP      = 23;
 
   localparam int TAG_TAKE     = 1;
   localparam int TAG_SKIP     = 2;
@@ -176,6 +184,14 @@ module harstad_skd_tb;
 
   // longest selection wait in the error sweep and the held-beat reset sweep
   localparam int ACCEPT_WATCHDOG   = 3000;
+
+  // faults run: longest wait for a page to close, and the STATUS read
+  // after a level page is held
+  localparam int CLOSE_WATCHDOG    = 4000;
+  localparam int PAUSE_READ        = 20;
+
+  // wrong slots reported one by one in a page
+  localparam int WRONG_SHOWN       = 3;
 
   // ------------------------------------------------------------------------
   // Design under test
@@ -320,6 +336,7 @@ module harstad_skd_tb;
   logic [6:0]   page_may [MAX_PAGES];
   logic [6:0]   error_must = '0;
   logic [6:0]   error_may = '0;
+  int           page_wrong = 0;
   int           last_transfer = 0;
   logic         out_held = 1'b0;
   logic [256+8+32:0] out_held_word;
@@ -332,6 +349,7 @@ module harstad_skd_tb;
   int           latency_worst = -1;
   int           latency_count = 0;
   int           measured_page = -1;
+  int           page_latency [MAX_PAGES];
   int           measure_wait;
   logic         early_offer = 1'b0;
   int           latency_misses = 0;
@@ -350,6 +368,7 @@ module harstad_skd_tb;
   int           last_sel_transfer = -1000;
   int           sel_first_transfer = -1000;
   int           empty_timed_beats = 0;
+  int           sel_ready_cycles = 0;
 
   // partial beats
   int           ready_low_cycle = 0;
@@ -434,6 +453,7 @@ module harstad_skd_tb;
   logic         monitor_on = 1'b0;
   logic         windows_on = 1'b0;
   int           rewind_request = 0;
+  int           rewind_page = 0;
   int           axil_request = 0;
   logic         req_write;
   logic         req_read;
@@ -447,12 +467,20 @@ module harstad_skd_tb;
   // ------------------------------------------------------------------------
 
   int failures = 0;
+  int fail_limit = 5;
 
   task automatic fail(string text);
     failures++;
     $display("BENCH FAIL %s (cycle %0d, %s)", text, cycle, test_name);
-    if (failures >= 5)
+    if (failures >= fail_limit)
       $finish;
+  endtask
+
+  // only the first few wrong slots of a page are listed
+  task automatic slot_fail(string text);
+    page_wrong++;
+    if (page_wrong <= WRONG_SHOWN)
+      fail(text);
   endtask
 
   function automatic int unsigned bench_random();
@@ -713,12 +741,12 @@ module harstad_skd_tb;
       if (checked) begin
         expected = exp_mem[exp_ptr];
         if (expected[63]) begin
-          fail($sformatf("page %0d (%s): extra slot %0d, value %h null %0d", out_pages,
-                         page_name(out_pages), page_slots, value, null_bit));
+          slot_fail($sformatf("page %0d (%s): extra slot %0d, value %h null %0d", out_pages,
+                              page_name(out_pages), page_slots, value, null_bit));
         end else begin
           if (expected[32] != null_bit || expected[31:0] != value)
-            fail($sformatf("page %0d (%s) slot %0d: got %h null %0d, expected %h null %0d", out_pages,
-                           page_name(out_pages), page_slots, value, null_bit, expected[31:0], expected[32]));
+            slot_fail($sformatf("page %0d (%s) slot %0d: got %h null %0d, expected %h null %0d", out_pages,
+                                page_name(out_pages), page_slots, value, null_bit, expected[31:0], expected[32]));
           if (wait_judged && int'(expected[48:33]) >= WAIT_RUNS) begin
             wait_pairs++;
             if (slot > 0)
@@ -771,6 +799,7 @@ module harstad_skd_tb;
       end
       if (latency > latency_worst)
         latency_worst = latency;
+      page_latency[out_pages] = latency;
       latency_count++;
       measured_page = out_pages;
       measure_armed = 1'b0;
@@ -804,6 +833,10 @@ module harstad_skd_tb;
       if (checked && !exp_mem[exp_ptr][63])
         fail($sformatf("page %0d (%s): TLAST after %0d slots, expected %0d", out_pages,
                        page_name(out_pages), page_slots, exp_first[out_pages + 1] - 1 - exp_first[out_pages]));
+      if (page_wrong > WRONG_SHOWN)
+        fail($sformatf("page %0d (%s): %0d wrong or extra slots in all", out_pages, page_name(out_pages),
+                       page_wrong));
+      page_wrong = 0;
       if ((flags & MEASURE) != 0 && measured_page != out_pages)
         fail($sformatf("page %0d (%s): no latency measured", out_pages, page_name(out_pages)));
       if (field(out_pages, F_TAG) == TAG_SKIP) begin
@@ -1006,6 +1039,9 @@ module harstad_skd_tb;
                        axil_low_edges, axil_high_edges));
     end
 
+    if (rst_n && s_sel_tready)
+      sel_ready_cycles++;
+
     // output beats
     if (!m_out_tready)
       ready_low_cycle = cycle;
@@ -1024,6 +1060,9 @@ module harstad_skd_tb;
     // restart of every page after a core reset
     if (rewind_served != rewind_request) begin
       rewind_served = rewind_request;
+      if (rewind_page > out_pages)
+        out_pages = rewind_page;
+      page_wrong = 0;
       for (int stream = 0; stream < STREAMS; stream++) begin
         ptr[stream] = page_first[stream][out_pages];
         pages_in[stream] = out_pages;
@@ -2047,6 +2086,195 @@ module harstad_skd_tb;
     finish_run();
   endtask
 
+  function automatic string cause_names(logic [6:0] bits);
+    string text;
+    text = "";
+    for (int index = 0; index < 7; index++) begin
+      if (!bits[index])
+        continue;
+      if (text != "")
+        text = {text, " "};
+      case (index)
+        0:       text = {text, "LVL_HEADER"};
+        1:       text = {text, "LVL_OVERRUN"};
+        2:       text = {text, "VAL_HEADER"};
+        3:       text = {text, "VAL_OVERRUN"};
+        4:       text = {text, "VAL_COUNT"};
+        5:       text = {text, "SEL_LENGTH"};
+        default: text = {text, "LIMIT"};
+      endcase
+    end
+    return text;
+  endfunction
+
+  // pages up to last close, each within CLOSE_WATCHDOG cycles of the one before
+  task automatic group_wait(input int last, output logic closed);
+    int start;
+    int seen;
+    string waiting;
+    start = cycle;
+    seen = out_pages;
+    closed = 1'b1;
+    while (out_pages < last) begin
+      @(negedge clk);
+      if (out_pages != seen) begin
+        seen = out_pages;
+        start = cycle;
+      end
+      if (cycle - start > CLOSE_WATCHDOG) begin
+        waiting = "";
+        if (src_valid[SEL])
+          waiting = $sformatf(", selection beat %0d of page %0d offered %0d cycles ago and not accepted",
+                              ptr[SEL] - page_first[SEL][pages_in[SEL]], pages_in[SEL], cycle - offer_cycle[SEL]);
+        fail($sformatf("page %0d (%s) never closed: none for %0d cycles, %0d slots out, inputs at pages %0d %0d %0d%s",
+                       out_pages, page_name(out_pages), CLOSE_WATCHDOG, page_slots, pages_in[LVL], pages_in[VAL],
+                       pages_in[SEL], waiting));
+        closed = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // The level input stops after the page's first beat, and nothing else of
+  // the page is sent. STATUS is read PAUSE_READ cycles after that beat, or
+  // after the close of the page before when that is later, and status_check
+  // judges BUSY.
+  task automatic level_pause(int first, int page);
+    int start;
+    int since;
+    int judged;
+    logic [31:0] data;
+    start = cycle;
+    while (ptr[LVL] < beat_gate[LVL] || out_pages < page) begin
+      @(negedge clk);
+      if (cycle - start > CLOSE_WATCHDOG) begin
+        fail($sformatf("page %0d (%s): first level beat not accepted or the pages before not closed", page,
+                       page_name(page)));
+        return;
+      end
+    end
+    since = first_beat_cycle[page];
+    if (page > first && last_close_cycle > since)
+      since = last_close_cycle;
+    while (cycle < since + PAUSE_READ)
+      @(negedge clk);
+    judged = status_must_reads;
+    reg_read(REG_STATUS, data);
+    $display("level pause %s: STATUS %h read at cycle %0d, first level beat at %0d", page_name(page), data,
+             status_read_cycle, first_beat_cycle[page]);
+    if (status_must_reads == judged)
+      fail($sformatf("page %0d (%s): STATUS read during the level pause was not judged", page, page_name(page)));
+  endtask
+
+  // Each group of pages starts after a core reset, so that a group that
+  // stops the block fails alone. A page that never closes ends its group,
+  // and a second reset moves the sources on to the next group.
+  task automatic run_faults();
+    int last;
+    int pause;
+    int ready_before;
+    int beats;
+    int start;
+    logic closed;
+    logic [6:0] must;
+    logic [6:0] may;
+    logic [31:0] data;
+
+    gap_percent = 0;
+    stall_percent = 0;
+    ready_mode = 2;
+    fail_limit = 40;
+    start_run();
+    take_snapshot();
+    for (int first = 0; first < page_count; first = last) begin
+      last = first + field(first, F_GROUP);
+      if (last <= first || last > page_count) begin
+        fail($sformatf("page %0d (%s): group of %0d pages", first, page_name(first), field(first, F_GROUP)));
+        $finish;
+      end
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_cycles(8);
+
+      // sources
+      pause = -1;
+      for (int page = first; page < last; page++)
+        if ((field(page, F_FLAGS) & LEVEL_PAUSE) != 0)
+          pause = page;
+      if (pause >= 0) begin
+        beat_gate[LVL] = page_first[LVL][pause] + 1;
+        stream_gate[VAL] = pause;
+        stream_gate[SEL] = pause;
+      end
+      ready_before = sel_ready_cycles;
+      page_gate = last;
+      if (pause >= 0) begin
+        level_pause(first, pause);
+        beat_gate = '{MAX_BEATS, MAX_BEATS, MAX_BEATS};
+        stream_gate = '{MAX_PAGES, MAX_PAGES, MAX_PAGES};
+      end
+
+      // close, or reset past the group
+      group_wait(last, closed);
+      if (!closed) begin
+        rewind_page = last;
+        core_reset_pulse(CORE_RESET_CYCLES);
+        wait_cycles(24);
+        reg_read(REG_ERROR, data);
+        if (data != 0)
+          reg_write(REG_ERROR, data);
+        error_must = '0;
+        error_may = '0;
+        continue;
+      end
+
+      // every beat taken, one s_sel_tready cycle per selection beat
+      start = cycle;
+      while (ptr[LVL] < page_first[LVL][last] || ptr[VAL] < page_first[VAL][last]
+             || ptr[SEL] < page_first[SEL][last]) begin
+        @(negedge clk);
+        if (cycle - start > CLOSE_WATCHDOG) begin
+          fail($sformatf("page %0d (%s): inputs at beats %0d %0d %0d after the close, not %0d %0d %0d", last - 1,
+                         page_name(last - 1), ptr[LVL], ptr[VAL], ptr[SEL], page_first[LVL][last],
+                         page_first[VAL][last], page_first[SEL][last]));
+          break;
+        end
+      end
+      beats = page_first[SEL][last] - page_first[SEL][first];
+      if (sel_ready_cycles - ready_before != beats)
+        fail($sformatf("page %0d (%s): s_sel_tready high in %0d cycles for %0d selection beats", first,
+                       page_name(first), sel_ready_cycles - ready_before, beats));
+
+      // latency of the measured beats
+      for (int page = first; page < last; page++)
+        if ((field(page, F_FLAGS) & MEASURE) != 0 && page_latency[page] > LATENCY_LIMIT)
+          fail($sformatf("page %0d (%s): selection latency %0d cycles from the acceptance of beat %0d, over %0d",
+                         page, page_name(page), page_latency[page], field(page, F_BEAT), LATENCY_LIMIT));
+
+      // error causes of the group
+      must = '0;
+      may = '0;
+      for (int page = first; page < last; page++) begin
+        must |= page_must[page];
+        may |= page_may[page];
+      end
+      wait_cycles(24);
+      reg_read(REG_ERROR, data);
+      $display("group %s: ERROR %h, must hold %h", page_name(first), data, must);
+      if ((data[6:0] & must) != must)
+        fail($sformatf("page %0d (%s): ERROR reads %h, %s missing", first, page_name(first), data,
+                       cause_names(must & ~data[6:0])));
+      if ((data & ~{25'b0, must | may}) != 0)
+        fail($sformatf("page %0d (%s): ERROR reads %h, %s not allowed", first, page_name(first), data,
+                       cause_names(data[6:0] & ~(must | may))));
+      if (data != 0)
+        reg_write(REG_ERROR, data);
+      error_must = '0;
+      error_may = '0;
+    end
+    page_gate = page_count;
+    finish_run();
+  endtask
+
   task automatic print_latency();
     if (latency_count == 0)
       fail("no latency measured");
@@ -2143,6 +2371,8 @@ module harstad_skd_tb;
     end
     for (int index = 0; index <= MAX_PAGES; index++)
       first_beat_cycle[index] = -1;
+    for (int index = 0; index < MAX_PAGES; index++)
+      page_latency[index] = -1;
     page = 0;
     exp_first[0] = 0;
     for (int index = 0; index < expected_words; index++)
@@ -2193,6 +2423,7 @@ module harstad_skd_tb;
       "ahead":    run_free(5, 5);
       "review":   run_free(5, 5);
       "table":    run_table();
+      "faults":   run_faults();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
