@@ -307,12 +307,13 @@ the page's end. A beat of a later page waits until the pages before it have
 been walked.
 
 The output beat that carries the first slot of the beat's first selected
-row is accepted at most 14 cycles after the beat is accepted, with
+row is accepted at most 13 cycles after the beat is accepted, with
 ``m_out_tready`` held at 1 from 12 cycles before the acceptance, and the
 bound is 20 cycles. The bound counts from the acceptance. The wait before
 the transfer has no fixed bound: it grows by one cycle for each level run
 or group of eight entries, each value run and each take that the block
-walks ahead of the row, and it includes the decode of earlier pages.
+walks ahead of the row, and it includes the decode of earlier pages and
+the receipt of the page's values.
 
 2.2 Output
 ----------

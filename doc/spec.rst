@@ -432,9 +432,9 @@ pulse.
        the copy edge, so the beat is transferred one edge after its copy,
        whatever its page
    * - First selected row inside the page
-     - the mapper's pulse for the marked segment, registered when the skip
-       engine takes the segment's first operation or when the mapper drops
-       the segment in an abort (section 3.5)
+     - the first-take pulse for the marked segment, registered when the
+       skip engine's operation stage takes the segment's first operation or
+       when the mapper drops the segment in an abort (section 3.5)
    * - Any beat with a bit set and no mark in flight
      - the finder leaves its walk of the beat's page, or the page has
        already closed in the finder
@@ -455,8 +455,9 @@ walked waits until the earlier page has closed in the finder.
 The finder marks the piece that starts at the held beat's first selected
 row, and the mark stays with the segment that the piece begins through
 stage 2 and the mapper. One mark is in flight at a time, and it lies in
-exactly one of the piece register, the accumulator, the segment register
-and the mapper's segment and operation registers until its pulse. A level
+exactly one of the piece register, the accumulator, the segment register,
+the mapper's segment and operation registers and the skip engine's skid
+register until its pulse. A level
 or value error never removes a mark from these registers. An abort in the
 mapper drops the marked segment with its pulse as soon as it reaches the
 mapper, and a level error is found by the walk in row order, so it lies
@@ -468,15 +469,18 @@ free, and that an abort drops a marked segment in the cycle in which it is
 the mapper's current segment. The flight from the mark to the pulse has no
 fixed length, because the operations of earlier rows that are still in the
 mapper and skip engine go first, and these can wait for value runs and for
-the output.
+the output. The skip engine takes no operation of a page before the page's
+value TLAST has been written to its buffer half.
 
 The first selected row of the held beat must start a segment. When the last
 row before the held line and the line's first row are both selected, the
 search therefore queues an end at the line's first row that keeps the
-selection value. The builder ends the piece before it there, as at a
+selection value. The builder takes this end at the entry that starts the
+line's first row, never at a chunk's row end, because the chunk's last row
+can go on into the next chunk. It ends the piece before it there, as at a
 change, and does not flip the value, so the marked piece starts at the
 line's first row. Stage 2 never merges a marked piece into the segment
-before it, which an assertion checks. Only the held line gets this end, so
+before it, even one left open, which an assertion checks. Only the held line gets this end, so
 a selected stretch over lines already accepted stays one segment. Each such
 edge costs the builder at most one cycle and the mapper at most one take of
 fewer than ``LANES`` slots. In the take phase the held line is searched
@@ -536,9 +540,10 @@ run, the runs left over at the page's end or after an error included, so
 that the skip engine frees each descriptor.
 
 A segment that carries the segment finder's mark (section 3.4) marks its
-first operation. The mapper registers a one-cycle pulse for the segment
-finder when the skip engine takes that operation, or when it drops the
-segment without one in an abort.
+first operation. The skip engine registers a one-cycle pulse when its
+operation stage takes that operation, and the mapper registers one when it
+drops the segment without one in an abort. The mapper passes either pulse
+to the segment finder.
 
 3.6 Skip engine
 ---------------
@@ -549,6 +554,11 @@ the rest of an RLE run, or any number of values of a bit-packed run, in one
 cycle. The bit pointer loop holds one adder, because the product of count
 and width is formed a stage earlier. The skip cycle reads the value line of
 the new position.
+
+The engine sends a page's run-end marker once it has sent every
+descriptor that the indexer has committed and the page is parsed or in
+error. It fetches no descriptor of the page after the marker, because a
+page in error can still commit descriptors after its error.
 
 A take sends its bit address, slot count and null mask down the value
 pipeline. An RLE take reads the run's value from the page line at the
@@ -2022,10 +2032,8 @@ operation are given below.
    * - Line fill, when the take spans two lines of which neither is held
        (a page's first take included)
      - 0 or 1
-   * - Operation ahead in the skip engine held by its own line fill
-     - 0 or 1
    * - Worst latency
-     - 14
+     - 13
 
 The other conditions add nothing. Operations of earlier pages, and of
 earlier rows of the same page, left the mapper before the marked one, and
@@ -2045,18 +2053,19 @@ the acceptance, for waits of up to 40 cycles, measured every page of the
 latency run at 8 to 11 cycles on commit 2314e60, because few takes were
 queued ahead of the marked one in these cases. Without the 40-cycle limit
 that copy deadlocked, since a held beat can wait for takes of earlier rows
-that need the output (Harstad-SKD Interface, section 2.3). The worst latency of 14 cycles leaves
-4 cycles under the 18 that the latency run allows. That run sends no random
+that need the output (Harstad-SKD Interface, section 2.3). The worst latency of 13 cycles leaves
+5 cycles under the 18 that the latency run allows. That run sends no random
 output stalls, and it fails a page whose ``m_out_tready`` falls after the
 acceptance.
 
-The skip engine's handshake is the earliest point after which the count no
-longer depends on the page. At the finder's judgment of the marked piece,
+The skip engine's take of the operation into its operation stage is the
+earliest point after which the count no longer depends on the page. At the finder's judgment of the marked piece,
 or at the mapper's load of its segment, the merge of stage 2, the fetch of
 the next run descriptor and the operations still ahead in the mapper and
 skip engine would lie between the acceptance and the take, and with the
 partial-beat wait they could exceed 18 cycles. Where nothing lies ahead of
-the row, the handshake follows the judgment by 4 cycles.
+the row and the page's values are in, the take follows the judgment by 4
+cycles.
 
 The wait before the acceptance is bounded by the decode ahead of the beat,
 not by a fixed number. It is counted from the cycle in which TVALID rises,
@@ -2969,6 +2978,13 @@ from sign-off. All runs together last under 40 seconds.
      - value pages with a faulty 511th run header, indexed while the page
        before waits on its selection, with ``irq`` timed against the bound
        of section 11.5
+   * - ``+test=faults``
+     - directed groups of pages, each after a core reset: a value page in
+       error followed by a page that must close with its slots, a selected
+       row spanning two level chunks before the held line's first row, a
+       null first row whose values come 150 cycles late, RLE values cut by
+       the section end with FF padding, and STATUS.BUSY while a level page
+       is partly received
 
 The figures are printed as ``FIGURE select_latency N`` by the latency run
 and ``FIGURE take_rate X``, ``FIGURE skip_cost X`` and
@@ -3536,7 +3552,10 @@ register and the pulse. The two proofs took 76 s and 104 s there. On the
 same commit all 15 proofs of the script passed and none of the 15 broken
 variants did. Since ``held_close`` was removed (below), the script holds 10
 proofs, and the four ``page_end`` rule proofs run with the packer's own
-proof.
+proof. Since the first-take pulse comes from the skip
+engine's operation stage, the gate proof takes that pulse as an input that
+comes once for each marked operation handed over, and the mark may also lie
+in the skip engine between the handshake and the pulse.
 
 ``make proof-mutants-broken`` replaces each mutation by one that changes
 the function, or drops one term of the gate enable, and each of those
