@@ -793,9 +793,9 @@ GROUP_GATE = re.compile(
     r"\.gated_clk\s*\((?P<clock>\w+)\)\s*\);\n")
 
 
-def rtl_text(part):
-    text = open(os.path.join(RTL, part + ".sv")).read()
-    if part == "skd_output_packer":
+def rtl_text(part, path=None):
+    text = open(path or os.path.join(RTL, part + ".sv")).read()
+    if part.startswith("skd_output_packer"):
         return text
     for gate in list(GROUP_GATE.finditer(text)):
         enable = gate.group("enable")
@@ -963,7 +963,7 @@ def write_gated(proof, folder):
 
 
 def enabled_text(proof, path):
-    text = rtl_text(os.path.splitext(os.path.basename(path))[0])
+    text = rtl_text(os.path.splitext(os.path.basename(path))[0], path)
     for clocked, enabled in proof.get("enables", []):
         if text.count(clocked) != 1:
             raise SystemExit("%s: '%s' does not occur exactly once in %s" % (proof["name"], clocked, path))
