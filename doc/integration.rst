@@ -173,8 +173,8 @@ delays, so glitch power is left out. That run lasts 13,549 core cycles at
 850 MHz (15.93 us) and sends a take phase of five pages with every row
 selected (20,456 slots), a skip phase of six pages with no row selected
 (2,288 value runs dropped), and two sparse phases of six pages in all with
-one selected row in each 256-row line. The figures of run r39 (release
-1.2) are given below in mW beside those of run r33 (release 1.1), split
+one selected row in each 256-row line. The figures of run r43 (release
+1.3) are given below in mW beside those of run r39 (release 1.2), split
 once by kind and once by group. The split by kind covers the cells and the
 macros' Liberty views, and the stated macro power of the table above is
 added to it. The split by group counts the stated power among the macros.
@@ -184,71 +184,70 @@ added to it. The split by group counts the stated power among the macros.
    :widths: 40 15 15 15 15
 
    * - Figure
+     - A, 1.3
+     - B, 1.3
      - A, 1.2
      - B, 1.2
-     - A, 1.1
-     - B, 1.1
    * - Total power (``power_mw``)
+     - 34.52
+     - 33.96
      - 34.05
      - 33.63
-     - 56.70
-     - 56.60
    * - Internal (``internal_power_mw``)
+     - 11.32
+     - 10.90
      - 10.86
      - 10.55
-     - 32.90
-     - 32.85
    * - Switching (``switching_power_mw``)
+     - 3.87
+     - 3.74
      - 3.86
      - 3.76
-     - 4.48
-     - 4.44
    * - Leakage (``leakage_power_mw``)
+     - 1.34
+     - 1.32
      - 1.33
      - 1.32
-     - 1.32
-     - 1.31
    * - Stated macro power (6 x 2.0 + 2 x 2.0 + 2 x 1.0)
      - 18.00
      - 18.00
      - 18.00
      - 18.00
    * - Clock network (``clock_power_mw``)
+     - 5.05
+     - 4.65
      - 4.54
      - 4.31
-     - 4.86
-     - 4.86
    * - Sequential cells (``sequential_power_mw``)
+     - 5.32
+     - 5.33
      - 5.30
      - 5.32
-     - 7.10
-     - 7.11
    * - Combinational cells (``combinational_power_mw``)
+     - 2.45
+     - 2.27
      - 2.49
      - 2.29
-     - 2.55
-     - 2.43
    * - Macros, stated power included (``macro_power_mw``)
+     - 21.70
      - 21.71
      - 21.71
-     - 42.20
-     - 42.20
+     - 21.71
 
-The drop analysis takes the whole of this power, 34.05 mW on A and
-33.63 mW on B at 0.70 V in release 1.2, so each macro carries its stated
+The drop analysis takes the whole of this power, 34.52 mW on A and
+33.96 mW on B at 0.70 V in release 1.3, so each macro carries its stated
 power beside the power that its Liberty view gives for the workload. The
 macros' Liberty views are typical-only abstracts, so the macro figures
 are estimates.
 
-The RTL frozen at 1a5daa3 clocks each macro only in the cycles of its
-access, and seven register groups only when they load. The macros' clock
-pins therefore draw 2.38 mW in place of 22.87 mW, and the registers
-5.30 mW in place of 7.10 mW. The stated macro power of 18.0 mW is
-unchanged.
+The RTL clocks each macro only in the cycles of its access, and seven
+register groups only when they load. Release 1.3's clock tree is LVT
+throughout, where release 1.2's was RVT, which accounts for most of the
+0.5 mW more of clock network power on A.
 
 The drop that sign-off measured with these feed points is given below,
-for each revision and rail, in run r39 (release 1.2) and run r33
-(release 1.1).
+for each revision and rail, in run r43 (release 1.3) and run r39
+(release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -257,18 +256,18 @@ for each revision and rail, in run r39 (release 1.2) and run r33
    * - Rail
      - Revision A
      - Revision B
+   * - VDD, release 1.3
+     - 1.63% (11.4 mV), within 3%
+     - 0.90% (6.3 mV), within 3%
+   * - VSS, release 1.3
+     - 2.15% (15.1 mV), within 3%
+     - 1.25% (8.8 mV), within 3%, fed at 10 bumps (see section 8)
    * - VDD, release 1.2
-     - 1.70% (11.9 mV), within 3%
-     - 1.15% (8.0 mV), within 3%
+     - 1.70% (11.9 mV)
+     - 1.15% (8.0 mV)
    * - VSS, release 1.2
-     - 1.87% (13.1 mV), within 3%
-     - 1.25% (8.7 mV), within 3%, fed at 10 bumps (see section 8)
-   * - VDD, release 1.1
-     - 2.43% (17.0 mV)
-     - 1.75% (12.3 mV)
-   * - VSS, release 1.1
-     - 1.93% (13.5 mV)
-     - 2.53% (17.7 mV)
+     - 1.87% (13.1 mV)
+     - 1.25% (8.7 mV)
 
 No grid of the tile lies between the bumps and the block's straps, so the
 block's share is the whole 3%. If the tile routes the supply to the block
@@ -289,7 +288,7 @@ and M6. The north edge carries the AXI4-Lite ports, ``irq``, ``clk``,
 ports, all on M5. The east edge has no pins.
 
 Every north and south pin lies within the western 65% of revision A's
-width (up to x = 109.06 um on A's 167.778 um die in release 1.2). Revision B
+width (up to x = 109.09 um on A's 167.832 um die in release 1.3). Revision B
 must keep them within the western 80% of its own edge (117.55 um of
 146.934 um), so A's pins stand in B unchanged, and the tile can route to
 both revisions alike.
@@ -390,10 +389,10 @@ run-table read bits and 118 buffers left without a load).
 
 Revision A is taken by the current stepping and revision B by the next.
 Revision B gives up a full-height strip on the east side to the
-hash-aggregation block. For the RTL frozen at 1a5daa3 (run r39, release
-1.2) its die is 146.934 x 268.380 um with its origin at revision A's
-(167.778 x 268.380 um), at 55% starting utilization; release 1.1's dies
-were 146.934 x 268.650 and 167.832 x 268.650 um. Both outlines follow
+hash-aggregation block. For the RTL frozen at 1c94fa3 (run r43, release
+1.3) its die is 146.934 x 268.650 um with its origin at revision A's
+(167.832 x 268.650 um), at 55% starting utilization; release 1.2's dies
+were 146.934 x 268.380 and 167.778 x 268.380 um. Both outlines follow
 the synthesized cell area, which synthesis now repeats exactly for one
 RTL (run r25), and the released views give the outline. It uses revision A's scan-inserted
 netlist, taken after A's scan stitch by clock leaf, which
@@ -432,6 +431,6 @@ from the bumps at x = 100 um. With A's grid the VSS drop was 4.22% (run
 r30), over the 3% limit, so B's M8 straps stand at half A's pitch,
 10.8 um, which carries the east column's current along M8 to those bumps
 (Harstad-SKD Specification, section 10.1): the VSS drop is then 2.53%
-(runs r32 and r33) and 1.25% in release 1.2 (run r39). B's M9 straps are placed 6.04 um east of A's, and every pad
+(runs r32 and r33), and 1.25% in releases 1.2 and 1.3 (runs r39 and r43). B's M9 straps are placed 6.04 um east of A's, and every pad
 inside B's outline covers a strap of its rail; ``make bump-sites
 DESIGN=harstad_skd_b`` refuses a bump whose pad reaches no strap.

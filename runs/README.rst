@@ -609,3 +609,13 @@ the stages that produce them run.
      - 0 router
      -
      - r42_sizing_and_slew_trial
+   * - r43
+     - 1c94fa3
+     - five port faults mended (new freeze), the faults run added; clean run of both revisions with the flow of ce8a2ea: A SIGNOFF PASS (27), B SIGNOFF PASS (28), mean insertion at SS 473.0 and 479.3 ps, skew 51.2 and 51.8 ps, 1,240 and 845 tree hold cells, 34.52 and 33.96 mW; release 1.3
+     - +30.7 (A), +30.3 (B)
+     - 0.0
+     - +5.2 (A, FF), +5.4 (B, FF)
+     - 0
+     - 0 router, drc pass
+     - 9,407.0 (A)
+     - r43_port_fault_mends

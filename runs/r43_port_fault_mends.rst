@@ -131,4 +131,140 @@ passes the page's end. No committed case reaches these.
 3 Layout
 ========
 
-Pending: the clean run of commit 1c94fa3.
+A clean clone of commit 1c94fa3, with an empty build folder and an empty
+HOME, ran ``make -j2 signoff THREADS=7 SIGNOFF_ARGS=--record`` from 22:08
+to 02:17 (4 h 9 min; the first 40 minutes beside the function checks and proofs of the mended RTL). The flow is that of commit ce8a2ea (the LVT tree, the clock
+driver sizing until a round changes nothing, and the ECO's own hold cells
+and slew repair by the timer's instance), which had not run clean before.
+Then ``signoff run --release`` ran on each revision.
+
+.. list-table:: Revision A and B by stage (slack in ps, setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B
+   * - Synthesized cells
+     - 65,546
+     - A's netlist
+   * - Tree stage: branch target, leaf mean and skew (estimate)
+     - 543.6, 537.1, 63.7
+     - 554.1, 549.0, 63.5
+   * - Clock driver sizing rounds, the last that changed a driver
+     - 6 (still one upsized)
+     - 4
+   * - Setup and hold after the tree repair
+     - +0.3, +7.9
+     - +4.8, +7.2
+   * - Global route: overflow, setup
+     - 0, -26.5
+     - 0, -26.7
+   * - Detailed route
+     - 0 violations, 2,468 s
+     - 0 violations
+   * - Extracted, before the ECO: setup, hold
+     - -45.0, -8.2
+     - -49.9, -1.9
+   * - Routed leaf balance, buffers swapped to a faster Vt, rounds 1 and 2
+     - 97, 7
+     - 11, 2
+   * - ECO's own hold cells, round 1
+     - 2 (HB3xp67)
+     - 2 (HB3xp67)
+   * - After round 1 and round 2 (routed): setup, hold
+     - -62.0, +4.6; +30.7, +5.2
+     - +25.6, +3.8; +30.3, +5.2
+   * - Final (flow session): setup, hold at FF
+     - +30.7, +5.2
+     - +30.3, +5.2
+
+On A the first round's own hold cell before
+``u_value_buf3.u_macro/addr_in[0]`` (11.8 ps short on the extraction)
+was an HB3xp67 that the session read as adding 59.0 ps, and the route
+left that pin at -62.0 ps of setup. The second round mended it by one Vt
+swap. The ECO's setup check on its own hold cell reads the same estimates
+as its choice of cell, so it cannot see this (a listed weakness).
+
+.. list-table:: Sign-off and the project's checks against release 1.2 (run r39)
+   :header-rows: 1
+
+   * - Figure
+     - A r39
+     - A r43
+     - B r39
+     - B r43
+   * - Verdict
+     - SIGNOFF PASS (28)
+     - SIGNOFF PASS (27)
+     - SIGNOFF PASS (29)
+     - SIGNOFF PASS (28)
+   * - With ``--release``
+     - PASS (29)
+     - PASS (28)
+     - PASS (30)
+     - PASS (29)
+   * - Setup at SS, hold at FF (ps)
+     - +31.0, +5.4
+     - +30.7, +5.2
+     - +30.0, +1.8 (SS)
+     - +30.3, +5.4
+   * - Scan shift setup at SS (ps)
+     - +511.1
+     - +520.6
+     - +542.7
+     - +541.3
+   * - Power at TT (mW)
+     - 34.05
+     - 34.52
+     - 33.63
+     - 33.96
+   * - Placed cells
+     - 73,026
+     - 73,468
+     - 73,151
+     - 72,727
+   * - Drop VDD, VSS
+     - 1.70%, 1.87%
+     - 1.63%, 2.15%
+     - 1.15%, 1.25%
+     - 0.90%, 1.25%
+   * - Clock-pin slew at TT (ps)
+     - 48.5
+     - 46.7
+     - 49.7
+     - 37.7
+   * - Port-register spread (ps, limit 58.8)
+     - 32.0
+     - 25.0
+     - 31.6
+     - 19.7
+   * - Mean insertion at SS, clock-tree script (goal 505.7 and 502.5 ps)
+     - 585.1
+     - 473.0
+     - 600.5
+     - 479.3
+   * - Core-clock skew at SS, clock-tree script (limit 80 ps)
+     - 66.4
+     - 51.2
+     - 69.5
+     - 51.8
+   * - Tree hold cells (limit 2,000)
+     - 1,278
+     - 1,240
+     - 1,268
+     - 845
+   * - Die (um)
+     - 167.778 x 268.380
+     - 167.832 x 268.650
+     - 146.934 x 268.380
+     - 146.934 x 268.650
+
+The project's eight steps passed on both revisions (views and their
+read-back, ``xprop``, ``scan-sim``, ``vt-mix`` with 2.35% and 1.56% SLVT,
+the clock-tree script at SS, TT and FF in both modes, and the final
+floorplan). ``lock`` read as not applicable in the clone, which has no
+locked folder beside it. The die follows the synthesized cell area, which
+the mends moved across a row: A's is release 1.1's again.
+
+This run is release 1.3. It meets every goal of release 1.2, the mean
+insertion at SS included, which release 1.2 missed.

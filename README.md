@@ -11,88 +11,85 @@ macros.
 
 ![Routed layout of revision A](doc/images/harstad_skd_routed.png)
 
-The picture shows revision A after routing and fill (run r39). Registers
+The picture shows revision A after routing and fill (run r43). Registers
 are coloured by the unit that their instance name names. Every other cell
 takes the unit most common among the cells on its signal nets, leaving out the clock, reset and scan-enable nets. The clock
 tree has a colour of its own, and cells that no register reaches in this
 way, mostly the reset and scan-enable buffers, are grey. The SRAM columns
 stand on the east side with their pins facing west, the four streams enter
 on the west edge, and the scan ports sit on the south edge. Revision B's
-picture is `runs/r39_b_routed.png`.
+picture is `runs/r43_b_routed.png`.
 
 ## Status
 
-**Release 1.2** is the layout of run r39, a clean clone of commit 887a377
-on the RTL frozen at 1a5daa3, which built both revisions to GDS at seven
-threads in one pass (about 2 h 46 min, empty build folder and HOME), ran
-`signoff run` in full on each in the `func` and `shift` modes at SS, TT
-and FF, and then `signoff run --release` on each (runs, r39). The pending
-list is empty. Both revisions are signed off. Commits after 887a377 up to
-d53da6b changed documents, run records and the Makefile's stage
-prerequisites only. Later commits change the flow, so the head of `main`
-no longer builds release 1.2's layout (see **Since release 1.2** below).
+**Release 1.3** is the layout of run r43, a clean clone of commit 1c94fa3,
+which built both revisions to GDS at seven threads in one pass
+(`make -j2 signoff THREADS=7 SIGNOFF_ARGS=--record`, empty build folder and
+HOME, 22:08 to 02:17), ran `signoff run` in full on each in the `func` and
+`shift` modes at SS, TT and FF, and then `signoff run --release` on each
+(runs, r43). The pending list is empty. Commits after 1c94fa3 change
+documents, run records, the packer proof's file reader and this README
+only.
 
-- Revision A: **SIGNOFF PASS**, 28 checks passing, and **SIGNOFF PASS**
-  with `--release` (29 passing, `record` included). Setup is +31.0 ps at
-  SS and hold +5.4 ps at FF. Power is 34.05 mW (goal 45.0) with 73,026
+- Revision A: **SIGNOFF PASS**, 27 checks passing, and **SIGNOFF PASS**
+  with `--release` (28 passing, `record` included). Setup is +30.7 ps at
+  SS and hold +5.2 ps at FF. Power is 34.52 mW (goal 45.0) with 73,468
   placed cells (goal 74,250).
-- Revision B: **SIGNOFF PASS**, 29 checks passing, and **SIGNOFF PASS**
-  with `--release` (30 passing). Setup is +30.0 ps at SS and hold +1.8 ps
-  at SS. Power is 33.63 mW with 73,151 placed cells (goal 74,900).
+- Revision B: **SIGNOFF PASS**, 28 checks passing, and **SIGNOFF PASS**
+  with `--release` (29 passing). Setup is +30.3 ps at SS and hold +5.4 ps
+  at FF. Power is 33.96 mW with 72,727 placed cells (goal 74,900).
   `frozen` passes against A's final database of the same run.
 - The project's eight steps passed on each revision, the clock-tree
-  script among them: core-clock skew at SS is 66.4 ps on A and 69.5 ps on
-  B (limit 80), and the tree repair added 1,278 and 1,268 hold cells
-  (limit 2,000).
-- Missed goal: the mean insertion at SS is 585.1 ps on A and 600.5 ps on
-  B, later than release 1.1's 505.7 and 502.5 ps.
+  script among them: the mean insertion at SS is 473.0 ps on A and 479.3 ps
+  on B (goals 505.7 and 502.5 ps), core-clock skew at SS is 51.2 ps and
+  51.8 ps (limit 80), and the tree repair added 1,240 and 845 hold
+  cells (limit 2,000).
 
-**Since release 1.2.** The flow at the head of `main` builds the clock
-tree from LVT buffers (commit cea4ba8). Run r41, a clean clone of cea4ba8
-built as release 1.2 was, met the insertion goal on both revisions
-(496.4 ps on A, 487.0 ps on B at SS, by the clock-tree script) and signed
-off A (**SIGNOFF PASS**, 28 passing, setup +30.6 ps, hold +6.1 ps,
-34.52 mW, 72,992 placed cells, 1,199 tree hold cells, skew 57.4 ps).
-B failed sign-off on two slew items: one clock pin at 65.4 ps at TT
-(limit 60), behind a leaf driver that the clock script's third and last
-sizing round had made the largest, and one register-driven net at
-352.7 ps at SS (limit 320), which the ECO's slew repair skipped because
-it looked the register up by a name whose brackets the database escapes
-(runs, r41). Commit ce8a2ea changes both; it has not run in a clean
-build, so the LVT tree is not yet a release. A trial of ce8a2ea on r41's
-placed databases (runs, r42) read B's final database with its worst
-clock pin at 43.1 ps at TT and no signal pin over 320 ps at SS, in the
-flow's own query, and B's sign-off there had passed 24 checks,
-`clocks` and `electrical` among them, with `drc`, `mutants`, `rtl`,
-`goals` and `record` unfinished when this was committed (no verdict read).
-A's trial, whose tree the extra rounds also changed, gave SIGNOFF PASS
-(28 passing) with setup +30.8 ps, hold +6.0 ps, 34.53 mW and a mean
-insertion of 494.5 ps at SS. Commit cea4ba8 also gives
-an endpoint a delay cell of its own in the routed ECO where the resizer's
-hold repair backed its buffer out and left the endpoint reading as
-repaired on an estimate, which had cost trial r40 its sign-off
-(Harstad-SKD Specification, section 7.3).
+**RTL freeze.** The RTL is frozen at commit 1c94fa3, because five faults
+were found by driving the block at its ports, two of which stop it: a
+value page in error let its late run descriptors reach the next page, a
+line's first selected row after a row spanning two level chunks started
+no segment, the selection beat's release pulse came before the skip
+engine took the operation, an RLE run cut by its section's end reported
+a header error without the overrun, and STATUS.BUSY read 0 while part of
+a level page was held (runs, r43). Each mend has a group in the
+testbench's `faults` run that fails on the RTL before it. The freeze
+before it, at 1a5daa3, gated each macro's clock and seven long-held
+register groups on their load conditions, for the power that release 1.1
+spent at the macro clock pins (Harstad-SKD Specification, sections 5.3.1
+to 5.3.5), and removed the packer's closing beat, which no unit can reach
+(`make proof-packer`, section 11.5). Any later RTL change needs a reason
+from a report, a review finding or a failing test, and names it in its
+commit message.
+
+**Release 1.2** is the layout of run r39, a clean clone of commit 887a377
+on the RTL of 1a5daa3 (both revisions SIGNOFF PASS, and PASS with
+`--release`). It missed one goal, the mean insertion at SS (585.1 ps on A
+and 600.5 ps on B). Release 1.3's flow builds the clock tree from LVT
+buffers, runs the clock driver sizing until a round changes nothing, and
+its routed ECO gives a delay cell of its own to an endpoint whose hold
+buffer the resizer backed out, and takes slew drivers by the timer's
+instance (runs r40 to r42). Run r41 of that flow on the RTL of 1a5daa3
+signed off A and failed B on two slews, whose causes commit ce8a2ea
+mends.
+
+The table compares release 1.3 with release 1.2. Sign-off figures except
+where the row names the clock-tree script or the flow.
+
+| Figure | A r39 | A r43 | B r39 | B r43 |
+|---|---|---|---|---|
+| Power at TT (mW) | 34.05 | 34.52 | 33.63 | 33.96 |
+| Placed cells | 73,026 | 73,468 | 73,151 | 72,727 |
+| Hold cells of the tree repair (clock-tree script) | 1,278 | 1,240 | 1,268 | 845 |
+| Core-clock skew at SS (clock-tree script) | 66.4 | 51.2 | 69.5 | 51.8 |
+| Mean insertion at SS (clock-tree script) | 585.1 | 473.0 | 600.5 | 479.3 |
+| Setup at SS, hold (ps) | +31.0, +5.4 | +30.7, +5.2 | +30.0, +1.8 | +30.3, +5.4 |
+| Static drop, worst rail | 1.87% | 2.15% | 1.25% | 1.25% |
 
 **Release 1.1** is the layout of run r33, a clean clone of commit 657154d
 (both revisions SIGNOFF PASS, and PASS with `--release`; runs, r33). Run
 r38 (commit 6d36d5c) was the first candidate for release 1.2 and failed
 B on one shift hold path and both revisions on the skew limit (runs, r38).
-
-The table compares release 1.2 with release 1.1. Sign-off figures
-except where the row names the clock-tree script or the flow.
-
-| Figure | A r33 | A r39 | B r33 | B r39 |
-|---|---|---|---|---|
-| Power at TT (mW) | 56.70 | 34.05 | 56.60 | 33.63 |
-| of it, SRAM clock pins | 22.87 | 2.38 | 22.87 | 2.38 |
-| of it, registers and clock network | 11.96 | 9.84 | 11.97 | 9.63 |
-| of it, stated SRAM access power | 18.00 | 18.00 | 18.00 | 18.00 |
-| Placed cells | 77,250 | 73,026 | 77,941 | 73,151 |
-| Hold cells of the tree repair (flow) | 6,072 | 1,278 | 5,393 | 1,268 |
-| Core-clock skew at SS (clock-tree script) | 126.1 | 66.4 | 195.5 | 69.5 |
-| Mean insertion at SS (clock-tree script) | 505.7 | 585.1 | 502.5 | 600.5 |
-| Setup at SS, hold (ps) | +29.5, +8.9 | +31.0, +5.4 | +29.8, +9.9 | +30.0, +1.8 |
-| Drop, VDD and VSS | 2.43%, 1.93% | 1.70%, 1.87% | 1.75%, 2.53% | 1.15%, 1.25% |
 
 Run r30 (commit 7cd5afc) had signed off A and left B open on the port skew
 of one scan-chain head and, with B's own feed points, a VSS drop of 4.22%.
@@ -102,25 +99,6 @@ and failed B on seven s_val registers that one slow routed clock net put
 64.5 ps after the mean; the routed ECO now swaps the clock buffers above a
 late port register to LVT of the same size (commit 657154d), and B's
 sign-off in r33 read 40.6 ps as its largest port skew (runs, r32 and r33).
-
-**RTL freeze**: the RTL is frozen at commit 1a5daa3, for the reasons
-that sign-off's power report of release 1.1 gave. Every macro was clocked
-in every cycle, and their clock pins drew 22.9 mW of 56.7 mW while their
-enables were high in under 19% of cycles. Each macro now has a clock gate
-of its own on its access, and seven register groups that hold their value
-for many cycles (value and run-table read data, the level decoder's parse
-lines and chunk queue, the selection summary, the descriptor queue and the
-funnel shifter's held line) have gates on their load conditions
-(Harstad-SKD Specification, sections 5.3.1 to 5.3.5). The change was
-reviewed from the requirements and the specification before its RTL was
-written (design review, section 7). The same freeze removes the output
-packer's closing beat, which no unit can reach, and a proof shows that the
-block's outputs are unchanged (`make proof-packer`, section 11.5). The
-bench's figures are those of the freeze before it (1661893), which
-accepted a selection beat only once the walk had reached its first
-selected row (deferred acceptance, sections 3.4 and 8.1). Any later RTL
-change needs a reason from a report, a review finding or a failing test,
-and names it in its commit message.
 
 **Flow changes for release 1.1.** Synthesis and placement repeat exactly:
 the SystemVerilog parser and Yosys run on one thread and the design is
@@ -138,7 +116,7 @@ The chain heads join the port-register balance, B's M8 pitch is half of
 A's, and the routed ECO moves late port registers earlier by LVT swaps
 of their clock buffers (runs r31 to r33).
 
-**Flow changes since release 1.1.** The tree repair's hold margins come
+**Flow changes for release 1.2.** The tree repair's hold margins come
 from the flow's measured error against extraction and sign-off by endpoint
 class (run r36, Harstad-SKD Specification, section 7.3), and hold repair
 may use the kit's RVT delay cells, which the platform bars with its other
@@ -160,32 +138,32 @@ verdicts (run r24: A -0.03 ps of setup and -5.4 ps of hold, B -45.3 ps),
 which the flow changes above address.
 
 The table gives each target of the requirements against the measured
-figures of both revisions, all from run r39 on commit 887a377 (sign-off
+figures of both revisions, all from run r43 on commit 1c94fa3 (sign-off
 figures in `runs/signoff.csv` and the run record) unless the row names
 another run.
 
 | Target (requirements) | Revision A | Revision B | State |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | setup +31.0 ps; func hold +5.4 ps at FF | setup +30.0 ps; func hold +1.9 ps at SS | met |
+| Core clock 850 MHz (1,176 ps) at SS, 0.63 V, 100 C | setup +30.7 ps; func hold +5.2 ps at FF | setup +30.3 ps; func hold +5.4 ps at FF | met |
 | AXI4-Lite clock 425 MHz divided from the core clock | timed as a generated clock in func, met | as A | met |
-| Scan shift 100 MHz | setup +511.1 ps; hold +5.4 ps at FF | setup +542.7 ps; hold +1.8 ps at SS | met |
+| Scan shift 100 MHz | setup +520.6 ps; hold +5.2 ps at FF | setup +541.3 ps; hold +5.4 ps at FF | met |
 | Uncertainty, port budgets, derates, drivers and loads | `sdc`, `constrained`, `exceptions` pass | as A | met |
-| Full scan in 8 chains, clock gating | 8 chains of 1,156 or 1,157 flops, stitched by clock leaf, each shifted through by `scan-sim`; 34 clock gates (17 unit and group gates of release 1.1, seven register group gates, ten SRAM gates) | A's chains | met |
-| Clock-pin slew at most 60 ps at TT | 48.5 ps | 49.7 ps | met |
-| Port registers within 5% of the period of their mean | 32.0 ps against 58.8 | 31.6 ps (64.5 ps in r32, before the routed ECO's LVT swaps) | met |
+| Full scan in 8 chains, clock gating | 8 chains of 1,156 or 1,157 flops, stitched by clock leaf, each shifted through by `scan-sim`; 34 clock gates (17 unit and group gates, seven register group gates, ten SRAM gates) | A's chains | met |
+| Clock-pin slew at most 60 ps at TT | 46.7 ps | 37.7 ps | met |
+| Port registers within 5% of the period of their mean | 25.0 ps against 58.8 | 19.7 ps | met |
 | Slew, capacitance and fanout | `electrical` passes | as A | met |
-| SLVT at most 25% of cells | 2.81% of 73,026 cells | 1.67% of 73,151 cells | met |
-| Outline ratio 1.6 (A), 55% narrower outline (B); starting utilization | 1.5996, 48.5%, die 167.778 x 268.380 um | west edge 1.8265 times the north edge, 55.5%, die 146.934 x 268.380 um | met |
-| Die area goal | 45,028 um2 against 48,100 | 39,434 um2 against 42,100 | met |
+| SLVT at most 25% of cells | 2.35% of 73,468 cells | 1.56% of 72,727 cells | met |
+| Outline ratio 1.6 (A), 55% narrower outline (B); starting utilization | 1.6007, 48.0%, die 167.832 x 268.650 um | west edge 1.8284 times the north edge, 55.0%, die 146.934 x 268.650 um | met |
+| Die area goal | 45,088 um2 against 48,100 | 39,474 um2 against 42,100 | met |
 | West edge order and LSB first; north and south pins in the western 80% | checked by `floorplan-final` | `frozen` pins and pin order equal to A's | met |
 | M1 to M7 for signals, M8 and M9 for power | `routing`, `lvs` and `drc` pass (the deck ran on the windows that sign-off draws) | as A | met |
-| Static IR drop 3% per rail, fed at the bump sites | VDD 1.70% (11.9 mV), VSS 1.87% (13.1 mV); 34.05 mW | VDD 1.15%, VSS 1.25% (8.7 mV) at B's own 10 VSS bumps, with M8 at half A's pitch; 33.63 mW | met |
-| About 50,000 placed cells and ten SRAMs (estimate) | 65,487 synthesized, 73,026 placed, ten macros | 73,151 placed | over the estimate at the smallest `LANES`, see r02 |
+| Static IR drop 3% per rail, fed at the bump sites | VDD 1.63% (11.4 mV), VSS 2.15% (15.1 mV); 34.52 mW | VDD 0.90%, VSS 1.25% (8.8 mV) at B's own 10 VSS bumps, with M8 at half A's pitch; 33.96 mW | met |
+| About 50,000 placed cells and ten SRAMs (estimate) | 65,546 synthesized, 73,468 placed, ten macros | 72,727 placed | over the estimate at the smallest `LANES`, see r02 |
 | take_rate at least 0.95 | 0.992 | 0.992 | met |
 | skip_cost at most 1.05 | 1.023 | 1.023 | met |
 | select_latency at most 20 cycles | 11 (1,988 at release 1.0) | 11 | met |
 | Cycles per selection beat on sparse lines (`sparse_cycles`, bound 14 derived in the specification, section 8.2) | 12.70 (3.44 at release 1.0) | as A | within the derived bound |
-| Coverage, mutants | lines 98.5%, branches 98.3%; mutants 29 of 30, control 18 of 20 | same bench | met |
+| Coverage, mutants | lines 98.8%, branches 98.6%; mutants 29 of 30, control 18 of 20 | same bench | met |
 | Gate-level simulation, equivalence, rtl, structure, crossings | `gatesim`, `equiv`, `rtl`, `structure`, `crossings` pass | as A, and `equiv` against A's netlist | met |
 | Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, each read back | as A | met |
 
@@ -210,19 +188,20 @@ Known weaknesses, written down so that they are not lost:
   by about 77 ps (run r11). The nested group gates of the freeze at
   1a5daa3 stand one gate deeper, and release 1.2's insertion at SS is
   585.1 ps on A and 600.5 ps on B against 505.7 and 502.5 ps in r33,
-  although the nested gates are raised in their parent's tree. This goal
-  of release 1.2 is missed. The LVT tree of the head of `main` meets it
-  (run r41: 496.4 and 487.0 ps), but B's sign-off in that run failed on
-  two slews, whose fixes have not run in a clean build. Gates of one level
-  with their unit's enable in the AND would also avoid the deeper
-  branches, but change the RTL.
+  although the nested gates are raised in their parent's tree. Release
+  1.3's LVT tree meets the goal (run r43: 473.0 ps on A and 479.3 ps on B).
+  Gates of one level with their unit's enable in the AND would also avoid
+  the deeper branches, but change the RTL.
 - The ECO's own hold cell for an endpoint whose repair was backed out is
   sized on the session's timing, in which the backed-out net stays on its
   placement estimate. In r41 it chose HB3xp67 (33.7 ps as the session
   read it) for a shortfall of 0.4 ps on the extraction, because the
-  smaller cells read as adding less. The cell has the setup to spare
-  (the ECO requires 60 ps beyond its setup margin), but it is larger
-  than needed.
+  smaller cells read as adding less. The ECO requires 60 ps of setup
+  beyond its margin on the same timing, which the route can take back: in
+  r43 it put HB3xp67 (59.0 ps as read) ahead of
+  `u_value_buf3.u_macro/addr_in[0]` for 11.8 ps, and that pin read
+  -62.0 ps of setup after the round's route, which the second round
+  mended by one Vt swap (+30.7 ps at the end).
 - The tree stage estimated A's leaf skew at 49.4 ps in r38, and the routed
   database read 98.6 ps, from the unpack gate's leaves (early) to the
   level decoder's data gate leaves (late). The routed ECO now swaps the
@@ -237,12 +216,11 @@ Known weaknesses, written down so that they are not lost:
   (Harstad-SKD Specification, section 5.3.1). The saving of 20.5 mW at the
   macro clock pins rests on the abstract views, which charge every clock
   edge whatever `ce_in`.
-- B's hold in r39 is thinnest at SS, +1.8 ps from `s_sel_tlast` into
-  `u_segment_finder.head_last`. The flow repairs hold at FF with a 5 ps
-  margin and does not target SS, where its own final session read
-  +3.0 ps. A's was +0.4 ps at FF in r38 and is +5.4 ps in r39.
+- The flow repairs hold at FF with a 5 ps margin and does not target SS.
+  B's hold at SS was +1.8 ps in r39 (`s_sel_tlast` into
+  `u_segment_finder.head_last`) and is +8.4 ps in r43.
 - The delay cells that hold repair now uses are barred by the platform to
-  ease congestion. 1,278 of them routed with no violation on A in r39.
+  ease congestion. 1,240 of them routed with no violation on A in r43.
 - Setup repair during global route is off, because the incremental router
   stopped both revisions with an edge usage of 65535 (GRT-0228, GRT-0229)
   once the tree was dont_touch (run r14). The routed ECO repairs setup
@@ -320,9 +298,9 @@ Known weaknesses, written down so that they are not lost:
   is 45 ps from commit 5f07eea, under which B's path passed in r39.
 - Sign-off's clock skew at SS is 108.0 ps on A and 156.4 ps on B in r33
   (106.5 and 184.9 ps in r30, 94 to 125 ps in r16 to r23), 98.6 and
-  70.3 ps in r38, and 66.3 and 57.4 ps in r39, within sign-off's `clocks`
-  check. The clock-pin slew at
-  TT varies with the run, 41.0 to 56.0 ps over r17 to r39, against its
+  70.3 ps in r38, 66.3 and 57.4 ps in r39, and 51.7 and 43.4 ps in r43,
+  within sign-off's `clocks` check. The clock-pin slew at TT varies with
+  the run, 37.7 to 56.0 ps over r17 to r43, against its
   60 ps limit. Each SRAM gate (ICGx5) gives its macro pin 52 ps at TT by
   the Liberty tables, so the flow's 55 ps target at SS adds a BUFx8 at
   the pin.
@@ -332,10 +310,10 @@ Known weaknesses, written down so that they are not lost:
   clock buffers above late registers, which cannot move a register later;
   an early group after routing would not be corrected. LVT clock buffers
   also leak more than RVT (seven on B in r33, and with the routed leaf
-  balance 161 on A and 56 on B in r39). With the LVT tree of the head of
-  `main` that swap finds no RVT buffer, and the routed leaf balance's
-  SLVT swaps are the only routed lever; every port-register spread was
-  within its limit in r41. The LVT tree's clock network drew about
+  balance 161 on A and 56 on B in r39). With the LVT tree of release 1.3
+  that swap finds no RVT buffer, and the routed leaf balance's SLVT swaps
+  are the only routed lever; every port-register spread was within its
+  limit in r41 and r43. The LVT tree's clock network drew about
   0.5 mW more than r39's RVT tree on A.
 - Revision B's narrower die of the new freeze (146.934 um) leaves the
   tile's VSS bump column at x = 150 um outside its outline, so VSS is fed
@@ -348,20 +326,31 @@ Known weaknesses, written down so that they are not lost:
 - `rtl` rests 20 registers on random cycles rather than a proof, five of
   them because synthesis still names them after an alias (`prefix_now`).
 - The deck runs on the windows that sign-off draws, not the whole die.
-- Mutants: 28 of 30 are caught in the `all` draw and 18 of 20 in the
-  control draw on the new freeze. The survivors, all in RTL that the
-  freeze did not change, are proved equivalent by the project's own
-  proofs (`make proof-mutants`), which sign-off does not read
+- Mutants: 29 of 30 are caught in the `all` draw and 18 of 20 in the
+  control draw on the RTL of 1c94fa3. The three survivors are proved
+  equivalent by the project's own proofs (`make proof-mutants`, 10 of 10
+  passing on that RTL), which sign-off does not read
   (Harstad-SKD Specification, section 11.5). The proofs copy the top level's gate enables by
   hand, and the broken variants of the four newest proofs fail at the
   induction step rather than with a trace.
+- The testbench cannot set `LANES`, so no committed run covers 8 lanes.
+  The five mends of 1c94fa3 were run at 8 lanes only on copies outside
+  the repository (runs, r43).
+- The reference model differs from the RTL and the specification in three
+  cases that no committed case reaches: it does not check an RLE count
+  above 65,535, it names a later bad header where the level count passes
+  E+7 first, and it gives LVL_OVERRUN for a definition section that passes
+  the level page's end, where the block gives LVL_HEADER.
+- The clock driver sizing stops after six rounds. On A it still upsized
+  one driver in the sixth round in r42 and r43, and sign-off's clock-pin
+  slew then read 46.7 ps at TT.
 - The packer's wait rule is checked at the ports only between slots with
   six or more whole value runs between them, since the bound allows two
   cycles of margin. A packer that waits 6 cycles rather than 4 passes
   the bench, and one that waits 7 fails it (Harstad-SKD Specification,
   section 11.1).
 - The design is about 46% over the 50,000-cell estimate in placed cells
-  (73,026 on A in r39, 77,250 in r33) even at the smallest `LANES`, although the cut of
+  (73,468 on A in r43, 77,250 in r33) even at the smallest `LANES`, although the cut of
   the segment finder's chunk queue to 4 chunks took about 10,000 cells
   out of the netlist.
 - Timing rests on the typical-only SRAM views with a 10% derate, so every
