@@ -61,7 +61,8 @@ lengths below are derived in the Harstad-SKD Specification, section 6.5.
      - Allowed. The AXI4-Lite domain runs on and STATUS.CORE_RESET reads 1.
    * - ``axil_rst_n``
      - 8 core cycles (4 AXI4-Lite cycles)
-     - Allowed. Decoding runs on, and events in the reset are not counted.
+     - Allowed. Decoding runs on, and events from E1 to R4-2 of the reset
+       are not counted (Harstad-SKD Interface, section 5.1).
 
 Either reset may be applied alone or both together, in any order. After a
 core reset the tile's sources must restart every page in flight from its
