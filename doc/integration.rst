@@ -117,8 +117,10 @@ table below gives it.
      - 2 cycles, 3 on an idle input, one beat per 2 cycles back to back
    * - First selected row with nothing ahead of it
      - the later of 10 to 12 cycles (11 to 13 on an idle input) and the
-       page's start in the block, which ends at least 23 cycles after the
-       page's last level beat and up to 18 after its last value beat
+       page's start in the block, which ends 21 to 34 cycles after the
+       page's last level beat and up to 18 after its last value beat, plus
+       the walk of selected rows after it that join its segment
+       (Harstad-SKD Specification, section 8.1)
    * - First selected row behind other rows
      - one cycle more for each level run or group of eight entries, each
        value run and each take that the block walks ahead of the row, and

@@ -290,8 +290,10 @@ section 3.4).
        operation of that row or the block drops it in an abort. When nothing
        lies ahead of the row, this is the later of 10 to 12 cycles after
        ``s_sel_tvalid`` rises (11 to 13 when the input was idle) and the
-       page's start in the block, which ends at least 23 cycles after the
-       page's last level beat and up to 18 after its last value beat
+       page's start in the block, which ends 21 to 34 cycles after the
+       page's last level beat and up to 18 after its last value beat, plus
+       the walk of selected rows after it that join its segment
+       (Harstad-SKD Specification, section 8.1)
    * - A bit set, and no row of the beat taken or dropped
      - at E+2, where E is the edge at which the block's walk of the page
        ends (the page's end, a level error or a selection length error),
@@ -474,7 +476,9 @@ ignore writes.
      - BUSY
      - a page has a beat accepted on some input, or a selection beat held
        before its acceptance (section 2.1), and has not closed on the
-       output
+       output, or closed at the TLAST of a selection page that was too
+       short while its levels are still being read (one level run or group
+       of eight per cycle)
    * - STATUS
      - 1
      - CORE_RESET

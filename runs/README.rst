@@ -619,3 +619,13 @@ the stages that produce them run.
      - 0 router, drc pass
      - 9,407.0 (A)
      - r43_port_fault_mends
+   * - r44
+     - f780c8b (RTL of 1c94fa3), bench outside the repository
+     - no flow stage: 121,659 pages measured the level page start (transfer 21 to 34 cycles after the last level beat with row 0 alone, 23 with no level section), the rows that join the marked segment (1 cycle per piece) and STATUS.BUSY after a short selection page (level decoder busy up to 1,297 cycles after the close); documents only
+     -
+     -
+     -
+     -
+     -
+     -
+     - r44_level_page_start
