@@ -119,8 +119,8 @@ table below gives it.
      - the later of 10 to 12 cycles (11 to 13 on an idle input) and the
        page's start in the block, which ends 21 to 34 cycles after the
        page's last level beat and up to 18 after its last value beat, plus
-       the walk of selected rows after it that join its segment
-       (Harstad-SKD Specification, section 8.1)
+       at most the walk of the selected rows that follow it in its line with
+       no change of definedness (Harstad-SKD Specification, section 8.1)
    * - First selected row behind other rows
      - one cycle more for each level run or group of eight entries, each
        value run and each take that the block walks ahead of the row, and

@@ -292,8 +292,8 @@ section 3.4).
        ``s_sel_tvalid`` rises (11 to 13 when the input was idle) and the
        page's start in the block, which ends 21 to 34 cycles after the
        page's last level beat and up to 18 after its last value beat, plus
-       the walk of selected rows after it that join its segment
-       (Harstad-SKD Specification, section 8.1)
+       at most the walk of the selected rows that follow it in its line with
+       no change of definedness (Harstad-SKD Specification, section 8.1)
    * - A bit set, and no row of the beat taken or dropped
      - at E+2, where E is the edge at which the block's walk of the page
        ends (the page's end, a level error or a selection length error),

@@ -2113,25 +2113,26 @@ levels and values accepted in full, are given below.
    * - Rows ahead in the beat's line or in earlier lines not yet walked
      - 1 per level run or group of eight, per chunk piece, per value run
        skipped and per take of earlier rows
-   * - Selected rows after it in the line, alike in definedness, whose
-       pieces reach stage 2 back to back and join its segment
+   * - Selected rows after the first selected row in its line, alike in
+       definedness, whose pieces reach stage 2 back to back and join the
+       marked segment
      - 1 per piece, and 1 more at the line's end
    * - Earlier page in flight
      - until the mapper has started the beat's page
 
 The level decoder's page start is 13 or 14 cycles with a repetition section
-alone, 15 with no level section and 17 to 19 with a definition section,
-whose length word is read once the header is checked. A first chunk that is
-also the page's last leaves only when both sections are parsed to their
-ends, at one run header or group per cycle, the levels past the page's last
-entry included. This takes the start to at most 21 cycles with a repetition
+alone and 17 to 19 with a definition section, whose length word is read
+once the header is checked. A first chunk that is also the page's last
+leaves only when both sections are parsed to their ends, at one run header
+or group per cycle, the levels past the page's last entry included. This
+gives 15 cycles with no level section, and at most 21 with a repetition
 section alone and 26 with a definition section (a length word across two
 lines, one bit-packed group and seven runs past the last entry). A beat
 with a selected row is therefore transferred at the later of the wait from
 the offer and the page's start, which ends 21 to 34 cycles after the page's
 last level beat (13 to 26 cycles and the 8 that follow the forwarded line)
 and up to 18 after its last value beat (14 cycles and the 4 that follow the
-mapper's segment register), plus the rows that join its segment.
+mapper's segment register), plus the rows that join the marked segment.
 
 A beat with no bit set is copied at the end of the first cycle and
 transferred at the end of the second, so it waits 2 cycles, 3 on an idle
