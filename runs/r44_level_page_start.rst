@@ -25,9 +25,9 @@ ran without the resets between pages, with 0, 3 and 40 idle cycles
 between a page's output TLAST and the next value page. The selection holds
 row 0 alone unless the table says otherwise.
 
-Four directed pages of 16 entries in rows of two, with repetition levels
-only, no levels, definition levels only and both, gave 22, 23, 26 and 27
-cycles:
+Four directed pages of 16 entries, with repetition levels only (rows of
+two), no levels, definition levels only and both (rows of two), gave 22,
+23, 26 and 27 cycles:
 
 .. code-block:: text
 
