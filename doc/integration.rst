@@ -117,10 +117,13 @@ table below gives it.
      - 2 cycles, 3 on an idle input, one beat per 2 cycles back to back
    * - First selected row with nothing ahead of it
      - the later of 10 to 12 cycles (11 to 13 on an idle input) and the
-       page's start in the block, which ends 21 to 34 cycles after the
-       page's last level beat and up to 18 after its last value beat, plus
-       at most the walk of the selected rows that follow it in its line with
-       no change of definedness (Harstad-SKD Specification, section 8.1)
+       page's start in the block, which ends 21 to 34 cycles after the page's
+       last level beat and up to 18 after its last value beat, plus, unless
+       the row after it is an unselected row of its line, at most one cycle
+       for each level run or group of eight entries after the row's first, on
+       either level section, through the selected rows that follow it in its
+       line up to the first change of definedness, and one more at the end
+       (Harstad-SKD Specification, section 8.1)
    * - First selected row behind other rows
      - one cycle more for each level run or group of eight entries, each
        value run and each take that the block walks ahead of the row, and

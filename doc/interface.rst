@@ -290,10 +290,13 @@ section 3.4).
        operation of that row or the block drops it in an abort. When nothing
        lies ahead of the row, this is the later of 10 to 12 cycles after
        ``s_sel_tvalid`` rises (11 to 13 when the input was idle) and the
-       page's start in the block, which ends 21 to 34 cycles after the
-       page's last level beat and up to 18 after its last value beat, plus
-       at most the walk of the selected rows that follow it in its line with
-       no change of definedness (Harstad-SKD Specification, section 8.1)
+       page's start in the block, which ends 21 to 34 cycles after the page's
+       last level beat and up to 18 after its last value beat, plus, unless
+       the row after it is an unselected row of its line, at most one cycle
+       for each level run or group of eight entries after the row's first, on
+       either level section, through the selected rows that follow it in its
+       line up to the first change of definedness, and one more at the end
+       (Harstad-SKD Specification, section 8.1)
    * - A bit set, and no row of the beat taken or dropped
      - at E+2, where E is the edge at which the block's walk of the page
        ends (the page's end, a level error or a selection length error),

@@ -2113,10 +2113,12 @@ levels and values accepted in full, are given below.
    * - Rows ahead in the beat's line or in earlier lines not yet walked
      - 1 per level run or group of eight, per chunk piece, per value run
        skipped and per take of earlier rows
-   * - Selected rows after the first selected row in its line, alike in
-       definedness, whose pieces reach stage 2 back to back and join the
-       marked segment
-     - 1 per piece, and 1 more at the line's end
+   * - Later pieces of the marked segment, unless the row after the first
+       selected row is an unselected row of its line: the first row's own
+       and those of the selected rows after it in its line, alike in
+       definedness, reaching stage 2 back to back
+     - 1 per piece, and 1 more at the segment's end unless an unselected
+       row ends it
    * - Earlier page in flight
      - until the mapper has started the beat's page
 
@@ -2132,7 +2134,7 @@ with a selected row is therefore transferred at the later of the wait from
 the offer and the page's start, which ends 21 to 34 cycles after the page's
 last level beat (13 to 26 cycles and the 8 that follow the forwarded line)
 and up to 18 after its last value beat (14 cycles and the 4 that follow the
-mapper's segment register), plus the rows that join the marked segment.
+mapper's segment register), plus the pieces that join the marked segment.
 
 A beat with no bit set is copied at the end of the first cycle and
 transferred at the end of the second, so it waits 2 cycles, 3 on an idle

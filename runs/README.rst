@@ -629,3 +629,13 @@ the stages that produce them run.
      -
      -
      - r44_level_page_start
+   * - r45
+     - 470e78e (RTL of 1c94fa3), bench outside the repository
+     - no flow stage: 23 directed pages and 11,442 random page pairs measured the marked segment's later pieces (the first selected row's own included, 1 cycle each up to the first change of definedness, and 1 more at the segment's end; none when the row after it is an unselected row of its line; 533 cycles for 300 rows of two entries all selected); documents only
+     -
+     -
+     -
+     -
+     -
+     -
+     - r45_marked_segment_pieces

@@ -130,6 +130,10 @@ single-entry rows, each level in its own RLE run, gave:
      - 26
      - 26
 
+Run r45 later found that the first row's own later pieces join the segment
+too whenever the row after it is selected, which these single-entry rows
+did not show.
+
 4 STATUS.BUSY after a Short Selection Page
 ==========================================
 

@@ -177,11 +177,15 @@ Known weaknesses, written down so that they are not lost:
   costs about 12 cycles (`sparse_cycles` 12.70 against about 2 at release
   1.0), and a beat with no bit set costs 2 cycles, so value runs longer
   than 128 rows cost more than one cycle each when no row is selected.
-  The first selected row's segment also takes in the selected rows after
-  it while their chunks arrive back to back with the same definedness, so
-  a beat whose 256 rows are all selected can wait about 256 cycles more
-  before its transfer (runs, r44). The sources and the sink must follow
-  the rules of the Harstad-SKD Interface, section 2.3.
+  The first selected row's segment also takes in the row's later level
+  chunks and those of the selected rows after it in its line, one cycle
+  each, while they arrive back to back with the same definedness, unless
+  the row after it is unselected, so a beat whose 256 rows are all
+  selected can wait about one cycle more per level chunk of its line
+  before its transfer (about 256 for rows of one entry and 512 for rows of
+  two entries, each level in a run of its own; runs, r44 and r45). The
+  sources and the sink must follow the rules of the Harstad-SKD Interface,
+  section 2.3.
 - The clock gates stand at the roots of their own branches, where the
   tree builder also put them, and the enables lose the gated branch's own
   insertion, 214 to 326 ps below the unit gates, which clock 773 to 3,671
